@@ -1,0 +1,456 @@
+Interface specification
+=======================
+
+The LDC is seen by chip integration as one top level, ``ldc_top``, and by
+the floorplan as that top with four copies of one hardened partition,
+``ldc_lane``. This document gives every port and register of both levels,
+and the outcome wherever two requests can meet on one address or resource.
+The coding itself, the packet format and the sizes are in the plan (LDC
+design plan).
+
+All times are in cycles of the clock that times the port. Every port
+register sits next to its pin. A valid/ready interface follows AXI4-Stream:
+a transfer happens at a rising edge where valid and ready are both high, and
+valid never falls before its transfer except under reset.
+
+Top level ports
+---------------
+
+Samples (west edge), clock ``core_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - port
+     - dir
+     - meaning
+   * - ``s_axis_tdata[63:0]``
+     - in
+     - input *i* carries its 16-bit sample in bits ``[16i+15:16i]``,
+       unsigned
+   * - ``s_axis_tuser[27:0]``
+     - in
+     - input *i* carries the 7-bit channel number *c* in bits
+       ``[7i+6:7i]``; input *i* serves channels with ``c mod 4 = i``
+   * - ``s_axis_tvalid[3:0]``
+     - in
+     - one valid per input
+   * - ``s_axis_tready[3:0]``
+     - out
+     - one ready per input; driven from a register
+
+Input *i* feeds lane *i*. The channels of a lane arrive in round-robin
+order of their local index ``c[6:2]``: 0, 1, ..., 31, 0, 1, ... A frame is
+16 such rounds (512 samples). Sample *s* (0 to 15) of local channel *ch* is
+frame position ``p = 32 s + ch``.
+
+``s_axis_tready[i]`` is low while the core reset is applied, until the core
+configuration is valid after it (Resets), while the high-water stall is set,
+while BIST runs, and while the lane's block store is full.
+
+Packets (east edge), clock ``core_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - port
+     - dir
+     - meaning
+   * - ``m_axis_tdata[31:0]``
+     - out
+     - packet word; byte *4w* of the packet in ``[31:24]``
+   * - ``m_axis_tvalid``
+     - out
+     - word valid
+   * - ``m_axis_tready``
+     - in
+     - formatter ready
+   * - ``m_axis_tlast``
+     - out
+     - high on word 15 of every packet
+
+Every packet is exactly 16 words. The words of one packet are sent in
+order and without words of another packet between them.
+
+Register ring (south edge), clock ``ring_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - port
+     - dir
+     - meaning
+   * - ``ring_clk``
+     - in
+     - 25 MHz, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - ring reset, active low, asynchronous assertion
+   * - ``ring_in_valid``
+     - in
+     - a command enters the ring at this edge
+   * - ``ring_in_write``
+     - in
+     - 1 write, 0 read
+   * - ``ring_in_addr[5:0]``
+     - in
+     - register address
+   * - ``ring_in_data[15:0]``
+     - in
+     - write data (ignored on a read)
+   * - ``ring_out_valid``
+     - out
+     - a command leaves the ring
+   * - ``ring_out_write``
+     - out
+     - the command's write bit
+   * - ``ring_out_ack``
+     - out
+     - 1 if a node took the command
+   * - ``ring_out_addr[5:0]``
+     - out
+     - the command's address
+   * - ``ring_out_data[15:0]``
+     - out
+     - read data, or the write data as sent
+
+Test and BIST (south edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - port
+     - dir
+     - meaning
+   * - ``test_mode``
+     - in
+     - static; 1 selects the scan clocks and bypasses the reset
+       synchronizers
+   * - ``scan_en``
+     - in
+     - 1 shifts the chains
+   * - ``scan_clk_top``
+     - in
+     - shift and capture clock of the top group (core and ring registers)
+   * - ``scan_clk_lane0`` .. ``scan_clk_lane3``
+     - in
+     - shift and capture clock of lane 0 to 3
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - in, out
+     - bits ``4n`` to ``4n+3`` are lane *n*'s chains, bits 16 to 19 the
+       top's; outputs are tied low in the RTL until insertion
+   * - ``bist_en``
+     - in
+     - asynchronous; a rising edge starts memory BIST
+   * - ``bist_done``
+     - out
+     - 1 once a BIST run has ended, until the next start or core reset
+   * - ``bist_fail``
+     - out
+     - 1 if any macro failed in the last run
+
+Clocks and resets (west edge, spine centre line)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - port
+     - dir
+     - meaning
+   * - ``core_clk``
+     - in
+     - 118 MHz (8.47 ns)
+   * - ``core_rst_n``
+     - in
+     - core reset, active low, asynchronous assertion
+
+Supply
+~~~~~~
+
+``VDD`` and ``VSS`` enter at three TopMetal2 taps per rail on the north edge
+and three on the south edge.
+
+Lane partition ports
+--------------------
+
+All lane ports are on the long edge that faces the spine and are timed by
+``clk``. Every input is captured by a register at its pin, and every output
+is driven by one. The lane accepts an event on ``rel_``, ``cfg_`` and
+``bist_`` in every cycle, including the first cycle after its clock gate
+has been closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - port
+     - dir
+     - meaning
+   * - ``clk``
+     - in
+     - ``core_clk`` in func and bist mode, ``scan_clk_laneN`` under
+       ``test_mode``
+   * - ``rst_n``
+     - in
+     - data-path reset, active low, asynchronous assertion
+   * - ``lane_id[1:0]``
+     - in
+     - tied at the top; the lane serves channels with ``c[1:0] = lane_id``
+   * - ``s_tvalid``, ``s_tready``
+     - in, out
+     - sample handshake
+   * - ``s_tdata[15:0]``, ``s_tuser[6:0]``
+     - in
+     - sample and its channel number *c*
+   * - ``wr_valid``, ``wr_ready``
+     - out, in
+     - packet word handshake
+   * - ``wr_bank[2:0]``
+     - out
+     - ``(c[4:2] + 2 c[1:0]) mod 8``
+   * - ``wr_addr[8:0]``
+     - out
+     - ``{c[1:0], c[6:5], slot, word[3:0]}``
+   * - ``wr_data[31:0]``
+     - out
+     - packet word
+   * - ``wr_last``
+     - out
+     - 1 on word 15; the slot is full once this word is written
+   * - ``rel_valid``, ``rel_chan[4:0]``
+     - in
+     - one slot of local channel ``rel_chan`` has been read out
+   * - ``cfg_valid``, ``cfg_addr[3:0]``, ``cfg_data[15:0]``
+     - in
+     - configuration write (Lane configuration)
+   * - ``stat_drops[15:0]``
+     - out
+     - samples dropped by the channel check, saturating at 65535
+   * - ``bist_hold``
+     - in
+     - forces every functional memory enable of the lane low
+   * - ``bist_en``
+     - in
+     - drives BIST_EN of the lane's three macros
+   * - ``bist_valid``, ``bist_write``, ``bist_port``, ``bist_data``
+     - in
+     - one March operation: write or read, port order, background bit
+   * - ``bist_addr[7:0]``
+     - in
+     - March address
+   * - ``bist_clear``
+     - in
+     - clears the sticky fail bits
+   * - ``bist_fail[2:0]``
+     - out
+     - sticky fail bit of the even store, odd store and context macro
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, out
+     - four chains; outputs tied low in the RTL until insertion
+   * - ``VDD``, ``VSS``
+     - supply
+     - TopMetal1 straps
+
+Lane configuration
+~~~~~~~~~~~~~~~~~~
+
+A ``cfg_`` write takes effect at the edge after it is captured. Reset values
+are in brackets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - cfg_addr
+     - field
+     - meaning
+   * - 0 to 7
+     - ``cfg_data[3:0]`` [all 1]
+     - enables of local channels ``4a`` to ``4a+3`` (bit *b* is local
+       channel ``4a+b``)
+   * - 8
+     - ``cfg_data[5:0]`` [0]
+     - reference interval in blocks, 1 to 63; 0 means 64
+   * - 9 to 15
+     - none
+     - ignored
+
+The top sends a lane the enables that belong to it: for ring register
+``CHAN_EN[a]`` with data *d*, lane *n* receives ``cfg_addr = a`` and
+``cfg_data[3:0] = {d[12+n], d[8+n], d[4+n], d[n]}``, since bit *b* of
+``CHAN_EN[a]`` is channel ``16a + b``.
+
+Register map
+------------
+
+Registers are 16 bits wide and reached over the ring. A write to a
+read-only or unused address, and any access to an address that no node
+owns, returns ``ring_out_ack = 0``. Reset values are in brackets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 12 60
+
+   * - addr
+     - name
+     - access
+     - fields
+   * - 0x00
+     - ``CTRL``
+     - W
+     - ``[0]`` writing 1 starts memory BIST; reads 0
+   * - 0x01
+     - ``REF_INTERVAL``
+     - RW
+     - ``[5:0]`` [0] blocks per reference interval, 0 means 64
+   * - 0x02
+     - ``TB_RATE``
+     - RW
+     - ``[8:0]`` [256] tokens added per cycle, in 1/256 word; 256 or more
+       is one word per cycle
+   * - 0x03
+     - ``TB_DEPTH``
+     - RW
+     - ``[7:0]`` [64] bucket size in words; 0 counts as 1
+   * - 0x04
+     - ``HW_MARK``
+     - RW
+     - ``[5:0]`` [24] bank occupancy in slots that sets the high-water
+       stall; 0 counts as 32
+   * - 0x08 to 0x0F
+     - ``CHAN_EN[0..7]``
+     - RW
+     - ``[15:0]`` [0xFFFF] bit *b* of ``CHAN_EN[a]`` enables channel
+       ``16a + b``
+   * - 0x10
+     - ``BIST_STATUS``
+     - R
+     - ``[0]`` done, ``[1]`` fail, ``[2]`` running
+   * - 0x11
+     - ``BIST_RESULT_LO``
+     - R
+     - ``[15:0]`` fail bits of macros 0 to 15
+   * - 0x12
+     - ``BIST_RESULT_HI``
+     - R
+     - ``[3:0]`` fail bits of macros 16 to 19
+   * - 0x14 to 0x17
+     - ``DROPS[0..3]``
+     - R
+     - ``[15:0]`` lane *n*'s ``stat_drops``
+   * - 0x18
+     - ``HW_STATUS``
+     - R
+     - ``[7:0]`` bank high flags, ``[8]`` stall
+
+Macro numbers: lane *n* has macros ``3n`` (even samples), ``3n+1`` (odd
+samples) and ``3n+2`` (context); bank *b* is macro ``12 + b``.
+
+The status registers show the core's values with a delay of up to about 20
+``ring_clk`` cycles.
+
+Ring protocol
+-------------
+
+The ring is a chain of three nodes on ``ring_clk``: node 0 owns 0x00 to
+0x07, node 1 owns 0x08 to 0x0F and node 2 owns 0x10 to 0x1F. A command
+captured at ``ring_in`` at edge *t* moves one node per edge and is driven
+on ``ring_out`` after edge *t + 4*. Commands may enter at every edge.
+
+A node takes a command in its range when its registers are valid (Resets)
+and, for a write, when its crossing to the core is free. It then sets the
+ack bit; a read replaces the data with the register's value. A write that
+is not taken changes nothing and is sent on with ack 0, so the controller
+sends it again. A write to a configuration register is taken by the ring
+and reaches the core's copy within about 10 ``ring_clk`` cycles; a read
+that follows returns the new value at once.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - reset
+     - minimum length
+     - what it clears
+   * - ``core_rst_n``
+     - 160 ns (4 ``ring_clk`` cycles, 19 ``core_clk`` cycles)
+     - the data path, the core's configuration copies and the BIST
+       sequencer; keeps the ring's registers
+   * - ``ring_rst_n``
+     - 160 ns (4 ``ring_clk`` cycles)
+     - the ring's registers and its side of the crossing; the core runs on
+       with its copies
+
+Both need their clock running while applied. The length lets the other
+side of the configuration crossing see its handshake fall.
+
+Each domain keeps a configuration-valid flag, cleared by its own reset and
+set only after a complete load:
+
+* After a core reset, the core reloads every configuration register from
+  the ring if the ring is valid. ``s_axis_tready`` stays low until the
+  load is complete and the lanes have been sent their configuration.
+* After a ring reset, the ring reloads every configuration register from
+  the core if the core is valid, and takes no command until then.
+* If neither side is valid (both reset, or one reset during the other's
+  load), the ring takes its reset values and becomes valid, and the core
+  then loads from it.
+
+A load interrupted by the other side's reset is started again from its
+first register. Commands offered to the ring while it is in reset or not
+valid pass through with ack 0. The ring's status registers read 0 until the
+first status update after a ring reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - two or more lanes write one bank in one cycle
+     - the bank's arbiter grants one lane a cycle in round-robin order
+       (lane after the last granted first); the others wait with their
+       word held
+   * - a write and a read of one SRAM address in one cycle
+     - never happens: the block store's schedule, the bank slot flags and
+       the context hazard rule (plan) exclude it, and assertions check it
+   * - a release and a refill of one slot
+     - a lane writes a slot only while it holds a credit for it; the
+       credit returns with the release, after the scheduler's last read
+       of the slot, so the refill starts at least one cycle after it
+   * - a ring write and a core update of one register
+     - configuration registers are written only from the ring; status
+       registers only from the core. A write in flight when the core
+       reloads is either in the reload or applied after it, never lost
+       while its ack is 1
+   * - a ring write and a ring reset
+     - a write whose ack has left the ring is in the core's copy, or the
+       core is reset too; a write cut by the reset before its ack is lost
+   * - BIST and traffic
+     - a start stalls every input, lets the packet being sent finish, and
+       starts no other; the stored samples and packets are lost and the
+       data path is reset at the end
+   * - two BIST starts
+     - a start while BIST runs is ignored
+   * - ``cfg_`` enable change and a frame
+     - a lane samples its channel enables at each frame's first write and
+       uses that copy for all of the frame's blocks; the change takes
+       effect at the next frame
+   * - a TUSER mismatch and the block store
+     - see the plan (Input and resynchronization)

@@ -1,0 +1,540 @@
+LDC design plan
+===============
+
+The LDC is the lossless compressor of a payload data unit. It takes 128
+channels of 16-bit instrument samples on four AXI4-Stream inputs, codes each
+channel in blocks of 16 samples with the Rice coder of CCSDS 121.0, and
+sends fixed 64-byte space packets on one 32-bit AXI4-Stream output. It is
+built on IHP SG13G2 and runs at 118 MHz (8.47 ns) at the slow corner
+(1.08 V, 125 C).
+
+The top level ``ldc_top`` holds four copies of the hardened lane partition
+``ldc_lane`` (``u_lane0`` to ``u_lane3``), eight packet banks, the output
+scheduler, memory BIST, the register ring and the clock and reset logic.
+Ports and registers are listed in the interface specification (LDC
+interface specification). This document is the specification of what is
+inside.
+
+Data flow
+---------
+
+Input *i* carries the channels with ``c mod 4 = i`` and feeds lane *i*, so
+a lane owns 32 channels and knows each by its local index ``ch = c[6:2]``.
+A lane accepts one sample per cycle, stores a frame of 16 samples of each
+channel in its block store, reads it back channel by channel, and codes
+one block (one channel's 16 samples) at a time. Coded blocks are packed
+into the channel's current packet, and each 32-bit packet word is written
+to one of the eight banks at the top. When a packet's 16 words are in a
+bank, the scheduler may send it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - quantity
+     - value
+   * - channels, lanes, channels per lane
+     - 128, 4, 32
+   * - sample width *n*, block size *J*
+     - 16 bits, 16 samples
+   * - samples per cycle read and coded (``SAMPLES_PER_CYCLE``, *N*)
+     - 2 (the RTL also takes 1)
+   * - packet
+     - 64 bytes: 6-byte primary header, 58 data bytes
+   * - packet slots
+     - two per channel, 256 in all, 32 in each bank
+   * - macros
+     - per lane two RM_IHPSG13_2P_256x16_c2_bm_bist (block store) and one
+       RM_IHPSG13_2P_256x32_c2_bm_bist (context); eight
+       RM_IHPSG13_2P_512x32_c2_bm_bist (banks); 20 in all
+
+Coding
+------
+
+The coding follows CCSDS 121.0 with *n* = 16 and *J* = 16.
+
+Preprocessor
+~~~~~~~~~~~~
+
+Samples are unsigned. The predictor is the previous sample of the same
+channel, ``xp``, and the prediction error ``d = x - xp`` is mapped to an
+unsigned residual with ``t = min(xp, 65535 - xp)``:
+
+* ``r = 2d`` for ``0 <= d <= t``,
+* ``r = 2|d| - 1`` for ``-t <= d < 0``,
+* ``r = t + |d|`` otherwise.
+
+Within a block the predictor of sample *s* is sample *s - 1*; for sample 0
+it is the last sample of the channel's previous coded block, kept in the
+context.
+
+Reference blocks and segments
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Blocks of a channel are counted in reference intervals of
+``REF_INTERVAL`` blocks (1 to 64). The first block of each interval is a
+reference block: its sample 0 is sent as a 16-bit reference in place of a
+residual, and only its samples 1 to 15 are coded. A channel whose context
+is not valid (after reset, after BIST) starts a new interval with its next
+block. One reference interval is one segment for the zero-block option,
+so a segment is at most 64 blocks and always starts with a reference. A block whose index is at or past the
+interval's last block ends the segment, and the next block starts a new
+interval; this only matters just after ``REF_INTERVAL`` is lowered.
+
+The *coded residuals* of a block are ``r[0..15]``, or ``r[1..15]`` for a
+reference block. A block is a *zero block* when all its coded residuals are
+zero.
+
+Options
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - option
+     - ID (MSB first)
+     - code after the ID (and the reference, if any)
+   * - zero block
+     - ``00000``
+     - the run code (below)
+   * - second extension
+     - ``00001``
+     - ``FS(g)`` for each of the 8 pairs
+   * - split sample, k = 0 to 13
+     - 4 bits, value k + 1
+     - ``FS(r >> k)`` for every coded residual in order, then the k low
+       bits of every coded residual in order, MSB first
+   * - no compression
+     - ``1111``
+     - every coded residual as 16 bits
+
+``FS(m)`` is *m* zeros followed by a one. For the second extension the
+residuals are paired as ``(r[0], r[1]), (r[2], r[3]), ...``; in a
+reference block the first pair is ``(0, r[1])``. A pair ``(a, b)`` gives
+``g = (a + b)(a + b + 1)/2 + b``. In every option the 16-bit reference of a
+reference block follows the ID directly. The no-compression code of a
+reference block is the reference followed by 15 residuals, so it is always
+260 bits.
+
+Lengths, with ``R = 16`` for a reference block and 0 otherwise:
+
+* split k: ``4 + R + sum((r >> k) + 1 + k)`` over the coded residuals;
+* second extension: ``5 + R + sum(g + 1)`` over the pairs;
+* no compression: 260.
+
+Selection: a zero block always takes the zero-block option. Otherwise the
+shortest of second extension, k = 0, 1, ..., 13 and no compression is
+taken, the first in that order on a tie. No option longer than 260 bits can
+win, so every length saturates at 261, and a pair sum ``a + b`` of 23 or
+more saturates the second extension at once (it gives ``g >= 276``).
+
+Zero-block runs
+~~~~~~~~~~~~~~~
+
+Consecutive zero blocks of a segment form a run, coded once, when the run
+ends, as the ID ``00000``, the reference (if the run's first block is a
+reference block, its sample 0) and a count code for the run of *m* blocks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - run ends
+     - count code
+   * - at a non-zero block, m = 1 to 4
+     - ``FS(m - 1)``
+   * - at a non-zero block, m = 5 to 63
+     - ``FS(m)``
+   * - at the end of the segment, m = 1 to 4
+     - ``FS(m - 1)``
+   * - at the end of the segment, m = 5 to 64
+     - ``FS(4)`` (remainder of segment, ROS)
+
+A run that ends at a non-zero block is coded just before that block's code,
+in the same packet. A run that reaches the segment end is coded as the
+segment's last block is processed.
+
+The longest *emission* (the code that one block adds to a packet) is a run
+of 63 blocks from a reference ended by a no-compression block:
+5 + 16 + 64 + 260 = 345 bits.
+
+Packets
+~~~~~~~
+
+Each channel builds its own packets of 512 bits. A packet is the 48-bit
+CCSDS space packet primary header followed by 464 data bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - bits (from MSB)
+     - field
+     - value
+   * - 3
+     - version
+     - 000
+   * - 1
+     - type
+     - 0
+   * - 1
+     - secondary header flag
+     - 0
+   * - 11
+     - APID
+     - the channel number *c*
+   * - 2
+     - sequence flags
+     - 11
+   * - 14
+     - sequence count
+     - per channel, 0 after the context is reset, plus one a packet, modulo
+       16384
+   * - 16
+     - data length
+     - 57
+
+Emissions are appended MSB first. An emission never straddles packets: if
+it does not fit in the bits left, the rest of the packet is filled with
+zeros and the emission starts the next packet, after its header. A packet
+is complete when its 512 bits are placed, whether by an emission that ends
+exactly on the last bit or by fill. Since 345 is less than 464, every
+emission fits an empty packet. Packets that are not complete stay in their
+lane until later emissions complete them; nothing is flushed on a timer.
+
+Word *w* (0 to 15) of a packet holds packet bits ``32w`` to ``32w + 31``,
+the first of them in bit 31, and is sent as ``m_axis_tdata`` with
+``m_axis_tlast`` on word 15.
+
+Lane
+----
+
+Input and resynchronization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's input is a full register slice (two entries, registered ready).
+Behind it, a frame position ``p = 32 s + ch`` (0 to 511) gives the channel
+that must come next: ``{ch, lane_id}``. A sample whose ``s_tuser`` differs
+is a mismatch. After reset and after every mismatch the lane is out of
+frame: it accepts and drops every sample until one with local index 0 (and
+the lane's ``lane_id``) arrives, which starts a new frame at ``p = 0``.
+Every dropped sample counts in ``stat_drops``; the sample that ends the
+search is not dropped. In frame, every sample is accepted, and its position
+advances; after ``p = 511`` the next frame starts with ``p = 0``.
+
+A frame cut by a mismatch is *short*. Its blocks whose sample 15 was
+written (channels ``ch < p - 480`` at the mismatch) are coded as usual;
+its other channels are skipped, which leaves their context unchanged.
+
+At a frame's first write the lane takes a copy of its channel enables and
+of ``REF_INTERVAL``, and uses that copy for all of the frame's blocks. The
+samples of a disabled channel are written and never read; the channel's
+blocks are skipped. So a configuration change takes effect at the next
+frame, never in the middle of one.
+
+Block store and corner turn (N = 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two 256x16 macros hold one frame. A sample goes to macro ``s[0]``
+(even or odd), so both samples of a pair are read in one cycle. Within a
+macro its *write index* is ``w = {s[3:1], ch}`` (8 bits), and it is read
+in the order of the *read index* ``q = {ch, j}`` for pair ``j`` (samples
+``2j`` and ``2j+1``). Each frame writes every sample into the slot that
+the previous frame has just read, so the addresses rotate: with ``ROTR8``
+an 8-bit rotation to the right and *f* the frame number modulo 8,
+
+* write address ``ROTR8(w, 3f mod 8)``,
+* read address ``ROTR8(q, 3(f + 1) mod 8)``.
+
+Frame 0 after reset has ``f = 0``. The rotation repeats every eight
+frames. A short frame counts as a frame.
+
+Block store with N = 1
+~~~~~~~~~~~~~~~~~~~~~~
+
+With one sample a cycle the two macros act as one 512-word store with a
+9-bit index: ``w = {s, ch}``, ``q = {ch, s}``, write address
+``ROTR9(w, 4f mod 9)``, read address ``ROTR9(q, 4(f + 1) mod 9)``,
+macro ``address[8]``, word ``address[7:0]``, and *f* modulo 9.
+
+Read and write order
+~~~~~~~~~~~~~~~~~~~~
+
+Three rules, counted in accepted samples and completed reads, never in
+cycles, keep the store correct whatever the gaps in the input:
+
+1. Channel ``ch`` of frame *f* is read only once its sample 15 of frame
+   *f* has been written (position ``480 + ch``), at a later edge.
+2. A write of frame *f + 1* with write index *w* goes to the slot of read
+   index ``q = w`` of frame *f*. It waits until frame *f* has finished or
+   skipped reading channel ``q[7:3]`` (``q[8:4]`` at N = 1), at an earlier
+   edge. ``s_tready`` is low while the next write would wait.
+3. A frame's reads go through its channels in order 0 to 31, so the reader
+   needs one pointer.
+
+No cycle reads and writes one address, no write overtakes the read of its
+slot, and no read overtakes the write of its slot. The reference model
+checks these rules over many frames at both values of *N*, and assertions
+in the block store check them in every simulation.
+
+With a sample in every cycle and *N* = 2, channel ``ch`` of a frame can be
+read from 481 + ch samples after the frame's first write, and must be read
+before the next frame's write index ``8ch`` is reached (about 512 +
+16 ch samples), so the reader has 31 cycles of slack for channel 0 and
+more for later ones. The coder's budget of 16 cycles a block keeps it
+inside that window on average; when it falls behind, rule 2 holds the
+input.
+
+Block pipeline
+~~~~~~~~~~~~~~
+
+For each channel of a frame, in order:
+
+1. The reader skips the channel if it is disabled in the frame's copy or
+   missing from a short frame. Otherwise it waits for rule 1 and for the
+   channel's previous block to have written its context back (a block of
+   the same channel can follow after a long stall when most channels are
+   disabled), and reads the channel's context.
+2. It reads the eight pairs in eight cycles, maps them as they arrive,
+   accumulates the option lengths, and stores the 16 residuals in one of
+   two residual buffers.
+3. The option is chosen one cycle after the last pair, together with the
+   run decision and the emission's length.
+4. The coder turns the emission into chunks of up to 64 bits, field by
+   field (run ID, reference, count code, block ID, reference, FS words,
+   remainders), one chunk a cycle.
+5. The packer merges one chunk a cycle into the channel's packet in a
+   one-cycle loop, adds header and fill, writes each complete word to the
+   write port, and writes the context back.
+
+The emission budget is 16 cycles a block on average: at most 11 chunks for
+the emission, a header word and fill words. Words leave the lane at one a
+cycle, so a fully incompressible channel stream (one packet a block) is
+limited to one block every 16 cycles by the write port; at the top the
+output limits it further.
+
+Context
+~~~~~~~
+
+The 256x32 macro holds four words per channel at address ``{ch, w[2:0]}``
+(words 4 to 7 unused). It is never cleared: 32 context-valid flops,
+cleared by reset, mark the channels whose context has been written since.
+A channel whose bit is clear reads the default context, all zero, which
+makes its next block a reference block with an empty packet and sequence
+count 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - word
+     - bits
+     - field
+   * - 0
+     - ``[15:0]``
+     - last sample of the previous coded block
+   * - 0
+     - ``[21:16]``
+     - block index in the reference interval
+   * - 0
+     - ``[27:22]``
+     - pending zero-block run length (0 = none)
+   * - 0
+     - ``[28]``
+     - the pending run started at a reference block
+   * - 1
+     - ``[15:0]``
+     - reference sample of the pending run
+   * - 2
+     - ``[13:0]``
+     - sequence count of the packet being filled
+   * - 2
+     - ``[14]``
+     - slot being filled
+   * - 2
+     - ``[18:15]``
+     - next word of the packet
+   * - 2
+     - ``[23:19]``
+     - bits held in word 3 (0 to 31)
+   * - 3
+     - ``[31:0]``
+     - the packet's partial word, MSB first
+
+An empty packet has word 2 ``[23:15]`` zero. A block whose emission needs
+a new packet consumes a credit for its slot first.
+
+Write port, slots and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A packet word of channel *c* goes to bank ``(c[4:2] + 2 c[1:0]) mod 8``
+at address ``{c[1:0], c[6:5], slot, word}``. The four lanes code the same
+local channel at about the same time, and this mapping sends them to four
+different banks. Each channel fills its two slots alternately. The lane
+holds a credit count per channel (two after reset), takes one when it
+writes the header of a new packet, and gets one back with each release.
+With no credit the packer waits, and the lane behind it.
+
+Clock gating
+~~~~~~~~~~~~
+
+A root gate at the lane's clock pin stops the lane when nothing is in
+flight: no sample in the input slice, no block waiting for or in the
+reader, coder or packer, no word in the write port, and no BIST. The gate
+also opens in the same cycle on any incoming valid (``s_tvalid``,
+``rel_valid``, ``cfg_valid``, ``bist_hold``), so every port event is taken
+at the edge where it arrives. Every register group with an enable has a
+gate of its own, inferred by synthesis.
+
+Top
+---
+
+Input stage and high-water stall
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each input has a full register slice at the west edge. Every valid/ready
+hop that crosses a register is such a slice, so no ready loop spans more
+than one register.
+
+Each bank counts its full slots. If the write of a packet's last word at
+edge *t* makes some bank's count reach ``HW_MARK``, that bank's high flag
+is set at edge *t + 1*, the stall at edge *t + 2*, and every
+``s_axis_tready`` is low after edge *t + 3*. At most three more samples per
+input are accepted (at edges *t + 1* to *t + 3*), one less than the front
+end's skid buffer. The stall clears the same way when no bank is at its
+mark.
+
+Banks and crossbar
+~~~~~~~~~~~~~~~~~~
+
+Each bank has a round-robin write arbiter over the four lanes, full flags
+for its 32 slots, a read-slot bit for each of its 16 channels and an
+occupancy count. The read-slot bit names the slot that the scheduler reads
+next for that channel; it toggles on each release, so a channel's packets
+leave in the order they were filled. Each bank's read data goes into a
+register at the macro's pins before any mux.
+
+Scheduler and output
+~~~~~~~~~~~~~~~~~~~~
+
+A channel is ready when its read slot is full. After a packet of channel
+*c*, the scheduler takes the first ready channel in the order *c + 1*,
+*c + 2*, ... (modulo 128). It reads the packet's 16 words in order, one a
+cycle while the output has room and the token bucket allows. The bucket
+gains ``TB_RATE``/256 of a word every cycle up to ``TB_DEPTH`` words, and
+each word read takes one word. When the last word has been read, the slot's
+flag clears, the read-slot bit toggles and the lane gets its release.
+
+The order of packets of different channels depends on timing; only the
+order within a channel is fixed.
+
+Memory BIST
+~~~~~~~~~~~
+
+A March C- test (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0)
+runs at speed on ``core_clk`` over all 20 macros at once, twice: once
+writing through port A and reading through port B, and once the other way.
+Addresses run over 0 to 511; the 256-word macros take only addresses 0 to
+255, which keeps each element's order. Each macro compares its read data
+with the background, two cycles after the read, and keeps a sticky fail
+bit.
+
+A run starts on a rising edge of ``bist_en`` or a write of 1 to
+``CTRL[0]`` and goes through these steps:
+
+1. Stall every input and tell the scheduler to finish the packet it is
+   sending and start no other.
+2. Wait until the last word has left ``m_axis`` and ``m_axis_tvalid`` is
+   low.
+3. Hold every functional memory enable low (``bist_hold``) for one cycle,
+   then raise ``BIST_EN`` of every macro. From here on the lanes may go on
+   coding, but none of their memory accesses or bank writes reaches a
+   macro.
+4. Run both March passes.
+5. Keep ``BIST_MEN`` low for one cycle, lower ``BIST_EN``, wait one cycle.
+6. Reset the data path (lanes, banks, scheduler, input stage) for four
+   cycles. This clears the context-valid flops, the slot flags and the
+   credits. The configuration copies are kept and sent to the lanes again.
+7. Raise ``bist_done``, with ``bist_fail`` and the result bits, and let
+   the inputs run.
+
+BIST destroys every stored sample and packet.
+
+Register ring and configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring registers are the masters of the configuration. Each accepted
+write goes to the core through a four-phase request and acknowledge
+handshake with two-flop synchronizers on both sides; the data is held in
+unreset registers while the request is up, so a reset on the sending side
+cannot change it under the receiver. The receiver takes the data on the
+rising edge of its synchronized request. The core applies it to its copy
+and, for a channel enable or the reference interval, sends ``cfg_`` writes
+to the lanes. Status goes the other way through a second handshake that
+repeats over the status registers.
+
+The reload rules of the interface specification (Resets) use the same two
+handshakes: a reload is a stream of every configuration register, marked
+first and last, and the receiver sets its valid flag only at the last one
+of an unbroken stream. Each side sees the other's valid flag through a
+synchronizer.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Six clock muxes select the scan clocks under ``test_mode``: the top's core
+registers and its ring registers take ``scan_clk_top``, and lane *n*'s
+``clk`` pin takes ``scan_clk_laneN``. Reset synchronizers (two flops,
+asynchronous assertion) give the core reset, the data-path reset (the core
+reset or the BIST reset) and the ring reset; under ``test_mode`` the reset
+pins reach the flops directly.
+
+Scan has five shift groups: the top and the four lanes. Chains never cross
+a group, so no lockup latches are needed. In shift mode the rising edges
+of ``scan_clk_top``, ``scan_clk_lane0`` to ``scan_clk_lane3`` are staggered
+at 0, 4, 8, 12 and 16 ns of the 20 ns period. The stagger, measured as the
+earliest register edge of a group less the latest of the group before, must
+be at least 1.5 ns at every corner; 4 ns leaves room for 0.6 ns of skew in
+each group and 1.9 ns between the groups' mean insertion delays. In capture
+mode the clocks are aligned, and each capture pattern pulses the scan clock
+of one group only, so that the other groups hold their values while it
+captures. This keeps the pattern independent of tester skew between the
+five clock pins.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value and source
+   * - register-to-register stage, slow corner
+     - 8.47 ns less 0.25 ns uncertainty and 5% derate, about 7 ns of logic
+       and wire
+   * - SRAM read paths
+     - clock-to-output 5.14 ns (256x16), 5.32 ns (256x32), 6.62 ns
+       (512x32) at slow; every DOUT goes into a register at the macro's
+       pins and the mux follows
+   * - SRAM clocks
+     - about 0.95 ns early from the tree, for data hold into the macros
+       (up to 1.04 ns at slow, 0.39 ns at fast) and to give the reads that
+       time back
+   * - lane outline
+     - 2:1 rectangle at 53% utilization of the placed design; width
+       ``sqrt(2 (placed cell area + 211,300 um2) / 0.53)``
+   * - lane channels
+     - 30 um between the lanes of a row
+   * - IR budget per rail
+     - 2% at 1.25 times full-load power: lane 0.4% and top 1.2% at the
+       workload's own power, since the levels' drops add
+   * - block emission
+     - at most 345 bits, so it always fits the 464 data bits of an empty
+       packet
+   * - full-load duty
+     - incompressible data gives one 260-bit block and 204 fill bits per
+       packet (44% fill); four lanes then need four words a cycle and the
+       output gives one, so the inputs accept about a quarter of the
+       cycles
