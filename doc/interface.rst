@@ -293,7 +293,8 @@ The top sends a lane the enables that belong to it: for ring register
 Register map
 ------------
 
-Registers are 16 bits wide and reached over the ring. A write to a
+Registers are 16 bits wide and reached over the ring. Bits above a
+field read as 0. A write to a
 read-only or unused address, and any access to an address that no node
 owns, returns ``ring_out_ack = 0``. Reset values are in brackets.
 

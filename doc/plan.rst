@@ -219,8 +219,10 @@ that must come next: ``{ch, lane_id}``. A sample whose ``s_tuser`` differs
 is a mismatch. After reset and after every mismatch the lane is out of
 frame: it accepts and drops every sample until one with local index 0 (and
 the lane's ``lane_id``) arrives, which starts a new frame at ``p = 0``.
-Every dropped sample counts in ``stat_drops``; the sample that ends the
-search is not dropped. In frame, every sample is accepted, and its position
+Every dropped sample counts in ``stat_drops``, the mismatching one too;
+the sample that ends the search is not dropped. A mismatching sample that
+is itself local channel 0 of the lane starts the new frame at once and is
+not dropped. ``stat_drops`` is cleared by the data-path reset. In frame, every sample is accepted, and its position
 advances; after ``p = 511`` the next frame starts with ``p = 0``.
 
 A frame cut by a mismatch is *short*. Its blocks whose sample 15 was
@@ -248,7 +250,8 @@ an 8-bit rotation to the right and *f* the frame number modulo 8,
 * read address ``ROTR8(q, 3(f + 1) mod 8)``.
 
 Frame 0 after reset has ``f = 0``. The rotation repeats every eight
-frames. A short frame counts as a frame.
+frames. A frame counts from its first write, so a short frame counts and a
+search between two frames that writes nothing does not.
 
 Block store with N = 1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -280,9 +283,9 @@ in the block store check them in every simulation.
 
 With a sample in every cycle and *N* = 2, channel ``ch`` of a frame can be
 read from 481 + ch samples after the frame's first write, and must be read
-before the next frame's write index ``8ch`` is reached (about 512 +
-16 ch samples), so the reader has 31 cycles of slack for channel 0 and
-more for later ones. The coder's budget of 16 cycles a block keeps it
+before the next frame reaches write index ``8ch`` in either macro, which
+is ``512 + 64 floor(ch/4) + 8 (ch mod 4)`` samples after it, so the reader
+has 31 cycles of slack for channel 0 and more for later ones. The coder's budget of 16 cycles a block keeps it
 inside that window on average; when it falls behind, rule 2 holds the
 input.
 
@@ -362,7 +365,9 @@ count 0.
      - ``[31:0]``
      - the packet's partial word, MSB first
 
-An empty packet has word 2 ``[23:15]`` zero. A block whose emission needs
+Word 0 ``[21:16]`` is the index of the channel's next block, so the all-zero
+default gives a reference block. When no run is pending, word 0 ``[28]``
+and word 1 are zero. An empty packet has word 2 ``[23:15]`` zero. A block whose emission needs
 a new packet consumes a credit for its slot first.
 
 Write port, slots and credits
@@ -420,8 +425,14 @@ Scheduler and output
 
 A channel is ready when its read slot is full. After a packet of channel
 *c*, the scheduler takes the first ready channel in the order *c + 1*,
-*c + 2*, ... (modulo 128). It reads the packet's 16 words in order, one a
-cycle while the output has room and the token bucket allows. The bucket
+*c + 2*, ..., *c + 127*, *c* (modulo 128), as the ready flags stood two
+cycles before the choice; channel *c* itself is ready again only if its
+other slot is full. The choice is made in two stages (the first candidate
+of each bank, then the first of the eight), and it overlaps the reads of
+the packet before. It reads the packet's 16 words in order, one a
+cycle while the output has room and the token bucket allows. A word read
+passes the register at the bank's pins, the eight-bank mux, a three-word
+buffer and the output slice, and at most five words are in flight. The bucket
 gains ``TB_RATE``/256 of a word every cycle up to ``TB_DEPTH`` words, and
 each word read takes one word. When the last word has been read, the slot's
 flag clears, the read-slot bit toggles and the lane gets its release.
