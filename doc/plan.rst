@@ -302,8 +302,9 @@ For each channel of a frame, in order:
 2. It reads the eight pairs in eight cycles, maps them as they arrive,
    accumulates the option lengths, and stores the 16 residuals in one of
    two residual buffers.
-3. The option is chosen one cycle after the last pair, together with the
-   run decision and the emission's length.
+3. The option is chosen three cycles after the last pair, together with
+   the run decision and the emission's length, and the block record is
+   complete 14 cycles after the block's first read.
 4. The coder turns the emission into chunks of up to 64 bits, field by
    field (run ID, reference, count code, block ID, reference, FS words,
    remainders), one chunk a cycle.
@@ -311,7 +312,10 @@ For each channel of a frame, in order:
    one-cycle loop, adds header and fill, writes each complete word to the
    write port, and writes the context back.
 
-The emission budget is 16 cycles a block on average: at most 11 chunks for
+The front holds two block records. It reuses a record in the cycle after
+the back has finished with it, so the front keeps its pace of a block every
+16 cycles as long as the back finishes a record within about 17 cycles of
+taking it. The emission budget is 16 cycles a block on average: at most 11 chunks for
 the emission, a header word and fill words. Words leave the lane at one a
 cycle, so a fully incompressible channel stream (one packet a block) is
 limited to one block every 16 cycles by the write port; at the top the
@@ -366,8 +370,8 @@ count 0.
      - the packet's partial word, MSB first
 
 Word 0 ``[21:16]`` is the index of the channel's next block, so the all-zero
-default gives a reference block. When no run is pending, word 0 ``[28]``
-and word 1 are zero. An empty packet has word 2 ``[23:15]`` zero. A block whose emission needs
+default gives a reference block. When no run is pending, word 0 ``[28]`` is
+zero and word 1 is not read. An empty packet has word 2 ``[23:15]`` zero. A block whose emission needs
 a new packet consumes a credit for its slot first.
 
 Write port, slots and credits
