@@ -296,7 +296,9 @@ Register map
 Registers are 16 bits wide and reached over the ring. Bits above a
 field read as 0. A write to a
 read-only or unused address, and any access to an address that no node
-owns, returns ``ring_out_ack = 0``. Reset values are in brackets.
+owns, returns ``ring_out_ack = 0``. A read of an unused address inside a
+node's range, or of ``CTRL``, returns ack 1 and data 0. Writing 0 to
+``CTRL`` is taken and does nothing. Reset values are in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -357,8 +359,8 @@ owns, returns ``ring_out_ack = 0``. Reset values are in brackets.
 Macro numbers: lane *n* has macros ``3n`` (even samples), ``3n+1`` (odd
 samples) and ``3n+2`` (context); bank *b* is macro ``12 + b``.
 
-The status registers show the core's values with a delay of up to about 20
-``ring_clk`` cycles.
+The status registers show the core's values with a delay of at most 14
+``ring_clk`` cycles; the core sends them as one snapshot.
 
 Ring protocol
 -------------
@@ -369,7 +371,10 @@ captured at ``ring_in`` at edge *t* moves one node per edge and is driven
 on ``ring_out`` after edge *t + 4*. Commands may enter at every edge.
 
 A node takes a command in its range when its registers are valid (Resets)
-and, for a write, when its crossing to the core is free. It then sets the
+and, for a write, when its crossing to the core is free. The crossing is
+busy while either side reloads and for about six ``ring_clk`` cycles after
+each taken write. If writes to two nodes would be taken at one edge, the
+command further along the ring wins and the other goes on with ack 0. It then sets the
 ack bit; a read replaces the data with the register's value. A write that
 is not taken changes nothing and is sent on with ack 0, so the controller
 sends it again. A write to a configuration register is taken by the ring
@@ -442,7 +447,9 @@ Where requests meet
        while its ack is 1
    * - a ring write and a ring reset
      - a write whose ack has left the ring is in the core's copy, or the
-       core is reset too; a write cut by the reset before its ack is lost
+       core is reset too; a write cut by the reset before its ack may or
+       may not reach the core, and both sides hold the same value after the
+       reload
    * - BIST and traffic
      - a start stalls every input, lets the packet being sent finish, and
        starts no other; the stored samples and packets are lost and the
