@@ -384,7 +384,7 @@ def build_throttle():
     for stream in streams:
         stream.frames(5)
     phase_a = [s.take() for s in streams]
-    config = [(ldc.REG_TB_RATE, 64), (ldc.REG_TB_DEPTH, 8), (ldc.REG_HW_MARK, 20)]
+    config = [(ldc.REG_TB_RATE, 64), (ldc.REG_TB_DEPTH, 8), (ldc.REG_HW_MARK, 6)]
     return Run(
         "throttle",
         "Output throttled by long m_axis_tready low spans and a slow token bucket.",
@@ -392,7 +392,8 @@ def build_throttle():
         "Three of every four local channels carry uniform noise (one packet a block); the others a "
         "random walk with step 256. Each frame completes about 86 packets over the four lanes, "
         "against about 8 that a quarter of a word a cycle can send in the same 512 cycles, so both "
-        "slots of most channels fill and the banks pass HW_MARK within the first three frames.",
+        "slots of most channels fill. A lane stops at its first channel without a credit, so a bank "
+        "holds about ten full slots at most, and HW_MARK is set to 6 to reach the high-water stall.",
         ["TB_RATE 64 gives a quarter of a word a cycle."])
 
 
