@@ -63,6 +63,7 @@ module ldc_lane #(
   logic [15:0]  drops;
 
   logic         macro_hold;
+  logic         datapath_clk;
   logic         macro_bist_en;
   logic         macro_valid;
   logic         macro_write;
@@ -129,6 +130,16 @@ module ldc_lane #(
     .gated_clk   (lane_clk)
   );
 
+  // DATA PATH CLOCK GATE
+  // The front and back stop while BIST holds the macros, because the read data they would
+  // see then is March data. The data-path reset after BIST restarts them.
+  clock_gate u_datapath_gate (
+    .clk         (lane_clk),
+    .enable      (~macro_hold),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
+
   // PIN REGISTERS
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -190,7 +201,7 @@ module ldc_lane #(
   lane_front #(
     .SAMPLES_PER_CYCLE (SAMPLES_PER_CYCLE)
   ) u_front (
-    .clk                (lane_clk),
+    .clk                (datapath_clk),
     .rst_n              (rst_n),
     .lane_id            (lane_id),
     .s_tvalid           (s_tvalid),
@@ -239,7 +250,7 @@ module ldc_lane #(
 
   // BACK
   lane_back u_back (
-    .clk                (lane_clk),
+    .clk                (datapath_clk),
     .rst_n              (rst_n),
     .lane_id            (lane_id),
     .blk_valid          (blk_valid),

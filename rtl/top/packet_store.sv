@@ -43,6 +43,7 @@ module packet_store (
 );
 
   logic         input_stall;
+  logic [3:0]   lane_write_valid;
   logic [7:0]   bank_wr_valid;
   logic [71:0]  bank_wr_addr;
   logic [255:0] bank_wr_data;
@@ -120,10 +121,14 @@ module packet_store (
   );
 
   // WRITE CROSSBAR
+  // Lane words are refused while BIST holds the macros, so no slot flag changes on a word
+  // that never reached the SRAM.
+  assign lane_write_valid = lane_wr_valid & {4{~bist_hold}};
+
   write_crossbar u_crossbar (
     .clk           (clk),
     .rst_n         (rst_n),
-    .lane_wr_valid (lane_wr_valid),
+    .lane_wr_valid (lane_write_valid),
     .lane_wr_ready (lane_wr_ready),
     .lane_wr_bank  (lane_wr_bank),
     .lane_wr_addr  (lane_wr_addr),
