@@ -1,0 +1,58 @@
+# TOOL COMMANDS
+# Synthesis is gatesyn, layout is laypnr (OpenROAD's commands and Tcl), simulation is
+# Poppy and equivalence is eqcheck. Nothing outside tools/ names them.
+
+TOOL_THREADS ?= 4
+TOOL_ENV := env TMPDIR=/tmp TERM=xterm
+
+SYNTH := $(TOOL_ENV) gatesyn
+PNR := $(TOOL_ENV) laypnr
+SIM := $(TOOL_ENV) poppy
+EQUIV := $(TOOL_ENV) eqcheck
+
+export FLOW_HOOKS := $(CURDIR)/tools/hooks
+export TOOL_THREADS
+
+# SYNTHESIS
+# $(call synthesize,LEVEL,OUT_DIR,FILE_LIST)
+synthesize = $(SYNTH) tools/synth_$(1).tcl $(2) $(3)
+
+# LAYOUT
+# $(call layout,SCRIPT,LOG)
+layout = $(PNR) -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+
+# SIMULATION
+# $(call simulate,FILE_LIST,TOP,PLUSARGS)
+simulate = $(SIM) sim -f $(1) --top $(2) --seed 1 --threads $(TOOL_THREADS) $(3)
+
+# EQUIVALENCE
+# $(call reference,TOP,FILE_LIST,OUT,LIBS) writes the RTL as the golden design, without
+# the scan outputs that the RTL ties low.
+reference = $(SYNTH) ref --top $(1) -f $(2) $(addprefix --lib ,$(4)) --remove-port scan_out -o $(3) --findings $(3).findings
+
+# $(call equiv_job,TOP,CLOCKS,LIBS) prints the job. The hints are synthesis's inner
+# stages, and scan_en is held low since the RTL has no scan.
+equiv_job = printf '%s\n' \
+    "input_paths:" \
+    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+    "  - ['in/netlist.v', 'in/ref.v.boxes']" \
+    "verilog_design1_top: '$(1)'" \
+    "verilog_design2_top: '$(1)'" \
+    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(3),'$(lib)'))]" \
+    "mode: replace" \
+    "golden_x: free" \
+    "coarse_cells: true" \
+    "clock_gates: as_enables" \
+    "clock: [$(subst $(space),$(comma) ,$(2))]" \
+    "constants: {scan_en: 0}" \
+    "hints: ['in/hints']" \
+    "threads: $(TOOL_THREADS)" \
+    "budget_wall_s: 1800" \
+    "report_json: 'report.json'"
+
+# $(call prove,FOLDER) runs the job in its own folder, which must not be behind a link.
+prove = cd $(1) && $(EQUIV) --config job.yaml
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
