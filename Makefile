@@ -1,0 +1,136 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+PYTHON := python3
+
+# KIT
+export PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+# Cells and technology come from the flow's platform copy of the kit, which sign-off
+# reads too. The two-port SRAMs are only in the kit itself.
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export BUILD
+LANE_SRAMS := RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# Scan twins, lockup latches, delay cells and the barred clock gate are left to layout.
+export SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dl*
+
+include tools/tools.mk
+
+# SOURCES
+rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+RTL_ldc_top := $(call rtl_files,design.json)
+RTL_ldc_lane := $(call rtl_files,designs/ldc_lane.json)
+FLOW_COMMON := flow/common.tcl flow/scan.tcl
+
+.PHONY: all lane top ci clean-flow
+all: lane top
+lane: ldc_lane.place
+top: ldc_top.place
+
+# LEVELS
+# Each level has the stages synth, floorplan, pdn and place, each with its own database.
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+
+$$($(1)_DIR)/synth/$(1).v: $$(RTL_$(1)) $$(wildcard constraints/$(1)*.sdc) tools/synth_$(1).tcl
+	mkdir -p $$(@D)
+	printf '%s\n' $$(RTL_$(1)) > $$(@D)/rtl.f
+	$$(call synthesize,$(1),$$(@D),$$(@D)/rtl.f) > $$(@D)/synth.log 2>&1 || { tail -40 $$(@D)/synth.log; exit 1; }
+
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/synth/$(1).v flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(FLOW_COMMON) $(2)
+	LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) $$(call layout,flow/$(1)/floorplan.tcl,$$($(1)_DIR)/2_floorplan.log)
+
+$$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/2_floorplan.odb flow/$(1)/pdn.tcl
+	LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) $$(call layout,flow/$(1)/pdn.tcl,$$($(1)_DIR)/3_pdn.log)
+
+$$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/3_pdn.odb flow/$(1)/place.tcl
+	LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) $$(call layout,flow/$(1)/place.tcl,$$($(1)_DIR)/4_place.log)
+
+.PHONY: $(1).synth $(1).floorplan $(1).pdn $(1).place
+$(1).synth: $$($(1)_DIR)/synth/$(1).v
+$(1).floorplan: $$($(1)_DIR)/2_floorplan.odb
+$(1).pdn: $$($(1)_DIR)/3_pdn.odb
+$(1).place: $$($(1)_DIR)/4_place.odb
+endef
+
+# The top reads the lane as a block: its abstract and timing view come from the lane's placement.
+LANE_VIEWS := $(BUILD)/ldc_lane/ldc_lane.lef $(foreach corner,slow typ fast,$(BUILD)/ldc_lane/ldc_lane_$(corner).lib)
+$(eval $(call level_rules,ldc_lane,))
+$(eval $(call level_rules,ldc_top,$(LANE_VIEWS)))
+
+$(LANE_VIEWS) &: $(BUILD)/ldc_lane/4_place.odb flow/ldc_lane/views.tcl
+	for corner in slow typ fast; do \
+	    CORNER=$$corner LEVEL=ldc_lane BUILD_DIR=$(BUILD)/ldc_lane \
+	        $(call layout,flow/ldc_lane/views.tcl,$(BUILD)/ldc_lane/views_$$corner.log); \
+	done
+
+# EQUIVALENCE
+# The placed lane, scan included, against its RTL with scan_en held low.
+REAL_BUILD = $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))
+LANE_EQUIV = $(REAL_BUILD)/ldc_lane/equiv
+LANE_LIBS := $(SLOW_LIB) $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+
+.PHONY: ldc_lane.equiv
+ldc_lane.equiv: $(BUILD)/ldc_lane/equiv/passed
+$(BUILD)/ldc_lane/equiv/passed: $(BUILD)/ldc_lane/4_place.odb flow/equiv_netlist.tcl tools/tools.mk
+	rm -rf $(LANE_EQUIV) && mkdir -p $(LANE_EQUIV)/in
+	cp -r $(BUILD)/ldc_lane/synth/hints $(LANE_EQUIV)/in/hints
+	$(call reference,ldc_lane,$(BUILD)/ldc_lane/synth/rtl.f,$(LANE_EQUIV)/in/ref.v,$(LANE_LIBS)) > $(LANE_EQUIV)/ref.log 2>&1
+	LEVEL=ldc_lane BUILD_DIR=$(BUILD)/ldc_lane EQUIV_NETLIST=$(LANE_EQUIV)/in/netlist.v \
+	    $(call layout,flow/equiv_netlist.tcl,$(LANE_EQUIV)/netlist.log)
+	$(call equiv_job,ldc_lane,clk,$(LANE_LIBS)) > $(LANE_EQUIV)/job.yaml
+	$(call prove,$(LANE_EQUIV)) > $(LANE_EQUIV)/equiv.log 2>&1 || { tail -20 $(LANE_EQUIV)/equiv.log; exit 1; }
+	tail -1 $(LANE_EQUIV)/equiv.log
+	touch $@
+
+# CHECKS
+# Sign-off runs keep their own folders, so that one does not empty another's.
+CHECKS := $(BUILD)/checks
+SIGNOFF := signoff
+SIGNOFF_CORES := -j $(TOOL_THREADS)
+OPENROAD := env QT_QPA_PLATFORM=offscreen openroad -no_splash
+
+.PHONY: check-floorplan signoff-quick early picture
+check-floorplan: ldc_lane.place
+	BUILD_DIR=$(BUILD)/ldc_lane $(OPENROAD) -exit tests/check_floorplan.tcl > $(BUILD)/ldc_lane/check_floorplan.log 2>&1 \
+	    || { grep -v '^\[INFO' $(BUILD)/ldc_lane/check_floorplan.log; exit 1; }
+	grep -v '^\[INFO' $(BUILD)/ldc_lane/check_floorplan.log | grep -v '^PASS'
+
+signoff-quick:
+	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/ldc_lane.toml --only lock,design,bench --out $(CHECKS)/ldc_lane
+	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/ldc_top.toml --only lock,design,bench --out $(CHECKS)/ldc_top
+
+early: ldc_lane.place ldc_top.synth $(LANE_VIEWS)
+	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/ldc_lane.toml --early $(BUILD)/ldc_lane/4_place.def --out $(CHECKS)/ldc_lane.early
+	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/ldc_top.toml --early $(BUILD)/ldc_top/synth/ldc_top.v --out $(CHECKS)/ldc_top.early
+
+picture: ldc_lane.place
+	DEF=$(BUILD)/ldc_lane/4_place.def IMAGE=$(REAL_BUILD)/ldc_lane/4_place.png \
+	    MACRO_LEFS="$(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" \
+	    $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/ldc_lane/picture.log 2>&1
+
+# SIMULATION
+# One run of the testbench in the team's simulator, in four states, as make sim TEST=NAME.
+TEST ?= workload
+.PHONY: sim
+sim:
+	mkdir -p $(BUILD)/sim
+	printf '%s\n' -f tb/kit_models.f $(RTL_ldc_top) tb/ldc_tb.sv > $(BUILD)/sim/files.f
+	$(call simulate,$(BUILD)/sim/files.f,ldc_tb,+test=$(TEST) +period_ns=8.47) > $(BUILD)/sim/$(TEST).log 2>&1 \
+	    || { tail -20 $(BUILD)/sim/$(TEST).log; exit 1; }
+	tail -1 $(BUILD)/sim/$(TEST).log
+
+# CI
+# The quick sign-off checks of both levels, the lane through placement with its
+# equivalence check, the early sign-off of both levels and the floorplan check.
+ci: signoff-quick ldc_lane.place ldc_lane.equiv early check-floorplan
+
+clean-flow:
+	rm -rf $(BUILD)/ldc_lane $(BUILD)/ldc_top

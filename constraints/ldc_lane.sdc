@@ -1,0 +1,62 @@
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+# Timing views are written without drivers, which the model would count into every arc.
+if {![info exists timing_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.010 [all_outputs]
+
+# CLOCK GATES
+set_clock_gating_check -setup 0.10 -hold 0.05
+
+# Port delays count from the mean clock arrival at the lane's registers, so this
+# file must be sourced again once the clock tree is built.
+source /opt/signoff/sdc.tcl
+set lane_clock [at_mean_arrival clk]
+
+# SAMPLES
+set_input_delay {*}$lane_clock -max 5.5 [get_ports {s_tvalid s_tdata[*] s_tuser[*]}]
+set_input_delay {*}$lane_clock -min 0.0 [get_ports {s_tvalid s_tdata[*] s_tuser[*]}]
+set_output_delay {*}$lane_clock -max 6.0 [get_ports s_tready]
+set_output_delay {*}$lane_clock -min 0.0 [get_ports s_tready]
+
+# PACKET WORDS
+set_output_delay {*}$lane_clock -max 6.0 [get_ports {wr_valid wr_bank[*] wr_addr[*] wr_data[*] wr_last}]
+set_output_delay {*}$lane_clock -min 0.0 [get_ports {wr_valid wr_bank[*] wr_addr[*] wr_data[*] wr_last}]
+set_input_delay {*}$lane_clock -max 5.5 [get_ports wr_ready]
+set_input_delay {*}$lane_clock -min 0.0 [get_ports wr_ready]
+
+# RELEASES
+set_input_delay {*}$lane_clock -max 5.5 [get_ports {rel_valid rel_chan[*]}]
+set_input_delay {*}$lane_clock -min 0.0 [get_ports {rel_valid rel_chan[*]}]
+
+# CONFIGURATION AND STATUS
+set_input_delay {*}$lane_clock -max 5.5 [get_ports {cfg_valid cfg_addr[*] cfg_data[*]}]
+set_input_delay {*}$lane_clock -min 0.0 [get_ports {cfg_valid cfg_addr[*] cfg_data[*]}]
+set_output_delay {*}$lane_clock -max 6.0 [get_ports {stat_drops[*]}]
+set_output_delay {*}$lane_clock -min 0.0 [get_ports {stat_drops[*]}]
+
+# MEMORY BIST
+set_input_delay {*}$lane_clock -max 5.5 [get_ports {bist_hold bist_en bist_valid bist_write bist_port bist_data bist_addr[*] bist_clear}]
+set_input_delay {*}$lane_clock -min 0.0 [get_ports {bist_hold bist_en bist_valid bist_write bist_port bist_data bist_addr[*] bist_clear}]
+set_output_delay {*}$lane_clock -max 6.0 [get_ports {bist_fail[*]}]
+set_output_delay {*}$lane_clock -min 0.0 [get_ports {bist_fail[*]}]
+
+# RESET AND LANE NUMBER
+# The reset leaves a synchronizer on the same clock at the top and fans out to every
+# register here, so the lane keeps more of the period for its own buffer tree.
+set_input_delay {*}$lane_clock -max 4.0 [get_ports rst_n]
+set_input_delay {*}$lane_clock -min 0.0 [get_ports rst_n]
+set_input_delay {*}$lane_clock -max 1.0 [get_ports {lane_id[*]}]
+set_input_delay {*}$lane_clock -min 0.0 [get_ports {lane_id[*]}]
+
+# SCAN
+set_input_delay {*}$lane_clock -max 5.5 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$lane_clock -min 0.0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$lane_clock -max 6.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$lane_clock -min 0.0 [get_ports {scan_out[*]}]

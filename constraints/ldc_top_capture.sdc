@@ -1,0 +1,38 @@
+# CLOCKS
+create_clock -name scan_clk_top -period 20.0 -waveform {0.0 10.0} [get_ports scan_clk_top]
+create_clock -name scan_clk_lane0 -period 20.0 -waveform {0.0 10.0} [get_ports scan_clk_lane0]
+create_clock -name scan_clk_lane1 -period 20.0 -waveform {0.0 10.0} [get_ports scan_clk_lane1]
+create_clock -name scan_clk_lane2 -period 20.0 -waveform {0.0 10.0} [get_ports scan_clk_lane2]
+create_clock -name scan_clk_lane3 -period 20.0 -waveform {0.0 10.0} [get_ports scan_clk_lane3]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# TEST CONTROLS
+# The clock muxes select the scan clocks, and the reset pins reach the registers directly.
+set_case_analysis 1 [get_ports test_mode]
+# Capture pulses load the functional D inputs.
+set_case_analysis 0 [get_ports scan_en]
+
+set core_clock scan_clk_top
+set ring_clock scan_clk_top
+set scan_budget 8.0
+array set scan_clock {top scan_clk_top lane0 scan_clk_lane0 lane1 scan_clk_lane1 lane2 scan_clk_lane2 lane3 scan_clk_lane3}
+source constraints/ldc_top.sdc
+
+# RESETS
+set_input_delay {*}$core_ports -max 6.0 [get_ports {core_rst_n ring_rst_n}]
+set_input_delay {*}$core_ports -min 0.0 [get_ports {core_rst_n ring_rst_n}]
+
+# CAPTURE GROUPS
+# Each capture pattern pulses the clock of one group only, and the other groups hold
+# their values, so paths between groups are bounded by one period and have no hold check.
+foreach lane {scan_clk_lane0 scan_clk_lane1 scan_clk_lane2 scan_clk_lane3} {
+    # From the top group into a lane: never captured in the launching pulse, bounded by one period.
+    set_max_delay -ignore_clock_latency 20.0 -from [get_clocks scan_clk_top] -to [get_clocks $lane]
+    # From the top group into a lane: the receiving group holds, so no hold check.
+    set_false_path -hold -from [get_clocks scan_clk_top] -to [get_clocks $lane]
+    # From a lane into the top group: never captured in the launching pulse, bounded by one period.
+    set_max_delay -ignore_clock_latency 20.0 -from [get_clocks $lane] -to [get_clocks scan_clk_top]
+    # From a lane into the top group: the receiving group holds, so no hold check.
+    set_false_path -hold -from [get_clocks $lane] -to [get_clocks scan_clk_top]
+}

@@ -1,0 +1,18 @@
+# CLOCKS
+create_clock -name core_clk -period 8.47 [get_ports core_clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# TEST CONTROLS
+# The clock muxes select core_clk and ring_clk, and the reset synchronizers are in use.
+set_case_analysis 0 [get_ports test_mode]
+# The chains hold still in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+
+set core_clock core_clk
+set ring_clock ring_clk
+set scan_budget 3.4
+array set scan_clock {top core_clk lane0 core_clk lane1 core_clk lane2 core_clk lane3 core_clk}
+source constraints/ldc_top.sdc
+source constraints/ldc_top_crossings.sdc

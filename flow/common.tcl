@@ -1,0 +1,126 @@
+# STAGE FILES
+set design $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+file mkdir $build_dir/reports
+
+proc stage_file {stage suffix} {
+    return "$::build_dir/$stage.$suffix"
+}
+
+# VIEWS
+# The flow times one corner at a time, the slow one unless a stage names another.
+set corner slow
+set corner_names {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+proc read_libraries {} {
+    lassign [dict get $::corner_names $::corner] cells macros
+    read_liberty $::env(PLATFORM_DIR)/lib/$cells.lib
+    foreach name $::macro_names {
+        read_liberty [macro_library $name $macros]
+    }
+}
+
+# A kit SRAM's view lies in the kit, a hardened block's in its own build folder.
+proc macro_library {name corner_suffix} {
+    set kit [file join $::env(SRAM_DIR) lib ${name}_$corner_suffix.lib]
+    if {[file exists $kit]} {
+        return $kit
+    }
+    return [file join $::env(BUILD) $name ${name}_$::corner.lib]
+}
+
+proc read_views {} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    foreach lef $::macro_lefs {
+        read_lef $lef
+    }
+    read_libraries
+}
+
+proc read_constraints {} {
+    read_sdc $::flow_sdc
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_dont_use $::layout_dont_use
+}
+
+proc load_stage {stage} {
+    read_libraries
+    read_db [stage_file $stage odb]
+    read_constraints
+}
+
+# The DEF and the netlist go beside each database, because other tools read those.
+proc save_stage {stage} {
+    write_db [stage_file $stage odb]
+    write_def [stage_file $stage def]
+    write_verilog [stage_file $stage v]
+}
+
+# Tool-specific settings live outside the flow and are sourced here when present.
+proc run_hook {name} {
+    set hook [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {[file exists $hook]} {
+        uplevel #0 [list source $hook]
+    }
+}
+
+# REPORTS
+# Cells are counted with and without buffers, tie cells and macros, as sign-off counts them.
+proc report_cells {report} {
+    set counts [dict create cells 0 buffers 0 ties 0 flops 0 clock_gates 0 macros 0]
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock]} {
+            dict incr counts macros
+            continue
+        }
+        dict incr counts cells
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+        if {[string match sg13g2_buf_* $name]} {
+            dict incr counts buffers
+        } elseif {[string match sg13g2_tie* $name]} {
+            dict incr counts ties
+        } elseif {[string match sg13g2_*dfrbp* $name]} {
+            dict incr counts flops
+        } elseif {[string match sg13g2_*lgcp* $name]} {
+            dict incr counts clock_gates
+        }
+    }
+    set macro_area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / 1e6}]
+        }
+    }
+    set core [[ord::get_db_block] getCoreArea]
+    set utilization [expr {100 * ($area + $macro_area) / ([$core dx] * [$core dy] / 1e6)}]
+    set logic [expr {[dict get $counts cells] - [dict get $counts buffers] - [dict get $counts ties]}]
+    set handle [open $report a]
+    puts $handle [format "cells %d, without buffers and ties %d, buffers %d, ties %d, flops %d, clock gates %d, macros %d" \
+        [dict get $counts cells] $logic [dict get $counts buffers] [dict get $counts ties] \
+        [dict get $counts flops] [dict get $counts clock_gates] [dict get $counts macros]]
+    puts $handle [format "cell area %.0f um2, macro area %.0f um2, utilization %.1f%% of the core" $area $macro_area $utilization]
+    close $handle
+}
+
+proc report_stage {stage} {
+    set report $::build_dir/reports/$stage.rpt
+    close [open $report w]
+    report_cells $report
+    report_worst_slack -max -digits 3 >> $report
+    report_wns -digits 3 >> $report
+    report_tns -digits 3 >> $report
+    report_worst_slack -min -digits 3 >> $report
+    report_checks -path_delay max -group_path_count 10 -format end -digits 3 >> $report
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+    check_setup -verbose >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
