@@ -315,7 +315,7 @@ For each channel of a frame, in order:
 The front holds two block records. It reuses a record in the cycle after
 the back has finished with it, so the front keeps its pace of a block every
 16 cycles as long as the back finishes a record within about 17 cycles of
-taking it. The emission budget is 16 cycles a block on average: at most 11 chunks for
+taking it. The emission budget is 16 cycles a block on average: at most 12 chunks for
 the emission, a header word and fill words. Words leave the lane at one a
 cycle, so a fully incompressible channel stream (one packet a block) is
 limited to one block every 16 cycles by the write port; at the top the
@@ -371,7 +371,11 @@ count 0.
 
 Word 0 ``[21:16]`` is the index of the channel's next block, so the all-zero
 default gives a reference block. When no run is pending, word 0 ``[28]`` is
-zero and word 1 is not read. An empty packet has word 2 ``[23:15]`` zero. A block whose emission needs
+zero and word 1 is not read. An empty packet has word 2 ``[23:15]`` zero, and its sequence count and
+slot then name the next packet to open; a packet that ends exactly on its
+last bit is written back empty with the count advanced and the slot
+toggled. Word 2 ``[31:24]`` and the bits of word 3 below the held ones are
+zero. A block whose emission needs
 a new packet consumes a credit for its slot first.
 
 Write port, slots and credits
@@ -553,3 +557,262 @@ Sizes and margins
        packet (44% fill); four lanes then need four words a cycle and the
        output gives one, so the inputs accept about a quarter of the
        cycles
+
+Port budgets
+------------
+
+Every port delay counts from the mean clock arrival at the registers of its
+clock, so the budgets hold whatever insertion delay the tree ends up with.
+Every input, clocks included, is driven by ``sg13g2_buf_4``, and every output
+drives 10 fF. The minimum delay is 0 ns on every port, which keeps a hold
+check on every clocked pin.
+
+At the top the functional budgets are the specification's. The ports that it
+leaves to us are set as follows:
+
+* ``bist_done`` and ``bist_fail`` leave core registers and get the packet
+  budget.
+* Scan ports get 40% of their group's period on the tester's side: 3.4 ns in
+  func and bist mode, 8.0 ns in shift and capture mode, against the scan
+  clock of the group that the chain belongs to.
+* ``bist_en``, ``core_rst_n`` and ``ring_rst_n`` are asynchronous. Each is
+  bounded by one period of the clock of its synchronizer (8.47 ns, 8.47 ns
+  and 40 ns) with no hold check. In shift mode the tester holds both resets
+  inactive, and in capture mode, where the synchronizers are bypassed, they
+  are timed as inputs at 6.0 ns against ``scan_clk_top``.
+* In shift and capture mode every functional port keeps its budget against
+  ``scan_clk_top``.
+
+.. list-table:: Top-level port budgets (outside share of the period)
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - ports
+     - input
+     - output
+     - clock
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid``
+     - 3.4 ns
+     -
+     - ``core_clk``
+   * - ``s_axis_tready``
+     -
+     - 3.8 ns
+     - ``core_clk``
+   * - ``m_axis_*``
+     - 4.2 ns
+     - 4.2 ns
+     - ``core_clk``
+   * - ``bist_done``, ``bist_fail``
+     -
+     - 4.2 ns
+     - ``core_clk``
+   * - ``ring_in_*``, ``ring_out_*``
+     - 18 ns
+     - 18 ns
+     - ``ring_clk``
+   * - ``scan_in[4n+3:4n]``, ``scan_out[4n+3:4n]``
+     - 40%
+     - 40%
+     - ``scan_clk_laneN`` (``core_clk`` in func and bist)
+   * - ``scan_in[19:16]``, ``scan_out[19:16]``
+     - 40%
+     - 40%
+     - ``scan_clk_top`` (``core_clk`` in func and bist)
+
+Every lane port is registered next to its pin, so the lane needs only a
+buffer, a short wire and the setup of the pin register. The top gets most of
+the period, because its side of a lane port is a wire across the spine: the
+input slices sit at the spine's west end, about 1.5 mm from the pins of the
+east lanes, and the write buses cross the banks to every logic column. The
+tightest path inside the lane is a raw valid (``s_tvalid``, ``rel_valid``,
+``cfg_valid``) that also opens the root clock gate in the cycle it arrives.
+The reset fans out to every register of the lane, so it arrives earlier and
+leaves the lane half the period for its buffer tree. ``lane_id`` is tied at
+the top and never switches; it is given a nominal 1 ns.
+
+.. list-table:: Lane port budgets (outside share, every mode)
+   :header-rows: 1
+   :widths: 50 15 15 20
+
+   * - ports
+     - input
+     - output
+     - left to the lane
+   * - ``s_tvalid``, ``s_tdata``, ``s_tuser``, ``wr_ready``, ``rel_*``,
+       ``cfg_*``, ``bist_*`` inputs, ``scan_en``, ``scan_in``
+     - 5.5 ns
+     -
+     - 2.72 ns
+   * - ``s_tready``, ``wr_*`` outputs, ``stat_drops``, ``bist_fail``,
+       ``scan_out``
+     -
+     - 6.0 ns
+     - 2.22 ns
+   * - ``rst_n``
+     - 4.0 ns
+     -
+     - 4.22 ns
+   * - ``lane_id``
+     - 1.0 ns
+     -
+     - 7.22 ns
+
+The share left to the lane is the period less the budget and the 0.25 ns of
+setup uncertainty. In shift and capture mode the same budgets hold against
+the 20 ns period.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane is a 2:1 rectangle sized for 53% utilization of the placed design,
+macros included. The placed cell area is not known at the floorplan, so the
+flow estimates it from the synthesized netlist: every flop is counted at the
+area of its scan twin, and the sum grows by 17% for the clock tree and
+repair. With the netlist of this writing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - synthesized cells (macros aside)
+     - 213,552 um2, 12,332 cells, 2,279 flops
+   * - with the scan twins
+     - 246,706 um2
+   * - placed estimate (x 1.17)
+     - 288,646 um2
+   * - macros (two 256x16, one 256x32)
+     - 211,308 um2
+   * - width ``sqrt(2 (288,646 + 211,308) / 0.53)``
+     - 1373.8 um, snapped to the 0.48 um site
+   * - height
+     - 688.0 um, snapped to the 3.78 um row
+   * - core
+     - 3.84 um (eight sites) and 3.78 um (one row) inside the outline
+
+The width and height follow the netlist at every run, so these figures move
+with the RTL. Every figure is printed in the floorplan log.
+
+In the lane's own orientation the ports are on the north edge, which faces the
+spine at the top. The even block store is placed in the south-west corner of
+the core, mirrored (MX) so that its pins face up. The odd store stands 60 um
+above it, unmirrored with its pins down, so the two face each other across a
+row of registers for their read data and addresses. The context macro lies
+along the south edge 40 um east of the stores, mirrored with its pins up. No
+macro is turned, so their vertical Metal4 supply bars cross the Metal5 straps.
+Rows are cut 10 um around every macro.
+
+Pins are on Metal4 along the north edge, in groups that keep their prefix
+together. The groups take these shares of the edge from west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - ports
+     - share of the north edge
+   * - ``s_*``
+     - 0.02 to 0.16
+   * - ``cfg_*``
+     - 0.17 to 0.25
+   * - ``stat_drops``
+     - 0.26 to 0.31
+   * - ``bist_*``
+     - 0.32 to 0.39
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 0.40 to 0.44
+   * - ``clk``, ``rst_n``, ``lane_id``
+     - 0.46 to 0.50
+   * - ``rel_*``
+     - 0.52 to 0.55
+   * - ``wr_*``
+     - 0.58 to 0.98
+
+Top
+~~~
+
+The top places the lanes 2x2 around a horizontal spine. The north lanes
+(``u_lane0`` west, ``u_lane1`` east) are mirrored (MX), so that their ports
+face the spine like those of the south lanes (``u_lane2``, ``u_lane3``). The
+lanes of a row are 30 um apart, and 10 um from the core edge.
+
+The spine holds the eight banks upright, turned so that their Metal4 supply
+bars run east and west, with a 40 um corridor between the bank ends and the
+lane edges. The banks form four facing pairs (0 and 1, 2 and 3, 4 and 5, 6
+and 7 from west to east): the west bank of a pair is turned R90 and the east
+one R270, so their pins face the 60 um logic column between them. The five
+gaps between and beside the pairs are equal, and hold the input stage at the
+west end, the scheduler and output at the east end and the ring, BIST and
+clock logic at the centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - spine height: bank length and two corridors, 685.49 + 2 x 40
+     - 765.5 um
+   * - core width: two lanes, the channel and the clearances, 2 x 1373.8 + 30 + 2 x 10
+     - 2797.4 um, snapped to the 0.48 um site
+   * - core height: two lanes, the spine and the clearances, 2 x 688.0 + 765.5 + 20
+     - 2162.2 um, snapped to the 3.78 um row
+   * - supply ring between core and die edge
+     - 32 um on every side, so the die is 2861.8 x 2222.6 um
+
+Samples enter on the west edge and packets leave on the east edge, both
+within the spine. ``core_clk`` and ``core_rst_n`` sit on the spine's centre
+line. Ring and test pins are on the south edge at the mouth of the channel
+between the south lanes, ring pins to its west and test pins to its east,
+since no top-level wire can cross a lane.
+
+Scan
+~~~~
+
+Flops are swapped for their scan twins right after the floorplan, with SCE
+on ``scan_en``. The same step moves the test enable of every clock gate that
+synthesis inferred to ``scan_en``, because synthesis leaves it tied low. After
+a first global placement the flops are stitched by location: they are taken
+row by row in a serpentine and cut into equal runs, four chains in each lane
+and four at the top (``scan_in[19:16]``). The chains of a group differ by one
+flop at most. At the top no chain ends on the first stage of a synchronizer.
+The chain order is written beside each placement (``scan_chains.txt``).
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5, and the supply uses TopMetal1 and TopMetal2.
+
+In the lane, Metal1 rails (0.44 um) under every row join TopMetal1 straps
+directly. The straps are 4 um wide, one VDD and one VSS every 60 um, 30 um
+apart, and they are the lane's supply pins. Over each macro, 2 um Metal5
+straps every 20 um cross the macro's vertical Metal4 bars (``VDD!``,
+``VDDARRAY!``, ``VSS!``) and join the TopMetal1 straps above.
+
+At the top, a ring of 10 um TopMetal2 (north and south) and TopMetal1 (west
+and east) lines, 5 um apart and 5 um outside the core, surrounds the core.
+TopMetal2 straps 10 um wide run east and west over the whole die, one VDD and
+one VSS every 60 um with 20 um between them. The kit asks 5 um between
+TopMetal2 lines wider than 5 um that run side by side for over 50 um, and the
+closest such pair is the ring's, at exactly 5 um. TopMetal1 straps, 4 um wide
+in pairs 6 um apart every 60 um, run wherever no lane is: in the spine, in the
+margins and in the two lane channels, where the first pair is placed on
+purpose. The banks' turned Metal4 bars join the TopMetal1 straps above them,
+at least three pairs over each bank. The lanes' TopMetal1 pins join the
+TopMetal2 straps that cross them, through a macro grid with connections only.
+
+Supply enters at six TopMetal2 taps per rail, three on the north side of the
+ring and three on the south side, each at the middle of a third of the core
+width. They are the ``power.sources`` of the static drop analysis.
+
+The vertical path from the taps to the spine runs through the lanes' own
+TopMetal1 straps if sign-off treats them as conductors, about 24 pairs a
+lane. If it treats them as sinks only, the path is the ring's vertical sides
+and the channel pairs alone, some 1 ohm a rail over 1.1 mm, which would miss
+the top's 1.2% budget. The first drop analysis of the top decides which case
+holds, and the top's own vertical straps are sized for it then.

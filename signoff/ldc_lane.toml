@@ -1,0 +1,59 @@
+include = "signoff/ldc_lane.limits.toml"
+design = "designs/ldc_lane.json"
+
+[files]
+synth = "build/ldc_lane/synth/ldc_lane.v"
+def = "build/ldc_lane/6_final.def"
+gds = "build/ldc_lane/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# The bench runs the lane where it stands in the top, among the banks.
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ldc_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldc_lane_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ldc_lane_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/ldc_lane_bist.sdc"]
+
+# The lane's own port budgets (plan, Port budgets).
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "lane_id*"
+input_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement"
