@@ -127,10 +127,20 @@ sim:
 	    || { tail -20 $(BUILD)/sim/$(TEST).log; exit 1; }
 	tail -1 $(BUILD)/sim/$(TEST).log
 
+# REFERENCE MODEL
+# The model's own hand-computed cases, the corner-turn schedule at both values of N,
+# and the committed test cases against a fresh generation.
+.PHONY: model-check
+model-check:
+	$(PYTHON) model/selftest.py
+	$(PYTHON) model/corner_turn.py
+	$(PYTHON) model/gen_cases.py --check
+
 # CI
-# The quick sign-off checks of both levels, the lane through placement with its
-# equivalence check, the early sign-off of both levels and the floorplan check.
-ci: signoff-quick ldc_lane.place ldc_lane.equiv early check-floorplan
+# The model checks, the quick sign-off checks of both levels, the lane through
+# placement with its equivalence check, the early sign-off of both levels and the
+# floorplan check.
+ci: model-check signoff-quick ldc_lane.place ldc_lane.equiv early check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD)/ldc_lane $(BUILD)/ldc_top
