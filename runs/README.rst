@@ -1,0 +1,49 @@
+Runs
+====
+
+Every run that decided something has a record beside this file. The table
+gives the figures of each layout run at the stage it reached. Slacks are at
+the slow corner (1.08 V, 125 C) in func mode with ideal clocks unless the
+record says otherwise; hold is before hold repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 9 9 9 10 7 18
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - `first_placement`_ (55e7f8f)
+     - ldc_lane
+     - placement
+     - +0.37
+     - 0
+     - -0.23
+     - not routed
+     - not run
+     - 261,905
+   * - `first_placement`_ (55e7f8f)
+     - ldc_top
+     - placement
+     - -0.28
+     - -1.13
+     - -0.55
+     - not routed
+     - not run
+     - 493,279
+
+Records:
+
+* `first_synthesis`_: cell counts per level and the choice of N.
+* `first_placement`_: both levels placed at 8.47 ns.
+* `bench_integration`_: the first runs of the testbench on the whole RTL.
+
+.. _first_synthesis: first_synthesis.rst
+.. _first_placement: first_placement.rst
+.. _bench_integration: bench_integration.rst
