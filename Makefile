@@ -116,6 +116,14 @@ picture: ldc_lane.place
 	    MACRO_LEFS="$(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" \
 	    $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/ldc_lane/picture.log 2>&1
 
+# The README's picture of the placed top, committed as doc/images/ldc_top_place.png.
+.PHONY: picture-top
+picture-top: ldc_top.place
+	mkdir -p doc/images
+	DEF=$(BUILD)/ldc_top/4_place.def IMAGE=$(CURDIR)/doc/images/ldc_top_place.png IMAGE_WIDTH=720 \
+	    MACRO_LEFS="$(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(REAL_BUILD)/ldc_lane/ldc_lane.lef" \
+	    $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/ldc_top/picture.log 2>&1
+
 # SIMULATION
 # One run of the testbench in the team's simulator, in four states, as make sim TEST=NAME.
 TEST ?= workload
