@@ -56,3 +56,7 @@ prove = cd $(1) && $(EQUIV) --config job.yaml
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# $(call reset_xcheck,FILE_LIST,PLUSARGS) runs the four-state reset check. The simulator starts
+# every register and memory word unknown by default, which the check relies on.
+reset_xcheck = $(SIM) sim -f $(1) --top xcheck_tb --seed 1 --threads $(TOOL_THREADS) $(2)
