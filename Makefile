@@ -135,6 +135,18 @@ sim:
 	    || { tail -20 $(BUILD)/sim/$(TEST).log; exit 1; }
 	tail -1 $(BUILD)/sim/$(TEST).log
 
+# RESET X CHECK
+# Four-state simulation from an unknown start: no control output of the top is unknown
+# once the resets have acted.
+XCHECK_ARGS ?=
+.PHONY: xcheck
+xcheck:
+	mkdir -p $(BUILD)/xcheck
+	printf '%s\n' -f tb/kit_models.f $(RTL_ldc_top) tests/reset_xcheck/xcheck_tb.sv > $(BUILD)/xcheck/files.f
+	$(call reset_xcheck,$(BUILD)/xcheck/files.f,$(XCHECK_ARGS)) > $(BUILD)/xcheck/xcheck.log 2>&1 \
+	    || { tail -20 $(BUILD)/xcheck/xcheck.log; exit 1; }
+	tail -1 $(BUILD)/xcheck/xcheck.log
+
 # REFERENCE MODEL
 # The model's own hand-computed cases, the corner-turn schedule at both values of N,
 # and the committed test cases against a fresh generation.
@@ -145,10 +157,10 @@ model-check:
 	$(PYTHON) model/gen_cases.py --check
 
 # CI
-# The model checks, the quick sign-off checks of both levels, the lane through
+# The model checks, the reset X check, the quick sign-off checks of both levels, the lane through
 # placement with its equivalence check, the early sign-off of both levels and the
 # floorplan check.
-ci: model-check signoff-quick ldc_lane.place ldc_lane.equiv early check-floorplan
+ci: model-check xcheck signoff-quick ldc_lane.place ldc_lane.equiv early check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD)/ldc_lane $(BUILD)/ldc_top

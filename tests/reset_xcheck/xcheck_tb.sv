@@ -1,0 +1,304 @@
+// Four-state reset check that every control output of ldc_top is known after reset.
+module xcheck_tb;
+
+  // TIMING
+  localparam real CORE_PERIOD_NS = 8.47;
+  localparam real RING_PERIOD_NS = 40.0;
+  localparam real RING_START_NS = 13.7;       // odd offset against core_clk
+  localparam real RESET_START_NS = 0.5;
+  localparam real CORE_RESET_NS = 161.0;      // 19 core_clk cycles, just over 160 ns
+  localparam real RING_RESET_NS = 160.0;
+  localparam real RING_DRIVE_NS = 3.0;
+
+  // LIMITS
+  localparam int ARM_EDGES = 3;
+  localparam int READY_LIMIT = 80;            // ring_clk cycles from core reset release
+  localparam int RUN_CYCLES = 1500;           // core_clk cycles after each release
+  localparam int READ_SPACING = 5;
+  localparam int MESSAGE_LIMIT = 20;
+
+  // DESIGN PORTS
+  logic        core_clk = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic [63:0] s_axis_tdata = '0;
+  logic [27:0] s_axis_tuser = '0;
+  logic [3:0]  s_axis_tvalid = '0;
+  logic [3:0]  s_axis_tready;
+  logic [31:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready = 1'b1;
+  logic        m_axis_tlast;
+  logic        ring_clk = 1'b0;
+  logic        ring_rst_n = 1'b1;
+  logic        ring_in_valid = 1'b0;
+  logic        ring_in_write = 1'b0;
+  logic [5:0]  ring_in_addr = '0;
+  logic [15:0] ring_in_data = '0;
+  logic        ring_out_valid;
+  logic        ring_out_write;
+  logic        ring_out_ack;
+  logic [5:0]  ring_out_addr;
+  logic [15:0] ring_out_data;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        scan_clk_top = 1'b0;
+  logic        scan_clk_lane0 = 1'b0;
+  logic        scan_clk_lane1 = 1'b0;
+  logic        scan_clk_lane2 = 1'b0;
+  logic        scan_clk_lane3 = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+  logic        bist_en = 1'b0;
+  logic        bist_done;
+  logic        bist_fail;
+
+  ldc_top dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tlast   (m_axis_tlast),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_write  (ring_in_write),
+    .ring_in_addr   (ring_in_addr),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_write (ring_out_write),
+    .ring_out_ack   (ring_out_ack),
+    .ring_out_addr  (ring_out_addr),
+    .ring_out_data  (ring_out_data),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_clk_top   (scan_clk_top),
+    .scan_clk_lane0 (scan_clk_lane0),
+    .scan_clk_lane1 (scan_clk_lane1),
+    .scan_clk_lane2 (scan_clk_lane2),
+    .scan_clk_lane3 (scan_clk_lane3),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .bist_en        (bist_en),
+    .bist_done      (bist_done),
+    .bist_fail      (bist_fail)
+  );
+
+  // RUN STATE
+  string  fault;
+  bit     armed;
+  bit     ready_must_hold;
+  string  phase = "power-on";
+  int     errors;
+  int     findings[string];               // by output or check
+  string  first_error;
+  longint core_checks;
+  longint ring_checks;
+  longint ring_responses;
+
+  // CLOCKS
+  initial forever #(CORE_PERIOD_NS / 2.0 * 1ns) core_clk = ~core_clk;
+
+  initial begin
+    #(RING_START_NS * 1ns);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD_NS / 2.0 * 1ns);
+      ring_clk = 1'b0;
+      #(RING_PERIOD_NS / 2.0 * 1ns);
+    end
+  end
+
+  // FINDINGS
+  function automatic void report(string kind, string message);
+    string line;
+    line = $sformatf("%0.1f ns, %s, %s", $realtime / 1ns, phase, message);
+    if (errors == 0) begin
+      first_error = line;
+    end
+    if (errors < MESSAGE_LIMIT) begin
+      $display("XCHECK ERROR %s", line);
+    end
+    errors++;
+    if (findings.exists(kind)) begin
+      findings[kind]++;
+    end else begin
+      findings[kind] = 1;
+    end
+  endfunction
+
+  `define EXPECT_KNOWN(signal) \
+    if ($isunknown(signal)) report(`"signal`", $sformatf("%s is %b at a %s edge", `"signal`", signal, edge_name));
+
+  // OUTPUT CHECKS
+  function automatic void check_outputs(string edge_name);
+    `EXPECT_KNOWN(s_axis_tready)
+    `EXPECT_KNOWN(m_axis_tvalid)
+    `EXPECT_KNOWN(m_axis_tlast)
+    `EXPECT_KNOWN(ring_out_valid)
+    `EXPECT_KNOWN(ring_out_ack)
+    `EXPECT_KNOWN(bist_done)
+    `EXPECT_KNOWN(bist_fail)
+    `EXPECT_KNOWN(scan_out)
+    if (scan_out !== '0) begin
+      report("scan_out", $sformatf("scan_out is %h, not tied low", scan_out));
+    end
+
+    if (m_axis_tvalid === 1'b1) begin
+      `EXPECT_KNOWN(m_axis_tdata)
+    end
+    if (ring_out_valid === 1'b1) begin
+      `EXPECT_KNOWN(ring_out_write)
+      `EXPECT_KNOWN(ring_out_addr)
+      `EXPECT_KNOWN(ring_out_data)
+    end
+
+    if (ready_must_hold && s_axis_tready !== 4'hf) begin
+      report("s_axis_tready held", $sformatf("s_axis_tready is %b during a ring reset alone", s_axis_tready));
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (armed) begin
+      check_outputs("core_clk");
+      core_checks++;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (armed) begin
+      check_outputs("ring_clk");
+      ring_checks++;
+      if (ring_out_valid === 1'b1) begin
+        ring_responses++;
+      end
+    end
+  end
+
+  // FOUR-STATE START
+  // A run that starts from known values would pass every check without testing anything,
+  // so the registered outputs must still be unknown just before the reset falls.
+  initial begin
+    #(RESET_START_NS / 2.0 * 1ns);
+    if (!$isunknown(s_axis_tready) || !$isunknown(m_axis_tvalid) || !$isunknown(ring_out_ack)
+        || !$isunknown(bist_done)) begin
+      report("four-state start", $sformatf("outputs known before reset (s_axis_tready %b, m_axis_tvalid %b, ring_out_ack %b, bist_done %b)",
+                                           s_axis_tready, m_axis_tvalid, ring_out_ack, bist_done));
+    end
+  end
+
+  // RING READS
+  // Reads of every address, owned or not, raise ring_out_valid, so that the response
+  // fields are checked too. The data path gets no traffic, and m_axis_tvalid stays low.
+  initial begin
+    wait (armed);
+    forever begin
+      for (int address = 0; address < 64; address++) begin
+        @(posedge ring_clk);
+        #(RING_DRIVE_NS * 1ns);
+        ring_in_valid = 1'b1;
+        ring_in_write = 1'b0;
+        ring_in_addr = 6'(address);
+        ring_in_data = 16'hc35a;
+        @(posedge ring_clk);
+        #(RING_DRIVE_NS * 1ns);
+        ring_in_valid = 1'b0;
+        repeat (READ_SPACING - 2) @(posedge ring_clk);
+      end
+    end
+  end
+
+  // RESETS
+  task automatic pulse_resets(input bit core, input bit ring);
+    fork
+      if (core) begin
+        core_rst_n = 1'b0;
+        #(CORE_RESET_NS * 1ns);
+        core_rst_n = 1'b1;
+      end
+      // +fault=ring_reset never asserts ring_rst_n, for the run that must fail.
+      if (ring && fault != "ring_reset") begin
+        ring_rst_n = 1'b0;
+        #(RING_RESET_NS * 1ns);
+        ring_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic wait_ready();
+    int cycles;
+    cycles = 0;
+    while (s_axis_tready !== 4'hf && cycles < READY_LIMIT) begin
+      @(posedge ring_clk);
+      cycles++;
+    end
+    if (s_axis_tready === 4'hf) begin
+      $display("XCHECK %s: s_axis_tready high %0d ring_clk edges after release", phase, cycles);
+    end else begin
+      report({phase, " ready"}, $sformatf("s_axis_tready is %b %0d ring_clk edges after release", s_axis_tready, cycles));
+    end
+  endtask
+
+  // SEQUENCE
+  initial begin
+    if ($value$plusargs("fault=%s", fault)) begin
+      $display("XCHECK fault %s", fault);
+    end
+
+    // Power-on reset from an all-X start
+    #(RESET_START_NS * 1ns);
+    pulse_resets(1'b1, 1'b1);
+
+    // The reset synchronizers need two edges after release, and the ring's command
+    // stages have no reset. The idle ring_in_valid has flushed them by the time the
+    // third ring_clk edge after release arrives.
+    fork
+      begin
+        repeat (ARM_EDGES) @(posedge ring_clk);
+        armed = 1'b1;
+      end
+      wait_ready();
+    join
+    repeat (RUN_CYCLES) @(posedge core_clk);
+
+    // Core reset alone, data path at rest
+    phase = "core reset";
+    @(posedge core_clk);
+    #1ns;
+    pulse_resets(1'b1, 1'b0);
+    wait_ready();
+    repeat (RUN_CYCLES) @(posedge core_clk);
+
+    // Ring reset alone, the core runs on
+    phase = "ring reset";
+    @(posedge ring_clk);
+    #(RING_DRIVE_NS * 1ns);
+    ready_must_hold = 1'b1;
+    pulse_resets(1'b0, 1'b1);
+    repeat (RUN_CYCLES) @(posedge core_clk);
+    ready_must_hold = 1'b0;
+
+    $display("XCHECK checked %0d core_clk and %0d ring_clk edges, %0d ring responses",
+             core_checks, ring_checks, ring_responses);
+    if (ring_responses == 0) begin
+      report("ring responses", "no ring response was seen");
+    end
+    if (errors == 0) begin
+      $display("XCHECK PASS");
+    end else begin
+      foreach (findings[kind]) begin
+        $display("XCHECK %s: %0d findings", kind, findings[kind]);
+      end
+      $error("%0d findings", errors);
+      $display("XCHECK FAIL %0d findings, first at %s", errors, first_error);
+    end
+    $finish;
+  end
+
+  `undef EXPECT_KNOWN
+
+endmodule
