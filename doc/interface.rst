@@ -408,7 +408,9 @@ set only after a complete load:
 
 * After a core reset, the core reloads every configuration register from
   the ring if the ring is valid. ``s_axis_tready`` stays low until the
-  load is complete and the lanes have been sent their configuration.
+  load is complete and the lanes have been sent their configuration, at
+  most 80 ``ring_clk`` cycles after ``core_rst_n`` rises (twelve registers
+  at about six crossing cycles each, and the lanes' writes).
 * After a ring reset, the ring reloads every configuration register from
   the core if the core is valid, and takes no command until then.
 * If neither side is valid (both reset, or one reset during the other's
