@@ -124,7 +124,15 @@ module config_core (
         4'd1:    tb_rate <= item_data[8:0];
         4'd2:    tb_depth <= item_data[7:0];
         4'd3:    hw_mark <= item_data[5:0];
-        default: chan_en[16*item_chan +: 16] <= item_data;
+        // Use constant part-selects. A variable offset becomes a shift by a
+        // negative amount in the netlist, which the simulator evaluates wrongly.
+        default: begin
+          for (int c = 0; c < 8; c++) begin
+            if (item_chan == 3'(c)) begin
+              chan_en[16*c +: 16] <= item_data;
+            end
+          end
+        end
       endcase
     end
   end
