@@ -44,11 +44,40 @@ lines (1,476 of 1,482) and 99.4% of branches (684 of 688). Not reached: the
 BIST compare finding a fault, the test-mode arm of the reset bypass, and one
 branch of the option selection.
 
-**Mutants.** Sign-off first runs the testbench on the RTL as Yosys reads it,
-and every run failed there (the workload run stalls with 569 packets
-outstanding), while the same RTL passes in Verilator with the same cell
-models. The mutant check could therefore not start; the cause is being
-localized.
+**Mutants.** Sign-off first runs the testbench on the RTL as synthesis
+reads it, and every run failed there (the workload run stalled with 569
+packets outstanding), while the same RTL passed in Verilator with the same
+cell models. Swapping one synthesized module at a time into an otherwise
+RTL build put the fault in ``config_core``: its channel-enable copy was
+written with a variable-offset part-select, which the synthesized netlist
+turns into a part-select with a negative start, and the simulator gets that
+read wrong (16-bit example: ``data[$signed(-8) +: 32]`` gives
+``00000012`` where the language keeps the in-range bits). Every enable but
+the first loaded as zero, so the lanes dropped their channels. Constant
+part-selects in a loop (37a0cb5) give the same function, and the mutant
+check then ran (commit 37a0cb5 with the top's clock gates half added in the
+working tree):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - draw
+     - caught
+     - bar
+   * - all modules
+     - 26 of 30
+     - 26
+   * - control logic
+     - 17 of 20
+     - 14
+
+The survivors are the frame's enable copy overwritten on every write
+(lane 3), the front's busy stuck at 1 (power only), the context
+write-back's busy stuck at 0 (lane 2), the reset bypass under
+``test_mode``, an invalid term accumulated by the option selection
+(lane 0), a configuration send flag of ``config_core``, and the
+end-of-segment flag of lane 1's option selection. Each gets a better test.
 
 Also seen: from a random start state two assertions fire in the first
 cycles (``sram_2p_ctrl`` on ``$past`` values from before reset, and the
