@@ -2,6 +2,7 @@
 module bist_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start_pin,
   input  logic        start_cmd,
   input  logic        sched_idle,
@@ -65,6 +66,7 @@ module bist_sequencer (
   logic       write_value;
   logic       op_write;
   logic       last_op;
+  logic       sequencer_clk;
 
   // START
   // The pin edge counts only after the synchronizer has shown a low, so a pin that is
@@ -76,7 +78,7 @@ module bist_sequencer (
     .q     (start_level)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_level_q <= 1'b0;
       start_warm    <= '0;
@@ -90,6 +92,16 @@ module bist_sequencer (
 
   assign start = start_cmd | (start_armed & start_level & ~start_level_q);
 
+  // CLOCK GATE
+  // The warm-up term also gives the output registers their first edge after reset.
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      ((state != IDLE) | start_cmd | (start_level ^ start_level_q) | ~start_warm[1]
+                  | (~start_armed & ~start_level)),
+    .test_enable (scan_en),
+    .gated_clk   (sequencer_clk)
+  );
+
   // MARCH C- ELEMENTS
   // up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
   assign element_reads  = element != 3'd0;
@@ -101,7 +113,7 @@ module bist_sequencer (
   assign last_op        = pass && element == 3'd5 && step == 9'd511;
 
   // CONTROL
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= IDLE;
       wait_count <= '0;
@@ -197,7 +209,7 @@ module bist_sequencer (
   end
 
   // OUTPUT REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_stall_bist <= 1'b0;
       sched_stop    <= 1'b0;
@@ -226,7 +238,7 @@ module bist_sequencer (
   end
 
   // STATUS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       done    <= 1'b0;

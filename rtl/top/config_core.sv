@@ -5,6 +5,7 @@ module config_core (
   input  logic        rst_n,               // also disables the assertions
   /* verilator lint_on SYNCASYNCNET */
   input  logic        dp_rst_n,            // data-path reset, synchronous to clk
+  input  logic        scan_en,
   input  logic        from_ring_valid,
   input  logic [22:0] from_ring_data,
   output logic        to_ring_valid,
@@ -68,12 +69,23 @@ module config_core (
   logic                 lanes_ready;
   logic                 full_pending;
   logic                 stall;
+  logic                 config_clk;
 
   sync_2ff u_ring_valid_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (ring_valid),
     .q     (ring_valid_sync)
+  );
+
+  // CLOCK GATE
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (from_ring_valid | start_cmd | send_item | !lanes_ready | (dirty != '0)
+                  | full_pending | stall | cfg_valid),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
   );
 
   // ITEMS FROM THE RING
@@ -93,7 +105,7 @@ module config_core (
   assign item_write  = from_ring_valid && !item_reload && core_valid;
   assign copy_write  = item_accept || (item_write && item_index <= LAST_INDEX);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       core_valid  <= 1'b0;
       stream_open <= 1'b0;
@@ -111,7 +123,7 @@ module config_core (
 
   // CONFIGURATION COPIES
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_interval <= 6'd0;
       tb_rate      <= 9'd256;
@@ -137,7 +149,7 @@ module config_core (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_cmd <= 1'b0;
     end else begin
@@ -170,7 +182,7 @@ module config_core (
   assign to_ring_data  = send_item ? {1'b1, 74'h0, send_index == 4'd0, send_index == LAST_INDEX, send_index, send_data}
                                    : {1'b0, status_word};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       send_open <= 1'b0;
       send_next <= 4'd0;
@@ -208,7 +220,7 @@ module config_core (
 
   // A lane loses its configuration with every data-path reset, so all nine
   // registers are sent again once the lanes are out of it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       dirty        <= '1;
       full_pending <= 1'b1;
@@ -223,7 +235,7 @@ module config_core (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_valid <= 1'b0;
       cfg_addr  <= 4'd0;
@@ -244,7 +256,7 @@ module config_core (
 
   // INPUT STALL
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       stall <= 1'b1;
     end else begin

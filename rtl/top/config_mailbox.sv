@@ -4,6 +4,7 @@ module config_mailbox #(
 ) (
   input  logic             send_clk,
   input  logic             send_rst_n,
+  input  logic             scan_en,
   input  logic             send_valid,
   output logic             send_ready,
   input  logic [WIDTH-1:0] send_data,
@@ -19,6 +20,7 @@ module config_mailbox #(
   logic             acknowledge_sync;
   logic [1:0]       settle;
   logic [WIDTH-1:0] hold_data;
+  logic             hold_clk;
 
   // SENDER
 
@@ -47,8 +49,15 @@ module config_mailbox #(
     end
   end
 
+  clock_gate u_hold_gate (
+    .clk         (send_clk),
+    .enable      (send_valid & send_ready),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
   // Held without reset, so a sender reset cannot change the word under the receiver.
-  always_ff @(posedge send_clk) begin
+  always_ff @(posedge hold_clk) begin
     if (send_valid && send_ready) begin
       hold_data <= send_data;
     end

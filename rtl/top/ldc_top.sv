@@ -145,6 +145,7 @@ module ldc_top #(
   register_ring u_ring (
     .clk             (top_ring_clk),
     .rst_n           (ring_rst_sync_n),
+    .scan_en         (scan_en),
     .ring_in_valid   (ring_in_valid),
     .ring_in_write   (ring_in_write),
     .ring_in_addr    (ring_in_addr),
@@ -168,6 +169,7 @@ module ldc_top #(
   ) u_command_crossing (
     .send_clk   (top_ring_clk),
     .send_rst_n (ring_rst_sync_n),
+    .scan_en    (scan_en),
     .send_valid (to_core_valid),
     .send_ready (to_core_ready),
     .send_data  (to_core_data),
@@ -182,6 +184,7 @@ module ldc_top #(
   ) u_status_crossing (
     .send_clk   (top_clk),
     .send_rst_n (core_rst_sync_n),
+    .scan_en    (scan_en),
     .send_valid (to_ring_valid),
     .send_ready (to_ring_ready),
     .send_data  (to_ring_data),
@@ -195,6 +198,7 @@ module ldc_top #(
     .clk             (top_clk),
     .rst_n           (core_rst_sync_n),
     .dp_rst_n        (dp_rst_sync_n),
+    .scan_en         (scan_en),
     .from_ring_valid (from_ring_valid),
     .from_ring_data  (from_ring_data),
     .to_ring_valid   (to_ring_valid),
@@ -228,6 +232,7 @@ module ldc_top #(
   bist_sequencer u_bist (
     .clk           (top_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .start_pin     (bist_en),
     .start_cmd     (start_cmd),
     .sched_idle    (sched_idle),

@@ -60,14 +60,30 @@ module packet_store (
   logic         out_ready;
   logic [32:0]  out_data;
   logic [7:0]   at_mark;
+  logic [3:0]   input_enable;
+  logic [3:0]   input_clk;
+  logic         output_enable;
+  logic         output_clk;
 
   // INPUT SLICES
   assign input_stall = in_stall | hw_stall;
 
+  // The last term lets the ready follow a change of the stall.
+  assign input_enable = s_axis_tvalid | lane_s_tvalid | (s_axis_tready ^ ~{4{input_stall}});
+
+  for (genvar i = 0; i < 4; i++) begin : g_input_gate
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (input_enable[i]),
+      .test_enable (scan_en),
+      .gated_clk   (input_clk[i])
+    );
+  end
+
   axis_slice #(
     .WIDTH (23)
   ) u_input0 (
-    .clk       (clk),
+    .clk       (input_clk[0]),
     .rst_n     (rst_n),
     .stall     (input_stall),
     .in_valid  (s_axis_tvalid[0]),
@@ -81,7 +97,7 @@ module packet_store (
   axis_slice #(
     .WIDTH (23)
   ) u_input1 (
-    .clk       (clk),
+    .clk       (input_clk[1]),
     .rst_n     (rst_n),
     .stall     (input_stall),
     .in_valid  (s_axis_tvalid[1]),
@@ -95,7 +111,7 @@ module packet_store (
   axis_slice #(
     .WIDTH (23)
   ) u_input2 (
-    .clk       (clk),
+    .clk       (input_clk[2]),
     .rst_n     (rst_n),
     .stall     (input_stall),
     .in_valid  (s_axis_tvalid[2]),
@@ -109,7 +125,7 @@ module packet_store (
   axis_slice #(
     .WIDTH (23)
   ) u_input3 (
-    .clk       (clk),
+    .clk       (input_clk[3]),
     .rst_n     (rst_n),
     .stall     (input_stall),
     .in_valid  (s_axis_tvalid[3]),
@@ -128,6 +144,7 @@ module packet_store (
   write_crossbar u_crossbar (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .lane_wr_valid (lane_write_valid),
     .lane_wr_ready (lane_wr_ready),
     .lane_wr_bank  (lane_wr_bank),
@@ -380,6 +397,7 @@ module packet_store (
   scheduler u_scheduler (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .ready_now      (ready_now),
     .ready_after    (ready_after),
     .rd_en          (bank_rd_en),
@@ -399,10 +417,19 @@ module packet_store (
   );
 
   // OUTPUT SLICE
+  assign output_enable = out_valid | m_axis_tvalid | ~out_ready;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_enable),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
   axis_slice #(
     .WIDTH (33)
   ) u_output (
-    .clk       (clk),
+    .clk       (output_clk),
     .rst_n     (rst_n),
     .stall     (1'b0),
     .in_valid  (out_valid),

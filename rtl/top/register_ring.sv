@@ -2,6 +2,7 @@
 module register_ring (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ring_in_valid,
   input  logic        ring_in_write,
   input  logic [5:0]  ring_in_addr,
@@ -101,6 +102,16 @@ module register_ring (
   logic [15:0]  send_data;
   logic [3:0]   write_index;
   logic [15:0]  write_data;
+  logic         control_clk;
+
+  // CLOCK GATE
+  // The command stages stay on the ring clock, since they copy the ring inputs at every edge.
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (!settled | take_defaults | item_reload | send_item),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
 
   // SETTLING AFTER RESET
 
@@ -115,7 +126,7 @@ module register_ring (
   // it reads 0 for two edges after a ring reset whatever the core holds.
   assign settled = (settle_count == 2'd3);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_count <= 2'd0;
     end else if (!settled) begin
@@ -146,6 +157,7 @@ module register_ring (
   ) u_node0 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .regs_valid    (ring_valid),
     .write_free    (node0_free),
     .in_valid      (stage0_valid),
@@ -174,6 +186,7 @@ module register_ring (
   ) u_node1 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .regs_valid    (ring_valid),
     .write_free    (write_free),
     .in_valid      (stage1_valid),
@@ -202,6 +215,7 @@ module register_ring (
   ) u_node2 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .regs_valid    (ring_valid),
     .write_free    (1'b0),
     .in_valid      (stage2_valid),
@@ -274,7 +288,7 @@ module register_ring (
   // Neither side valid: the ring falls back to its reset values.
   assign take_defaults = !ring_valid && settled && !core_valid_sync;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_valid  <= 1'b0;
       stream_open <= 1'b0;
@@ -302,7 +316,7 @@ module register_ring (
 
   // A stream that the core did not finish is sent again from its first
   // register, since the flag is looked at again once the crossing is free.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       send_open <= 1'b0;
       send_next <= 4'd0;

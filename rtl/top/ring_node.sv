@@ -9,6 +9,7 @@ module ring_node #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      regs_valid,
   input  logic                      write_free,     // the crossing to the core can take a write
   input  logic                      in_valid,
@@ -33,6 +34,7 @@ module ring_node #(
   logic                 read_take;
   logic [15:0]          read_data;
   logic [COUNT-1:0][15:0] value;
+  logic                 value_clk;
 
   // DECODE
 
@@ -44,7 +46,14 @@ module ring_node #(
 
   // REGISTERS
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (load_defaults | (|update_en) | write_take),
+    .test_enable (scan_en),
+    .gated_clk   (value_clk)
+  );
+
+  always_ff @(posedge value_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < COUNT; i++) begin
         value[i] <= RESET_VALUE[16*i +: 16];

@@ -4,6 +4,7 @@ module scheduler #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [127:0] ready_now,      // bank b in [16b +: 16]
   input  logic [127:0] ready_after,
   output logic [7:0]   rd_en,
@@ -108,14 +109,42 @@ module scheduler #(
   logic [$clog2(BUFFER_DEPTH)-1:0]   head;
   logic [$clog2(BUFFER_DEPTH)-1:0]   tail;
   logic [$clog2(BUFFER_DEPTH+1)-1:0] fill_count;
+  logic        bucket_moving;
+  logic        active;
+  logic [1:0]  active_seen;
+  logic        sched_clk;
 
   assign current_bank  = current_channel[4:2] + {current_channel[1:0], 1'b0};
   assign next_bank     = next_channel[4:2] + {next_channel[1:0], 1'b0};
 
+  // CLOCK GATE
+  // With no slot full the candidates and the choice settle to constants within two edges, so
+  // the gate stays open for two edges after the last activity and after reset. The bucket term
+  // compares with the capacity, because the sum arrives too late for the gate.
+  assign bucket_moving = (tb_rate == 9'd0) ? (tokens > capacity) : (tokens != capacity);
+
+  assign active = (|ready_now) | (|ready_after) | next_valid | busy | read_valid | data_valid
+                | (fill_count != '0) | (|lane_rel_valid) | out_taken | bucket_moving;
+
+  always_ff @(posedge sched_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_seen <= '1;
+    end else begin
+      active_seen <= {active_seen[0], active};
+    end
+  end
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (active | (|active_seen)),
+    .test_enable (scan_en),
+    .gated_clk   (sched_clk)
+  );
+
   // POINTER DECODE
   // These registers follow current_channel and busy at the same edges. Decoding next_channel
   // ahead of the start keeps the wide fan-out of the pointer out of the candidate stage.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sched_clk or negedge rst_n) begin
     if (!rst_n) begin
       serving_bank  <= '0;
       serving_index <= '0;
@@ -149,7 +178,7 @@ module scheduler #(
     logic [6:0]  ranked_channel;
     logic [3:0]  low_above;         // rank r: LOWS[r] above the current channel's c[4:0]
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sched_clk or negedge rst_n) begin
       if (!rst_n) begin
         low_above <= '0;
       end else if (start) begin
@@ -177,7 +206,7 @@ module scheduler #(
     assign masked_channel = {masked_first[3:2], LOWS[5*masked_first[1:0] +: 5]};
     assign ranked_channel = {ranked_first[3:2], LOWS[5*ranked_first[1:0] +: 5]};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sched_clk or negedge rst_n) begin
       if (!rst_n) begin
         candidate[9*b +: 9] <= '0;
       end else if (masked_first[4]) begin
@@ -214,7 +243,7 @@ module scheduler #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sched_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_valid   <= 1'b0;
       next_channel <= '0;
@@ -231,7 +260,7 @@ module scheduler #(
   assign finish    = issue & last_word;
   assign start     = next_valid & ~sched_stop & (~busy | finish);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sched_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy            <= 1'b0;
       current_channel <= '1;
@@ -256,7 +285,7 @@ module scheduler #(
 
   // RELEASES
   for (genvar l = 0; l < 4; l++) begin : g_release
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sched_clk or negedge rst_n) begin
       if (!rst_n) begin
         lane_rel_valid[l]      <= 1'b0;
         lane_rel_chan[5*l +: 5] <= '0;
@@ -277,7 +306,7 @@ module scheduler #(
   assign kept       = (filled > {1'b0, capacity}) ? capacity : filled[15:0];
   assign kept_drawn = (drawn > {1'b0, capacity}) ? capacity : drawn[15:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sched_clk or negedge rst_n) begin
     if (!rst_n) begin
       tokens <= '0;
     end else if (issue) begin
@@ -288,7 +317,7 @@ module scheduler #(
   end
 
   // WORDS IN FLIGHT
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sched_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight <= '0;
     end else if (issue && !out_taken) begin
@@ -302,7 +331,7 @@ module scheduler #(
 
   // READ PIPELINE
   // The bank registers its read data at the SRAM pins; the mux follows and feeds the buffer.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sched_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_bank  <= '0;
@@ -335,7 +364,7 @@ module scheduler #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sched_clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer <= '0;
     end else if (data_valid) begin
@@ -347,7 +376,7 @@ module scheduler #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sched_clk or negedge rst_n) begin
     if (!rst_n) begin
       head       <= '0;
       tail       <= '0;

@@ -2,6 +2,7 @@
 module write_crossbar (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [3:0]   lane_wr_valid,
   output logic [3:0]   lane_wr_ready,
   input  logic [11:0]  lane_wr_bank,
@@ -26,13 +27,23 @@ module write_crossbar (
   logic [31:0]             request;       // bank b, lane l in bit 4b + l
   logic [31:0]             grant;
   logic [15:0]             last_grant;    // bank b in [2b +: 2]
+  logic [3:0]              write_clk;
+  logic                    grant_clk;
 
   // LANE WRITE SLICES
   for (genvar l = 0; l < 4; l++) begin : g_lane
+    // The ready term raises the ready after reset.
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (lane_wr_valid[l] | held_valid[l] | ~lane_wr_ready[l]),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk[l])
+    );
+
     axis_slice #(
       .WIDTH (WORD_WIDTH)
     ) u_write (
-      .clk       (clk),
+      .clk       (write_clk[l]),
       .rst_n     (rst_n),
       .stall     (1'b0),
       .in_valid  (lane_wr_valid[l]),
@@ -79,7 +90,14 @@ module write_crossbar (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_grant_gate (
+    .clk         (clk),
+    .enable      (|held_valid),
+    .test_enable (scan_en),
+    .gated_clk   (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_grant <= '1;
     end else begin
