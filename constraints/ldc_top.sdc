@@ -50,10 +50,10 @@ set_output_delay {*}$ring_ports -min 0.0 [get_ports {ring_out_valid ring_out_wri
 # The mode file sets scan_budget, the share of the period that the tester's side of
 # a chain takes.
 set top_scan [at_mean_arrival $scan_clock(top)]
-set_input_delay {*}$top_scan -max $scan_budget [get_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
-set_input_delay {*}$top_scan -min 0.0 [get_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
-set_output_delay {*}$top_scan -max $scan_budget [get_ports {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
-set_output_delay {*}$top_scan -min 0.0 [get_ports {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
+set_input_delay {*}$top_scan -max $scan_budget [get_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21]}]
+set_input_delay {*}$top_scan -min 0.0 [get_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21]}]
+set_output_delay {*}$top_scan -max $scan_budget [get_ports {scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21]}]
+set_output_delay {*}$top_scan -min 0.0 [get_ports {scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21]}]
 foreach lane {0 1 2 3} {
     set lane_scan [at_mean_arrival $scan_clock(lane$lane)]
     set chains [get_ports [lmap bit {0 1 2 3} { format {scan_in[%d]} [expr {4 * $lane + $bit}] }]]

@@ -143,9 +143,9 @@ Test and BIST (south edge)
    * - ``scan_clk_lane0`` .. ``scan_clk_lane3``
      - in
      - shift and capture clock of lane 0 to 3
-   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+   * - ``scan_in[21:0]``, ``scan_out[21:0]``
      - in, out
-     - bits ``4n`` to ``4n+3`` are lane *n*'s chains, bits 16 to 19 the
+     - bits ``4n`` to ``4n+3`` are lane *n*'s chains, bits 16 to 21 the
        top's; outputs are tied low in the RTL until insertion
    * - ``bist_en``
      - in

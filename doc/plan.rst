@@ -521,6 +521,75 @@ of one group only, so that the other groups hold their values while it
 captures. This keeps the pattern independent of tester skew between the
 five clock pins.
 
+Clock gating at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With every channel enabled and no samples arriving, at least 95% of the
+flops of the design (the four lanes and the top) must be behind a clock
+gate. Every lane flop is behind the lane's root gate.
+
+Synthesis infers no gate at the top, because the reset of every top
+register passes through the test-mode bypass of its reset synchronizer. We
+place the gates in the RTL instead, one at the root of each register group,
+with ``scan_en`` on the test enable. Each enable is taken from the group's
+own next-state logic, so it is high at every edge where a register of the
+group could change. A register that feeds its own enable can stay behind
+the gate when its next value equals its value whenever the enable is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - group
+     - clock
+     - gate open while
+   * - each input slice
+     - core
+     - a sample is offered or held, or the ready has to follow the stall
+   * - each lane write slice, output slice
+     - core
+     - a word is offered or held, or the ready is low
+   * - arbiter pointers
+     - core
+     - any lane write slice holds a word
+   * - each bank
+     - core
+     - a write, a read and two edges after it, BIST, or a change of the
+       high flag
+   * - scheduler
+     - core
+     - a slot is full, a packet is chosen, read or in flight, a release is
+       out or the bucket is filling, and for two edges after
+   * - configuration core
+     - core
+     - an item from the ring, a start pulse, a reload to the ring, lane
+       writes or the stall still to follow
+   * - BIST sequencer
+     - core
+     - a run, a start, a change at the pin, or the warm-up after reset
+   * - mailbox data
+     - sender's
+     - a word is taken
+   * - ring node registers
+     - ring
+     - an update from the core, a write, or the fall-back to reset values
+   * - ring reload control
+     - ring
+     - settling after reset, or a reload in either direction
+
+These flops stay on the free-running clocks:
+
+* the synchronizers and the reset synchronizers,
+* the handshake flops of both mailboxes,
+* the ring's command path, which copies the ring inputs at every edge,
+* the high-water stall flop and the ``bist_done`` and ``bist_fail``
+  registers.
+
+With the netlist of this writing they are 155 of the top's 3,472 flops, so
+98.8% of the design's 12,588 flops are behind a gate. In the idle part of
+the workload every top gate is closed but those of the status mailbox and
+of ring node 2, which take the status snapshot about once in 28 core cycles.
+
 Sizes and margins
 -----------------
 
@@ -615,7 +684,7 @@ leaves to us are set as follows:
      - 40%
      - 40%
      - ``scan_clk_laneN`` (``core_clk`` in func and bist)
-   * - ``scan_in[19:16]``, ``scan_out[19:16]``
+   * - ``scan_in[21:16]``, ``scan_out[21:16]``
      - 40%
      - 40%
      - ``scan_clk_top`` (``core_clk`` in func and bist)
@@ -779,8 +848,10 @@ on ``scan_en``. The same step moves the test enable of every clock gate that
 synthesis inferred to ``scan_en``, because synthesis leaves it tied low. After
 a first global placement the flops are stitched by location: they are taken
 row by row in a serpentine and cut into equal runs, four chains in each lane
-and four at the top (``scan_in[19:16]``). The chains of a group differ by one
-flop at most. At the top no chain ends on the first stage of a synchronizer.
+and six at the top (``scan_in[21:16]``). The chains of a group differ by one
+flop at most, and the chain counts keep every chain of the design within 5%
+of every other: 2,279 lane flops give chains of 569 and 570, and 3,472 top
+flops give chains of 578 and 579. At the top no chain ends on the first stage of a synchronizer.
 The chain order is written beside each placement (``scan_chains.txt``).
 
 Power grid

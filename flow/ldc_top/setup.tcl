@@ -47,7 +47,7 @@ set taps_per_edge 3
 
 
 # SCAN
-set scan_chains 4
+set scan_chains 6
 set scan_in_format {scan_in[%d]}
 set scan_out_format {scan_out[%d]}
 set scan_first_chain 16

@@ -1,6 +1,6 @@
 // LDC top level: four lanes, the packet store, BIST, the register ring and clocking.
 module ldc_top #(
-  parameter int TOP_CHAINS  = 4,
+  parameter int TOP_CHAINS  = 6,
   parameter int LANE_CHAINS = 4
 ) (
   // CLOCKS AND RESETS
