@@ -31,7 +31,7 @@ FLOW_COMMON := flow/common.tcl flow/scan.tcl
 
 .PHONY: all lane top ci clean-flow
 all: lane top
-lane: ldc_lane.place
+lane: ldc_lane.gds ldc_lane.views
 top: ldc_top.place
 
 # LEVELS
@@ -60,16 +60,70 @@ $(1).pdn: $$($(1)_DIR)/3_pdn.odb
 $(1).place: $$($(1)_DIR)/4_place.odb
 endef
 
-# The top reads the lane as a block: its abstract and timing view come from the lane's placement.
-LANE_VIEWS := $(BUILD)/ldc_lane/ldc_lane.lef $(foreach corner,slow typ fast,$(BUILD)/ldc_lane/ldc_lane_$(corner).lib)
+# The top reads the lane as a block: its abstract, netlist and timing views come from
+# the lane's routed layout.
+LANE_DIR := $(BUILD)/ldc_lane
+LANE_TIMING_VIEWS := $(foreach corner,slow typ fast,$(LANE_DIR)/ldc_lane_$(corner).lib)
+LANE_ABSTRACT := $(LANE_DIR)/ldc_lane.lef $(LANE_DIR)/ldc_lane.v $(LANE_DIR)/ldc_lane_scan.txt
+LANE_VIEWS := $(LANE_ABSTRACT) $(LANE_TIMING_VIEWS)
 $(eval $(call level_rules,ldc_lane,))
 $(eval $(call level_rules,ldc_top,$(LANE_VIEWS)))
 
-$(LANE_VIEWS) &: $(BUILD)/ldc_lane/4_place.odb flow/ldc_lane/views.tcl
+# LANE ROUTING
+# Clock tree, global route with antenna repair, detailed route and fill, each with its
+# own database.
+LANE_LAYOUT = LEVEL=ldc_lane BUILD_DIR=$(LANE_DIR) $(call layout,$(1),$(2))
+
+$(LANE_DIR)/5_cts.odb: $(LANE_DIR)/4_place.odb flow/ldc_lane/cts.tcl
+	$(call LANE_LAYOUT,flow/ldc_lane/cts.tcl,$(LANE_DIR)/5_cts.log)
+
+$(LANE_DIR)/5_1_grt.odb: $(LANE_DIR)/5_cts.odb flow/ldc_lane/grt.tcl
+	$(call LANE_LAYOUT,flow/ldc_lane/grt.tcl,$(LANE_DIR)/5_1_grt.log)
+
+$(LANE_DIR)/5_2_route.odb: $(LANE_DIR)/5_1_grt.odb flow/ldc_lane/route.tcl
+	$(call LANE_LAYOUT,flow/ldc_lane/route.tcl,$(LANE_DIR)/5_2_route.log)
+
+LANE_FINAL := $(foreach suffix,odb def v sdc spef,$(LANE_DIR)/6_final.$(suffix))
+$(LANE_FINAL) &: $(LANE_DIR)/5_2_route.odb flow/ldc_lane/final.tcl
+	$(call LANE_LAYOUT,flow/ldc_lane/final.tcl,$(LANE_DIR)/6_final.log)
+
+# GDS
+# KLayout merges the cells' and the SRAMs' layouts into the final DEF. Its technology
+# file names the LEFs relative to the DEF's folder, and the SRAMs' own GDS holds a few
+# empty cells.
+LANE_LEFS := $(TECH_LEF) $(CELL_LEF) $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+LANE_CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+KLAYOUT := env QT_QPA_PLATFORM=offscreen klayout
+
+$(LANE_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	mkdir -p $(@D)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --reference-dir $(REAL_BUILD)/ldc_lane --map-files $(PLATFORM_DIR)/sg13g2.map --lef-files $(LANE_LEFS)
+
+$(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.def $(LANE_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_2P_BITKIT_.*' $(KLAYOUT) -zz -rd design_name=ldc_lane \
+	    -rd in_def=$(REAL_BUILD)/ldc_lane/6_final.def -rd in_files="$(LANE_CELL_GDS)" \
+	    -rd seal_file= -rd layer_map= -rd tech_file=$(REAL_BUILD)/ldc_lane/klayout.lyt \
+	    -rd out_file=$(REAL_BUILD)/ldc_lane/6_final.gds -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(LANE_DIR)/6_gds.log 2>&1 || { tail -20 $(LANE_DIR)/6_gds.log; exit 1; }
+
+# VIEWS
+# Each corner's timing view is written in a session of its own.
+$(LANE_TIMING_VIEWS) &: $(LANE_FINAL) flow/ldc_lane/views.tcl
 	for corner in slow typ fast; do \
-	    CORNER=$$corner LEVEL=ldc_lane BUILD_DIR=$(BUILD)/ldc_lane \
-	        $(call layout,flow/ldc_lane/views.tcl,$(BUILD)/ldc_lane/views_$$corner.log); \
+	    CORNER=$$corner $(call LANE_LAYOUT,flow/ldc_lane/views.tcl,$(LANE_DIR)/views_$$corner.log); \
 	done
+
+$(LANE_ABSTRACT) &: $(LANE_FINAL) flow/ldc_lane/abstract.tcl
+	$(call LANE_LAYOUT,flow/ldc_lane/abstract.tcl,$(LANE_DIR)/abstract.log)
+
+.PHONY: ldc_lane.cts ldc_lane.grt ldc_lane.route ldc_lane.final ldc_lane.gds ldc_lane.views
+ldc_lane.cts: $(LANE_DIR)/5_cts.odb
+ldc_lane.grt: $(LANE_DIR)/5_1_grt.odb
+ldc_lane.route: $(LANE_DIR)/5_2_route.odb
+ldc_lane.final: $(LANE_FINAL)
+ldc_lane.gds: $(LANE_DIR)/6_final.gds
+ldc_lane.views: $(LANE_VIEWS)
 
 # EQUIVALENCE
 # The placed lane, scan included, against its RTL with scan_en held low.

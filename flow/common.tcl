@@ -54,6 +54,21 @@ proc load_stage {stage} {
     read_constraints
 }
 
+# Stages that repair hold load the slow and the fast corner together.
+proc load_stage_corners {stage corners} {
+    define_corners {*}$corners
+    foreach ::corner $corners {
+        lassign [dict get $::corner_names $::corner] cells macros
+        read_liberty -corner $::corner $::env(PLATFORM_DIR)/lib/$cells.lib
+        foreach name $::macro_names {
+            read_liberty -corner $::corner [macro_library $name $macros]
+        }
+    }
+    set ::corner [lindex $corners 0]
+    read_db [stage_file $stage odb]
+    read_constraints
+}
+
 # The DEF and the netlist go beside each database, because other tools read those.
 proc save_stage {stage} {
     write_db [stage_file $stage odb]
@@ -81,6 +96,7 @@ proc report_cells {report} {
             dict incr counts macros
             continue
         }
+        if {[$master getType] eq "CORE_SPACER"} continue
         dict incr counts cells
         set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
         if {[string match sg13g2_buf_* $name]} {

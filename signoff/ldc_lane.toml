@@ -6,6 +6,10 @@ synth = "build/ldc_lane/synth/ldc_lane.v"
 def = "build/ldc_lane/6_final.def"
 gds = "build/ldc_lane/6_final.gds"
 
+# The lane has over 10,000 cells, so its deck runs as at a release, without the extra rules.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 

@@ -54,6 +54,23 @@ set scan_avoid_end {}
 # PLACEMENT
 set placement_density 0.60
 
+# CLOCK TREE
+set clock_max_skew 0.20
+set clock_cluster_size 8            ;# Liberty's fanout limit binds the tree too
+set sram_clock_lead 0.95            ;# SRAM clock pins ahead of the mean register arrival
+set sram_clock_tolerance 0.10
+set sram_clock_root sg13g2_buf_16
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_delay sg13g2_dlygate4sd3_1
+set repair_corners {slow fast}
+set hold_margin 0.10
+
+
 # ROUTING
 set signal_layers Metal2-Metal5     ;# Metal1 is taken by the cells and rails
+# Capacity held back from the global router, most on the crowded lower layers.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 

@@ -5,10 +5,8 @@ source flow/ldc_lane/setup.tcl
 # several corners gives every view the slow clock-to-output.
 set corner $::env(CORNER)
 set timing_view 1
-load_stage 4_place
-estimate_parasitics -placement
+set ::clock_tree_built 1
+load_stage 6_final
+set_propagated_clock [all_clocks]
+read_spef [stage_file 6_final spef]
 write_timing_model -library_name ldc_lane_$corner $build_dir/ldc_lane_$corner.lib
-
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/ldc_lane.lef
-}

@@ -1,0 +1,148 @@
+source flow/common.tcl
+source flow/ldc_lane/setup.tcl
+load_stage_corners 4_place $repair_corners
+estimate_parasitics -placement
+run_hook cts_start
+
+# SRAM CLOCK PINS
+# The macros' clock pins leave the tree before it is built and are fed from the root
+# gate's output afterwards, so that they are clocked ahead of the registers for their
+# data hold.
+set block [ord::get_db_block]
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            dict lappend sram_pins $inst $iterm
+            $iterm disconnect
+        }
+    }
+}
+
+# TREE
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+
+# SRAM CLOCK BUFFERS
+# The root gate is a weak cell and the macros lie far from it, so a strong buffer beside
+# the gate drives the wire to one buffer at each macro.
+set root_gate [$block findInst u_root_gate.u_cell]
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_root] sram_clock_root]
+[$sram_root findITerm A] connect [[$root_gate findITerm GCLK] getNet]
+set root_net [odb::dbNet_create $block sram_clock_root_net]
+$root_net setSigType CLOCK
+[$sram_root findITerm X] connect $root_net
+$sram_root setLocation {*}[$root_gate getLocation]
+$sram_root setPlacementStatus PLACED
+set sram_buffers {}
+dict for {macro pins} $sram_pins {
+    set name [string map {.u_macro {}} [$macro getName]]_clock
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm X] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+
+    # Just outside the halo, on the macro's pin edge.
+    set box [[lindex $pins 0] getBBox]
+    set pins_up [expr {[$box yMin] > [[$macro getBBox] yMin] + 1000}]
+    $buffer setLocation [$box xMin] [expr {$pins_up ? [$box yMax] + 12000 : [$box yMin] - 12000}]
+    $buffer setPlacementStatus PLACED
+    dict set sram_buffers $buffer [$macro getName]/[[[lindex $pins 0] getMTerm] getName]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# PORT BUDGETS
+# The port delays count from the mean register arrival, which the tree has just set.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM CLOCK LEAD
+# Each SRAM's clock is delayed until it leads the mean register arrival by the planned
+# lead, at most a few cells deep.
+proc pin_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {[regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    error "cts: no clock arrival at $pin"
+}
+
+set mean [mean_clock_arrival clk slow]
+dict for {buffer pin} $sram_buffers {
+    for {set step 0} {$step < 4} {incr step} {
+        set lead [expr {$mean - [pin_arrival $pin slow]}]
+        puts [format "cts: %s leads the registers by %.3f ns" [$buffer getName] $lead]
+        if {$lead < $sram_clock_lead + $sram_clock_tolerance} break
+        set location [$buffer getLocation]
+        insert_buffer -buffer_cell $sram_clock_delay -net [[$buffer findITerm A] getNet] -load_pins [list [$buffer getName]/A] \
+            -location [list [expr {[lindex $location 0] / 1e3}] [expr {[lindex $location 1] / 1e3}]] \
+            -buffer_name [$buffer getName]_delay -net_name [$buffer getName]_delay_net
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+set report $build_dir/reports/5_cts_clock.rpt
+close [open $report w]
+foreach corner $repair_corners {
+    set mean [mean_clock_arrival clk $corner]
+    set handle [open $report a]
+    puts $handle [format "%s: mean register arrival %.3f ns" $corner $mean]
+    foreach buffer [dict keys $sram_buffers] {
+        set net [[$buffer findITerm X] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $buffer} continue
+            set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            puts $handle [format "  %s lead %.3f ns" $pin [expr {$mean - [pin_arrival $pin $corner]}]]
+        }
+    }
+    close $handle
+}
+report_clock_skew -digits 3 >> $report
+report_clock_latency -digits 3 >> $report
+
+# TIMING REPAIR
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# SCAN ENABLE
+proc scan_enable_tree {net} {
+    set loads 0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            incr loads
+            continue
+        }
+        incr buffers
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal]} {
+                lassign [scan_enable_tree [$pin getNet]] more deeper
+                incr loads $more
+                incr buffers $deeper
+            }
+        }
+    }
+    return [list $loads $buffers]
+}
+lassign [scan_enable_tree [[$block findBTerm scan_en] getNet]] loads buffers
+puts "cts: scan_en reaches $loads pins through $buffers buffers and inverters"
+
+run_hook cts_end
+save_stage 5_cts
+report_stage 5_cts
+

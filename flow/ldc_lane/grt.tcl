@@ -1,0 +1,37 @@
+source flow/common.tcl
+source flow/ldc_lane/setup.tcl
+set ::clock_tree_built 1
+load_stage_corners 5_cts $repair_corners
+run_hook grt_start
+
+# GLOBAL ROUTE
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# TIMING REPAIR
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# ANTENNAS
+global_route -start_incremental
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_placement
+global_route -end_incremental
+global_connect
+check_placement
+estimate_parasitics -global_routing
+
+run_hook grt_end
+save_stage 5_1_grt
+report_stage 5_1_grt
