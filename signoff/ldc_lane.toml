@@ -61,3 +61,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[6]", "cfg_data[7]", "cfg_data[8]", "cfg_data[9]", "cfg_data[10]", "cfg_data[11]", "cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]"]
+reason = "the configuration write carries a 16-bit word; the lane's widest register, REF_INTERVAL, uses bits 5 to 0"
