@@ -38,12 +38,25 @@ record says otherwise; hold is before hold repair.
      - not run
      - 493,279
 
+   * - `lane_route`_ (71803de)
+     - ldc_lane
+     - GDS, sign-off
+     - +0.178
+     - 0
+     - +0.096 (fast, after repair)
+     - 0
+     - 0
+     - 270,812
+
 Records:
 
 * `first_synthesis`_: cell counts per level and the choice of N.
 * `first_placement`_: both levels placed at 8.47 ns.
 * `bench_integration`_: the first runs of the testbench on the whole RTL.
+* `lane_route`_: the lane through clock tree, routing and GDS, and its
+  first whole sign-off run.
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _bench_integration: bench_integration.rst
+.. _lane_route: lane_route.rst
