@@ -85,7 +85,8 @@
       "+test=resync",
       "+test=bist",
       "+test=bist +event=early",
-      "+test=worst_block"
+      "+test=worst_block",
+      "+test=zero_runs"
     ]
   },
   "spec": "doc/plan.rst",

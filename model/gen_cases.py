@@ -116,6 +116,23 @@ class Script(Blocks):
         return self.blocks.popleft()
 
 
+# Z repeats the last sample and N is noise
+class Pattern(Blocks):
+    def __init__(self, rng, letters):
+        super().__init__()
+        self.rng = rng
+        self.letters = collections.deque(letters.replace(" ", ""))
+        self.last = rng.randrange(8192, 57344)
+
+    def block(self):
+        if self.letters.popleft() == "Z":
+            samples = [self.last] * 16
+        else:
+            samples = [self.rng.randrange(0x10000) for _ in range(16)]
+        self.last = samples[-1]
+        return samples
+
+
 def mixed_sources(rng, lane_id):
     profiles = ["zero", "zero", "sparse", "sparse"]
     profiles += [1 << e for e in range(15)]
@@ -237,6 +254,7 @@ RUN_EVENTS = {
     "resync": ["start", "stream"],
     "bist": ["start", "bist"],
     "worst_block": ["start"],
+    "zero_runs": ["start", "stream"],
 }
 
 
@@ -422,6 +440,13 @@ def build_idle():
          "first block of phase b ends its segment (the at-or-past rule)."])
 
 
+# Every lane has a noise channel in each list, so an enable change that reached the paused
+# frame would move a complete packet on every lane.
+RESYNC_OFF_A = [4, 5, 6, 7, 12, 13, 14, 15, 28, 29, 45, 66, 68, 70, 72, 74, 76, 111]
+RESYNC_ON_B = [14, 28, 29, 45, 76, 111]
+RESYNC_OFF_B = [18, 48, 49, 50, 51, 60, 61, 62, 63, 80, 115]
+
+
 def build_resync():
     rng = random.Random(1008)
     streams = streams_for(lambda n: mixed_sources(rng, n))
@@ -478,9 +503,11 @@ def build_resync():
         stream.frames(2)
     phase_b = [s.take() for s in streams]
 
-    config_a = [(ldc.REG_REF_INTERVAL, 20)]
-    config_a += chan_en([4, 5, 6, 7, 12, 13, 14, 15, 28, 29, 66, 68, 70, 72, 74])
-    config_b = [(ldc.REG_REF_INTERVAL, 4), (ldc.REG_CHAN_EN + 1, 0xFFFF), (ldc.REG_CHAN_EN + 3, 0x0FF0)]
+    off_a = RESYNC_OFF_A
+    off_b = sorted(set(off_a) - set(RESYNC_ON_B) | set(RESYNC_OFF_B))
+    enables_a = chan_en(off_a)
+    config_a = [(ldc.REG_REF_INTERVAL, 20)] + enables_a
+    config_b = [(ldc.REG_REF_INTERVAL, 4)] + sorted(set(chan_en(off_b, {a: 0xFFFF for a, _ in enables_a})) - set(enables_a))
     lines = [f"lane {n}: " + "; ".join(events) for n, events in enumerate(layout)]
     return Run(
         "resync",
@@ -499,8 +526,11 @@ def build_resync():
         ["A mismatching sample never carries local channel 0 of its own lane in these cases.",
          "Each input pauses at its own position; config_b must be written while all four are paused "
          "and must reach the lanes before the input resumes.",
-         "config_b lowers REF_INTERVAL to 4 and changes CHAN_EN[1] and CHAN_EN[3]; they apply from "
-         "the frame after the paused one."])
+         "config_b lowers REF_INTERVAL to 4, enables channels "
+         + ", ".join(str(c) for c in RESYNC_ON_B) + " and disables channels "
+         + ", ".join(str(c) for c in RESYNC_OFF_B) + ". They apply from the frame after the paused "
+         "one. Each lane has a noise channel among those enabled and another among those disabled, "
+         "so a copy of the enables taken in mid-frame would change a complete packet on every lane."])
 
 
 def build_bist():
@@ -561,6 +591,62 @@ def build_worst_block():
          "right after its header and 119 fill bits."])
 
 
+# Two segments of 8 blocks in phase a and two of 3 in phase b. Noise after each run fills
+# its packet within two blocks, so every run code below reaches the output.
+ZERO_RUN_PATTERNS = [
+    "ZZZZZZZZ NZZZZZZZ ZZZ NNN",
+    "ZZZZZZNN NNNNNZZZ NNN NNN",
+    "NZZZZZNN ZZNNNNNN NNN NNN",
+    "NZZNNZZZ NNNZZZZZ NNN NNN",
+    "NNNZNNNZ NZZZZNNN NNN NNN",
+    "ZNNNNNNN ZZZZNNNN ZNN NNN",
+    "NNNNZZZZ ZZZZZZZZ NNN NNN",
+    "NZZZZZZN ZZZZZZZZ ZZZ NNN",
+]
+
+
+def build_zero_runs():
+    rng = random.Random(1011)
+    placed = []
+
+    def sources(n):
+        chosen = mixed_sources(rng, n)
+        locals_used = []
+        for j, letters in enumerate(ZERO_RUN_PATTERNS):
+            local = (3 * j + 7 * n) % ldc.LANE_CHANNELS
+            chosen[local] = Pattern(rng, letters)
+            locals_used.append(local)
+        placed.append(locals_used)
+        return chosen
+
+    streams = streams_for(sources)
+    for stream in streams:
+        stream.frames(16)
+    phase_a = [s.take() for s in streams]
+    for stream in streams:
+        stream.frames(6)
+    phase_b = [s.take() for s in streams]
+    lines = [f"lane {n}: local channels {', '.join(str(c) for c in used)}" for n, used in enumerate(placed)]
+    return Run(
+        "zero_runs",
+        "Every kind of zero-block run code on every lane, each in a packet that completes.",
+        [Phase("a", "start", [(ldc.REG_REF_INTERVAL, 8)], phase_a,
+               "16 frames, two segments of 8 blocks"),
+         Phase("b", "stream", [(ldc.REG_REF_INTERVAL, 3)], phase_b,
+               "6 frames of the same stream, two segments of 3 blocks; config_b is written in the "
+               "pause at the frame boundary")],
+        "Eight local channels of each lane follow these patterns, one letter a block,\n  "
+        "with Z a zero block and N uniform noise:\n    "
+        + "\n    ".join(f"pattern {j}: {letters}" for j, letters in enumerate(ZERO_RUN_PATTERNS))
+        + "\n  Pattern j is on local channel (3 j + 7 n) mod 32 of lane n, and the other channels\n  "
+        "carry the mixed data set:\n    " + "\n    ".join(lines),
+        ["Segments end at blocks 7 and 15 of phase a and every third block of phase b, so the runs "
+         "end at a block and at the segment end, shorter than five blocks and longer, with and "
+         "without a reference.",
+         "Phase a ends on a frame boundary and on a segment end, so phase b starts a new segment "
+         "on every channel."])
+
+
 MIXED_TEXT = (
     "Mixed data: per lane, local channels carry zero-block runs (constant stretches of 1 to 40 blocks "
     "between short walks), sparse steps of one (second extension), walks that move by one with a "
@@ -569,7 +655,7 @@ MIXED_TEXT = (
     "assignment of these profiles to local channels is rotated by 8 from one lane to the next.")
 
 BUILDERS = [build_workload, build_reset_core, build_reset_ring, build_reset_both, build_backpressure,
-            build_throttle, build_idle, build_resync, build_bist, build_worst_block]
+            build_throttle, build_idle, build_resync, build_bist, build_worst_block, build_zero_runs]
 
 
 def readback(writes):
@@ -604,13 +690,15 @@ def apply_event(unit, event):
     return unit
 
 
-def execute(events, configs, inputs):
+def execute(events, configs, inputs, after_config=None):
     unit = None
     results = []
     for event, config, lanes in zip(events, configs, inputs):
         unit = apply_event(unit, event)
         for address, data in config:
             unit.write(address, data)
+        if after_config:
+            after_config(unit)
         for lane_id, words in enumerate(lanes or []):
             for word in words:
                 unit.push_word(lane_id, word)
@@ -695,6 +783,17 @@ def wrap(line, width=96):
 
 # CHECKS
 
+def run_kind(record):
+    if not record.run_emit:
+        return None
+    prefix = "ref " if record.run_ref else ""
+    if record.zero:
+        kind = "ROS" if record.run_blocks >= 5 else "<=4 to end"
+    else:
+        kind = ">=5 to block" if record.run_blocks >= 5 else "<=4 to block"
+    return prefix + kind
+
+
 def run_counts(results):
     options = collections.Counter()
     runs = collections.Counter()
@@ -702,13 +801,38 @@ def run_counts(results):
         for record in result.blocks:
             options[ldc.option_name(record)] += 1
             if record.run_emit:
-                prefix = "ref " if record.run_ref else ""
-                if record.zero:
-                    kind = "ROS" if record.run_blocks >= 5 else "<=4 to end"
-                else:
-                    kind = ">=5 to block" if record.run_blocks >= 5 else "<=4 to block"
-                runs[prefix + kind] += 1
+                runs[run_kind(record)] += 1
     return options, runs
+
+
+# Packets of a phase that a data-path reset or BIST ends are only checked as a prefix, so
+# only the last stream of a run counts, where the testbench must receive every packet.
+def checked_blocks(run, results):
+    streams = [[]]
+    for phase, result in zip(run.phases, results):
+        if phase.event not in ("stream", "ring_reset"):
+            streams.append([])
+        streams[-1].append(result)
+    complete = collections.Counter()
+    for result in streams[-1]:
+        for channel in range(ldc.CHANNEL_COUNT):
+            complete[channel] += len(result.packets[channel])
+    for result in streams[-1]:
+        for record in result.blocks:
+            if record.packet is not None and record.packet < complete[record.channel]:
+                yield record
+
+
+def lane_coverage(run, results):
+    lanes = [collections.Counter() for _ in range(ldc.LANE_COUNT)]
+    for record in checked_blocks(run, results):
+        counts = lanes[record.channel % ldc.LANE_COUNT]
+        if record.code_len:
+            counts[ldc.option_name(record)] += 1
+        if record.run_emit:
+            counts["zero"] += record.run_blocks
+            counts[run_kind(record)] += 1
+    return lanes
 
 
 def decode_check(run, results):
@@ -743,7 +867,28 @@ def decode_check(run, results):
     return decoded
 
 
+# The resync case must fail a lane that took its enables in mid-frame, in either direction.
+def check_mid_frame_enables(run, results):
+    for turned_on in (True, False):
+        def reach_paused_frame(unit):
+            for lane in unit.lanes:
+                if lane.in_frame and lane.position != 0:
+                    for local, enabled in enumerate(lane.enables):
+                        if enabled == turned_on and lane.copy.enables[local] != enabled:
+                            lane.copy.enables[local] = enabled
+
+        variant = execute([p.event for p in run.phases], [p.config for p in run.phases],
+                          [p.inputs for p in run.phases], reach_paused_frame)
+        for lane_id in range(ldc.LANE_COUNT):
+            channels = [ldc.channel_of(lane_id, local) for local in range(ldc.LANE_CHANNELS)]
+            if all(got.packets[c] == want.packets[c] for got, want in zip(variant, results) for c in channels):
+                raise AssertionError(f"resync: a channel turned {'on' if turned_on else 'off'} in the paused "
+                                     f"frame changes no packet of lane {lane_id}")
+
+
 def run_specific_checks(run, results):
+    if run.name == "resync":
+        check_mid_frame_enables(run, results)
     if run.name == "idle":
         for channel in range(ldc.CHANNEL_COUNT):
             if len(results[0].packets[channel]) > 1:
@@ -817,11 +962,9 @@ def print_summary(output):
     print("option counts per run (coded blocks of all phases)")
     print(header)
     total = collections.Counter()
-    run_total = collections.Counter()
     for run, results, files, decoded in output:
         options, runs = run_counts(results)
         total.update(options)
-        run_total.update(runs)
         print(f"{run.name:13s}" + "".join(f"{options[k]:6d}" for k in OPTION_KEYS))
     print(f"{'all':13s}" + "".join(f"{total[k]:6d}" for k in OPTION_KEYS))
     print()
@@ -840,7 +983,19 @@ def print_summary(output):
         size += nbytes
         print(f"{run.name:13s}{packets:10d}{blocks:10d}{decoded:10d}{nbytes:10d}")
     print(f"{'all':13s}{'':30s}{size:10d}")
-    return total, run_total
+    print()
+    lanes = [collections.Counter() for _ in range(ldc.LANE_COUNT)]
+    for run, results, files, decoded in output:
+        for counts, more in zip(lanes, lane_coverage(run, results)):
+            counts.update(more)
+    print("per lane, options and run codes in packets that the testbench receives in full")
+    print(f"{'lane':13s}" + "".join(f"{k:>6s}" for k in OPTION_KEYS))
+    for n, counts in enumerate(lanes):
+        print(f"{n:<13d}" + "".join(f"{counts[k]:6d}" for k in OPTION_KEYS))
+    print(f"{'lane':13s}" + "".join(f"{k:>17s}" for k in RUN_KEYS))
+    for n, counts in enumerate(lanes):
+        print(f"{n:<13d}" + "".join(f"{counts[k]:17d}" for k in RUN_KEYS))
+    return lanes
 
 
 def main(argv=None):
@@ -862,10 +1017,10 @@ def main(argv=None):
         return 0
 
     output = generate(build_all(args.runs))
-    total, run_total = print_summary(output)
-    missing = [k for k in OPTION_KEYS if not total[k]] + [k for k in RUN_KEYS if not run_total[k]]
+    lanes = print_summary(output)
+    missing = [f"lane {n} {k}" for n, counts in enumerate(lanes) for k in OPTION_KEYS + RUN_KEYS if not counts[k]]
     if missing and not args.runs:
-        print("options never used: " + ", ".join(missing))
+        print("not covered: " + ", ".join(missing))
         return 1
 
     if args.check:
