@@ -45,6 +45,8 @@ module bank (
   // CLOCK GATE
   // The tail keeps the clock for two edges after a read, for the SRAM's read register and its
   // BIST compare, and the flag term lets the high flag follow a change of the mark at once.
+  // The gate is also open under reset, so a simulation that starts with rst_n already low still
+  // applies every reset value, and the SRAM checks look back only to edges taken in reset.
   assign flag_next = occupancy >= hw_level;
 
   assign clock_enable = wr_valid
@@ -55,7 +57,8 @@ module bank (
                       | bist_hold
                       | bist_en
                       | bist_valid
-                      | bist_clear;
+                      | bist_clear
+                      | ~rst_n;
 
   clock_gate u_clock_gate (
     .clk         (clk),

@@ -97,7 +97,7 @@ module bist_sequencer (
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      ((state != IDLE) | start_cmd | (start_level ^ start_level_q) | ~start_warm[1]
-                  | (~start_armed & ~start_level)),
+                  | (~start_armed & ~start_level) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (sequencer_clk)
   );

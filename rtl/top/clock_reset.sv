@@ -17,6 +17,7 @@ module clock_reset (
 );
 
   logic dp_rst_in_n;
+  logic dp_sync_n;
 
   // CLOCK MUXES
   clock_mux u_top_clk_mux (
@@ -57,8 +58,13 @@ module clock_reset (
     .clk       (top_clk),
     .rst_in_n  (dp_rst_in_n),
     .test_mode (test_mode),
-    .rst_out_n (dp_rst_sync_n)
+    .rst_out_n (dp_sync_n)
   );
+
+  // The core synchronizer's output is applied again here, so the data path never leaves reset
+  // before the core. A simulation that starts with dp_reset high gives this synchronizer no
+  // input edge, and the term then still holds the data path in reset from the core reset on.
+  assign dp_rst_sync_n = core_rst_sync_n & dp_sync_n;
 
   reset_sync u_ring_rst (
     .clk       (top_ring_clk),

@@ -68,8 +68,10 @@ module packet_store (
   // INPUT SLICES
   assign input_stall = in_stall | hw_stall;
 
-  // The last term lets the ready follow a change of the stall.
-  assign input_enable = s_axis_tvalid | lane_s_tvalid | (s_axis_tready ^ ~{4{input_stall}});
+  // The third term lets the ready follow a change of the stall. The gates are also open under
+  // reset, so that no entry left from before the reset is passed on as a sample.
+  assign input_enable = s_axis_tvalid | lane_s_tvalid | (s_axis_tready ^ ~{4{input_stall}})
+                      | {4{~rst_n}};
 
   for (genvar i = 0; i < 4; i++) begin : g_input_gate
     clock_gate u_clock_gate (
@@ -417,7 +419,7 @@ module packet_store (
   );
 
   // OUTPUT SLICE
-  assign output_enable = out_valid | m_axis_tvalid | ~out_ready;
+  assign output_enable = out_valid | m_axis_tvalid | ~out_ready | ~rst_n;
 
   clock_gate u_output_gate (
     .clk         (clk),

@@ -108,7 +108,7 @@ module register_ring (
   // The command stages stay on the ring clock, since they copy the ring inputs at every edge.
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (!settled | take_defaults | item_reload | send_item),
+    .enable      (!settled | take_defaults | item_reload | send_item | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );

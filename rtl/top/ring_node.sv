@@ -48,7 +48,7 @@ module ring_node #(
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (load_defaults | (|update_en) | write_take),
+    .enable      (load_defaults | (|update_en) | write_take | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (value_clk)
   );

@@ -119,8 +119,9 @@ module scheduler #(
 
   // CLOCK GATE
   // With no slot full the candidates and the choice settle to constants within two edges, so
-  // the gate stays open for two edges after the last activity and after reset. The bucket term
-  // compares with the capacity, because the sum arrives too late for the gate.
+  // the gate stays open for two edges after the last activity and after reset. It is also open
+  // under reset, for a simulation that starts with rst_n already low. The bucket term compares
+  // with the capacity, because the sum arrives too late for the gate.
   assign bucket_moving = (tb_rate == 9'd0) ? (tokens > capacity) : (tokens != capacity);
 
   assign active = (|ready_now) | (|ready_after) | next_valid | busy | read_valid | data_valid
@@ -136,7 +137,7 @@ module scheduler #(
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (active | (|active_seen)),
+    .enable      (active | (|active_seen) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (sched_clk)
   );

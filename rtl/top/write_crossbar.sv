@@ -32,10 +32,11 @@ module write_crossbar (
 
   // LANE WRITE SLICES
   for (genvar l = 0; l < 4; l++) begin : g_lane
-    // The ready term raises the ready after reset.
+    // The ready term raises the ready after reset, and the reset term applies the reset values
+    // when the slice starts with its ready already high.
     clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (lane_wr_valid[l] | held_valid[l] | ~lane_wr_ready[l]),
+      .enable      (lane_wr_valid[l] | held_valid[l] | ~lane_wr_ready[l] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (write_clk[l])
     );
@@ -92,7 +93,7 @@ module write_crossbar (
 
   clock_gate u_grant_gate (
     .clk         (clk),
-    .enable      (|held_valid),
+    .enable      ((|held_valid) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (grant_clk)
   );
