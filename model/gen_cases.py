@@ -477,6 +477,11 @@ def build_resync():
         stream.next_sample()
         events.append(f"sample skipped at p = {300 + n}")
 
+        # local channel 0 in mid-frame, which starts the next frame at once
+        stream.until_position(200 + 9 * n)
+        stream.start_at(0)
+        events.append(f"local channel 0 of the lane at p = {200 + 9 * n}")
+
         # doubled sample
         stream.until_position(485 + n)
         tuser, tdata = stream.next_sample()
@@ -511,7 +516,8 @@ def build_resync():
     lines = [f"lane {n}: " + "; ".join(events) for n, events in enumerate(layout)]
     return Run(
         "resync",
-        "TUSER mismatches early and late in a frame, a skipped and a doubled sample, disabled channels, "
+        "TUSER mismatches early and late in a frame, a skipped and a doubled sample, local channel 0 "
+        "in mid-frame, disabled channels, "
         "and an enable change written while the input pauses in mid-frame.",
         [Phase("a", "start", config_a, phase_a,
                "mixed data with these events, positions p counted in the lane's own frame:\n      "
@@ -523,7 +529,9 @@ def build_resync():
                "whose last sample (local channel 31) is doubled, a mismatch at p = 0 that cuts no "
                "frame, then 2 more frames")],
         MIXED_TEXT,
-        ["A mismatching sample never carries local channel 0 of its own lane in these cases.",
+        ["The mismatch at p = 200 + 9 n carries local channel 0 of the lane, so it is not dropped "
+         "and starts the next frame at once. No other mismatching sample is local channel 0 of its "
+         "own lane.",
          "Each input pauses at its own position; config_b must be written while all four are paused "
          "and must reach the lanes before the input resumes.",
          "config_b lowers REF_INTERVAL to 4, enables channels "
