@@ -32,7 +32,7 @@ FLOW_COMMON := flow/common.tcl flow/scan.tcl
 .PHONY: all lane top ci clean-flow
 all: lane top
 lane: ldc_lane.gds ldc_lane.views
-top: ldc_top.place
+top: ldc_top.gds ldc_top.views
 
 # LEVELS
 # Each level has the stages synth, floorplan, pdn and place, each with its own database.
@@ -125,6 +125,58 @@ ldc_lane.final: $(LANE_FINAL)
 ldc_lane.gds: $(LANE_DIR)/6_final.gds
 ldc_lane.views: $(LANE_VIEWS)
 
+# TOP ROUTING
+# The same stages as the lane's, from the top's placement.
+TOP_DIR := $(BUILD)/ldc_top
+TOP_LAYOUT = LEVEL=ldc_top BUILD_DIR=$(TOP_DIR) $(call layout,$(1),$(2))
+
+# The tree is timed and repaired in func mode, then once more in shift mode.
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb flow/ldc_top/cts.tcl flow/ldc_top/cts_test.tcl
+	$(call TOP_LAYOUT,flow/ldc_top/cts.tcl,$(TOP_DIR)/5_cts.log)
+	$(call TOP_LAYOUT,flow/ldc_top/cts_test.tcl,$(TOP_DIR)/5_cts_test.log)
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_cts.odb flow/ldc_top/grt.tcl
+	$(call TOP_LAYOUT,flow/ldc_top/grt.tcl,$(TOP_DIR)/5_1_grt.log)
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/ldc_top/route.tcl
+	$(call TOP_LAYOUT,flow/ldc_top/route.tcl,$(TOP_DIR)/5_2_route.log)
+
+TOP_FINAL := $(foreach suffix,odb def v sdc spef,$(TOP_DIR)/6_final.$(suffix))
+$(TOP_FINAL) &: $(TOP_DIR)/5_2_route.odb flow/ldc_top/final.tcl
+	$(call TOP_LAYOUT,flow/ldc_top/final.tcl,$(TOP_DIR)/6_final.log)
+
+# TOP GDS
+# The lanes are merged from the lane's own GDS.
+TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(LANE_DIR)/ldc_lane.lef
+TOP_CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds \
+    $(REAL_BUILD)/ldc_lane/6_final.gds
+
+$(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt $(LANE_DIR)/ldc_lane.lef
+	mkdir -p $(@D)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --reference-dir $(REAL_BUILD)/ldc_top --map-files $(PLATFORM_DIR)/sg13g2.map --lef-files $(TOP_LEFS)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_DIR)/klayout.lyt $(LANE_DIR)/6_final.gds
+	GDS_ALLOW_EMPTY='RM_IHPSG13_2P_BITKIT_.*' $(KLAYOUT) -zz -rd design_name=ldc_top \
+	    -rd in_def=$(REAL_BUILD)/ldc_top/6_final.def -rd in_files="$(TOP_CELL_GDS)" \
+	    -rd seal_file= -rd layer_map= -rd tech_file=$(REAL_BUILD)/ldc_top/klayout.lyt \
+	    -rd out_file=$(REAL_BUILD)/ldc_top/6_final.gds -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(TOP_DIR)/6_gds.log 2>&1 || { tail -20 $(TOP_DIR)/6_gds.log; exit 1; }
+
+# TOP VIEWS
+# The netlist without fill and the traced scan chains, beside the final SDC and SPEF.
+TOP_VIEWS := $(TOP_DIR)/ldc_top.v $(TOP_DIR)/ldc_top_scan.txt
+$(TOP_VIEWS) &: $(TOP_FINAL) flow/ldc_top/views.tcl
+	$(call TOP_LAYOUT,flow/ldc_top/views.tcl,$(TOP_DIR)/views.log)
+
+.PHONY: ldc_top.cts ldc_top.grt ldc_top.route ldc_top.final ldc_top.gds ldc_top.views
+ldc_top.cts: $(TOP_DIR)/5_cts.odb
+ldc_top.grt: $(TOP_DIR)/5_1_grt.odb
+ldc_top.route: $(TOP_DIR)/5_2_route.odb
+ldc_top.final: $(TOP_FINAL)
+ldc_top.gds: $(TOP_DIR)/6_final.gds
+ldc_top.views: $(TOP_VIEWS)
+
 # EQUIVALENCE
 # The placed lane, scan included, against its RTL with scan_en held low.
 REAL_BUILD = $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))
@@ -158,8 +210,8 @@ check-floorplan: ldc_lane.place
 	grep -v '^\[INFO' $(BUILD)/ldc_lane/check_floorplan.log | grep -v '^PASS'
 
 signoff-quick:
-	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/ldc_lane.toml --only lock,design,bench --out $(CHECKS)/ldc_lane
-	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/ldc_top.toml --only lock,design,bench --out $(CHECKS)/ldc_top
+	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/ldc_lane.toml --only lock,design,bench,mutants --out $(CHECKS)/ldc_lane
+	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/ldc_top.toml --only lock,design,bench,mutants --out $(CHECKS)/ldc_top
 
 early: ldc_lane.place ldc_top.synth $(LANE_VIEWS)
 	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/ldc_lane.toml --early $(BUILD)/ldc_lane/4_place.def --out $(CHECKS)/ldc_lane.early
@@ -200,6 +252,14 @@ xcheck:
 	$(call reset_xcheck,$(BUILD)/xcheck/files.f,$(XCHECK_ARGS)) > $(BUILD)/xcheck/xcheck.log 2>&1 \
 	    || { tail -20 $(BUILD)/xcheck/xcheck.log; exit 1; }
 	tail -1 $(BUILD)/xcheck/xcheck.log
+
+# SIGN-OFF
+# Both levels to GDS and views, the project's own checks, then the whole sign-off of
+# the lane and of the top. The top's run finds the lane's in build/signoff/ldc_lane.
+.PHONY: signoff
+signoff: lane top model-check xcheck
+	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/ldc_lane.toml
+	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/ldc_top.toml
 
 # REFERENCE MODEL
 # The model's own hand-computed cases, the corner-turn schedule at both values of N,

@@ -12,7 +12,9 @@ set_case_analysis 0 [get_ports test_mode]
 # with the functional ones. The sign-off modes fix it by case analysis.
 set core_clock core_clk
 set ring_clock ring_clk
-set scan_budget 3.4
+# Scan ports get the functional mode's nominal share, and shift paths are timed on
+# core_clk here for their hold repair.
+set scan_budget 1.0
 array set scan_clock {top core_clk lane0 core_clk lane1 core_clk lane2 core_clk lane3 core_clk}
 source constraints/ldc_top.sdc
 source constraints/ldc_top_crossings.sdc

@@ -12,7 +12,11 @@ set_case_analysis 0 [get_ports scan_en]
 
 set core_clock core_clk
 set ring_clock ring_clk
-set scan_budget 3.4
+# The chains hold still in this mode, so the scan inputs reach only SCD pins that
+# scan_en masks and nothing samples the scan outputs. They stay on core_clk with a
+# nominal 1 ns outside share, which keeps each of them constrained and hold-checked.
+# The tester's 40% share binds in shift and capture mode.
+set scan_budget 1.0
 array set scan_clock {top core_clk lane0 core_clk lane1 core_clk lane2 core_clk lane3 core_clk}
 source constraints/ldc_top.sdc
 source constraints/ldc_top_crossings.sdc

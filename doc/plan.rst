@@ -641,9 +641,12 @@ leaves to us are set as follows:
 
 * ``bist_done`` and ``bist_fail`` leave core registers and get the packet
   budget.
-* Scan ports get 40% of their group's period on the tester's side: 3.4 ns in
-  func and bist mode, 8.0 ns in shift and capture mode, against the scan
-  clock of the group that the chain belongs to.
+* Scan ports get 40% of their group's period on the tester's side in shift
+  and capture mode (8.0 ns), against the scan clock of the group that the
+  chain belongs to. In func and bist mode the chains hold still, the scan
+  inputs reach only SCD pins that ``scan_en`` masks and nothing samples the
+  scan outputs, so they keep a nominal 1.0 ns on ``core_clk`` to stay
+  constrained.
 * ``bist_en``, ``core_rst_n`` and ``ring_rst_n`` are asynchronous. Each is
   bounded by one period of the clock of its synchronizer (8.47 ns, 8.47 ns
   and 40 ns) with no hold check. In shift mode the tester holds both resets
@@ -681,12 +684,12 @@ leaves to us are set as follows:
      - 18 ns
      - ``ring_clk``
    * - ``scan_in[4n+3:4n]``, ``scan_out[4n+3:4n]``
-     - 40%
-     - 40%
+     - 40% (1.0 ns in func and bist)
+     - 40% (1.0 ns in func and bist)
      - ``scan_clk_laneN`` (``core_clk`` in func and bist)
    * - ``scan_in[21:16]``, ``scan_out[21:16]``
-     - 40%
-     - 40%
+     - 40% (1.0 ns in func and bist)
+     - 40% (1.0 ns in func and bist)
      - ``scan_clk_top`` (``core_clk`` in func and bist)
 
 Every lane port is registered next to its pin, so the lane needs only a

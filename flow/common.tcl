@@ -140,3 +140,63 @@ proc report_stage {stage} {
     check_setup -verbose >> $report
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
+
+# SCAN STITCH IN STRIPS
+# Like scan_stitch, but the flops are taken in upright strips of the given width, in
+# a serpentine within each strip. On a wide die with scattered logic, rows taken whole
+# join flops that lie millimetres apart.
+proc scan_stitch_strips {chains first_port in_format out_format report avoid_end width} {
+    set keyed {}
+    foreach inst [scan_flops] {
+        lassign [$inst getLocation] x y
+        lappend keyed [list [expr {int($x / ($width * 1e3))}] $y $inst]
+    }
+    set order {}
+    set strip {}
+    set current ""
+    set flip 0
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lassign $item column y inst
+        if {$current ne "" && $column != $current} {
+            lappend order {*}[expr {$flip ? [lreverse $strip] : $strip}]
+            set strip {}
+            set flip [expr {!$flip}]
+        }
+        set current $column
+        lappend strip $inst
+    }
+    lappend order {*}[expr {$flip ? [lreverse $strip] : $strip}]
+
+    set total [llength $order]
+    set handle [open $report w]
+    set first 0
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set last [expr {($chain + 1) * $total / $chains - 1}]
+        set end [lindex $order $last]
+        if {[matches_any [$end getName] $avoid_end]} {
+            for {set index [expr {$last - 1}]} {$index >= $first} {incr index -1} {
+                set other [lindex $order $index]
+                if {![matches_any [$other getName] $avoid_end]} {
+                    lset order $index $end
+                    lset order $last $other
+                    break
+                }
+            }
+        }
+        set port [expr {$first_port + $chain}]
+        set previous [port_net [format $in_format $port]]
+        puts $handle "chain $chain [expr {$last - $first + 1}] [format $in_format $port] [format $out_format $port]"
+        for {set index $first} {$index <= $last} {incr index} {
+            set inst [lindex $order $index]
+            set pin [$inst findITerm SCD]
+            $pin disconnect
+            $pin connect $previous
+            set previous [output_net $inst]
+            puts $handle "  [$inst getName]"
+        }
+        connect_scan_out [format $out_format $port] $previous
+        set first [expr {$last + 1}]
+    }
+    close $handle
+    puts "scan: $total flops in $chains chains, strips of $width um"
+}

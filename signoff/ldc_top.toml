@@ -1,5 +1,7 @@
 include = "signoff/ldc_top.limits.toml"
 design = "design.json"
+# A 2.9 x 2.2 mm die takes the decks and the flat timing far longer than a block.
+patience = 3
 
 [files]
 synth = "build/ldc_top/synth/ldc_top.v"
@@ -37,14 +39,71 @@ sdc = ["constraints/ldc_top_capture.sdc"]
 name = "bist"
 sdc = ["constraints/ldc_top_bist.sdc"]
 
-# Drivers and loads of every port, and the bounds of the ports that the
-# specification leaves to the project (plan, Port budgets).
+# Over 10,000 cells the extra rules are left to the release run, as at a release.
+[decks]
+extra_rules = false
+
+# Drivers and loads of every port. The default share is the nominal 1 ns that the
+# scan ports get in func and bist mode, where the chains hold still and carry no
+# function. Each interface below raises its own share (plan, Port budgets).
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 3.4]
-output_ns = [0.0, 3.4]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[timing.port]]
+name = "bist_done"
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "bist_fail"
+output_ns = [0.0, 4.2]
+
+# The tester's share of a scan period.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 8.0]
+
+# In shift and capture mode the functional ports keep their budgets, against scan_clk_top.
+[[timing.port]]
+name = "s_axis_tready*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 18.0]
+
+# Capture mode bypasses the reset synchronizers, so the reset pins are timed as inputs.
+[[timing.port]]
+name = "*_rst_n"
+modes = ["capture"]
+input_ns = [0.0, 6.0]
 
 # Three TopMetal2 taps a rail on each of the north and south sides of the ring
 # (plan, Power grid), as the power grid step lists them for this outline.
@@ -69,6 +128,29 @@ scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
 reason = "under test_mode the reset synchronizers are bypassed and the tester drives the reset pins"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["u_lane*"]
+reason = "each capture pattern pulses the scan clock of one group only while the others hold, so a path from a lane into the top is launched and captured by different patterns"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["u_store.*", "u_config.*", "u_bist.*"]
+to = ["u_lane*"]
+reason = "each capture pattern pulses the scan clock of one group only while the others hold, so a path from the top into a lane is launched and captured by different patterns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_command_crossing.request", "u_command_crossing.acknowledge", "u_status_crossing.request", "u_status_crossing.acknowledge", "u_config.core_valid", "u_ring.ring_valid"]
+reason = "the request and acknowledge of both mailbox handshakes and the valid flag of each side's reload, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command_crossing.hold_data", "u_status_crossing.hold_data"]
+reason = "held in unreset registers while the request is up and taken by the receiver on the rising edge of its synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"

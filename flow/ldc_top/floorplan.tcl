@@ -90,6 +90,35 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# CHANNELS
+# The channels between the lanes of a row keep no rows. The south pins reach the spine
+# through the south channel alone, and cells there would fill its tracks with their
+# own nets. Without rows the channel also has no rail vias down from the TopMetal1 pair.
+set block [ord::get_db_block]
+set channel_west [expr {round(($west + $lane_width) * 1e3)}]
+set channel_east [expr {round($east * 1e3)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $channel_west || [$box xMin] >= $channel_east} continue
+    if {[$box yMin] >= round($spine_south * 1e3) && [$box yMax] <= round($north * 1e3)} continue
+    set site [$row getSite]
+    set step [$row getSpacing]
+    set name [$row getName]
+    lassign [$row getOrigin] x y
+    set orient [$row getOrient]
+    set sites [$row getSiteCount]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($channel_west - $x) / $step}]
+    if {$left_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $left_sites $step
+    }
+    set right_start [expr {$x + (($channel_east - $x + $step - 1) / $step) * $step}]
+    set right_sites [expr {$sites - ($right_start - $x) / $step}]
+    if {$right_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $right_start $y $orient HORIZONTAL $right_sites $step
+    }
+}
+
 # PINS
 # Samples enter on the west and packets leave on the east, both within the spine.
 # core_clk and core_rst_n sit on the spine's centre line. Ring and test pins are on

@@ -5,15 +5,31 @@ load_stage 3_pdn
 run_hook place_start
 
 # FIRST PLACEMENT
-# A quick placement gives the flops their places, so the chains can be stitched by location.
+# A quick placement gives the flops their places, so the chains can be stitched by
+# location. Synthesis buffers are dropped first, since they were chosen without places.
+remove_buffers
 global_placement -density $placement_density
-scan_stitch $scan_chains $scan_first_chain $scan_in_format $scan_out_format $build_dir/scan_chains.txt $scan_avoid_end
+scan_stitch_strips $scan_chains $scan_first_chain $scan_in_format $scan_out_format $build_dir/scan_chains.txt \
+    $scan_avoid_end $scan_strip_width
+
+# Synthesis named the shared tie-low net after the first scan output that it held.
+# That net keeps the name once the port is stitched, and a netlist written from the
+# DEF would join it to the port, so each such net is renamed.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set stray [[ord::get_db_block] findNet [$bterm getName]]
+    if {$stray ne "NULL" && $stray ne [$bterm getNet]} {
+        $stray rename "[string map {[ _ ] _} [$bterm getName]]tie"
+    }
+}
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -density $placement_density -timing_driven -incremental
+# The placer's own repairs are not kept, because they buffer by the rough places of its
+# early passes. repair_design buffers once every cell has its place.
+global_placement -density $placement_density -timing_driven -incremental -keep_resize_below_overflow 0
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+# test_mode is held by case analysis here but drives more pins than the fanout limit.
+repair_design -case_ports
 
 # LEGALIZATION
 detailed_placement

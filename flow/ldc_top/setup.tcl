@@ -17,6 +17,7 @@ set bank_corridor 40.0            ;# between the bank ends and the lane edges
 
 
 # MACROS
+set bank_macro RM_IHPSG13_2P_512x32_c2_bm_bist
 set bank_column 60.0              ;# logic between the two banks of a pair
 set macro_halo 5.0
 
@@ -51,12 +52,36 @@ set scan_chains 6
 set scan_in_format {scan_in[%d]}
 set scan_out_format {scan_out[%d]}
 set scan_first_chain 16
-set scan_avoid_end {*.meta* *.stage1*}
+# No chain ends on a synchronizer's first stage, nor on a ring register, because the
+# scan outputs are timed on core_clk.
+set scan_avoid_end {*.meta* *.stage1* u_ring.* u_command_crossing.* u_status_crossing.acknowledge* u_status_crossing.u_request_sync.* u_clock_reset.u_ring_rst.*}
+set scan_strip_width 60.0          ;# stitching strips, as wide as a bank pair's logic column
 
 
 # PLACEMENT
 set placement_density 0.60
 
 
+# CLOCK TREE
+set clock_max_skew 0.20
+set clock_cluster_size 8            ;# Liberty's fanout limit binds the tree too
+set sram_clock_lead 0.95            ;# SRAM clock pins ahead of the mean register arrival
+set sram_clock_tolerance 0.10
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_delay sg13g2_dlygate4sd3_1
+set ring_clock_delay sg13g2_dlygate4sd1_1
+set ring_clock_delays 4             ;# at most, on the ring muxes' scan clock input
+set ring_clock_tolerance 0.15
+set repair_corners {slow fast}
+set hold_margin 0.10
+
+
 # ROUTING
 set signal_layers Metal2-Metal5     ;# Metal1 is taken by the cells and rails
+# Capacity held back from the global router. The channel mouths and corridors need
+# more of it than the lane does.
+set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set repair_margin 15               ;# percent of the load and slew limits kept at global route
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
