@@ -222,11 +222,11 @@ picture: ldc_lane.place
 	    MACRO_LEFS="$(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" \
 	    $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/ldc_lane/picture.log 2>&1
 
-# The README's picture of the placed top, committed as doc/images/ldc_top_place.png.
+# The README's picture of the routed top, committed as doc/images/ldc_top.png.
 .PHONY: picture-top
-picture-top: ldc_top.place
+picture-top: ldc_top.final
 	mkdir -p doc/images
-	DEF=$(BUILD)/ldc_top/4_place.def IMAGE=$(CURDIR)/doc/images/ldc_top_place.png IMAGE_WIDTH=720 \
+	DEF=$(BUILD)/ldc_top/6_final.def IMAGE=$(CURDIR)/doc/images/ldc_top.png IMAGE_WIDTH=720 \
 	    MACRO_LEFS="$(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(REAL_BUILD)/ldc_lane/ldc_lane.lef" \
 	    $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/ldc_top/picture.log 2>&1
 

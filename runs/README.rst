@@ -48,6 +48,25 @@ record says otherwise; hold is before hold repair.
      - 0
      - 270,812
 
+   * - `top_route`_ run 1 (faad33a working tree)
+     - ldc_top
+     - GDS, sign-off
+     - -0.595 (shift)
+     - -4.47
+     - -1.233 (shift)
+     - 0
+     - 0
+     - 409,851
+   * - `top_route`_ run 2 (faad33a)
+     - ldc_top
+     - GDS, sign-off
+     - -0.106 (shift), -0.037 (func)
+     - -0.131, -0.063
+     - +0.047
+     - 0
+     - 0
+     - 409,970
+
 Records:
 
 * `first_synthesis`_: cell counts per level and the choice of N.
@@ -55,8 +74,13 @@ Records:
 * `bench_integration`_: the first runs of the testbench on the whole RTL.
 * `lane_route`_: the lane through clock tree, routing and GDS, and its
   first whole sign-off run.
+* `top_route`_: the top's placement rework, routing, GDS and two whole
+  sign-off runs.
+* `mutants`_: the mutant rounds and the survivors.
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _bench_integration: bench_integration.rst
 .. _lane_route: lane_route.rst
+.. _top_route: top_route.rst
+.. _mutants: mutants.rst
