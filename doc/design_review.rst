@@ -98,8 +98,9 @@ README.
        groups, and a plain false path removes the required bound.
      - set_max_delay -ignore_clock_latency of one shift period and
        set_false_path -hold between the scan clocks, with the reason.
-     - sign-off timing in shift mode; constrained and exceptions checks
-       (not yet run on a routed design)
+     - sign-off timing in shift mode, constrained and exceptions checks:
+       both pass at both levels on the routed layouts; shift setup at the
+       top is 0.106 ns short on two ring inputs (top_route)
    * - R11
      - serious
      - Offsets of 2.5 ns leave 0.9 ns between groups with 1 ns of
@@ -113,27 +114,32 @@ README.
        Metal5 straps over them connect nothing.
      - Block-store and context macros unturned; upright banks joined by
        TopMetal1 straps.
-     - sign-off macros and grid checks at both levels
+     - sign-off macros and grid checks, passed at both levels on the
+       routed layouts (lane_route, top_route)
    * - R13
      - serious
      - A lane outline sized from the synthesized area reaches 56% and more
        after scan, tree and repair.
      - Outline sized from the placed area.
-     - the project's floorplan check on the placed lane
+     - the project's floorplan check on the placed lane, in CI; 51.9%
+       after routing
    * - R14
      - minor
      - The bank's slow clock-to-output is 6.62 ns, so a mux before the
        read register does not fit.
      - A register at each bank's DOUT, the mux after it, banks clocked
        early.
-     - sign-off setup at the slow corner
+     - sign-off setup at the slow corner: passes in the lane; at the top
+       the read mux after the bank registers is 0.037 ns short
+       (top_route)
    * - R15
      - minor
      - SRAM data hold is up to 1.04 ns at slow; an early clock sized for
        0.85 ns leaves about 850 pins short.
      - Early clock sized for about 0.95 ns, checked at fast.
-     - sign-off hold at both corners; the project's hold-buffer area
-       script (not yet written)
+     - sign-off hold at both corners, passed at both levels; the banks
+       lead by 0.14 to 0.44 ns only, and hold buffers are 1.4% of the top's
+       area; the hold-buffer area script is not yet written
    * - R16
      - minor
      - Striping by c[4:2] sends all four lanes to one bank at a time.
