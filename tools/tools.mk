@@ -60,3 +60,19 @@ comma := ,
 # $(call reset_xcheck,FILE_LIST,PLUSARGS) runs the four-state reset check. The simulator starts
 # every register and memory word unknown by default, which the check relies on.
 reset_xcheck = $(SIM) sim -f $(1) --top xcheck_tb --seed 1 --threads $(TOOL_THREADS) $(2)
+
+# SCAN SHIFT
+# $(call scan_shift,FILE_LIST,PLUSARGS) runs the shift bench on a routed netlist in four
+# states. The cells' specify blocks are off, so every cell switches without delay.
+scan_shift = $(SIM) sim -f $(1) --top scan_shift_tb --seed 1 --threads $(TOOL_THREADS) -nospecify $(2)
+
+# FLAT TIMING
+# $(call timing_session,SCRIPT,LOG) runs one session of the router's timer on the linked
+# levels, stopped after FLAT_TIMEOUT seconds.
+FLAT_TIMEOUT ?= 900
+timing_session = timeout $(FLAT_TIMEOUT) $(PNR) -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1
+
+# POWER CHECKS
+# $(call netlist_simulate,FILE_LIST,TOPS,PLUSARGS) runs a bench on the final netlists in
+# four states, with the cells' specify blocks off so that every cell switches at once.
+netlist_simulate = $(SIM) sim -f $(1) $(addprefix --top ,$(2)) --seed 1 --threads $(TOOL_THREADS) -nospecify $(3)
