@@ -855,7 +855,16 @@ and six at the top (``scan_in[21:16]``). The chains of a group differ by one
 flop at most, and the chain counts keep every chain of the design within 5%
 of every other: 2,279 lane flops give chains of 569 and 570, and 3,472 top
 flops give chains of 578 and 579. At the top no chain ends on the first stage of a synchronizer.
-The chain order is written beside each placement (``scan_chains.txt``).
+The chain order is written beside each placement (``scan_chains.txt``), and
+the routed netlist's chains, with each chain's group, scan clock and the
+shift and capture rules, go to the scan chain description that is handed
+off with each level (``ldc_lane_scan.txt``, ``ldc_top_scan.txt``).
+
+While ``scan_en`` is high, every SRAM's enables are held low. The chains
+carry random data through the registers that drive the enables, and without
+this the 20 macros would be read and written on most shift edges, which put
+a fifth of the shift power into them and the top's shift drop over its
+limit.
 
 Power grid
 ----------

@@ -2,6 +2,7 @@
 module sram_2p_512x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        hold,
   input  logic        wr_en,
   input  logic [8:0]  wr_addr,
@@ -51,6 +52,7 @@ module sram_2p_512x32 (
   ) u_ctrl (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .hold        (hold),
     .wr_en       (wr_en),
     .wr_addr     (wr_addr),

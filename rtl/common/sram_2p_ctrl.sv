@@ -5,6 +5,7 @@ module sram_2p_ctrl #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,         // every macro stays idle while the chains shift
 
   // FUNCTIONAL SIDE
   input  logic                  hold,
@@ -67,13 +68,13 @@ module sram_2p_ctrl #(
   logic             macro_access;
 
   // FUNCTIONAL PORTS
-  assign a_men  = wr_en & ~hold;
+  assign a_men  = wr_en & ~hold & ~scan_en;
   assign a_wen  = 1'b1;
   assign a_ren  = 1'b0;
   assign a_addr = wr_addr;
   assign a_din  = wr_data;
 
-  assign b_men  = rd_en & ~hold;
+  assign b_men  = rd_en & ~hold & ~scan_en;
   assign b_wen  = 1'b0;
   assign b_ren  = 1'b1;
   assign b_addr = rd_addr;
@@ -83,13 +84,13 @@ module sram_2p_ctrl #(
   // Port order 0 writes on A and reads on B, order 1 the other way round.
   assign bist_on_a   = bist_write ^ bist_port;
 
-  assign a_bist_men  = bist_valid & bist_on_a;
+  assign a_bist_men  = bist_valid & bist_on_a & ~scan_en;
   assign a_bist_wen  = bist_write;
   assign a_bist_ren  = ~bist_write;
   assign a_bist_addr = bist_addr;
   assign a_bist_din  = {WIDTH{bist_data}};
 
-  assign b_bist_men  = bist_valid & ~bist_on_a;
+  assign b_bist_men  = bist_valid & ~bist_on_a & ~scan_en;
   assign b_bist_wen  = bist_write;
   assign b_bist_ren  = ~bist_write;
   assign b_bist_addr = bist_addr;

@@ -290,6 +290,7 @@ module ldc_lane #(
   sram_2p_256x16 u_store_even (
     .clk        (lane_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .hold       (macro_hold),
     .wr_en      (even_wr_en),
     .wr_addr    (even_wr_addr),
@@ -310,6 +311,7 @@ module ldc_lane #(
   sram_2p_256x16 u_store_odd (
     .clk        (lane_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .hold       (macro_hold),
     .wr_en      (odd_wr_en),
     .wr_addr    (odd_wr_addr),
@@ -330,6 +332,7 @@ module ldc_lane #(
   sram_2p_256x32 u_context (
     .clk        (lane_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .hold       (macro_hold),
     .wr_en      (ctx_wr_en),
     .wr_addr    (ctx_wr_addr),

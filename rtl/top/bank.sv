@@ -152,6 +152,7 @@ module bank (
   sram_2p_512x32 u_sram (
     .clk        (bank_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .hold       (bist_hold),
     .wr_en      (write_valid),
     .wr_addr    (write_addr),
