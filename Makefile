@@ -141,8 +141,12 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_cts.odb flow/ldc_top/grt.tcl
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/ldc_top/route.tcl
 	$(call TOP_LAYOUT,flow/ldc_top/route.tcl,$(TOP_DIR)/5_2_route.log)
 
+# The ECO repairs the routed top in func and shift mode at once, on extracted wires.
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb flow/ldc_top/eco.tcl constraints/ldc_top_flow.sdc constraints/ldc_top_shift.sdc
+	ECO_FROM=5_2_route $(call TOP_LAYOUT,flow/ldc_top/eco.tcl,$(TOP_DIR)/5_3_eco.log)
+
 TOP_FINAL := $(foreach suffix,odb def v sdc spef,$(TOP_DIR)/6_final.$(suffix))
-$(TOP_FINAL) &: $(TOP_DIR)/5_2_route.odb flow/ldc_top/final.tcl
+$(TOP_FINAL) &: $(TOP_DIR)/5_3_eco.odb flow/ldc_top/final.tcl
 	$(call TOP_LAYOUT,flow/ldc_top/final.tcl,$(TOP_DIR)/6_final.log)
 
 # TOP GDS
@@ -169,10 +173,11 @@ TOP_VIEWS := $(TOP_DIR)/ldc_top.v $(TOP_DIR)/ldc_top_scan.txt
 $(TOP_VIEWS) &: $(TOP_FINAL) flow/ldc_top/views.tcl
 	$(call TOP_LAYOUT,flow/ldc_top/views.tcl,$(TOP_DIR)/views.log)
 
-.PHONY: ldc_top.cts ldc_top.grt ldc_top.route ldc_top.final ldc_top.gds ldc_top.views
+.PHONY: ldc_top.cts ldc_top.grt ldc_top.route ldc_top.eco ldc_top.final ldc_top.gds ldc_top.views
 ldc_top.cts: $(TOP_DIR)/5_cts.odb
 ldc_top.grt: $(TOP_DIR)/5_1_grt.odb
 ldc_top.route: $(TOP_DIR)/5_2_route.odb
+ldc_top.eco: $(TOP_DIR)/5_3_eco.odb
 ldc_top.final: $(TOP_FINAL)
 ldc_top.gds: $(TOP_DIR)/6_final.gds
 ldc_top.views: $(TOP_VIEWS)

@@ -41,9 +41,9 @@ set_max_delay -ignore_clock_latency 8.47 -from [get_ports bist_en]
 set_false_path -hold -from [get_ports bist_en]
 
 # REGISTER RING
-set_input_delay {*}$ring_ports -max 18.0 [get_ports {ring_in_valid ring_in_write ring_in_addr[*] ring_in_data[*]}]
+set_input_delay {*}$ring_ports -max $ring_budget [get_ports {ring_in_valid ring_in_write ring_in_addr[*] ring_in_data[*]}]
 set_input_delay {*}$ring_ports -min 0.0 [get_ports {ring_in_valid ring_in_write ring_in_addr[*] ring_in_data[*]}]
-set_output_delay {*}$ring_ports -max 18.0 [get_ports {ring_out_valid ring_out_write ring_out_ack ring_out_addr[*] ring_out_data[*]}]
+set_output_delay {*}$ring_ports -max $ring_budget [get_ports {ring_out_valid ring_out_write ring_out_ack ring_out_addr[*] ring_out_data[*]}]
 set_output_delay {*}$ring_ports -min 0.0 [get_ports {ring_out_valid ring_out_write ring_out_ack ring_out_addr[*] ring_out_data[*]}]
 
 # SCAN

@@ -12,6 +12,7 @@ set_case_analysis 0 [get_ports test_mode]
 # with the functional ones. The sign-off modes fix it by case analysis.
 set core_clock core_clk
 set ring_clock ring_clk
+set ring_budget 18.0
 # Scan ports get the functional mode's nominal share, and shift paths are timed on
 # core_clk here for their hold repair.
 set scan_budget 1.0

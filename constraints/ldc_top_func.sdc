@@ -12,6 +12,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 set core_clock core_clk
 set ring_clock ring_clk
+set ring_budget 18.0
 # The chains hold still in this mode, so the scan inputs reach only SCD pins that
 # scan_en masks and nothing samples the scan outputs. They stay on core_clk with a
 # nominal 1 ns outside share, which keeps each of them constrained and hold-checked.

@@ -20,6 +20,8 @@ set_case_analysis 1 [get_ports ring_rst_n]
 
 set core_clock scan_clk_top
 set ring_clock scan_clk_top
+# The ring ports keep their 45% share of the period on the tester's 20 ns clock.
+set ring_budget 9.0
 set scan_budget 8.0
 array set scan_clock {top scan_clk_top lane0 scan_clk_lane0 lane1 scan_clk_lane1 lane2 scan_clk_lane2 lane3 scan_clk_lane3}
 source constraints/ldc_top.sdc

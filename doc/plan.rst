@@ -653,7 +653,10 @@ leaves to us are set as follows:
   inactive, and in capture mode, where the synchronizers are bypassed, they
   are timed as inputs at 6.0 ns against ``scan_clk_top``.
 * In shift and capture mode every functional port keeps its budget against
-  ``scan_clk_top``.
+  ``scan_clk_top``, except the ring ports. Their 18 ns is 45% of the ring's
+  40 ns period, and the tester drives them on the 20 ns scan period, so they
+  keep the same share (9 ns). An absolute 18 ns would leave 2 ns for a wire
+  that runs from the south edge up the channel to the spine.
 
 .. list-table:: Top-level port budgets (outside share of the period)
    :header-rows: 1

@@ -42,13 +42,91 @@ proc read_views {} {
     read_libraries
 }
 
+# WIRE PARASITICS
+# Sign-off times the slow corner at maximum RC and the fast one at minimum RC, with
+# wire capacitance 12% above and below the extraction's nominal value. The platform's
+# per-layer values are nominal, so each corner of a session gets its own scaled copy.
+set capacitance_factor {slow 1.12 typ 1.0 fast 0.88}
+set session_corners slow
+
+proc read_wire_rc {} {
+    set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set lines [split [read $handle] \n]
+    close $handle
+    foreach corner $::session_corners {
+        set factor [dict get $::capacitance_factor $corner]
+        foreach line $lines {
+            if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} continue
+            set words [regexp -inline -all {\S+} $line]
+            set index [lsearch -exact $words -capacitance]
+            if {$index >= 0} {
+                incr index
+                lset words $index [expr {[lindex $words $index] * $factor}]
+            }
+            if {[llength $::session_corners] > 1} {
+                lappend words -corner $corner
+            }
+            {*}$words
+        }
+    }
+}
+
+# The extracted SPEF is nominal. Each corner reads a copy whose capacitance unit
+# carries that corner's factor.
+proc read_corner_spef {spef} {
+    set handle [open $spef]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)} $text line scale unit]} {
+        error "no C_UNIT line in $spef"
+    }
+    foreach corner $::session_corners {
+        set copy [file rootname $spef]_$corner.spef
+        set factor [expr {$scale * [dict get $::capacitance_factor $corner]}]
+        set handle [open $copy w]
+        puts -nonewline $handle [regsub -line {^\*C_UNIT\s+\S+} $text "*C_UNIT $factor"]
+        close $handle
+        if {[llength $::session_corners] > 1} {
+            read_spef -corner $corner $copy
+        } else {
+            read_spef $copy
+        }
+    }
+}
+
 proc read_constraints {} {
     read_sdc $::flow_sdc
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    read_wire_rc
     set_dont_use $::layout_dont_use
 }
 
+# Sign-off wants a buffer between every port and its logic. Later repairs may rebuffer
+# or remap a port's net onto logic, so the nets between the ports and their buffers are
+# kept from them. Clock ports are left to the tree.
+proc keep_port_buffers {} {
+    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+        set_dont_touch [get_nets -of_objects $port]
+    }
+}
+
+# Antenna diodes may go on the port nets too.
+proc repair_port_antennas {args} {
+    set kept {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend kept $net
+        }
+    }
+    repair_antennas {*}$args
+    foreach net $kept {
+        $net setDoNotTouch 1
+    }
+}
+
 proc load_stage {stage} {
+    set ::session_corners [list $::corner]
     read_libraries
     read_db [stage_file $stage odb]
     read_constraints
@@ -65,6 +143,7 @@ proc load_stage_corners {stage corners} {
         }
     }
     set ::corner [lindex $corners 0]
+    set ::session_corners $corners
     read_db [stage_file $stage odb]
     read_constraints
 }

@@ -72,7 +72,8 @@ name = "scan_out*"
 modes = ["shift", "capture"]
 output_ns = [0.0, 8.0]
 
-# In shift and capture mode the functional ports keep their budgets, against scan_clk_top.
+# In shift and capture mode the functional ports keep their budgets against scan_clk_top,
+# and the ring ports their 45% share of the period (9 ns of 20).
 [[timing.port]]
 name = "s_axis_tready*"
 modes = ["shift", "capture"]
@@ -92,12 +93,12 @@ output_ns = [0.0, 4.2]
 [[timing.port]]
 name = "ring_in_*"
 modes = ["shift", "capture"]
-input_ns = [0.0, 18.0]
+input_ns = [0.0, 9.0]
 
 [[timing.port]]
 name = "ring_out_*"
 modes = ["shift", "capture"]
-output_ns = [0.0, 18.0]
+output_ns = [0.0, 9.0]
 
 # Capture mode bypasses the reset synchronizers, so the reset pins are timed as inputs.
 [[timing.port]]

@@ -25,7 +25,7 @@ estimate_parasitics -global_routing
 
 # ANTENNAS
 global_route -start_incremental
-repair_antennas $antenna_cell -ratio_margin $antenna_margin
+repair_port_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
 global_route -end_incremental
 global_connect

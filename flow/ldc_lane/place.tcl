@@ -13,6 +13,7 @@ scan_stitch $scan_chains $scan_first_chain $scan_in_format $scan_out_format $bui
 global_placement -density $placement_density -timing_driven -incremental
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+keep_port_buffers
 repair_design
 
 # LEGALIZATION

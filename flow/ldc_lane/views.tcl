@@ -8,5 +8,5 @@ set timing_view 1
 set ::clock_tree_built 1
 load_stage 6_final
 set_propagated_clock [all_clocks]
-read_spef [stage_file 6_final spef]
+read_corner_spef [stage_file 6_final spef]
 write_timing_model -library_name ldc_lane_$corner $build_dir/ldc_lane_$corner.lib

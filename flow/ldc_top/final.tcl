@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/ldc_top/setup.tcl
 set ::clock_tree_built 1
-load_stage_corners 5_2_route $repair_corners
+load_stage_corners 5_3_eco $repair_corners
 run_hook final_start
 
 # FILL
@@ -18,7 +18,7 @@ write_sdc [stage_file 6_final sdc]
 # PARASITICS
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [stage_file 6_final spef]
-read_spef [stage_file 6_final spef]
+read_corner_spef [stage_file 6_final spef]
 report_stage 6_final
 set report $build_dir/reports/6_final.rpt
 foreach corner $repair_corners {

@@ -28,6 +28,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 global_placement -density $placement_density -timing_driven -incremental -keep_resize_below_overflow 0
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+keep_port_buffers
 # test_mode is held by case analysis here but drives more pins than the fanout limit.
 repair_design -case_ports
 

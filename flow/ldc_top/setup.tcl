@@ -85,3 +85,10 @@ set repair_margin 15               ;# percent of the load and slew limits kept a
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+
+# ECO
+set eco_modes {func constraints/ldc_top_flow.sdc shift constraints/ldc_top_shift.sdc}
+set eco_rounds 3
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05

@@ -1,0 +1,123 @@
+source flow/common.tcl
+source flow/ldc_top/setup.tcl
+
+# The routed top is repaired on its extracted wires, in func and shift mode at once,
+# since the global-route estimates read the long spine nets up to a nanosecond kinder
+# than extraction at the slow corner's maximum RC, and since a repair of one mode
+# alone undoes the other's: the shift mode's hold cells on the scan inputs cost func
+# setup.
+set ::clock_tree_built 1
+set libraries {}
+foreach ::corner $repair_corners {
+    lassign [dict get $corner_names $::corner] cells macros
+    set files [list $::env(PLATFORM_DIR)/lib/$cells.lib]
+    foreach name $macro_names {
+        lappend files [macro_library $name $macros]
+    }
+    foreach file $files {
+        read_liberty $file
+    }
+    dict set libraries $::corner $files
+}
+set ::corner [lindex $repair_corners 0]
+read_db [stage_file $::env(ECO_FROM) odb]
+read_wire_rc
+set_dont_use $layout_dont_use
+set_routing_layers -signal $signal_layers
+run_hook eco_start
+
+# Each corner's parasitics are read under its own name, which the scenes refer to.
+proc extract_routed {name} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::build_dir/$name.spef
+    set handle [open $::build_dir/$name.spef]
+    set text [read $handle]
+    close $handle
+    foreach corner $::repair_corners {
+        set factor [dict get $::capacitance_factor $corner]
+        set copy $::build_dir/${name}_$corner.spef
+        set handle [open $copy w]
+        puts -nonewline $handle [regsub -line {^\*C_UNIT\s+\S+} $text "*C_UNIT $factor"]
+        close $handle
+        read_spef -name $corner $copy
+    }
+}
+
+# SCENES
+extract_routed eco_0
+foreach {mode sdc} $eco_modes {
+    set_mode $mode
+    foreach corner $repair_corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [dict get $libraries $corner] -spef $corner
+    }
+    read_sdc -mode $mode $sdc
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+
+# Cells that are new, resized or moved, with their nets.
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $states
+}
+
+proc touched_nets {before} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
+# REPAIR ROUNDS
+# Each round is judged on a fresh extraction, and the last one only measures.
+for {set round 1} {1} {incr round} {
+    set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+    set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+    puts [format "eco: round %d, setup %.3f ns, hold %.3f ns over every mode and corner" $round $setup $hold]
+    if {($setup >= $eco_setup_margin && $hold >= $eco_hold_margin) || $round > $eco_rounds} break
+
+    set before [cell_states]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+    repair_timing -hold -hold_margin $eco_hold_margin
+    detailed_placement
+    set nets [touched_nets $before]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [llength $nets] nets rerouted"
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 0
+    extract_routed eco_$round
+}
+
+# ANTENNAS
+# The rerouted nets can break antenna rules again.
+if {[check_antennas]} {
+    repair_port_antennas $antenna_cell -ratio_margin $antenna_margin
+    detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 0
+}
+check_antennas -report_file $build_dir/reports/5_3_eco_antenna.rpt
+check_placement
+
+run_hook eco_end
+save_stage 5_3_eco
+set report $build_dir/reports/5_3_eco.rpt
+report_checks -path_delay max -group_path_count 5 -format end -digits 3 > $report
+report_checks -path_delay min -group_path_count 5 -format end -digits 3 >> $report
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $report
