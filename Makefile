@@ -283,3 +283,71 @@ ci: model-check xcheck signoff-quick ldc_lane.place ldc_lane.equiv early check-f
 
 clean-flow:
 	rm -rf $(BUILD)/ldc_lane $(BUILD)/ldc_top
+
+# SCAN SHIFT
+# The shift bench flushes a random stream through every chain of a level's routed netlist
+# and checks each cell and scan output against the level's chain description. The views
+# come from SCAN_VIEW_DIR (ldc_lane/ and ldc_top/ below it). SCAN_BREAK=CHAIN:INDEX:cut
+# or CHAIN:INDEX:order rewires that chain in a copy of the netlist before the run, and
+# SCAN_HOLD=PIN:VALUE holds a pin against the description.
+SCAN_VIEW_DIR ?= $(BUILD)
+SCAN_BREAK ?=
+SCAN_HOLD ?=
+SCAN_SHIFT_ARGS ?=
+SCAN_SHIFT_DIR = $(BUILD)/scan_shift
+
+# $(call scan_shift_level,MODULE,GENERATOR_ARGS)
+define scan_shift_level
+	@out=$(SCAN_SHIFT_DIR)/$(1)$(if $(SCAN_BREAK)$(SCAN_HOLD),_broken); \
+	$(PYTHON) tests/scan_shift/gen_bench.py --module $(1) $(2) --out $$out $(if $(SCAN_BREAK),--break $(SCAN_BREAK)) \
+	    $(addprefix --hold ,$(SCAN_HOLD)) \
+	    || { echo "SCAN SHIFT $(1): no bench FAIL"; exit 1; }; \
+	start=$$(date +%s%N); \
+	$(call scan_shift,$$out/files.f,$(SCAN_SHIFT_ARGS)) > $$out/sim.log 2>&1; status=$$?; \
+	milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	summary=$$(grep '^SCAN SHIFT' $$out/sim.log | tail -1); \
+	echo "$(1): simulation took $$milliseconds ms and exited $$status, log in $$out/sim.log"; \
+	if [ $$status -eq 0 ] && [[ $$summary == *PASS ]]; then echo "$$summary"; exit 0; fi; \
+	grep -v '^SCAN SHIFT' $$out/sim.log | tail -12; \
+	if [[ $$summary == *FAIL ]]; then echo "$$summary"; else echo "SCAN SHIFT $(1): simulator exit $$status FAIL"; fi; \
+	exit 1
+endef
+
+.PHONY: scan-shift scan-shift-lane scan-shift-top
+scan-shift: scan-shift-lane scan-shift-top
+
+scan-shift-lane:
+	$(call scan_shift_level,ldc_lane,--netlist $(SCAN_VIEW_DIR)/ldc_lane/ldc_lane.v \
+	    --scan $(SCAN_VIEW_DIR)/ldc_lane/ldc_lane_scan.txt)
+
+scan-shift-top:
+	$(call scan_shift_level,ldc_top,--netlist $(SCAN_VIEW_DIR)/ldc_top/ldc_top.v \
+	    --lane-netlist $(SCAN_VIEW_DIR)/ldc_lane/ldc_lane.v --scan $(SCAN_VIEW_DIR)/ldc_top/ldc_top_scan.txt)
+
+# SCAN VIEWS
+# Reruns the two chain description writers on copies of the final layouts, with BUILD
+# pointed at the copies so that the top reads the copied lane's description.
+# SCAN_VIEWS_FAULT plants a bad input: lane_clock and top_clock give that writer a shift
+# SDC that clocks the wrong pins, and lane_description drops the last cell of the lane's
+# description before the top's writer reads it.
+SCAN_VIEWS_FAULT ?=
+SCAN_VIEWS = $(BUILD)/scan_views$(if $(SCAN_VIEWS_FAULT),_$(SCAN_VIEWS_FAULT))
+SCAN_LANE_SDC = $(if $(filter lane_clock,$(SCAN_VIEWS_FAULT)),SHIFT_SDC=$(SCAN_VIEWS)/lane_clock.sdc)
+SCAN_TOP_SDC = $(if $(filter top_clock,$(SCAN_VIEWS_FAULT)),SHIFT_SDC=$(SCAN_VIEWS)/top_clock.sdc)
+
+.PHONY: scan-views
+scan-views:
+	rm -rf $(SCAN_VIEWS) && mkdir -p $(SCAN_VIEWS)/ldc_lane $(SCAN_VIEWS)/ldc_top
+	cp $(LANE_DIR)/6_final.odb $(LANE_DIR)/scan_chains.txt $(LANE_DIR)/ldc_lane_slow.lib $(SCAN_VIEWS)/ldc_lane/
+	cp $(TOP_DIR)/6_final.odb $(TOP_DIR)/scan_chains.txt $(SCAN_VIEWS)/ldc_top/
+	sed 's/\[get_ports clk\]/[get_ports scan_en]/' constraints/ldc_lane_shift.sdc > $(SCAN_VIEWS)/lane_clock.sdc
+	{ cat constraints/ldc_top_shift.sdc; echo 'create_clock -name scan_clk_extra -period 20.0 [get_ports core_clk]'; } \
+	    > $(SCAN_VIEWS)/top_clock.sdc
+	( $(SCAN_LANE_SDC) LEVEL=ldc_lane BUILD_DIR=$(SCAN_VIEWS)/ldc_lane \
+	    $(call layout,flow/ldc_lane/abstract.tcl,$(SCAN_VIEWS)/ldc_lane/abstract.log) ) \
+	    || { echo "SCAN VIEWS: the lane's writer stopped FAIL"; exit 1; }
+	$(if $(filter lane_description,$(SCAN_VIEWS_FAULT)),sed -i '$$d' $(SCAN_VIEWS)/ldc_lane/ldc_lane_scan.txt)
+	( $(SCAN_TOP_SDC) BUILD=$(SCAN_VIEWS) LEVEL=ldc_top BUILD_DIR=$(SCAN_VIEWS)/ldc_top \
+	    $(call layout,flow/ldc_top/views.tcl,$(SCAN_VIEWS)/ldc_top/views.log) ) \
+	    || { echo "SCAN VIEWS: the top's writer stopped FAIL"; exit 1; }
+	@echo "SCAN VIEWS: $$(tail -1 $(SCAN_VIEWS)/ldc_lane/abstract.log); $$(tail -1 $(SCAN_VIEWS)/ldc_top/views.log) PASS"

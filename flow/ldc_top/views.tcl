@@ -48,11 +48,11 @@ proc single_load {net where} {
 }
 
 set block [ord::get_db_block]
-set handle [open $build_dir/ldc_top_scan.txt w]
 set placed_file [open $build_dir/scan_chains.txt]
 set placed [split [string trim [read $placed_file]] \n]
 close $placed_file
 set traced {}
+set top_chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set port [expr {$scan_first_chain + $chain}]
     set scan_in [format $scan_in_format $port]
@@ -70,11 +70,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     foreach flop $flops {
         lappend traced "  $flop"
     }
+    lappend top_chains $port $scan_in $scan_out $flops
 }
 if {$traced ne $placed} {
     error "views: the routed scan chains differ from those stitched at placement"
 }
-puts $handle [join $traced \n]
 
 for {set lane 0} {$lane < 4} {incr lane} {
     for {set bit 0} {$bit < 4} {incr bit} {
@@ -87,8 +87,130 @@ for {set lane 0} {$lane < 4} {incr lane} {
         if {[list [[$lane_pin getInst] getName] [[$lane_pin getMTerm] getName] $scan_out] ne $expected} {
             error "views: $scan_in does not run through u_lane$lane chain $bit"
         }
-        puts $handle "lane chain $scan_in [[$lane_pin getInst] getName]/[[$lane_pin getMTerm] getName] $scan_out"
+    }
+}
+
+# LANE CHAINS
+# The lane's own description gives the cells of its chains, which run from each lane
+# pin in the order traced in the lane's layout.
+proc read_lane_chains {path} {
+    set lengths {}
+    set cells {}
+    set chain ""
+    set handle [open $path]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^chain (\d+) in \S+ out \S+ group \S+ clock \S+ length (\d+)$} $line -> chain length]} {
+            dict set lengths $chain $length
+            dict set cells $chain {}
+        } elseif {[regexp {^  (\S+)$} $line -> cell] && $chain ne ""} {
+            dict lappend cells $chain $cell
+        } elseif {![regexp {^(#.*|period .*|hold .*|group .*|capture .*|)$} $line]} {
+            error "views: $path has an unread line: $line"
+        }
+    }
+    close $handle
+    if {[dict size $cells] != 4} {
+        error "views: $path has [dict size $cells] chains, not 4"
+    }
+    dict for {chain list} $cells {
+        if {[llength $list] != [dict get $lengths $chain]} {
+            error "views: chain $chain of $path lists [llength $list] cells, not [dict get $lengths $chain]"
+        }
+    }
+    return $cells
+}
+set lane_chains [read_lane_chains [file join $::env(BUILD) $lane_name ${lane_name}_scan.txt]]
+
+# SHIFT MODE
+# The shift constraints replace the flow's, so that the clocks and the held pins of the
+# description are those that sign-off times. Every cell of a chain must be clocked by
+# exactly one scan clock, the same for the whole chain.
+set shift_sdc constraints/ldc_top_shift.sdc
+# SHIFT_SDC can name a changed copy, to see the checks below fail.
+if {[info exists ::env(SHIFT_SDC)]} {
+    set shift_sdc $::env(SHIFT_SDC)
+}
+delete_clock [all_clocks]
+read_sdc $shift_sdc
+set shift_period ""
+set groups {}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {![regsub {^scan_clk_} $name {} group]} {
+        error "views: the shift constraints define $name, which is not a scan clock"
+    }
+    set period [get_property $clock period]
+    if {$shift_period ne "" && $period != $shift_period} {
+        error "views: $name has a period of $period, not $shift_period"
+    }
+    set shift_period $period
+    lassign [lmap edge [$clock waveform] { sta::time_sta_ui $edge }] rise fall
+    lappend groups [list $group $name $rise $fall]
+    foreach cell [all_registers -clock $clock -cells] {
+        lappend cell_clocks([[sta::sta_to_db_inst $cell] getName]) $name
+    }
+}
+proc chain_clock {cells where} {
+    set clocks {}
+    foreach cell $cells {
+        if {![info exists ::cell_clocks($cell)]} {
+            error "views: $cell of $where has no scan clock"
+        }
+        if {[llength $::cell_clocks($cell)] != 1} {
+            error "views: $cell of $where is clocked by $::cell_clocks($cell)"
+        }
+        lappend clocks $::cell_clocks($cell)
+    }
+    set clocks [lsort -unique $clocks]
+    if {[llength $clocks] != 1} {
+        error "views: $where runs on [llength $clocks] scan clocks ($clocks)"
+    }
+    return [lindex $clocks 0]
+}
+set holds {}
+foreach port [lsort [lmap port [all_inputs] { get_full_name $port }]] {
+    set value [sta::pin_sim_logic_value [sta::get_port_pin [get_ports $port]]]
+    if {$value eq "0" || $value eq "1"} {
+        lappend holds $port $value
+    }
+}
+set described {}
+for {set lane 0} {$lane < 4} {incr lane} {
+    set clock [chain_clock [list u_lane$lane] "the chains of u_lane$lane"]
+    dict for {bit cells} $lane_chains {
+        set port [expr {4 * $lane + $bit}]
+        lappend described $port [format $scan_in_format $port] [format $scan_out_format $port] \
+            [regsub {^scan_clk_} $clock {}] $clock [lmap cell $cells { string cat u_lane$lane/ $cell }]
+    }
+}
+foreach {port scan_in scan_out flops} $top_chains {
+    set clock [chain_clock $flops "chain $port"]
+    lappend described $port $scan_in $scan_out [regsub {^scan_clk_} $clock {}] $clock $flops
+}
+
+# DESCRIPTION
+set handle [open $build_dir/ldc_top_scan.txt w]
+puts $handle "# Scan chains of ldc_top, traced in the routed netlist from scan input to scan output."
+puts $handle "# Shift: hold every pin of a hold line at its value and pulse each group's clock with"
+puts $handle "# its rising edge at the group's offset of the shift period ($shift_sdc)."
+puts $handle "# Capture: the scan clocks are aligned and each pattern pulses the clock of one group only,"
+puts $handle "# so that the other groups hold their values."
+puts $handle "# Cells are listed from scan input to scan output under their names in the DEF, and a"
+puts $handle "# lane's cells under its instance name and a slash."
+puts $handle "# Times are in ns."
+puts $handle [format "period %.3f" $shift_period]
+foreach {port value} $holds {
+    puts $handle "hold $port $value"
+}
+foreach group [lsort -real -index 2 $groups] {
+    puts $handle [format "group %s clock %s rise %.3f fall %.3f" {*}$group]
+}
+puts $handle "capture groups_per_pattern 1"
+foreach {port scan_in scan_out group clock cells} $described {
+    puts $handle "chain $port in $scan_in out $scan_out group $group clock $clock length [llength $cells]"
+    foreach cell $cells {
+        puts $handle "  $cell"
     }
 }
 close $handle
-puts "views: $scan_chains top chains traced as stitched, 16 lane chains reach their lanes"
+puts "views: $scan_chains top chains traced as stitched, 16 lane chains reach their lanes, [llength $groups] shift groups"

@@ -1,0 +1,282 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import shutil
+import sys
+from pathlib import Path
+
+# DESCRIPTION
+CHAIN_LINE = re.compile(
+    r"chain (\d+) in scan_in\[(\d+)\] out scan_out\[(\d+)\] group (\S+) clock (\S+) length (\d+)")
+GROUP_LINE = re.compile(r"group (\S+) clock (\S+) rise (\S+) fall (\S+)")
+
+
+def fail(message):
+    sys.exit(f"gen_bench: {message}")
+
+
+def read_description(path):
+    description = {"period": None, "holds": {}, "groups": [], "capture": None, "chains": []}
+    chain = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        where = f"{path}:{number}"
+        if not line or line.startswith("#"):
+            continue
+        if line.startswith("  "):
+            if chain is None or not re.fullmatch(r"  \S+", line):
+                fail(f"{where}: unread cell line")
+            chain["cells"].append(line.strip())
+            continue
+        words = line.split()
+        if words[0] == "period" and len(words) == 2:
+            description["period"] = float(words[1])
+        elif words[0] == "hold" and len(words) == 3 and words[2] in ("0", "1"):
+            description["holds"][words[1]] = int(words[2])
+        elif words[0] == "group" and GROUP_LINE.fullmatch(line):
+            name, clock, rise, fall = GROUP_LINE.fullmatch(line).groups()
+            description["groups"].append({"name": name, "clock": clock, "rise": float(rise)})
+        elif words[0] == "capture" and line == "capture groups_per_pattern 1":
+            description["capture"] = 1
+        elif words[0] == "chain" and CHAIN_LINE.fullmatch(line):
+            chain_number, scan_in, scan_out, group, clock, length = CHAIN_LINE.fullmatch(line).groups()
+            chain = {"number": int(chain_number), "in": int(scan_in), "out": int(scan_out),
+                     "group": group, "clock": clock, "length": int(length), "cells": []}
+            description["chains"].append(chain)
+        else:
+            fail(f"{where}: unread line: {line}")
+
+    if description["period"] is None or not description["groups"] or not description["chains"]:
+        fail(f"{path}: no period, group or chain lines")
+    if description["capture"] is None:
+        fail(f"{path}: no capture rule")
+    groups = {group["name"]: group for group in description["groups"]}
+    for chain in description["chains"]:
+        if len(chain["cells"]) != chain["length"]:
+            fail(f"{path}: chain {chain['number']} lists {len(chain['cells'])} cells, not {chain['length']}")
+        if chain["length"] == 0:
+            fail(f"{path}: chain {chain['number']} is empty")
+        if groups.get(chain["group"], {}).get("clock") != chain["clock"]:
+            fail(f"{path}: chain {chain['number']} names group {chain['group']} with clock {chain['clock']}")
+    return description
+
+
+# NETLIST
+def read_ports(netlist, module):
+    text = netlist.read_text()
+    header = re.search(rf"^module {module}\b(.*?)^ wire ", text, re.S | re.M)
+    if not header:
+        fail(f"{netlist}: no module {module}")
+    ports = {}
+    for direction, msb, lsb, name in re.findall(
+            r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+);", header.group(1), re.M):
+        ports[name] = (direction, int(msb) + 1 if msb else 0)
+    return ports
+
+
+# A DEF instance name as a Verilog escaped identifier.
+def verilog_name(name):
+    return "\\" + name.replace("\\", "") + " "
+
+
+def instance_block(text, cell):
+    name = re.escape(cell.replace("\\", ""))
+    match = re.search(rf"^\s*sg13g2_\w+\s+(?:\\{name}\s|{name}\s)\s*\((.*?)\);", text, re.S | re.M)
+    if not match:
+        fail(f"no instance {cell} in the netlist")
+    return match
+
+
+SCD_PIN = re.compile(r"\.SCD\((\s*(?:\\\S+\s|[^\s()]+)\s*)\)")
+
+
+def scd_nets(text, cells):
+    nets = []
+    for cell in cells:
+        block = instance_block(text, cell)
+        pin = SCD_PIN.search(block.group(0))
+        if not pin:
+            fail(f"instance {cell} has no SCD connection")
+        nets.append((block.start() + pin.start(1), block.start() + pin.end(1), pin.group(1)))
+    return nets
+
+
+def reconnect(text, changes):
+    for start, end, net in sorted(changes, reverse=True):
+        text = text[:start] + net + text[end:]
+    return text
+
+
+# A cut drops the cell from the chain, so the chain is one shorter. An order change swaps
+# it with the next cell and keeps the length, so only the cell checks can see it.
+def break_chain(text, cells, index, mode):
+    if mode == "cut":
+        if index + 1 >= len(cells):
+            fail("cut needs a cell after the one named")
+        first, second = scd_nets(text, cells[index:index + 2])
+        return reconnect(text, [(first[0], first[1], second[2]), (second[0], second[1], first[2])])
+    if index + 2 >= len(cells):
+        fail("order needs two cells after the one named")
+    first, second, third = scd_nets(text, cells[index:index + 3])
+    return reconnect(text, [(second[0], second[1], first[2]), (first[0], first[1], third[2]),
+                            (third[0], third[1], second[2])])
+
+
+# BENCH INCLUDE
+def sv_list(values):
+    return "'{" + ", ".join(str(value) for value in values) + "}"
+
+
+def write_include(path, module, description, ports, with_lanes):
+    chains = description["chains"]
+    groups = description["groups"]
+    group_index = {group["name"]: number for number, group in enumerate(groups)}
+    clocks = {group["clock"]: number for number, group in enumerate(groups)}
+    holds = description["holds"]
+
+    for name, value in holds.items():
+        if name not in ports or ports[name][0] != "input":
+            fail(f"hold {name} is not an input of {module}")
+    for clock in clocks:
+        if clock not in ports:
+            fail(f"scan clock {clock} is not a port of {module}")
+    for key in ("in", "out"):
+        numbers = [chain[key] for chain in chains]
+        width = ports.get("scan_" + key, (None, 0))[1]
+        if len(set(numbers)) != len(numbers) or max(numbers) >= width:
+            fail(f"scan_{key} bits of the chains are repeated or beyond the port's {width} bits")
+
+    lines = []
+    lines.append(f"localparam int CHAINS = {len(chains)};")
+    lines.append(f"localparam int GROUPS = {len(groups)};")
+    lines.append(f"localparam int CELLS = {sum(chain['length'] for chain in chains)};")
+    lines.append(f"localparam int MAX_LENGTH = {max(chain['length'] for chain in chains)};")
+    lines.append(f"localparam real PERIOD = {description['period']};")
+    lines.append(f"localparam real RISE [GROUPS] = {sv_list(group['rise'] for group in groups)};")
+    lines.append(f"localparam int CHAIN_NUMBER [CHAINS] = {sv_list(chain['number'] for chain in chains)};")
+    lines.append(f"localparam int CHAIN_IN [CHAINS] = {sv_list(chain['in'] for chain in chains)};")
+    lines.append(f"localparam int CHAIN_OUT [CHAINS] = {sv_list(chain['out'] for chain in chains)};")
+    lines.append(f"localparam int CHAIN_GROUP [CHAINS] = {sv_list(group_index[chain['group']] for chain in chains)};")
+    lines.append(f"localparam int CHAIN_LENGTH [CHAINS] = {sv_list(chain['length'] for chain in chains)};")
+    first = []
+    total = 0
+    for chain in chains:
+        first.append(total)
+        total += chain["length"]
+    lines.append(f"localparam int CHAIN_FIRST [CHAINS] = {sv_list(first)};")
+    lines.append(f"localparam string DESIGN = \"{module}\";")
+    lines.append("")
+    lines.append("logic [GROUPS-1:0] group_clock = '0;")
+    lines.append(f"logic [{ports['scan_in'][1] - 1}:0] scan_in = '0;")
+    lines.append(f"wire [{ports['scan_out'][1] - 1}:0] scan_out;")
+    lines.append("wire tap [CELLS];")
+    lines.append("")
+
+    connections = []
+    for name, (direction, width) in ports.items():
+        if direction == "output":
+            if name == "scan_out":
+                connections.append(f".{name}(scan_out)")
+            continue
+        if name == "scan_in":
+            value = "scan_in"
+        elif name in clocks:
+            value = f"group_clock[{clocks[name]}]"
+        elif name in holds:
+            value = f"1'b{holds[name]}"
+        else:
+            value = f"{max(width, 1)}'d0"
+        connections.append(f".{name}({value})")
+    lines.append(f"{module} dut (")
+    lines.append(",\n".join("  " + connection for connection in connections))
+    lines.append(");")
+    lines.append("")
+
+    index = 0
+    for chain in chains:
+        for cell in chain["cells"]:
+            if with_lanes and "/" in cell:
+                instance, inner = cell.split("/", 1)
+                reference = f"dut.{instance}.{verilog_name(inner)}.Q"
+            else:
+                reference = f"dut.{verilog_name(cell)}.Q"
+            lines.append(f"assign tap[{index}] = {reference};")
+            index += 1
+    path.write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--module", required=True)
+    parser.add_argument("--netlist", required=True, type=Path)
+    parser.add_argument("--lane-netlist", type=Path, help="netlist of the lane block inside the top")
+    parser.add_argument("--scan", required=True, type=Path, help="scan chain description")
+    parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--break", dest="break_at", metavar="CHAIN:INDEX:cut|order",
+                        help="rewire the chain in the netlist copy before the run")
+    parser.add_argument("--hold", action="append", default=[], metavar="PIN:VALUE",
+                        help="hold a pin at another value than the description gives")
+    arguments = parser.parse_args()
+
+    # INPUT COPIES
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    for old in arguments.out.glob("*.v"):
+        old.unlink()
+    scan = arguments.out / arguments.scan.name
+    shutil.copyfile(arguments.scan, scan)
+    netlist = arguments.out / arguments.netlist.name
+    shutil.copyfile(arguments.netlist, netlist)
+    lane_netlist = None
+    if arguments.lane_netlist:
+        lane_netlist = arguments.out / ("lane_" + arguments.lane_netlist.name)
+        shutil.copyfile(arguments.lane_netlist, lane_netlist)
+
+    description = read_description(scan)
+    ports = read_ports(netlist, arguments.module)
+    for name in ("scan_in", "scan_out"):
+        if name not in ports:
+            fail(f"{arguments.module} has no port {name}")
+    for name in ("scan_en", "test_mode"):
+        if name in ports and description["holds"].get(name) != 1:
+            fail(f"the description does not hold {name} at 1 in shift")
+
+    # CHANGED HOLDS
+    for hold in arguments.hold:
+        match = re.fullmatch(r"(\w+):([01])", hold)
+        if not match or match.group(1) not in description["holds"]:
+            fail(f"--hold {hold}: expected PIN:0 or PIN:1 for a pin of a hold line")
+        description["holds"][match.group(1)] = int(match.group(2))
+        print(f"gen_bench: {match.group(1)} held at {match.group(2)} against the description")
+
+    # BROKEN CHAIN
+    if arguments.break_at:
+        match = re.fullmatch(r"(\d+):(\d+):(cut|order)", arguments.break_at)
+        if not match:
+            fail(f"--break {arguments.break_at}: expected CHAIN:INDEX:cut|order")
+        number, index, mode = int(match.group(1)), int(match.group(2)), match.group(3)
+        chain = next((chain for chain in description["chains"] if chain["number"] == number), None)
+        if chain is None or index >= chain["length"]:
+            fail(f"--break {arguments.break_at}: no such chain or cell")
+        cells = chain["cells"]
+        target = netlist
+        if lane_netlist and "/" in cells[index]:
+            # Each lane copy shares the one lane module, so its chain breaks in all four lanes.
+            target = lane_netlist
+            cells = [cell.split("/", 1)[1] for cell in cells]
+        target.write_text(break_chain(target.read_text(), cells, index, mode))
+        print(f"gen_bench: chain {number} broken at cell {index} ({mode}) in {target}")
+
+    write_include(arguments.out / "scan_design.svh", arguments.module, description, ports,
+                  lane_netlist is not None)
+    here = Path(__file__).resolve().parent
+    files = ["-f tb/kit_models.f", f"+incdir+{arguments.out}", str(netlist)]
+    if lane_netlist:
+        files.append(str(lane_netlist))
+    files.append(str(here.relative_to(Path.cwd()) / "scan_shift_tb.sv"))
+    (arguments.out / "files.f").write_text("\n".join(files) + "\n")
+    lengths = [chain["length"] for chain in description["chains"]]
+    print(f"gen_bench: {len(lengths)} chains of {min(lengths)} to {max(lengths)} cells, "
+          f"{len(description['groups'])} groups, from {arguments.scan}")
+
+
+if __name__ == "__main__":
+    main()
