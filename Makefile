@@ -351,3 +351,65 @@ scan-views:
 	    $(call layout,flow/ldc_top/views.tcl,$(SCAN_VIEWS)/ldc_top/views.log) ) \
 	    || { echo "SCAN VIEWS: the top's writer stopped FAIL"; exit 1; }
 	@echo "SCAN VIEWS: $$(tail -1 $(SCAN_VIEWS)/ldc_lane/abstract.log); $$(tail -1 $(SCAN_VIEWS)/ldc_top/views.log) PASS"
+
+# FLAT TIMING AND CLOCK CHECK
+# Both levels' routed netlists linked flat, every mode at the slow and the fast corner in
+# a session of its own. The layouts are read where they stand and never rebuilt, so no
+# rule here names them as a prerequisite. FLAT_PARASITICS=signoff times with the level
+# sign-off runs' corner extractions in place of the layout's own.
+HC := $(BUILD)/flat_timing
+FLAT_MODES := func shift capture bist
+FLAT_CORNERS := slow fast
+FLAT_PARASITICS ?= layout
+TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/ldc_top
+LANE_SIGNOFF_RUN ?= $(BUILD)/signoff/ldc_lane
+FLAT_RUNS = $(HC)/$(FLAT_PARASITICS)
+ifeq ($(FLAT_PARASITICS),signoff)
+FLAT_SPEFS := FLAT_TOP_SPEF='$(TOP_SIGNOFF_RUN)/parasitics/{corner}.spef' \
+    FLAT_LANE_SPEF='$(LANE_SIGNOFF_RUN)/parasitics/{corner}.spef' FLAT_SCALE_CAPACITANCE=0
+else
+FLAT_SPEFS := FLAT_TOP_SPEF=$(TOP_DIR)/6_final.spef FLAT_LANE_SPEF=$(LANE_DIR)/6_final.spef FLAT_SCALE_CAPACITANCE=1
+endif
+FLAT_INPUTS = FLAT_MACROS='$(LANE_SRAMS) RM_IHPSG13_2P_512x32_c2_bm_bist' \
+    FLAT_TOP_NETLIST=$(TOP_DIR)/6_final.v FLAT_LANE_NETLIST=$(LANE_DIR)/6_final.v $(FLAT_SPEFS)
+
+# $(call flat_sessions,RUNS,MODES,CORNERS,SETTINGS) runs one session per mode and corner.
+# A session that stops leaves no end record, which the checks then report.
+flat_sessions = for mode in $(2); do for corner in $(3); do \
+    run=$(1)/$${mode}_$${corner}; rm -rf $$run; mkdir -p $$run; \
+    env $(FLAT_INPUTS) $(4) LEVEL=ldc_top BUILD_DIR=$$run FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$run \
+        $(call timing_session,tests/flat_timing/flat_session.tcl,$$run/session.log) \
+        || { echo "flat session $$mode $$corner stopped:"; grep -v STA-1212 $$run/session.log | tail -3; }; \
+    done; done
+
+FLAT_REPORT = $(PYTHON) tests/flat_timing/flat_report.py --parasitics $(FLAT_PARASITICS) \
+    --top-signoff $(TOP_SIGNOFF_RUN) --lane-signoff $(LANE_SIGNOFF_RUN) \
+    --top-def $(TOP_DIR)/6_final.def --lane-def $(LANE_DIR)/6_final.def
+CLOCK_CHECK = $(PYTHON) tests/flat_timing/clock_check.py
+
+.PHONY: flat-sessions flat-timing clock-check flat-plant
+flat-sessions:
+	mkdir -p $(FLAT_RUNS)
+	$(call flat_sessions,$(FLAT_RUNS),$(FLAT_MODES),$(FLAT_CORNERS),)
+
+flat-timing: flat-sessions
+	$(FLAT_REPORT) --runs $(FLAT_RUNS) $(FLAT_TIMING_ARGS)
+
+clock-check: flat-sessions
+	$(CLOCK_CHECK) --runs $(FLAT_RUNS) $(CLOCK_CHECK_ARGS)
+
+# make flat-plant PLANT=NAME plants one bad input in copies under build/hc/plant and runs
+# the check that must catch it, so the target fails when the check works. The names are
+# listed in tests/flat_timing/plant.py.
+PLANT ?= stagger
+flat-plant:
+	rm -rf $(HC)/plant/$(PLANT) && mkdir -p $(HC)/plant/$(PLANT)
+	$(PYTHON) tests/flat_timing/plant.py $(PLANT) $(HC)/plant/$(PLANT) prepare > $(HC)/plant/$(PLANT)/plant.env
+	. $(HC)/plant/$(PLANT)/plant.env && echo "plant $(PLANT): $$about" && \
+	$(call flat_sessions,$(HC)/plant/$(PLANT),$$modes,$$corners,$$settings) && \
+	$(PYTHON) tests/flat_timing/plant.py $(PLANT) $(HC)/plant/$(PLANT) damage && \
+	if [ $$check = timing ]; then \
+	    $(FLAT_REPORT) --runs $(HC)/plant/$(PLANT) --modes "$$modes" --corners "$$corners" $$args; \
+	else \
+	    $(CLOCK_CHECK) --runs $(HC)/plant/$(PLANT) --modes "$$modes" --corners "$$corners" $$args; \
+	fi

@@ -1,0 +1,206 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+from flat_tsv import SessionError, lane_of, read_session, run_folder
+
+SHIFT_ORDER = (("top", "scan_clk_top"), ("u_lane0", "scan_clk_lane0"), ("u_lane1", "scan_clk_lane1"),
+               ("u_lane2", "scan_clk_lane2"), ("u_lane3", "scan_clk_lane3"))
+PARTS = ("top", "u_lane0", "u_lane1", "u_lane2", "u_lane3")
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description="Clock arrivals of the flat layout: stagger, skew, port registers, slew.")
+    parser.add_argument("--runs", required=True, help="folder of the sessions, one MODE_CORNER folder each")
+    parser.add_argument("--modes", default="func shift capture bist")
+    parser.add_argument("--corners", default="slow fast")
+    parser.add_argument("--stagger-limit", type=float, default=1.5, help="least stagger between shift groups, ns")
+    parser.add_argument("--skew-limit", type=float, default=0.6, help="most skew within a group, ns")
+    parser.add_argument("--port-limit", type=float, default=None,
+                        help="most offset of a port register from its group mean, ns (default: 3%% of the period or 0.5 ns)")
+    return parser.parse_args()
+
+
+class Checks:
+    def __init__(self):
+        self.results = []
+
+    def judge(self, name, passed, text):
+        verdict = "PASS" if passed else "FAIL"
+        self.results.append((name, verdict))
+        print(f"  {name}: {text}: {verdict}")
+
+    def fail(self, name, text):
+        self.judge(name, False, text)
+
+
+def groups_of(session, clock):
+    """Flops of one clock by level, each with its active-edge arrivals."""
+    found = {}
+    for sink in session["sinks"]:
+        if sink["clock"] == clock:
+            found.setdefault(lane_of(sink["pin"]), []).append(sink)
+    return found
+
+
+def spread(sinks):
+    earliest = min(sinks, key=lambda sink: sink["early"])
+    latest = max(sinks, key=lambda sink: sink["late"])
+    return earliest, latest
+
+
+# STAGGER AND SKEW IN SHIFT MODE
+# The stagger takes early arrivals against late ones, since the groups share no clock
+# path. Skew within a group is judged on late arrivals alone, because the derate on the
+# shared part of the tree is pessimism that reconvergence removes from every path.
+def shift_checks(session, label, arguments, checks):
+    periods = set()
+    spans = []
+    for part, clock in SHIFT_ORDER:
+        if clock not in session["clocks"]:
+            checks.fail(f"stagger/{label}/{clock}", "the clock is not defined")
+            return
+        periods.add(session["clocks"][clock]["period"])
+        groups = groups_of(session, clock)
+        strays = sum(len(sinks) for other, sinks in groups.items() if other != part)
+        sinks = groups.get(part, [])
+        if strays:
+            checks.fail(f"group/{label}/{clock}", f"{strays} flops outside {part}")
+        if not sinks:
+            checks.fail(f"group/{label}/{clock}", f"no flops in {part}")
+            return
+        falling = sum(1 for sink in sinks if sink["edge"] == "fall")
+        earliest, latest = spread(sinks)
+        skew = latest["late"] - earliest["early"]
+        late_only = latest["late"] - min(sink["late"] for sink in sinks)
+        print(f"  {clock}: {len(sinks)} flops ({falling} on the falling edge), earliest {earliest['early']:.3f} ns "
+              f"at {earliest['pin']}, latest {latest['late']:.3f} ns at {latest['pin']}")
+        checks.judge(f"skew/{label}/{clock}", late_only <= arguments.skew_limit,
+                     f"{late_only:.3f} ns late to late (early to late {skew:.3f} ns), at most {arguments.skew_limit:.3f}")
+        spans.append((clock, earliest["early"], latest["late"]))
+    if len(periods) != 1:
+        checks.fail(f"stagger/{label}", f"the shift clocks have different periods {sorted(periods)}")
+        return
+    period = periods.pop()
+    for index, (clock, earliest, latest) in enumerate(spans):
+        before_clock, _, before_latest = spans[index - 1]
+        wrap = period if index == 0 else 0.0
+        stagger = earliest + wrap - before_latest
+        checks.judge(f"stagger/{label}/{before_clock}-{clock}", stagger >= arguments.stagger_limit,
+                     f"{stagger:.3f} ns (earliest {earliest + wrap:.3f} less latest {before_latest:.3f}), "
+                     f"at least {arguments.stagger_limit:.3f}")
+
+
+# SKEW IN FUNCTIONAL MODE
+def func_checks(session, label, arguments, checks):
+    if "core_clk" not in session["clocks"]:
+        checks.fail(f"skew/{label}/core_clk", "the clock is not defined")
+        return
+    groups = groups_of(session, "core_clk")
+    for part in PARTS:
+        sinks = groups.get(part, [])
+        if not sinks:
+            checks.fail(f"skew/{label}/core_clk/{part}", "no flops")
+            continue
+        earliest, latest = spread(sinks)
+        skew = latest["late"] - earliest["early"]
+        late_only = latest["late"] - min(sink["late"] for sink in sinks)
+        checks.judge(f"skew/{label}/core_clk/{part}", late_only <= arguments.skew_limit,
+                     f"{len(sinks)} flops, {late_only:.3f} ns late to late (early to late {skew:.3f} ns), "
+                     f"latest {latest['pin']}, at most {arguments.skew_limit:.3f}")
+
+
+# PORT REGISTERS
+def port_checks(session, label, arguments, checks):
+    if not session["port_registers"]:
+        checks.fail(f"ports/{label}", "no port registers found")
+        return
+    sinks = {}
+    for sink in session["sinks"]:
+        sinks.setdefault(sink["pin"], []).append(sink)
+    groups = {}
+    for sink in session["sinks"]:
+        edge = session["clocks"][sink["clock"]][sink["edge"]]
+        latency = (sink["early"] + sink["late"]) / 2 - edge
+        groups.setdefault((sink["clock"], lane_of(sink["pin"])), []).append((latency, sink["pin"]))
+    ported = {}
+    for register in session["port_registers"]:
+        for sink in sinks.get(register["pin"], []):
+            ported.setdefault((sink["clock"], lane_of(sink["pin"])), set()).add(sink["pin"])
+    for (clock, part), pins in sorted(ported.items()):
+        members = groups[(clock, part)]
+        mean = sum(latency for latency, _ in members) / len(members)
+        latency_of = {pin: latency for latency, pin in members}
+        offset, pin = max((abs(latency_of[pin] - mean), pin) for pin in pins)
+        period = session["clocks"][clock]["period"]
+        limit = arguments.port_limit if arguments.port_limit is not None else max(0.03 * period, 0.5)
+        over = sum(1 for pin in pins if abs(latency_of[pin] - mean) > limit)
+        checks.judge(f"ports/{label}/{clock}/{part}", offset <= limit,
+                     f"{len(pins)} port registers, worst {offset:.3f} ns from the group mean {mean:.3f} "
+                     f"({pin} at {latency_of[pin]:.3f}), {over} over, at most {limit:.3f}")
+
+
+# CLOCK SLEW
+def slew_limits(session):
+    limits = {}
+    for line in session["slew_limits"]:
+        match = re.search(r"-clock_path\s+(?:-(?:rise|fall)\s+)*([0-9.eE+-]+)\s+\[get_clocks\s+\{([^}]*)\}\]", line)
+        if not match:
+            raise SessionError(f"cannot read the limit '{line}'")
+        for clock in match.group(2).split():
+            limits[clock] = min(float(match.group(1)), limits.get(clock, float("inf")))
+    return limits
+
+
+def slew_checks(session, label, checks):
+    limits = slew_limits(session)
+    if not session["clock_slews"]:
+        checks.fail(f"slew/{label}", "no clock-network pins measured")
+        return
+    worst = max(session["clock_slews"], key=lambda item: item["slew"])
+    if not limits:
+        print(f"  slew/{label}: N/A, the SDC sets no clock-path transition limit "
+              f"(worst {worst['slew']:.3f} ns at {worst['pin']} of {len(session['clock_slews'])} pins)")
+        return
+    for clock, limit in sorted(limits.items()):
+        pins = [item for item in session["clock_slews"] if clock in item["clocks"]]
+        if not pins:
+            checks.fail(f"slew/{label}/{clock}", "the limit reaches no measured pin")
+            continue
+        top = max(pins, key=lambda item: item["slew"])
+        over = sum(1 for item in pins if item["slew"] > limit)
+        checks.judge(f"slew/{label}/{clock}", over == 0,
+                     f"{len(pins)} pins, worst {top['slew']:.3f} ns at {top['pin']}, {over} over, at most {limit:.3f}")
+
+
+def main():
+    arguments = parse_arguments()
+    checks = Checks()
+    for mode in arguments.modes.split():
+        for corner in arguments.corners.split():
+            label = f"{mode}/{corner}"
+            folder = run_folder(arguments.runs, mode, corner)
+            print(f"{label} ({folder})")
+            try:
+                session = read_session(folder)
+                if session["unclocked"]:
+                    checks.fail(f"arrivals/{label}", f"{len(session['unclocked'])} flops without an arrival, "
+                                f"first {' '.join(session['unclocked'][0])}")
+                if mode == "shift":
+                    shift_checks(session, label, arguments, checks)
+                if mode == "func":
+                    func_checks(session, label, arguments, checks)
+                port_checks(session, label, arguments, checks)
+                slew_checks(session, label, checks)
+            except SessionError as error:
+                checks.fail(f"session/{label}", str(error))
+    failed = [name for name, verdict in checks.results if verdict == "FAIL"]
+    for name in failed:
+        print(f"clock-check: failed {name}")
+    print(f"clock-check: {len(checks.results)} measurements, {len(failed)} failed: {'FAIL' if failed else 'PASS'}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,252 @@
+source flow/common.tcl
+set root [pwd]
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_OUT)
+set sdc_root [expr {[info exists ::env(FLAT_SDC_ROOT)] ? $::env(FLAT_SDC_ROOT) : $root}]
+set sdc_file constraints/ldc_top_$mode.sdc
+set macro_names $::env(FLAT_MACROS)
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+file mkdir $out
+
+set tsv [open $out/flat.tsv w]
+proc emit {args} { puts $::tsv [join $args \t] }
+proc ns {seconds} { format %.6f [expr {$seconds * 1e9}] }
+proc name {object} { if {$object ni {NULL {}}} { get_full_name $object } }
+
+# A parasitics path may name its corner as {corner}, for extractions kept per corner.
+lassign [dict get $corner_names $corner] cell_library
+set corner_name [string map {sg13g2_stdcell_ {}} $cell_library]
+emit run $mode $corner $corner_name
+foreach key {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_LANE_NETLIST FLAT_LANE_SPEF} {
+    set file [string map [list "{corner}" $corner_name] $::env($key)]
+    set input($key) $file
+    if {![file readable $file]} { error "flat: $key $file cannot be read" }
+    emit input $key [file normalize $file] [file size $file] [file mtime $file]
+}
+emit input sdc [file normalize $sdc_root/$sdc_file] [file size $sdc_root/$sdc_file] [file mtime $sdc_root/$sdc_file]
+
+# LIBRARIES AND NETLISTS
+# The lanes are linked from their own routed netlist, so the lane's timing view is
+# never read.
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach macro $macro_names {
+    read_lef [file join $::env(SRAM_DIR) lef $macro.lef]
+}
+read_libraries
+read_verilog $input(FLAT_LANE_NETLIST)
+read_verilog $input(FLAT_TOP_NETLIST)
+link_design -hier ldc_top
+foreach lane $lanes {
+    if {[get_cells -quiet $lane] eq ""} { error "flat: no instance $lane in the top netlist" }
+}
+
+# PARASITICS
+# The layout's extraction is nominal. As at sign-off, the slow corner takes it with 12%
+# more wire capacitance and the fast one with 12% less, through a copy whose
+# capacitance unit carries the factor. Extractions kept per corner are read as they are.
+set capacitance_factor {slow 1.12 typ 1.0 fast 0.88}
+proc corner_copy {spef name} {
+    if {!$::env(FLAT_SCALE_CAPACITANCE)} { return $spef }
+    set handle [open $spef]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^\*C_UNIT\s+(\S+)\s+\S+} $text -> scale]} { error "flat: no C_UNIT line in $spef" }
+    set factor [expr {$scale * [dict get $::capacitance_factor $::corner]}]
+    set copy $::out/$name.spef
+    set handle [open $copy w]
+    puts -nonewline $handle [regsub -line {^\*C_UNIT\s+\S+} $text "*C_UNIT $factor"]
+    close $handle
+    emit capacitance $name $factor
+    return $copy
+}
+set top_parasitics [corner_copy $input(FLAT_TOP_SPEF) top]
+set lane_parasitics [corner_copy $input(FLAT_LANE_SPEF) lane]
+
+proc read_parasitics {} {
+    read_spef $::top_parasitics
+    foreach lane $::lanes {
+        read_spef -path $lane $::lane_parasitics
+    }
+}
+read_parasitics
+
+# CONSTRAINTS
+# The mode file sources its neighbours by relative path, so it is read from the root
+# of the constraints tree.
+set ::clock_tree_built 1
+cd $sdc_root
+source $sdc_file
+cd $root
+foreach clock [all_clocks] {
+    if {![$clock is_virtual]} { set_propagated_clock $clock }
+}
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# The arrival queries of the port budgets leave reduced net models behind, which the
+# loads set after them do not reach. Reading the parasitics again drops them.
+read_parasitics
+write_sdc -digits 6 $out/effective.sdc
+
+with_output_to_variable text { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    error "flat: cannot read report_parasitic_annotation"
+}
+emit parasitics $unannotated $partial
+
+# ENDPOINT SLACKS
+foreach {side report} {max setup min hold} {
+    foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
+        emit slack $side [$end check_role] [ns [$end slack]] [name [$end pin]] \
+            [name [get_property $end startpoint]] [name [get_property $end startpoint_clock]] [name [$end target_clk]]
+    }
+    emit worst $side [ns [sta::worst_slack_cmd $side]]
+    emit tns $side [ns [sta::total_negative_slack_cmd $side]]
+    report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 3 > $out/$report.rpt
+}
+
+# CLOCKS
+foreach clock [all_clocks] {
+    if {[$clock is_virtual]} continue
+    emit clock [name $clock] [ns [$clock period]] [ns [$clock time rise]] [ns [$clock time fall]] \
+        {*}[lmap pin [$clock sources] { name $pin }]
+}
+
+# CLOCK ARRIVALS
+# Each flop's active edge, early and late, as the clock's own edge time plus its
+# insertion delay. Macros and clock gates are no sinks of the tree.
+proc active_arrivals {pin clock edge} {
+    set mark [expr {$edge eq "rise" ? "^" : "v"}]
+    set vertex [lindex [$pin vertices] 0]
+    set early {}
+    set late {}
+    foreach side {min max} {
+        foreach transition {rise fall} {
+            set paths [$vertex path_iterator $transition $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> name source]} continue
+                if {$name ne $clock || $source ne $mark} continue
+                if {$side eq "min"} { lappend early [$path arrival] } else { lappend late [$path arrival] }
+            }
+            $paths finish
+        }
+    }
+    if {![llength $early] || ![llength $late]} { return {} }
+    list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
+}
+
+set register_pins {}
+foreach clock [all_clocks] {
+    if {[$clock is_virtual]} continue
+    set label [name $clock]
+    foreach {edge option} {rise -rise_clock fall -fall_clock} {
+        foreach pin [all_registers $option $clock -edge_triggered -clock_pins] {
+            set instance [$pin instance]
+            if {[[[sta::sta_to_db_inst $instance] getMaster] isBlock]} continue
+            if {1 in [lmap output [get_pins -of_objects $instance -filter "direction == output"] { sta::is_clock $output }]} continue
+            set times [active_arrivals $pin $label $edge]
+            if {![llength $times]} {
+                emit unclocked $label $edge [name $pin]
+                continue
+            }
+            lassign $times early late
+            emit sink $label $edge [name $pin] [ns $early] [ns $late]
+            dict set register_pins [name $instance] [name $pin]
+        }
+    }
+}
+
+# PORT REGISTERS
+# The registers that a port reaches through logic alone, in this mode's case analysis.
+# The walk goes over the timing graph, because get_fanout stops at the lane's pins.
+proc constant {pin} { expr {[sta::pin_sim_logic_value $pin] in {0 1}} }
+proc usable {edge} {
+    expr {![$edge is_disabled_constant] && ![$edge is_disabled_constraint] && ![$edge is_disabled_loop]}
+}
+
+proc reached_registers {port direction} {
+    set found {}
+    set waiting [$port vertices]
+    array set seen {}
+    while {[llength $waiting]} {
+        set vertex [lindex $waiting end]
+        set waiting [lrange $waiting 0 end-1]
+        if {[info exists seen($vertex)]} continue
+        set seen($vertex) 1
+        set edges [expr {$direction eq "in" ? [$vertex out_edge_iterator] : [$vertex in_edge_iterator]}]
+        while {[$edges has_next]} {
+            set edge [$edges next]
+            if {![usable $edge]} continue
+            set role [$edge role]
+            if {$direction eq "in"} {
+                set pin [$edge to_pin]
+                if {[constant $pin]} continue
+                if {[dict exists $::data_pins $pin]} { dict set found [dict get $::data_pins $pin] 1; continue }
+                if {$role in {wire combinational {tristate enable} {tristate disable}}} { lappend waiting [$edge to] }
+            } else {
+                set pin [$edge from_pin]
+                if {$role eq "Reg Clk to Q"} {
+                    set clock_pin [name $pin]
+                    if {[dict exists $::register_clock_pins $clock_pin]} { dict set found $clock_pin 1 }
+                    continue
+                }
+                if {[constant $pin]} continue
+                if {$role in {wire combinational {tristate enable} {tristate disable}}} { lappend waiting [$edge from] }
+            }
+        }
+        $edges finish
+    }
+    dict keys $found
+}
+
+set data_pins {}
+set register_clock_pins {}
+dict for {instance clock_pin} $register_pins {
+    dict set register_clock_pins $clock_pin 1
+}
+foreach pin [concat [all_registers -data_pins] [all_registers -async_pins]] {
+    set instance [name [$pin instance]]
+    if {[dict exists $register_pins $instance]} { dict set data_pins $pin [dict get $register_pins $instance] }
+}
+
+set ports [[sta::top_instance] pin_iterator]
+while {[$ports has_next]} {
+    set port [$ports next]
+    if {[sta::pin_direction $port] ni {input output}} continue
+    set direction [dict get {input in output out} [sta::pin_direction $port]]
+    if {[constant $port] || ($direction eq "in" && [sta::is_clock $port])} continue
+    foreach clock_pin [reached_registers $port $direction] {
+        emit port_register [name $port] $direction $clock_pin
+    }
+}
+$ports finish
+
+# CLOCK SLEW
+# The limits are taken from the constraints as the timer holds them.
+set handle [open $out/effective.sdc]
+foreach line [split [read $handle] \n] {
+    if {[regexp {^set_max_transition\s.*-clock_path} $line]} { emit slew_limit $line }
+}
+close $handle
+set seen {}
+foreach clock [all_clocks] {
+    if {[$clock is_virtual]} continue
+    foreach pin [get_fanout -from [$clock sources] -trace_arcs enabled] {
+        if {[dict exists $seen $pin] || ![sta::is_clock $pin]} continue
+        dict set seen $pin 1
+        set vertex [lindex [$pin vertices] 0]
+        set slew [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
+        emit clock_slew [name $pin] [ns $slew] {*}[lmap found [get_property $pin clocks] { name $found }]
+    }
+}
+
+if {$env(FLAT_SCALE_CAPACITANCE)} { file delete $top_parasitics $lane_parasitics }
+emit end
+close $tsv
+puts "flat: $mode $corner finished"
