@@ -398,7 +398,7 @@ flat-timing: flat-sessions
 clock-check: flat-sessions
 	$(CLOCK_CHECK) --runs $(FLAT_RUNS) $(CLOCK_CHECK_ARGS)
 
-# make flat-plant PLANT=NAME plants one bad input in copies under build/hc/plant and runs
+# make flat-plant PLANT=NAME plants one bad input in copies under build/flat_timing/plant and runs
 # the check that must catch it, so the target fails when the check works. The names are
 # listed in tests/flat_timing/plant.py.
 PLANT ?= stagger
@@ -413,3 +413,23 @@ flat-plant:
 	else \
 	    $(CLOCK_CHECK) --runs $(HC)/plant/$(PLANT) --modes "$$modes" --corners "$$corners" $$args; \
 	fi
+
+# LAYOUT CHECKS
+# Floorplan figures of both final layouts, TopMetal2 spacing (TM2.bR) and the stricter
+# antenna deck on the top's GDS. They read the layouts where they stand and rebuild
+# nothing. LAYOUT_FAULT=1 runs each on a copy with planted faults, which must fail.
+LAYOUT_CHECKS := $(BUILD)/layout_checks
+LAYOUT_FAULT ?=
+TM2_SPACE ?= 5.0
+layout_output = $(if $(LAYOUT_FAULT),--plant --out $(LAYOUT_CHECKS)/$(1)_planted,--out $(LAYOUT_CHECKS)/$(1))
+
+.PHONY: layout-check tm2-spacing antenna-strict
+layout-check:
+	LANE_LEFS="$(LANE_LEFS)" TOP_LEFS="$(TOP_LEFS)" tests/layout/layout_check.sh $(call layout_output,layout)
+
+tm2-spacing:
+	tests/layout/tm2_spacing.sh $(call layout_output,tm2) --space $(TM2_SPACE) --threads $(TOOL_THREADS)
+
+# The deck takes about 14 minutes on the top and is stopped, and failed, after 90.
+antenna-strict:
+	tests/layout/antenna_strict.sh $(call layout_output,antenna) --threads $(TOOL_THREADS) --time-limit 5400

@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+levels="ldc_lane ldc_top"
+out=${BUILD:-build}/layout_checks/layout
+time_limit=900
+plant=0
+
+while [ $# -gt 0 ]; do
+    case $1 in
+        --level) levels=$2; shift 2 ;;
+        --out) out=$2; shift 2 ;;
+        --time-limit) time_limit=$2; shift 2 ;;
+        --plant) plant=1; shift ;;
+        *) echo "layout-check: unknown option $1"; echo "layout-check: FAIL"; exit 2 ;;
+    esac
+done
+
+fail() {
+    echo "layout-check: $1"
+    echo "layout-check: FAIL"
+    exit 1
+}
+
+mkdir -p "$out" || fail "cannot make $out"
+command -v openroad > /dev/null || fail "openroad is not on PATH"
+[ -n "${BUILD:-}" ] || fail "BUILD is not set"
+
+summary=()
+failed=0
+for level in $levels; do
+    case $level in
+        ldc_lane) lefs=${LANE_LEFS:-} ;;
+        ldc_top) lefs=${TOP_LEFS:-} ;;
+        *) summary+=("$level: unknown level"); failed=1; continue ;;
+    esac
+    def=$BUILD/$level/6_final.def
+    log=$out/$level.log
+    if [ ! -f "$def" ] || [ -z "$lefs" ]; then
+        summary+=("$level: no $def or no LEF list")
+        failed=1
+        continue
+    fi
+    echo "layout-check: $def, written $(date -r "$def" '+%Y-%m-%d %H:%M')"
+
+    # BAD INPUT
+    if [ $plant = 1 ]; then
+        python3 "$here/plant_def.py" --level "$level" --input "$def" --output "$out/${level}_planted.def" \
+            || { summary+=("$level: could not plant"); failed=1; continue; }
+        def=$out/${level}_planted.def
+    fi
+
+    LEVEL=$level STAGE=final DEF=$def LEFS=$lefs BUILD_DIR=$BUILD/$level \
+        timeout --kill-after=30 "$time_limit" env QT_QPA_PLATFORM=offscreen openroad -no_splash -exit tests/check_floorplan.tcl > "$log" 2>&1
+    status=$?
+    grep -E '^(PASS|FAIL|NOTE) ' "$log"
+    result=$(grep -E "^floorplan $level final: " "$log" | tail -1 | sed -E 's/^floorplan ([a-z_]+) final: (.*): (PASS|FAIL)$/\1: \2/')
+    if [ -z "$result" ]; then
+        grep -E '^(Error|\[ERROR)' "$log" | head -5
+        result="$level: stopped with exit $status before its summary"
+    fi
+    summary+=("$result")
+    [ $status = 0 ] || failed=1
+done
+
+verdict=PASS
+[ $failed = 0 ] || verdict=FAIL
+joined=$(printf '%s; ' "${summary[@]}")
+echo "layout-check: ${joined%; }: $verdict"
+[ $failed = 0 ]
