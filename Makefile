@@ -433,3 +433,122 @@ tm2-spacing:
 # The deck takes about 14 minutes on the top and is stopped, and failed, after 90.
 antenna-strict:
 	tests/layout/antenna_strict.sh $(call layout_output,antenna) --threads $(TOOL_THREADS) --time-limit 5400
+
+# POWER CHECKS
+# Idle against full-load power, gated flops, hold-buffer area and the IR drop of shift
+# and of full load. They read the final layouts and sign-off's reports, which they never
+# rebuild, and keep what they make in build/power.
+POWER_DIR := $(BUILD)/power
+POWER_LANE_SIGNOFF ?= $(BUILD)/integ/so_lane_rec
+POWER_TOP_SIGNOFF ?= $(BUILD)/topphys/signoff_top
+POWER_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(foreach sram,$(LANE_SRAMS) RM_IHPSG13_2P_512x32_c2_bm_bist,$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) \
+    $(LANE_DIR)/ldc_lane_typ.lib
+POWER_LEFS := $(TECH_LEF) $(CELL_LEF) $(foreach sram,$(LANE_SRAMS) RM_IHPSG13_2P_512x32_c2_bm_bist,$(SRAM_DIR)/lef/$(sram).lef) \
+    $(LANE_DIR)/ldc_lane.lef
+POWER_LAYOUT_FILES := $(foreach level,ldc_lane ldc_top,$(foreach suffix,def spef,$(BUILD)/$(level)/6_final.$(suffix)) \
+    $(BUILD)/$(level)/$(level).v) $(LANE_DIR)/ldc_lane.lef $(LANE_DIR)/ldc_lane_typ.lib
+POWER_SESSION = env PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(OPENROAD) -threads $(TOOL_THREADS) -exit tests/power/power.tcl
+
+.PHONY: power-checks power-checks-bad power-idle gated-flops hold-buffers shift-ir func-ir power-force
+
+# The layout files are copied into build/power/layout whenever one of them changes, and
+# every run reads the copies, so that a rebuild in mid-run can't mix two layouts. They are
+# not prerequisites, because make would then rebuild them.
+POWER_LAYOUT := $(POWER_DIR)/layout
+$(POWER_DIR)/layout.stamp: power-force
+	mkdir -p $(@D)
+	ls -lL --time-style=+%s $(POWER_LAYOUT_FILES) > $@.new 2>&1 || true
+	if ! cmp -s $@.new $@; then \
+	    rm -rf $(POWER_LAYOUT) && mkdir -p $(POWER_LAYOUT)/ldc_lane $(POWER_LAYOUT)/ldc_top && \
+	    cp $(filter $(LANE_DIR)/%,$(POWER_LAYOUT_FILES)) $(POWER_LAYOUT)/ldc_lane/ && \
+	    cp $(filter $(TOP_DIR)/%,$(POWER_LAYOUT_FILES)) $(POWER_LAYOUT)/ldc_top/ && \
+	    ls -lL --time-style=+%s $(POWER_LAYOUT_FILES) | cmp -s - $@.new && mv $@.new $@ \
+	    || { echo "power checks: a layout file is missing or changed while it was copied"; rm -f $@; exit 1; }; \
+	fi
+	rm -f $@.new
+
+# WORKLOAD ACTIVITY
+# The testbench's workload on the final netlists of the top and the lanes, with every
+# net of both levels dumped. The full-load, idle and whole-run windows are cut from it.
+$(POWER_DIR)/activity/workload.done: $(POWER_DIR)/layout.stamp tests/power/activity_dump.sv tests/power/vcd_activity.py tb/ldc_tb.sv
+	mkdir -p $(POWER_DIR)/workload $(@D)
+	printf '%s\n' -f tb/kit_models.f $(POWER_LAYOUT)/ldc_lane/ldc_lane.v $(POWER_LAYOUT)/ldc_top/ldc_top.v tb/ldc_tb.sv tests/power/activity_dump.sv \
+	    > $(POWER_DIR)/workload/files.f
+	$(call netlist_simulate,$(POWER_DIR)/workload/files.f,ldc_tb activity_dump,+test=workload +period_ns=8.47 \
+	    +vcd=$(POWER_DIR)/workload/workload.vcd) > $(POWER_DIR)/workload/bench.log 2>&1 \
+	    || { tail -20 $(POWER_DIR)/workload/bench.log; exit 1; }
+	$(PYTHON) tests/power/vcd_activity.py $(POWER_DIR)/workload/workload.vcd --bench-log $(POWER_DIR)/workload/bench.log \
+	    --scope top=ldc_tb.dut $(foreach lane,0 1 2 3,--scope lane$(lane)=ldc_tb.dut.u_lane$(lane)) --out $(@D)
+	rm -f $(POWER_DIR)/workload/workload.vcd
+	touch $@
+
+# SHIFT ACTIVITY
+# 600 shift cycles fill every chain with random data, and the next 500 are the window.
+$(POWER_DIR)/activity/shift.done: $(POWER_DIR)/layout.stamp tests/power/shift_bench.sv tests/power/vcd_activity.py
+	mkdir -p $(POWER_DIR)/shift $(@D)
+	printf '%s\n' -f tb/kit_models.f $(POWER_LAYOUT)/ldc_lane/ldc_lane.v $(POWER_LAYOUT)/ldc_top/ldc_top.v tests/power/shift_bench.sv \
+	    > $(POWER_DIR)/shift/files.f
+	$(call netlist_simulate,$(POWER_DIR)/shift/files.f,shift_bench,+fill_cycles=600 +window_cycles=500 \
+	    +vcd=$(POWER_DIR)/shift/shift.vcd) > $(POWER_DIR)/shift/shift.log 2>&1 \
+	    || { tail -20 $(POWER_DIR)/shift/shift.log; exit 1; }
+	grep -q 'SHIFT PASS' $(POWER_DIR)/shift/shift.log
+	$(PYTHON) tests/power/vcd_activity.py $(POWER_DIR)/shift/shift.vcd \
+	    --window shift=$$(sed -n 's/^SHIFT window_start_ns //p' $(POWER_DIR)/shift/shift.log):$$(sed -n 's/^SHIFT window_end_ns //p' $(POWER_DIR)/shift/shift.log) \
+	    --scope top=shift_bench.dut $(foreach lane,0 1 2 3,--scope lane$(lane)=shift_bench.dut.u_lane$(lane)) --out $(@D)
+	rm -f $(POWER_DIR)/shift/shift.vcd
+	touch $@
+
+# POWER AND GRID
+# One session per level at the typical corner. The lane's grid is solved at its
+# busiest lane's shift power, the top's with the lanes drawing their own.
+POWER_WINDOWS := fullload idle whole shift
+$(POWER_DIR)/power/ldc_lane.tsv: $(POWER_DIR)/activity/workload.done $(POWER_DIR)/activity/shift.done tests/power/power.tcl
+	POWER_LEVEL=ldc_lane POWER_LAYOUT=$(POWER_LAYOUT)/ldc_lane POWER_OUT=$(@D) POWER_ACTIVITY=$(POWER_DIR)/activity \
+	    POWER_SRAMS="$(LANE_SRAMS)" POWER_CLOCKS="clk 8.47 0/4.235" \
+	    POWER_RUNS="$(foreach window,$(POWER_WINDOWS),$(foreach lane,0 1 2 3,$(window)_lane$(lane)))" \
+	    POWER_GRID="$(foreach lane,0 1 2 3,shift_lane$(lane))" \
+	    $(POWER_SESSION) > $(POWER_DIR)/power_lane.log 2>&1 || { tail -20 $(POWER_DIR)/power_lane.log; exit 1; }
+
+$(POWER_DIR)/power/ldc_top.tsv: $(POWER_DIR)/power/ldc_lane.tsv signoff/ldc_top.toml tests/power/grid_inputs.py
+	$(PYTHON) tests/power/grid_inputs.py --config signoff/ldc_top.toml --lane-power $< \
+	    --sources $(POWER_DIR)/power/sources.txt --blocks $(POWER_DIR)/power/lanes.txt
+	POWER_LEVEL=ldc_top POWER_LAYOUT=$(POWER_LAYOUT)/ldc_top POWER_OUT=$(@D) POWER_ACTIVITY=$(POWER_DIR)/activity \
+	    POWER_SRAMS=RM_IHPSG13_2P_512x32_c2_bm_bist POWER_BLOCKS=$(POWER_LAYOUT)/ldc_lane/ldc_lane.lef=$(POWER_LAYOUT)/ldc_lane/ldc_lane_typ.lib \
+	    POWER_CLOCKS="core_clk 8.47 0/4.235 ring_clk 40 0/20 scan_clk_top 20 0/10 scan_clk_lane0 20 4/14 \
+	    scan_clk_lane1 20 8/18 scan_clk_lane2 20 12/22 scan_clk_lane3 20 16/26" \
+	    POWER_RUNS="$(foreach window,$(POWER_WINDOWS),$(window)_top)" POWER_GRID=shift_top \
+	    POWER_SOURCES=$(POWER_DIR)/power/sources.txt POWER_BLOCK_POWER=$(POWER_DIR)/power/lanes.txt \
+	    $(POWER_SESSION) > $(POWER_DIR)/power_top.log 2>&1 || { tail -20 $(POWER_DIR)/power_top.log; exit 1; }
+
+# CHECKS
+# BAD=1 runs each check on a copy that it plants with a fault under build/power/bad, where
+# it must fail.
+POWER_BAD = $(if $(BAD),--bad $(POWER_DIR)/bad/$(1))
+
+power-idle: $(POWER_DIR)/power/ldc_top.tsv
+	$(PYTHON) tests/power/power_idle.py --power $(POWER_DIR)/power --activity $(POWER_DIR)/activity $(call POWER_BAD,idle)
+
+gated-flops:
+	$(PYTHON) tests/power/gated_flops.py --lane $(LANE_DIR)/ldc_lane.v --top $(TOP_DIR)/ldc_top.v \
+	    $(addprefix --lib ,$(POWER_LIBS)) $(call POWER_BAD,gated)
+
+hold-buffers:
+	$(PYTHON) tests/power/hold_buffers.py --level lane=$(LANE_DIR)/6_final.def --level top=$(TOP_DIR)/6_final.def \
+	    $(addprefix --lef ,$(POWER_LEFS)) $(call POWER_BAD,hold)
+
+shift-ir: $(POWER_DIR)/power/ldc_top.tsv
+	$(PYTHON) tests/power/shift_ir.py --power $(POWER_DIR)/power --activity $(POWER_DIR)/activity $(call POWER_BAD,shift)
+
+func-ir: $(POWER_DIR)/power/ldc_top.tsv
+	$(PYTHON) tests/power/func_ir.py --lane-signoff $(POWER_LANE_SIGNOFF) --top-signoff $(POWER_TOP_SIGNOFF) \
+	    --lane-def $(POWER_LAYOUT)/ldc_lane/6_final.def --top-def $(POWER_LAYOUT)/ldc_top/6_final.def --power $(POWER_DIR)/power $(call POWER_BAD,func)
+
+power-checks: power-idle gated-flops hold-buffers shift-ir func-ir
+
+# Passes only when every check fails on its planted copy.
+power-checks-bad: $(POWER_DIR)/power/ldc_top.tsv
+	for check in power-idle gated-flops hold-buffers shift-ir func-ir; do \
+	    if $(MAKE) --no-print-directory $$check BAD=1; then echo "$$check passed a planted fault FAIL"; exit 1; fi; \
+	done
+	@echo "power-checks-bad: every check failed on its planted copy PASS"
