@@ -258,6 +258,48 @@ xcheck:
 	    || { tail -20 $(BUILD)/xcheck/xcheck.log; exit 1; }
 	tail -1 $(BUILD)/xcheck/xcheck.log
 
+# REST BENCH
+# The white-box bench of the clock gates and credits at rest, in the team's simulator.
+# rest-bench-planted runs it on copies of the RTL with one known fault each (a credit lost
+# when a release and a header of one channel meet, the back end's busy stuck at 1, the
+# reader's wait at a disabled channel 31 dropped, the frame's copy of the enables taken at
+# every edge) and fails unless every copy fails.
+REST_DIR = $(BUILD)/rest_bench
+REST_FAULTS = credits busy last_wait frame_copy
+REST_FILE_credits = rtl/lane/slot_credits.sv
+REST_EDIT_credits = s/!(rel_valid && rel_chan == 5.(c))/1/
+REST_FILE_busy = rtl/lane/lane_back.sv
+REST_EDIT_busy = s/assign busy = blk_valid ||/assign busy = 1 ||/
+REST_FILE_last_wait = rtl/lane/block_store.sv
+REST_EDIT_last_wait = s/!channel_written : last_wait)/!channel_written : 0)/
+REST_FILE_frame_copy = rtl/lane/block_store.sv
+REST_EDIT_frame_copy = s/end else if (write_valid && position == 9.d0 && write_frame\[0\] == slot\[0\])/end else if (1)/
+.PHONY: rest-bench rest-bench-planted
+rest-bench:
+	mkdir -p $(REST_DIR)
+	printf '%s\n' -f tb/kit_models.f $(RTL_ldc_top) tb/rest_probes.sv tb/rest_tb.sv > $(REST_DIR)/files.f
+	$(call simulate,$(REST_DIR)/files.f,rest_tb,+seed=1 +period_ns=8.47) > $(REST_DIR)/rest.log 2>&1 \
+	    || { tail -20 $(REST_DIR)/rest.log; exit 1; }
+	tail -1 $(REST_DIR)/rest.log
+
+rest-bench-planted:
+	rm -rf $(REST_DIR)/planted
+	@caught=0; \
+	$(foreach fault,$(REST_FAULTS), \
+	    copy=$(REST_DIR)/planted/$(fault); file=$(REST_FILE_$(fault)); \
+	    mkdir -p $$copy; cp -r rtl $$copy/rtl; sed -i '$(REST_EDIT_$(fault))' $$copy/$$file; \
+	    if cmp -s $$copy/$$file $$file; then echo "$(fault): the edit did not apply to $$file"; else \
+	        printf '%s\n' -f tb/kit_models.f $(patsubst rtl/%,$$copy/rtl/%,$(RTL_ldc_top)) tb/rest_probes.sv tb/rest_tb.sv \
+	            > $$copy/files.f; \
+	        $(call simulate,$$copy/files.f,rest_tb,+seed=1 +period_ns=8.47) > $$copy/rest.log 2>&1; \
+	        if grep -q '^BENCH FAIL' $$copy/rest.log && ! grep -q '^BENCH PASS' $$copy/rest.log; then \
+	            caught=$$((caught + 1)); echo "$(fault): $$(grep -m1 '^ERROR' $$copy/rest.log)"; \
+	        else echo "$(fault): not caught, see $$copy/rest.log"; fi; \
+	    fi;) \
+	if [ $$caught -eq $(words $(REST_FAULTS)) ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "rest bench on planted faults: $$caught of $(words $(REST_FAULTS)) caught $$verdict"; \
+	[ $$verdict = PASS ]
+
 # SIGN-OFF
 # Both levels to GDS and views, the project's own checks, then the whole sign-off of
 # the lane and of the top. The top's run finds the lane's in build/signoff/ldc_lane.

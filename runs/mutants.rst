@@ -46,10 +46,29 @@ tests, never with a design change.
      - ldc_top
      - 25
      - 17
+   * - with the rest bench, 2026-12-25 (``build/ha/lane``)
+     - 2128e68 and the rest bench
+     - ldc_lane
+     - 28
+     - 17
+   * - with the rest bench, 2026-12-25 (``build/ha/top``)
+     - 2128e68 and the rest bench
+     - ldc_top
+     - 28
+     - 18
 
 The top's figure moved from 26 to 25 because the clock gates added to the
 top (6ee77ed, f135f27) changed the draw: the new survivors are gate
 enables.
+
+The last two rows come from ``signoff run -j 4 signoff/ldc_lane.toml --only
+bench,coverage,mutants --out build/ha/lane`` and the same for ``ldc_top.toml`` with
+``--out build/ha/top``, with the rest bench declared as an ``[[extra_bench]]``. The work
+tree then also held an uncommitted change of another task that holds the SRAM enables low
+under ``scan_en``. The draw is that of the runs before, except that the top's control mutant
+102 was set aside and redrawn. Sign-off notes that the design's own bench alone catches
+86.7% and 55.0% of the lane's draws and 83.3% and 85.0% of the top's, the figures of the
+runs before, so every new catch is the rest bench's. Both levels now meet both bars.
 
 Tests added for survivors:
 
@@ -65,45 +84,65 @@ Tests added for survivors:
 * ``worst_block``: the last sample of each input reaches an idle lane, which
   must still take it and complete its packet. It catches the front's busy
   terms stuck at 0.
+* The rest bench ``rest_tb`` (tb/README.rst, Rest bench) watches the gating
+  cells and the bank and context macros through bound monitors, since a
+  mutant is simulated on a flattened netlist. At every rest no gated clock
+  but those of the status mailbox and ring node 2 may pulse, which catches
+  the busy and active terms stuck at 1 (lane_back, block_store, lane_bist,
+  lane_front, block_coder ``length_valid``, the output slice and the
+  scheduler). Two rests in mid-frame catch the reader's waits dropped from
+  block_store ``read_waits_input``. A sweep makes the header of every
+  channel meet the release of its own channel (lanes 0 and 1) or of a
+  neighbour (lanes 2 and 3) on one edge, and a probe with the output held
+  then shows a lost credit as a lane that stops early; this catches both
+  slot_credits survivors. The traffic part changes an enable in mid-frame
+  in a frame of each parity and checks the order of the coded blocks, which
+  catches block_store's frame copy taken at every edge.
 
-Survivors that no port can show, with the reason from the RTL:
+Survivors of the last two runs, with the reason from the RTL (none is proved):
 
 .. list-table::
    :header-rows: 1
    :widths: 35 65
 
    * - mutant
-     - why no port changes
-   * - busy or active terms stuck at 1 (lane_back, block_store, lane_bist,
-       lane_front, block_coder ``length_valid``, the top's output and
-       scheduler gate enables)
-     - the clock gate stays open longer; only power changes
-   * - option_select ``final_valid`` stuck at 0 in busy
-     - ``buffer_busy`` already covers every cycle where it is high
-   * - block_coder ``fs_last_index[0]`` stuck at 0
+     - why no check sees it
+   * - lane 2: lane_config ``cfg_valid`` inverted
+     - the top holds ``cfg_addr`` and ``cfg_data`` between writes, so the
+       mutant writes the same value at the lane's next clock edge, which
+       comes before the next frame's first write takes its copy
+   * - lane 30: block_coder ``fs_last_index[0]`` stuck at 0
      - a group of FS words is at most 36 bits for any option that can be
        chosen, so the index is always 0
-   * - context_fetch ``word_valid`` never reset
+   * - lane 96: context_fetch ``word_valid`` never reset
      - every functional reset has clock edges that clear it; only a
        clockless reset under test mode keeps it, and the next context read
        overwrites the word
-   * - sram_2p_ctrl read register load in port order 1
+   * - lane 103: option_select ``final_valid`` stuck at 0 in busy
+     - ``buffer_busy`` already covers every cycle where it is high, so the
+       lane's gate never closes early
+   * - lane 109: sram_2p_ctrl read register load in port order 1
      - the compare uses the other port's register, and the data-path reset
        after BIST clears it
-   * - lane_config ``cfg_valid`` inverted
-     - the top holds ``cfg_addr`` and ``cfg_data`` between writes, so the
-       mutant rewrites the same value one edge late
-   * - slot_credits release and take of one channel in one cycle
-     - the release of a channel cannot meet the take of its next header
-       except after an exact 512-bit fit on the same edge; a trial case
-       with five such meetings in 120 frames still passed, since one lost
-       credit only slows the channel
-   * - reset_sync ``test_mode`` stuck at 0
+   * - top 29: context_writeback ``busy`` stuck at 0 (lane 2)
+     - the other busy terms of the back end cover every cycle of the
+       write-back, so the lane's gate never closes early; the lane's own
+       draw proved the same mutant equivalent, and the top's proof does not
+       finish
+   * - top 31: reset_sync ``test_mode`` stuck at 0
      - the synchronizer also asserts asynchronously; the mutant only
        delays the release by two scan-clock edges, which reaches no pin
-   * - config_core ``send_open`` stuck at 0
+   * - top 96: option_select ``term_valid`` stuck at 1 for one
+       ``split_length`` (lane 0)
+     - a block's terms come on consecutive edges, the length is taken in the
+       cycle after the last term, before an extra addition shows, and the next
+       block's first term starts again from the base
+   * - top 103: config_core ``send_open`` stuck at 0
      - it matters only if the ring becomes valid during the core's reload
        stream, which the handshake rules out
 
-Open: the lane's control draw (11 of 20) and the top's overall draw (25 of
-30) stay below their bars, and both are listed in ``signoff/pending``.
+Open: both levels meet the bars, but ``signoff/pending`` still lists
+``ldc_lane:mutants`` and ``ldc_top:mutants``. Sign-off fails a pending row
+under which nothing fails, so both rows must be removed before the next
+sign-off run. The mutants check alone was run; the other checks were not run
+with the rest bench, and no gate-level simulation runs it.

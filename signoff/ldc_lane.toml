@@ -10,6 +10,13 @@ gds = "build/ldc_lane/6_final.gds"
 [decks]
 extra_rules = false
 
+# The rest bench checks the clock gates and the slot credits at rest (tb/README.rst).
+[[extra_bench]]
+top = "rest_tb"
+files = ["rtl/common/sram_2p_512x32.sv", "rtl/top/bank.sv", "rtl/top/bist_sequencer.sv", "rtl/top/clock_reset.sv", "rtl/top/config_core.sv", "rtl/top/config_mailbox.sv", "rtl/top/high_water.sv", "rtl/top/ldc_top.sv", "rtl/top/packet_store.sv", "rtl/top/register_ring.sv", "rtl/top/ring_node.sv", "rtl/top/scheduler.sv", "rtl/top/write_crossbar.sv", "tb/rest_probes.sv", "tb/rest_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 

@@ -8,6 +8,13 @@ synth = "build/ldc_top/synth/ldc_top.v"
 def = "build/ldc_top/6_final.def"
 gds = "build/ldc_top/6_final.gds"
 
+# The rest bench checks the clock gates and the slot credits at rest (tb/README.rst).
+[[extra_bench]]
+top = "rest_tb"
+files = ["tb/rest_probes.sv", "tb/rest_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
