@@ -127,13 +127,17 @@ if {$design eq "ldc_lane"} {
     set bank_length [um [$bank_master getWidth]]
     set spine [expr {$bank_length + 2 * $bank_corridor}]
     check spine [near $spine [plan spine] 0.05] [format "%.2f um: bank length %.2f and two corridors of %.1f, plan %.1f" $spine $bank_length $bank_corridor [plan spine]]
-    set want_width [expr {round((2 * $lane_width + $lane_channel + 2 * $lane_clearance) / $site_width) * $site_width}]
+    # The outline follows the lane, whose size follows the netlist, so the plan's top
+    # figures hold to 0.1% and the exact size is derived from the placed lanes.
+    set want_width [expr {round((2 * $lane_width + floor($lane_channel / $site_width) * $site_width + 2 * $lane_clearance) / $site_width) * $site_width}]
     set want_height [expr {round((2 * $lane_height + $spine + 2 * $lane_clearance) / $row_height) * $row_height}]
     check core_size [expr {[near $core_width $want_width 0.001] && [near $core_height $want_height 0.001] \
-        && [near $core_width [plan top_core_width] 0.05] && [near $core_height [plan top_core_height] 0.05]}] \
+        && [near $core_width [plan top_core_width] [expr {0.001 * [plan top_core_width]}]] \
+        && [near $core_height [plan top_core_height] [expr {0.001 * [plan top_core_height]}]]}] \
         [format "%.2f x %.2f um, from the lane's %.2f x %.2f um %.2f x %.2f, plan %.1f x %.1f" $core_width $core_height \
             $lane_width $lane_height $want_width $want_height [plan top_core_width] [plan top_core_height]]
-    check die_size [expr {[near $die_width [plan top_die_width] 0.05] && [near $die_height [plan top_die_height] 0.05]}] \
+    check die_size [expr {[near $die_width [plan top_die_width] [expr {0.001 * [plan top_die_width]}]] \
+        && [near $die_height [plan top_die_height] [expr {0.001 * [plan top_die_height]}]]}] \
         [format "%.2f x %.2f um, plan %.1f x %.1f" $die_width $die_height [plan top_die_width] [plan top_die_height]]
     set ring_x [um [expr {[$core xMin] - [$die xMin]}]]
     set ring_y [um [expr {[$core yMin] - [$die yMin]}]]

@@ -62,7 +62,8 @@ proc instance_of {pattern master} {
 }
 
 set west [snap [expr {$core_x + $lane_clearance}] $site_width]
-set east [snap [expr {$west + $lane_width + $lane_channel}] $site_width]
+# The channel is cut down to whole sites, never widened past its plan.
+set east [expr {$west + $lane_width + floor($lane_channel / $site_width) * $site_width}]
 set south [expr {$core_y + $lane_clearance}]
 set spine_south [expr {$south + $lane_height}]
 set north [expr {$spine_south + $spine}]
