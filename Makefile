@@ -215,8 +215,8 @@ check-floorplan: ldc_lane.place
 	grep -v '^\[INFO' $(BUILD)/ldc_lane/check_floorplan.log | grep -v '^PASS'
 
 signoff-quick:
-	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/ldc_lane.toml --only lock,design,bench,mutants --out $(CHECKS)/ldc_lane
-	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/ldc_top.toml --only lock,design,bench,mutants --out $(CHECKS)/ldc_top
+	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/ldc_lane.toml --only lock,design,bench,coverage,mutants --out $(CHECKS)/ldc_lane
+	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/ldc_top.toml --only lock,design,bench,coverage,mutants --out $(CHECKS)/ldc_top
 
 early: ldc_lane.place ldc_top.synth $(LANE_VIEWS)
 	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/ldc_lane.toml --early $(BUILD)/ldc_lane/4_place.def --out $(CHECKS)/ldc_lane.early
@@ -303,10 +303,19 @@ rest-bench-planted:
 # SIGN-OFF
 # Both levels to GDS and views, the project's own checks, then the whole sign-off of
 # the lane and of the top. The top's run finds the lane's in build/signoff/ldc_lane.
-.PHONY: signoff
+.PHONY: signoff own-checks
 signoff: lane top model-check xcheck
 	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/ldc_lane.toml
 	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/ldc_top.toml
+	$(MAKE) --no-print-directory own-checks
+
+# The project's own checks of the final layouts, each run even when another fails.
+OWN_CHECKS := scan-shift flat-timing clock-check layout-check tm2-spacing antenna-strict power-checks
+own-checks:
+	@failed=; for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed: FAIL"; exit 1; fi; \
+	echo "own checks: $(words $(OWN_CHECKS)) passed: PASS"
 
 # REFERENCE MODEL
 # The model's own hand-computed cases, the corner-turn schedule at both values of N,
@@ -481,8 +490,8 @@ antenna-strict:
 # and of full load. They read the final layouts and sign-off's reports, which they never
 # rebuild, and keep what they make in build/power.
 POWER_DIR := $(BUILD)/power
-POWER_LANE_SIGNOFF ?= $(BUILD)/integ/so_lane_rec
-POWER_TOP_SIGNOFF ?= $(BUILD)/topphys/signoff_top
+POWER_LANE_SIGNOFF ?= $(BUILD)/signoff/ldc_lane
+POWER_TOP_SIGNOFF ?= $(BUILD)/signoff/ldc_top
 POWER_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $(foreach sram,$(LANE_SRAMS) RM_IHPSG13_2P_512x32_c2_bm_bist,$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) \
     $(LANE_DIR)/ldc_lane_typ.lib
