@@ -109,8 +109,9 @@ proc keep_port_buffers {} {
     }
 }
 
-# Antenna diodes may go on the port nets too.
-proc repair_port_antennas {args} {
+# Antenna diodes and the buffering of slew and load may go on the port nets too,
+# which keeps a buffer at every port.
+proc with_port_nets_free {script} {
     set kept {}
     foreach bterm [[ord::get_db_block] getBTerms] {
         set net [$bterm getNet]
@@ -119,10 +120,14 @@ proc repair_port_antennas {args} {
             lappend kept $net
         }
     }
-    repair_antennas {*}$args
+    uplevel 1 $script
     foreach net $kept {
         $net setDoNotTouch 1
     }
+}
+
+proc repair_port_antennas {args} {
+    with_port_nets_free [list repair_antennas {*}$args]
 }
 
 proc load_stage {stage} {

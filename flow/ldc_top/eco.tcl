@@ -85,11 +85,16 @@ proc touched_nets {before} {
 for {set round 1} {1} {incr round} {
     set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
     set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-    puts [format "eco: round %d, setup %.3f ns, hold %.3f ns over every mode and corner" $round $setup $hold]
-    if {($setup >= $eco_setup_margin && $hold >= $eco_hold_margin) || $round > $eco_rounds} break
+    set limits [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
+    puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d pins over a load or slew limit, over every mode and corner" \
+        $round $setup $hold $limits]
+    if {($setup >= $eco_setup_margin && $hold >= $eco_hold_margin && !$limits) || $round > $eco_rounds} break
 
+    # The port buffers drive the long wires to the south pins, which no earlier stage
+    # saw extracted.
     set before [cell_states]
     global_route -start_incremental
+    with_port_nets_free repair_design
     repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
     repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
