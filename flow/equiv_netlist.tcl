@@ -6,6 +6,7 @@ load_stage 4_place
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 0
         odb::dbBTerm_destroy $bterm
     }
 }
