@@ -67,6 +67,25 @@ record says otherwise; hold is before hold repair.
      - 0
      - 409,970
 
+   * - `top_eco`_ lane (361dc04)
+     - ldc_lane
+     - GDS, sign-off PASS
+     - +0.191
+     - 0
+     - +0.090 (fast, after repair)
+     - 0
+     - 0
+     - 275,141
+   * - `top_eco`_ top (abc55bd)
+     - ldc_top
+     - GDS, sign-off PASS
+     - +0.126 (func), +5.762 (shift)
+     - 0
+     - +0.067 (fast, after repair)
+     - 0
+     - 0
+     - 416,722
+
 Records:
 
 * `first_synthesis`_: cell counts per level and the choice of N.
@@ -77,6 +96,10 @@ Records:
 * `top_route`_: the top's placement rework, routing, GDS and two whole
   sign-off runs.
 * `mutants`_: the mutant rounds and the survivors.
+* `shift_power`_: the SRAM enables held low while the chains shift, the last
+  RTL change before the freeze.
+* `top_eco`_: the flow at maximum RC, the kept port buffers, the routed ECO of
+  the top, and the first passing whole runs of both levels.
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -84,3 +107,32 @@ Records:
 .. _lane_route: lane_route.rst
 .. _top_route: top_route.rst
 .. _mutants: mutants.rst
+.. _shift_power: shift_power.rst
+.. _top_eco: top_eco.rst
+
+Final netlist and open weaknesses
+---------------------------------
+
+Sign-off's gate-level simulation ran every testbench run, the bist run with
+all 20 macros among them, on the synthesized and the final netlist of each
+level from three random starts and from all ones: 24 of 24 items pass at
+both levels in the recorded runs. The March BIST therefore passes on the
+final netlists of the lane (three macros a copy) and of the top (eight banks
+and the four lanes' twelve macros).
+
+Open, as found by the runs, the project's checks or reading the design:
+
+* make layout-check: four lone TopMetal1 VDD straps in the top's logic
+  columns, and a 2 um TopMetal1 VDD stub in the lane between the even block
+  store and the context macro.
+* At a ``--release`` run the main testbench alone catches 83.3% of the top's
+  overall mutant draw, below the 85% bar; the rest bench does not count
+  there.
+* The SRAM clocks lead the registers by 0.77 ns in the lane and 0.14 to
+  0.44 ns at the banks, not the planned 0.95 ns; hold buffers make up the
+  difference (1.10% of the top's cell area).
+* The scan shift simulation is zero-delay; shift timing rests on sign-off's
+  shift-mode timing. Capture is not simulated.
+* The rest bench's directed release-and-header cases depend on timing
+  constants measured on this RTL, and it runs one seed only.
+* Dynamic IR drop is not analysed in any mode.
