@@ -46,13 +46,23 @@ tests, never with a design change.
      - ldc_top
      - 25
      - 17
-   * - with the rest bench, 2026-12-25 (``build/ha/lane``)
+   * - with the rest bench, partial run
      - 2128e68 and the rest bench
      - ldc_lane
      - 28
      - 17
-   * - with the rest bench, 2026-12-25 (``build/ha/top``)
+   * - with the rest bench, partial run
      - 2128e68 and the rest bench
+     - ldc_top
+     - 28
+     - 18
+   * - whole sign-off run, recorded
+     - 361dc04
+     - ldc_lane
+     - 28
+     - 17
+   * - whole sign-off run, recorded
+     - abc55bd
      - ldc_top
      - 28
      - 18
@@ -61,14 +71,13 @@ The top's figure moved from 26 to 25 because the clock gates added to the
 top (6ee77ed, f135f27) changed the draw: the new survivors are gate
 enables.
 
-The last two rows come from ``signoff run -j 4 signoff/ldc_lane.toml --only
-bench,coverage,mutants --out build/ha/lane`` and the same for ``ldc_top.toml`` with
-``--out build/ha/top``, with the rest bench declared as an ``[[extra_bench]]``. The work
-tree then also held an uncommitted change of another task that holds the SRAM enables low
-under ``scan_en``. The draw is that of the runs before, except that the top's control mutant
-102 was set aside and redrawn. Sign-off notes that the design's own bench alone catches
-86.7% and 55.0% of the lane's draws and 83.3% and 85.0% of the top's, the figures of the
-runs before, so every new catch is the rest bench's. Both levels now meet both bars.
+The two partial rows come from ``signoff run -j 4 signoff/ldc_lane.toml --only
+bench,coverage,mutants`` and the same for ``ldc_top.toml``, with the rest bench declared as
+an ``[[extra_bench]]``; the working tree then also held the SRAM enable change of b3904eb.
+The draw is that of the runs before, except that the top's control mutant 102 was set
+aside and redrawn. Sign-off notes that the design's own bench alone catches 86.7% and
+55.0% of the lane's draws and 83.3% and 85.0% of the top's, so every new catch is the
+rest bench's. The whole runs that follow give the same counts.
 
 Tests added for survivors:
 
@@ -141,8 +150,6 @@ Survivors of the last two runs, with the reason from the RTL (none is proved):
      - it matters only if the ring becomes valid during the core's reload
        stream, which the handshake rules out
 
-Open: both levels meet the bars, but ``signoff/pending`` still lists
-``ldc_lane:mutants`` and ``ldc_top:mutants``. Sign-off fails a pending row
-under which nothing fails, so both rows must be removed before the next
-sign-off run. The mutants check alone was run; the other checks were not run
-with the rest bench, and no gate-level simulation runs it.
+Open: both levels meet both bars in their whole runs. At a ``--release`` run only the
+design's own bench counts, and it catches 83.3% of the top's overall draw, below the
+85% bar. The rest bench runs on RTL and in the mutant check only, never on a netlist.
