@@ -610,9 +610,18 @@ Sizes and margins
      - about 0.95 ns early from the tree, for data hold into the macros
        (up to 1.04 ns at slow, 0.39 ns at fast) and to give the reads that
        time back
+   * - planned size
+     - about 15,200 placed cells a lane and 26,200 at the top, about
+       87,000 in all; these are the measured sizes of the frozen RTL, which
+       replace the first estimate of 14,000 a lane (First synthesis and the
+       choice of N, in the run records). The limits' cell counts are
+       ceilings at twice each level's estimate, not the planned size.
    * - lane outline
      - 2:1 rectangle at 53% utilization of the placed design; width
-       ``sqrt(2 (placed cell area + 211,300 um2) / 0.53)``
+       ``sqrt(2 (placed cell area + 211,300 um2) / 0.53)``. At the RTL
+       freeze the outline is fixed, and the die area must stay within
+       915,000 and 951,000 um2 (52% to 54% utilization); the top's die
+       must stay at most 6,400,000 um2
    * - lane channels
      - 30 um between the lanes of a row
    * - IR budget per rail
