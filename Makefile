@@ -4,6 +4,8 @@ SHELL := /bin/bash
 
 BUILD := build
 PYTHON := python3
+# KLayout's Python, for the pictures
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 # KIT
 export PDK_ROOT ?= /opt/pdk
@@ -227,13 +229,12 @@ picture: ldc_lane.place
 	    MACRO_LEFS="$(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" \
 	    $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/ldc_lane/picture.log 2>&1
 
-# The README's picture of the routed top, committed as doc/images/ldc_top.png.
+# The README's picture of the routed top, committed as doc/images/ldc_top.png: cell
+# density as active area, macros and pins, with the grid's top metals dimmed.
 .PHONY: picture-top
-picture-top: ldc_top.final
+picture-top: $(TOP_DIR)/6_final.gds
 	mkdir -p doc/images
-	DEF=$(BUILD)/ldc_top/6_final.def IMAGE=$(CURDIR)/doc/images/ldc_top.png IMAGE_WIDTH=720 \
-	    MACRO_LEFS="$(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(REAL_BUILD)/ldc_lane/ldc_lane.lef" \
-	    $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/ldc_top/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/floorplan_picture.py $(TOP_DIR)/6_final.gds doc/images/ldc_top.png 1000
 
 # SIMULATION
 # One run of the testbench in the team's simulator, in four states, as make sim TEST=NAME.
