@@ -117,13 +117,26 @@ $(LANE_TIMING_VIEWS) &: $(LANE_FINAL) flow/ldc_lane/views.tcl
 $(LANE_ABSTRACT) &: $(LANE_FINAL) flow/ldc_lane/abstract.tcl
 	$(call LANE_LAYOUT,flow/ldc_lane/abstract.tcl,$(LANE_DIR)/abstract.log)
 
+# The hand-off SDC of each mode and the extraction of each corner. The top reads neither,
+# so they stay out of LANE_VIEWS.
+VIEW_MODES := func shift capture bist
+VIEW_CORNERS := slow typ fast
+LANE_MODE_SDC := $(foreach mode,$(VIEW_MODES),$(LANE_DIR)/ldc_lane_$(mode).sdc)
+LANE_CORNER_SPEF := $(foreach corner,$(VIEW_CORNERS),$(LANE_DIR)/spef/ldc_lane_$(corner).spef)
+
+$(LANE_MODE_SDC): $(LANE_DIR)/ldc_lane_%.sdc: $(LANE_FINAL) flow/mode_sdc.tcl constraints/ldc_lane_%.sdc constraints/ldc_lane.sdc
+	MODE=$* $(call LANE_LAYOUT,flow/mode_sdc.tcl,$(LANE_DIR)/sdc_$*.log)
+
+$(LANE_CORNER_SPEF) &: $(LANE_FINAL) flow/corner_spef.tcl flow/common.tcl
+	LEVEL=ldc_lane BUILD_DIR=$(LANE_DIR) tclsh flow/corner_spef.tcl $(LANE_DIR)/spef/ldc_lane.spef
+
 .PHONY: ldc_lane.cts ldc_lane.grt ldc_lane.route ldc_lane.final ldc_lane.gds ldc_lane.views
 ldc_lane.cts: $(LANE_DIR)/5_cts.odb
 ldc_lane.grt: $(LANE_DIR)/5_1_grt.odb
 ldc_lane.route: $(LANE_DIR)/5_2_route.odb
 ldc_lane.final: $(LANE_FINAL)
 ldc_lane.gds: $(LANE_DIR)/6_final.gds
-ldc_lane.views: $(LANE_VIEWS)
+ldc_lane.views: $(LANE_VIEWS) $(LANE_MODE_SDC) $(LANE_CORNER_SPEF)
 
 # TOP ROUTING
 # The same stages as the lane's, from the top's placement.
@@ -168,10 +181,31 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_DIR)/klayout.lyt $(LANE_DIR
 	    > $(TOP_DIR)/6_gds.log 2>&1 || { tail -20 $(TOP_DIR)/6_gds.log; exit 1; }
 
 # TOP VIEWS
-# The netlist without fill and the traced scan chains, beside the final SDC and SPEF.
-TOP_VIEWS := $(TOP_DIR)/ldc_top.v $(TOP_DIR)/ldc_top_scan.txt
-$(TOP_VIEWS) &: $(TOP_FINAL) flow/ldc_top/views.tcl
+# The netlist without fill and the traced scan chains, the abstract, a timing view per
+# corner, each in a session of its own, an SDC per mode and the extraction per corner.
+TOP_SCAN_VIEWS := $(TOP_DIR)/ldc_top.v $(TOP_DIR)/ldc_top_scan.txt
+TOP_TIMING_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/ldc_top_$(corner).lib)
+TOP_MODE_SDC := $(foreach mode,$(VIEW_MODES),$(TOP_DIR)/ldc_top_$(mode).sdc)
+TOP_CORNER_SPEF := $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/spef/ldc_top_$(corner).spef)
+TOP_VIEWS := $(TOP_SCAN_VIEWS) $(TOP_DIR)/ldc_top.lef $(TOP_TIMING_VIEWS) $(TOP_MODE_SDC) $(TOP_CORNER_SPEF)
+
+$(TOP_SCAN_VIEWS) &: $(TOP_FINAL) flow/ldc_top/views.tcl
 	$(call TOP_LAYOUT,flow/ldc_top/views.tcl,$(TOP_DIR)/views.log)
+
+$(TOP_DIR)/ldc_top.lef: $(TOP_FINAL) flow/ldc_top/abstract.tcl
+	$(call TOP_LAYOUT,flow/ldc_top/abstract.tcl,$(TOP_DIR)/abstract.log)
+
+$(TOP_TIMING_VIEWS) &: $(TOP_FINAL) $(LANE_TIMING_VIEWS) flow/ldc_top/timing_views.tcl
+	for corner in $(VIEW_CORNERS); do \
+	    CORNER=$$corner $(call TOP_LAYOUT,flow/ldc_top/timing_views.tcl,$(TOP_DIR)/timing_views_$$corner.log); \
+	done
+
+$(TOP_MODE_SDC): $(TOP_DIR)/ldc_top_%.sdc: $(TOP_FINAL) $(LANE_TIMING_VIEWS) flow/mode_sdc.tcl constraints/ldc_top_%.sdc \
+    constraints/ldc_top.sdc constraints/ldc_top_func.sdc constraints/ldc_top_crossings.sdc
+	MODE=$* $(call TOP_LAYOUT,flow/mode_sdc.tcl,$(TOP_DIR)/sdc_$*.log)
+
+$(TOP_CORNER_SPEF) &: $(TOP_FINAL) flow/corner_spef.tcl flow/common.tcl
+	LEVEL=ldc_top BUILD_DIR=$(TOP_DIR) tclsh flow/corner_spef.tcl $(TOP_DIR)/spef/ldc_top.spef
 
 .PHONY: ldc_top.cts ldc_top.grt ldc_top.route ldc_top.eco ldc_top.final ldc_top.gds ldc_top.views
 ldc_top.cts: $(TOP_DIR)/5_cts.odb
@@ -181,6 +215,14 @@ ldc_top.eco: $(TOP_DIR)/5_3_eco.odb
 ldc_top.final: $(TOP_FINAL)
 ldc_top.gds: $(TOP_DIR)/6_final.gds
 ldc_top.views: $(TOP_VIEWS)
+
+# HAND-OFF
+# Both levels' views in one folder, with a manifest of file, level, corner or mode,
+# commit and checksum.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: lane top
+	$(PYTHON) flow/handoff.py --build $(BUILD) --out $(HANDOFF)
 
 # EQUIVALENCE
 # The placed lane, scan included, against its RTL with scan_en held low.

@@ -146,6 +146,11 @@ foreach clock [all_clocks] {
     set shift_period $period
     lassign [lmap edge [$clock waveform] { sta::time_sta_ui $edge }] rise fall
     lappend groups [list $group $name $rise $fall]
+    set sources [lmap pin [get_property $clock sources] { get_full_name $pin }]
+    if {[llength $sources] != 1 || [get_ports -quiet [lindex $sources 0]] eq ""} {
+        error "views: $name is not defined on one port ($sources)"
+    }
+    dict set clock_ports $group [lindex $sources 0]
     foreach cell [all_registers -clock $clock -cells] {
         lappend cell_clocks([[sta::sta_to_db_inst $cell] getName]) $name
     }
@@ -198,6 +203,14 @@ puts $handle "# so that the other groups hold their values."
 puts $handle "# Cells are listed from scan input to scan output under their names in the DEF, and a"
 puts $handle "# lane's cells under its instance name and a slash."
 puts $handle "# Times are in ns."
+puts $handle "# Shift enable: scan_en, held at 1 while the chains shift and at 0 in capture."
+set chain_counts {}
+foreach {port scan_in scan_out group clock cells} $described {
+    dict incr chain_counts $group
+}
+dict for {group port} $clock_ports {
+    puts $handle "# Group $group: clock port $port, [dict get $chain_counts $group] chains."
+}
 puts $handle [format "period %.3f" $shift_period]
 foreach {port value} $holds {
     puts $handle "hold $port $value"

@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+MODES = ("func", "shift", "capture", "bist")
+CORNERS = ("slow", "typ", "fast")
+
+
+def views(build, level):
+    folder = build / level
+    yield folder / "6_final.gds", f"{level}.gds", "GDS", "-"
+    yield folder / f"{level}.lef", f"{level}.lef", "abstract", "-"
+    yield folder / f"{level}.v", f"{level}.v", "netlist", "-"
+    yield folder / f"{level}_scan.txt", f"{level}_scan.txt", "scan chains", "shift, capture"
+    for corner in CORNERS:
+        yield folder / f"{level}_{corner}.lib", f"{level}_{corner}.lib", "timing", corner
+    for corner in CORNERS:
+        yield folder / "spef" / f"{level}_{corner}.spef", f"{level}_{corner}.spef", "parasitics", corner
+    for mode in MODES:
+        yield folder / f"{level}_{mode}.sdc", f"{level}_{mode}.sdc", "constraints", mode
+
+
+def commit():
+    head = subprocess.run(["git", "rev-parse", "--short=7", "HEAD"], capture_output=True, text=True, check=True)
+    # Sources that shape a view and differ from the commit are marked, since the
+    # commit alone would not rebuild them.
+    changed = subprocess.run(["git", "status", "--porcelain", "--", "rtl", "constraints", "flow", "tools", "Makefile"],
+                             capture_output=True, text=True, check=True)
+    return head.stdout.strip() + ("+changes" if changed.stdout.strip() else "")
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", type=Path, required=True)
+    parser.add_argument("--out", type=Path, required=True)
+    arguments = parser.parse_args()
+
+    missing = [str(source) for level in ("ldc_lane", "ldc_top") for source, *_ in views(arguments.build, level)
+               if not source.is_file()]
+    if missing:
+        sys.exit("handoff: missing views:\n  " + "\n  ".join(missing))
+
+    if arguments.out.exists():
+        shutil.rmtree(arguments.out)
+    revision = commit()
+    rows = [("file", "level", "view", "corner or mode", "commit", "sha256")]
+    for level in ("ldc_lane", "ldc_top"):
+        (arguments.out / level).mkdir(parents=True)
+        for source, name, view, condition in views(arguments.build, level):
+            target = arguments.out / level / name
+            shutil.copyfile(source, target)
+            rows.append((f"{level}/{name}", level, view, condition, revision, digest(target)))
+
+    manifest = arguments.out / "manifest.tsv"
+    manifest.write_text("".join("\t".join(row) + "\n" for row in rows))
+    print(f"handoff: {len(rows) - 1} files of 2 levels in {arguments.out}, commit {revision}")
+
+
+if __name__ == "__main__":
+    main()
