@@ -220,9 +220,44 @@ ldc_top.views: $(TOP_VIEWS)
 # Both levels' views in one folder, with a manifest of file, level, corner or mode,
 # commit and checksum.
 HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
+.PHONY: handoff handoff-check
 handoff: lane top
 	$(PYTHON) flow/handoff.py --build $(BUILD) --out $(HANDOFF)
+
+# The gathered views are read back: each abstract in a fresh router session with the
+# technology LEF, each mode's SDC on the hand-off netlist, and each timing view against
+# flat timing of the hand-off netlists and extractions, port by port, at the slow and
+# the fast corner. HANDOFF_PLANT=1 runs the
+# same on a copy with a pin dropped from the lane's abstract and one arc of its slow
+# view moved 100 ps, where it must fail.
+HANDOFF_PLANT ?=
+HANDOFF_RUNS = $(BUILD)/handoff_check/$(if $(HANDOFF_PLANT),planted,views)
+HANDOFF_VIEWS = $(if $(HANDOFF_PLANT),$(HANDOFF_RUNS)/views,$(HANDOFF))
+HANDOFF_CORNERS := slow fast
+HANDOFF_TOLERANCE := 0.015
+handoff-check: handoff
+	rm -rf $(HANDOFF_RUNS) && mkdir -p $(HANDOFF_RUNS)
+	$(if $(HANDOFF_PLANT),$(PYTHON) tests/handoff/handoff_check.py plant --views $(HANDOFF) --out $(HANDOFF_VIEWS))
+	for level in ldc_lane ldc_top; do \
+	    HANDOFF_LEVEL=$$level HANDOFF_LEF=$(HANDOFF_VIEWS)/$$level/$$level.lef HANDOFF_OUT=$(HANDOFF_RUNS)/$${level}_lef.tsv \
+	        $(call timing_session,tests/handoff/lef_readback.tcl,$(HANDOFF_RUNS)/$${level}_lef.log) \
+	        || echo "abstract session of $$level stopped"; \
+	    for mode in $(VIEW_MODES); do \
+	        LEVEL=$$level BUILD_DIR=$(HANDOFF_RUNS) HANDOFF_MODE=$$mode HANDOFF_VIEWS=$(HANDOFF_VIEWS) \
+	            HANDOFF_OUT=$(HANDOFF_RUNS)/$${level}_$${mode}_sdc.tsv \
+	            $(call timing_session,tests/handoff/sdc_readback.tcl,$(HANDOFF_RUNS)/$${level}_$${mode}_sdc.log) \
+	            || echo "constraints session of $$level in $$mode stopped"; \
+	    done; \
+	    for corner in $(HANDOFF_CORNERS); do for source in flat model; do \
+	        run=$(HANDOFF_RUNS)/$${level}_$${corner}_$$source; \
+	        LEVEL=$$level BUILD_DIR=$(HANDOFF_RUNS) HANDOFF_SOURCE=$$source HANDOFF_CORNER=$$corner \
+	            HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_OUT=$$run.tsv \
+	            $(call timing_session,tests/handoff/port_timing.tcl,$$run.log) \
+	            || echo "$$source session of $$level at $$corner stopped"; \
+	    done; done; \
+	done
+	$(PYTHON) tests/handoff/handoff_check.py report --views $(HANDOFF_VIEWS) --runs $(HANDOFF_RUNS) --build $(BUILD) \
+	    --corners "$(HANDOFF_CORNERS)" --modes "$(VIEW_MODES)" --tolerance $(HANDOFF_TOLERANCE)
 
 # EQUIVALENCE
 # The placed lane, scan included, against its RTL with scan_en held low.

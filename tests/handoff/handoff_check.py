@@ -1,0 +1,307 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shutil
+import sys
+from pathlib import Path
+
+LEVELS = ("ldc_lane", "ldc_top")
+SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+PLANTED_PIN = "s_tvalid"
+PLANTED_SHIFT = 0.100
+
+
+class Findings:
+    def __init__(self):
+        self.failures = []
+
+    def fail(self, message):
+        self.failures.append(message)
+        print(f"FAIL {message}")
+
+
+def read_tsv(path, findings, kinds):
+    """Rows of a session's record by kind, or None where the session left no end line."""
+    if not path.is_file():
+        findings.fail(f"{path}: no record, the session did not run")
+        return None
+    rows = {kind: [] for kind in kinds}
+    ended = False
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split("\t")
+        if words[0] == "end":
+            ended = True
+        elif words[0] in rows:
+            rows[words[0]].append(words[1:])
+        elif words[0] not in ("run", "input"):
+            findings.fail(f"{path}:{number}: unread line: {line}")
+    if not ended:
+        findings.fail(f"{path}: no end line, the session stopped")
+        return None
+    return rows
+
+
+def netlist_ports(path):
+    """Port bits of the module of the same name as the file, in the netlist's order."""
+    text = path.read_text()
+    level = path.stem
+    header = re.search(rf"^module {level} \((.*?)\);(.*?)^\s*wire ", text, re.S | re.M)
+    if not header:
+        sys.exit(f"handoff check: no module header in {path}")
+    ports = {}
+    for direction, msb, lsb, name in re.findall(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+);",
+                                                header.group(2), re.M):
+        if msb:
+            low, high = sorted((int(msb), int(lsb)))
+            for bit in range(low, high + 1):
+                ports[f"{name}[{bit}]"] = direction
+        else:
+            ports[name] = direction
+    return ports
+
+
+def die_size(def_path):
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match:
+                x0, y0, x1, y1 = map(int, match.groups())
+                return (x1 - x0) / units, (y1 - y0) / units
+    sys.exit(f"handoff check: no DIEAREA in {def_path}")
+
+
+# ABSTRACTS
+def check_abstract(level, record, ports, die, findings):
+    rows = read_tsv(record, findings, ("macro", "pin", "obstruction"))
+    if rows is None:
+        return
+    if len(rows["macro"]) != 1:
+        findings.fail(f"{level}: the abstract holds {len(rows['macro'])} macros named {level}")
+        return
+    _, kind, width, height = rows["macro"][0]
+    if kind != "BLOCK" or abs(float(width) - die[0]) > 0.005 or abs(float(height) - die[1]) > 0.005:
+        findings.fail(f"{level}: abstract is {kind} {width} x {height} um, the layout's die {die[0]:.3f} x {die[1]:.3f}")
+
+    pins = {}
+    for name, direction, use, shapes, layers in rows["pin"]:
+        pins[name] = (direction, use, int(shapes), layers)
+    signal = {name: value for name, value in pins.items() if value[1] == "SIGNAL"}
+    supply = {name: value for name, value in pins.items() if value[1] in ("POWER", "GROUND")}
+    for name in sorted(set(ports) - set(signal)):
+        findings.fail(f"{level}: port {name} of the netlist has no pin in the abstract")
+    for name in sorted(set(signal) - set(ports)):
+        findings.fail(f"{level}: pin {name} of the abstract is no port of the netlist")
+    for name in sorted(set(ports) & set(signal)):
+        if signal[name][0].lower() != ports[name]:
+            findings.fail(f"{level}: pin {name} is {signal[name][0]} in the abstract, {ports[name]} in the netlist")
+        if signal[name][2] == 0:
+            findings.fail(f"{level}: pin {name} has no shape")
+    if sorted(value[1] for value in supply.values()) != ["GROUND", "POWER"] or any(v[2] == 0 for v in supply.values()):
+        findings.fail(f"{level}: supply pins {supply}, not one power and one ground pin with shapes")
+
+    blocked = {name: (int(count), float(area)) for name, count, area in rows["obstruction"]}
+    for layer in SIGNAL_LAYERS:
+        if layer not in blocked:
+            findings.fail(f"{level}: no obstruction on {layer}, so a router could cross the block there")
+
+    layers = sorted({layer for value in signal.values() for layer in value[3].split(",") if layer})
+    print(f"{level}: abstract {width} x {height} um, {len(signal)} signal pins on {', '.join(layers)}, "
+          f"supply {', '.join(f'{name} on {value[3]}' for name, value in sorted(supply.items()))}")
+    print(f"{level}: obstructions " + ", ".join(f"{name} {count} ({area:,.0f} um2)"
+                                                 for name, (count, area) in blocked.items()))
+
+
+# TIMING VIEWS
+def read_slacks(path, findings):
+    rows = read_tsv(path, findings, ("slack",))
+    if rows is None:
+        return None
+    slacks = {}
+    for name, direction, check, value in rows["slack"]:
+        if value == "none":
+            slacks[(name, check)] = (direction, None)
+            continue
+        try:
+            slacks[(name, check)] = (direction, float(value))
+        except ValueError:
+            findings.fail(f"{path}: slack of {name} {check} is not a number: {value}")
+    return slacks
+
+
+def check_timing(level, corner, runs, tolerance, findings, table):
+    flat = read_slacks(runs / f"{level}_{corner}_flat.tsv", findings)
+    model = read_slacks(runs / f"{level}_{corner}_model.tsv", findings)
+    if flat is None or model is None:
+        return
+    if not flat:
+        findings.fail(f"{level} {corner}: no port was timed")
+        return
+    for key in sorted(set(flat) ^ set(model)):
+        findings.fail(f"{level} {corner}: {key[0]} {key[1]} is timed in only one of flat and model")
+    untimed = []
+    for check in ("max", "min"):
+        for direction in ("input", "output"):
+            differences = []
+            for key in sorted(set(flat) & set(model)):
+                if key[1] != check or flat[key][0] != direction:
+                    continue
+                flat_slack, model_slack = flat[key][1], model[key][1]
+                if flat_slack is None or model_slack is None:
+                    if flat_slack != model_slack:
+                        findings.fail(f"{level} {corner}: {key[0]} {check} is timed in one of flat and model only")
+                    elif check == "max":
+                        untimed.append(key[0])
+                    continue
+                difference = model_slack - flat_slack
+                differences.append((abs(difference), difference, key[0], flat_slack, model_slack))
+                if abs(difference) > tolerance:
+                    findings.fail(f"{level} {corner}: {key[0]} {'setup' if check == 'max' else 'hold'} slack "
+                                  f"{model_slack:.4f} ns in the model, {flat_slack:.4f} ns flat, "
+                                  f"{difference * 1000:+.1f} ps")
+            if not differences:
+                continue
+            worst = max(differences)
+            table.append((level, corner, "setup" if check == "max" else "hold",
+                          "port to register" if direction == "input" else "register to port",
+                          len(differences), worst[1] * 1000, worst[2],
+                          sum(item[1] for item in differences) / len(differences) * 1000))
+    if untimed:
+        print(f"{level} {corner}: untimed in both, as tied or unread ports: {' '.join(untimed)}")
+
+
+# SCAN CHAIN DESCRIPTIONS
+def check_scan(level, path, ports, findings):
+    text = path.read_text()
+    groups = dict(re.findall(r"^group (\S+) clock (\S+) rise \S+ fall \S+$", text, re.M))
+    chains = re.findall(r"^chain (\d+) in (\S+) out (\S+) group (\S+) clock (\S+) length (\d+)$", text, re.M)
+    holds = dict(re.findall(r"^hold (\S+) ([01])$", text, re.M))
+    if not re.search(r"^period \S+$", text, re.M) or not groups or not chains:
+        findings.fail(f"{level}: scan description without period, group or chain lines")
+        return
+    if holds.get("scan_en") != "1":
+        findings.fail(f"{level}: scan description does not hold scan_en at 1")
+    for name in list(holds) + list(groups.values()):
+        if name not in ports:
+            findings.fail(f"{level}: scan description names {name}, which is no port")
+    cells = 0
+    for number, scan_in, scan_out, group, clock, length in chains:
+        if scan_in not in ports or scan_out not in ports:
+            findings.fail(f"{level}: chain {number} runs from {scan_in} to {scan_out}, which are not both ports")
+        if groups.get(group) != clock:
+            findings.fail(f"{level}: chain {number} is on {clock}, its group {group} on {groups.get(group)}")
+        cells += int(length)
+    listed = len(re.findall(r"^  \S+$", text, re.M))
+    if listed != cells:
+        findings.fail(f"{level}: scan description lists {listed} cells for chains of {cells}")
+    print(f"{level}: scan description {len(chains)} chains, {len(groups)} groups, {cells} cells, "
+          f"holds {' '.join(f'{k}={v}' for k, v in sorted(holds.items()))}")
+
+
+# MODE CONSTRAINTS
+def check_sdc(level, mode, path, record, ports, findings):
+    text = path.read_text()
+    for number, line in enumerate(text.splitlines(), 1):
+        if re.match(r"\s*source\b", line) or "-reference_pin" in line or "at_mean_arrival" in line:
+            findings.fail(f"{path}:{number}: does not stand alone: {line.strip()}")
+    clocks = re.findall(r"^create_clock -name (\S+) .*\[get_ports \{(\S+)\}\]$", text, re.M)
+    if not clocks:
+        findings.fail(f"{path}: no clock")
+    for name, _ in clocks:
+        if not re.search(rf"^set_clock_latency \S+ \[get_clocks \{{{re.escape(name)}\}}\]$", text, re.M) \
+                and f"# {name} clocks no register" not in text:
+            findings.fail(f"{path}: {name} has neither a latency nor the reason for none")
+    delayed = set(re.findall(r"^set_(?:input|output)_delay .* \[get_ports \{(\S+)\}\]$", text, re.M))
+    held = set(re.findall(r"^set_case_analysis [01] \[get_ports \{(\S+)\}\]$", text, re.M))
+    for name in delayed | held:
+        if name not in ports:
+            findings.fail(f"{path}: names {name}, which is no port")
+    free = sorted(set(ports) - delayed - held - {port for _, port in clocks})
+    rows = read_tsv(record, findings, ("clock", "slack"))
+    if rows is None:
+        return
+    slacks = dict(rows["slack"])
+    print(f"{level} {mode}: {len(clocks)} clocks, {len(delayed)} ports with delays, {len(held)} held, "
+          f"read back with ideal clocks: setup {slacks.get('max')} ns, hold {slacks.get('min')} ns"
+          + (f", no delay on {' '.join(free)}" if free else ""))
+
+
+# PLANTED FAULTS
+def plant(views, out):
+    """A copy of the views with one pin dropped from the lane's abstract and one arc of
+    its slow timing view moved later."""
+    if out.exists():
+        shutil.rmtree(out)
+    for level in LEVELS:
+        (out / level).mkdir(parents=True)
+        for source in (views / level).iterdir():
+            os.symlink(source.resolve(), out / level / source.name)
+
+    lef = out / "ldc_lane" / "ldc_lane.lef"
+    text = lef.resolve().read_text()
+    lef.unlink()
+    cut = re.sub(rf"^  PIN {re.escape(PLANTED_PIN)}\n.*?^  END {re.escape(PLANTED_PIN)}\n", "", text,
+                 count=1, flags=re.S | re.M)
+    if cut == text:
+        sys.exit(f"handoff plant: no pin {PLANTED_PIN} in {lef}")
+    lef.write_text(cut)
+
+    library = out / "ldc_lane" / "ldc_lane_slow.lib"
+    text = library.resolve().read_text()
+    library.unlink()
+    start = text.index(f'pin("{PLANTED_PIN}")')
+    setup = text.index("timing_type : setup_rising;", start)
+    end = text.index("timing()", setup) if "timing()" in text[setup:] else len(text)
+    section = re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group()) + PLANTED_SHIFT:.5f}", text[setup:end])
+    library.write_text(text[:setup] + section + text[end:])
+    print(f"handoff plant: {PLANTED_PIN} dropped from the lane's abstract, and its slow setup arc "
+          f"moved {PLANTED_SHIFT * 1000:.0f} ps later, in {out}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("command", choices=("report", "plant"))
+    parser.add_argument("--views", type=Path, required=True)
+    parser.add_argument("--runs", type=Path)
+    parser.add_argument("--build", type=Path)
+    parser.add_argument("--corners", default="slow fast")
+    parser.add_argument("--modes", default="func shift capture bist")
+    parser.add_argument("--tolerance", type=float, default=0.015)
+    parser.add_argument("--out", type=Path)
+    arguments = parser.parse_args()
+
+    if arguments.command == "plant":
+        plant(arguments.views, arguments.out)
+        return
+
+    findings = Findings()
+    table = []
+    for level in LEVELS:
+        ports = netlist_ports(arguments.views / level / f"{level}.v")
+        die = die_size(arguments.build / level / "6_final.def")
+        check_abstract(level, arguments.runs / f"{level}_lef.tsv", ports, die, findings)
+        check_scan(level, arguments.views / level / f"{level}_scan.txt", ports, findings)
+        for mode in arguments.modes.split():
+            check_sdc(level, mode, arguments.views / level / f"{level}_{mode}.sdc",
+                      arguments.runs / f"{level}_{mode}_sdc.tsv", ports, findings)
+        for corner in arguments.corners.split():
+            check_timing(level, corner, arguments.runs, arguments.tolerance, findings, table)
+
+    print(f"timing views against flat timing, model less flat slack, tolerance "
+          f"{arguments.tolerance * 1000:.0f} ps")
+    print(f"{'level':9} {'corner':6} {'check':5} {'arcs':17} {'count':>5} {'worst ps':>8} "
+          f"{'mean ps':>7}  worst port")
+    for level, corner, check, kind, count, worst, port, mean in table:
+        print(f"{level:9} {corner:6} {check:5} {kind:17} {count:5d} {worst:+8.1f} {mean:+7.1f}  {port}")
+    if not table:
+        findings.fail("no arc was compared")
+    if findings.failures:
+        print(f"HANDOFF CHECK: {len(findings.failures)} findings FAIL")
+        sys.exit(1)
+    print("HANDOFF CHECK: abstracts, scan descriptions, mode constraints and timing views read back PASS")
+
+
+if __name__ == "__main__":
+    main()
