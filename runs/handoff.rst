@@ -1,0 +1,274 @@
+Hand-off views of both levels
+=============================
+
+Chip integration takes the lane and the top as blocks. Until now ``make top``
+wrote only the top's netlist and scan chain description, and the top's one SDC
+was the layout's (``scan_en`` free, scan ports on ``core_clk`` at 1 ns). Both
+levels now have the same set of views, written from ``6_final`` and gathered by
+``make handoff`` into ``build/handoff`` with a manifest (``manifest.tsv``: file,
+level, view, corner or mode, commit and SHA-256). ``make handoff-check`` reads
+them back.
+
+The views are those of the layouts that the recorded whole sign-off runs judged:
+the GDS and the lane's timing views carry the same SHA-256 as the inputs of the
+top's run in ``build/signoff/ldc_top/report.json`` (top GDS ``d0c6178f``, lane
+GDS ``be820b06``). The figures below are from ``make handoff-check`` at commit
+534a00a, with a manifest at that commit and a clean tree.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - view
+     - files (per level)
+     - how it is written
+   * - GDS
+     - ``LEVEL.gds``
+     - the merged ``6_final.gds``
+   * - abstract
+     - ``LEVEL.lef``
+     - the router's abstract with every occupied layer blocked
+   * - timing
+     - ``LEVEL_slow.lib``, ``_typ``, ``_fast``
+     - one session a corner, flow SDC, propagated clocks, corner SPEF, no input
+       drivers
+   * - netlist
+     - ``LEVEL.v``
+     - routed netlist without fill
+   * - parasitics
+     - ``LEVEL_slow.spef``, ``_typ``, ``_fast``
+     - the flow's own corner copies (capacitance 1.12, 1.0 and 0.88 times
+       nominal)
+   * - constraints
+     - ``LEVEL_func.sdc``, ``_shift``, ``_capture``, ``_bist``
+     - the mode SDC read on the final layout and written out, standing alone
+   * - scan chains
+     - ``LEVEL_scan.txt``
+     - traced in the routed netlist
+
+The top's timing views are written from the layout's SDC, as the lane's are.
+That SDC sets a driver on every input, so ``set_driving_cell`` is a no-op while
+it is read. With the clock muxes on the functional clocks, the top's model has
+arcs on ``core_clk`` and ``ring_clk`` only, and no scan clock arcs.
+
+The mode SDCs of the constraints folder count every port delay from a register
+near the mean clock arrival, through the sign-off helper and a reference pin.
+The hand-off SDC drops the reference pins, gives each clock the layout's mean
+register arrival as its latency (the slow figure, with the fast one in a
+comment), and writes the input drivers without a library name. The lanes'
+scan clocks at the top reach no register of the top, so they get no latency
+and the lane's timing view holds theirs.
+
+.. list-table:: Mean register arrival given in the hand-off SDCs (ns)
+   :header-rows: 1
+   :widths: 30 25 15 15 15
+
+   * - clock
+     - modes
+     - slow
+     - fast
+     - sign-off, slow
+   * - lane ``clk``
+     - all
+     - 1.568
+     - 0.635
+     - 1.593
+   * - top ``core_clk``
+     - func, bist
+     - 2.539
+     - 0.988
+     - 2.606
+   * - top ``ring_clk``
+     - func, bist
+     - 2.134
+     - 0.798
+     - 2.159
+   * - top ``scan_clk_top``
+     - shift, capture
+     - 2.531
+     - 0.969
+     - 2.589
+
+The last column is the sign-off run's own ``clock_arrival`` figure. It comes
+from sign-off's extraction and timer and lies 25 to 67 ps later at the slow
+corner (88 ps at the fast one for ``core_clk``). The SDCs carry the router's
+figure on the flow's extraction, which is also what the timing views were
+written from.
+
+The scan chain descriptions already gave the chains, their scan ports, group,
+scan clock, length and cell order, and the held pins. The shift bench reads the
+format strictly, so the top's description gains only comment lines, naming the
+clock port of each group and the shift enable. The lane's description is
+unchanged, since its writer also writes the lane's abstract and netlist, which
+the top's layout reads.
+
+Read-back
+---------
+
+Each abstract is read into a fresh router session with the technology LEF
+alone. Its pins must be the netlist's ports with the same direction, each with a
+shape, plus one power and one ground pin, its size must be the layout's die,
+and every signal layer must be blocked::
+
+    ldc_lane: abstract 1373.280 x 687.960 um, 146 signal pins on Metal4, supply VDD on TopMetal1, VSS on TopMetal1
+    ldc_lane: obstructions Metal1 1 (944,762 um2), ... TopMetal1 1 (944,762 um2)
+    ldc_top: abstract 2860.800 x 2222.640 um, 242 signal pins on Metal3, Metal4, supply VDD on TopMetal2, VSS on TopMetal2
+    ldc_top: obstructions Metal1 1 (6,358,528 um2), ... TopMetal2 1 (6,358,528 um2)
+
+Each mode's SDC is read on the hand-off netlist and extraction at the slow
+corner (the top with the lane's timing view). It must name no sourced file, no
+reference pin and no object that the netlist lacks. The slacks it gives use ideal
+clocks at the stated latency and are only printed::
+
+    ldc_lane func: 1 clocks, 145 ports with delays, 1 held, read back with ideal clocks: setup 0.615 ns, hold -0.390 ns
+    ldc_top func: 2 clocks, 230 ports with delays, 2 held, read back with ideal clocks: setup 0.035 ns, hold -0.188 ns, no delay on bist_en core_rst_n ring_rst_n scan_clk_lane0 ...
+    ldc_top shift: 5 clocks, 230 ports with delays, 4 held, read back with ideal clocks: setup 6.801 ns, hold 0.399 ns, no delay on bist_en core_clk ring_clk
+
+The negative hold slacks are those of ideal clocks, which leave out the SRAM
+clocks' lead and the hold buffers placed for it. They are not sign-off figures,
+so the hand-off SDCs are for the blocks' boundaries, not for timing their
+netlists again.
+
+Each timing view is compared with flat timing, port by port. The flat design is
+the hand-off netlist with its corner's SPEF, and at the top the lanes are linked
+from their own netlist and SPEF. The model sits in a wrapper with the block's
+ports. Both sessions take the same clocks, a zero outside delay on every port,
+10 fF on every output, no input drivers and the constraints' 5% derates, so
+each slack is the period less the block's own share of the arc. We compare the
+worst setup and hold slack from every input and into every output at the slow
+and the fast corner, and the check fails where the model differs by more than
+15 ps (0.2% of the period).
+
+.. list-table:: Timing view less flat slack, worst and mean (ps), commit 534a00a
+   :header-rows: 1
+   :widths: 12 10 10 22 10 12 10 14
+
+   * - level
+     - corner
+     - check
+     - arcs
+     - count
+     - worst
+     - mean
+     - worst port
+   * - lane
+     - slow
+     - setup
+     - port to register
+     - 64
+     - -3.2
+     - -0.2
+     - ``s_tvalid``
+   * - lane
+     - slow
+     - setup
+     - register to port
+     - 70
+     - -1.4
+     - -0.5
+     - ``wr_data[8]``
+   * - lane
+     - slow
+     - hold
+     - both
+     - 134
+     - -0.4
+     - 0.0
+     - ``stat_drops[11]``
+   * - lane
+     - fast
+     - setup
+     - both
+     - 134
+     - -2.2
+     - -0.3
+     - ``rel_valid``
+   * - lane
+     - fast
+     - hold
+     - both
+     - 134
+     - 0.0
+     - 0.0
+     -
+   * - top
+     - slow
+     - setup
+     - port to register
+     - 144
+     - -1.9
+     - +0.1
+     - ``s_axis_tvalid[1]``
+   * - top
+     - slow
+     - setup
+     - register to port
+     - 87
+     - -6.8
+     - -3.5
+     - ``scan_out[7]``
+   * - top
+     - slow
+     - hold
+     - both
+     - 231
+     - -1.8
+     - -0.1
+     - ``m_axis_tdata[27]``
+   * - top
+     - fast
+     - setup
+     - both
+     - 231
+     - -2.1
+     - -0.1
+     - ``scan_out[5]``
+   * - top
+     - fast
+     - hold
+     - both
+     - 231
+     - -1.3
+     - -0.1
+     - ``scan_out[0]``
+
+At the slow corner the differences lie between -6.8 and +1.2 ps and are mostly
+negative, so the views read slightly pessimistic. A trial of the same sessions
+without the derates in either left the lane's view up to 276 ps off
+(``lane_id[1]``), and one with them in the flat session only up to 136 ps. The
+views therefore hold only where the constraints' derates are set, as the top's
+constraints set them.
+
+``make handoff-check HANDOFF_PLANT=1`` runs the same on a copy of the views in
+which ``s_tvalid`` is taken out of the lane's abstract and every value of its
+slow setup arc is raised by 100 ps. It fails on both::
+
+    FAIL ldc_lane: port s_tvalid of the netlist has no pin in the abstract
+    FAIL ldc_lane slow: s_tvalid setup slack 7.4443 ns in the model, 7.5475 ns flat, -103.2 ps
+    HANDOFF CHECK: 2 findings FAIL
+
+The whole check takes about half a minute on two threads.
+
+Not checked
+-----------
+
+* The typical corner's timing views and SPEF are written but not compared.
+* Ports under exceptions or without a plain budget are left out of the
+  comparison: the clocks, ``test_mode``, ``core_rst_n``, ``ring_rst_n``,
+  ``bist_en`` and the scan clocks. Ten unread bits of the lane's ``cfg_data``
+  (6 to 15) have no timed path in either session.
+* The router's model writer warns that it leaves out the margins of
+  ``set_clock_gating_check`` and, at the top, the exceptions with ``-through``
+  or ``-to`` (the crossings between ``core_clk`` and ``ring_clk``). The
+  comparison sets neither, so it does not see them.
+* The top's timing views hold no test-mode arcs. Test-mode timing at the
+  boundary rests on the shift and capture SDCs and on sign-off.
+* The GDS is copied and its checksum recorded, not read back. The SPEF is read
+  back only through the flat sessions, at the slow and the fast corner.
+* The SPEF scales capacitance by corner and keeps the nominal resistance, as the
+  flow does.
+* The manifest records the commit at which the views were gathered. A view
+  built at an older commit and left current by make carries the newer commit.
