@@ -226,14 +226,13 @@ handoff: lane top
 
 # The gathered views are read back: each abstract in a fresh router session with the
 # technology LEF, each mode's SDC on the hand-off netlist, and each timing view against
-# flat timing of the hand-off netlists and extractions, port by port, at the slow and
-# the fast corner. HANDOFF_PLANT=1 runs the
+# flat timing of the hand-off netlists and extractions, port by port, at every corner. HANDOFF_PLANT=1 runs the
 # same on a copy with a pin dropped from the lane's abstract and one arc of its slow
 # view moved 100 ps, where it must fail.
 HANDOFF_PLANT ?=
 HANDOFF_RUNS = $(BUILD)/handoff_check/$(if $(HANDOFF_PLANT),planted,views)
 HANDOFF_VIEWS = $(if $(HANDOFF_PLANT),$(HANDOFF_RUNS)/views,$(HANDOFF))
-HANDOFF_CORNERS := slow fast
+HANDOFF_CORNERS := slow typ fast
 HANDOFF_TOLERANCE := 0.015
 handoff-check: handoff
 	rm -rf $(HANDOFF_RUNS) && mkdir -p $(HANDOFF_RUNS)

@@ -61,6 +61,14 @@ def netlist_ports(path):
     return ports
 
 
+def netlist_instances(path):
+    """Instance names of a netlist, without the escapes of Verilog."""
+    names = set()
+    for name in re.findall(r"^\s*\w+\s+(\\\S+|\w+)\s+\(", path.read_text(), re.M):
+        names.add(name.lstrip("\\"))
+    return names
+
+
 def die_size(def_path):
     with open(def_path) as handle:
         for line in handle:
@@ -173,7 +181,7 @@ def check_timing(level, corner, runs, tolerance, findings, table):
 
 
 # SCAN CHAIN DESCRIPTIONS
-def check_scan(level, path, ports, findings):
+def check_scan(level, path, ports, instances, findings):
     text = path.read_text()
     groups = dict(re.findall(r"^group (\S+) clock (\S+) rise \S+ fall \S+$", text, re.M))
     chains = re.findall(r"^chain (\d+) in (\S+) out (\S+) group (\S+) clock (\S+) length (\d+)$", text, re.M)
@@ -193,9 +201,15 @@ def check_scan(level, path, ports, findings):
         if groups.get(group) != clock:
             findings.fail(f"{level}: chain {number} is on {clock}, its group {group} on {groups.get(group)}")
         cells += int(length)
-    listed = len(re.findall(r"^  \S+$", text, re.M))
-    if listed != cells:
-        findings.fail(f"{level}: scan description lists {listed} cells for chains of {cells}")
+    listed = re.findall(r"^  (\S+)$", text, re.M)
+    if len(listed) != cells:
+        findings.fail(f"{level}: scan description lists {len(listed)} cells for chains of {cells}")
+    if len(set(listed)) != len(listed):
+        findings.fail(f"{level}: scan description lists a cell twice")
+    unknown = [cell for cell in listed if cell.replace("\\", "") not in instances]
+    if unknown:
+        findings.fail(f"{level}: {len(unknown)} cells of the scan description are not in the netlist, "
+                      f"the first {unknown[0]}")
     print(f"{level}: scan description {len(chains)} chains, {len(groups)} groups, {cells} cells, "
           f"holds {' '.join(f'{k}={v}' for k, v in sorted(holds.items()))}")
 
@@ -266,7 +280,7 @@ def main():
     parser.add_argument("--views", type=Path, required=True)
     parser.add_argument("--runs", type=Path)
     parser.add_argument("--build", type=Path)
-    parser.add_argument("--corners", default="slow fast")
+    parser.add_argument("--corners", default="slow typ fast")
     parser.add_argument("--modes", default="func shift capture bist")
     parser.add_argument("--tolerance", type=float, default=0.015)
     parser.add_argument("--out", type=Path)
@@ -282,7 +296,11 @@ def main():
         ports = netlist_ports(arguments.views / level / f"{level}.v")
         die = die_size(arguments.build / level / "6_final.def")
         check_abstract(level, arguments.runs / f"{level}_lef.tsv", ports, die, findings)
-        check_scan(level, arguments.views / level / f"{level}_scan.txt", ports, findings)
+        instances = netlist_instances(arguments.views / level / f"{level}.v")
+        if level == "ldc_top":
+            lane = netlist_instances(arguments.views / "ldc_lane" / "ldc_lane.v")
+            instances |= {f"u_lane{index}/{name}" for index in range(4) for name in lane}
+        check_scan(level, arguments.views / level / f"{level}_scan.txt", ports, instances, findings)
         for mode in arguments.modes.split():
             check_sdc(level, mode, arguments.views / level / f"{level}_{mode}.sdc",
                       arguments.runs / f"{level}_{mode}_sdc.tsv", ports, findings)
