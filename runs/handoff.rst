@@ -9,11 +9,12 @@ levels now have the same set of views, written from ``6_final`` and gathered by
 level, view, corner or mode, commit and SHA-256). ``make handoff-check`` reads
 them back.
 
-The views are those of the layouts that the recorded whole sign-off runs judged:
-the GDS and the lane's timing views carry the same SHA-256 as the inputs of the
-top's run in ``build/signoff/ldc_top/report.json`` (top GDS ``d0c6178f``, lane
-GDS ``be820b06``). The figures below are from ``make handoff-check`` at commit
-534a00a, with a manifest at that commit and a clean tree.
+The views come from the layouts that the top's last whole sign-off run judged
+(verdict PASS). The GDS and the lane's timing views carry the same SHA-256 as
+that run's inputs in ``build/signoff/ldc_top/report.json`` (top GDS
+``d0c6178f``, lane GDS ``be820b06``). The figures below are from
+``make handoff-check`` at commit 71355f9, with a manifest at that commit and a
+clean tree.
 
 Views
 -----
@@ -118,6 +119,14 @@ and every signal layer must be blocked::
     ldc_top: abstract 2860.800 x 2222.640 um, 242 signal pins on Metal3, Metal4, supply VDD on TopMetal2, VSS on TopMetal2
     ldc_top: obstructions Metal1 1 (6,358,528 um2), ... TopMetal2 1 (6,358,528 um2)
 
+Each scan chain description must name ports of the netlist for its chains, held
+pins and group clocks, hold ``scan_en`` at 1, and list exactly the cells that its
+lengths add up to, each an instance of the netlist (a lane's cells of the lane's
+netlist)::
+
+    ldc_lane: scan description 4 chains, 1 groups, 2279 cells, holds rst_n=1 scan_en=1
+    ldc_top: scan description 22 chains, 5 groups, 12588 cells, holds core_rst_n=1 ring_rst_n=1 scan_en=1 test_mode=1
+
 Each mode's SDC is read on the hand-off netlist and extraction at the slow
 corner (the top with the lane's timing view). It must name no sourced file, no
 reference pin and no object that the netlist lacks. The slacks it gives use ideal
@@ -138,105 +147,65 @@ from their own netlist and SPEF. The model sits in a wrapper with the block's
 ports. Both sessions take the same clocks, a zero outside delay on every port,
 10 fF on every output, no input drivers and the constraints' 5% derates, so
 each slack is the period less the block's own share of the arc. We compare the
-worst setup and hold slack from every input and into every output at the slow
-and the fast corner, and the check fails where the model differs by more than
-15 ps (0.2% of the period).
+worst setup and hold slack from every input and into every output at every
+corner, and the check fails where the model differs by more than 15 ps (0.2% of
+the period). An arc is one port and one check.
 
-.. list-table:: Timing view less flat slack, worst and mean (ps), commit 534a00a
+.. list-table:: Timing view less flat slack, worst by port (ps), commit 71355f9
    :header-rows: 1
-   :widths: 12 10 10 22 10 12 10 14
+   :widths: 8 8 8 20 20 20 16
 
    * - level
      - corner
-     - check
      - arcs
-     - count
-     - worst
-     - mean
-     - worst port
-   * - lane
-     - slow
-     - setup
-     - port to register
-     - 64
-     - -3.2
-     - -0.2
-     - ``s_tvalid``
-   * - lane
-     - slow
-     - setup
-     - register to port
-     - 70
-     - -1.4
-     - -0.5
-     - ``wr_data[8]``
-   * - lane
-     - slow
+     - setup, port to register
+     - setup, register to port
      - hold
-     - both
-     - 134
-     - -0.4
+     - range
+   * - lane
+     - slow
+     - 268
+     - -3.2 (``s_tvalid``)
+     - -1.4 (``wr_data[8]``)
+     - -0.4 (``stat_drops[11]``)
+     - -3.2 to 0.0
+   * - lane
+     - typ
+     - 268
+     - -2.2 (``rel_valid``)
+     - -0.9 (``stat_drops[9]``)
+     - -0.4 (``wr_data[30]``)
+     - -2.2 to 0.0
+   * - lane
+     - fast
+     - 268
+     - -2.2 (``rel_valid``)
+     - -0.5 (``scan_out[1]``)
      - 0.0
-     - ``stat_drops[11]``
-   * - lane
-     - fast
-     - setup
-     - both
-     - 134
-     - -2.2
-     - -0.3
-     - ``rel_valid``
-   * - lane
-     - fast
-     - hold
-     - both
-     - 134
-     - 0.0
-     - 0.0
-     -
+     - -2.2 to 0.0
    * - top
      - slow
-     - setup
-     - port to register
-     - 144
-     - -1.9
-     - +0.1
-     - ``s_axis_tvalid[1]``
+     - 462
+     - -1.9 (``s_axis_tvalid[1]``)
+     - -6.8 (``scan_out[7]``)
+     - -1.8 (``m_axis_tdata[27]``)
+     - -6.8 to +1.2
    * - top
-     - slow
-     - setup
-     - register to port
-     - 87
-     - -6.8
-     - -3.5
-     - ``scan_out[7]``
-   * - top
-     - slow
-     - hold
-     - both
-     - 231
-     - -1.8
-     - -0.1
-     - ``m_axis_tdata[27]``
+     - typ
+     - 462
+     - -2.5 (``s_axis_tvalid[1]``)
+     - -5.1 (``scan_out[7]``)
+     - -1.0 (``scan_in[15]``)
+     - -5.1 to +0.9
    * - top
      - fast
-     - setup
-     - both
-     - 231
-     - -2.1
-     - -0.1
-     - ``scan_out[5]``
-   * - top
-     - fast
-     - hold
-     - both
-     - 231
-     - -1.3
-     - -0.1
-     - ``scan_out[0]``
+     - 462
+     - -1.7 (``s_axis_tvalid[1]``)
+     - -2.1 (``scan_out[5]``)
+     - -1.3 (``scan_out[0]``)
+     - -2.1 to +1.1
 
-At the slow corner the differences lie between -6.8 and +1.2 ps and are mostly
-negative, so the views read slightly pessimistic. A trial of the same sessions
+The differences are mostly negative, so the views read slightly pessimistic. A trial of the same sessions
 without the derates in either left the lane's view up to 276 ps off
 (``lane_id[1]``), and one with them in the flat session only up to 136 ps. The
 views therefore hold only where the constraints' derates are set, as the top's
@@ -255,7 +224,6 @@ The whole check takes about half a minute on two threads.
 Not checked
 -----------
 
-* The typical corner's timing views and SPEF are written but not compared.
 * Ports under exceptions or without a plain budget are left out of the
   comparison: the clocks, ``test_mode``, ``core_rst_n``, ``ring_rst_n``,
   ``bist_en`` and the scan clocks. Ten unread bits of the lane's ``cfg_data``
@@ -267,7 +235,7 @@ Not checked
 * The top's timing views hold no test-mode arcs. Test-mode timing at the
   boundary rests on the shift and capture SDCs and on sign-off.
 * The GDS is copied and its checksum recorded, not read back. The SPEF is read
-  back only through the flat sessions, at the slow and the fast corner.
+  back only through the flat sessions.
 * The SPEF scales capacitance by corner and keeps the nominal resistance, as the
   flow does.
 * The manifest records the commit at which the views were gathered. A view
