@@ -521,7 +521,8 @@ $(POWER_DIR)/layout.stamp: power-force
 
 # WORKLOAD ACTIVITY
 # The testbench's workload on the final netlists of the top and the lanes, with every
-# net of both levels dumped. The full-load, idle and whole-run windows are cut from it.
+# net of both levels dumped. The idle and whole-run windows are cut from it, and its
+# full-load window, which starts while the banks still fill, is kept as transient.
 $(POWER_DIR)/activity/workload.done: $(POWER_DIR)/layout.stamp tests/power/activity_dump.sv tests/power/vcd_activity.py tb/ldc_tb.sv
 	mkdir -p $(POWER_DIR)/workload $(@D)
 	printf '%s\n' -f tb/kit_models.f $(POWER_LAYOUT)/ldc_lane/ldc_lane.v $(POWER_LAYOUT)/ldc_top/ldc_top.v tb/ldc_tb.sv tests/power/activity_dump.sv \
@@ -530,8 +531,31 @@ $(POWER_DIR)/activity/workload.done: $(POWER_DIR)/layout.stamp tests/power/activ
 	    +vcd=$(POWER_DIR)/workload/workload.vcd) > $(POWER_DIR)/workload/bench.log 2>&1 \
 	    || { tail -20 $(POWER_DIR)/workload/bench.log; exit 1; }
 	$(PYTHON) tests/power/vcd_activity.py $(POWER_DIR)/workload/workload.vcd --bench-log $(POWER_DIR)/workload/bench.log \
+	    --bench-window transient=fullload --bench-window idle=idle --bench-window whole=whole \
 	    --scope top=ldc_tb.dut $(foreach lane,0 1 2 3,--scope lane$(lane)=ldc_tb.dut.u_lane$(lane)) --out $(@D)
 	rm -f $(POWER_DIR)/workload/workload.vcd
+	touch $@
+
+# FULL-LOAD ACTIVITY
+# Random full-range samples on every input and the output always ready. The window is
+# whole frames of input 0 after the warm-up, by which the banks have filled and every
+# frame takes the same time, which the bench checks.
+FULLLOAD_WARMUP_FRAMES := 6
+FULLLOAD_WINDOW_FRAMES := 4
+FULLLOAD_BENCH = printf '%s\n' -f tb/kit_models.f $(POWER_LAYOUT)/ldc_lane/ldc_lane.v $(POWER_LAYOUT)/ldc_top/ldc_top.v \
+    tests/power/fullload_bench.sv > $(1)/files.f && \
+    $(call netlist_simulate,$(1)/files.f,fullload_bench,+period_ns=8.47 $(2)) > $(1)/bench.log 2>&1
+
+$(POWER_DIR)/activity/fullload.done: $(POWER_DIR)/layout.stamp tests/power/fullload_bench.sv tests/power/vcd_activity.py
+	mkdir -p $(POWER_DIR)/fullload $(@D)
+	$(call FULLLOAD_BENCH,$(POWER_DIR)/fullload,+warmup_frames=$(FULLLOAD_WARMUP_FRAMES) \
+	    +window_frames=$(FULLLOAD_WINDOW_FRAMES) +vcd=$(POWER_DIR)/fullload/fullload.vcd) \
+	    || { tail -20 $(POWER_DIR)/fullload/bench.log; exit 1; }
+	grep '^FIGURE' $(POWER_DIR)/fullload/bench.log
+	$(PYTHON) tests/power/vcd_activity.py $(POWER_DIR)/fullload/fullload.vcd --bench-log $(POWER_DIR)/fullload/bench.log \
+	    --bench-window fullload=fullload \
+	    --scope top=fullload_bench.dut $(foreach lane,0 1 2 3,--scope lane$(lane)=fullload_bench.dut.u_lane$(lane)) --out $(@D)
+	rm -f $(POWER_DIR)/fullload/fullload.vcd
 	touch $@
 
 # SHIFT ACTIVITY
@@ -553,8 +577,9 @@ $(POWER_DIR)/activity/shift.done: $(POWER_DIR)/layout.stamp tests/power/shift_be
 # POWER AND GRID
 # One session per level at the typical corner. The lane's grid is solved at its
 # busiest lane's shift power, the top's with the lanes drawing their own.
-POWER_WINDOWS := fullload idle whole shift
-$(POWER_DIR)/power/ldc_lane.tsv: $(POWER_DIR)/activity/workload.done $(POWER_DIR)/activity/shift.done tests/power/power.tcl
+POWER_WINDOWS := fullload transient idle whole shift
+$(POWER_DIR)/power/ldc_lane.tsv: $(POWER_DIR)/activity/workload.done $(POWER_DIR)/activity/fullload.done \
+    $(POWER_DIR)/activity/shift.done tests/power/power.tcl
 	POWER_LEVEL=ldc_lane POWER_LAYOUT=$(POWER_LAYOUT)/ldc_lane POWER_OUT=$(@D) POWER_ACTIVITY=$(POWER_DIR)/activity \
 	    POWER_SRAMS="$(LANE_SRAMS)" POWER_CLOCKS="clk 8.47 0/4.235" \
 	    POWER_RUNS="$(foreach window,$(POWER_WINDOWS),$(foreach lane,0 1 2 3,$(window)_lane$(lane)))" \
@@ -576,9 +601,11 @@ $(POWER_DIR)/power/ldc_top.tsv: $(POWER_DIR)/power/ldc_lane.tsv signoff/ldc_top.
 # BAD=1 runs each check on a copy that it plants with a fault under build/power/bad, where
 # it must fail.
 POWER_BAD = $(if $(BAD),--bad $(POWER_DIR)/bad/$(1))
+FULLLOAD_LOG := $(POWER_DIR)/fullload/bench.log
 
 power-idle: $(POWER_DIR)/power/ldc_top.tsv
-	$(PYTHON) tests/power/power_idle.py --power $(POWER_DIR)/power --activity $(POWER_DIR)/activity $(call POWER_BAD,idle)
+	$(PYTHON) tests/power/power_idle.py --power $(POWER_DIR)/power --activity $(POWER_DIR)/activity \
+	    --fullload-log $(FULLLOAD_LOG) $(call POWER_BAD,idle)
 
 gated-flops:
 	$(PYTHON) tests/power/gated_flops.py --lane $(LANE_DIR)/ldc_lane.v --top $(TOP_DIR)/ldc_top.v \
@@ -593,7 +620,8 @@ shift-ir: $(POWER_DIR)/power/ldc_top.tsv
 
 func-ir: $(POWER_DIR)/power/ldc_top.tsv
 	$(PYTHON) tests/power/func_ir.py --lane-signoff $(POWER_LANE_SIGNOFF) --top-signoff $(POWER_TOP_SIGNOFF) \
-	    --lane-def $(POWER_LAYOUT)/ldc_lane/6_final.def --top-def $(POWER_LAYOUT)/ldc_top/6_final.def --power $(POWER_DIR)/power $(call POWER_BAD,func)
+	    --lane-def $(POWER_LAYOUT)/ldc_lane/6_final.def --top-def $(POWER_LAYOUT)/ldc_top/6_final.def --power $(POWER_DIR)/power \
+	    --fullload-log $(FULLLOAD_LOG) $(call POWER_BAD,func)
 
 power-checks: power-idle gated-flops hold-buffers shift-ir func-ir
 

@@ -10,7 +10,7 @@ from pathlib import Path
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).parent))
 from netlist import CheckError, read_text  # noqa: E402
-from power_tables import read_power, run_row  # noqa: E402
+from power_tables import fullload_window, read_power, run_row  # noqa: E402
 
 SUPPLY = 1.2
 RAILS = ("VDD", "VSS")
@@ -46,6 +46,7 @@ def main():
     parser.add_argument("--lane-def", type=Path, required=True)
     parser.add_argument("--top-def", type=Path, required=True)
     parser.add_argument("--power", type=Path, required=True, help="folder of the power tables")
+    parser.add_argument("--fullload-log", type=Path, required=True, help="the full-load bench's log")
     parser.add_argument("--scale", type=float, default=1.25, help="power margin on the full-load power")
     parser.add_argument("--max-percent", type=float, default=2.0)
     parser.add_argument("--bad", type=Path, help="check a copy of the top's sign-off report without its IR logs, planted in this folder")
@@ -60,12 +61,14 @@ def main():
             for rail in RAILS:
                 (top_signoff / "ir" / f"{rail}.log").unlink(missing_ok=True)
             print(f"func_ir: planted {top_signoff}, the top's sign-off report without its IR logs")
-        lane_rows = read_power(args.power / "ldc_lane.tsv")
-        top_rows = read_power(args.power / "ldc_top.tsv")
-        lanes = [run_row(lane_rows, f"fullload_lane{lane}", args.power / "ldc_lane.tsv") for lane in range(4)]
-        lanes_whole = [run_row(lane_rows, f"whole_lane{lane}", args.power / "ldc_lane.tsv") for lane in range(4)]
-        top = run_row(top_rows, "fullload_top", args.power / "ldc_top.tsv")
-        top_whole = run_row(top_rows, "whole_top", args.power / "ldc_top.tsv")
+        power = args.power
+        print(f"func_ir: steady full load in {fullload_window(args.fullload_log)}")
+        lane_rows = read_power(power / "ldc_lane.tsv")
+        top_rows = read_power(power / "ldc_top.tsv")
+        lanes = [run_row(lane_rows, f"fullload_lane{lane}", power / "ldc_lane.tsv") for lane in range(4)]
+        lanes_whole = [run_row(lane_rows, f"whole_lane{lane}", power / "ldc_lane.tsv") for lane in range(4)]
+        top = run_row(top_rows, "fullload_top", power / "ldc_top.tsv")
+        top_whole = run_row(top_rows, "whole_top", power / "ldc_top.tsv")
 
         lane_power, lane_pct, lane_current = signoff_figures(args.lane_signoff, args.lane_def)
         top_power, top_pct, top_current = signoff_figures(top_signoff, args.top_def)

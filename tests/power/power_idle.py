@@ -6,7 +6,7 @@ from pathlib import Path
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).parent))
 from netlist import CheckError  # noqa: E402
-from power_tables import copy_tables, read_power, run_row, window_of  # noqa: E402
+from power_tables import copy_tables, fullload_window, read_power, run_row, window_of  # noqa: E402
 
 LANES = 4
 
@@ -29,6 +29,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--power", type=Path, required=True, help="folder of the levels' power tables")
     parser.add_argument("--activity", type=Path, required=True, help="folder of the activity tables")
+    parser.add_argument("--fullload-log", type=Path, required=True, help="the full-load bench's log")
     parser.add_argument("--max-percent", type=float, default=15.0)
     parser.add_argument("--bad", type=Path, help="check copies whose idle rows are the full-load ones, planted in this folder")
     args = parser.parse_args()
@@ -37,6 +38,7 @@ def main():
         power = plant_bad(args.power, args.bad) if args.bad else args.power
         lane_rows = read_power(power / "ldc_lane.tsv")
         top_rows = read_power(power / "ldc_top.tsv")
+        print(f"power_idle: steady full load in {fullload_window(args.fullload_log)}")
         print(f"power_idle: full-load window {window_of(args.activity, 'fullload_top')}, "
               f"idle window {window_of(args.activity, 'idle_top')}")
         verdicts = []

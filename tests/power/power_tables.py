@@ -1,4 +1,5 @@
 import csv
+import re
 import shutil
 from pathlib import Path
 
@@ -55,3 +56,23 @@ def copy_tables(source, folder):
         if path.is_file():
             shutil.copy(path, folder / path.name)
     return folder
+
+
+def fullload_window(log):
+    """The steady full-load window as the full-load bench gives it in its FIGURE lines."""
+    path = Path(log)
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    text = path.read_text()
+    if not re.search(r"^BENCH PASS$", text, flags=re.M):
+        raise CheckError(f"the full-load bench did not pass in {path}")
+    figures = dict(re.findall(r"^FIGURE (fullload_\w+) (.+)$", text, flags=re.M))
+    try:
+        frames = re.fullmatch(r"(\d+) from frame (\d+)", figures["fullload_frames"])
+        count, first = int(frames.group(1)), int(frames.group(2))
+        return (f"frames {first} to {first + count - 1} of input 0 ({figures['fullload_cycles']} cycles, "
+                f"{figures['fullload_start_ns']} to {figures['fullload_end_ns']} ns), "
+                f"{figures['fullload_samples_per_1000_cycles']} samples taken and "
+                f"{figures['fullload_words_per_1000_cycles']} words sent per 1,000 cycles")
+    except (KeyError, AttributeError):
+        raise CheckError(f"no full-load window in the FIGURE lines of {path}")

@@ -52,18 +52,25 @@ def read_header(handle, scopes):
     return nets, int(match.group(1)) * UNITS[match.group(2)]
 
 
-def bench_windows(log):
+def bench_windows(log, names):
+    """Windows LABEL=NAME from the bench's FIGURE NAME_start_ns and NAME_end_ns lines."""
     if not log.is_file():
         fail(f"{log} is missing")
     text = log.read_text()
     if "BENCH PASS" not in text:
         fail(f"the bench did not pass in {log}")
     figures = dict(re.findall(r"^FIGURE (\w+) ([0-9.]+)$", text, flags=re.M))
-    try:
-        return [f"fullload={figures['fullload_start_ns']}:{figures['fullload_end_ns']}",
-                f"idle={figures['idle_start_ns']}:{figures['idle_end_ns']}", "whole=0:end"]
-    except KeyError as missing:
-        fail(f"no FIGURE {missing.args[0]} in {log}")
+    windows = []
+    for item in names:
+        label, _, name = item.partition("=")
+        if name == "whole":
+            windows.append(f"{label}=0:end")
+            continue
+        try:
+            windows.append(f"{label}={figures[f'{name}_start_ns']}:{figures[f'{name}_end_ns']}")
+        except KeyError as missing:
+            fail(f"no FIGURE {missing.args[0]} in {log}")
+    return windows
 
 
 class Counts:
@@ -112,7 +119,9 @@ def main():
     parser.add_argument("vcd", type=Path)
     parser.add_argument("--scope", action="append", required=True, help="LABEL=SCOPE")
     parser.add_argument("--window", action="append", default=[], help="LABEL=START_NS:END_NS, END_NS may be 'end'")
-    parser.add_argument("--bench-log", type=Path, help="take the full-load, idle and whole-run windows from the bench's FIGURE lines")
+    parser.add_argument("--bench-log", type=Path, help="bench log whose FIGURE lines give the --bench-window windows")
+    parser.add_argument("--bench-window", action="append", default=[],
+                        help="LABEL=NAME, the bench's NAME window (NAME_start_ns to NAME_end_ns, or whole) as LABEL")
     parser.add_argument("--out", type=Path, required=True, help="folder for WINDOW_SCOPE.tsv")
     args = parser.parse_args()
 
@@ -122,7 +131,9 @@ def main():
         scopes[scope] = len(scope_labels)
         scope_labels.append((label, scope))
     if args.bench_log:
-        args.window += bench_windows(args.bench_log)
+        if not args.bench_window:
+            fail("--bench-log needs at least one --bench-window")
+        args.window += bench_windows(args.bench_log, args.bench_window)
     if not args.window:
         fail("no window given")
     windows = []
