@@ -599,8 +599,9 @@ $(POWER_DIR)/power/ldc_top.tsv: $(POWER_DIR)/power/ldc_lane.tsv signoff/ldc_top.
 
 # CHECKS
 # BAD=1 runs each check on a copy that it plants with a fault under build/power/bad, where
-# it must fail.
-POWER_BAD = $(if $(BAD),--bad $(POWER_DIR)/bad/$(1))
+# it must fail. BAD=over gives shift-ir and func-ir copies whose currents are three times
+# the measured ones, so that they fail on the drop itself.
+POWER_BAD = $(if $(filter over,$(BAD)),--over $(POWER_DIR)/bad/$(1)_over,$(if $(BAD),--bad $(POWER_DIR)/bad/$(1)))
 FULLLOAD_LOG := $(POWER_DIR)/fullload/bench.log
 
 power-idle: $(POWER_DIR)/power/ldc_top.tsv
@@ -625,9 +626,23 @@ func-ir: $(POWER_DIR)/power/ldc_top.tsv
 
 power-checks: power-idle gated-flops hold-buffers shift-ir func-ir
 
-# Passes only when every check fails on its planted copy.
+# Passes only when every check fails on its planted copy, the two IR checks also on their
+# over-limit copies with a rail's verdict, and the full-load bench on a window of the first
+# three frames, while the banks still fill.
 power-checks-bad: $(POWER_DIR)/power/ldc_top.tsv
 	for check in power-idle gated-flops hold-buffers shift-ir func-ir; do \
 	    if $(MAKE) --no-print-directory $$check BAD=1; then echo "$$check passed a planted fault FAIL"; exit 1; fi; \
 	done
+	for check in shift-ir func-ir; do \
+	    $(MAKE) --no-print-directory $$check BAD=over > $(POWER_DIR)/bad/$$check.over.log 2>&1; status=$$?; \
+	    cat $(POWER_DIR)/bad/$$check.over.log; \
+	    if [ $$status -eq 0 ] || grep -q ': cannot ' $(POWER_DIR)/bad/$$check.over.log \
+	        || ! grep -Eq '^(shift|func)_ir: V(DD|SS)[ :].*%.*FAIL$$' $(POWER_DIR)/bad/$$check.over.log; then \
+	        echo "$$check did not fail on an over-limit drop FAIL"; exit 1; fi; \
+	done
+	mkdir -p $(POWER_DIR)/bad/fullload
+	if $(call FULLLOAD_BENCH,$(POWER_DIR)/bad/fullload,+warmup_frames=1 +window_frames=3); then \
+	    echo "the full-load bench took a filling window as steady FAIL"; exit 1; fi
+	grep '^ERROR\|^FIGURE fullload_\(cycles\|frames\|frame_spread\)\|^BENCH' $(POWER_DIR)/bad/fullload/bench.log
+	grep -q '^BENCH FAIL' $(POWER_DIR)/bad/fullload/bench.log
 	@echo "power-checks-bad: every check failed on its planted copy PASS"

@@ -10,7 +10,7 @@ from pathlib import Path
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).parent))
 from netlist import CheckError, read_text  # noqa: E402
-from power_tables import fullload_window, read_power, run_row  # noqa: E402
+from power_tables import copy_tables, fullload_window, read_power, run_row  # noqa: E402
 
 SUPPLY = 1.2
 RAILS = ("VDD", "VSS")
@@ -24,6 +24,23 @@ def signoff_grid(folder, rail):
     if not drop or not power:
         raise CheckError(f"no worst-case drop or total power in {folder / 'ir' / f'{rail}.log'}")
     return float(drop.group(1)), 1e3 * float(power.group(1))
+
+
+def plant_over(power, folder, scale):
+    """Copy the power tables with every figure of the full-load rows multiplied by scale."""
+    copy = copy_tables(power, folder)
+    for level in ("ldc_lane", "ldc_top"):
+        path = copy / f"{level}.tsv"
+        lines = path.read_text().splitlines()
+        header = lines[0].split("\t")
+        for index, line in enumerate(lines):
+            fields = line.split("\t")
+            if fields[0].startswith("fullload_"):
+                lines[index] = "\t".join(f"{float(value) * scale:.6e}" if name.endswith("_w") else value
+                                         for name, value in zip(header, fields))
+        path.write_text("\n".join(lines) + "\n")
+    print(f"func_ir: planted {copy}, the full-load power {scale:g} times the measured one")
+    return copy
 
 
 def signoff_figures(folder, def_path):
@@ -50,6 +67,9 @@ def main():
     parser.add_argument("--scale", type=float, default=1.25, help="power margin on the full-load power")
     parser.add_argument("--max-percent", type=float, default=2.0)
     parser.add_argument("--bad", type=Path, help="check a copy of the top's sign-off report without its IR logs, planted in this folder")
+    parser.add_argument("--over", type=Path, help="check copies of the power tables whose full-load rows are scaled by "
+                        "--over-scale, planted in this folder")
+    parser.add_argument("--over-scale", type=float, default=3.0)
     args = parser.parse_args()
 
     try:
@@ -61,7 +81,7 @@ def main():
             for rail in RAILS:
                 (top_signoff / "ir" / f"{rail}.log").unlink(missing_ok=True)
             print(f"func_ir: planted {top_signoff}, the top's sign-off report without its IR logs")
-        power = args.power
+        power = plant_over(args.power, args.over, args.over_scale) if args.over else args.power
         print(f"func_ir: steady full load in {fullload_window(args.fullload_log)}")
         lane_rows = read_power(power / "ldc_lane.tsv")
         top_rows = read_power(power / "ldc_top.tsv")

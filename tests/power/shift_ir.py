@@ -29,6 +29,32 @@ def worst_drop(path, rail):
     return SUPPLY - min(voltages) if rail == "VDD" else max(voltages)
 
 
+def plant_over(power, folder, scale):
+    """Copy the tables and node voltages with every drop multiplied by scale.
+
+    The static solution is linear in the cell currents, so this is the grid's answer to
+    every current scaled alike."""
+    copy = copy_tables(power, folder)
+    for level in ("ldc_lane", "ldc_top"):
+        for rail in RAILS:
+            path = copy / f"{level}_{rail}.voltage.csv"
+            if not path.is_file():
+                raise CheckError(f"{path} is missing")
+            with open(path) as handle:
+                rows = list(csv.DictReader(handle))
+            if not rows or "Voltage" not in rows[0]:
+                raise CheckError(f"no node voltages in {path}")
+            for row in rows:
+                voltage = float(row["Voltage"])
+                row["Voltage"] = f"{SUPPLY - scale * (SUPPLY - voltage) if rail == 'VDD' else scale * voltage:.6f}"
+            with open(path, "w", newline="") as handle:
+                writer = csv.DictWriter(handle, fieldnames=list(rows[0].keys()))
+                writer.writeheader()
+                writer.writerows(rows)
+    print(f"shift_ir: planted {copy}, every node's drop {scale:g} times the solved one")
+    return copy
+
+
 def grid_run(path):
     if not path.is_file():
         raise CheckError(f"{path} is missing")
@@ -46,6 +72,8 @@ def main():
     parser.add_argument("--scale", type=float, default=1.25, help="power margin on the shift power")
     parser.add_argument("--max-percent", type=float, default=2.0)
     parser.add_argument("--bad", type=Path, help="check a copy without the top's VSS solution, planted in this folder")
+    parser.add_argument("--over", type=Path, help="check a copy with every drop scaled by --over-scale, planted in this folder")
+    parser.add_argument("--over-scale", type=float, default=3.0)
     args = parser.parse_args()
 
     try:
@@ -54,6 +82,8 @@ def main():
             power = copy_tables(args.power, args.bad)
             (power / "ldc_top_VSS.voltage.csv").unlink()
             print(f"shift_ir: planted {power}, the top's VSS node voltages removed")
+        if args.over:
+            power = plant_over(args.power, args.over, args.over_scale)
         print(f"shift_ir: shift window {window_of(args.activity, 'shift_top')}, scan clocks at 20 ns, random scan data")
         lane_run, _ = grid_run(power / "ldc_lane_grid.txt")
         top_run, blocks = grid_run(power / "ldc_top_grid.txt")
