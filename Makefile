@@ -646,3 +646,32 @@ power-checks-bad: $(POWER_DIR)/power/ldc_top.tsv
 	grep '^ERROR\|^FIGURE fullload_\(cycles\|frames\|frame_spread\)\|^BENCH' $(POWER_DIR)/bad/fullload/bench.log
 	grep -q '^BENCH FAIL' $(POWER_DIR)/bad/fullload/bench.log
 	@echo "power-checks-bad: every check failed on its planted copy PASS"
+
+# BIST ON THE FINAL NETLIST
+# The March BIST of all 20 macros on the routed netlists of the top and the lanes, with
+# the kit's SRAM models, read where they stand. Each run of BIST_FAULTS holds bit 3 of one
+# macro's B_DOUT at 1 and must end with exactly that macro failed. bist-netlist-bad breaks
+# macro 7 but expects none to fail, so the bench must fail.
+BIST_DIR := $(BUILD)/bist_netlist
+BIST_FAULTS := 7 17
+
+# $(call bist_run,NAME,PLUSARGS)
+bist_run = mkdir -p $(BIST_DIR)/$(1) && \
+    printf '%s\n' -f tb/kit_models.f $(LANE_DIR)/ldc_lane.v $(TOP_DIR)/ldc_top.v tests/bist_netlist/bist_bench.sv \
+        > $(BIST_DIR)/$(1)/files.f && \
+    $(call netlist_simulate,$(BIST_DIR)/$(1)/files.f,bist_bench,+period_ns=8.47 $(2)) > $(BIST_DIR)/$(1)/bist.log 2>&1
+
+.PHONY: bist-netlist bist-netlist-bad
+bist-netlist:
+	$(call bist_run,pass,) || { tail -30 $(BIST_DIR)/pass/bist.log; exit 1; }
+	grep '^BIST' $(BIST_DIR)/pass/bist.log
+	$(foreach macro,$(BIST_FAULTS),$(call bist_run,stuck_$(macro),+stuck_macro=$(macro)) \
+	    || { tail -30 $(BIST_DIR)/stuck_$(macro)/bist.log; exit 1; }; \
+	    grep '^bist_bench\|^BIST duration\|^BIST_STATUS\|FAIL$$\|^BIST BENCH' $(BIST_DIR)/stuck_$(macro)/bist.log;)
+
+bist-netlist-bad:
+	if $(call bist_run,bad,+stuck_macro=7 +expect_macro=-1); then \
+	    echo "bist-netlist-bad: the bench passed a broken macro FAIL"; exit 1; fi
+	grep '^bist_bench\|FAIL$$\|^ERROR\|^BIST BENCH' $(BIST_DIR)/bad/bist.log
+	grep -q '^BIST BENCH FAIL' $(BIST_DIR)/bad/bist.log
+	@echo "bist-netlist-bad: the bench failed on a macro it did not expect to fail PASS"
