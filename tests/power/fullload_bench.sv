@@ -13,6 +13,7 @@ module fullload_bench;
   localparam realtime DRIVE_DELAY = 1ns;
   localparam realtime SAMPLE_LEAD = 0.5ns;
   localparam int STALL_LIMIT = 20000;         // core cycles without any transfer
+  localparam int FRAME_LIMIT = 8192;          // core cycles a frame may take before the run is stopped
 
   real core_period_ns = 8.47;
   int  warmup_frames, window_frames;
@@ -79,7 +80,6 @@ module fullload_bench;
   longint last_progress = 0;
   int     taken [INPUTS];
   longint words_out = 0;
-  longint packets_out = 0;
   int     packet_word = 0;
   bit     running = 1'b0;
   bit     transferred [INPUTS];
@@ -121,6 +121,8 @@ module fullload_bench;
     end
     #(core_period_ns * 1ns - DRIVE_DELAY - SAMPLE_LEAD);
     cycle++;
+    if (cycle > longint'(warmup_frames + window_frames + 2) * FRAME_LIMIT)
+      stop($sformatf("watchdog: %0d core cycles and only %0d frame boundaries", cycle, frames_seen));
     if (running) begin
       if ($isunknown(s_axis_tready) || $isunknown(m_axis_tvalid)) stop($sformatf("s_axis_tready %b, m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
       for (int i = 0; i < INPUTS; i++) begin
@@ -135,7 +137,6 @@ module fullload_bench;
         if (m_axis_tlast !== (packet_word == PACKET_WORDS - 1)) stop($sformatf("m_axis_tlast is %b on word %0d", m_axis_tlast, packet_word));
         if ($isunknown(m_axis_tdata)) stop("unknown m_axis_tdata");
         packet_word = (packet_word + 1) % PACKET_WORDS;
-        if (packet_word == 0) packets_out++;
         words_out++;
         last_progress = cycle;
       end
