@@ -10,6 +10,7 @@ module bist_bench;
   localparam int STATUS_DELAY = 30;           // ring cycles for a status snapshot
   localparam int RING_ATTEMPTS = 300;
   localparam longint RUN_LIMIT = 100000;      // core cycles from bist_en to bist_done
+  localparam longint WATCHDOG = 200000;       // core cycles for the whole run
   localparam int STUCK_BIT = 3;               // B_DOUT bit forced on the broken macro
   localparam logic [5:0] BIST_STATUS = 6'h10;
   localparam logic [5:0] BIST_RESULT_LO = 6'h11;
@@ -62,7 +63,10 @@ module bist_bench;
   end
 
   longint cycle = 0;
-  always @(posedge core_clk) cycle++;
+  always @(posedge core_clk) begin
+    cycle++;
+    if (cycle > WATCHDOG) stop($sformatf("watchdog: the run passed %0d core cycles", WATCHDOG));
+  end
 
   // MACROS
   // Macro 3n, 3n+1 and 3n+2 are lane n's even store, odd store and context macro, and
