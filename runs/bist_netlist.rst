@@ -44,7 +44,7 @@ Results
 -------
 
 Runs of ``make bist-netlist`` and ``make bist-netlist-bad`` at commit
-17abc84 on the netlists of commit abc55bd (RTL b3904eb). Without a fault:
+36c888c on the netlists of commit abc55bd (RTL b3904eb). Without a fault:
 
 ::
 
@@ -95,6 +95,12 @@ The bench's own comparison, with macro 7 broken and no failure expected:
     ERROR: result bits 00000000000010000000, bist_fail 1, expected 00000000000000000000
     BIST BENCH FAIL
     bist-netlist-bad: the bench failed on a macro it did not expect to fail PASS
+
+The bench stops any run after 200,000 core cycles. A copy with that limit cut
+to 2,000 stopped before the March ended, as it must::
+
+    ERROR at 16944.2 ns: watchdog: the run passed 2000 core cycles
+    BIST BENCH FAIL
 
 Duration
 --------
