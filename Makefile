@@ -598,7 +598,8 @@ $(POWER_DIR)/layout.stamp: power-force
 
 # WORKLOAD ACTIVITY
 # The testbench's workload on the final netlists of the top and the lanes, with every
-# net of both levels dumped. The full-load, idle and whole-run windows are cut from it.
+# net of both levels dumped. The idle and whole-run windows are cut from it, and its
+# full-load window, which starts while the banks still fill, is kept as transient.
 $(POWER_DIR)/activity/workload.done: $(POWER_DIR)/layout.stamp tests/power/activity_dump.sv tests/power/vcd_activity.py tb/ldc_tb.sv
 	mkdir -p $(POWER_DIR)/workload $(@D)
 	printf '%s\n' -f tb/kit_models.f $(POWER_LAYOUT)/ldc_lane/ldc_lane.v $(POWER_LAYOUT)/ldc_top/ldc_top.v tb/ldc_tb.sv tests/power/activity_dump.sv \
@@ -607,8 +608,31 @@ $(POWER_DIR)/activity/workload.done: $(POWER_DIR)/layout.stamp tests/power/activ
 	    +vcd=$(POWER_DIR)/workload/workload.vcd) > $(POWER_DIR)/workload/bench.log 2>&1 \
 	    || { tail -20 $(POWER_DIR)/workload/bench.log; exit 1; }
 	$(PYTHON) tests/power/vcd_activity.py $(POWER_DIR)/workload/workload.vcd --bench-log $(POWER_DIR)/workload/bench.log \
+	    --bench-window transient=fullload --bench-window idle=idle --bench-window whole=whole \
 	    --scope top=ldc_tb.dut $(foreach lane,0 1 2 3,--scope lane$(lane)=ldc_tb.dut.u_lane$(lane)) --out $(@D)
 	rm -f $(POWER_DIR)/workload/workload.vcd
+	touch $@
+
+# FULL-LOAD ACTIVITY
+# Random full-range samples on every input and the output always ready. The window is
+# whole frames of input 0 after the warm-up, by which the banks have filled and every
+# frame takes the same time, which the bench checks.
+FULLLOAD_WARMUP_FRAMES := 6
+FULLLOAD_WINDOW_FRAMES := 4
+FULLLOAD_BENCH = printf '%s\n' -f tb/kit_models.f $(POWER_LAYOUT)/ldc_lane/ldc_lane.v $(POWER_LAYOUT)/ldc_top/ldc_top.v \
+    tests/power/fullload_bench.sv > $(1)/files.f && \
+    $(call netlist_simulate,$(1)/files.f,fullload_bench,+period_ns=8.47 $(2)) > $(1)/bench.log 2>&1
+
+$(POWER_DIR)/activity/fullload.done: $(POWER_DIR)/layout.stamp tests/power/fullload_bench.sv tests/power/vcd_activity.py
+	mkdir -p $(POWER_DIR)/fullload $(@D)
+	$(call FULLLOAD_BENCH,$(POWER_DIR)/fullload,+warmup_frames=$(FULLLOAD_WARMUP_FRAMES) \
+	    +window_frames=$(FULLLOAD_WINDOW_FRAMES) +vcd=$(POWER_DIR)/fullload/fullload.vcd) \
+	    || { tail -20 $(POWER_DIR)/fullload/bench.log; exit 1; }
+	grep '^FIGURE' $(POWER_DIR)/fullload/bench.log
+	$(PYTHON) tests/power/vcd_activity.py $(POWER_DIR)/fullload/fullload.vcd --bench-log $(POWER_DIR)/fullload/bench.log \
+	    --bench-window fullload=fullload \
+	    --scope top=fullload_bench.dut $(foreach lane,0 1 2 3,--scope lane$(lane)=fullload_bench.dut.u_lane$(lane)) --out $(@D)
+	rm -f $(POWER_DIR)/fullload/fullload.vcd
 	touch $@
 
 # SHIFT ACTIVITY
@@ -630,8 +654,9 @@ $(POWER_DIR)/activity/shift.done: $(POWER_DIR)/layout.stamp tests/power/shift_be
 # POWER AND GRID
 # One session per level at the typical corner. The lane's grid is solved at its
 # busiest lane's shift power, the top's with the lanes drawing their own.
-POWER_WINDOWS := fullload idle whole shift
-$(POWER_DIR)/power/ldc_lane.tsv: $(POWER_DIR)/activity/workload.done $(POWER_DIR)/activity/shift.done tests/power/power.tcl
+POWER_WINDOWS := fullload transient idle whole shift
+$(POWER_DIR)/power/ldc_lane.tsv: $(POWER_DIR)/activity/workload.done $(POWER_DIR)/activity/fullload.done \
+    $(POWER_DIR)/activity/shift.done tests/power/power.tcl
 	POWER_LEVEL=ldc_lane POWER_LAYOUT=$(POWER_LAYOUT)/ldc_lane POWER_OUT=$(@D) POWER_ACTIVITY=$(POWER_DIR)/activity \
 	    POWER_SRAMS="$(LANE_SRAMS)" POWER_CLOCKS="clk 8.47 0/4.235" \
 	    POWER_RUNS="$(foreach window,$(POWER_WINDOWS),$(foreach lane,0 1 2 3,$(window)_lane$(lane)))" \
@@ -651,11 +676,14 @@ $(POWER_DIR)/power/ldc_top.tsv: $(POWER_DIR)/power/ldc_lane.tsv signoff/ldc_top.
 
 # CHECKS
 # BAD=1 runs each check on a copy that it plants with a fault under build/power/bad, where
-# it must fail.
-POWER_BAD = $(if $(BAD),--bad $(POWER_DIR)/bad/$(1))
+# it must fail. BAD=over gives shift-ir and func-ir copies whose currents are three times
+# the measured ones, so that they fail on the drop itself.
+POWER_BAD = $(if $(filter over,$(BAD)),--over $(POWER_DIR)/bad/$(1)_over,$(if $(BAD),--bad $(POWER_DIR)/bad/$(1)))
+FULLLOAD_LOG := $(POWER_DIR)/fullload/bench.log
 
 power-idle: $(POWER_DIR)/power/ldc_top.tsv
-	$(PYTHON) tests/power/power_idle.py --power $(POWER_DIR)/power --activity $(POWER_DIR)/activity $(call POWER_BAD,idle)
+	$(PYTHON) tests/power/power_idle.py --power $(POWER_DIR)/power --activity $(POWER_DIR)/activity \
+	    --fullload-log $(FULLLOAD_LOG) $(call POWER_BAD,idle)
 
 gated-flops:
 	$(PYTHON) tests/power/gated_flops.py --lane $(LANE_DIR)/ldc_lane.v --top $(TOP_DIR)/ldc_top.v \
@@ -670,13 +698,57 @@ shift-ir: $(POWER_DIR)/power/ldc_top.tsv
 
 func-ir: $(POWER_DIR)/power/ldc_top.tsv
 	$(PYTHON) tests/power/func_ir.py --lane-signoff $(POWER_LANE_SIGNOFF) --top-signoff $(POWER_TOP_SIGNOFF) \
-	    --lane-def $(POWER_LAYOUT)/ldc_lane/6_final.def --top-def $(POWER_LAYOUT)/ldc_top/6_final.def --power $(POWER_DIR)/power $(call POWER_BAD,func)
+	    --lane-def $(POWER_LAYOUT)/ldc_lane/6_final.def --top-def $(POWER_LAYOUT)/ldc_top/6_final.def --power $(POWER_DIR)/power \
+	    --fullload-log $(FULLLOAD_LOG) $(call POWER_BAD,func)
 
 power-checks: power-idle gated-flops hold-buffers shift-ir func-ir
 
-# Passes only when every check fails on its planted copy.
+# Passes only when every check fails on its planted copy, the two IR checks also on their
+# over-limit copies with a rail's verdict, and the full-load bench on a window of the first
+# three frames, while the banks still fill.
 power-checks-bad: $(POWER_DIR)/power/ldc_top.tsv
 	for check in power-idle gated-flops hold-buffers shift-ir func-ir; do \
 	    if $(MAKE) --no-print-directory $$check BAD=1; then echo "$$check passed a planted fault FAIL"; exit 1; fi; \
 	done
+	for check in shift-ir func-ir; do \
+	    $(MAKE) --no-print-directory $$check BAD=over > $(POWER_DIR)/bad/$$check.over.log 2>&1; status=$$?; \
+	    cat $(POWER_DIR)/bad/$$check.over.log; \
+	    if [ $$status -eq 0 ] || grep -q ': cannot ' $(POWER_DIR)/bad/$$check.over.log \
+	        || ! grep -Eq '^(shift|func)_ir: V(DD|SS)[ :].*%.*FAIL$$' $(POWER_DIR)/bad/$$check.over.log; then \
+	        echo "$$check did not fail on an over-limit drop FAIL"; exit 1; fi; \
+	done
+	mkdir -p $(POWER_DIR)/bad/fullload
+	if $(call FULLLOAD_BENCH,$(POWER_DIR)/bad/fullload,+warmup_frames=1 +window_frames=3); then \
+	    echo "the full-load bench took a filling window as steady FAIL"; exit 1; fi
+	grep '^ERROR\|^FIGURE fullload_\(cycles\|frames\|frame_spread\)\|^BENCH' $(POWER_DIR)/bad/fullload/bench.log
+	grep -q '^BENCH FAIL' $(POWER_DIR)/bad/fullload/bench.log
 	@echo "power-checks-bad: every check failed on its planted copy PASS"
+
+# BIST ON THE FINAL NETLIST
+# The March BIST of all 20 macros on the routed netlists of the top and the lanes, with
+# the kit's SRAM models, read where they stand. Each run of BIST_FAULTS holds bit 3 of one
+# macro's B_DOUT at 1 and must end with exactly that macro failed. bist-netlist-bad breaks
+# macro 7 but expects none to fail, so the bench must fail.
+BIST_DIR := $(BUILD)/bist_netlist
+BIST_FAULTS := 7 17
+
+# $(call bist_run,NAME,PLUSARGS)
+bist_run = mkdir -p $(BIST_DIR)/$(1) && \
+    printf '%s\n' -f tb/kit_models.f $(LANE_DIR)/ldc_lane.v $(TOP_DIR)/ldc_top.v tests/bist_netlist/bist_bench.sv \
+        > $(BIST_DIR)/$(1)/files.f && \
+    $(call netlist_simulate,$(BIST_DIR)/$(1)/files.f,bist_bench,+period_ns=8.47 $(2)) > $(BIST_DIR)/$(1)/bist.log 2>&1
+
+.PHONY: bist-netlist bist-netlist-bad
+bist-netlist:
+	$(call bist_run,pass,) || { tail -30 $(BIST_DIR)/pass/bist.log; exit 1; }
+	grep '^BIST' $(BIST_DIR)/pass/bist.log
+	$(foreach macro,$(BIST_FAULTS),$(call bist_run,stuck_$(macro),+stuck_macro=$(macro)) \
+	    || { tail -30 $(BIST_DIR)/stuck_$(macro)/bist.log; exit 1; }; \
+	    grep '^bist_bench\|^BIST duration\|^BIST_STATUS\|FAIL$$\|^BIST BENCH' $(BIST_DIR)/stuck_$(macro)/bist.log;)
+
+bist-netlist-bad:
+	if $(call bist_run,bad,+stuck_macro=7 +expect_macro=-1); then \
+	    echo "bist-netlist-bad: the bench passed a broken macro FAIL"; exit 1; fi
+	grep '^bist_bench\|FAIL$$\|^ERROR\|^BIST BENCH' $(BIST_DIR)/bad/bist.log
+	grep -q '^BIST BENCH FAIL' $(BIST_DIR)/bad/bist.log
+	@echo "bist-netlist-bad: the bench failed on a macro it did not expect to fail PASS"
