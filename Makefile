@@ -387,7 +387,7 @@ signoff: lane top model-check xcheck
 	$(MAKE) --no-print-directory own-checks
 
 # The project's own checks of the final layouts, each run even when another fails.
-OWN_CHECKS := scan-shift flat-timing clock-check layout-check tm2-spacing antenna-strict power-checks
+OWN_CHECKS := scan-shift flat-timing clock-check layout-check tm2-spacing antenna-strict power-checks bist-netlist handoff-check
 own-checks:
 	@failed=; for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
