@@ -11,20 +11,25 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# The first TopMetal1 pair is set so that one pair runs in the channel between the
-# lanes of each row, where the south signals and the cells of the channel need it.
+# The TopMetal1 pattern is centred on the channel between the lanes of each row, where
+# the south signals and the cells of the channel need a pair. The offset places the
+# centre of the first strap.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / 1e3}]
-set channel_x 1e9
+set channel_west 1e9
+set channel_east 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $lane_name} {
-        set channel_x [expr {min($channel_x, [[$inst getBBox] xMax] / 1e3)}]
+        set channel_west [expr {min($channel_west, [[$inst getBBox] xMax] / 1e3)}]
+        set channel_east [expr {max($channel_east, [[$inst getBBox] xMin] / 1e3)}]
     }
 }
-set pair_width [expr {2 * $strap_width + $strap_spacing}]
-set first_strap [expr {$channel_x + ($lane_channel - $pair_width) / 2 - $core_x}]
+set channel_centre [expr {($channel_west + $channel_east) / 2}]
+set first_strap [expr {$channel_centre - ($strap_width + $strap_spacing) / 2 - $core_x}]
 set strap_offset [expr {fmod($first_strap, $strap_pitch)}]
+puts [format "pdn: channel %.2f to %.2f um, TopMetal1 offset %.2f um, pitch %.1f um" \
+    $channel_west $channel_east $strap_offset $strap_pitch]
 
 # CORE GRID
 # The ring and the TopMetal2 straps carry the supply from the taps on the north and

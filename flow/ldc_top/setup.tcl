@@ -39,10 +39,16 @@ set south_pins {
 # POWER GRID
 set strap_width 4.0               ;# TopMetal1 in the spine, the channels and the margins
 set strap_spacing 6.0             ;# between the VDD and VSS strap of a pair
-set strap_pitch 60.0
+# The pattern is centred on the lane channel, and the logic columns lie 659.2 um apart
+# and symmetric about it, so the pitch must divide 329.6 um for each column to hold a
+# whole pair. At 60 um they fall half a pitch off and the grid generator repairs each
+# with a lone VDD strap.
+set strap_pitch 55.0
 set top_width 10.0                ;# TopMetal2 over the whole die
 set top_pitch 60.0
-set ring_width 10.0
+# Narrower than the straps, so that the outer ring line keeps 2.5 um (half of TM2.bR)
+# from the north and south die edges. At 8.5 um it is 3.24 um from them.
+set ring_width 8.5
 set ring_spacing 5.0
 set taps_per_edge 3
 
