@@ -310,7 +310,7 @@ signoff: lane top model-check xcheck
 	$(MAKE) --no-print-directory own-checks
 
 # The project's own checks of the final layouts, each run even when another fails.
-OWN_CHECKS := scan-shift flat-timing clock-check layout-check tm2-spacing antenna-strict power-checks
+OWN_CHECKS := scan-shift flat-timing clock-check layout-check tm2-spacing tap-check antenna-strict power-checks
 own-checks:
 	@failed=; for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -466,20 +466,27 @@ flat-plant:
 	fi
 
 # LAYOUT CHECKS
-# Floorplan figures of both final layouts, TopMetal2 spacing (TM2.bR) and the stricter
-# antenna deck on the top's GDS. They read the layouts where they stand and rebuild
-# nothing. LAYOUT_FAULT=1 runs each on a copy with planted faults, which must fail.
+# Floorplan figures of both final layouts, TopMetal2 spacing (TM2.bR, and half of it to
+# the die edge), the supply taps and the stricter antenna deck on the top's GDS. They
+# read the layouts where they stand and rebuild nothing. LAYOUT_FAULT=1 runs each on a
+# copy with planted faults, which must fail.
 LAYOUT_CHECKS := $(BUILD)/layout_checks
 LAYOUT_FAULT ?=
 TM2_SPACE ?= 5.0
 layout_output = $(if $(LAYOUT_FAULT),--plant --out $(LAYOUT_CHECKS)/$(1)_planted,--out $(LAYOUT_CHECKS)/$(1))
 
-.PHONY: layout-check tm2-spacing antenna-strict
+.PHONY: layout-check tm2-spacing tap-check antenna-strict
 layout-check:
 	LANE_LEFS="$(LANE_LEFS)" TOP_LEFS="$(TOP_LEFS)" tests/layout/layout_check.sh $(call layout_output,layout)
 
 tm2-spacing:
 	tests/layout/tm2_spacing.sh $(call layout_output,tm2) --space $(TM2_SPACE) --threads $(TOOL_THREADS)
+
+# The taps that the top's grid step computes, against the sources of sign-off's drop
+# analysis, which the top's configuration gives as literals.
+tap-check:
+	$(PYTHON) tests/layout/tap_check.py --config signoff/ldc_top.toml --sources $(TOP_DIR)/power_sources.txt \
+	    $(if $(LAYOUT_FAULT),--plant)
 
 # The deck takes about 14 minutes on the top and is stopped, and failed, after 90.
 antenna-strict:
