@@ -44,6 +44,22 @@ def plant_spacing(layout, top):
     return x, y
 
 
+# A narrow TopMetal2 line 1 um inside the west die edge, halfway up, between two of
+# the horizontal straps, so that only the die-edge rule sees it.
+def plant_edge(layout, top, die):
+    y = die.center().y
+    index = layout.layer(*TOPMETAL2)
+    straps = db.Region(top.begin_shapes_rec(index))
+    line = db.DBox(die.left + 1.0, y, die.left + 2.0, y + 2.0)
+    probe = db.Region(line.enlarged(5.0, 5.0).to_itype(layout.dbu))
+    while not (straps & probe).is_empty():
+        y += 5.0
+        line = db.DBox(die.left + 1.0, y, die.left + 2.0, y + 2.0)
+        probe = db.Region(line.enlarged(5.0, 5.0).to_itype(layout.dbu))
+    box(top, layout, TOPMETAL2, line.left, line.bottom, line.right, line.top)
+    return line
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--input", required=True)
@@ -65,8 +81,11 @@ def main():
         plant_antenna(layout, top, extent.left - 50.0, extent.bottom - 600.0, 105.0)
         print(f"plant: two antenna nets below ({extent.left:.1f}, {extent.bottom:.1f})")
     else:
+        die = top.dbbox()
         x, y = plant_spacing(layout, top)
-        print(f"plant: two TopMetal2 lines 3 um apart at ({x:.1f}, {y:.1f})")
+        line = plant_edge(layout, top, die)
+        print(f"plant: two TopMetal2 lines 3 um apart at ({x:.1f}, {y:.1f}), below the die")
+        print(f"plant: a TopMetal2 line 1 um inside the west die edge at ({line.left:.1f}, {line.bottom:.1f})")
 
     layout.write(args.output)
 

@@ -30,9 +30,17 @@ def main():
     top.shapes(topmetal2).insert(db.DBox(1000, 14, 1080, 24))
     top.shapes(inductor).insert(db.DBox(990, -10, 1090, 30))
 
+    # The die boundary, and two narrow lines near its east edge: one exactly half the
+    # space inside it, one 0.1 um closer.
+    boundary = layout.layer(189, 4)
+    top.shapes(boundary).insert(db.DBox(-20, -40, 1200, 60))
+    top.shapes(topmetal2).insert(db.DBox(1194.5, 0, 1197.5, 20))
+    top.shapes(topmetal2).insert(db.DBox(1194.6, 30, 1197.6, 50))
+
     layout.write(sys.argv[1])
     flagged = [f"x = {x + length / 2:g}" for x, _, _, length, hit in CASES if hit]
-    print(f"tm2 cases: {len(flagged)} pairs must be flagged, at {' and '.join(flagged)}")
+    print(f"tm2 cases: {len(flagged)} pairs must be flagged, at {' and '.join(flagged)}, "
+          "and one shape at the die edge, at (1194.6, 30)")
 
 
 if __name__ == "__main__":

@@ -59,5 +59,8 @@ read -r lines wide <<< "$(echo "$counts" | sed -E 's/.* ([0-9]+) TopMetal2 shape
 [ "${lines:-0}" -gt 0 ] 2> /dev/null || fail "no TopMetal2 shape in $gds"
 [ "${wide:-0}" -gt 0 ] 2> /dev/null || fail "no TopMetal2 line wider than 5 um in $gds"
 
+edge=$(grep '^tm2-edge:' "$out/klayout.log") || fail "the deck printed no distance to the die edge"
+echo "$edge"
+
 # VERDICT
-python3 "$here/tm2_report.py" --report "$report" --space "$space"
+python3 "$here/tm2_report.py" --report "$report" --space "$space" --edge "$edge"
