@@ -18,7 +18,7 @@ set store_gap 60.0                ;# register row between the two block stores
 # The rows left between the halos of the stores and the context macro must hold a
 # VSS and a VDD strap of the TopMetal1 pattern (centred 440 and 470 um into the core),
 # or the grid generator draws a narrow repair strap there. At 64 um the rows end
-# 2.3 um past the VDD strap.
+# 2.2 um past the VDD strap.
 set context_gap 64.0              ;# channel between the stores and the context macro
 set macro_halo 10.0
 
