@@ -1,0 +1,200 @@
+Power grid repair straps, TopMetal2 edge clearance and supply taps
+==================================================================
+
+``make layout-check`` on the layouts of commit 4dc29aa failed at both levels on
+TopMetal1 shapes that are no part of the strap pattern.
+
+::
+
+    FAIL tm1_other: 1 TopMetal1 supply shapes that are no full strap {VDD 2.00 um wide at x 436.94, 148.27 um long}
+    FAIL tm1_lone: 4 TopMetal1 straps outside a pair VDD 439.22, VDD 1098.14, VDD 1759.34, VDD 2418.26 (centre x in um)
+
+Neither comes from the flow scripts. The grid generator finds rows whose
+Metal1 rails reach no strap of their net and draws a repair strap into them,
+as wide as the rows allow. The top's power grid log also held 226 warnings of
+vias that could not be placed, 184 of them from Metal1 to TopMetal1 at the west
+ends of the rows of two logic columns, which a VDD strap only grazed.
+
+Cause
+-----
+
+In the lane, the context macro stood 40 um east of the block stores. With the
+10 um halos that left 20 um of rows (434 to 454 um) beside the even store,
+which the VSS strap at 442 to 446 um crosses and no VDD strap does. The VDD
+rails there got a 2 um repair strap, and the lane's LEF carried it as a pin.
+
+At the top, the TopMetal1 pairs (VSS and VDD, centres 10 um apart) repeat every
+60 um from the pair in the lane channel. The four logic columns between the
+banks of a pair are symmetric about the channel, 329.6 and 988.8 um from it,
+which is 5.49 and 16.48 pitches, so every column fell half a pitch off the
+pattern. Each column's rows (about 49.4 um between the 5 um halos) held only a
+VSS strap, and the VDD strap beside it ended over the bank halo, so each got a
+lone VDD strap. The first pair also sat 1.9 um west of the channel centre,
+because the grid generator's offset places the centre of the first strap, not
+its edge.
+
+Two more faults turned up while this was traced:
+
+* The top's outer ring line (10 um wide, 5 um outside a 10 um line, 5 um from
+  the core) lay 0.24 um inside the north and south die edges, and the
+  TopMetal2 straps that run to it ended 2.16 um from the west and east edges.
+  TopMetal2 of a neighbour placed against the block would then break TM2.bR.
+* ``signoff/ldc_top.toml`` still gave the taps of an earlier core width
+  (498.40, 1430.88 and 2363.36 um, against 498.24, 1430.40 and 2362.56 um from
+  the grid step). The points still lay on the ring lines, so the recorded drop
+  analyses were fed on the ring, 0.16 to 0.80 um from the planned places.
+
+Fix
+---
+
+* The lane's context gap is 64 um (commit b5fea67). The rows between the halos
+  now run from 434 to 478 um and hold the VSS strap at 442 to 446 um and the
+  VDD strap at 472 to 476 um, with 2.2 um to spare at the east end.
+* The top's TopMetal1 pitch is 55 um (commit a885310), six pitches to the
+  inner columns and 18 to the outer ones, and the pattern's pair is centred on
+  the channel. Each column's pair now lies within 1.5 um of the column centre.
+  The banks did not move. Every bank has four pairs over it, where three are
+  planned.
+* The top's ring lines are 8.5 um wide (commit a885310), which keeps the ring
+  3.24 um from the north and south edges and the straps 5.16 um from the west
+  and east edges, with the die, the core and the ring's spacings unchanged.
+* The taps in the configuration are the grid step's again (commit 393c1c5),
+  and ``make tap-check`` compares the two lists from now on.
+* ``make tm2-spacing`` also flags TopMetal2 within 2.5 um (half of TM2.bR) of
+  the die edge (commit ae4d94c).
+
+The plan's figures of 40 um for the context gap, 60 um for the top's TopMetal1
+pitch and 10 um for the ring lines are superseded by these values.
+
+Results
+-------
+
+Before are the layouts of commit 4dc29aa, as this branch found them. After are
+both levels rebuilt from commit a885310 (``make lane top``, three threads).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - before
+     - after
+   * - lane layout check
+     - 38 passed, 1 failed (VDD stub)
+     - 39 passed
+   * - top layout check
+     - 53 passed, 1 failed (4 lone VDD straps)
+     - 54 passed
+   * - vias the grid generator could not place, top
+     - 226
+     - 0
+   * - TopMetal1 pairs at the top, pairs over each bank
+     - 47, 3 or 4
+     - 51, 4
+   * - TopMetal2 to the die edge (west, east, south, north)
+     - 2.16, 2.16, 0.24, 0.24 um
+     - 5.16, 5.16, 3.24, 3.24 um
+   * - closest TM2.bR pair
+     - 5.000 um
+     - 5.000 um
+   * - configured taps that match the grid step
+     - 0 of 12
+     - 12 of 12
+   * - lane, setup and hold slack (sign-off, slow and fast corner)
+     - +0.191 ns, +0.090 ns
+     - +0.165 ns, +0.090 ns
+   * - lane, static drop
+     - 0.019%
+     - 0.020%
+   * - top, setup and hold slack (sign-off)
+     - +0.126 ns (func), +0.067 ns
+     - -0.062 ns (func and bist), +0.073 ns
+   * - top, static drop (VDD, VSS)
+     - 0.521%, 0.522%
+     - 0.696%, 0.545%
+
+The before slacks and drops are the recorded sign-off figures. The after
+figures come from ``signoff run --only grid,ir,slack`` at each level
+(``build/checks/grid_lane`` and ``build/checks/grid_top``), where the grid
+checks pass at both levels. Sign-off counts each lane at its own run's power
+only after a whole run of the lane, so the top's run in ``build/checks/grid_top``
+gave the lanes no power (0.249%). The top's drop in the table is from a second
+run, ``--only power,ir`` in ``build/checks/grid_top_ir``, with
+``macro_mw.ldc_lane = 7.7885`` added to ``[power]`` for that run only (the
+lane's power from ``--only power`` in ``build/signoff/ldc_lane``, against
+7.754 mW recorded). That line is not committed. The top's power was then
+40.05 mW, against 39.90 mW recorded.
+
+::
+
+    PASS  grid         7 of 7 items passed, 16 s
+    PASS  slack        78 of 78 items passed, 160 s
+    PASS  ir           2 of 2 items passed, 180 s
+    figures: period_ns=8.47 setup_slack_ns=0.16486 hold_slack_ns=0.090318
+
+    PASS  grid         7 of 7 items passed, 86 s
+    FAIL  slack        88 of 90 items passed, 202 s
+          fail setup/func/slow_1p08V_125C: -0.061978 ns (at least 0), u_store.u_bank7.read_slot[9]$_DFFE_PN0P_/Q to u_store.u_scheduler.u_clock_gate.u_cell/GATE; 1 of 8289 endpoints miss, by 0.06198 ns in all
+
+    PASS  ir           2 of 2 items passed, 158 s
+    drop/VDD: 0.69633 % (at most 1.2), 8.36 mV at clkbuf_5_0__f__01080_ (1778.64, 1288.47)
+    drop/VSS: 0.54492 % (at most 1.2), 6.54 mV at _18413_ (1773.12, 1284.91)
+
+Timing after the rebuild
+------------------------
+
+Both worst paths are the ones of the recorded runs, and both lost slack in the
+clock tree, not in the grid.
+
+* Lane: ``cfg_valid`` to ``u_root_gate.u_cell/GATE`` (+0.165 ns, was
+  ``s_tvalid`` to the same pin at +0.191 ns). The input budget starts at the
+  clock of a register at the port, which now arrives 0.11 ns later (1.784
+  against 1.672 ns), because the root and data-path gates drive 42.8 and
+  20.9 fF where they drove 31.6 and 9.1 fF.
+* Top: ``u_store.u_bank7.read_slot[9]`` to ``u_store.u_scheduler.u_clock_gate.u_cell/GATE``
+  (-0.062 ns). In the recorded run the same path, from ``read_slot[13]``, had
+  +0.145 ns, and the worst was ``u_store.u_scheduler.data_bank[1]`` to
+  ``buffer[4]`` at +0.126 ns. The
+  tree ahead of ``u_clock_reset.u_top_clk_mux`` is now eight stages of
+  ``sg13g2_inv_1`` and ``sg13g2_buf_1``, 2.98 ns to the mux output, where it was
+  one ``sg13g2_buf_2``, 1.38 ns. That tree is common to launch and capture, but
+  the derate on its extra 1.6 ns is not all given back, and the enable now
+  reaches the gate with a 0.48 ns slew (0.21 ns before), which adds 0.14 ns of
+  setup time. The flow's own report of the final top shows +0.139 ns on the
+  same layout.
+
+Drop at the top
+---------------
+
+The top's VDD drop rose by 1.5 to 2.7 mV everywhere, the lanes' pins included,
+so the loss lies in the feed from the taps and not in the spine. The drop
+analysis's current files show where. Of the VDD current, the via from the south
+ring line into the south channel's VDD strap now carries 1.82 mA, against
+6.48 mA before, and the north one 9.69 mA, against 8.26 mA. In the analysis's
+network, each channel's VDD strap now runs as one resistor from the ring to the
+spine (7.49 to 729.54 um in the south), and its twelve vias to the TopMetal2
+straps over the channel hang on a second line of nodes 0.98 um beside it
+(x = 1434.42 against 1435.40 um), which meets neither end. Before, both lay on
+one line, and the channel fed every TopMetal2 strap that it crosses. The vias
+are in the layout (12 or 13 a channel and rail, as before). What changed is the via
+where the strap meets the 8.5 um ring line, now two columns of four cuts where
+it was two of five, and with it where the analysis puts that via's nodes. VSS,
+whose strap meets the inner ring line, keeps its joints, and its drop rose by
+only 0.02 points. The narrower ring adds a share of its own, which was not
+separated from this.
+
+Not checked
+-----------
+
+* The whole sign-off runs, DRC and LVS of both levels, and the own checks
+  other than ``layout-check``, ``tm2-spacing``, ``tap-check`` and
+  ``antenna-strict`` were not run on these layouts.
+* The top's timing miss was not repaired. It lies in the clock tree and the
+  ECO, which this change did not touch.
+* The own checks of drop at 1.25 times full load and shift power, levels
+  added (``make func-ir``, ``make shift-ir``), were not run. They read whole
+  sign-off runs, and the top's rise from 0.52% to 0.70% bears on the shift
+  figure (1.74% recorded, bar 2%).
+* No layout with the 60 um pitch and the new lane was built, so the part of the
+  timing change that comes from the grid alone, and not from the new placement
+  of both levels, is not known.
