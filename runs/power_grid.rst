@@ -143,21 +143,21 @@ lane's power from ``--only power`` in ``build/signoff/ldc_lane``, against
 Timing after the rebuild
 ------------------------
 
-Both worst paths are the ones of the recorded runs, and both lost slack in the
-clock tree, not in the grid.
+Both worst paths are those of the recorded runs, and both lost their slack in
+the clock trees, which were built anew on the new placements.
 
 * Lane: ``cfg_valid`` to ``u_root_gate.u_cell/GATE`` (+0.165 ns, was
   ``s_tvalid`` to the same pin at +0.191 ns). The input budget starts at the
   clock of a register at the port, which now arrives 0.11 ns later (1.784
-  against 1.672 ns), because the root and data-path gates drive 42.8 and
-  20.9 fF where they drove 31.6 and 9.1 fF.
+  against 1.672 ns). The root and data-path gates now drive 42.8 and 20.9 fF,
+  where they drove 31.6 and 9.1 fF.
 * Top: ``u_store.u_bank7.read_slot[9]`` to ``u_store.u_scheduler.u_clock_gate.u_cell/GATE``
   (-0.062 ns). In the recorded run the same path, from ``read_slot[13]``, had
   +0.145 ns, and the worst was ``u_store.u_scheduler.data_bank[1]`` to
-  ``buffer[4]`` at +0.126 ns. The
-  tree ahead of ``u_clock_reset.u_top_clk_mux`` is now eight stages of
-  ``sg13g2_inv_1`` and ``sg13g2_buf_1``, 2.98 ns to the mux output, where it was
-  one ``sg13g2_buf_2``, 1.38 ns. That tree is common to launch and capture, but
+  ``buffer[4]`` at +0.126 ns. The tree ahead of ``u_clock_reset.u_top_clk_mux``
+  is now seven stages (two ``sg13g2_inv_1``, a ``sg13g2_buf_2`` and four
+  ``sg13g2_buf_1``), 2.98 ns to the mux output, where it was one
+  ``sg13g2_buf_2``, 1.38 ns. That tree is common to launch and capture, but
   the derate on its extra 1.6 ns is not all given back, and the enable now
   reaches the gate with a 0.48 ns slew (0.21 ns before), which adds 0.14 ns of
   setup time. The flow's own report of the final top shows +0.139 ns on the
@@ -172,13 +172,14 @@ analysis's current files show where. Of the VDD current, the via from the south
 ring line into the south channel's VDD strap now carries 1.82 mA, against
 6.48 mA before, and the north one 9.69 mA, against 8.26 mA. In the analysis's
 network, each channel's VDD strap now runs as one resistor from the ring to the
-spine (7.49 to 729.54 um in the south), and its twelve vias to the TopMetal2
-straps over the channel hang on a second line of nodes 0.98 um beside it
-(x = 1434.42 against 1435.40 um), which meets neither end. Before, both lay on
-one line, and the channel fed every TopMetal2 strap that it crosses. The vias
-are in the layout (12 or 13 a channel and rail, as before). What changed is the via
-where the strap meets the 8.5 um ring line, now two columns of four cuts where
-it was two of five, and with it where the analysis puts that via's nodes. VSS,
+spine (7.49 to 729.54 um in the south), and its vias to the TopMetal2 straps
+over the channel hang on a second line of nodes 0.98 um beside it
+(x = 1434.42 against 1435.40 um), which joins the spine end but not the ring.
+Before, both lay on one line, and the ring fed every TopMetal2 strap that the
+channel crosses. The vias are in the layout (12 or 13 a channel and rail, as
+before). What changed is the via where the strap meets the 8.5 um ring line,
+now two columns of four cuts where it was two of five, and with it where the
+analysis puts that via's nodes. VSS,
 whose strap meets the inner ring line, keeps its joints, and its drop rose by
 only 0.02 points. The narrower ring adds a share of its own, which was not
 separated from this.
