@@ -485,6 +485,30 @@ tm2-spacing:
 antenna-strict:
 	tests/layout/antenna_strict.sh $(call layout_output,antenna) --threads $(TOOL_THREADS) --time-limit 5400
 
+# CELL BREAKDOWN
+# Every instance of both levels at each stage, from the synthesized netlist to the final
+# database, sorted into classes by the names that the flow gives what it inserts and by
+# master. The layouts are read where they stand and never rebuilt.
+CELLS_DIR ?= $(BUILD)/cells
+CELL_STAGES := synth 2_floorplan 4_place 5_cts 5_1_grt 5_2_route 6_final
+CELL_STAGES_ldc_lane := $(CELL_STAGES)
+CELL_STAGES_ldc_top := $(CELL_STAGES) 5_3_eco
+
+.PHONY: cell-breakdown
+cell-breakdown:
+	rm -rf $(CELLS_DIR) && mkdir -p $(CELLS_DIR)
+	$(foreach level,ldc_lane ldc_top,$(foreach stage,$(CELL_STAGES_$(level)), \
+	    LEVEL=$(level) BUILD_DIR=$(BUILD)/$(level) CELLS_STAGE=$(stage) CELLS_OUT=$(CELLS_DIR)/$(level)_$(stage).tsv \
+	    $(call layout,tests/cells/instances.tcl,$(CELLS_DIR)/$(level)_$(stage).log);))
+	$(PYTHON) tests/cells/cell_breakdown.py --dumps $(CELLS_DIR) --eco-levels ldc_top --rst $(CELLS_DIR)/cell_breakdown.rst
+
+# Passes only when the breakdown fails on a final layout given one instance in no class.
+.PHONY: cell-breakdown-planted
+cell-breakdown-planted:
+	if $(PYTHON) tests/cells/cell_breakdown.py --dumps $(CELLS_DIR) --eco-levels ldc_top --plant; then \
+	    echo "cell-breakdown-planted: a planted instance was classified FAIL"; exit 1; fi
+	@echo "cell-breakdown-planted: the breakdown failed on the planted instance PASS"
+
 # POWER CHECKS
 # Idle against full-load power, gated flops, hold-buffer area and the IR drop of shift
 # and of full load. They read the final layouts and sign-off's reports, which they never
