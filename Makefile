@@ -50,7 +50,7 @@ $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/synth/$(1).v flow/$(1)/setup.tcl flow
 $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/2_floorplan.odb flow/$(1)/pdn.tcl
 	LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) $$(call layout,flow/$(1)/pdn.tcl,$$($(1)_DIR)/3_pdn.log)
 
-$$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/3_pdn.odb flow/$(1)/place.tcl
+$$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/3_pdn.odb flow/$(1)/place.tcl flow/ties.tcl
 	LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) $$(call layout,flow/$(1)/place.tcl,$$($(1)_DIR)/4_place.log)
 
 .PHONY: $(1).synth $(1).floorplan $(1).pdn $(1).place

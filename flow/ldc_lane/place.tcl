@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/scan.tcl
+source flow/ties.tcl
 source flow/ldc_lane/setup.tcl
 load_stage 3_pdn
 run_hook place_start
@@ -12,6 +13,10 @@ scan_stitch $scan_chains $scan_first_chain $scan_in_format $scan_out_format $bui
 # TIMING-DRIVEN PLACEMENT
 global_placement -density $placement_density -timing_driven -incremental
 estimate_parasitics -placement
+
+# TIE CELLS
+share_ties $tie_fanout $tie_span
+
 buffer_ports -inputs -outputs
 keep_port_buffers
 repair_design

@@ -53,6 +53,8 @@ set scan_avoid_end {}
 
 # PLACEMENT
 set placement_density 0.60
+set tie_fanout 8                    ;# the library's fanout limit
+set tie_span 40.0                   ;# largest side of the box around the pins of one tie
 
 # CLOCK TREE
 set clock_max_skew 0.20

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/scan.tcl
+source flow/ties.tcl
 source flow/ldc_top/setup.tcl
 load_stage 3_pdn
 run_hook place_start
@@ -27,6 +28,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # early passes. repair_design buffers once every cell has its place.
 global_placement -density $placement_density -timing_driven -incremental -keep_resize_below_overflow 0
 estimate_parasitics -placement
+
+# TIE CELLS
+share_ties $tie_fanout $tie_span
+
 buffer_ports -inputs -outputs
 keep_port_buffers
 # test_mode is held by case analysis here but drives more pins than the fanout limit.

@@ -60,6 +60,8 @@ set scan_strip_width 60.0          ;# stitching strips, as wide as a bank pair's
 
 # PLACEMENT
 set placement_density 0.60
+set tie_fanout 8                    ;# the library's fanout limit
+set tie_span 40.0                   ;# largest side of the box around the pins of one tie
 
 
 # CLOCK TREE
