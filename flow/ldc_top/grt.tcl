@@ -4,52 +4,6 @@ set ::clock_tree_built 1
 load_stage_corners 5_cts $repair_corners
 run_hook grt_start
 
-# LANE ANTENNAS
-# The lanes' abstract carries no antenna values, so the router can't see the gates
-# behind their inputs or the diffusion behind their outputs. Each lane input gets a
-# diode beside its pin, and each gate that a lane drives gets one beside it.
-set block [ord::get_db_block]
-set antenna_master [[ord::get_db] findMaster $antenna_cell]
-set clearance [expr {round(($macro_halo + 1.0) * 1e3)}]
-set antennas 0
-
-proc add_antenna {net x y} {
-    set name antenna_lane_$::antennas
-    incr ::antennas
-    set diode [odb::dbInst_create [ord::get_db_block] $::antenna_master $name]
-    [$diode findITerm A] connect $net
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-}
-
-foreach lane [$block getInsts] {
-    if {[[$lane getMaster] getName] ne $lane_name} continue
-    set lane_box [$lane getBBox]
-    foreach iterm [$lane getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$iterm isInputSignal]} {
-            set pin_box [$iterm getBBox]
-            if {[$pin_box yMax] >= [$lane_box yMax]} {
-                set y [expr {[$lane_box yMax] + $clearance}]
-            } else {
-                set y [expr {[$lane_box yMin] - $clearance - [$antenna_master getHeight]}]
-            }
-            add_antenna $net [$pin_box xMin] $y
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {[$load isOutputSignal] || [[$load getInst] isBlock]} continue
-                lassign [[$load getInst] getLocation] x y
-                add_antenna $net $x $y
-            }
-        }
-    }
-}
-puts "grt: $antennas antenna cells beside the lanes"
-global_connect
-detailed_placement
-check_placement
-
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
@@ -71,6 +25,9 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 # ANTENNAS
+# The lanes' abstract gives each pin the gate and diffusion area behind it and the
+# metal that the lane has already put on it, so nets that cross a lane's edge are
+# judged and repaired here like any other.
 global_route -start_incremental
 repair_port_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
