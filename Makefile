@@ -488,8 +488,10 @@ antenna-strict:
 # CELL BREAKDOWN
 # Every instance of both levels at each stage, from the synthesized netlist to the final
 # database, sorted into classes by the names that the flow gives what it inserts and by
-# master. The layouts are read where they stand and never rebuilt.
+# master. The layouts are read where they stand and never rebuilt. CELLS_BEFORE names the
+# lists of an earlier run, whose final stages are then compared with these.
 CELLS_DIR ?= $(BUILD)/cells
+CELLS_BEFORE ?=
 CELL_STAGES := synth 2_floorplan 4_place 5_cts 5_1_grt 5_2_route 6_final
 CELL_STAGES_ldc_lane := $(CELL_STAGES)
 CELL_STAGES_ldc_top := $(CELL_STAGES) 5_3_eco
@@ -500,7 +502,8 @@ cell-breakdown:
 	$(foreach level,ldc_lane ldc_top,$(foreach stage,$(CELL_STAGES_$(level)), \
 	    LEVEL=$(level) BUILD_DIR=$(BUILD)/$(level) CELLS_STAGE=$(stage) CELLS_OUT=$(CELLS_DIR)/$(level)_$(stage).tsv \
 	    $(call layout,tests/cells/instances.tcl,$(CELLS_DIR)/$(level)_$(stage).log);))
-	$(PYTHON) tests/cells/cell_breakdown.py --dumps $(CELLS_DIR) --eco-levels ldc_top --rst $(CELLS_DIR)/cell_breakdown.rst
+	$(PYTHON) tests/cells/cell_breakdown.py --dumps $(CELLS_DIR) --eco-levels ldc_top --rst $(CELLS_DIR)/cell_breakdown.rst \
+	    $(if $(CELLS_BEFORE),--before $(CELLS_BEFORE))
 
 # Passes only when the breakdown fails on a final layout given one instance in no class.
 .PHONY: cell-breakdown-planted

@@ -154,6 +154,8 @@ def main():
     parser.add_argument("--eco-levels", nargs="*", default=["ldc_top"])
     parser.add_argument("--command", default="make cell-breakdown")
     parser.add_argument("--rst", type=Path)
+    # Instance lists of an earlier layout, to compare the final stages class by class.
+    parser.add_argument("--before", type=Path)
     # A buffer under a name that no step of the flow gives, which must fail the run.
     parser.add_argument("--plant", action="store_true")
     args = parser.parse_args()
@@ -175,6 +177,15 @@ def main():
                           ["stage", "ties", "largest tie fanout", "farthest tie load (um)", "diodes",
                            "on clock nets", "on constant nets", "on nets into macros or lanes"], rows,
                           [12, 10, 12, 14, 10, 12, 12, 18])
+            if args.before:
+                before = breakdown(level, args.before, level in args.eco_levels, False)[-1]
+                after = results[-1]
+                rows = [[name, number(before[1][name]), number(after[1][name]),
+                         f"{after[1][name] - before[1][name]:+,}"] for name in CLASSES]
+                rows.append(["cells", number(cells(before[1])), number(cells(after[1])),
+                             f"{cells(after[1]) - cells(before[1]):+,}"])
+                text += table(f"{level}, final cells by class, {args.before} against {args.dumps} ({args.command})",
+                              ["class", "before", "after", "change"], rows, [40, 20, 20, 20])
             for stage, counts, ties, diodes in results:
                 print(f"{level} {stage:9s} cells {cells(counts):6d} "
                       + " ".join(f"{name.replace(' ', '_')} {counts[name]}" for name in CLASSES)
