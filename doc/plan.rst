@@ -869,6 +869,20 @@ this the 20 macros would be read and written on most shift edges, which put
 a fifth of the shift power into them and the top's shift drop over its
 limit.
 
+Ties and antenna diodes
+-----------------------
+
+Tied pins share their tie cells. A tie drives at most eight pins of its value, the
+library's fanout limit, all inside a 40 x 40 um box with the tie at its centre, so
+a bank's 166 tied pins (bit masks, the unused write data and enables, ``A_DLY`` and
+``B_DLY`` held at 1 as the datasheet asks) take about 32 ties instead of one each.
+
+Antenna diodes are placed by the router's repair alone, on nets that break the
+kit's ratios. The lane's abstract gives every pin the gate or diffusion area behind
+it and the metal the lane has put on it, so nets that cross a lane's edge are judged
+like any other. A tied net never needs a diode, because the tie's diffusion joins it
+at the first metal.
+
 Power grid
 ----------
 
