@@ -1,7 +1,7 @@
 # SHARED TIE CELLS
-# Every pin that synthesis tied to a constant is regrouped under ties of its own value,
-# at most max_fanout pins a tie and every pin of a group inside a box of span um, with
-# the tie at the centre of the box. Ties of ports and nets under dont_touch are left alone.
+# Every pin that synthesis tied to a constant is regrouped under ties of its value, at
+# most max_fanout pins a tie and every pin of a group inside a box of span um, with the
+# tie at the centre of the box. Ties of ports and nets under dont_touch are left alone.
 set tie_masters {0 sg13g2_tielo 1 sg13g2_tiehi}
 
 proc output_iterm {inst} {
@@ -15,9 +15,8 @@ proc output_iterm {inst} {
 
 # Timing-driven placement may have buffered a constant net. The buffers and inverters
 # on it are taken out and their loads tied directly, an inverter's to the other value.
-proc constant_loads {net value removed_name} {
-    upvar 1 $removed_name removed
-    set found {}
+proc constant_loads {net value loads_name removed_name} {
+    upvar 1 $loads_name loads $removed_name removed
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
@@ -25,7 +24,7 @@ proc constant_loads {net value removed_name} {
             set next [[output_iterm $inst] getNet]
             if {$next ne "NULL" && [llength [$next getBTerms]] == 0 && ![$next isDoNotTouch]} {
                 lappend removed $inst
-                lappend found {*}[constant_loads $next [expr {$kind eq "inv" ? !$value : $value}] removed]
+                constant_loads $next [expr {$kind eq "inv" ? !$value : $value}] loads removed
                 continue
             }
         }
@@ -33,9 +32,8 @@ proc constant_loads {net value removed_name} {
         if {!$placed} {
             lassign [$inst getLocation] x y
         }
-        lappend found [list $value $x $y $iterm]
+        dict lappend loads $value [list $x $y $iterm]
     }
-    return $found
 }
 
 proc drop_instance {inst} {
@@ -50,11 +48,16 @@ proc drop_instance {inst} {
     odb::dbInst_destroy $inst
 }
 
+# West first, then south.
+proc sort_pins {pins} {
+    return [lsort -integer -index 0 [lsort -integer -index 1 $pins]]
+}
+
 proc share_ties {max_fanout span} {
     set block [ord::get_db_block]
     set ties {}
     set removed {}
-    set loads {}
+    set loads [dict create 0 {} 1 {}]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![string match sg13g2_tie* [$master getName]] || [$inst isDoNotTouch]} continue
@@ -63,11 +66,15 @@ proc share_ties {max_fanout span} {
         lappend ties $inst
         if {$net ne "NULL"} {
             set value [expr {[$master getName] eq [dict get $::tie_masters 1]}]
-            lappend loads {*}[constant_loads $net $value removed]
+            constant_loads $net $value loads removed
         }
     }
-    foreach item $loads {
-        [lindex $item 3] disconnect
+    set pins 0
+    foreach {value items} $loads {
+        foreach item $items {
+            [lindex $item 2] disconnect
+            incr pins
+        }
     }
     foreach inst [concat $ties $removed] {
         drop_instance $inst
@@ -75,29 +82,30 @@ proc share_ties {max_fanout span} {
 
     # GROUPS
     # Each group starts from the free pin farthest west (then south) and takes the
-    # nearest free pins of the same value while the box stays within span.
+    # nearest free pins while its box stays within span.
     set span [expr {round($span * 1e3)}]
     set added 0
     set largest 0
-    foreach value {0 1} {
+    foreach {value items} $loads {
         set master [[ord::get_db] findMaster [dict get $::tie_masters $value]]
-        set output [[lindex [lmap mterm [$master getMTerms] {
-            expr {[$mterm getIoType] eq "OUTPUT" ? $mterm : [continue]}
-        }] 0] getName]
-        set free [lsort -integer -index 1 [lsort -integer -index 2 [lmap item $loads {
-            expr {[lindex $item 0] == $value ? $item : [continue]}
-        }]]]
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getIoType] eq "OUTPUT"} {
+                set output [$mterm getName]
+            }
+        }
+        set free [sort_pins $items]
         while {[llength $free] > 0} {
-            lassign [lindex $free 0] - seed_x seed_y
+            lassign [lindex $free 0] seed_x seed_y
             set by_distance [lsort -integer -index 0 [lmap item $free {
-                list [expr {abs([lindex $item 1] - $seed_x) + abs([lindex $item 2] - $seed_y)}] $item
+                lassign $item x y
+                list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $item
             }]]
             set group {}
             set rest {}
             lassign [list $seed_x $seed_x $seed_y $seed_y] x_min x_max y_min y_max
             foreach entry $by_distance {
                 set item [lindex $entry 1]
-                lassign $item - x y
+                lassign $item x y
                 set low_x [expr {min($x_min, $x)}]
                 set high_x [expr {max($x_max, $x)}]
                 set low_y [expr {min($y_min, $y)}]
@@ -109,7 +117,7 @@ proc share_ties {max_fanout span} {
                     lappend rest $item
                 }
             }
-            set free [lsort -integer -index 1 [lsort -integer -index 2 $rest]]
+            set free [sort_pins $rest]
 
             set name tie_$added
             while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
@@ -119,7 +127,7 @@ proc share_ties {max_fanout span} {
             set net [odb::dbNet_create $block ${name}_net]
             [$tie findITerm $output] connect $net
             foreach item $group {
-                [lindex $item 3] connect $net
+                [lindex $item 2] connect $net
             }
             $tie setLocation [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]
             $tie setPlacementStatus PLACED
@@ -130,5 +138,5 @@ proc share_ties {max_fanout span} {
         }
     }
     puts "ties: [llength $ties] tie cells and [llength $removed] buffers on constant nets replaced by\
-        $added ties for [llength $loads] pins, at most $largest pins a tie"
+        $added ties for $pins pins, at most $largest pins a tie"
 }
