@@ -120,8 +120,10 @@ Sign-off checks
 Both levels were rebuilt from the floorplan with ``make TOOL_THREADS=2 lane top``
 on commit 9c9c90d and checked with
 ``signoff run -j 2 signoff/LEVEL.toml --only antenna,lvs,slack,electrical``
-(``build/checks/lane_cells``, ``build/checks/top_cells``). Before is the whole
-sign-off run of each level recorded in the run table.
+(``build/checks/lane_cells``, ``build/checks/top_cells``). Commit be0c773
+only restructures the tie step, and a rebuild from it gave final DEFs of both
+levels equal byte for byte to these. Before is the whole sign-off run of each
+level recorded in the run table.
 
 .. list-table::
    :header-rows: 1
