@@ -65,7 +65,7 @@ On the layouts of main at commit 4dc29aa, which equal the signed-off ones
 buffers, 1,394 ties, 828 clock tree cells, 695 antenna diodes, 455 hold buffers
 and 239 port buffers, less 1,476 logic cells. The logic shrinks because
 placement removes the synthesized buffers and repair rebuilds some gates. The
-tables of that run are in the section Tables, before.
+tables of that run are under Tables, Before.
 
 Ties
 ----
@@ -88,8 +88,8 @@ split them up again. The placement logs of the new build read::
 
 The lane's 86 buffers were a tree of ``rebuffer`` cells below each tie, which
 repair had mostly taken out again in main's flow, though main's signed-off lane
-still had one such inverter behind a tie. Each bank now has
-31 to 33 ties for its 166 tied pins, ``A_DLY`` and ``B_DLY`` among them, which
+still had one such inverter behind a tie. Each bank now has 31 to 33 ties for
+its 166 tied pins, ``A_DLY`` and ``B_DLY`` among them, which
 stay tied high. The farthest tied pin lies 39.0 um from its tie in the lane and
 47.8 um at the top, against 117.8 and 356.4 um before.
 
@@ -97,9 +97,9 @@ Antenna diodes
 --------------
 
 The top's global-route stage put an ``sg13g2_antennanp`` beside every lane input
-and every gate that a lane drives, 676 in all, because the sign-off tool's closing notes (section ihp-sg13g2) say
-that a block's abstract carries no antenna values.
-Ours does: the lane's LEF, written from its routed layout, gives each input pin
+and every gate that a lane drives, 676 in all, because the sign-off tool's
+closing notes (section ihp-sg13g2) say that a block's abstract carries no
+antenna values. Ours does: the lane's LEF, written from its routed layout, gives each input pin
 the gate area behind it and each output pin the driver's diffusion, with the
 layer at which the lane reaches them and the metal it has put on the pin. On
 the final lane, ``bist_addr[0]`` has 0.1092 um2 of gate (the input delay cell)
@@ -180,9 +180,8 @@ Open and unchecked
   244 ports compared and no fault at the lane's edge.
 * The lane's hold slack fell from +0.090 to +0.083 ns, on the input path from
   ``s_tdata[14]`` to its register in the input slice at the fast corner. The top's
-  shift-mode setup fell from +5.762 to +5.443 ns. Both still pass, and neither
-  path touches a tie or a diode. The placement moved, and the cause was not
-  traced further.
+  shift-mode setup fell from +5.762 to +5.443 ns. Both still pass. Placement
+  moved throughout both levels, and neither path was traced further.
 * The top has 24 more hold buffers than before (479 against 455), while its
   hold slack rose. Of the project's own checks only ``antenna-strict`` and
   ``hold-buffers`` were run on the new layouts. The whole sign-off runs, the
