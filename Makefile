@@ -52,7 +52,7 @@ $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/synth/$(1).v flow/$(1)/setup.tcl flow
 $$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/2_floorplan.odb flow/$(1)/pdn.tcl
 	LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) $$(call layout,flow/$(1)/pdn.tcl,$$($(1)_DIR)/3_pdn.log)
 
-$$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/3_pdn.odb flow/$(1)/place.tcl
+$$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/3_pdn.odb flow/$(1)/place.tcl flow/ties.tcl
 	LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) $$(call layout,flow/$(1)/place.tcl,$$($(1)_DIR)/4_place.log)
 
 .PHONY: $(1).synth $(1).floorplan $(1).pdn $(1).place
@@ -568,6 +568,33 @@ tap-check:
 # The deck takes about 14 minutes on the top and is stopped, and failed, after 90.
 antenna-strict:
 	tests/layout/antenna_strict.sh $(call layout_output,antenna) --threads $(TOOL_THREADS) --time-limit 5400
+
+# CELL BREAKDOWN
+# Every instance of both levels at each stage, from the synthesized netlist to the final
+# database, sorted into classes by the names that the flow gives what it inserts and by
+# master. The layouts are read where they stand and never rebuilt. CELLS_BEFORE names the
+# lists of an earlier run, whose final stages are then compared with these.
+CELLS_DIR ?= $(BUILD)/cells
+CELLS_BEFORE ?=
+CELL_STAGES := synth 2_floorplan 4_place 5_cts 5_1_grt 5_2_route 6_final
+CELL_STAGES_ldc_lane := $(CELL_STAGES)
+CELL_STAGES_ldc_top := $(CELL_STAGES) 5_3_eco
+
+.PHONY: cell-breakdown
+cell-breakdown:
+	rm -rf $(CELLS_DIR) && mkdir -p $(CELLS_DIR)
+	$(foreach level,ldc_lane ldc_top,$(foreach stage,$(CELL_STAGES_$(level)), \
+	    LEVEL=$(level) BUILD_DIR=$(BUILD)/$(level) CELLS_STAGE=$(stage) CELLS_OUT=$(CELLS_DIR)/$(level)_$(stage).tsv \
+	    $(call layout,tests/cells/instances.tcl,$(CELLS_DIR)/$(level)_$(stage).log);))
+	$(PYTHON) tests/cells/cell_breakdown.py --dumps $(CELLS_DIR) --eco-levels ldc_top --rst $(CELLS_DIR)/cell_breakdown.rst \
+	    $(if $(CELLS_BEFORE),--before $(CELLS_BEFORE))
+
+# Passes only when the breakdown fails on a final layout given one instance in no class.
+.PHONY: cell-breakdown-planted
+cell-breakdown-planted:
+	if $(PYTHON) tests/cells/cell_breakdown.py --dumps $(CELLS_DIR) --eco-levels ldc_top --plant; then \
+	    echo "cell-breakdown-planted: a planted instance was classified FAIL"; exit 1; fi
+	@echo "cell-breakdown-planted: the breakdown failed on the planted instance PASS"
 
 # POWER CHECKS
 # Idle against full-load power, gated flops, hold-buffer area and the IR drop of shift
