@@ -100,6 +100,16 @@ Records:
   RTL change before the freeze.
 * `top_eco`_: the flow at maximum RC, the kept port buffers, the routed ECO of
   the top, and the first passing whole runs of both levels.
+* `power_grid`_: the TopMetal1 pattern aligned to the bank columns, the
+  lane's context gap sized for a strap pair, TopMetal2 kept off the die edge,
+  and the tap check.
+* `cell_breakdown`_: every cell of both levels by class at each stage, shared
+  tie cells and antenna diodes only where the repair needs them.
+* `handoff`_: the hand-off views of both levels and their read-back.
+* `power`_: idle, steady full-load and shift power, and the IR figures at
+  1.25 times.
+* `bist_netlist`_: the March BIST on the routed netlists, clean and with a
+  stuck bit.
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -109,6 +119,11 @@ Records:
 .. _mutants: mutants.rst
 .. _shift_power: shift_power.rst
 .. _top_eco: top_eco.rst
+.. _power_grid: power_grid.rst
+.. _cell_breakdown: cell_breakdown.rst
+.. _handoff: handoff.rst
+.. _power: power.rst
+.. _bist_netlist: bist_netlist.rst
 
 Final netlist and open weaknesses
 ---------------------------------
