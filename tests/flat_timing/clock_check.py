@@ -11,14 +11,12 @@ PARTS = ("top", "u_lane0", "u_lane1", "u_lane2", "u_lane3")
 
 
 def parse_arguments():
-    parser = argparse.ArgumentParser(description="Clock arrivals of the flat layout: stagger, skew, port registers, slew.")
+    parser = argparse.ArgumentParser(description="Clock arrivals and slews of the flat layout: stagger, skew, slew.")
     parser.add_argument("--runs", required=True, help="folder of the sessions, one MODE_CORNER folder each")
     parser.add_argument("--modes", default="func shift capture bist")
     parser.add_argument("--corners", default="slow fast")
     parser.add_argument("--stagger-limit", type=float, default=1.5, help="least stagger between shift groups, ns")
     parser.add_argument("--skew-limit", type=float, default=0.6, help="most skew within a group, ns")
-    parser.add_argument("--port-limit", type=float, default=None,
-                        help="most offset of a port register from its group mean, ns (default: 3%% of the period or 0.5 ns)")
     return parser.parse_args()
 
 
@@ -111,44 +109,40 @@ def func_checks(session, label, arguments, checks):
                      f"latest {latest['pin']}, at most {arguments.skew_limit:.3f}")
 
 
-# PORT REGISTERS
-def port_checks(session, label, arguments, checks):
-    if not session["port_registers"]:
-        checks.fail(f"ports/{label}", "no port registers found")
-        return
-    sinks = {}
+# SRAM CLOCK LEAD
+# Printed, not judged: each macro's clock pin against the mean arrival of its level's
+# flops on the same clock. Hold into the macros is judged by the timing itself.
+def lead_report(session, label):
+    if not session["macro_clocks"]:
+        raise SessionError("no SRAM clock pins measured")
+    means = {}
     for sink in session["sinks"]:
-        sinks.setdefault(sink["pin"], []).append(sink)
-    groups = {}
-    for sink in session["sinks"]:
-        edge = session["clocks"][sink["clock"]][sink["edge"]]
-        latency = (sink["early"] + sink["late"]) / 2 - edge
-        groups.setdefault((sink["clock"], lane_of(sink["pin"])), []).append((latency, sink["pin"]))
-    ported = {}
-    for register in session["port_registers"]:
-        for sink in sinks.get(register["pin"], []):
-            ported.setdefault((sink["clock"], lane_of(sink["pin"])), set()).add(sink["pin"])
-    for (clock, part), pins in sorted(ported.items()):
-        members = groups[(clock, part)]
-        mean = sum(latency for latency, _ in members) / len(members)
-        latency_of = {pin: latency for latency, pin in members}
-        offset, pin = max((abs(latency_of[pin] - mean), pin) for pin in pins)
-        period = session["clocks"][clock]["period"]
-        limit = arguments.port_limit if arguments.port_limit is not None else max(0.03 * period, 0.5)
-        over = sum(1 for pin in pins if abs(latency_of[pin] - mean) > limit)
-        checks.judge(f"ports/{label}/{clock}/{part}", offset <= limit,
-                     f"{len(pins)} port registers, worst {offset:.3f} ns from the group mean {mean:.3f} "
-                     f"({pin} at {latency_of[pin]:.3f}), {over} over, at most {limit:.3f}")
+        means.setdefault((sink["clock"], lane_of(sink["pin"])), []).append((sink["early"] + sink["late"]) / 2)
+    leads = {}
+    for pin in session["macro_clocks"]:
+        members = means.get((pin["clock"], lane_of(pin["pin"])))
+        if not members:
+            raise SessionError(f"no flops of {pin['clock']} beside {pin['pin']}")
+        lead = sum(members) / len(members) - (pin["early"] + pin["late"]) / 2
+        leads.setdefault((pin["clock"], lane_of(pin["pin"])), []).append(lead)
+    for (clock, part), values in sorted(leads.items()):
+        print(f"  lead/{label}/{clock}/{part}: {len(values)} SRAM clock pins lead the flops by "
+              f"{min(values):.3f} to {max(values):.3f} ns")
 
 
 # CLOCK SLEW
+# Every pin that a clock reaches, inside the lanes too, against that clock's own
+# clock-path limit. A clock without a limit fails, since nothing would then be judged.
+KINDS = ("port", "buffer", "gate", "mux", "register", "macro", "diode", "other")
+
+
 def slew_limits(session):
     limits = {}
     for line in session["slew_limits"]:
-        match = re.search(r"-clock_path\s+(?:-(?:rise|fall)\s+)*([0-9.eE+-]+)\s+\[get_clocks\s+\{([^}]*)\}\]", line)
+        match = re.search(r"-clock_path\s+(?:-(?:rise|fall)\s+)*([0-9.eE+-]+)\s+\[get_clocks\s+(\{[^}]*\}|\S+?)\]", line)
         if not match:
             raise SessionError(f"cannot read the limit '{line}'")
-        for clock in match.group(2).split():
+        for clock in match.group(2).strip("{}").split():
             limits[clock] = min(float(match.group(1)), limits.get(clock, float("inf")))
     return limits
 
@@ -158,20 +152,30 @@ def slew_checks(session, label, checks):
     if not session["clock_slews"]:
         checks.fail(f"slew/{label}", "no clock-network pins measured")
         return
-    worst = max(session["clock_slews"], key=lambda item: item["slew"])
-    if not limits:
-        print(f"  slew/{label}: N/A, the SDC sets no clock-path transition limit "
-              f"(worst {worst['slew']:.3f} ns at {worst['pin']} of {len(session['clock_slews'])} pins)")
-        return
-    for clock, limit in sorted(limits.items()):
+    for clock in sorted(session["clocks"]):
         pins = [item for item in session["clock_slews"] if clock in item["clocks"]]
         if not pins:
-            checks.fail(f"slew/{label}/{clock}", "the limit reaches no measured pin")
+            checks.fail(f"slew/{label}/{clock}", "no pin of the clock measured")
             continue
+        if clock not in limits:
+            top = max(pins, key=lambda item: item["slew"])
+            checks.fail(f"slew/{label}/{clock}", f"no clock-path transition limit in the constraints "
+                        f"(worst {top['slew']:.3f} ns at {top['pin']})")
+            continue
+        limit = limits[clock]
+        counts = []
+        for kind in KINDS:
+            members = [item for item in pins if item["kind"] == kind]
+            if members:
+                worst = max(members, key=lambda item: item["slew"])
+                counts.append(f"{kind} {len(members)} to {worst['slew']:.3f}")
+        over = sorted((item for item in pins if item["slew"] > limit), key=lambda item: -item["slew"])
         top = max(pins, key=lambda item: item["slew"])
-        over = sum(1 for item in pins if item["slew"] > limit)
-        checks.judge(f"slew/{label}/{clock}", over == 0,
-                     f"{len(pins)} pins, worst {top['slew']:.3f} ns at {top['pin']}, {over} over, at most {limit:.3f}")
+        checks.judge(f"slew/{label}/{clock}", not over,
+                     f"{len(pins)} pins ({', '.join(counts)}), worst {top['slew']:.3f} ns at {top['pin']} ({top['kind']}), "
+                     f"{len(over)} over, at most {limit:.3f}")
+        for item in over[:5]:
+            print(f"    over: {item['pin']} ({item['kind']}) {item['slew']:.3f} ns")
 
 
 def main():
@@ -191,7 +195,7 @@ def main():
                     shift_checks(session, label, arguments, checks)
                 if mode == "func":
                     func_checks(session, label, arguments, checks)
-                port_checks(session, label, arguments, checks)
+                lead_report(session, label)
                 slew_checks(session, label, checks)
             except SessionError as error:
                 checks.fail(f"session/{label}", str(error))

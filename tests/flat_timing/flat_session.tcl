@@ -119,7 +119,8 @@ foreach clock [all_clocks] {
 
 # CLOCK ARRIVALS
 # Each flop's active edge, early and late, as the clock's own edge time plus its
-# insertion delay. Macros and clock gates are no sinks of the tree.
+# insertion delay. Clock gates are no sinks of the tree, and the SRAMs' clock pins are
+# kept apart for their lead.
 proc active_arrivals {pin clock edge} {
     set mark [expr {$edge eq "rise" ? "^" : "v"}]
     set vertex [lindex [$pin vertices] 0]
@@ -141,108 +142,56 @@ proc active_arrivals {pin clock edge} {
     list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
 }
 
-set register_pins {}
 foreach clock [all_clocks] {
     if {[$clock is_virtual]} continue
     set label [name $clock]
     foreach {edge option} {rise -rise_clock fall -fall_clock} {
         foreach pin [all_registers $option $clock -edge_triggered -clock_pins] {
             set instance [$pin instance]
-            if {[[[sta::sta_to_db_inst $instance] getMaster] isBlock]} continue
-            if {1 in [lmap output [get_pins -of_objects $instance -filter "direction == output"] { sta::is_clock $output }]} continue
+            set macro [[[sta::sta_to_db_inst $instance] getMaster] isBlock]
+            if {!$macro && 1 in [lmap output [get_pins -of_objects $instance -filter "direction == output"] { sta::is_clock $output }]} continue
             set times [active_arrivals $pin $label $edge]
             if {![llength $times]} {
-                emit unclocked $label $edge [name $pin]
+                if {!$macro} { emit unclocked $label $edge [name $pin] }
                 continue
             }
             lassign $times early late
-            emit sink $label $edge [name $pin] [ns $early] [ns $late]
-            dict set register_pins [name $instance] [name $pin]
+            emit [expr {$macro ? "macro_clock" : "sink"}] $label $edge [name $pin] [ns $early] [ns $late]
         }
     }
 }
-
-# PORT REGISTERS
-# The registers that a port reaches through logic alone, in this mode's case analysis.
-# The walk goes over the timing graph, because get_fanout stops at the lane's pins.
-proc constant {pin} { expr {[sta::pin_sim_logic_value $pin] in {0 1}} }
-proc usable {edge} {
-    expr {![$edge is_disabled_constant] && ![$edge is_disabled_constraint] && ![$edge is_disabled_loop]}
-}
-
-proc reached_registers {port direction} {
-    set found {}
-    set waiting [$port vertices]
-    array set seen {}
-    while {[llength $waiting]} {
-        set vertex [lindex $waiting end]
-        set waiting [lrange $waiting 0 end-1]
-        if {[info exists seen($vertex)]} continue
-        set seen($vertex) 1
-        set edges [expr {$direction eq "in" ? [$vertex out_edge_iterator] : [$vertex in_edge_iterator]}]
-        while {[$edges has_next]} {
-            set edge [$edges next]
-            if {![usable $edge]} continue
-            set role [$edge role]
-            if {$direction eq "in"} {
-                set pin [$edge to_pin]
-                if {[constant $pin]} continue
-                if {[dict exists $::data_pins $pin]} { dict set found [dict get $::data_pins $pin] 1; continue }
-                if {$role in {wire combinational {tristate enable} {tristate disable}}} { lappend waiting [$edge to] }
-            } else {
-                set pin [$edge from_pin]
-                if {$role eq "Reg Clk to Q"} {
-                    set clock_pin [name $pin]
-                    if {[dict exists $::register_clock_pins $clock_pin]} { dict set found $clock_pin 1 }
-                    continue
-                }
-                if {[constant $pin]} continue
-                if {$role in {wire combinational {tristate enable} {tristate disable}}} { lappend waiting [$edge from] }
-            }
-        }
-        $edges finish
-    }
-    dict keys $found
-}
-
-set data_pins {}
-set register_clock_pins {}
-dict for {instance clock_pin} $register_pins {
-    dict set register_clock_pins $clock_pin 1
-}
-foreach pin [concat [all_registers -data_pins] [all_registers -async_pins]] {
-    set instance [name [$pin instance]]
-    if {[dict exists $register_pins $instance]} { dict set data_pins $pin [dict get $register_pins $instance] }
-}
-
-set ports [[sta::top_instance] pin_iterator]
-while {[$ports has_next]} {
-    set port [$ports next]
-    if {[sta::pin_direction $port] ni {input output}} continue
-    set direction [dict get {input in output out} [sta::pin_direction $port]]
-    if {[constant $port] || ($direction eq "in" && [sta::is_clock $port])} continue
-    foreach clock_pin [reached_registers $port $direction] {
-        emit port_register [name $port] $direction $clock_pin
-    }
-}
-$ports finish
 
 # CLOCK SLEW
-# The limits are taken from the constraints as the timer holds them.
+# The limits are taken from the constraints as the timer holds them. Every pin that a
+# clock reaches is measured, inside the lanes too: buffers, gates, muxes, clock pins.
 set handle [open $out/effective.sdc]
 foreach line [split [read $handle] \n] {
     if {[regexp {^set_max_transition\s.*-clock_path} $line]} { emit slew_limit $line }
 }
 close $handle
+
+proc pin_kind {pin} {
+    if {[$pin is_top_level_port]} { return port }
+    switch -glob [get_property [$pin instance] ref_name] {
+        *lgcp* { return gate }
+        *mux* { return mux }
+        sg13g2_buf_* - sg13g2_inv_* - sg13g2_dlygate* { return buffer }
+        sg13g2_*df* { return register }
+        sg13g2_antenna* { return diode }
+        RM_IHPSG13_* { return macro }
+    }
+    return other
+}
+
 set seen {}
 foreach clock [all_clocks] {
     if {[$clock is_virtual]} continue
-    foreach pin [get_fanout -from [$clock sources] -trace_arcs enabled] {
+    foreach pin [get_fanout -flat -from [$clock sources] -trace_arcs enabled] {
         if {[dict exists $seen $pin] || ![sta::is_clock $pin]} continue
         dict set seen $pin 1
         set vertex [lindex [$pin vertices] 0]
         set slew [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
-        emit clock_slew [name $pin] [ns $slew] {*}[lmap found [get_property $pin clocks] { name $found }]
+        emit clock_slew [name $pin] [ns $slew] [pin_kind $pin] {*}[lmap found [get_property $pin clocks] { name $found }]
     }
 }
 

@@ -12,10 +12,10 @@ FIELDS = {
     "tns": 3,
     "clock": 6,
     "sink": 6,
+    "macro_clock": 6,
     "unclocked": 4,
-    "port_register": 4,
     "slew_limit": 2,
-    "clock_slew": 4,
+    "clock_slew": 5,
     "end": 1,
 }
 OPEN_ENDED = {"clock", "clock_slew"}
@@ -45,8 +45,8 @@ def read_session(folder):
         "tns": {},
         "clocks": {},
         "sinks": [],
+        "macro_clocks": [],
         "unclocked": [],
-        "port_registers": [],
         "slew_limits": [],
         "clock_slews": [],
         "parasitics": None,
@@ -99,18 +99,17 @@ def take(session, kind, fields):
     elif kind == "clock":
         session["clocks"][fields[1]] = {"period": float(fields[2]), "rise": float(fields[3]),
                                         "fall": float(fields[4]), "sources": fields[5:]}
-    elif kind == "sink":
+    elif kind in ("sink", "macro_clock"):
         clock, edge, pin, early, late = fields[1:6]
-        session["sinks"].append({"clock": clock, "edge": edge, "pin": pin,
+        session["sinks" if kind == "sink" else "macro_clocks"].append({"clock": clock, "edge": edge, "pin": pin,
                                  "early": float(early), "late": float(late)})
     elif kind == "unclocked":
         session["unclocked"].append(fields[1:4])
-    elif kind == "port_register":
-        session["port_registers"].append({"port": fields[1], "direction": fields[2], "pin": fields[3]})
     elif kind == "slew_limit":
         session["slew_limits"].append(fields[1])
     elif kind == "clock_slew":
-        session["clock_slews"].append({"pin": fields[1], "slew": float(fields[2]), "clocks": fields[3:]})
+        session["clock_slews"].append({"pin": fields[1], "slew": float(fields[2]), "kind": fields[3],
+                                       "clocks": fields[4:]})
     elif kind == "end":
         session["ended"] = True
 
