@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/clock_tree.tcl
 source flow/ldc_lane/setup.tcl
 load_stage_corners 4_place $repair_corners
 estimate_parasitics -placement
@@ -21,7 +22,7 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -max_slew $clock_leaf_slew
 
 # SRAM CLOCK BUFFERS
 # The root gate is a weak cell and the macros lie far from it, so a strong buffer beside
@@ -59,37 +60,11 @@ detailed_placement
 estimate_parasitics -placement
 
 # PORT BUDGETS
-# The port delays count from the mean register arrival, which the tree has just set.
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_tree_constraints
 
 # SRAM CLOCK LEAD
-# Each SRAM's clock is delayed until it leads the mean register arrival by the planned
-# lead, at most a few cells deep.
-proc pin_arrival {pin corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
-    if {[regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} {
-        return [expr {($early + $late) / 2}]
-    }
-    error "cts: no clock arrival at $pin"
-}
+lead_srams clk $sram_buffers
 
-set mean [mean_clock_arrival clk slow]
-dict for {buffer pin} $sram_buffers {
-    for {set step 0} {$step < 4} {incr step} {
-        set lead [expr {$mean - [pin_arrival $pin slow]}]
-        puts [format "cts: %s leads the registers by %.3f ns" [$buffer getName] $lead]
-        if {$lead < $sram_clock_lead + $sram_clock_tolerance} break
-        set location [$buffer getLocation]
-        insert_buffer -buffer_cell $sram_clock_delay -net [[$buffer findITerm A] getNet] -load_pins [list [$buffer getName]/A] \
-            -location [list [expr {[lindex $location 0] / 1e3}] [expr {[lindex $location 1] / 1e3}]] \
-            -buffer_name [$buffer getName]_delay -net_name [$buffer getName]_delay_net
-        detailed_placement
-        estimate_parasitics -placement
-    }
-}
 set report $build_dir/reports/5_cts_clock.rpt
 close [open $report w]
 foreach corner $repair_corners {
@@ -101,7 +76,7 @@ foreach corner $repair_corners {
         foreach iterm [$net getITerms] {
             if {[$iterm getInst] eq $buffer} continue
             set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-            puts $handle [format "  %s lead %.3f ns" $pin [expr {$mean - [pin_arrival $pin $corner]}]]
+            puts $handle [format "  %s lead %.3f ns" $pin [expr {$mean - [pin_arrival clk $pin $corner]}]]
         }
     }
     close $handle
@@ -110,12 +85,7 @@ report_clock_skew -digits 3 >> $report
 report_clock_latency -digits 3 >> $report
 
 # TIMING REPAIR
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-estimate_parasitics -placement
+repair_after_tree
 
 # SCAN ENABLE
 proc scan_enable_tree {net} {
