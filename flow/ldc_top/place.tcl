@@ -26,6 +26,25 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # The placer's own repairs are not kept, because they buffer by the rough places of its
 # early passes. repair_design buffers once every cell has its place.
 global_placement -density $placement_density -timing_driven -incremental -keep_resize_below_overflow 0
+
+# CLOCK HUB
+# The clock muxes and the reset synchronizers stand midway between the four lanes' clock
+# pins, in the middle of the spine, so that the trunks reach the five groups' roots alike.
+# Legalization spreads them around that point.
+set block [ord::get_db_block]
+set hub_x 0
+set hub_y 0
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+    set box [[[$block findInst $lane] findITerm clk] getBBox]
+    incr hub_x [expr {([$box xMin] + [$box xMax]) / 8}]
+    incr hub_y [expr {([$box yMin] + [$box yMax]) / 8}]
+}
+puts [format "place: clock hub at %.1f %.1f um" [expr {$hub_x / 1e3}] [expr {$hub_y / 1e3}]]
+foreach inst [$block getInsts] {
+    if {[string match u_clock_reset.* [$inst getName]]} {
+        $inst setLocation $hub_x $hub_y
+    }
+}
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 keep_port_buffers
