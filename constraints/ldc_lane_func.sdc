@@ -2,6 +2,7 @@
 create_clock -name clk -period 8.47 [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
+set_max_transition -clock_path 0.23 [get_clocks clk]
 
 # TEST CONTROLS
 # The chains hold still in functional operation.

@@ -6,6 +6,9 @@ create_clock -name scan_clk_lane2 -period 20.0 -waveform {0.0 10.0} [get_ports s
 create_clock -name scan_clk_lane3 -period 20.0 -waveform {0.0 10.0} [get_ports scan_clk_lane3]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# The scan clocks enter at the south edge, 0.7 mm from the nearest row, so their pins
+# carry the port driver's edge into the whole channel.
+set_max_transition -clock_path 0.40 [all_clocks]
 
 # TEST CONTROLS
 # The clock muxes select the scan clocks, and the reset pins reach the registers directly.

@@ -3,6 +3,10 @@ create_clock -name core_clk -period 8.47 [get_ports core_clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+set_max_transition -clock_path 0.23 [get_clocks core_clk]
+# ring_clk enters at the south edge, 0.7 mm from the nearest row, so its pin carries the
+# port driver's edge into the whole channel.
+set_max_transition -clock_path 0.40 [get_clocks ring_clk]
 
 # TEST CONTROLS
 # The clock muxes select core_clk and ring_clk, and the reset synchronizers are in use.
