@@ -509,6 +509,95 @@ asynchronous assertion) give the core reset, the data-path reset (the core
 reset or the BIST reset) and the ring reset; under ``test_mode`` the reset
 pins reach the flops directly.
 
+The muxes and the synchronizers are placed together at a hub midway between
+the four lanes' ``clk`` pins, which is also the middle of the spine's centre
+gap. From the hub the top's own tree and the four lane branches all start at
+the same point, and every lane pin lies about 1.1 mm away. Each clock pin
+reaches the hub through a trunk of its own, and each lane mux drives a trunk
+to its lane's ``clk`` pin along the corridor between the banks and the lanes.
+The tree builder first builds the whole tree, so that the branches behind
+the clock gates are balanced against the free-running registers, and the
+muxes are held in place while it runs. What it puts ahead of the muxes and on
+the lane branches then gives way to the trunks. Each bank's SRAM is clocked
+from its gate through an ``sg13g2_buf_16``, since a gate can sit 1.2 mm from
+its bank. The gates are
+drive-1 cells (``sg13g2_slgcp_1`` is the only gate with a test enable), so
+each bank gate drives a single ``sg13g2_buf_4``, which carries both the
+bank's tree and the SRAM buffer.
+
+.. list-table:: Trunks
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - trunk
+     - route
+     - buffers
+   * - ``core_clk``
+     - west pin along the spine's centre line, 1.44 mm
+     - four, in the gaps and logic columns between the banks
+   * - ``ring_clk``, ``scan_clk_*``
+     - south pins up the channel, 1.15 to 1.22 mm
+     - one, where the spine's rows begin above the channel
+   * - lane *n*
+     - hub up or down the centre gap and along the corridor, 1.08 to 1.09 mm
+     - three
+
+Every trunk buffer is ``sg13g2_buf_16``. At the slow corner its output
+transition grows by 0.40 ns per pF of load (0.16 ns at 0.37 pF), and its input
+takes 16 fF. A trunk's horizontal stretches run on Metal3 or Metal5, and only
+Metal5 is free over a bank. We size the spacing for Metal3, the worse of the
+two: 1.54 ohm/um and 0.205 fF/um at slow (0.183 fF/um nominal, with 12% more
+for maximum RC). With the slew thresholds at 20% and 80%, a stretch of length
+*L* gives at its far end about
+
+    s(L) = sqrt(s_d^2 + s_w^2), s_d = 0.40 ns/pF (c L + 16 fF) + 0.02 ns,
+    s_w = 1.39 r L (c L / 2 + 16 fF)
+
+which is 0.10 ns at 500 um and 0.125 ns at 600 um. We aim the trunks at
+0.12 ns, so that the muxes and the trees below them start from a sharp edge,
+and place a buffer at the farthest free row site within 500 um of the one
+before. On the spine the free sites lie in the gaps and columns about 330 um
+apart, and the ``core_clk`` trunk takes every other one. On Metal5 the same
+stretches would give under 0.06 ns. The trunks keep double width and
+spacing, which halves their resistance. The port nets of the test pins keep
+the usual rule, because those pins stand 0.96 um apart, but they are marked
+as clock nets so that the router takes them before the scan nets that share
+the channel.
+
+The expected ``core_clk`` latency at slow is about 0.1 ns per trunk stage, so
+0.45 ns to the muxes, 0.15 ns through a mux and 0.35 ns more along a lane
+branch, about 1.0 ns at a lane pin. The lane adds its own 1.59 ns, and the top's
+tree below the hub adds about 1.3 ns, so the lanes' flops lag the top's by
+about 0.5 ns at slow, as they did with the stock tree. The interface paths
+between the levels have more than that to spare in setup, and hold repair
+covers the rest.
+
+The south channel holds no rows, so the ring and scan clock pins drive about
+0.74 mm of wire before the first trunk buffer. The port's ``sg13g2_buf_4``
+into that 0.15 pF gives 0.26 ns at slow, and the wire adds a little. The
+clock-path limits are therefore set per clock, at every corner:
+
+.. list-table:: Clock-path transition limits
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - clocks
+     - limit
+     - reason
+   * - ``core_clk``, the lane's ``clk``
+     - 0.23 ns
+     - sign-off allows 150 ps at the clock pins at typical, and the clock
+       buffers' transition at slow is 1.54 times that at typical
+       (``sg13g2_buf_16``, 0.162 against 0.105 ns at 0.37 pF)
+   * - ``ring_clk``, ``scan_clk_*``
+     - 0.40 ns
+     - the port driver's edge through the channel, about 0.3 ns, with room
+       for the routed wire
+
+The limits are a ceiling for the whole network. The tree builder would take
+the limit as its aim at the registers if given nothing else, so both levels
+keep the libraries' own leaf aim of 83.6 ps at slow.
+
 Scan has five shift groups: the top and the four lanes. Chains never cross
 a group, so no lockup latches are needed. In shift mode the rising edges
 of ``scan_clk_top``, ``scan_clk_lane0`` to ``scan_clk_lane3`` are staggered
