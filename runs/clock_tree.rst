@@ -1,0 +1,164 @@
+Top clock structure: hub, trunks and clock-path slew
+====================================================
+
+The top's clock tree was the stock tree builder's, given only a cluster size and
+a skew bound. It left the six clock muxes and the reset synchronizers wherever
+placement had put them, and reached them from the pins through whatever the
+builder's long-wire repair inserted. ``core_clk`` ran about 1 mm from the west
+pin unbuffered into a single ``sg13g2_buf_2``, which then drove all five of its
+muxes, 0.65 ns of slew at slow. The scan clocks came up the south channel into
+``sg13g2_buf_1`` port buffers at its top, which drove the muxes across the spine
+(1.07 ns at ``g_lane[1]``'s mux). No clock-path transition limit was set, so
+neither sign-off nor the clock check judged any of it. The mean top register
+arrival at slow was 4.64 ns in the second run of the top's first sign-off and
+2.61 ns in the run recorded at commit abc55bd, and the port budgets count from
+it.
+
+Fix
+---
+
+The muxes and synchronizers are now placed at a hub midway between the four
+lanes' ``clk`` pins, which is the middle of the spine's centre gap. After the
+tree is built, whatever the builder put ahead of the muxes and on the lane
+branches is taken out and replaced with trunks of ``sg13g2_buf_16``, one at the
+farthest free row site within 500 um of the one before (plan, Clocks, resets and
+test). ``core_clk`` takes four buffers along the spine's centre line, each south
+clock takes one where the spine's rows start above the channel, and each lane
+branch takes three along the corridor. The trunk nets are routed at double
+width and spacing.
+
+Three problems showed up on the way, each in a trial build of this branch:
+
+* The trunk from a pin is a data path in the modes where that pin is no clock
+  (``core_clk`` in shift mode, the scan clocks in func mode), and the repairs of
+  those modes took the ``core_clk`` buffers out and sized the scan clocks' down
+  to ``sg13g2_buf_1``. Trunk buffers are now kept from repairs.
+* Built only below the muxes and clock gates (``-clk_nets``), the tree left the
+  155 free-running top flops 1.3 ns ahead of the banks' (top skew 1.29 ns late
+  to late). The whole tree is now built first, as before, and then cut back to
+  the muxes.
+* The test pins stand 0.96 um apart at the channel's mouth, and in two of four
+  trial routes one scan clock's port net was led round the east lanes (3.5 mm,
+  0.97 ns at its first buffer). The port nets are now marked as clock nets, which
+  the router takes first, and keep the usual width.
+
+The bank gates are drive-1 cells, and the SRAM clock buffer beside each now is
+an ``sg13g2_buf_16``, since a gate can sit 1.2 mm from its bank (0.241 ns at
+bank 7's clock pins with ``sg13g2_buf_8``). Each bank gate drives one
+``sg13g2_buf_4``, which carries both the bank's tree and its SRAM buffer.
+
+The constraints of both levels set ``set_max_transition -clock_path``: 0.23 ns
+on ``core_clk`` and the lane's ``clk``, and 0.40 ns on ``ring_clk`` and the scan
+clocks, which enter through the channel with no row for a buffer within 0.7 mm.
+Both levels' tree builds keep the libraries' leaf aim of 83.6 ps, which the
+limit alone would have doubled.
+
+The clock check (``make clock-check``) now measures every pin that a clock
+reaches, inside the lanes too (22,000 pins for ``core_clk`` against 5,200
+before), prints the worst slew by kind of pin and fails on one pin over its
+clock's limit or on a clock without one. It prints each SRAM's lead and no
+longer judges port registers, which sign-off's clocks rule covers.
+
+Figures
+-------
+
+Before is the layout of commit abc55bd, copied aside before the rebuild and
+measured with this branch's clock check; its sign-off figures are those of the
+run recorded at abc55bd. After is this branch rebuilt with ``make top``: the lane
+from its placement (its clock tree script changed) and the top from its
+placement. The sign-off figures are from ``signoff run signoff/ldc_top.toml
+--only slack,electrical,clocks``, the rest from ``make clock-check`` (slow
+corner, func unless named) and ``make hold-buffers``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (slow corner unless named)
+     - before
+     - after
+   * - mean top register arrival, ``core_clk`` (sign-off)
+     - 2.606 ns
+     - 2.236 ns
+   * - clock skew (sign-off)
+     - 0.457 ns
+     - 0.346 ns
+   * - port register spread (sign-off)
+     - 0.229 ns
+     - 0.180 ns
+   * - ``core_clk`` at the mux inputs
+     - 0.655 ns
+     - 0.054 ns
+   * - worst clock pin slew, ``core_clk``
+     - 0.655 ns (mux input), 21,484 pins
+     - 0.184 ns (lane SRAM root buffer), 21,685 pins
+   * - worst clock pin slew, scan clocks (shift)
+     - 1.070 ns (``g_lane[1]`` mux input)
+     - 0.244 ns (``scan_clk_top`` first buffer)
+   * - ``ring_clk`` at its mux input
+     - 0.646 ns
+     - 0.059 ns
+   * - SRAM lead, banks (flat, func)
+     - 0.283 to 0.378 ns
+     - 0.344 to 0.411 ns
+   * - SRAM lead, lanes (flat, func)
+     - 0.829 to 0.843 ns
+     - 0.871 to 0.888 ns
+   * - shift stagger, least
+     - 2.695 ns
+     - 2.997 ns
+   * - skew in a group, most (late to late)
+     - 0.409 ns (top, shift)
+     - 0.325 ns (top, func and shift)
+   * - hold buffers, top
+     - 1.09% of cell area
+     - 1.12% of cell area
+   * - setup, func / shift (sign-off)
+     - +0.126 / +5.762 ns
+     - +0.240 / +6.113 ns
+   * - hold, worst mode and corner (sign-off)
+     - +0.067 ns
+     - +0.079 ns (func and capture, fast)
+
+Some lines of the runs::
+
+    PASS  electrical   37 of 37 items passed, 141 s
+    PASS  slack        90 of 90 items passed, 141 s
+    PASS  clocks       26 of 26 items passed, 363 s
+    figures: period_ns=8.47 setup_slack_ns=0.23982 hold_slack_ns=0.079208
+    cts: trunk core_clk_trunk, 4 x sg13g2_buf_16 over 1432 um
+    cts: trunk lane0_clock_trunk, 3 x sg13g2_buf_16 over 1076 um
+    slew/func/slow/core_clk: 21685 pins (port 1 to 0.058, buffer 6306 to 0.184,
+      gate 3380 to 0.184, mux 10 to 0.162, register 11904 to 0.084, macro 80 to
+      0.134, diode 4 to 0.048), worst 0.184 ns at u_lane3/sram_clock_root/A
+      (buffer), 0 over, at most 0.230: PASS
+    clock-check: 58 measurements, 0 failed: PASS
+
+On the layout before, the same check fails eight items, for example::
+
+    slew/func/slow/core_clk: 21484 pins (..., mux 10 to 0.655, ...), worst 0.655 ns
+      at u_clock_reset.g_lane[2].u_lane_clk_mux.u_cell/A0 (mux), 8 over, at most
+      0.230: FAIL
+
+and on a planted 0.15 pF at the ``core_clk`` pin (``make flat-plant PLANT=slew``)
+it fails with ``core_clk_trunk_0/A (buffer) 0.281 ns`` over 0.230.
+
+Not checked here
+----------------
+
+* The lane's tree is not exactly the one it was. Run from the same placement,
+  the old and the new ``cts.tcl`` both aim the leaves at 83.6 ps, but the new one
+  gives 539 leaf buffers against 551, a register slew of 85 ps against 102 and
+  a latency 16 ps longer (the tree builder's own figures). The lane rebuilt
+  with it passes ``signoff run signoff/ldc_lane.toml --only
+  slack,electrical,clocks`` with setup +0.212 ns and hold +0.081 ns (recorded at
+  361dc04: +0.191 and +0.090 ns), and the top above was timed with its views.
+* No whole sign-off run of either level: in particular the sdc, constrained,
+  drc, lvs, antenna and levels checks were not run on the new constraints and
+  layouts, nor any own check other than ``clock-check``, ``hold-buffers`` and the
+  planted slew fault.
+* Each clock-path limit in the constraints changes the synthesis inputs, so a
+  clean ``make`` resynthesizes both levels. These runs kept the synthesized
+  netlists (``make -o``), since synthesis does not read clock-path limits.
+* The lanes still lag the top's flops by about 0.5 ns at slow, as before, and
+  the banks' SRAMs still lead their registers by less than the planned 0.95 ns.
