@@ -68,7 +68,8 @@ run recorded at abc55bd. After is this branch rebuilt with ``make top``: the lan
 from its placement (its clock tree script changed) and the top from its
 placement. The sign-off figures are from ``signoff run signoff/ldc_top.toml
 --only slack,electrical,clocks``, the rest from ``make clock-check`` (slow
-corner, func unless named) and ``make hold-buffers``.
+corner, func unless named), ``make flat-timing`` against those two sign-off
+runs and ``make hold-buffers``.
 
 .. list-table::
    :header-rows: 1
@@ -119,6 +120,9 @@ corner, func unless named) and ``make hold-buffers``.
    * - hold, worst mode and corner (sign-off)
      - +0.067 ns
      - +0.079 ns (func and capture, fast)
+   * - flat register paths across both levels, setup / hold
+     - +0.201 / +0.090 ns (recorded at abc55bd)
+     - +0.505 / +0.093 ns
 
 Some lines of the runs::
 
@@ -155,8 +159,8 @@ Not checked here
   361dc04: +0.191 and +0.090 ns), and the top above was timed with its views.
 * No whole sign-off run of either level: in particular the sdc, constrained,
   drc, lvs, antenna and levels checks were not run on the new constraints and
-  layouts, nor any own check other than ``clock-check``, ``hold-buffers`` and the
-  planted slew fault.
+  layouts, nor any own check other than ``clock-check``, ``flat-timing``,
+  ``hold-buffers`` and the planted slew fault.
 * Each clock-path limit in the constraints changes the synthesis inputs, so a
   clean ``make`` resynthesizes both levels. These runs kept the synthesized
   netlists (``make -o``), since synthesis does not read clock-path limits.
