@@ -157,10 +157,11 @@ Not checked here
   with it passes ``signoff run signoff/ldc_lane.toml --only
   slack,electrical,clocks`` with setup +0.212 ns and hold +0.081 ns (recorded at
   361dc04: +0.191 and +0.090 ns), and the top above was timed with its views.
-* No whole sign-off run of either level: in particular the sdc, constrained,
-  drc, lvs, antenna and levels checks were not run on the new constraints and
-  layouts, nor any own check other than ``clock-check``, ``flat-timing``,
-  ``hold-buffers`` and the planted slew fault.
+* No whole sign-off run of either level. Beside slack, electrical and clocks,
+  only sdc, constrained and exceptions were run on the new constraints (all
+  pass at both levels); drc, lvs, antenna, levels and the rest were not run on
+  the new layouts, nor any own check other than ``clock-check``,
+  ``flat-timing``, ``hold-buffers`` and the planted slew fault.
 * Each clock-path limit in the constraints changes the synthesis inputs, so a
   clean ``make`` resynthesizes both levels. These runs kept the synthesized
   netlists (``make -o``), since synthesis does not read clock-path limits.
