@@ -76,7 +76,7 @@ $(eval $(call level_rules,ldc_top,$(LANE_VIEWS)))
 # own database.
 LANE_LAYOUT = LEVEL=ldc_lane BUILD_DIR=$(LANE_DIR) $(call layout,$(1),$(2))
 
-$(LANE_DIR)/5_cts.odb: $(LANE_DIR)/4_place.odb flow/ldc_lane/cts.tcl
+$(LANE_DIR)/5_cts.odb: $(LANE_DIR)/4_place.odb flow/ldc_lane/cts.tcl flow/clock_tree.tcl
 	$(call LANE_LAYOUT,flow/ldc_lane/cts.tcl,$(LANE_DIR)/5_cts.log)
 
 $(LANE_DIR)/5_1_grt.odb: $(LANE_DIR)/5_cts.odb flow/ldc_lane/grt.tcl
@@ -146,7 +146,7 @@ TOP_DIR := $(BUILD)/ldc_top
 TOP_LAYOUT = LEVEL=ldc_top BUILD_DIR=$(TOP_DIR) $(call layout,$(1),$(2))
 
 # The tree is timed and repaired in func mode, then once more in shift mode.
-$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb flow/ldc_top/cts.tcl flow/ldc_top/cts_test.tcl
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb flow/ldc_top/cts.tcl flow/ldc_top/cts_test.tcl flow/clock_tree.tcl
 	$(call TOP_LAYOUT,flow/ldc_top/cts.tcl,$(TOP_DIR)/5_cts.log)
 	$(call TOP_LAYOUT,flow/ldc_top/cts_test.tcl,$(TOP_DIR)/5_cts_test.log)
 
