@@ -76,6 +76,30 @@ Packets (east edge), clock ``core_clk``
 Every packet is exactly 16 words. The words of one packet are sent in
 order and without words of another packet between them.
 
+Output rate
+~~~~~~~~~~~
+
+The token bucket (``TB_RATE``, ``TB_DEPTH``) paces the scheduler's reads of
+packet words. It gains ``TB_RATE``/256 of a word at every ``core_clk`` edge
+up to its size *D* (``TB_DEPTH``, 0 counting as 1). A word is read only while
+the bucket holds at least one whole word, and each read takes one word. At
+most five words are between a read and ``m_axis``. With
+*R* = min(``TB_RATE``, 256), these bounds follow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - words sent on ``m_axis`` in *W* consecutive cycles
+     - bound
+   * - in any window
+     - at most floor((256 *D* + *R W*) / 256) + 5
+   * - while complete packets wait and ``m_axis_tready`` is high
+     - at least *R W* / 256 - 7
+
+The second bound allows for the five words in flight and for the bucket's
+remainder, which stays below two words while words are read.
+
 Register ring (south edge), clock ``ring_clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
