@@ -66,6 +66,46 @@ tests, never with a design change.
      - ldc_top
      - 28
      - 18
+   * - release run, design's testbench alone
+     - 4dc29aa
+     - ldc_lane
+     - 26
+     - 11
+   * - release run, design's testbench alone
+     - 4dc29aa
+     - ldc_top
+     - 25
+     - 17
+   * - release run, gate monitor bound into the design's testbench (design check fails)
+     - 4dc29aa and the monitor
+     - ldc_lane
+     - 27
+     - 15
+   * - release run, gate monitor bound into the design's testbench (design check fails)
+     - 4dc29aa and the monitor
+     - ldc_top
+     - 27
+     - 18
+   * - release run, design's testbench alone, after the rate and pause checks
+     - 1a280d9
+     - ldc_lane
+     - 26
+     - 11
+   * - release run, design's testbench alone, after the rate and pause checks
+     - 1a280d9
+     - ldc_top
+     - 26
+     - 17
+   * - with the rest bench, partial run
+     - 1a280d9
+     - ldc_lane
+     - 28
+     - 17
+   * - with the rest bench, partial run
+     - 1a280d9
+     - ldc_top
+     - 28
+     - 18
 
 The top's figure moved from 26 to 25 because the clock gates added to the
 top (6ee77ed, f135f27) changed the draw: the new survivors are gate
@@ -150,6 +190,132 @@ Survivors of the last two runs, with the reason from the RTL (none is proved):
      - it matters only if the ring becomes valid during the core's reload
        stream, which the handshake rules out
 
-Open: both levels meet both bars in their whole runs. At a ``--release`` run only the
-design's own bench counts, and it catches 83.3% of the top's overall draw, below the
-85% bar. The rest bench runs on RTL and in the mutant check only, never on a netlist.
+Release runs
+------------
+
+At a release only the design's own testbench counts for mutants and coverage, and sign-off
+refuses ``--release`` together with ``--only``. We therefore ran ``signoff run -j 3
+signoff/ldc_lane.toml --release`` and the same for ``ldc_top.toml`` on a tree without layouts
+and read the design, bench, coverage and mutant lines. Every check that needs a netlist or a
+layout fails there for a missing file, so these runs judge nothing else. The draw is the same
+in every run of this section (seed unchanged). The runs at 4dc29aa gave::
+
+    FAIL  mutants      1 of 2 items passed, 380 s
+            fail control: 55 % (at least 70), 11 of 20 caught (5 others proved equivalent)
+    FAIL  mutants      1 of 2 items passed, 644 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+
+The first line is the lane, the second the top. The lane's overall draw (26 of 30) and the
+top's control draw (17 of 20) passed.
+
+Clock gates from the design's testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most survivors of the design's testbench change a clock-gate enable and nothing at any port.
+The plan makes gating at rest part of the design (Clock gating, Clock gating at the top), so we
+moved the rest bench's gate monitor into a file of the design's testbench, bound into
+``sg13g2_slgcp_1``, and checked every gate at each rest of every run. That took the lane to 27
+and 15 and the top to 27 and 18, but the design check of both levels failed::
+
+    FAIL  design       13 of 14 items passed, 1 s
+            fail bench/inside: 1 places where the bench reaches inside the design: tb/gate_watch.sv:94 bind sg13g2_slgcp_1
+
+Sign-off holds the design's testbench to its ports, and a bind into a kit cell counts as
+reaching inside. We took the monitor out again, so the gate checks stay in the rest bench,
+which counts for the whole runs but not at a release.
+
+Checks added to the design's testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both look only at the ports.
+
+* ``zero_runs`` pauses every input at frame position 496 of frames 2 and 3 and clears and
+  restores ``CHAN_EN[4]`` to ``CHAN_EN[7]`` while the reader waits for local channel 16. The
+  frame keeps its own copy of the enables (Interface specification, Where requests meet), so
+  the model's packets must come out unchanged. It catches the top's survivor 15 (lane 3's frame
+  copy retaken at every edge), which ``resync`` had missed because its one mid-frame change
+  falls in a frame of the other parity.
+* Every run bounds the words on ``m_axis`` in every window by the bucket (Interface
+  specification, Output rate), and ``throttle`` bounds the rate from below while the stall
+  shows that packets wait. In ``throttle`` (``TB_RATE`` 64, ``TB_DEPTH`` 8) the windows came
+  within 1.5 words of the upper bound and the output fell at most 0.75 words behind the rate,
+  against 7 allowed. No mutant of either draw touches the bucket, so this check moved no
+  figure.
+
+The runs at 1a280d9 gave::
+
+    FAIL  mutants      1 of 2 items passed, 402 s
+            fail control: 55 % (at least 70), 11 of 20 caught (5 others proved equivalent)
+    PASS  mutants      2 of 2 items passed, 655 s
+
+The top's line is ``all: 86.667 % (at least 85), 26 of 30 caught``, with survivor 15 caught by
+``test=zero_runs``. Design, bench and coverage passed at both levels (lines 99.3% and 99.4%,
+branches 99.1% and 99.2%).
+
+Each new check was seen to fail on a planted fault, in copies of the RTL under
+``build/planted/`` built with Verilator, one run each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - planted fault
+     - run
+     - first error
+   * - frame copy of slot 0 taken at every edge (block_store)
+     - ``zero_runs``
+     - channel 65 packet 1 of phase a: word 1 is 003907d2, expected 003903e9
+   * - frame copy of slot 1 taken at every edge
+     - ``zero_runs``
+     - channel 64 packet 1 of phase a: word 8 is cf11ded7, expected cf11d6b6
+   * - slot 0 fault, pauses left out of the testbench
+     - ``zero_runs``
+     - none, the run passes
+   * - bucket gains twice ``TB_RATE`` (scheduler)
+     - ``throttle``
+     - 18 words left on m_axis in 18 cycles, which TB_RATE 64 and TB_DEPTH 8 limit to 17
+   * - bucket holds twice ``TB_DEPTH``
+     - ``throttle``
+     - the same line
+   * - bucket gains half ``TB_RATE``
+     - ``throttle``
+     - m_axis fell more than 7 words behind TB_RATE 64 while packets waited
+   * - testbench with the pauses moved to frames 40 and 41, past the stream
+     - ``zero_runs``
+     - 0 of 2 pauses with an enable change were made
+   * - testbench whose stall condition can never hold
+     - ``throttle``
+     - no span with packets waiting and m_axis_tready high, so the rate was not checked from below
+
+A read that ignores the bucket altogether is stopped first by the scheduler's own assertion
+(``issue |-> tokens >= 16'd256``), so it was not used as a planted fault.
+
+Survivors of the release runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None of these has been proved equivalent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - why the design's testbench does not see it
+   * - lane 4, 32, 90, 93, 103, 106, 112; top 25, 26, 98
+     - each holds a clock-gate enable high or lets it fall only where another term covers it
+       (back end, reader wait, BIST, block store, option selection, coder length, lane front,
+       output slice, scheduler). No port changes, only the pulses of a gated clock, which the
+       rest bench counts at every rest and the design's testbench may not watch
+   * - lane 91, 107: slot_credits loses a credit when a header and a release meet on one edge
+     - the channel goes on with one slot, so packets leave later but unchanged and in order.
+       Only the rest bench's meeting sweep times a header onto a release, and its credit probe
+       sees the lane stop one block early
+   * - lane 2, 30, 96, 109; top 29, 31, 96, 103
+     - as in the list above (no effect at any port that we found)
+
+Open: the top now meets both bars with its own testbench alone. The lane does not: its
+control draw stays at 11 of 20 (bar 14), because seven of its nine survivors change nothing
+at a port but a gate enable or a credit count, and the design's testbench may watch neither.
+A lane release therefore needs port-visible stimulus for the credit meeting at least (two
+mutants) and a decision on how gating at rest is to be verified at a release. The rest bench
+runs on RTL and in the mutant check only, never on a netlist.
