@@ -2,7 +2,9 @@
 # Synthesis is gatesyn, layout is laypnr (OpenROAD's commands and Tcl), simulation is
 # Poppy and equivalence is eqcheck. Nothing outside tools/ names them.
 
-TOOL_THREADS ?= 4
+# The recorded runs used eight threads. A smaller count on the command line shares the
+# machine, and the layout then takes longer.
+TOOL_THREADS ?= 8
 TOOL_ENV := env TMPDIR=/tmp TERM=xterm
 
 SYNTH := $(TOOL_ENV) gatesyn
