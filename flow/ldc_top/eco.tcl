@@ -7,6 +7,9 @@ source flow/ldc_top/setup.tcl
 # alone undoes the other's: the shift mode's hold cells on the scan inputs cost func
 # setup.
 set ::clock_tree_built 1
+foreach suffix {odb def v} {
+    file delete [stage_file 5_3_eco $suffix]
+}
 set libraries {}
 foreach ::corner $repair_corners {
     lassign [dict get $corner_names $::corner] cells macros
@@ -80,14 +83,18 @@ proc touched_nets {before} {
     return [dict values $nets]
 }
 
+proc measure {label} {
+    set ::setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+    set ::hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+    set ::limits [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
+    puts [format "eco: %s, setup %.3f ns, hold %.3f ns, %d pins over a load or slew limit, over every mode and corner" \
+        $label $::setup $::hold $::limits]
+}
+
 # REPAIR ROUNDS
 # Each round is judged on a fresh extraction, and the last one only measures.
 for {set round 1} {1} {incr round} {
-    set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
-    set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-    set limits [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
-    puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d pins over a load or slew limit, over every mode and corner" \
-        $round $setup $hold $limits]
+    measure "round $round"
     if {($setup >= $eco_setup_margin && $hold >= $eco_hold_margin && !$limits) || $round > $eco_rounds} break
 
     # The port buffers drive the long wires to the south pins, which no earlier stage
@@ -112,13 +119,22 @@ for {set round 1} {1} {incr round} {
 }
 
 # ANTENNAS
-# The rerouted nets can break antenna rules again.
+# The rerouted nets can break antenna rules again, and their diodes are measured anew.
 if {[check_antennas]} {
     repair_port_antennas $antenna_cell -ratio_margin $antenna_margin
     detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 0
+    extract_routed eco_antennas
+    measure "after antenna repair"
 }
 check_antennas -report_file $build_dir/reports/5_3_eco_antenna.rpt
 check_placement
+
+# VERDICT
+# A routed top that still misses is not saved, so that no later stage builds on it.
+if {$setup < 0 || $hold < 0 || $limits} {
+    error [format "eco: ends with setup %.3f ns, hold %.3f ns and %d pins over a limit; no database saved" \
+        $setup $hold $limits]
+}
 
 run_hook eco_end
 save_stage 5_3_eco
