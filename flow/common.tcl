@@ -44,10 +44,29 @@ proc read_views {} {
 
 # WIRE PARASITICS
 # Sign-off times the slow corner at maximum RC and the fast one at minimum RC, with
-# wire capacitance 12% above and below the extraction's nominal value. The platform's
-# per-layer values are nominal, so each corner of a session gets its own scaled copy.
+# wire capacitance 12% above and below the extraction's nominal value, so each corner
+# of a session gets its own scaled copy of the nominal values below.
 set capacitance_factor {slow 1.12 typ 1.0 fast 0.88}
 set session_corners slow
+
+# The platform's per-layer values were fitted on other designs. Against the extraction
+# of the routed top they read Metal5 at 0.086 fF/um for 0.152, because the spine nets
+# cross the banks on Metal5 at minimum pitch and much of their capacitance is to each
+# other, and they read every layer's resistance 1.2 to 5 times too high. The top's
+# routing layers therefore take a least-squares fit of its extraction over the lengths
+# of its global routes, in ohm and fF per micron at nominal RC, over the nets with
+# 100 um or more of them. The lane keeps the platform's values, which read its worst
+# endpoints within 0.1 ns of extraction; its own fit read them 0.25 ns worse, because
+# the clock tree's latency, which no layer value reaches, then grew. Vias, and
+# set_wire_rc for the placement estimates, keep the platform's values too.
+set layer_rc {
+    ldc_top {
+        Metal2 {0.52 0.195}
+        Metal3 {0.51 0.195}
+        Metal4 {0.53 0.182}
+        Metal5 {0.48 0.152}
+    }
+}
 
 proc read_wire_rc {} {
     set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
@@ -58,6 +77,13 @@ proc read_wire_rc {} {
         foreach line $lines {
             if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} continue
             set words [regexp -inline -all {\S+} $line]
+            set index [lsearch -exact $words -layer]
+            set layer [lindex $words [expr {$index + 1}]]
+            if {$index >= 0 && [dict exists $::layer_rc $::design $layer]} {
+                lassign [dict get $::layer_rc $::design $layer] ohms femtofarads
+                set words [list set_layer_rc -layer $layer -resistance [expr {$ohms / 1e3}] \
+                    -capacitance [expr {$femtofarads / 1e3}]]
+            }
             set index [lsearch -exact $words -capacitance]
             if {$index >= 0} {
                 incr index
