@@ -34,23 +34,39 @@ all: lane top
 lane: ldc_lane.gds ldc_lane.views
 top: ldc_top.gds ldc_top.views
 
+# CONTENT STAMPS
+# A stage depends on a stamp of each source file it reads, not on the file itself. The
+# stamp holds the file's SHA-256 and is rewritten only when that changes, so a checkout
+# or an edit that leaves a file as it was redoes no stage. A new stamp takes the file's
+# own date, which keeps what is built current.
+STAMPS = $(BUILD)/stamps
+content = $(addprefix $(STAMPS)/,$(addsuffix .sum,$(1)))
+
+$(STAMPS)/%.sum: % FORCE
+	@mkdir -p $(@D); sum=$$(sha256sum < $<); \
+	if [ ! -f $@ ]; then echo "$$sum" > $@; touch -r $< $@; \
+	elif [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 # LEVELS
 # Each level has the stages synth, floorplan, pdn and place, each with its own database.
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 
-$$($(1)_DIR)/synth/$(1).v: $$(RTL_$(1)) $$(wildcard constraints/$(1)*.sdc) tools/synth_$(1).tcl
+$$($(1)_DIR)/synth/$(1).v: $$(call content,$$(RTL_$(1)) $$(wildcard constraints/$(1)*.sdc) tools/synth_$(1).tcl)
 	mkdir -p $$(@D)
 	printf '%s\n' $$(RTL_$(1)) > $$(@D)/rtl.f
 	$$(call synthesize,$(1),$$(@D),$$(@D)/rtl.f) > $$(@D)/synth.log 2>&1 || { tail -40 $$(@D)/synth.log; exit 1; }
 
-$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/synth/$(1).v flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(FLOW_COMMON) $(2)
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/synth/$(1).v $$(call content,flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(FLOW_COMMON)) $(2)
 	LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) $$(call layout,flow/$(1)/floorplan.tcl,$$($(1)_DIR)/2_floorplan.log)
 
-$$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/2_floorplan.odb flow/$(1)/pdn.tcl
+$$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/2_floorplan.odb $$(call content,flow/$(1)/pdn.tcl)
 	LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) $$(call layout,flow/$(1)/pdn.tcl,$$($(1)_DIR)/3_pdn.log)
 
-$$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/3_pdn.odb flow/$(1)/place.tcl
+$$($(1)_DIR)/4_place.odb: $$($(1)_DIR)/3_pdn.odb $$(call content,flow/$(1)/place.tcl)
 	LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) $$(call layout,flow/$(1)/place.tcl,$$($(1)_DIR)/4_place.log)
 
 .PHONY: $(1).synth $(1).floorplan $(1).pdn $(1).place
@@ -74,17 +90,17 @@ $(eval $(call level_rules,ldc_top,$(LANE_VIEWS)))
 # own database.
 LANE_LAYOUT = LEVEL=ldc_lane BUILD_DIR=$(LANE_DIR) $(call layout,$(1),$(2))
 
-$(LANE_DIR)/5_cts.odb: $(LANE_DIR)/4_place.odb flow/ldc_lane/cts.tcl
+$(LANE_DIR)/5_cts.odb: $(LANE_DIR)/4_place.odb $(call content,flow/ldc_lane/cts.tcl)
 	$(call LANE_LAYOUT,flow/ldc_lane/cts.tcl,$(LANE_DIR)/5_cts.log)
 
-$(LANE_DIR)/5_1_grt.odb: $(LANE_DIR)/5_cts.odb flow/ldc_lane/grt.tcl
+$(LANE_DIR)/5_1_grt.odb: $(LANE_DIR)/5_cts.odb $(call content,flow/ldc_lane/grt.tcl)
 	$(call LANE_LAYOUT,flow/ldc_lane/grt.tcl,$(LANE_DIR)/5_1_grt.log)
 
-$(LANE_DIR)/5_2_route.odb: $(LANE_DIR)/5_1_grt.odb flow/ldc_lane/route.tcl
+$(LANE_DIR)/5_2_route.odb: $(LANE_DIR)/5_1_grt.odb $(call content,flow/ldc_lane/route.tcl)
 	$(call LANE_LAYOUT,flow/ldc_lane/route.tcl,$(LANE_DIR)/5_2_route.log)
 
 LANE_FINAL := $(foreach suffix,odb def v sdc spef,$(LANE_DIR)/6_final.$(suffix))
-$(LANE_FINAL) &: $(LANE_DIR)/5_2_route.odb flow/ldc_lane/final.tcl
+$(LANE_FINAL) &: $(LANE_DIR)/5_2_route.odb $(call content,flow/ldc_lane/final.tcl)
 	$(call LANE_LAYOUT,flow/ldc_lane/final.tcl,$(LANE_DIR)/6_final.log)
 
 # GDS
@@ -109,12 +125,12 @@ $(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.def $(LANE_DIR)/klayout.lyt
 
 # VIEWS
 # Each corner's timing view is written in a session of its own.
-$(LANE_TIMING_VIEWS) &: $(LANE_FINAL) flow/ldc_lane/views.tcl
+$(LANE_TIMING_VIEWS) &: $(LANE_FINAL) $(call content,flow/ldc_lane/views.tcl)
 	for corner in slow typ fast; do \
 	    CORNER=$$corner $(call LANE_LAYOUT,flow/ldc_lane/views.tcl,$(LANE_DIR)/views_$$corner.log); \
 	done
 
-$(LANE_ABSTRACT) &: $(LANE_FINAL) flow/ldc_lane/abstract.tcl
+$(LANE_ABSTRACT) &: $(LANE_FINAL) $(call content,flow/ldc_lane/abstract.tcl)
 	$(call LANE_LAYOUT,flow/ldc_lane/abstract.tcl,$(LANE_DIR)/abstract.log)
 
 .PHONY: ldc_lane.cts ldc_lane.grt ldc_lane.route ldc_lane.final ldc_lane.gds ldc_lane.views
@@ -131,22 +147,22 @@ TOP_DIR := $(BUILD)/ldc_top
 TOP_LAYOUT = LEVEL=ldc_top BUILD_DIR=$(TOP_DIR) $(call layout,$(1),$(2))
 
 # The tree is timed and repaired in func mode, then once more in shift mode.
-$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb flow/ldc_top/cts.tcl flow/ldc_top/cts_test.tcl
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb $(call content,flow/ldc_top/cts.tcl flow/ldc_top/cts_test.tcl)
 	$(call TOP_LAYOUT,flow/ldc_top/cts.tcl,$(TOP_DIR)/5_cts.log)
 	$(call TOP_LAYOUT,flow/ldc_top/cts_test.tcl,$(TOP_DIR)/5_cts_test.log)
 
-$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_cts.odb flow/ldc_top/grt.tcl
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_cts.odb $(call content,flow/ldc_top/grt.tcl)
 	$(call TOP_LAYOUT,flow/ldc_top/grt.tcl,$(TOP_DIR)/5_1_grt.log)
 
-$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/ldc_top/route.tcl
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(call content,flow/ldc_top/route.tcl)
 	$(call TOP_LAYOUT,flow/ldc_top/route.tcl,$(TOP_DIR)/5_2_route.log)
 
 # The ECO repairs the routed top in func and shift mode at once, on extracted wires.
-$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb flow/ldc_top/eco.tcl constraints/ldc_top_flow.sdc constraints/ldc_top_shift.sdc
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb $(call content,flow/ldc_top/eco.tcl constraints/ldc_top_flow.sdc constraints/ldc_top_shift.sdc)
 	ECO_FROM=5_2_route $(call TOP_LAYOUT,flow/ldc_top/eco.tcl,$(TOP_DIR)/5_3_eco.log)
 
 TOP_FINAL := $(foreach suffix,odb def v sdc spef,$(TOP_DIR)/6_final.$(suffix))
-$(TOP_FINAL) &: $(TOP_DIR)/5_3_eco.odb flow/ldc_top/final.tcl
+$(TOP_FINAL) &: $(TOP_DIR)/5_3_eco.odb $(call content,flow/ldc_top/final.tcl)
 	$(call TOP_LAYOUT,flow/ldc_top/final.tcl,$(TOP_DIR)/6_final.log)
 
 # TOP GDS
@@ -170,7 +186,7 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_DIR)/klayout.lyt $(LANE_DIR
 # TOP VIEWS
 # The netlist without fill and the traced scan chains, beside the final SDC and SPEF.
 TOP_VIEWS := $(TOP_DIR)/ldc_top.v $(TOP_DIR)/ldc_top_scan.txt
-$(TOP_VIEWS) &: $(TOP_FINAL) flow/ldc_top/views.tcl
+$(TOP_VIEWS) &: $(TOP_FINAL) $(call content,flow/ldc_top/views.tcl)
 	$(call TOP_LAYOUT,flow/ldc_top/views.tcl,$(TOP_DIR)/views.log)
 
 .PHONY: ldc_top.cts ldc_top.grt ldc_top.route ldc_top.eco ldc_top.final ldc_top.gds ldc_top.views
@@ -190,7 +206,7 @@ LANE_LIBS := $(SLOW_LIB) $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lib/$(sram)_sl
 
 .PHONY: ldc_lane.equiv
 ldc_lane.equiv: $(BUILD)/ldc_lane/equiv/passed
-$(BUILD)/ldc_lane/equiv/passed: $(BUILD)/ldc_lane/4_place.odb flow/equiv_netlist.tcl tools/tools.mk
+$(BUILD)/ldc_lane/equiv/passed: $(BUILD)/ldc_lane/4_place.odb $(call content,flow/equiv_netlist.tcl tools/tools.mk)
 	rm -rf $(LANE_EQUIV) && mkdir -p $(LANE_EQUIV)/in
 	cp -r $(BUILD)/ldc_lane/synth/hints $(LANE_EQUIV)/in/hints
 	$(call reference,ldc_lane,$(BUILD)/ldc_lane/synth/rtl.f,$(LANE_EQUIV)/in/ref.v,$(LANE_LIBS)) > $(LANE_EQUIV)/ref.log 2>&1
