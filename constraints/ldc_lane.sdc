@@ -56,7 +56,16 @@ set_input_delay {*}$lane_clock -max 1.0 [get_ports {lane_id[*]}]
 set_input_delay {*}$lane_clock -min 0.0 [get_ports {lane_id[*]}]
 
 # SCAN
-set_input_delay {*}$lane_clock -max 5.5 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$lane_clock -min 0.0 [get_ports {scan_en scan_in[*]}]
+# The scan enable mode sets its own budget for scan_en, since the top's wire to the lane
+# pins comes on top of the tester's share. The budget is dropped once used, so that a
+# session that reads several modes keeps none of it.
+if {![info exists scan_enable_budget]} {
+    set scan_enable_budget 5.5
+}
+set_input_delay {*}$lane_clock -max $scan_enable_budget [get_ports scan_en]
+set_input_delay {*}$lane_clock -min 0.0 [get_ports scan_en]
+unset scan_enable_budget
+set_input_delay {*}$lane_clock -max 5.5 [get_ports {scan_in[*]}]
+set_input_delay {*}$lane_clock -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$lane_clock -max 6.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$lane_clock -min 0.0 [get_ports {scan_out[*]}]

@@ -63,3 +63,19 @@ foreach lane {0 1 2 3} {
     set_output_delay {*}$lane_scan -max $scan_budget $chains
     set_output_delay {*}$lane_scan -min 0.0 $chains
 }
+
+# SCAN ENABLE
+# Only modes that set scan_enable_budget time scan_en. The tester drives it on the scan
+# period, and each group's SE pins, clock gates and SRAM enables are timed against that
+# group's own clock. The budget is dropped once used, so that a session that reads
+# several modes keeps none of it.
+if {[info exists scan_enable_budget]} {
+    set add {}
+    foreach clock [lsort -unique [lmap group {top lane0 lane1 lane2 lane3} { set scan_clock($group) }]] {
+        set enable [at_mean_arrival $clock]
+        set_input_delay {*}$enable -max $scan_enable_budget {*}$add [get_ports scan_en]
+        set_input_delay {*}$enable -min 0.0 -add_delay [get_ports scan_en]
+        set add -add_delay
+    }
+    unset scan_enable_budget
+}

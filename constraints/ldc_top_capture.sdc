@@ -10,8 +10,10 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # TEST CONTROLS
 # The clock muxes select the scan clocks, and the reset pins reach the registers directly.
 set_case_analysis 1 [get_ports test_mode]
-# Capture pulses load the functional D inputs.
-set_case_analysis 0 [get_ports scan_en]
+if {![info exists scan_enable_budget]} {
+    # Capture pulses load the functional D inputs.
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 set core_clock scan_clk_top
 set ring_clock scan_clk_top

@@ -1,11 +1,16 @@
 source flow/common.tcl
 source flow/ldc_top/setup.tcl
 
-# The routed top is repaired on its extracted wires, in func and shift mode at once,
-# since the global-route estimates read the long spine nets up to a nanosecond kinder
-# than extraction at the slow corner's maximum RC, and since a repair of one mode
-# alone undoes the other's: the shift mode's hold cells on the scan inputs cost func
-# setup.
+# The routed top is repaired on its extracted wires, in every mode that the layout
+# must close at once, since a repair of one mode alone undoes another's: the shift
+# mode's hold cells on the scan inputs cost func setup. The global-route estimates
+# cannot stand in, because they read the clock tree's wires, on their non-default rule,
+# about a quarter heavier than extraction.
+# The scan enable mode joins func and shift here. The lane clocks have no registers of
+# their own at the top, so scan_en counts from their pins, and the hold arc of the lane's
+# scan_en pin binds (0.77 ns short at u_lane0 at the slow corner without it).
+lappend eco_modes scan_enable constraints/ldc_top_scan_enable.sdc
+
 set ::clock_tree_built 1
 foreach suffix {odb def v} {
     file delete [stage_file 5_3_eco $suffix]

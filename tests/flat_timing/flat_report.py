@@ -14,7 +14,7 @@ SIDES = (("max", "setup"), ("min", "hold"))
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Flat timing of the top with its four lanes, against the level sign-off runs.")
     parser.add_argument("--runs", required=True, help="folder of the sessions, one MODE_CORNER folder each")
-    parser.add_argument("--modes", default="func shift capture bist")
+    parser.add_argument("--modes", default="func shift capture bist scan_enable")
     parser.add_argument("--corners", default="slow fast")
     parser.add_argument("--parasitics", default="layout", help="layout or signoff, for the header and the staleness rule")
     parser.add_argument("--top-signoff", required=True)
@@ -24,6 +24,8 @@ def parse_arguments():
     parser.add_argument("--setup-limit", type=float, default=0.0, help="least setup slack, ns")
     parser.add_argument("--hold-limit", type=float, default=0.0, help="least hold slack, ns")
     parser.add_argument("--listed", type=int, default=5, help="paths named per table")
+    parser.add_argument("--scan-enable-modes", default="scan_enable",
+                        help="modes that must time scan_en; it has no path in the others")
     return parser.parse_args()
 
 
@@ -76,6 +78,40 @@ def layout_match(report, key, path):
     if recorded is None:
         return None
     return recorded == sha256(path)
+
+
+# SCAN ENABLE
+def scan_enable_paths(folder):
+    """Each scan_en endpoint's slack by side, from the session's own list."""
+    path = os.path.join(folder, "scan_enable.tsv")
+    if not os.path.isfile(path):
+        raise SessionError(f"{path} is missing")
+    found = {"max": {}, "min": {}}
+    records = {"max": 0, "min": 0}
+    counts = {}
+    ended = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if ended:
+                raise SessionError(f"{path}:{number}: record after the end")
+            if fields[0] == "slack" and len(fields) == 5 and fields[1] in found:
+                side, value, pin = fields[1], float(fields[2]), fields[3]
+                records[side] += 1
+                if pin not in found[side] or value < found[side][pin]["slack"]:
+                    found[side][pin] = {"slack": value, "clock": fields[4]}
+            elif fields[0] == "paths" and len(fields) == 3 and fields[1] in found:
+                counts[fields[1]] = int(fields[2])
+            elif fields == ["end"]:
+                ended = True
+            else:
+                raise SessionError(f"{path}:{number}: unexpected record")
+    if not ended or set(counts) != {"max", "min"}:
+        raise SessionError(f"{path} stops part way")
+    for side in found:
+        if counts[side] != records[side]:
+            raise SessionError(f"{path}: {counts[side]} {side} paths counted, {records[side]} listed")
+    return found
 
 
 # COMPARISON
@@ -152,6 +188,9 @@ def main():
 
     table = []
     named = []
+    enable_table = []
+    enable_named = []
+    enable_modes = arguments.scan_enable_modes.split()
     for mode in modes:
         for corner in corners:
             folder = run_folder(arguments.runs, mode, corner)
@@ -197,6 +236,35 @@ def main():
                 named.append((mode, corner, word, worst_pin, ends[worst_pin], worse, crossing(ends),
                               mean_latencies(session)))
 
+            # scan_en is timed in its own mode only, and there every group must see it.
+            try:
+                enable = scan_enable_paths(folder)
+            except (SessionError, ValueError) as error:
+                failures.append(str(error))
+                enable_table.append([mode, corner, "", "no run", "", "", "FAIL"])
+                continue
+            for side, word in SIDES:
+                ends = enable[side]
+                if mode not in enable_modes:
+                    if ends:
+                        failures.append(f"{mode} {corner} {word}: scan_en has {len(ends)} paths in a mode that holds it")
+                    continue
+                parts = sorted({lane_of(pin) for pin in ends})
+                if parts != ["top", "u_lane0", "u_lane1", "u_lane2", "u_lane3"]:
+                    failures.append(f"{mode} {corner} {word}: scan_en reaches only {', '.join(parts) or 'nothing'}")
+                    enable_table.append([mode, corner, word, str(len(ends)), "", "", "FAIL"])
+                    continue
+                limit = arguments.setup_limit if side == "max" else arguments.hold_limit
+                worst_pin = min(ends, key=lambda pin: ends[pin]["slack"])
+                worst = ends[worst_pin]["slack"]
+                lane_worst = min(end["slack"] for pin, end in ends.items() if lane_of(pin) != "top")
+                verdict = "PASS" if worst >= limit else "FAIL"
+                if verdict == "FAIL":
+                    failures.append(f"{mode} {corner} {word}: scan_en worst slack {worst:.3f} ns below {limit:.3f} ns")
+                enable_table.append([mode, corner, word, str(len(ends)), f"{worst:.3f}", f"{lane_worst:.3f}", verdict])
+                enable_named.append((mode, corner, word, worst_pin, ends[worst_pin],
+                                     sorted((end["slack"], pin) for pin, end in ends.items())[:arguments.listed]))
+
     headers = ["mode", "corner", "check", "flat WNS", "flat TNS", "violating", "ports (info)", "top WNS", "lane WNS",
                "worse flat", "verdict"]
     widths = [max(len(str(row[index])) for row in table + [headers]) for index in range(len(headers))]
@@ -212,6 +280,23 @@ def main():
     say(f"'worse flat' counts the paths within one level whose flat slack is more than {WORSE_NS * 1000:.0f} ps")
     say("below the slack of the same endpoint in that level's run, of those that exist at both.")
     say()
+
+    if enable_table:
+        headers = ["mode", "corner", "check", "scan_en endpoints", "worst", "worst in a lane", "verdict"]
+        widths = [max(len(str(row[index])) for row in enable_table + [headers]) for index in range(len(headers))]
+        say("  ".join(header.ljust(width) for header, width in zip(headers, widths)))
+        say("  ".join("-" * width for width in widths))
+        for row in enable_table:
+            say("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)))
+        say()
+        say("Every endpoint that scan_en reaches (SE pins, clock-gate test enables, SRAM enables), flat through the")
+        say(f"lanes, in the modes that time it ({', '.join(enable_modes)}). Its budget counts from the mean register")
+        say("arrival of each group's clock, which a flat session takes over the group's own flops.")
+        for mode, corner, word, worst_pin, worst_end, least in enable_named:
+            say(f"  {mode} {corner} {word}: worst {worst_end['slack']:.3f} ns at {worst_pin} ({worst_end['clock']})")
+            for slack, pin in least[1:]:
+                say(f"    {slack:.3f}  {pin}")
+        say()
 
     for mode, corner, word, worst_pin, worst_end, worse, crossings, means in named:
         say(f"{mode} {corner} {word}: worst {worst_end['slack']:.3f} ns at {worst_pin} from {worst_end['start']}")

@@ -110,6 +110,21 @@ foreach {side report} {max setup min hold} {
         -fields {slew cap fanout} -digits 3 > $out/$report.rpt
 }
 
+# SCAN ENABLE
+# Every endpoint of scan_en, which the list above names only where its path is the
+# worst. Under case analysis it has none.
+set handle [open $out/scan_enable.tsv w]
+foreach side {max min} {
+    set count 0
+    foreach end [sta::find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
+        puts $handle [join [list slack $side [ns [$end slack]] [name [$end pin]] [name [$end target_clk]]] \t]
+        incr count
+    }
+    puts $handle [join [list paths $side $count] \t]
+}
+puts $handle end
+close $handle
+
 # CLOCKS
 foreach clock [all_clocks] {
     if {[$clock is_virtual]} continue
