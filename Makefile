@@ -157,7 +157,7 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_cts.odb $(call content,flow/ldc_top/grt.tcl
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(call content,flow/ldc_top/route.tcl)
 	$(call TOP_LAYOUT,flow/ldc_top/route.tcl,$(TOP_DIR)/5_2_route.log)
 
-# The ECO repairs the routed top in func, shift and scan enable mode at once, on extracted
+# The ECO repairs the routed top in func, shift and capture mode at once, on extracted
 # wires.
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb $(call content,flow/ldc_top/eco.tcl $(wildcard constraints/ldc_top*.sdc))
 	ECO_FROM=5_2_route $(call TOP_LAYOUT,flow/ldc_top/eco.tcl,$(TOP_DIR)/5_3_eco.log)
@@ -426,7 +426,7 @@ scan-views:
 # rule here names them as a prerequisite. FLAT_PARASITICS=signoff times with the level
 # sign-off runs' corner extractions in place of the layout's own.
 HC := $(BUILD)/flat_timing
-FLAT_MODES := func shift capture bist scan_enable
+FLAT_MODES := func shift capture bist
 FLAT_CORNERS := slow fast
 FLAT_PARASITICS ?= layout
 TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/ldc_top

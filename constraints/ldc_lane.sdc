@@ -56,8 +56,8 @@ set_input_delay {*}$lane_clock -max 1.0 [get_ports {lane_id[*]}]
 set_input_delay {*}$lane_clock -min 0.0 [get_ports {lane_id[*]}]
 
 # SCAN
-# The scan enable mode sets its own budget for scan_en, since the top's wire to the lane
-# pins comes on top of the tester's share. The budget is dropped once used, so that a
+# Capture mode sets its own budget for scan_en, since the top's wire to the lane pins
+# comes on top of the tester's share. The budget is dropped once used, so that a
 # session that reads several modes keeps none of it.
 if {![info exists scan_enable_budget]} {
     set scan_enable_budget 5.5

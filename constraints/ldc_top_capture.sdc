@@ -10,16 +10,17 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # TEST CONTROLS
 # The clock muxes select the scan clocks, and the reset pins reach the registers directly.
 set_case_analysis 1 [get_ports test_mode]
-if {![info exists scan_enable_budget]} {
-    # Capture pulses load the functional D inputs.
-    set_case_analysis 0 [get_ports scan_en]
-}
 
 set core_clock scan_clk_top
 set ring_clock scan_clk_top
 # The ring ports keep their 45% share of the period on the tester's 20 ns clock.
 set ring_budget 9.0
 set scan_budget 8.0
+# Capture pulses load the functional D inputs. scan_en is left free here, because the
+# tester lowers it after the last shift pulse and raises it after the capture pulse while
+# the clocks are still, and this mode times it to every SE pin, clock-gate test enable
+# and SRAM enable against each group's clock.
+set scan_enable_budget 8.0
 array set scan_clock {top scan_clk_top lane0 scan_clk_lane0 lane1 scan_clk_lane1 lane2 scan_clk_lane2 lane3 scan_clk_lane3}
 source constraints/ldc_top.sdc
 

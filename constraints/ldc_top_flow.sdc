@@ -18,7 +18,7 @@ set ring_budget 18.0
 set scan_budget 1.0
 array set scan_clock {top core_clk lane0 core_clk lane1 core_clk lane2 core_clk lane3 core_clk}
 # scan_en takes the same nominal 1 ns on core_clk, so that its tree is repaired for setup
-# and hold. That leaves the tree 7.2 ns, against 11.75 ns in the scan enable mode.
+# and hold. That leaves the tree 7.2 ns, against 11.75 ns in capture mode.
 set scan_enable_budget 1.0
 source constraints/ldc_top.sdc
 source constraints/ldc_top_crossings.sdc

@@ -655,16 +655,15 @@ leaves to us are set as follows:
 * ``scan_en`` changes only while every scan clock is still, after the last
   shift pulse and before the capture pulse, and back after it. The tester
   drives it on the 20 ns scan period, like the scan inputs, with the same 40%
-  share (8.0 ns) against the clock of each group. A mode of its own, the scan
-  enable mode, times it: capture mode's aligned clocks, resets and groups with
-  ``scan_en`` left free. Its buffer tree, from the south pin across the top
-  and through each lane to every SE pin, clock-gate test enable and SRAM
-  enable, then has 20 - 8.0 - 0.25 = 11.75 ns. Of these the top's part up the
-  channel to the lane pins is given 3 ns, so the lanes see it at 11.0 ns and
-  keep 8.75 ns for their own tree. Every other mode holds ``scan_en`` by case
-  analysis. The layout times it on ``core_clk`` with the scan ports' nominal
-  1 ns (7.22 ns for the tree at the top, 2.72 ns in the lane), so the tree it
-  builds fits the scan enable mode by a wide margin, and gets its hold repair.
+  share (8.0 ns) against the clock of each group. Capture mode leaves it free
+  and times it, and every other mode holds it by case analysis. Its buffer
+  tree, from the south pin across the top and through each lane to every SE
+  pin, clock-gate test enable and SRAM enable, then has 20 - 8.0 - 0.25 =
+  11.75 ns. Of these the top's part up the channel to the lane pins is given
+  3 ns, so the lanes see it at 11.0 ns and keep 8.75 ns for their own tree.
+  The layout times it on ``core_clk`` with the scan ports' nominal 1 ns
+  (7.22 ns for the tree at the top, 2.72 ns in the lane), so the tree it
+  builds fits capture mode by a wide margin, and gets its hold repair.
 * In shift and capture mode every functional port keeps its budget against
   ``scan_clk_top``, except the ring ports. Their 18 ns is 45% of the ring's
   40 ns period, and the tester drives them on the 20 ns scan period, so they
@@ -708,7 +707,7 @@ leaves to us are set as follows:
      - 40% (1.0 ns in func and bist)
      - ``scan_clk_top`` (``core_clk`` in func and bist)
    * - ``scan_en``
-     - 40% (scan enable mode only)
+     - 40% (capture mode only)
      -
      - each group's scan clock (``core_clk`` in the layout)
 
@@ -736,7 +735,7 @@ the top and never switches; it is given a nominal 1 ns.
      - 5.5 ns
      -
      - 2.72 ns
-   * - ``scan_en`` in the scan enable mode (20 ns)
+   * - ``scan_en`` in capture mode (20 ns)
      - 11.0 ns
      -
      - 8.75 ns
@@ -757,7 +756,7 @@ the top and never switches; it is given a nominal 1 ns.
 The share left to the lane is the period less the budget and the 0.25 ns of
 setup uncertainty. In shift and capture mode the same budgets hold against
 the 20 ns period. ``scan_en`` is timed at the lane only in the layout, at
-5.5 ns, and in the scan enable mode.
+5.5 ns, and in capture mode.
 
 Floorplan
 ---------

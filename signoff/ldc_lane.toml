@@ -43,10 +43,6 @@ sdc = ["constraints/ldc_lane_capture.sdc"]
 name = "bist"
 sdc = ["constraints/ldc_lane_bist.sdc"]
 
-[[mode]]
-name = "scan_enable"
-sdc = ["constraints/ldc_lane_scan_enable.sdc"]
-
 # The lane's own port budgets (plan, Port budgets).
 [[timing.port]]
 name = "rst_n"
@@ -67,10 +63,10 @@ output_ns = [0.0, 6.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# In the scan enable mode scan_en arrives after the tester's share and the top's wire.
+# In capture mode scan_en arrives after the tester's share and the top's wire.
 [[timing.port]]
 name = "scan_en"
-modes = ["scan_enable"]
+modes = ["capture"]
 input_ns = [0.0, 11.0]
 
 [[inserted]]

@@ -46,10 +46,6 @@ sdc = ["constraints/ldc_top_capture.sdc"]
 name = "bist"
 sdc = ["constraints/ldc_top_bist.sdc"]
 
-[[mode]]
-name = "scan_enable"
-sdc = ["constraints/ldc_top_scan_enable.sdc"]
-
 # Over 10,000 cells the extra rules are left to the release run, as at a release.
 [decks]
 extra_rules = false
@@ -114,7 +110,7 @@ output_ns = [0.0, 9.0]
 # scan_en gets the tester's share of a scan period against each group's clock.
 [[timing.port]]
 name = "scan_en"
-modes = ["scan_enable"]
+modes = ["capture"]
 input_ns = [0.0, 8.0]
 
 # Capture mode bypasses the reset synchronizers, so the reset pins are timed as inputs.

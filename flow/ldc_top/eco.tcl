@@ -6,10 +6,10 @@ source flow/ldc_top/setup.tcl
 # mode's hold cells on the scan inputs cost func setup. The global-route estimates
 # cannot stand in, because they read the clock tree's wires, on their non-default rule,
 # about a quarter heavier than extraction.
-# The scan enable mode joins func and shift here. The lane clocks have no registers of
-# their own at the top, so scan_en counts from their pins, and the hold arc of the lane's
-# scan_en pin binds (0.77 ns short at u_lane0 at the slow corner without it).
-lappend eco_modes scan_enable constraints/ldc_top_scan_enable.sdc
+# Capture mode joins func and shift here, for scan_en. The lane clocks have no registers
+# of their own at the top, so scan_en counts from their pins, and the hold arc of the
+# lane's scan_en pin binds (0.77 ns short at u_lane0 at the slow corner without it).
+lappend eco_modes capture constraints/ldc_top_capture.sdc
 
 set ::clock_tree_built 1
 foreach suffix {odb def v} {

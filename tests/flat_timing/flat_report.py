@@ -14,7 +14,7 @@ SIDES = (("max", "setup"), ("min", "hold"))
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Flat timing of the top with its four lanes, against the level sign-off runs.")
     parser.add_argument("--runs", required=True, help="folder of the sessions, one MODE_CORNER folder each")
-    parser.add_argument("--modes", default="func shift capture bist scan_enable")
+    parser.add_argument("--modes", default="func shift capture bist")
     parser.add_argument("--corners", default="slow fast")
     parser.add_argument("--parasitics", default="layout", help="layout or signoff, for the header and the staleness rule")
     parser.add_argument("--top-signoff", required=True)
@@ -24,7 +24,7 @@ def parse_arguments():
     parser.add_argument("--setup-limit", type=float, default=0.0, help="least setup slack, ns")
     parser.add_argument("--hold-limit", type=float, default=0.0, help="least hold slack, ns")
     parser.add_argument("--listed", type=int, default=5, help="paths named per table")
-    parser.add_argument("--scan-enable-modes", default="scan_enable",
+    parser.add_argument("--scan-enable-modes", default="capture",
                         help="modes that must time scan_en; it has no path in the others")
     return parser.parse_args()
 
