@@ -38,12 +38,13 @@ top: ldc_top.gds ldc_top.views
 # A stage depends on a stamp of each source file it reads, not on the file itself. The
 # stamp holds the file's SHA-256 and is rewritten only when that changes, so a checkout
 # or an edit that leaves a file as it was redoes no stage. A new stamp takes the file's
-# own date, which keeps what is built current.
+# own date, which keeps what is built current. The stamps are refreshed under make -n
+# too, so that a dry run lists only the stages that a real one would redo.
 STAMPS = $(BUILD)/stamps
 content = $(addprefix $(STAMPS)/,$(addsuffix .sum,$(1)))
 
 $(STAMPS)/%.sum: % FORCE
-	@mkdir -p $(@D); sum=$$(sha256sum < $<); \
+	+@mkdir -p $(@D); sum=$$(sha256sum < $<); \
 	if [ ! -f $@ ]; then echo "$$sum" > $@; touch -r $< $@; \
 	elif [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; fi
 
