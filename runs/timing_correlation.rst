@@ -316,6 +316,10 @@ Flat timing's ``scan_en`` verdict was seen to fail once, with the top's
 Not checked
 -----------
 
+* Besides the five checks above, only sign-off's clocks check (``--only
+  clocks``), ``make early`` and ``make clock-check`` were run. All pass at
+  both levels with ``scan_en`` free in capture mode (clock-check: 74
+  measurements, 0 failed).
 * No whole sign-off run was made at either level. The capture figures of both
   levels and the top's func and shift figures now differ from
   ``runs/signoff.csv`` by more than 2%, so its record check will fail until the
