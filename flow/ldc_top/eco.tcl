@@ -4,8 +4,9 @@ source flow/ldc_top/setup.tcl
 # The routed top is repaired on its extracted wires, in every mode that the layout
 # must close at once, since a repair of one mode alone undoes another's: the shift
 # mode's hold cells on the scan inputs cost func setup. The global-route estimates
-# cannot stand in, because they read the clock tree's wires, on their non-default rule,
-# about a quarter heavier than extraction.
+# read the clock tree's insertion delay too long (0.44 ns at the slow corner), so port
+# paths are only judged right here.
+
 # Capture mode joins func and shift here, for scan_en. The lane clocks have no registers
 # of their own at the top, so scan_en counts from their pins, and the hold arc of the
 # lane's scan_en pin binds (0.77 ns short at u_lane0 at the slow corner without it).
