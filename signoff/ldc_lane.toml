@@ -63,6 +63,12 @@ output_ns = [0.0, 6.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# In capture mode scan_en arrives after the tester's share and the top's wire.
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.0, 11.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -107,6 +107,12 @@ name = "ring_out_*"
 modes = ["shift", "capture"]
 output_ns = [0.0, 9.0]
 
+# scan_en gets the tester's share of a scan period against each group's clock.
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.0, 8.0]
+
 # Capture mode bypasses the reset synchronizers, so the reset pins are timed as inputs.
 [[timing.port]]
 name = "*_rst_n"
