@@ -1,0 +1,894 @@
+Integration notes
+=================
+
+The LDC reaches chip integration as one hard block, ``ldc_top``, with four
+copies of the lane partition ``ldc_lane`` and 20 two-port SRAMs inside it. It
+runs on ``core_clk`` at 118 MHz (8.47 ns), on ``ring_clk`` at 25 MHz for the
+register ring, and on five scan clocks at 50 MHz (20 ns) in test. Ports,
+registers and the behaviour behind them are in the interface specification
+(LDC interface specification). These notes give what is needed to place,
+time, power and test the block.
+
+The design is not signed off yet (Open items). Figures read from the
+current layouts come from the views that ``make top`` and ``make lane`` write
+from the final layouts, here the layouts of commit eb62659, and every such
+table says so. Other figures name the run record they come from. Each figure
+is given once, so a new build only has to be read into the tables marked
+``make top`` or ``make lane``.
+
+Views
+-----
+
+``make handoff`` gathers the views of both levels into ``build/handoff``,
+one folder a level, with ``manifest.tsv`` giving each file's level, view,
+corner or mode, commit and SHA-256. ``make handoff-check`` reads them back
+(run record, Hand-off views of both levels).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - view
+     - files of ``ldc_top``
+     - notes
+   * - layout
+     - ``ldc_top.gds``
+     - the merged final layout
+   * - abstract
+     - ``ldc_top.lef``
+     - pins, antenna data per pin, every layer obstructed
+   * - netlist
+     - ``ldc_top.v``
+     - routed, without fill, with the lanes as instances of ``ldc_lane``
+   * - timing
+     - ``ldc_top_slow.lib``, ``_typ``, ``_fast``
+     - arcs on ``core_clk`` and ``ring_clk`` only, no test-mode arcs
+   * - parasitics
+     - ``ldc_top_slow.spef``, ``_typ``, ``_fast``
+     - capacitance 1.12, 1.0 and 0.88 times nominal
+   * - constraints
+     - ``ldc_top_func.sdc``, ``_shift``, ``_capture``, ``_bist``
+     - one per mode, each clock with its mean register arrival as latency
+   * - scan chains
+     - ``ldc_top_scan.txt``
+     - traced in the routed netlist (Test)
+
+The lane has the same set under ``ldc_lane``. Its netlist and SPEF are
+needed to time ``ldc_top`` flat, and its timing views to time it with the
+lanes as models.
+
+The timing views hold only where the constraints' 5% derates are set. On the
+views of commit 71355f9 they came within 6.8 ps of flat timing, mostly on
+the pessimistic side (run record, Hand-off views of both levels). Test modes
+must be timed on the netlist and SPEF with the shift and capture SDCs,
+because the views have no scan clock arcs.
+
+Outline and keep-outs
+---------------------
+
+The block is a rectangle with its origin at the lower left. Its abstract
+obstructs Metal1 to TopMetal2 over the whole outline, so the chip routes no
+signal across it and meets it only at its pins. Inside, the four lanes are
+hard blocks in two rows around a horizontal spine that holds the eight packet
+banks. The ring and test nets reach the spine through the south channel
+between the lanes, which holds no rows.
+
+.. list-table:: Outline and hard blocks (``make top``, layouts of commit eb62659)
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - value (um)
+   * - outline
+     - 2860.80 x 2222.64
+   * - ``u_lane0``, ``u_lane1`` (north row, mirrored about the x axis)
+     - lower left at (42.24, 1493.69) and (1445.28, 1493.69)
+   * - ``u_lane2``, ``u_lane3`` (south row)
+     - lower left at (42.24, 40.24) and (1445.28, 40.24)
+   * - each lane
+     - 1373.28 x 687.96, obstructed from Metal1 to TopMetal1
+   * - spine between the lane rows
+     - y = 728.20 to 1493.69
+   * - channel between the lanes of a row
+     - x = 1415.52 to 1445.28 (29.76 wide), no rows
+
+Every SRAM is kept clear of cells by a halo in which the rows are cut: 5 um
+around the banks (run record, Power grid repair straps, TopMetal2 edge
+clearance and supply taps) and 10 um around the lanes' macros (plan,
+Floorplan). The top's TopMetal2 straps run over the lanes and join their
+TopMetal1 straps.
+
+The kit asks 5 um (TM2.bR) between TopMetal2 lines where one is wider than
+5 um and they run side by side for over 50 um. The block keeps its own
+TopMetal2 at least 2.5 um, half of that, from every edge. The chip must do
+the same on its side of the edge, so that any two such lines across the edge
+stay 5 um apart.
+
+.. list-table:: TopMetal2 to the block's edge (``make top`` abstract, layouts of commit eb62659)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - edge
+     - clearance (um)
+     - TopMetal2 there
+   * - north, south
+     - 3.24
+     - outer ring line (VDD), 8.5 um wide
+   * - west, east
+     - 5.16
+     - ends of the 10 um straps and of the ring lines
+
+``make tm2-spacing`` flags TopMetal2 within 2.5 um of the edge. Inside the
+block the closest TM2.bR pair is 5.000 um apart (run record, Power grid
+repair straps, TopMetal2 edge clearance and supply taps).
+
+Pins
+----
+
+In the abstract that ``make top`` writes (layouts of commit eb62659), signal
+pins are 0.20 um wide and reach 0.72 um into the block: on Metal3 along the
+west and east edges, at a pitch of 0.84 um, and on Metal4 along the south
+edge, at 0.96 um. Within a bus the most significant bit has the lowest
+coordinate. The north edge holds no signal pin. Positions are pin centres
+along the edge, y on the west and east edges and x on the south edge.
+
+.. list-table:: Pins of ``ldc_top`` (``make top`` abstract, layouts of commit eb62659)
+   :header-rows: 1
+   :widths: 30 8 10 10 42
+
+   * - group
+     - pins
+     - edge
+     - layer
+     - span along the edge (um)
+   * - ``core_clk``, ``core_rst_n``
+     - 2
+     - west
+     - Metal3
+     - 1125.18 to 1126.02
+   * - ``s_axis_tdata[63:0]``
+     - 64
+     - west
+     - Metal3
+     - 1308.30 to 1361.22
+   * - ``s_axis_tuser[27:0]``
+     - 28
+     - west
+     - Metal3
+     - 1362.06 to 1384.74
+   * - ``s_axis_tvalid[3:0]``
+     - 4
+     - west
+     - Metal3
+     - 1385.58 to 1388.10
+   * - ``s_axis_tready[3:0]``
+     - 4
+     - west
+     - Metal3
+     - 1388.94 to 1391.46
+   * - ``m_axis_tdata[31:0]``
+     - 32
+     - east
+     - Metal3
+     - 1235.22 to 1261.26
+   * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``
+     - 3
+     - east
+     - Metal3
+     - 1262.10 to 1263.78, in that order
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_write``
+     - 4
+     - south
+     - Metal4
+     - 1305.12 to 1308.00, in that order
+   * - ``ring_in_addr[5:0]``, ``ring_in_data[15:0]``
+     - 22
+     - south
+     - Metal4
+     - 1308.96 to 1329.12
+   * - ``ring_out_ack``, ``ring_out_valid``, ``ring_out_write``
+     - 3
+     - south
+     - Metal4
+     - 1330.08 to 1332.00, in that order
+   * - ``ring_out_addr[5:0]``, ``ring_out_data[15:0]``
+     - 22
+     - south
+     - Metal4
+     - 1332.96 to 1353.12
+   * - ``test_mode``, ``scan_en``, ``scan_clk_lane0`` to ``3``,
+       ``scan_clk_top``
+     - 7
+     - south
+     - Metal4
+     - 1462.56 to 1468.32, in that order
+   * - ``scan_in[21:0]``
+     - 22
+     - south
+     - Metal4
+     - 1469.28 to 1489.44
+   * - ``scan_out[21:0]``
+     - 22
+     - south
+     - Metal4
+     - 1490.40 to 1510.56
+   * - ``bist_en``, ``bist_done``, ``bist_fail``
+     - 3
+     - south
+     - Metal4
+     - 1511.52 to 1513.44, in that order
+   * - ``VDD``, ``VSS``
+     - 2
+     - none
+     - TopMetal2
+     - ring lines and straps (Power)
+
+That is 242 signal pins. The abstract gives each input pin the gate area
+behind it and each output pin the driver's diffusion, with the metal the
+block has put on the pin, so the chip's router can judge antennas on the
+nets into the block.
+
+Clocks
+------
+
+Six clock muxes (``sg13g2_mux2_2``, select ``test_mode``) in
+``u_clock_reset`` choose each register group's clock. They stand at a hub in
+the middle of the spine, which every clock pin reaches through a buffered
+trunk of its own (plan, Clocks, resets and test).
+
+.. list-table:: Clock muxes
+   :header-rows: 1
+   :widths: 36 24 20 20
+
+   * - mux
+     - clocks
+     - func and bist (``test_mode`` 0)
+     - shift and capture (``test_mode`` 1)
+   * - ``u_top_clk_mux``
+     - the top's core registers
+     - ``core_clk``
+     - ``scan_clk_top``
+   * - ``u_ring_clk_mux``
+     - the ring's registers
+     - ``ring_clk``
+     - ``scan_clk_top``
+   * - ``g_lane[n].u_lane_clk_mux``
+     - ``clk`` of ``u_laneN``
+     - ``core_clk``
+     - ``scan_clk_laneN``
+
+``core_clk`` and ``ring_clk`` are asynchronous. Every path between them
+enters a two-flop synchronizer or a word held behind a synchronized request,
+and the SDCs bound it to 8.47 ns without a hold check. The scan groups meet
+only in the ways described under Test.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Each hand-off SDC gives every clock the mean arrival at its registers as its
+latency, the slow figure on the ``set_clock_latency`` line and the fast one in
+the comment above it. The typical corner's is not stated.
+
+.. list-table:: Mean register arrival from the clock pin (``make top``, ``make lane``, hand-off SDCs of the layouts of commit eb62659)
+   :header-rows: 1
+   :widths: 28 24 16 16 16
+
+   * - clock
+     - modes
+     - slow (ns)
+     - fast (ns)
+     - registers
+   * - ``core_clk``
+     - func, bist
+     - 2.404
+     - 0.977
+     - top core
+   * - ``ring_clk``
+     - func, bist
+     - 1.832
+     - 0.733
+     - ring
+   * - ``scan_clk_top``
+     - shift, capture
+     - 2.276
+     - 0.907
+     - top core and ring
+   * - lane ``clk``
+     - every mode
+     - 1.780
+     - 0.713
+     - lane, from the lane's own pin
+
+The lanes' scan clocks clock no register of the top level, so the top's SDCs
+give them no latency, and the port delays of the lane chains count from the
+clock edge at the ``scan_clk_laneN`` pin. The lane's timing view holds the
+latency inside the lane.
+
+The SDC figures come from the flow's extraction. Sign-off's own figure of the
+same arrival lay 25 to 67 ps later at the slow corner on the views of commit
+71355f9 (run record, Hand-off views of both levels). Sign-off gives the
+spread of the top's port registers about the mean as 0.180 ns at slow (run
+record, Top clock structure: hub, trunks and clock-path slew, after the
+rebuild).
+
+Balancing the chip's clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port budget below counts from the mean register arrival of its clock,
+not from the clock pin. An input budget is the time from that edge to the
+data at the pin, and an output budget is the time the chip keeps from the data
+at the pin to the next edge. The minimum delay is 0 ns on every port, so an
+input must not change before that edge, and the block's outputs were checked
+to hold until it.
+
+The chip's front end, which drives ``s_axis``, and the formatter, which
+takes ``m_axis``, must therefore be clocked from ``core_clk`` so that their
+interface registers see the edge when the block's registers do: the arrival
+at the block's ``core_clk`` pin plus the figure above, at each corner. The
+ring controller is balanced the same way to ``ring_clk``, and the tester's
+strobes to ``scan_clk_top``. A chip register that clocks late by some amount
+loses that amount from its setup share on a path into the block and from the
+hold margin on a path out of it, and one that clocks early does the reverse.
+
+Clock pins
+~~~~~~~~~~
+
+Each clock pin was timed with an ``sg13g2_buf_4`` driving it. The
+constraints of both levels limit the transition on every clock path to 0.23 ns on
+``core_clk`` and the lanes' ``clk``, and 0.40 ns on ``ring_clk`` and the scan
+clocks, whose pins drive about 0.7 mm of channel before their first buffer.
+Clock uncertainty is 0.25 ns for setup and 0.05 ns for hold, with 5% early
+and late derates. A slower edge at a clock pin than the buffer gives was not
+analysed.
+
+Port budgets
+------------
+
+The budgets are the outside share of the period, counted as above. Periods
+are 8.47 ns for ``core_clk``, 40 ns for ``ring_clk`` and 20 ns for the scan
+clocks. The functional budgets are the locked limits of sign-off, the rest
+are set in ``signoff/ldc_top.toml`` and the constraints (plan, Port budgets).
+
+.. list-table:: ``ldc_top`` port budgets (ns)
+   :header-rows: 1
+   :widths: 26 7 9 9 9 10 14 16
+
+   * - ports
+     - dir
+     - func
+     - bist
+     - shift
+     - capture
+     - clock, func and bist
+     - clock, shift and capture
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid``
+     - in
+     - 3.4
+     - 3.4
+     - 3.4
+     - 3.4
+     - ``core_clk``
+     - ``scan_clk_top``
+   * - ``s_axis_tready``
+     - out
+     - 3.8
+     - 3.8
+     - 3.8
+     - 3.8
+     - ``core_clk``
+     - ``scan_clk_top``
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
+     - out
+     - 4.2
+     - 4.2
+     - 4.2
+     - 4.2
+     - ``core_clk``
+     - ``scan_clk_top``
+   * - ``m_axis_tready``
+     - in
+     - 4.2
+     - 4.2
+     - 4.2
+     - 4.2
+     - ``core_clk``
+     - ``scan_clk_top``
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - 4.2
+     - 4.2
+     - 4.2
+     - 4.2
+     - ``core_clk``
+     - ``scan_clk_top``
+   * - ``ring_in_*``, ``ring_out_*``
+     - in, out
+     - 18.0
+     - 18.0
+     - 9.0
+     - 9.0
+     - ``ring_clk``
+     - ``scan_clk_top``
+   * - ``scan_in[4n+3:4n]``, ``scan_out[4n+3:4n]``
+     - in, out
+     - 1.0
+     - 1.0
+     - 8.0
+     - 8.0
+     - ``core_clk``
+     - ``scan_clk_laneN`` at its pin
+   * - ``scan_in[21:16]``, ``scan_out[21:16]``
+     - in, out
+     - 1.0
+     - 1.0
+     - 8.0
+     - 8.0
+     - ``core_clk``
+     - ``scan_clk_top``
+   * - ``scan_en``
+     - in
+     - held 0
+     - held 0
+     - held 1
+     - 8.0
+     - none
+     - each group's own
+   * - ``core_rst_n``
+     - in
+     - at most 8.47
+     - at most 8.47
+     - held 1
+     - 6.0
+     - none
+     - ``scan_clk_top``
+   * - ``ring_rst_n``
+     - in
+     - at most 40
+     - at most 40
+     - held 1
+     - 6.0
+     - none
+     - ``scan_clk_top``
+   * - ``bist_en``
+     - in
+     - at most 8.47
+     - at most 8.47
+     - at most 8.47
+     - at most 8.47
+     - none
+     - none
+   * - ``test_mode``
+     - in
+     - held 0
+     - held 0
+     - held 1
+     - held 1
+     - none
+     - none
+
+"At most" marks an asynchronous input, bounded from the pin to its first
+register with clock latency ignored and no hold check. The scan ports keep a
+nominal 1.0 ns in func and bist mode only to stay constrained, since the
+chains hold still there.
+
+The scan ports' 8.0 ns and the ring ports' 9.0 ns in test are 40% and 45% of
+the tester's 20 ns period. The functional ports keep their absolute budgets
+against ``scan_clk_top`` in shift and capture mode.
+
+``scan_en`` is timed in capture mode since commit b97a54a, at both levels.
+The hand-off capture SDCs of the layouts of commit eb62659 predate that and
+still hold ``scan_en`` at 0, so they gain the budget when the views are next
+written.
+
+Every input of both levels is driven by ``sg13g2_buf_4`` and every output
+drives 10 fF (``[[timing.port]]`` entries of both sign-off configurations).
+The hand-off SDCs name the driver without a library.
+
+Lane ports
+~~~~~~~~~~
+
+The lane's ports are inside the block and never reach the chip, but its
+views are handed off. Every lane port has a register at its pin, so the lane
+keeps only a short share of the period and the top the rest.
+
+.. list-table:: ``ldc_lane`` port budgets (ns, against ``clk``)
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - ports
+     - func, bist
+     - shift
+     - capture
+     - dir
+   * - ``s_tvalid``, ``s_tdata``, ``s_tuser``, ``wr_ready``, ``rel_*``,
+       ``cfg_*``, ``bist_*`` inputs, ``scan_in``
+     - 5.5
+     - 5.5
+     - 5.5
+     - in
+   * - ``s_tready``, ``wr_*`` outputs, ``stat_drops``, ``bist_fail``,
+       ``scan_out``
+     - 6.0
+     - 6.0
+     - 6.0
+     - out
+   * - ``scan_en``
+     - held 0
+     - held 1
+     - 11.0
+     - in
+   * - ``rst_n``
+     - 4.0
+     - held 1
+     - 4.0
+     - in
+   * - ``lane_id``
+     - 1.0
+     - 1.0
+     - 1.0
+     - in
+
+``clk`` has an 8.47 ns period in func and bist mode and 20 ns in shift and
+capture mode.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, at the kit's core voltage
+(1.20 V at the typical corner, where power and drop are analysed). Both are
+TopMetal2 pins, made of the north and south sides of the ring around the core
+and of 10 um straps that run east and west across the whole die, one of each
+rail every 60 um. The ring's west and east sides are TopMetal1 and no part of
+the pins.
+
+Supply enters at twelve taps on the north and south ring lines, three per
+rail on each side, at the middle of each third of the core width. These are
+the feed points of every drop analysis of the block.
+
+.. list-table:: Supply taps, TopMetal2 (``make top``, power grid step, layouts of commit eb62659)
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - rail
+     - side
+     - x (um)
+     - y (um)
+   * - VDD
+     - south
+     - 498.24, 1430.40, 2362.56
+     - 7.49
+   * - VDD
+     - north
+     - 498.24, 1430.40, 2362.56
+     - 2215.15
+   * - VSS
+     - south
+     - 498.24, 1430.40, 2362.56
+     - 20.99
+   * - VSS
+     - north
+     - 498.24, 1430.40, 2362.56
+     - 2201.65
+
+The same points stand in ``signoff/ldc_top.toml``, and ``make tap-check``
+compares the two lists. VDD taps lie on the outer ring line and VSS taps on
+the inner one, 5 um inside it. A VSS tap therefore cannot be reached on
+TopMetal2 straight across the north or south edge without crossing VDD. In
+the ``make top`` abstract the inner line ends 18.66 um from the west and east
+edges, where it can be met on TopMetal2. How the chip's network reaches the taps is the chip's design,
+and no feed other than these twelve points was analysed.
+
+.. list-table:: Power of the whole block (run record, Power and IR at steady full load, layouts of commit abc55bd, typical corner)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - case
+     - standard cells (mW)
+     - macros (mW, est.)
+     - total (mW, est.)
+   * - idle, every channel enabled, no samples
+     - 1.331
+     - 0.004
+     -
+   * - steady full load, incompressible input, output saturated
+     - 40.119
+     - 11.376
+     - 51.495
+   * - scan shift with random fill
+     - 100.994
+     - 4.734
+     - 105.728
+
+The macros' power is estimated from the access energies of the kit's SRAM
+Liberty at the typical corner.
+
+IR drop
+~~~~~~~
+
+The static drop per rail must stay within 2% at 1.25 times full-load power,
+and the same at 1.25 times shift power. The levels' drops add, so the block's
+budget is 0.4% for a lane and 1.2% for the top level at the workload's own
+power (plan, Sizes and margins), which sign-off checks at each level. Scaled
+by 1.25, those two shares use the whole 2% and leave the chip nothing, so the
+chip's share is what the block leaves of 2% by measurement.
+
+.. list-table:: Static drop of the block per rail (run record, Power and IR at steady full load)
+   :header-rows: 1
+   :widths: 36 16 16 32
+
+   * - at 1.25 times
+     - block, VDD
+     - block, VSS
+     - source
+   * - full load, lane and top added
+     - 0.869% (est.)
+     - 0.864% (est.)
+     - ``make func-ir``, layouts of commit abc55bd
+   * - shift, lane and top added
+     - 1.735% (est.)
+     - 1.596% (est.)
+     - ``make shift-ir``, layouts of commit abc55bd
+
+With these figures the chip's network may drop up to 2% less the block's
+figure on each rail, from its supply to the taps: 0.265% on VDD and 0.404% on
+VSS at 1.25 times shift power, which binds, and 1.131% and 1.136% at 1.25
+times full load.
+
+These figures predate the grid's last change. The power grid record
+(Power grid repair straps, TopMetal2 edge clearance and supply taps) measured
+the top's static drop at workload power on its rebuilt layouts (commit
+a885310) at 0.696% on VDD and 0.545% on VSS, against 0.521% and 0.522% before,
+and ran neither ``make func-ir`` nor ``make shift-ir`` on them. The chip's
+share in shift on VDD is therefore not known for the current layouts and may
+be smaller than above. It must be measured again before the chip's grid is
+sized to it.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through
+two-flop synchronizers on their own clock, so a release takes effect at the
+second rising edge after the pin rises. Both ``core_clk`` and ``ring_clk``
+must run while either reset is applied, because the length is what lets the
+other side of the configuration crossing see its handshake fall.
+
+.. list-table:: Resets (interface specification, Resets)
+   :header-rows: 1
+   :widths: 16 24 24 36
+
+   * - reset
+     - minimum length
+     - synchronizer (``u_clock_reset``)
+     - clears
+   * - ``core_rst_n``
+     - 160 ns (4 ``ring_clk``, 19 ``core_clk`` cycles)
+     - ``u_core_rst`` on ``core_clk``
+     - data path, the core's configuration copies, BIST sequencer
+   * - ``ring_rst_n``
+     - 160 ns (4 ``ring_clk`` cycles)
+     - ``u_ring_rst`` on ``ring_clk``
+     - the ring's registers and its side of the crossing
+   * - lanes' ``rst_n``
+     - not a pin
+     - ``u_dp_rst`` on ``core_clk``
+     - the lanes, banks, scheduler and input stage
+
+The lanes' ``rst_n`` is the data-path reset. It is asserted by
+``core_rst_n`` and for four cycles at the end of every BIST run, and never
+leaves reset before the core reset.
+
+No order is required between the two pins. Each may be applied alone, and
+the side that was reset reloads its configuration from the other if the other
+is valid. If neither side is valid, the ring takes its reset values and the
+core loads from it. ``s_axis_tready`` stays low until the core's load is
+complete and the lanes have their configuration, at most 80 ``ring_clk``
+cycles after ``core_rst_n`` rises. Commands offered to the ring while it is
+in reset or not yet valid pass through with ack 0. At power-up, apply both
+pins with both clocks running for at least the minimum length.
+
+Under ``test_mode`` the synchronizers are bypassed: ``core_rst_n`` reaches the
+core registers and the lanes directly, ``ring_rst_n`` reaches the ring, and
+the BIST's data-path reset is blocked. The tester holds both pins at 1 while
+the chains shift.
+
+Test
+----
+
+``test_mode`` is high for the whole of a test session and tied low in
+operation. It switches the six clock muxes, which are plain multiplexer
+cells, so we assume it changes only while the clocks at both inputs are
+stopped. That assumption was not analysed.
+
+Scan chains
+~~~~~~~~~~~
+
+Full scan has 22 chains in five shift groups: four chains in each lane and
+six at the top, each group on its own scan clock. No chain crosses a group,
+so there are no lockup latches. While ``scan_en`` is high, every SRAM's
+enables are held low, so the macros are neither read nor written during
+shift.
+
+The scan chain description, ``ldc_top_scan.txt`` in the hand-off folder, is
+traced in the routed netlist. It is plain text: lines starting with ``#`` are
+comments, and the other lines are, in order,
+
+* ``period 20.000``, the shift period in ns,
+* ``hold PORT VALUE``, a pin held at that value while the chains shift,
+* ``group NAME clock PORT rise T fall T``, each group's clock pin and edge
+  times in the shift period,
+* ``capture groups_per_pattern 1``, the number of group clocks that one
+  capture pattern may pulse,
+* ``chain N in PORT out PORT group NAME clock PORT length L``, each chain,
+  followed by its L cells, one per indented line, from scan input to scan
+  output, under their DEF names (a lane's cells after the lane's instance
+  name and a slash).
+
+The lane's own description, ``ldc_lane_scan.txt``, has the same format with
+one group on ``clk``.
+
+.. list-table:: Shift groups (``make top`` scan chain description, layouts of commit eb62659)
+   :header-rows: 1
+   :widths: 14 18 20 16 10 22
+
+   * - group
+     - clock pin
+     - chains (``scan_in``, ``scan_out`` bits)
+     - flops a chain
+     - rise (ns)
+     - fall (ns)
+   * - top
+     - ``scan_clk_top``
+     - 16 to 21
+     - 578 or 579
+     - 0.0
+     - 10.0
+   * - lane0
+     - ``scan_clk_lane0``
+     - 0 to 3
+     - 569 or 570
+     - 4.0
+     - 14.0
+   * - lane1
+     - ``scan_clk_lane1``
+     - 4 to 7
+     - 569 or 570
+     - 8.0
+     - 18.0
+   * - lane2
+     - ``scan_clk_lane2``
+     - 8 to 11
+     - 569 or 570
+     - 12.0
+     - 22.0
+   * - lane3
+     - ``scan_clk_lane3``
+     - 12 to 15
+     - 569 or 570
+     - 16.0
+     - 26.0
+
+The chains hold 12,588 cells in all. During shift the description holds
+``test_mode``, ``scan_en``, ``core_rst_n`` and ``ring_rst_n`` at 1. The
+stagger between the groups, measured as the earliest register edge of a
+group less the latest of the group before, must be at least 1.5 ns at every
+corner, and the skew in a group at most 0.6 ns (plan, Clocks, resets and
+test). Measured at slow, the least
+stagger is 2.997 ns and the largest skew in a group 0.325 ns (run record,
+Top clock structure: hub, trunks and clock-path slew, ``make clock-check``
+after the rebuild).
+
+In capture mode the scan clocks are aligned (rise at 0 ns), ``scan_en`` is
+low, and each pattern pulses the clock of one group only, so that the other
+groups hold their values and no pattern depends on the tester's skew between
+the five clock pins. A path between two groups is launched in one pattern
+and captured in another. The capture SDC bounds such a path to one period
+and gives it no hold check, and the ATPG setup must keep to one group a
+pattern.
+
+``scan_en`` changes only while every scan clock is still: after the last
+shift pulse and before the capture pulse, and back after the capture pulse.
+The tester drives it with 8.0 ns of the period against each group's clock,
+and the tree from the pin to every SE pin, clock-gate test enable and SRAM
+enable has the remaining 11.75 ns (plan, Port budgets). In capture mode its
+worst slack was +2.677 ns for setup, flat across both levels, and +0.065 ns
+for hold at the top (run record, Timing correlation: scan enable and
+global-route parasitics, layouts of commit b97a54a).
+
+Memory BIST
+~~~~~~~~~~~
+
+A March C- test runs at speed on ``core_clk`` over all 20 macros at once,
+twice, once writing through port A and reading through port B and once the
+other way (plan, Memory BIST). It runs in functional operation, with
+``test_mode`` and ``scan_en`` low and both clocks running.
+
+1. Release both resets. Keep ``bist_en`` low until the core reset has ended,
+   because a pin that is already high then does not start a run.
+2. Raise ``bist_en``. It is asynchronous and taken through a two-flop
+   synchronizer, and its rising edge starts the run. A write of 1 to
+   ``CTRL[0]`` over the ring does the same.
+3. The block stalls every input, lets the packet on ``m_axis`` finish, then
+   runs both March passes. A start while a run is going is ignored.
+4. ``bist_done`` rises at the end of the run, with ``bist_fail`` high if any
+   macro failed. Both hold until the next start or core reset.
+5. Read ``BIST_STATUS`` (0x10: done, fail, running in bits 0 to 2),
+   ``BIST_RESULT_LO`` (0x11, macros 0 to 15) and ``BIST_RESULT_HI``
+   (0x12, macros 16 to 19) over the ring to find the failing macro.
+
+A run takes 10,272 ``core_clk`` cycles from the first edge that sees
+``bist_en`` high to the edge that raises ``bist_done``, 87.0 us at 8.47 ns
+(run record, Memory BIST on the final netlist, netlists of commit abc55bd).
+That figure holds when the output is idle at the start. A start during
+traffic adds the time for the packet on ``m_axis`` to leave, which depends on
+``m_axis_tready`` and the token bucket.
+
+BIST destroys every stored sample and packet. At the end the data path is
+reset, the configuration is kept and sent to the lanes again, and the inputs
+run on.
+
+.. list-table:: Result bits
+   :header-rows: 1
+   :widths: 30 70
+
+   * - macro
+     - memory
+   * - 3n (n = 0 to 3)
+     - lane n's even block store (256x16)
+   * - 3n + 1
+     - lane n's odd block store (256x16)
+   * - 3n + 2
+     - lane n's context (256x32)
+   * - 12 + b (b = 0 to 7)
+     - packet bank b (512x32)
+
+Not analysed
+------------
+
+These were not checked by any run, or only in part:
+
+* Dynamic IR drop, in any mode.
+* Capture is not simulated. The scan shift simulation is zero-delay, so
+  shift timing rests on sign-off's shift mode.
+* ``make func-ir`` and ``make shift-ir`` were not run after the last grid
+  change (IR drop above).
+* Macro power is estimated from the typical corner's Liberty alone, and the
+  top's share of every drop sees each lane only through its abstract.
+* The timing views hold no test-mode arcs, and the comparison of views
+  against flat timing leaves out the clocks, ``test_mode``, both resets,
+  ``bist_en`` and the scan clocks. The view writer drops the clock-gating
+  check margins and the ``-through`` and ``-to`` exceptions between
+  ``core_clk`` and ``ring_clk``. The GDS is copied with its checksum, not
+  read back.
+* The typical corner's insertion delays are not stated in the SDCs.
+* ``scan_en`` is timed only against the aligned capture clocks. A tester that
+  moves it between the staggered shift edges needs a cycle without pulses,
+  which the scan chain description does not state.
+* The netlist BIST run uses the kit's behavioural SRAM models without
+  delays. Only a stuck 1 on port B's data out was planted, on two macros,
+  and the start by ``CTRL[0]`` and a start during traffic are covered only by
+  the testbench.
+* A feed of the supply other than the twelve taps, a slower clock edge at the
+  pins than an ``sg13g2_buf_4`` gives, and changes of ``test_mode`` with the
+  clocks running.
+
+Open items
+----------
+
+* The design is not signed off. ``make signoff`` exits non-zero on an own
+  check, and no whole sign-off run has been recorded on the layouts of the
+  clock, grid, cell and scan enable changes, whose records ran only parts of
+  it. The recorded sign-off figures no longer hold for these layouts, so a
+  whole run's record check fails until they are taken again.
+* ``make layout-check`` on the layouts of commit abc55bd found four lone
+  TopMetal1 VDD straps in the top's logic columns and a 2 um TopMetal1 VDD
+  stub, 148 um long, in the lane, which is also a pin shape of the lane's
+  abstract. Both stand in the pending list of sign-off. The layouts rebuilt
+  for the power grid record (commit a885310) pass the check at both levels,
+  and it has not been run on the current layouts.
+* At a release run the main testbench alone catches 55.0% of the lane's
+  control mutants (bar 70%) and 83.3% of the top's overall draw (bar 85%)
+  (pending list of sign-off).
+* The SRAM clocks lead their registers by less than the planned 0.95 ns, and
+  hold buffers make up the difference.
+* The rest bench's directed release and header cases rely on timing
+  constants measured on this RTL, and it runs one seed only.
