@@ -6,7 +6,8 @@ copies of the lane partition ``ldc_lane`` and 20 two-port SRAMs inside it. It
 runs on ``core_clk`` at 118 MHz (8.47 ns), on ``ring_clk`` at 25 MHz for the
 register ring, and on five scan clocks at 50 MHz (20 ns) in test. Ports,
 registers and the behaviour behind them are in the interface specification
-(LDC interface specification). These notes give what is needed to place,
+(LDC interface specification), and the design in the plan (LDC design plan).
+These notes give what is needed to place,
 time, power and test the block.
 
 The design is not signed off yet (Open items). Figures read from the
@@ -669,7 +670,7 @@ other side of the configuration crossing see its handshake fall.
      - ``u_ring_rst`` on ``ring_clk``
      - the ring's registers and its side of the crossing
    * - lanes' ``rst_n``
-     - not a pin
+     - no pin of its own
      - ``u_dp_rst`` on ``core_clk``
      - the lanes, banks, scheduler and input stage
 
@@ -852,13 +853,19 @@ These were not checked by any run, or only in part:
 * ``make func-ir`` and ``make shift-ir`` were not run after the last grid
   change (IR drop above).
 * Macro power is estimated from the typical corner's Liberty alone, and the
-  top's share of every drop sees each lane only through its abstract.
+  top's share of every drop sees each lane only through its abstract. The
+  power simulation switches cells without delay, so glitches are not
+  counted, and full load is one random stream per input.
 * The timing views hold no test-mode arcs, and the comparison of views
   against flat timing leaves out the clocks, ``test_mode``, both resets,
   ``bist_en`` and the scan clocks. The view writer drops the clock-gating
   check margins and the ``-through`` and ``-to`` exceptions between
   ``core_clk`` and ``ring_clk``. The GDS is copied with its checksum, not
-  read back.
+  read back. The SPEF scales capacitance by corner and keeps the nominal
+  resistance.
+* The manifest records the commit at which the views were gathered, so a
+  view built at an older commit and left current by make carries the newer
+  one.
 * The typical corner's insertion delays are not stated in the SDCs.
 * ``scan_en`` is timed only against the aligned capture clocks. A tester that
   moves it between the staggered shift edges needs a cycle without pulses,
