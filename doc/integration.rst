@@ -7,15 +7,14 @@ runs on ``core_clk`` at 118 MHz (8.47 ns), on ``ring_clk`` at 25 MHz for the
 register ring, and on five scan clocks at 50 MHz (20 ns) in test. Ports,
 registers and the behaviour behind them are in the interface specification
 (LDC interface specification), and the design in the plan (LDC design plan).
-These notes give what is needed to place,
-time, power and test the block.
+These notes give what is needed to place, time, power and test the block.
 
-The design is not signed off yet (Open items). Figures read from the
-current layouts come from the views that ``make top`` and ``make lane`` write
-from the final layouts, here the layouts of commit eb62659, and every such
-table says so. Other figures name the run record they come from. Each figure
-is given once, so a new build only has to be read into the tables marked
-``make top`` or ``make lane``.
+The design is not signed off yet (Open items). Figures read from the current
+layouts come from the views that ``make top`` and ``make lane`` write from
+the final layouts, here the layouts of commit eb62659, and each of them says
+so. Other figures name the run record they come from. Each figure is given
+once, so a new build only has to be read into the places marked ``make top``
+or ``make lane``.
 
 Views
 -----
