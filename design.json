@@ -66,7 +66,8 @@
   "bench": {
     "top": "ldc_tb",
     "files": [
-      "tb/ldc_tb.sv"
+      "tb/ldc_tb.sv",
+      "tb/macro_faults.sv"
     ],
     "inc": [],
     "data": [

@@ -54,7 +54,8 @@
       "rtl/top/ring_node.sv",
       "rtl/top/scheduler.sv",
       "rtl/top/write_crossbar.sv",
-      "tb/ldc_tb.sv"
+      "tb/ldc_tb.sv",
+      "tb/macro_faults.sv"
     ],
     "inc": [],
     "data": [
