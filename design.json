@@ -66,8 +66,7 @@
   "bench": {
     "top": "ldc_tb",
     "files": [
-      "tb/ldc_tb.sv",
-      "tb/macro_faults.sv"
+      "tb/ldc_tb.sv"
     ],
     "inc": [],
     "data": [

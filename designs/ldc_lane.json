@@ -54,8 +54,7 @@
       "rtl/top/ring_node.sv",
       "rtl/top/scheduler.sv",
       "rtl/top/write_crossbar.sv",
-      "tb/ldc_tb.sv",
-      "tb/macro_faults.sv"
+      "tb/ldc_tb.sv"
     ],
     "inc": [],
     "data": [
