@@ -158,7 +158,9 @@ README.
      - The top group has two functional clock roots, so five clock muxes
        are one short.
      - Six clock muxes.
-     - shift simulation through every chain (not yet written)
+     - make scan-shift on the routed top (commit abc55bd): all 22 chains
+       flushed, among them the ring registers, which shift only through
+       their own mux onto ``scan_clk_top``
    * - R19
      - minor
      - Blocks that never straddle packets leave 44% fill under
@@ -182,8 +184,11 @@ README.
      - A configuration-valid flag per domain, set only after a complete
        load; reload only from a valid side; defaults when neither is
        valid; an interrupted load restarts.
-     - reset_both; the ring and crossing unit test with each reset in the
-       other's reload
+     - reset_both: both resets together, then a core reset at 15 points
+       of the ring's reload and a ring reset at 15 points of the core's
+       reload, each checked for the old configuration or the reset values
+       on both sides; reset_core and reset_ring: each reset in every core
+       cycle of a ring write and of a status transfer
    * - S3
      - serious
      - A mismatch after reads have started leaves channels of the frame
@@ -198,7 +203,9 @@ README.
        samples.
      - Enables and REF_INTERVAL copied at each frame's first write and
        used for that frame.
-     - resync and idle (enable change in mid-frame) against the model
+     - resync (an enable switched on and another off while every input
+       pauses in mid-frame, against the model); the rest bench's traffic
+       part (``CHAN_EN[7]`` written in a mid-frame pause, 63 blocks a lane)
    * - S5
      - serious
      - BIST started during a packet cuts it short and may withdraw valid

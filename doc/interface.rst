@@ -48,7 +48,18 @@ frame position ``p = 32 s + ch``.
 
 ``s_axis_tready[i]`` is low while the core reset is applied, until the core
 configuration is valid after it (Resets), while the high-water stall is set,
-while BIST runs, and while the lane's block store is full.
+while BIST runs, and while the lane's block store is full. It falls
+asynchronously with ``core_rst_n``, so no sample is taken in any cycle in
+which the core reset is low.
+
+The high-water stall is timed from the write of a packet's last word into a
+bank. If that write at core edge *t* brings some bank's count of full slots
+to ``HW_MARK``, the bank's high flag is set at edge *t + 1*, the stall at
+edge *t + 2*, and every ``s_axis_tready`` is low after edge *t + 3*. Each
+input therefore takes at most three more samples, at edges *t + 1* to
+*t + 3*. The stall clears in the same way, three edges after the write or
+release that leaves no bank at its mark. The bank write is not seen at a
+pin, so assertions in the RTL check this timing.
 
 Packets (east edge), clock ``core_clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -74,7 +85,12 @@ Packets (east edge), clock ``core_clk``
      - high on word 15 of every packet
 
 Every packet is exactly 16 words. The words of one packet are sent in
-order and without words of another packet between them.
+order and without words of another packet between them, but
+``m_axis_tvalid`` may be low between two of them while the token bucket is
+empty. The packets of one channel leave in the order of their sequence
+count. The order between channels is free: it depends on when their slots
+fill and on the scheduler's round-robin pointer, and a checker must not
+assume one. No word leaves in a cycle in which ``core_rst_n`` is low.
 
 Register ring (south edge), clock ``ring_clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -149,13 +165,67 @@ Test and BIST (south edge)
        top's; outputs are tied low in the RTL until insertion
    * - ``bist_en``
      - in
-     - asynchronous; a rising edge starts memory BIST
+     - asynchronous; a rising edge starts memory BIST (Memory BIST)
    * - ``bist_done``
      - out
      - 1 once a BIST run has ended, until the next start or core reset
    * - ``bist_fail``
      - out
      - 1 if any macro failed in the last run
+
+Memory BIST
+~~~~~~~~~~~
+
+A run is March C- (10 operations per address) over addresses 0 to 511,
+done twice with the port order swapped, so it has 10,240 cycles of March
+operations. ``bist_en`` passes a two-flop synchronizer and an edge detector.
+It must be high for at least two ``core_clk`` cycles, and low for at least
+two before the rising edge that starts a run. A level that stays high
+starts nothing more, and a rising edge while a run is going on is ignored.
+
+Take E0 as the first ``core_clk`` edge that samples ``bist_en`` high. If
+the packet store holds no complete packet and ``m_axis`` is idle,
+``bist_done`` falls at edge E0 + 3 (if it was high) and rises at edge
+E0 + 10,271, with ``bist_fail`` and the result bits valid at the same edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - edges after E0
+     - count
+     - step
+   * - 1 to 2
+     - 2
+     - synchronizer and start
+   * - 3 to 4
+     - 2
+     - the scheduler seen idle twice
+   * - 5 to 7
+     - 3
+     - functional enables held, ``BIST_EN`` raised, settle
+   * - 8 to 10,247
+     - 10,240
+     - both March passes
+   * - 10,248 to 10,249
+     - 2
+     - last operation done, ``BIST_EN`` lowered
+   * - 10,250 to 10,265
+     - 16
+     - compares land and the fail bits are collected
+   * - 10,266 to 10,269
+     - 4
+     - data-path reset
+   * - 10,270 to 10,271
+     - 2
+     - done in the core, then at the pin
+
+A packet that is being sent when the run starts is finished first, which
+adds the time it takes to leave. A start by ``CTRL`` lowers ``bist_done``
+at the fifth ``core_clk`` edge after the ring edge that takes the write
+(Ring protocol). ``bist_fail`` is high exactly while ``bist_done`` is high
+after a run in which a macro failed, and the result registers name the
+failing macros.
 
 Clocks and resets (west edge, spine centre line)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -202,7 +272,7 @@ has been closed.
        ``test_mode``
    * - ``rst_n``
      - in
-     - data-path reset, active low, asynchronous assertion
+     - data-path reset, active low, asynchronous assertion; see below
    * - ``lane_id[1:0]``
      - in
      - tied at the top; the lane serves channels with ``c[1:0] = lane_id``
@@ -260,6 +330,14 @@ has been closed.
    * - ``VDD``, ``VSS``
      - supply
      - TopMetal1 straps
+
+The lane has no reset synchronizer of its own. ``rst_n`` must be low across
+at least one rising edge of ``clk`` and must rise synchronously to ``clk``,
+within the pin's 4.0 ns input budget (plan, Port budgets). The top drives it
+from its data-path reset synchronizer, which holds it low from
+``core_rst_n`` falling to the second ``core_clk`` edge after ``core_rst_n``
+rises, and for six cycles at the end of BIST (four of data-path reset and
+two of the synchronizer).
 
 Lane configuration
 ~~~~~~~~~~~~~~~~~~
@@ -320,7 +398,10 @@ node's range, or of ``CTRL``, returns ack 1 and data 0. Writing 0 to
      - ``TB_RATE``
      - RW
      - ``[8:0]`` [256] tokens added per cycle, in 1/256 word; 256 or more
-       is one word per cycle
+       is one word per cycle. 0 adds none: the bucket keeps what it holds,
+       that many more words leave, and the output then stops, also in
+       mid-packet, until ``TB_RATE`` is raised. A BIST start waits for such
+       a packet.
    * - 0x03
      - ``TB_DEPTH``
      - RW
@@ -329,7 +410,8 @@ node's range, or of ``CTRL``, returns ack 1 and data 0. Writing 0 to
      - ``HW_MARK``
      - RW
      - ``[5:0]`` [24] bank occupancy in slots that sets the high-water
-       stall; 0 counts as 32
+       stall; 0 counts as 32. A bank has 32 slots, so 33 to 63 never set
+       the stall.
    * - 0x08 to 0x0F
      - ``CHAN_EN[0..7]``
      - RW
@@ -359,27 +441,44 @@ node's range, or of ``CTRL``, returns ack 1 and data 0. Writing 0 to
 Macro numbers: lane *n* has macros ``3n`` (even samples), ``3n+1`` (odd
 samples) and ``3n+2`` (context); bank *b* is macro ``12 + b``.
 
-The status registers show the core's values with a delay of at most 14
-``ring_clk`` cycles; the core sends them as one snapshot.
+The core sends the status registers to the ring as one snapshot, again and
+again. A read that reaches node 2 (Ring protocol) 14 ``ring_clk`` cycles or
+more after a change in the core returns the new value. For ``DROPS`` the
+change counts from the transfer of the dropped sample on ``s_axis``. For
+``BIST_STATUS`` and the results it counts from the ``core_clk`` edge before
+the one that changes ``bist_done``. After a core reset the cleared values
+are shown 14 ring cycles after ``core_rst_n`` rises. After a ring reset the
+status registers read 0 until the first status update and the core's values
+14 ring cycles after ``ring_rst_n`` rises, although the ring takes no read
+before its own reload has ended (Resets).
 
 Ring protocol
 -------------
 
 The ring is a chain of three nodes on ``ring_clk``: node 0 owns 0x00 to
 0x07, node 1 owns 0x08 to 0x0F and node 2 owns 0x10 to 0x1F. A command
-captured at ``ring_in`` at edge *t* moves one node per edge and is driven
-on ``ring_out`` after edge *t + 4*. Commands may enter at every edge.
+captured at ``ring_in`` at edge *t* is served by node 0 at edge *t + 1*, by
+node 1 at *t + 2* and by node 2 at *t + 3*, and is driven on ``ring_out``
+after edge *t + 4*. Commands may enter at every edge.
 
 A node takes a command in its range when its registers are valid (Resets)
 and, for a write, when its crossing to the core is free. The crossing is
-busy while either side reloads and for about six ``ring_clk`` cycles after
-each taken write. If writes to two nodes would be taken at one edge, the
+busy while either side reloads and after each taken write until its
+handshake has ended: a write captured 7 or more edges after the capture of
+the last write taken is itself taken, as long as neither side reloads. If writes to two nodes would be taken at one edge, the
 command further along the ring wins and the other goes on with ack 0. It then sets the
 ack bit; a read replaces the data with the register's value. A write that
 is not taken changes nothing and is sent on with ack 0, so the controller
-sends it again. A write to a configuration register is taken by the ring
-and reaches the core's copy within about 10 ``ring_clk`` cycles; a read
-that follows returns the new value at once.
+sends it again. A read that follows a taken write returns the new value at
+once.
+
+A write captured at ring edge *t* reaches the core's copy at the third
+``core_clk`` edge after ring edge *t + 1*, which is within 7.8 core cycles
+of edge *t*, and a ``cfg_`` write of it reaches the lanes' copies three core
+edges later. Every frame whose first sample is transferred on ``s_axis``
+after ring edge *t + 3* is coded with it. A write of 1 to ``CTRL`` lowers
+``bist_done`` two edges after it reaches the core, at the fifth ``core_clk``
+edge after ring edge *t + 1*.
 
 Resets
 ------
@@ -401,7 +500,9 @@ Resets
        with its copies
 
 Both need their clock running while applied. The length lets the other
-side of the configuration crossing see its handshake fall.
+side of the configuration crossing see its handshake fall. Each reset may
+be asserted in any cycle, also during a transfer across the crossing or the
+other side's reload, with the outcomes below.
 
 Each domain keeps a configuration-valid flag, cleared by its own reset and
 set only after a complete load:
@@ -418,7 +519,10 @@ set only after a complete load:
   then loads from it.
 
 A load interrupted by the other side's reset is started again from its
-first register. Commands offered to the ring while it is in reset or not
+first register. A reset of one side during the other side's reload leaves
+both sides with either the configuration from before or the reset values in
+every register, never a mix. It is the configuration from before if the
+reloading side had become valid before the reset. Commands offered to the ring while it is in reset or not
 valid pass through with ack 0. The ring's status registers read 0 until the
 first status update after a ring reset.
 
@@ -458,6 +562,9 @@ Where requests meet
        data path is reset at the end
    * - two BIST starts
      - a start while BIST runs is ignored
+   * - packets of two channels on ``m_axis``
+     - the order is free (Packets); the packets of one channel keep their
+       order
    * - ``cfg_`` enable change and a frame
      - a lane samples its channel enables at each frame's first write and
        uses that copy for all of the frame's blocks; the change takes
