@@ -1,0 +1,171 @@
+Testbench checks from the interface figures
+===========================================
+
+Until this run the testbench allowed more than the interface specification
+promised in several places, and it only ever saw BIST report zero. We gave
+the specification exact figures where it said "about" or left a figure out,
+and held the bench to them. The RTL is unchanged (frozen at commit b3904eb).
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - before
+     - after
+   * - initial resets
+     - both 400 ns
+     - ring 160 ns, core 19 cycles (160.9 ns), the minimum
+   * - status registers after a change
+     - read 30 ring cycles after the last sample
+     - read as they reach node 2 exactly 14 ring cycles after it
+   * - next phase after a configuration
+     - 25 ring cycles after the read-back
+     - 3 ring edges after the capture of the last write, before its
+       response
+   * - ``s_axis_tready`` and ``m_axis`` under a core reset
+     - checked from the third cycle
+     - checked in every cycle
+   * - BIST results
+     - always zero
+     - stuck bits in all 20 macros (late run) or a pattern of them (early
+       run), each reported
+   * - BIST length
+     - not checked
+     - 10,271 core edges from the first that samples ``bist_en`` high,
+       and ``bist_done`` falling 3 edges after it (5 after the ring edge
+       that takes a ``CTRL`` write)
+   * - ``bist_en`` times
+     - held high for many cycles
+     - 2 cycles low, then 2 high, must start a run
+   * - resets during transfers
+     - one reset point per run
+     - each reset in every core cycle of a ring write (32) and of a status
+       transfer (48)
+   * - reset during the other side's reload
+     - not tested
+     - 15 points in each direction
+
+The sign-off takes twelve runs at most, and the list already had twelve, so
+the new parts run inside ``bist``, ``reset_core``, ``reset_ring`` and
+``reset_both``. The stuck bits are forced by small probes bound into the
+three SRAM models, since the sign-off bench must not name signals inside
+the design. The BIST length came from the sequencer's steps (interface
+specification, Memory BIST) and was then seen in every run that starts
+BIST by ``bist_en`` from an idle design.
+
+Two faults of the bench turned up on the way. The configuration phase was
+first timed from the capture of the write before the last one, because the
+response thread and the main sequence both woke at the same ring edge, and
+``resync`` failed; the capture is now taken in the main sequence. The
+read-back called the ring command from inside itself, which Verilator
+compiled in a plain build but not in the sign-off's split build. Both are
+fixed in the bench.
+
+Planted faults
+--------------
+
+Each new check was seen to fail once, on a copy of the RTL with one fault or
+on a copy of the bench with one wrong figure, run by hand in the team's
+simulator. The table in the testbench's README lists them with the first
+error of each. Some of the lines:
+
+.. code-block:: text
+
+   bist:              ERROR at 90892.4 ns: bist_fail is 0 with bist_done 1
+   bist +event=early: ERROR at 91633.7 ns: BIST_RESULT_LO reads 6c96, expected 6c93
+   bist:              ERROR at 281112.0 ns: BIST by CTRL: bist_done fell 6 core edges after the start edge, expected 5
+   reset_core:        ERROR at 48336.7 ns: core reset 0 core cycles after the capture of a write to 03: the ring read 0008, the core's copy 0040
+   reset_both:        ERROR at 75938.4 ns: s_axis_tready is 0000 400 ring cycles after a core reset in the ring's reload
+
+The bench of commit 4dc29aa passed each of the RTL faults in the same runs.
+No RTL fault was found that the ring reset during the core's reload
+catches; that check was seen to fail only on a bench copy that counts the
+reset values as a fault.
+
+Results
+-------
+
+Every run of the sign-off list passes in Verilator (the sign-off's own build
+flags) and in the team's simulator in four states, and in the team's
+simulator with every register of ``ldc_top`` started from random two-state
+values, seeds 1 to 3 (36 runs, commit faa3c53). The whole list takes about
+11 s in Verilator, against 5.5 s before; ``FIGURE cycles`` grows
+from 26,904 to 47,071 in ``bist`` and from 6,129 to 68,745 in
+``reset_both``. The workload still prints 4,000 samples per 1,000 cycles and
+a full load of 1,366.
+
+Sign-off's bench and coverage checks of both levels ran on commit faa3c53
+(``signoff run signoff/ldc_top.toml -j 2 --only bench,coverage`` and the
+same for ``ldc_lane.toml``):
+
+.. code-block:: text
+
+   ldc_top:  PASS  bench        16 of 16 items passed, 242 s
+             PASS  coverage     3 of 3 items passed, 246 s
+   ldc_lane: PASS  bench        15 of 15 items passed, 229 s
+             PASS  coverage     3 of 3 items passed, 229 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - level
+     - lines
+     - branches
+     - RTL simulation
+   * - ``ldc_top``, before (abc55bd)
+     - 99.4%
+     - 99.2%
+     -
+   * - ``ldc_top``, after
+     - 99.54%
+     - 99.30%
+     - 9.3 s
+   * - ``ldc_lane``, before (361dc04)
+     - 99.3%
+     - 99.1%
+     -
+   * - ``ldc_lane``, after
+     - 99.49%
+     - 99.34%
+     - 10.5 s
+
+The mutant check was not run on this branch.
+
+Listed miss
+-----------
+
+One stimulus outside the sign-off list fails. With the input of ``resync``
+resumed 2 ring edges after the capture of the last ``config_b`` write,
+instead of 3, lane 3 codes a block of channel 111, which the paused frame's
+copy of the enables has disabled:
+
+.. code-block:: text
+
+   ERROR at 46609.8 ns: channel 111 packet 0 of phase b: word 1 is 0039f5d0, expected 0039f1a6
+   ERROR at 56294.0 ns: extra packet on channel 111 (header 006fc002) after 2 expected packets
+
+The ``cfg_`` write of lane register 7 then reaches lane 3 one core cycle
+after the lane has written the first sample of the resumed frame (p = 271),
+and the failure is the same when that write carries the register's
+unchanged value. The lanes' copies taken at the next frame's first write
+are right in both cases (seen with a probe on lane 3's block store). The
+interface specification lets a configuration write reach a lane at any time
+and keeps each frame's own copy, so this is a miss of the design, and the
+integrator decides on an RTL change. The testbench's README gives the way to
+repeat it.
+
+Not checked
+-----------
+
+* The high-water timing and the lane's ``rst_n`` length are specified but
+  not seen at the pins; the bench never drives a lane's reset apart from the
+  top.
+* Only ``s_axis_tready`` was planted for the check in every reset cycle;
+  the ``m_axis`` half of it was not seen to fail.
+* The crossing's free time is checked at 7 ring edges, the figure the
+  specification gives, and not below.
