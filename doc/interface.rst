@@ -57,8 +57,8 @@ bank. If that write at core edge *t* brings some bank's count of full slots
 to ``HW_MARK``, the bank's high flag is set at edge *t + 1*, the stall at
 edge *t + 2*, and every ``s_axis_tready`` is low after edge *t + 3*. Each
 input therefore takes at most three more samples, at edges *t + 1* to
-*t + 3*. The stall clears in the same way, three edges after the write or
-release that leaves no bank at its mark. The bank write is not seen at a
+*t + 3*. The stall clears in the same way, three edges after the release
+that leaves no bank at its mark. The bank write is not seen at a
 pin, so assertions in the RTL check this timing.
 
 Packets (east edge), clock ``core_clk``
@@ -448,9 +448,8 @@ change counts from the transfer of the dropped sample on ``s_axis``. For
 ``BIST_STATUS`` and the results it counts from the ``core_clk`` edge before
 the one that changes ``bist_done``. After a core reset the cleared values
 are shown 14 ring cycles after ``core_rst_n`` rises. After a ring reset the
-status registers read 0 until the first status update and the core's values
-14 ring cycles after ``ring_rst_n`` rises, although the ring takes no read
-before its own reload has ended (Resets).
+core's values are there 14 ring cycles after ``ring_rst_n`` rises, although
+the ring takes no read before its own reload has ended (Resets).
 
 Ring protocol
 -------------
@@ -464,10 +463,11 @@ after edge *t + 4*. Commands may enter at every edge.
 A node takes a command in its range when its registers are valid (Resets)
 and, for a write, when its crossing to the core is free. The crossing is
 busy while either side reloads and after each taken write until its
-handshake has ended: a write captured 7 or more edges after the capture of
-the last write taken is itself taken, as long as neither side reloads. If writes to two nodes would be taken at one edge, the
-command further along the ring wins and the other goes on with ack 0. It then sets the
-ack bit; a read replaces the data with the register's value. A write that
+handshake has ended. A write captured 7 or more edges after the capture of
+the last write taken is itself taken, as long as neither side reloads. If
+writes to two nodes would be taken at one edge, the command further along
+the ring wins and the other goes on with ack 0. It then sets the ack bit; a
+read replaces the data with the register's value. A write that
 is not taken changes nothing and is sent on with ack 0, so the controller
 sends it again. A read that follows a taken write returns the new value at
 once.
@@ -522,8 +522,8 @@ A load interrupted by the other side's reset is started again from its
 first register. A reset of one side during the other side's reload leaves
 both sides with either the configuration from before or the reset values in
 every register, never a mix. It is the configuration from before if the
-reloading side had become valid before the reset. Commands offered to the ring while it is in reset or not
-valid pass through with ack 0. The ring's status registers read 0 until the
+reloading side had become valid before the reset. Commands offered to the
+ring while it is in reset or not valid pass through with ack 0. The ring's status registers read 0 until the
 first status update after a ring reset.
 
 Where requests meet
