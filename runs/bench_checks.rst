@@ -134,7 +134,12 @@ same for ``ldc_lane.toml``):
      - 99.34%
      - 10.5 s
 
-The mutant check was not run on this branch.
+The top's mutant check (``--only mutants``) on commit 1a48bec, with the
+same draw as before, caught 28 of 30 and 18 of 20, as recorded at abc55bd.
+The design's own bench alone still catches 83.3% and 85.0%: the new checks
+found none of the remaining survivors (a lane's write-back ``busy``, the
+test-mode reset bypass, an option-select term and the core's ``send_open``
+in ``send_item``). The lane's mutant check was not run.
 
 Listed miss
 -----------
