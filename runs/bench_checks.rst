@@ -99,15 +99,16 @@ from 26,904 to 47,071 in ``bist`` and from 6,129 to 68,745 in
 a full load of 1,366.
 
 Sign-off's bench and coverage checks of both levels ran on commit faa3c53
-(``signoff run signoff/ldc_top.toml -j 2 --only bench,coverage`` and the
-same for ``ldc_lane.toml``):
+and again on the final bench of commit ff3b2db (``signoff run
+signoff/ldc_top.toml -j 2 --only bench,coverage`` and the same for
+``ldc_lane.toml``), with the same results and coverage figures:
 
 .. code-block:: text
 
-   ldc_top:  PASS  bench        16 of 16 items passed, 242 s
-             PASS  coverage     3 of 3 items passed, 246 s
-   ldc_lane: PASS  bench        15 of 15 items passed, 229 s
-             PASS  coverage     3 of 3 items passed, 229 s
+   ldc_top:  PASS  bench        16 of 16 items passed, 249 s
+             PASS  coverage     3 of 3 items passed, 253 s
+   ldc_lane: PASS  bench        15 of 15 items passed, 240 s
+             PASS  coverage     3 of 3 items passed, 240 s
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +125,7 @@ same for ``ldc_lane.toml``):
    * - ``ldc_top``, after
      - 99.54%
      - 99.30%
-     - 9.3 s
+     - 8.6 s
    * - ``ldc_lane``, before (361dc04)
      - 99.3%
      - 99.1%
@@ -132,7 +133,7 @@ same for ``ldc_lane.toml``):
    * - ``ldc_lane``, after
      - 99.49%
      - 99.34%
-     - 10.5 s
+     - 11.4 s
 
 The top's mutant check (``--only mutants``) on commit 1a48bec, with the
 same draw as before, caught 28 of 30 and 18 of 20, as recorded at abc55bd.
@@ -158,7 +159,12 @@ The ``cfg_`` write of lane register 7 then reaches lane 3 one core cycle
 after the lane has written the first sample of the resumed frame (p = 271),
 and the failure is the same when that write carries the register's
 unchanged value. The lanes' copies taken at the next frame's first write
-are right in both cases (seen with a probe on lane 3's block store). The
+are right in both cases, and lane 3's block store makes the same read and
+skip decisions for every channel in the failing run and in the passing one
+with 3 ring edges (seen with a probe on lane 3's block store from 30 to
+60 us). The difference therefore arises after the read, in the coder, the
+context or the packer, or in the samples stored; we did not trace it
+further. The
 interface specification lets a configuration write reach a lane at any time
 and keeps each frame's own copy, so this is a miss of the design, and the
 integrator decides on an RTL change. The testbench's README gives the way to
