@@ -140,7 +140,9 @@ same draw as before, caught 28 of 30 and 18 of 20, as recorded at abc55bd.
 The design's own bench alone still catches 83.3% and 85.0%: the new checks
 found none of the remaining survivors (a lane's write-back ``busy``, the
 test-mode reset bypass, an option-select term and the core's ``send_open``
-in ``send_item``). The lane's mutant check was not run.
+in ``send_item``). The lane's mutant check on commit 30b01f9 caught 28 of
+30 and 17 of 20, also as recorded at 361dc04, with the design's bench alone
+at 86.7% and 55.0%.
 
 Listed miss
 -----------
