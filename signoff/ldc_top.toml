@@ -116,8 +116,8 @@ input_ns = [0.0, 6.0]
 # Three TopMetal2 taps a rail on each of the north and south sides of the ring
 # (plan, Power grid), as the power grid step lists them for this outline.
 [power]
-sources.VDD = [["TopMetal2", 498.24, 7.49], ["TopMetal2", 1430.40, 7.49], ["TopMetal2", 2362.56, 7.49], ["TopMetal2", 498.24, 2215.15], ["TopMetal2", 1430.40, 2215.15], ["TopMetal2", 2362.56, 2215.15]]
-sources.VSS = [["TopMetal2", 498.24, 20.99], ["TopMetal2", 1430.40, 20.99], ["TopMetal2", 2362.56, 20.99], ["TopMetal2", 498.24, 2201.65], ["TopMetal2", 1430.40, 2201.65], ["TopMetal2", 2362.56, 2201.65]]
+sources.VDD = [["TopMetal2", 498.24, 7.74], ["TopMetal2", 1430.40, 7.74], ["TopMetal2", 2362.56, 7.74], ["TopMetal2", 498.24, 2214.90], ["TopMetal2", 1430.40, 2214.90], ["TopMetal2", 2362.56, 2214.90]]
+sources.VSS = [["TopMetal2", 498.24, 22.74], ["TopMetal2", 1430.40, 22.74], ["TopMetal2", 2362.56, 22.74], ["TopMetal2", 498.24, 2199.90], ["TopMetal2", 1430.40, 2199.90], ["TopMetal2", 2362.56, 2199.90]]
 
 [[inserted]]
 hold = { scan_en = 0 }

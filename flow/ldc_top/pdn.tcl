@@ -36,7 +36,7 @@ puts [format "pdn: channel %.2f to %.2f um, TopMetal1 offset %.2f um, pitch %.1f
 # south edges. TopMetal1 straps run wherever no lane is, and join the Metal1 rails.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths $ring_width -spacings $ring_spacing \
-    -core_offsets $ring_spacing
+    -core_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
     -offset $strap_offset -spacing $strap_spacing -extend_to_core_ring

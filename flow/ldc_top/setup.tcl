@@ -46,10 +46,14 @@ set strap_spacing 6.0             ;# between the VDD and VSS strap of a pair
 set strap_pitch 55.0
 set top_width 10.0                ;# TopMetal2 over the whole die
 set top_pitch 60.0
-# Narrower than the straps, so that the outer ring line keeps 2.5 um (half of TM2.bR)
-# from the north and south die edges. At 8.5 um it is 3.24 um from them.
-set ring_width 8.5
+# The ring lines are as wide as the TopMetal2 straps, so that the channel straps meet them
+# with the same 5x2 TopVia2 array as the straps. At 8.5 um the array was 4x2, and the drop
+# analysis then left the ring unjoined to the vias along the channel straps. The ring sits
+# 2.5 um outside the core, which keeps the outer line 2.74 um from the north and south die
+# edges (half of TM2.bR is 2.5 um) without a larger die.
+set ring_width 10.0
 set ring_spacing 5.0
+set ring_offset 2.5
 set taps_per_edge 3
 
 
