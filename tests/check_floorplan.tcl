@@ -712,11 +712,11 @@ if {$stage eq "final"} {
             set gap [expr {[lindex $second 0] - [lindex $first 0] - [lindex $first 2]}]
             lappend ring_notes [format "%s %s %.1f and %.1f um, %.1f from the core, %.1f apart" $side $layer [lindex $first 2] [lindex $second 2] [lindex $first 0] $gap]
             if {![near [lindex $first 2] $ring_width 0.001] || ![near [lindex $second 2] $ring_width 0.001] \
-                || ![near [lindex $first 0] $ring_spacing 0.001] || ![near $gap $ring_spacing 0.001] || [lindex $first 1] eq [lindex $second 1]} {
+                || ![near [lindex $first 0] $ring_offset 0.001] || ![near $gap $ring_spacing 0.001] || [lindex $first 1] eq [lindex $second 1]} {
                 set ring_ok 0
             }
         }
-        check ring $ring_ok "[join $ring_notes {; }], plan $ring_width um lines $ring_spacing um apart and $ring_spacing um outside the core"
+        check ring $ring_ok "[join $ring_notes {; }], plan $ring_width um lines $ring_spacing um apart and $ring_offset um outside the core"
 
         # TOPMETAL2 STRAPS
         set inside [lmap strap [straps TopMetal2 horizontal] {
