@@ -904,16 +904,27 @@ straps every 20 um cross the macro's vertical Metal4 bars (``VDD!``,
 ``VDDARRAY!``, ``VSS!``) and join the TopMetal1 straps above.
 
 At the top, a ring of 10 um TopMetal2 (north and south) and TopMetal1 (west
-and east) lines, 5 um apart and 5 um outside the core, surrounds the core.
+and east) lines, 5 um apart and 2.5 um outside the core, surrounds the core.
 TopMetal2 straps 10 um wide run east and west over the whole die, one VDD and
-one VSS every 60 um with 20 um between them. The kit asks 5 um between
-TopMetal2 lines wider than 5 um that run side by side for over 50 um, and the
-closest such pair is the ring's, at exactly 5 um. TopMetal1 straps, 4 um wide
-in pairs 6 um apart every 60 um, run wherever no lane is: in the spine, in the
-margins and in the two lane channels, where the first pair is placed on
-purpose. The banks' turned Metal4 bars join the TopMetal1 straps above them,
-at least three pairs over each bank. The lanes' TopMetal1 pins join the
-TopMetal2 straps that cross them, through a macro grid with connections only.
+one VSS every 60 um with 20 um between them, and end on the outer TopMetal1
+lines. The kit asks 5 um between TopMetal2 lines wider than 5 um that run side
+by side for over 50 um, and the closest such pair is the ring's, at exactly
+5 um. Every TopMetal2 shape keeps at least half of that (2.5 um) from the die
+edge, so that a neighbour that does the same meets the rule: the outer ring
+lines are 2.74 um from the north and south edges and the straps end 4.66 um
+from the west and east edges.
+
+TopMetal1 straps, 4 um wide in pairs 6 um apart, run wherever no lane is: in
+the spine and in the two lane channels. The pattern repeats every 55 um from
+the pair centred on the lane channel. The logic columns between the banks of a
+pair lie 329.6 and 988.8 um from the channel, within 1.5 um of six and 18
+pitches, so each column holds a whole pair. The banks' turned Metal4 bars join
+the TopMetal1 straps above them, four pairs over each bank. The channel straps
+are the only TopMetal1 that joins the north and south ring lines between the
+corners. They meet the ring lines with the same 5x2 TopVia2 array as the
+TopMetal2 straps, because the ring lines are as wide as the straps. The lanes'
+TopMetal1 pins join the TopMetal2 straps that cross them, through a macro grid
+with connections only.
 
 Supply enters at six TopMetal2 taps per rail, three on the north side of the
 ring and three on the south side, each at the middle of a third of the core
