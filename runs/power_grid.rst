@@ -199,3 +199,168 @@ Not checked
 * No layout with the 60 um pitch and the new lane was built, so the part of the
   timing change that comes from the grid alone, and not from the new placement
   of both levels, is not known.
+
+IR regression and the 10 um ring
+--------------------------------
+
+After the grid repair the top's static drop rose, and ``make shift-ir`` on the
+layouts of commit 0c1c36d failed on both rails (it gave VDD 1.735% and VSS
+1.596% before the repair):
+
+::
+
+    shift_ir: VDD at shift power: lane (shift_lane0) 0.025%, top 1.768%; at 1.25 times 0.031% + 2.210% = 2.241% (at most 2%) FAIL
+    shift_ir: VSS at shift power: lane (shift_lane0) 0.023%, top 1.620%; at 1.25 times 0.029% + 2.025% = 2.054% (at most 2%) FAIL
+
+Cause
+~~~~~
+
+We reran the top's shift session of ``tests/power/power.tcl`` on the same
+layout in a scratch copy with the analysis's current output switched on
+(``build/checks/grid2_probe``, not committed). It reproduced the drop of
+``make shift-ir`` (VDD 21.2 mV, 1.77%). The worst VDD node lay in the spine at
+(1079.5, 1190.7) um, and no instance pin of the top was less than 13.7 mV
+down. The pins of the south lanes were at 20.3 mV and those of the north lanes
+at 16.5 mV, so the loss was in the feed, and worst in the south half.
+
+Between the ring corners, only the two channel straps join the north and south
+ring lines, so the TopMetal2 straps over the lanes are fed from the west and
+east ring lines and from the channels. Of the 86.9 mA of VDD current at shift
+power, the south ring line gave the south channel's VDD strap 4.8 mA and the
+north one gave its strap 25.3 mA.
+
+In the channels, which have no rows and so no rail vias, the drop analysis
+builds the nodes of a strap at its TopVia2 arrays alone. Each 5x2 array to a
+TopMetal2 strap over the channel (4 by 10 um) gets two nodes on its west cut
+column, 0.98 um off the strap's centre line. The 4x2 array where the strap
+meets an 8.5 um ring line got one node at its centre, on the centre line. The
+analysis chained the nodes of each line on its own. The south VDD strap thus
+became one resistor from the ring node (y = 7.49 um) to the first rail via at
+the spine edge (729.54 um), and the nodes of its 11 arrays to the TopMetal2
+straps formed a second line, which met the first only at the spine. The south
+VSS strap was joined to the ring through its first TopMetal2 strap only. In
+the north both lines happened to meet at the ring. In the layout every strap
+is one shape with all its vias, so the loss is the model's. It still counts,
+because sign-off's drop analysis builds the same network: its current files of
+the repair's run (``build/checks/grid_top_ir``) show the same two lines. In
+those of the top's sign-off on the grid before the repair, the ring via was a
+5x2 array like the others, and the south channel's VDD strap ran as one line
+of nodes from the ring through every TopMetal2 strap to the spine. That strap
+carried the 6.48 mA at workload power of the section above, against 1.82 mA
+after the repair.
+
+Fix
+~~~
+
+The ring lines are 10 um wide again, as wide as the TopMetal2 straps (commit
+8e903a8). Each channel strap then meets the ring with the same 5x2 array as
+the straps, and the ring regains the section it lost. To keep TopMetal2
+2.5 um from the die edge without a larger die, the ring now lies 2.5 um
+outside the core instead of 5 um (the new setting ``ring_offset``). The die,
+the core, the lanes and the banks did not move. The taps move with the ring
+lines to y = 7.74 and 2214.90 um (VDD) and 22.74 and 2199.90 um (VSS), at the
+same three x positions. The layout check now compares the ring's offset with
+that setting, where it used the spacing of the lines (commit 28e698a).
+
+A taller die would also have served: with the ring 5 um outside the core, a
+10 um ring needs one more row at each end and one more site at each side, for
+2861.8 x 2230.2 um (6,382,297 um2). We kept the die, so that the floorplan and
+the placement see the same core as before. Wider channel straps or more
+TopVia2 connections were not needed, because the arrays along the straps were
+already in place and the fault lay in the joint at the ring.
+
+Results
+~~~~~~~
+
+Before is the layout of commit 0c1c36d. After is the top rebuilt from commit
+8e903a8 (``make TOOL_THREADS=4 top``), with the lane unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - before
+     - after
+   * - ring lines, offset from the core
+     - 8.5 um, 5 um
+     - 10 um, 2.5 um
+   * - TopVia2 array, channel strap to ring line
+     - 4x2
+     - 5x2
+   * - TopMetal2 to the die edge (west, east, south, north)
+     - 5.16, 5.16, 3.24, 3.24 um
+     - 4.66, 4.66, 2.74, 2.74 um
+   * - closest TM2.bR pair
+     - 5.000 um
+     - 5.000 um
+   * - die
+     - 2860.8 x 2222.64 um
+     - 2860.8 x 2222.64 um
+   * - top layout check, configured taps that match the grid step
+     - 54 passed, 12 of 12
+     - 54 passed, 12 of 12
+   * - VDD feed of the channel straps at shift power, south and north
+     - 4.8 and 25.3 mA
+     - 17.0 and 21.7 mA
+   * - worst VDD node at shift power, top
+     - 21.2 mV at (1079.5, 1190.7)
+     - 15.9 mV at (1735.4, 1115.1)
+   * - shift IR at 1.25 times, levels added, VDD and VSS
+     - 2.241% and 2.054%
+     - 1.687% and 1.508%
+   * - func IR at 1.25 times full load, levels added, VDD and VSS
+     - not run
+     - 0.900% and 0.778%
+   * - top, static drop at workload power (sign-off), VDD and VSS
+     - 0.696% and 0.545%
+     - 0.546% and 0.468%
+   * - top, setup and hold slack (sign-off)
+     - -0.062 ns (func and bist), +0.073 ns
+     - +0.234 ns (func and bist), +0.053 ns
+
+The shift and func IR figures are from ``make shift-ir func-ir`` on each
+layout. The feeds and worst nodes are from the scratch session. The before
+drops and slacks at sign-off are the runs on the layout of commit a885310,
+which has the grid of 0c1c36d (``build/checks/grid_top`` and
+``grid_top_ir`` above). The after ones come from these runs:
+
+* ``signoff run signoff/ldc_lane.toml --only power`` in
+  ``build/signoff/ldc_lane`` (7.7426 mW), and ``--only power,ir`` in
+  ``build/checks/grid2_lane`` (drop 0.0142%), which ``make func-ir`` reads;
+* ``signoff run signoff/ldc_top.toml --only grid,power,ir,slack`` in
+  ``build/checks/grid2_top``, where grid and slack pass;
+* ``--only power,ir`` in ``build/checks/grid2_top_ir``, with
+  ``macro_mw.ldc_lane = 7.7426`` added to ``[power]`` for that run only and
+  not committed, since the top's run does not count a lane's power from a
+  partial lane run. The top with its lanes then drew 39.923 mW.
+
+::
+
+    PASS  grid         7 of 7 items passed, 60 s
+    PASS  slack        90 of 90 items passed, 152 s
+    figures: power_mw=8.9529 period_ns=8.47 setup_slack_ns=0.23408 hold_slack_ns=0.052881
+
+    PASS  ir           2 of 2 items passed, 146 s
+    drop/VDD: 0.546 % (at most 1.2), 6.55 mV at clkbuf_leaf_4__01110_ (1743.12, 1115.61)
+    drop/VSS: 0.468 % (at most 1.2), 5.62 mV at clkbuf_0__01085_ (1745.26, 1119.21)
+
+The flow's ECO log of the rebuilt top ends at +0.150 ns setup and +0.099 ns
+hold over every mode and corner. The worst setup path at sign-off is
+``u_store.u_crossbar.g_lane[0].u_write.out_data[42]`` to
+``u_store.u_bank6.write_addr[1]``, and the worst hold path is in shift and
+capture, ``u_ring.u_node2.value[81]`` to the scan input of
+``u_store.u_bank2.u_sram.u_ctrl.b_dout_q[31]``. The rebuild also built the
+clock tree and the ECO anew, so the timing change is not the grid's alone.
+
+Not checked
+~~~~~~~~~~~
+
+* The whole sign-off runs, DRC and LVS of both levels, and the own checks
+  other than ``layout-check``, ``tm2-spacing``, ``tap-check``, ``shift-ir``
+  and ``func-ir`` were not run on the rebuilt top.
+* The VSS feeds of the channel straps were read but not tabulated, and no
+  node of the grid was read beyond the channel straps and the worst nodes.
+* ``make func-ir`` scales the top's drop from 39.900 mW, where this sign-off
+  run solved it at 39.923 mW. The difference is under 0.1%.
+* Dynamic drop was not analysed.
