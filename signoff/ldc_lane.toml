@@ -17,6 +17,14 @@ files = ["rtl/common/sram_2p_512x32.sv", "rtl/top/bank.sv", "rtl/top/bist_sequen
 timescale = "1ns/1ps"
 plusargs = ["+seed=1"]
 
+# The fault bench is the design's bench with a stuck data-out bit probe bound into every
+# macro model, for the BIST runs (tb/README.rst).
+[[extra_bench]]
+top = "ldc_tb"
+files = ["rtl/common/sram_2p_512x32.sv", "rtl/top/bank.sv", "rtl/top/bist_sequencer.sv", "rtl/top/clock_reset.sv", "rtl/top/config_core.sv", "rtl/top/config_mailbox.sv", "rtl/top/high_water.sv", "rtl/top/ldc_top.sv", "rtl/top/packet_store.sv", "rtl/top/register_ring.sv", "rtl/top/ring_node.sv", "rtl/top/scheduler.sv", "rtl/top/write_crossbar.sv", "tb/ldc_tb.sv", "tb/macro_faults.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bist +macro_faults", "+test=bist +event=early +macro_faults"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 

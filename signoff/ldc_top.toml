@@ -15,6 +15,14 @@ files = ["tb/rest_probes.sv", "tb/rest_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1"]
 
+# The fault bench is the design's bench with a stuck data-out bit probe bound into every
+# macro model, for the BIST runs (tb/README.rst).
+[[extra_bench]]
+top = "ldc_tb"
+files = ["tb/ldc_tb.sv", "tb/macro_faults.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bist +macro_faults", "+test=bist +event=early +macro_faults"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
