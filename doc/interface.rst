@@ -466,6 +466,10 @@ Where requests meet
      - a lane writes a slot only while it holds a credit for it; the
        credit returns with the release, after the scheduler's last read
        of the slot, so the refill starts at least one cycle after it
+   * - a release and a new packet's header in one lane on one edge
+     - both count, whether they are of one channel or of two: the released
+       channel gets its credit back and the new packet's channel gives one
+       up
    * - a ring write and a core update of one register
      - configuration registers are written only from the ring; status
        registers only from the core. A write in flight when the core
