@@ -106,6 +106,21 @@ tests, never with a design change.
      - ldc_top
      - 28
      - 18
+   * - release run, design's testbench alone, credit sweep at one offset per channel
+     - 057edf9
+     - ldc_lane
+     - 26
+     - 12
+   * - release run, design's testbench alone, credit sweep over 32 offsets
+     - 6a8280c
+     - ldc_lane
+     - 26
+     - 13
+   * - release run, design's testbench alone, credit sweep over 32 offsets
+     - 6a8280c
+     - ldc_top
+     - 26
+     - 17
 
 The top's figure moved from 26 to 25 because the clock gates added to the
 top (6ee77ed, f135f27) changed the draw: the new survivors are gate
@@ -319,3 +334,118 @@ at a port but a gate enable or a credit count, and the design's testbench may wa
 A lane release therefore needs port-visible stimulus for the credit meeting at least (two
 mutants) and a decision on how gating at rest is to be verified at a release. The rest bench
 runs on RTL and in the mutant check only, never on a netlist.
+
+Credit sweep in the design's testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two slot_credits survivors lose a credit when a release and a header meet on one edge.
+A credit is part of the flow control that the pins show: a lane that has lost one stops
+taking samples early while packets wait. We added the property to the interface
+specification (Where requests meet), since the RTL meets it, and moved the rest bench's
+meeting sweep into ``ldc_tb`` as a pin-only check at the end of ``reset_both`` (tb/README.rst,
+Credit sweep). It uses no measured delay. Sample 15 of every channel is aimed at a release as
+the first packets leave m_axis, with an offset that the sweep steps from -16 to +15 cycles,
+and a probe with the output held then shows a lost credit as an input that stops in the
+second probe frame.
+
+The first form aimed each channel at its own offset (local channel *ch* at *ch* - 16), so
+that only one channel per lane met its release. It caught mutant 107, whose channel happens
+to be a neighbour of the one that met, but not 91, since a mutant of the draw changes one
+channel's credit logic only. The second form runs one pass per offset with every channel
+aimed at it, 32 passes from a core reset each, and catches both at offset -6. The release
+run of the lane at 6a8280c gave::
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  coverage     3 of 3 items passed, 97 s
+    PASS  bench        15 of 15 items passed, 100 s
+    FAIL  mutants      1 of 2 items passed, 419 s
+            fail control: 65 % (at least 70), 13 of 20 caught (5 others proved equivalent)
+
+The overall draw stayed at 26 of 30 (86.7%). Lines and branches stayed at 99.3% and 99.1%.
+All twelve runs took 7.9 s of simulation (sign-off's ``rtl_simulation_s``), against 4.1 s
+at 1a280d9. The top's run at 6a8280c gave ``PASS  mutants      2 of 2 items passed, 670 s``, with 26 of 30
+and 17 of 20 caught and the same survivors as at 1a280d9 (25, 26, 29, 31, 96, 98, 103), and
+design, bench and coverage passed (lines 99.4%, branches 99.2%). Every other check of both
+runs fails there for a missing layout or netlist, and we did not read those lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - release run, design's testbench alone
+     - lane, all (bar 26)
+     - lane, control (bar 14)
+     - top, all (bar 26)
+     - top, control (bar 14)
+   * - before, 1a280d9
+     - 26
+     - 11
+     - 26
+     - 17
+   * - one offset per channel, 057edf9
+     - 26
+     - 12
+     - not run
+     - not run
+   * - 32 offsets, 6a8280c
+     - 26
+     - 13
+     - 26
+     - 17
+
+Every check of the sweep was seen to fail on a planted fault, among them a copy of
+slot_credits with mutant 91's change for local channel 5 only and one with mutant 107's
+change for local channel 27 only (tb/README.rst, Credit sweep).
+
+We then went through each remaining control survivor of the lane and asked whether any pin
+of the top shows it in any cycle, valid or not: the data, ready and last of both streams,
+the ring's read-back of every register (``DROPS``, ``HW_STATUS``, ``BIST_*``), ``bist_done``,
+``bist_fail`` and the packet timing on m_axis. From the RTL we found no pin for any of them
+(none is proved):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why no pin shows it
+   * - lane 90: lane_bist ``active`` held at 1
+     - the term feeds only the lane's root gate, which then never closes. Every lane register
+       holds its value at each edge where the real gate is closed, so the extra edges change
+       no register and no lane port. Only the gated clock shows it
+   * - lane 93: block_store ``busy`` held at 1
+     - the same: ``busy`` reaches only the root gate's enable, directly and through
+       ``busy_last``
+   * - lane 106: ``!channel_written`` dropped from ``read_waits_input``
+     - ``read_waits_input`` feeds only ``busy``, so the gate stays open while the reader waits
+       for an enabled channel's sample 15. The reader itself decides by ``channel_written``,
+       which the mutant leaves alone
+   * - lane 112: block_coder ``length_valid`` never cleared by a take
+     - the length stage hands the last FS group to the prefix stage again, which the chunk
+       stage never takes in that block, and the next block's start clears both stages. The
+       coder's ``busy`` stays high, so only the gated clock shows it
+   * - lane 103: ``final_valid`` dropped from option_select ``busy``
+     - ``final_valid`` is a one-cycle copy of ``sums_valid``, and ``busy_last`` (the lane's busy
+       at the edge before) keeps the root gate open at the edge that takes it, so no edge is
+       lost
+   * - lane 96: context_fetch ``word_valid`` not reset
+     - it differs only after a reset without clock edges. The interface specification
+       requires the clock to run during either reset (Resets), the root gate is open under
+       reset, and the first edge clears the flop. Only a reset under ``test_mode`` with the
+       scan clocks stopped keeps it, and no functional traffic runs in test mode
+   * - lane 109: sram_2p_ctrl ``load_b`` also loads in BIST port order 1
+     - the extra loads take port B's output while BIST reads port A, the compare uses A's
+       register in that order, the front's clock is stopped while BIST holds the macros, and
+       the data-path reset at the end of BIST clears the register before any functional read
+
+Open: the lane's control draw is at 13 of 20 with its own testbench, one short of the bar.
+The seven survivors are the four gate enables held high (90, 93, 106, 112), which show only
+as pulses of a gated clock, and three (96, 103, 109) that change no pin and no gated clock in
+any operation that the interface specification allows. Port-only checks of the interface
+(the first attempt) reach none of them, because none changes a port in any sampled cycle. The
+gate monitor bound into ``sg13g2_slgcp_1`` (the second attempt) reached the four gate enables
+and with the sweep would make 17 of 20 (not run), but sign-off's design check refuses a bind into a kit
+cell from the design's testbench. The credit sweep (the third) reaches the two credit
+mutants only. The rest bench still catches the gate enables, but it does not count at a
+release. Sign-off's proofs decided none of the seven. A lane release therefore still needs a decision on how gating at rest is verified
+at a release, or a proof of the three survivors that change nothing.
