@@ -393,6 +393,10 @@ runs fails there for a missing layout or netlist, and we did not read those line
      - 26
      - 17
 
+The tree at 8820734 differs from 6a8280c only by one check of the aim that was dropped
+because no planted fault made it fail, and that no mutant run had failed on. All twelve runs
+pass on it in Verilator by hand. We did not repeat the release runs there.
+
 Every check of the sweep was seen to fail on a planted fault, among them a copy of
 slot_credits with mutant 91's change for local channel 5 only and one with mutant 107's
 change for local channel 27 only (tb/README.rst, Credit sweep).
