@@ -130,8 +130,8 @@ input_ns = [0.0, 6.0]
 # Three TopMetal2 taps a rail on each of the north and south sides of the ring
 # (plan, Power grid), as the power grid step lists them for this outline.
 [power]
-sources.VDD = [["TopMetal2", 498.24, 7.74], ["TopMetal2", 1430.40, 7.74], ["TopMetal2", 2362.56, 7.74], ["TopMetal2", 498.24, 2214.90], ["TopMetal2", 1430.40, 2214.90], ["TopMetal2", 2362.56, 2214.90]]
-sources.VSS = [["TopMetal2", 498.24, 22.74], ["TopMetal2", 1430.40, 22.74], ["TopMetal2", 2362.56, 22.74], ["TopMetal2", 498.24, 2199.90], ["TopMetal2", 1430.40, 2199.90], ["TopMetal2", 2362.56, 2199.90]]
+sources.VDD = [["TopMetal2", 498.72, 9.02], ["TopMetal2", 1430.88, 9.02], ["TopMetal2", 2363.04, 9.02], ["TopMetal2", 498.72, 2221.18], ["TopMetal2", 1430.88, 2221.18], ["TopMetal2", 2363.04, 2221.18]]
+sources.VSS = [["TopMetal2", 498.72, 24.02], ["TopMetal2", 1430.88, 24.02], ["TopMetal2", 2363.04, 24.02], ["TopMetal2", 498.72, 2206.18], ["TopMetal2", 1430.88, 2206.18], ["TopMetal2", 2363.04, 2206.18]]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -10,7 +10,7 @@ set layout_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_sdfbbp_1 sg13g2_dfrbp_2
 
 
 # OUTLINE
-set ring_space 32.0               ;# die edge to core: ring offset, two rings and their gap
+set ring_space 32.5               ;# die edge to core: 2.5 um edge clearance, ring offset, two rings and their gap
 set lane_clearance 10.0           ;# between the core edge and the lanes
 set lane_channel 30.0             ;# between the lanes of a row
 set bank_corridor 40.0            ;# between the bank ends and the lane edges
@@ -48,12 +48,11 @@ set top_width 10.0                ;# TopMetal2 over the whole die
 set top_pitch 60.0
 # The ring lines are as wide as the TopMetal2 straps, so that the channel straps meet them
 # with the same 5x2 TopVia2 array as the straps. At 8.5 um the array was 4x2, and the drop
-# analysis then left the ring unjoined to the vias along the channel straps. The ring sits
-# 2.5 um outside the core, which keeps the outer line 2.74 um from the north and south die
-# edges (half of TM2.bR is 2.5 um) without a larger die.
+# analysis then left the ring unjoined to the vias along the channel straps. The outer line
+# keeps half of TM2.bR (2.5 um) from the die edge through ring_space.
 set ring_width 10.0
 set ring_spacing 5.0
-set ring_offset 2.5
+set ring_offset 5.0
 set taps_per_edge 3
 
 
