@@ -399,9 +399,11 @@ rest-bench-planted:
 # Both levels to GDS and views, the project's own checks, then the whole sign-off of
 # the lane and of the top. The top's run finds the lane's in build/signoff/ldc_lane.
 .PHONY: signoff own-checks
+# SIGNOFF_ARGS=--record writes the runs' figures into runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: lane top model-check xcheck
-	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/ldc_lane.toml
-	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/ldc_top.toml
+	$(SIGNOFF) run $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/ldc_lane.toml
+	$(SIGNOFF) run $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/ldc_top.toml
 	$(MAKE) --no-print-directory own-checks
 
 # The project's own checks of the final layouts, each run even when another fails.

@@ -897,7 +897,8 @@ spine at the top. The even block store is placed in the south-west corner of
 the core, mirrored (MX) so that its pins face up. The odd store stands 60 um
 above it, unmirrored with its pins down, so the two face each other across a
 row of registers for their read data and addresses. The context macro lies
-along the south edge 40 um east of the stores, mirrored with its pins up. No
+along the south edge 64 um east of the stores (so that the rows between
+them hold a TopMetal1 pair), mirrored with its pins up. No
 macro is turned, so their vertical Metal4 supply bars cross the Metal5 straps.
 Rows are cut 10 um around every macro.
 
@@ -956,8 +957,10 @@ clock logic at the centre.
      - 2797.4 um, snapped to the 0.48 um site
    * - core height: two lanes, the spine and the clearances, 2 x 688.0 + 765.5 + 20
      - 2162.2 um, snapped to the 3.78 um row
-   * - supply ring between core and die edge
-     - 32 um on every side, so the die is 2861.8 x 2222.6 um
+   * - supply ring between core and die edge: 2.5 um edge clearance, the
+       ring 5 um outside the core, two 10 um lines 5 um apart
+     - 32.5 um, snapped to 32.64 um (site) and 34.02 um (row), so the die is
+       2861.8 x 2230.2 um
 
 Samples enter on the west edge and packets leave on the east edge, both
 within the spine. ``core_clk`` and ``core_rst_n`` sit on the spine's centre
@@ -1014,15 +1017,15 @@ straps every 20 um cross the macro's vertical Metal4 bars (``VDD!``,
 ``VDDARRAY!``, ``VSS!``) and join the TopMetal1 straps above.
 
 At the top, a ring of 10 um TopMetal2 (north and south) and TopMetal1 (west
-and east) lines, 5 um apart and 2.5 um outside the core, surrounds the core.
+and east) lines, 5 um apart and 5 um outside the core, surrounds the core.
 TopMetal2 straps 10 um wide run east and west over the whole die, one VDD and
 one VSS every 60 um with 20 um between them, and end on the outer TopMetal1
 lines. The kit asks 5 um between TopMetal2 lines wider than 5 um that run side
 by side for over 50 um, and the closest such pair is the ring's, at exactly
 5 um. Every TopMetal2 shape keeps at least half of that (2.5 um) from the die
-edge, so that a neighbour that does the same meets the rule: the outer ring
-lines are 2.74 um from the north and south edges and the straps end 4.66 um
-from the west and east edges.
+edge, so that a neighbour that does the same meets the rule: the outer ring lines are
+4.02 um from the north and south edges and the straps end 2.64 um from the west
+and east edges (make tm2-spacing on the layout of commit ecc2c13).
 
 TopMetal1 straps, 4 um wide in pairs 6 um apart, run wherever no lane is: in
 the spine and in the two lane channels. The pattern repeats every 55 um from

@@ -38,7 +38,7 @@ set plan {
     top_core_width 2797.4
     top_core_height 2162.2
     top_die_width 2861.8
-    top_die_height 2222.6
+    top_die_height 2230.2
 }
 set site_width 0.48
 set row_height 3.78
@@ -829,7 +829,7 @@ proc on_enable {net} {
         set master [[$driver getMaster] getName]
         if {[string match sg13g2_inv* $master]} {
             incr inverters
-        } elseif {![string match sg13g2_buf* $master]} {
+        } elseif {![string match sg13g2_buf* $master] && ![string match sg13g2_dlygate* $master]} {
             return 0
         }
         set net [[$driver findITerm A] getNet]
