@@ -167,3 +167,22 @@ Not checked here
   netlists (``make -o``), since synthesis does not read clock-path limits.
 * The lanes still lag the top's flops by about 0.5 ns at slow, as before, and
   the banks' SRAMs still lead their registers by less than the planned 0.95 ns.
+
+The lane's root gate
+--------------------
+
+On the merged layouts (commit ecc2c13), ``make clock-check`` failed in func
+and bist mode at the slow corner on 16 pins, the same four in every lane:
+
+    slew/func/slow/core_clk: 21443 pins (..., gate 3380 to 0.270, ...), worst 0.270 ns at u_lane1/clkbuf_0__00196_/A (buffer), 16 over, at most 0.230: FAIL
+
+The lane's root gate (``u_root_gate``) is an ``sg13g2_slgcp_1``, the kit's only
+size of gated clock cell, and its output drove two ``sg13g2_buf_16`` inputs (the
+tree builder's first buffer and the SRAM clock root) and the data-path gate.
+The lane's own sign-off run passes, because sign-off's clocks check limits the
+registers' clock pins, not a gate's output. Both buffers are now
+``sg13g2_buf_8`` (``flow/ldc_lane/cts.tcl``, ``sram_clock_root`` in the lane's
+settings). A session on the routed lane with the two masters swapped read
+0.17 ns at the gate's output and 0.16 ns at the SRAM clock buffers at slow,
+where it read 0.27 and 0.11 ns before. The rebuilt figures are in the release
+record.

@@ -364,3 +364,52 @@ Not checked
 * ``make func-ir`` scales the top's drop from 39.900 mW, where this sign-off
   run solved it at 39.923 mW. The difference is under 0.1%.
 * Dynamic drop was not analysed.
+
+Routing with the ring 2.5 um outside the core
+---------------------------------------------
+
+Merged with the new clock trunks and the fitted layer RC, the top with the ring
+2.5 um outside the core (commit 8e903a8) did not route. Detailed routing started
+from 54,912 violations, ten times the 4,800 to 6,100 of the builds before, and
+stopped after three rounds with 2,906 (``5_2_route.log``), nearly all shorts and
+spacing on Metal2 to Metal5 among the crossbar and bank write nets of the spine
+centre (x 1300 to 1800 um, y 1000 to 1300 um). The ECO's extraction then refused
+the layout::
+
+    [WARNING DRT-9910] 2906 violations are left after 3 rounds; this call does not close the route.
+    [ERROR RCX-0577] 1129 faults of the layout; no parasitics are kept.
+
+The same database routed to the same 2,906 at six threads, so the result does not
+depend on the thread count. With the ring back at 5 um outside the core and the
+die unchanged, the route closed in 13 iterations, but TopMetal2 came back to
+0.24 um from the edge. We therefore took the taller die noted above: the margin
+between die and core (``ring_space``) is now 32.5 um, the 2.5 um clearance, the
+5 um ring offset and two 10 um lines 5 um apart, snapped to 32.64 um (sites) and
+34.02 um (rows). The die is 2861.76 x 2230.20 um (6,382,325 um2, goal at most
+6,400,000). The route closed in nine iterations with no violation, and the route
+stage now stops on any violation left, so that a short can no longer reach the
+ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ring 2.5 um outside (8e903a8)
+     - taller die (ecc2c13)
+   * - die
+     - 2860.8 x 2222.64 um
+     - 2861.76 x 2230.20 um
+   * - TopMetal2 to the die edge (west, east, south, north)
+     - 4.66, 4.66, 2.74, 2.74 um
+     - 2.64, 2.64, 4.02, 4.02 um
+   * - detailed route, first and last iteration
+     - 54,912 and 2,906 (stopped)
+     - 5,640 and 0
+   * - taps (x; VDD y; VSS y)
+     - 498.24, 1430.40, 2362.56; 7.74, 2214.90; 22.74, 2199.90 um
+     - 498.72, 1430.88, 2363.04; 9.02, 2221.18; 24.02, 2206.18 um
+
+The figures of the taller die are from ``make layout-check``, ``make tm2-spacing``
+and ``make tap-check`` on the layout of commit ecc2c13; its IR and timing are in
+the release record.

@@ -24,10 +24,22 @@ foreach inst [$block getInsts] {
 # TREE
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -max_slew $clock_leaf_slew
 
-# SRAM CLOCK BUFFERS
-# The root gate is a weak cell and the macros lie far from it, so a strong buffer beside
-# the gate drives the wire to one buffer at each macro.
+# ROOT GATE LOAD
+# The root gate is the kit's only size of gated clock cell. With two sg13g2_buf_16 inputs
+# and the data-path gate on its output it slewed 0.27 ns at the slow corner, over the
+# 0.23 ns clock-path limit, so the tree's first buffer is an sg13g2_buf_8, as is the SRAM
+# clock root below (0.17 ns).
 set root_gate [$block findInst u_root_gate.u_cell]
+foreach iterm [[[$root_gate findITerm GCLK] getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master getName] eq "sg13g2_buf_16"} {
+        [$iterm getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    }
+}
+
+# SRAM CLOCK BUFFERS
+# The macros lie far from the root gate, so a buffer beside the gate drives the wire to
+# one buffer at each macro.
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_root] sram_clock_root]
 [$sram_root findITerm A] connect [[$root_gate findITerm GCLK] getNet]

@@ -65,7 +65,7 @@ set clock_max_skew 0.20
 set clock_cluster_size 8            ;# Liberty's fanout limit binds the tree too
 set sram_clock_lead 0.95            ;# SRAM clock pins ahead of the mean register arrival
 set sram_clock_tolerance 0.10
-set sram_clock_root sg13g2_buf_16
+set sram_clock_root sg13g2_buf_8
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_delay sg13g2_dlygate4sd3_1
 set repair_corners {slow fast}
