@@ -385,7 +385,7 @@ die unchanged, the route closed in 13 iterations, but TopMetal2 came back to
 0.24 um from the edge. We therefore took the taller die noted above: the margin
 between die and core (``ring_space``) is now 32.5 um, the 2.5 um clearance, the
 5 um ring offset and two 10 um lines 5 um apart, snapped to 32.64 um (sites) and
-34.02 um (rows). The die is 2861.76 x 2230.20 um (6,382,325 um2, goal at most
+34.02 um (rows). The die is 2861.76 x 2230.20 um (6,382,297 um2, goal at most
 6,400,000). The route closed in nine iterations with no violation, and the route
 stage now stops on any violation left, so that a short can no longer reach the
 ECO.
