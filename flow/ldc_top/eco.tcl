@@ -97,6 +97,34 @@ proc measure {label} {
         $label $::setup $::hold $::limits]
 }
 
+# CLOCK SLEW
+# repair_design leaves clock nets alone, so a tree cell whose net slews over the
+# clock-path limit gets the next drive of its own kind.
+proc upsize_clock_drivers {} {
+    set block [ord::get_db_block]
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set drivers {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $text] {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} {
+                dict set drivers [[$load getInst] getName] [$load getInst]
+            }
+        }
+    }
+    set sizes {1 2 4 8 16}
+    dict for {name inst} $drivers {
+        if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size]} continue
+        set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+        if {$next eq ""} continue
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_$next]
+        puts "eco: clock cell $name sized from ${kind}_$size to ${kind}_$next"
+    }
+}
+
 # REPAIR ROUNDS
 # Each round is judged on a fresh extraction, and the last one only measures.
 for {set round 1} {1} {incr round} {
@@ -108,6 +136,7 @@ for {set round 1} {1} {incr round} {
     set before [cell_states]
     global_route -start_incremental
     with_port_nets_free repair_design
+    upsize_clock_drivers
     repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
     repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
