@@ -110,6 +110,14 @@ Records:
   1.25 times.
 * `bist_netlist`_: the March BIST on the routed netlists, clean and with a
   stuck bit.
+* `clock_tree`_: the top's clock trunks from a hub, the clock-path slew limit
+  and its own check, and the lane's root gate.
+* `timing_correlation`_: scan_en timed in capture mode, the global-route RC
+  fitted to extraction, and the ECO that fails on a miss.
+* `bench_checks`_: the testbench held to the interface figures, the reset
+  sweeps and the BIST fault runs, and the listed miss.
+* `release`_: the run of ``make signoff`` from a clean checkout and the
+  ``--release`` runs of both levels.
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -124,6 +132,10 @@ Records:
 .. _handoff: handoff.rst
 .. _power: power.rst
 .. _bist_netlist: bist_netlist.rst
+.. _clock_tree: clock_tree.rst
+.. _timing_correlation: timing_correlation.rst
+.. _bench_checks: bench_checks.rst
+.. _release: release.rst
 
 Final netlist and open weaknesses
 ---------------------------------
@@ -137,17 +149,22 @@ and the four lanes' twelve macros).
 
 Open, as found by the runs, the project's checks or reading the design:
 
-* make layout-check: four lone TopMetal1 VDD straps in the top's logic
-  columns, and a 2 um TopMetal1 VDD stub in the lane between the even block
-  store and the context macro.
-* At a ``--release`` run the main testbench alone catches 83.3% of the top's
-  overall mutant draw, below the 85% bar; the rest bench does not count
-  there.
-* The SRAM clocks lead the registers by 0.77 ns in the lane and 0.14 to
-  0.44 ns at the banks, not the planned 0.95 ns; hold buffers make up the
-  difference (1.10% of the top's cell area).
+* At a ``--release`` run the design's own testbench catches 13 of the lane's
+  20 control mutants (bar 14). The seven survivors change a clock-gate enable,
+  which no pin shows, or need a reset without clock edges; a gate monitor bound
+  into the kit's clock-gate cell catches four of them but is refused by
+  sign-off's design check (``mutants``).
+* The testbench's configuration-resume miss: phase b of ``resync`` resumed 2
+  ring edges after the capture of its last configuration write makes lane 3
+  code a block of a disabled channel (``bench_checks``). The RTL is unchanged
+  and the stimulus is not among the sign-off runs.
+* The SRAM clocks lead the registers by about 0.87 ns in the lane and 0.34 to
+  0.41 ns at the banks, not the planned 0.95 ns; hold buffers make up the
+  difference (``clock_tree``).
 * The scan shift simulation is zero-delay; shift timing rests on sign-off's
   shift-mode timing. Capture is not simulated.
 * The rest bench's directed release-and-header cases depend on timing
   constants measured on this RTL, and it runs one seed only.
-* Dynamic IR drop is not analysed in any mode.
+* Dynamic IR drop is not analysed in any mode, and ``func-ir`` scales each
+  level's sign-off drop to the steady full-load power instead of solving the
+  grid at it (``power``).
