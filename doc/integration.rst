@@ -11,10 +11,11 @@ These notes give what is needed to place, time, power and test the block.
 
 The design is not signed off yet (Open items). Figures read from the current
 layouts come from the views that ``make top`` and ``make lane`` write from
-the final layouts, here the layouts of commit eb62659, and each of them says
-so. Other figures name the run record they come from. Each figure is given
-once, so a new build only has to be read into the places marked ``make top``
-or ``make lane``.
+the final layouts, here the layouts of commit 039320b, and each of them says
+so. Other figures name the run record they come from. Where no record has
+measured a figure on these layouts, the notes point to the release record
+and leave the figure out. Each figure is given once, so a new build only has
+to be read into the places marked ``make top`` or ``make lane``.
 
 Views
 -----
@@ -73,24 +74,26 @@ hard blocks in two rows around a horizontal spine that holds the eight packet
 banks. The ring and test nets reach the spine through the south channel
 between the lanes, which holds no rows.
 
-.. list-table:: Outline and hard blocks (``make top``, layouts of commit eb62659)
+.. list-table:: Outline and hard blocks (``make top``, layouts of commit 039320b)
    :header-rows: 1
    :widths: 34 66
 
    * - item
      - value (um)
    * - outline
-     - 2860.80 x 2222.64
+     - 2861.76 x 2230.20
+   * - core (rows)
+     - x = 32.64 to 2829.12, y = 34.02 to 2196.18
    * - ``u_lane0``, ``u_lane1`` (north row, mirrored about the x axis)
-     - lower left at (42.24, 1493.69) and (1445.28, 1493.69)
+     - lower left at (42.72, 1497.47) and (1445.76, 1497.47)
    * - ``u_lane2``, ``u_lane3`` (south row)
-     - lower left at (42.24, 40.24) and (1445.28, 40.24)
+     - lower left at (42.72, 44.02) and (1445.76, 44.02)
    * - each lane
      - 1373.28 x 687.96, obstructed from Metal1 to TopMetal1
    * - spine between the lane rows
-     - y = 728.20 to 1493.69
+     - y = 731.98 to 1497.47
    * - channel between the lanes of a row
-     - x = 1415.52 to 1445.28 (29.76 wide), no rows
+     - x = 1416.00 to 1445.76 (29.76 wide), no rows
 
 Every SRAM is kept clear of cells by a halo in which the rows are cut: 5 um
 around the banks (run record, Power grid repair straps, TopMetal2 edge
@@ -104,7 +107,13 @@ TopMetal2 at least 2.5 um, half of that, from every edge. The chip must do
 the same on its side of the edge, so that any two such lines across the edge
 stay 5 um apart.
 
-.. list-table:: TopMetal2 to the block's edge (``make top`` abstract, layouts of commit eb62659)
+The margin between the die edge and the core holds that clearance, the two
+10 um ring lines 5 um apart and 5 um from the ring to the core, 32.5 um in
+all. It is rounded up to whole sites on the west and east sides and to whole
+rows on the north and south sides (plan, Floorplan), which gives the core
+above.
+
+.. list-table:: TopMetal2 to the block's edge (``make top`` abstract, layouts of commit 039320b)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -112,27 +121,27 @@ stay 5 um apart.
      - clearance (um)
      - TopMetal2 there
    * - north, south
-     - 3.24
-     - outer ring line (VDD), 8.5 um wide
+     - 4.02
+     - outer ring line (VDD), 10 um wide
    * - west, east
-     - 5.16
-     - ends of the 10 um straps and of the ring lines
+     - 2.64
+     - ends of the 10 um straps and of the outer ring lines
 
-``make tm2-spacing`` flags TopMetal2 within 2.5 um of the edge. Inside the
-block the closest TM2.bR pair is 5.000 um apart (run record, Power grid
-repair straps, TopMetal2 edge clearance and supply taps).
+``make tm2-spacing`` flags TopMetal2 within 2.5 um of the edge. In the same
+abstract the closest TM2.bR pairs inside the block are the two ring lines on
+the north side and those on the south side, 5.00 um apart.
 
 Pins
 ----
 
-In the abstract that ``make top`` writes (layouts of commit eb62659), signal
+In the abstract that ``make top`` writes (layouts of commit 039320b), signal
 pins are 0.20 um wide and reach 0.72 um into the block: on Metal3 along the
 west and east edges, at a pitch of 0.84 um, and on Metal4 along the south
 edge, at 0.96 um. Within a bus the most significant bit has the lowest
 coordinate. The north edge holds no signal pin. Positions are pin centres
 along the edge, y on the west and east edges and x on the south edge.
 
-.. list-table:: Pins of ``ldc_top`` (``make top`` abstract, layouts of commit eb62659)
+.. list-table:: Pins of ``ldc_top`` (``make top`` abstract, layouts of commit 039320b)
    :header-rows: 1
    :widths: 30 8 10 10 42
 
@@ -145,78 +154,78 @@ along the edge, y on the west and east edges and x on the south edge.
      - 2
      - west
      - Metal3
-     - 1125.18 to 1126.02
+     - 1128.54 to 1129.38
    * - ``s_axis_tdata[63:0]``
      - 64
      - west
      - Metal3
-     - 1308.30 to 1361.22
+     - 1309.98 to 1362.90
    * - ``s_axis_tuser[27:0]``
      - 28
      - west
      - Metal3
-     - 1362.06 to 1384.74
+     - 1363.74 to 1386.42
    * - ``s_axis_tvalid[3:0]``
      - 4
      - west
      - Metal3
-     - 1385.58 to 1388.10
+     - 1387.26 to 1389.78
    * - ``s_axis_tready[3:0]``
      - 4
      - west
      - Metal3
-     - 1388.94 to 1391.46
+     - 1390.62 to 1393.14
    * - ``m_axis_tdata[31:0]``
      - 32
      - east
      - Metal3
-     - 1235.22 to 1261.26
+     - 1238.58 to 1264.62
    * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``
      - 3
      - east
      - Metal3
-     - 1262.10 to 1263.78, in that order
+     - 1265.46 to 1267.14, in that order
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_write``
      - 4
      - south
      - Metal4
-     - 1305.12 to 1308.00, in that order
+     - 1298.40 to 1301.28, in that order
    * - ``ring_in_addr[5:0]``, ``ring_in_data[15:0]``
      - 22
      - south
      - Metal4
-     - 1308.96 to 1329.12
+     - 1302.24 to 1322.40
    * - ``ring_out_ack``, ``ring_out_valid``, ``ring_out_write``
      - 3
      - south
      - Metal4
-     - 1330.08 to 1332.00, in that order
+     - 1323.36 to 1325.28, in that order
    * - ``ring_out_addr[5:0]``, ``ring_out_data[15:0]``
      - 22
      - south
      - Metal4
-     - 1332.96 to 1353.12
+     - 1326.24 to 1346.40
    * - ``test_mode``, ``scan_en``, ``scan_clk_lane0`` to ``3``,
        ``scan_clk_top``
      - 7
      - south
      - Metal4
-     - 1462.56 to 1468.32, in that order
+     - 1459.68 to 1465.44, in that order
    * - ``scan_in[21:0]``
      - 22
      - south
      - Metal4
-     - 1469.28 to 1489.44
+     - 1466.40 to 1486.56
    * - ``scan_out[21:0]``
      - 22
      - south
      - Metal4
-     - 1490.40 to 1510.56
+     - 1487.52 to 1507.68
    * - ``bist_en``, ``bist_done``, ``bist_fail``
      - 3
      - south
      - Metal4
-     - 1511.52 to 1513.44, in that order
+     - 1508.64 to 1510.56, in that order
    * - ``VDD``, ``VSS``
      - 2
      - none
@@ -269,7 +278,7 @@ Each hand-off SDC gives every clock the mean arrival at its registers as its
 latency, the slow figure on the ``set_clock_latency`` line and the fast one in
 the comment above it. The typical corner's is not stated.
 
-.. list-table:: Mean register arrival from the clock pin (``make top``, ``make lane``, hand-off SDCs of the layouts of commit eb62659)
+.. list-table:: Mean register arrival from the clock pin (``make top``, ``make lane``, hand-off SDCs of the layouts of commit 039320b)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -280,23 +289,23 @@ the comment above it. The typical corner's is not stated.
      - registers
    * - ``core_clk``
      - func, bist
-     - 2.404
-     - 0.977
+     - 2.114
+     - 0.882
      - top core
    * - ``ring_clk``
      - func, bist
-     - 1.832
-     - 0.733
+     - 1.698
+     - 0.697
      - ring
    * - ``scan_clk_top``
      - shift, capture
-     - 2.276
-     - 0.907
+     - 1.966
+     - 0.805
      - top core and ring
    * - lane ``clk``
      - every mode
-     - 1.780
-     - 0.713
+     - 1.669
+     - 0.666
      - lane, from the lane's own pin
 
 The lanes' scan clocks clock no register of the top level, so the top's SDCs
@@ -306,10 +315,11 @@ latency inside the lane.
 
 The SDC figures come from the flow's extraction. Sign-off's own figure of the
 same arrival lay 25 to 67 ps later at the slow corner on the views of commit
-71355f9 (run record, Hand-off views of both levels). Sign-off gives the
-spread of the top's port registers about the mean as 0.180 ns at slow (run
-record, Top clock structure: hub, trunks and clock-path slew, after the
-rebuild).
+71355f9 (run record, Hand-off views of both levels). On the layouts rebuilt
+with the clock hub, before the taller die and the lane's new root-gate
+loads, sign-off gave the spread of the top's port registers about the mean
+as 0.180 ns at slow (run record, Top clock structure: hub, trunks and
+clock-path slew). The release record gives it for these layouts.
 
 Balancing the chip's clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -475,10 +485,12 @@ The scan ports' 8.0 ns and the ring ports' 9.0 ns in test are 40% and 45% of
 the tester's 20 ns period. The functional ports keep their absolute budgets
 against ``scan_clk_top`` in shift and capture mode.
 
-``scan_en`` is timed in capture mode since commit b97a54a, at both levels.
-The hand-off capture SDCs of the layouts of commit eb62659 predate that and
-still hold ``scan_en`` at 0, so they gain the budget when the views are next
-written.
+The top's hand-off capture SDC (layouts of commit 039320b) leaves ``scan_en``
+free and gives it the capture budget above as its maximum input delay, with
+0 ns as the minimum, against each of the five scan clocks. Only
+``test_mode`` is held there by case analysis. The lane's capture SDC does the
+same against ``clk`` with the lane's budget (Lane ports), and the SDCs of the
+other modes hold ``scan_en`` at both levels.
 
 Every input of both levels is driven by ``sg13g2_buf_4`` and every output
 drives 10 fF (``[[timing.port]]`` entries of both sign-off configurations).
@@ -545,7 +557,7 @@ Supply enters at twelve taps on the north and south ring lines, three per
 rail on each side, at the middle of each third of the core width. These are
 the feed points of every drop analysis of the block.
 
-.. list-table:: Supply taps, TopMetal2 (``make top``, power grid step, layouts of commit eb62659)
+.. list-table:: Supply taps, TopMetal2 (``make top``, power grid step, layouts of commit 039320b)
    :header-rows: 1
    :widths: 16 16 34 34
 
@@ -555,28 +567,28 @@ the feed points of every drop analysis of the block.
      - y (um)
    * - VDD
      - south
-     - 498.24, 1430.40, 2362.56
-     - 7.49
+     - 498.72, 1430.88, 2363.04
+     - 9.02
    * - VDD
      - north
-     - 498.24, 1430.40, 2362.56
-     - 2215.15
+     - 498.72, 1430.88, 2363.04
+     - 2221.18
    * - VSS
      - south
-     - 498.24, 1430.40, 2362.56
-     - 20.99
+     - 498.72, 1430.88, 2363.04
+     - 24.02
    * - VSS
      - north
-     - 498.24, 1430.40, 2362.56
-     - 2201.65
+     - 498.72, 1430.88, 2363.04
+     - 2206.18
 
 The same points stand in ``signoff/ldc_top.toml``, and ``make tap-check``
 compares the two lists. VDD taps lie on the outer ring line and VSS taps on
-the inner one, 5 um inside it. A VSS tap therefore cannot be reached on
-TopMetal2 straight across the north or south edge without crossing VDD. In
-the ``make top`` abstract the inner line ends 18.66 um from the west and east
-edges, where it can be met on TopMetal2. How the chip's network reaches the taps is the chip's design,
-and no feed other than these twelve points was analysed.
+the inner one. A VSS tap therefore cannot be reached on TopMetal2 straight
+across the north or south edge without crossing VDD. In the ``make top``
+abstract the inner line ends 17.64 um from the west and east edges, where it
+can be met on TopMetal2. How the chip's network reaches the taps is the
+chip's design, and no feed other than these twelve points was analysed.
 
 .. list-table:: Power of the whole block (run record, Power and IR at steady full load, layouts of commit abc55bd, typical corner)
    :header-rows: 1
@@ -609,10 +621,20 @@ The static drop per rail must stay within 2% at 1.25 times full-load power,
 and the same at 1.25 times shift power. The levels' drops add, so the block's
 budget is 0.4% for a lane and 1.2% for the top level at the workload's own
 power (plan, Sizes and margins), which sign-off checks at each level. Scaled
-by 1.25, those two shares use the whole 2% and leave the chip nothing, so the
-chip's share is what the block leaves of 2% by measurement.
+by 1.25, those two shares use the whole 2% and leave the chip nothing. The
+chip's network may therefore drop, from its supply to the taps, up to 2% less
+the block's measured figure on each rail. Shift power has bound on every
+layout measured so far.
 
-.. list-table:: Static drop of the block per rail (run record, Power and IR at steady full load)
+No record has yet measured the drop on the layouts of commit 039320b. The
+block's figures at 1.25 times full load and shift power, and with them the
+chip's share, come from the release record, and the chip's grid must not be
+sized before they are taken there. The last measured figures are those of the
+top with the same 10 um ring lines, but 2.5 um outside the core on the
+smaller die (2860.80 x 2222.64 um). The taller die put the ring 5 um outside
+the core again and moved the taps.
+
+.. list-table:: Static drop of the block per rail before the taller die (run record, Power grid repair straps, TopMetal2 edge clearance and supply taps, IR regression and the 10 um ring)
    :header-rows: 1
    :widths: 36 16 16 32
 
@@ -621,27 +643,17 @@ chip's share is what the block leaves of 2% by measurement.
      - block, VSS
      - source
    * - full load, lane and top added
-     - 0.869% (est.)
-     - 0.864% (est.)
-     - ``make func-ir``, layouts of commit abc55bd
+     - 0.900% (est.)
+     - 0.778% (est.)
+     - ``make func-ir``, layouts of commit 8e903a8
    * - shift, lane and top added
-     - 1.735% (est.)
-     - 1.596% (est.)
-     - ``make shift-ir``, layouts of commit abc55bd
+     - 1.687% (est.)
+     - 1.508% (est.)
+     - ``make shift-ir``, layouts of commit 8e903a8
 
-With these figures the chip's network may drop up to 2% less the block's
-figure on each rail, from its supply to the taps: 0.265% on VDD and 0.404% on
-VSS at 1.25 times shift power, which binds, and 1.131% and 1.136% at 1.25
-times full load.
-
-These figures predate the grid's last change. The power grid record
-(Power grid repair straps, TopMetal2 edge clearance and supply taps) measured
-the top's static drop at workload power on its rebuilt layouts (commit
-a885310) at 0.696% on VDD and 0.545% on VSS, against 0.521% and 0.522% before,
-and ran neither ``make func-ir`` nor ``make shift-ir`` on them. The chip's
-share in shift on VDD is therefore not known for the current layouts and may
-be smaller than above. It must be measured again before the chip's grid is
-sized to it.
+Macro power is estimated in both cases, and the full-load figures scale each
+level's sign-off drop to the full-load power above instead of solving the
+grid at it (run record, Power and IR at steady full load, Estimates).
 
 Resets
 ------
@@ -726,7 +738,7 @@ comments, and the other lines are, in order,
 The lane's own description, ``ldc_lane_scan.txt``, has the same format with
 one group on ``clk``.
 
-.. list-table:: Shift groups (``make top`` scan chain description, layouts of commit eb62659)
+.. list-table:: Shift groups (``make top`` scan chain description, layouts of commit 039320b)
    :header-rows: 1
    :widths: 14 18 20 16 10 22
 
@@ -772,10 +784,10 @@ The chains hold 12,588 cells in all. During shift the description holds
 stagger between the groups, measured as the earliest register edge of a
 group less the latest of the group before, must be at least 1.5 ns at every
 corner, and the skew in a group at most 0.6 ns (plan, Clocks, resets and
-test). Measured at slow, the least
-stagger is 2.997 ns and the largest skew in a group 0.325 ns (run record,
-Top clock structure: hub, trunks and clock-path slew, ``make clock-check``
-after the rebuild).
+test). On the layouts rebuilt with the clock hub, ``make clock-check``
+measured the least stagger at slow as 2.997 ns and the largest skew in a
+group as 0.325 ns (run record, Top clock structure: hub, trunks and
+clock-path slew). The release record gives both for these layouts.
 
 In capture mode the scan clocks are aligned (rise at 0 ns), ``scan_en`` is
 low, and each pattern pulses the clock of one group only, so that the other
@@ -787,12 +799,13 @@ pattern.
 
 ``scan_en`` changes only while every scan clock is still: after the last
 shift pulse and before the capture pulse, and back after the capture pulse.
-The tester drives it with 8.0 ns of the period against each group's clock,
-and the tree from the pin to every SE pin, clock-gate test enable and SRAM
-enable has the remaining 11.75 ns (plan, Port budgets). In capture mode its
-worst slack was +2.677 ns for setup, flat across both levels, and +0.065 ns
-for hold at the top (run record, Timing correlation: scan enable and
-global-route parasitics, layouts of commit b97a54a).
+The tester drives it within its capture budget against each group's clock
+(Port budgets), and the tree from the pin to every SE pin, clock-gate test
+enable and SRAM enable has the remaining 11.75 ns (plan, Port budgets). On
+the layouts of commit b97a54a its worst slack in capture mode was +2.677 ns
+for setup, flat across both levels, and +0.065 ns for hold at the top (run
+record, Timing correlation: scan enable and global-route parasitics). The
+release record gives both for these layouts.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -849,8 +862,8 @@ These were not checked by any run, or only in part:
 * Dynamic IR drop, in any mode.
 * Capture is not simulated. The scan shift simulation is zero-delay, so
   shift timing rests on sign-off's shift mode.
-* ``make func-ir`` and ``make shift-ir`` were not run after the last grid
-  change (IR drop above).
+* ``make func-ir`` and ``make shift-ir`` have not been recorded on the
+  taller die (IR drop above).
 * Macro power is estimated from the typical corner's Liberty alone, and the
   top's share of every drop sees each lane only through its abstract. The
   power simulation switches cells without delay, so glitches are not
