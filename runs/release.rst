@@ -1,0 +1,147 @@
+Release run
+===========
+
+We ran the whole sign-off from a clean checkout of commit 039320b, in a fresh
+clone with an empty build folder and an empty ``HOME``, on eight threads (the
+Makefile's pinned count)::
+
+    make signoff SIGNOFF_ARGS=--record
+
+It built both levels from the RTL, ran the model checks and the reset X check,
+the sign-off command's whole run of the lane and then of the top, and the ten
+own checks, and exited 0. ``--record`` wrote the runs' figures into
+``runs/signoff.csv``, which was then committed as it stood (commit d67cc9c), so
+each whole run's record check reads "written, not compared". Both
+``--release`` runs followed in the same clone, on the same layouts, with
+``runs/signoff.csv`` as recorded.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS ldc_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ldc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    own checks: 10 passed: PASS
+
+    FAIL  mutants      1 of 2 items passed, 913 s
+            fail control: 65 % (at least 70), 13 of 20 caught (5 others proved equivalent)
+    SIGNOFF FAIL ldc_lane (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1196 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ldc_lane: .../release/ldc_lane/report.json says FAIL
+    SIGNOFF FAIL ldc_top (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt, faults
+
+The top's release run passes its own bars, mutants with the design's bench
+alone (26 of 30 overall, 17 of 20 control) and coverage (lines 99.4%, branches
+99.2% by the design's bench alone) among them, and fails only on ``levels``,
+which reads the lane's release run.
+
+The lane's release run passes every check but its control mutants: at a release
+only the design's own testbench counts, and it catches 13 of the 20. The
+whole run, with the rest bench and the fault bench as ``[[extra_bench]]``,
+catches 17. Three attempts are in the mutant record (Mutant runs and
+survivors): checks at the pins (11), a gate monitor bound into the kit's
+clock-gate cell (15, refused by the design check as reaching inside the
+design) and a credit sweep at the pins (13). The release is therefore not
+made, and the item stands in ``signoff/pending``.
+
+Own checks
+----------
+
+::
+
+    SCAN SHIFT ldc_top: 22 chains, 1222 edges, 14318 scan_out bits and 11787342 cell values checked, 0 errors (0 at scan_out, 0 unknown) PASS
+    flat-timing: 16 checks, 0 findings: PASS
+    clock-check: 58 measurements, 0 failed: PASS
+    layout-check: ldc_lane: 39 passed, 0 failed; ldc_top: 54 passed, 0 failed: PASS
+    tm2-spacing: 0 pairs under 5 um, closest pair 5.000 um at (1430.88, 16.52) in ldc_top; 0 shapes within 2.5 um of the die edge, nearest 2.640 um: PASS
+    tap-check: 12 taps from the grid step, 12 in [power] sources, 0 unmatched: PASS
+    antenna-strict: 0 violations, 0 at most 220, 0 failing, worst ratio 0.00: PASS
+    power_idle: design (4 lanes and top) standard cells idle 1.753 mW, full load 41.440 mW, 4.2% (at most 15%) PASS
+    gated_flops: design (4 lanes and top) 12433 of 12588 flops behind a clock gate, 98.77% (at least 95%) PASS
+    hold_buffers: top hold-buffer area 4129.6 um2 of 405102.9 um2 cell area, 1.02% (under 10%) PASS
+    shift_ir: VDD at shift power: lane (shift_lane0) 0.030%, top 1.373%; at 1.25 times 0.037% + 1.717% = 1.754% (at most 2%) PASS
+    shift_ir: VSS at shift power: lane (shift_lane0) 0.023%, top 1.223%; at 1.25 times 0.028% + 1.528% = 1.557% (at most 2%) PASS
+    func_ir: VDD: lane 0.192 mV at 7.990 mW gives 0.024%, top 6.870 mV at 41.500 mW gives 0.911%, sum 0.934% at 1.25 times full load (at most 2%) PASS
+    func_ir: VSS: lane 0.214 mV at 7.990 mW gives 0.026%, top 5.840 mV at 41.500 mW gives 0.774%, sum 0.801% at 1.25 times full load (at most 2%) PASS
+    BIST BENCH PASS: all 20 macros pass, bist_fail low
+    BIST BENCH PASS: exactly macro 7 (u_lane2 odd store) failed, and bist_fail is high
+    BIST BENCH PASS: exactly macro 17 (bank 5) failed, and bist_fail is high
+    HANDOFF CHECK: abstracts, scan descriptions, mode constraints and timing views read back PASS
+
+Figures against the last recorded runs
+--------------------------------------
+
+Before is the pair of whole runs recorded at commits 361dc04 (lane) and abc55bd
+(top). After is this run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - before
+     - after
+   * - lane setup and hold slack
+     - +0.191 and +0.090 ns
+     - +0.119 and +0.086 ns
+   * - top setup (func) and hold slack
+     - +0.126 and +0.067 ns
+     - +0.818 and +0.068 ns
+   * - top die
+     - 2860.8 x 2222.64 um (6,358,529 um2)
+     - 2861.76 x 2230.20 um (6,382,297 um2)
+   * - placed cells, lane and top
+     - 15,215 and 26,160
+     - 15,027 and 23,880
+   * - workload power, lane and top (typical)
+     - 7.75 and 39.90 mW
+     - 7.99 and 41.48 mW
+   * - static drop at workload power, lane and top
+     - 0.019% and 0.52%
+     - 0.018% and 0.573%
+   * - idle power of the design
+     - 3.1% of a transient full load
+     - 4.2% of a steady full load
+   * - static IR at 1.25 times shift power, VDD and VSS
+     - 1.74% and 1.60%
+     - 1.754% and 1.557%
+   * - static IR at 1.25 times full load, VDD and VSS
+     - 0.97% and 0.96% (transient window)
+     - 0.934% and 0.801% (steady window)
+   * - top hold-buffer share
+     - 1.10%
+     - 1.02%
+   * - least stagger, most group skew
+     - 2.69 and 0.41 ns
+     - 2.985 and 0.283 ns
+   * - worst clock-path slew, core clocks, slow
+     - not measured (1.07 ns on a scan clock)
+     - 0.186 ns (limit 0.23)
+   * - flat register paths, setup and hold
+     - +0.201 and +0.090 ns
+     - +0.444 and +0.092 ns
+   * - TopMetal1 lone straps
+     - 4 in the top, a 2 um stub in the lane
+     - none
+   * - release mutants, design's bench alone (lane control, top overall)
+     - 11 of 20, 25 of 30
+     - 13 of 20, 26 of 30
+
+Not checked or weak
+-------------------
+
+* The lane's release run fails on its control mutants; no release is made.
+* The testbench's listed miss (Testbench checks from the interface figures) is
+  not among the sign-off runs and the RTL is unchanged.
+* ``func-ir`` scales each level's sign-off drop to the steady full-load power
+  rather than solving the grid at it, and macro power comes from the kit's
+  typical SRAM tables; dynamic drop is not analysed.
+* The scan shift simulation is zero-delay and capture is not simulated.
+* Flat timing lists port paths for information only; at the top's ports it
+  reads hold down to -0.221 ns (func, slow) against budgets that count from the
+  mean register arrival, which the chip must match (integration notes, Clocks).
