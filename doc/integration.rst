@@ -893,20 +893,17 @@ These were not checked by any run, or only in part:
 Open items
 ----------
 
-* The design is not signed off. ``make signoff`` exits non-zero on an own
-  check, and no whole sign-off run has been recorded on the layouts of the
-  clock, grid, cell and scan enable changes, whose records ran only parts of
-  it. The recorded sign-off figures no longer hold for these layouts, so a
-  whole run's record check fails until they are taken again.
-* ``make layout-check`` on the layouts of commit abc55bd found four lone
-  TopMetal1 VDD straps in the top's logic columns and a 2 um TopMetal1 VDD
-  stub, 148 um long, in the lane, which is also a pin shape of the lane's
-  abstract. Both stand in the pending list of sign-off. The layouts rebuilt
-  for the power grid record (commit a885310) pass the check at both levels,
-  and it has not been run on the current layouts.
-* At a release run the main testbench alone catches 55.0% of the lane's
-  control mutants (bar 70%) and 83.3% of the top's overall draw (bar 85%)
-  (pending list of sign-off).
+* The design is not signed off. ``make signoff`` from a clean checkout of
+  commit 039320b passed both levels' whole sign-off runs and every own check
+  (run record, Release run), but the lane's ``--release`` run fails on its
+  control mutants: the design's own testbench catches 13 of 20 (bar 14). The
+  seven survivors change a clock-gate enable that no pin shows or need a reset
+  without clock edges (run record, Mutant runs and survivors).
+* The testbench lists one miss: with a configuration phase resumed 2 ring
+  edges after the capture of its last write, lane 3 codes a block of a channel
+  that the frame's copy of the enables has disabled. The interface
+  specification allows the write at any time; the RTL is unchanged (run
+  record, Testbench checks from the interface figures).
 * The SRAM clocks lead their registers by less than the planned 0.95 ns, and
   hold buffers make up the difference.
 * The rest bench's directed release and header cases rely on timing
