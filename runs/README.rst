@@ -85,6 +85,24 @@ record says otherwise; hold is before hold repair.
      - 0
      - 0
      - 416,722
+   * - `release`_ lane (039320b)
+     - ldc_lane
+     - GDS, sign-off PASS
+     - +0.119
+     - 0
+     - +0.086 (fast, after repair)
+     - 0
+     - 0
+     - 274,337
+   * - `release`_ top (039320b)
+     - ldc_top
+     - GDS, sign-off PASS
+     - +0.818 (func), +6.820 (shift)
+     - 0
+     - +0.068 (fast, after repair)
+     - 0
+     - 0
+     - 405,103
 
 Records:
 
