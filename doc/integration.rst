@@ -899,10 +899,10 @@ Open items
   control mutants: the design's own testbench catches 13 of 20 (bar 14). The
   seven survivors change a clock-gate enable that no pin shows or need a reset
   without clock edges (run record, Mutant runs and survivors).
-* The testbench lists one miss: with a configuration phase resumed 2 ring
-  edges after the capture of its last write, lane 3 codes a block of a channel
-  that the frame's copy of the enables has disabled. The interface
-  specification allows the write at any time; the RTL is unchanged (run
+* A frame whose first sample comes before ring edge *t* + 3 after a
+  configuration write captured at edge *t* can be coded with the old or the
+  new value, and the testbench does not check such frames. Software that
+  must have the new value applied starts the input after that edge (run
   record, Testbench checks from the interface figures).
 * The SRAM clocks lead their registers by less than the planned 0.95 ns, and
   hold buffers make up the difference.

@@ -500,7 +500,9 @@ A write captured at ring edge *t* reaches the core's copy at the third
 ``core_clk`` edge after ring edge *t + 1*, which is within 7.8 core cycles
 of edge *t*, and a ``cfg_`` write of it reaches the lanes' copies three core
 edges later. Every frame whose first sample is transferred on ``s_axis``
-after ring edge *t + 3* is coded with it. A write of 1 to ``CTRL`` lowers
+after ring edge *t + 3* is coded with it. A frame that starts earlier is coded
+with the old or the new value, as its first write comes before or after the
+change reaches the lane. A write of 1 to ``CTRL`` lowers
 ``bist_done`` two edges after it reaches the core, at the fifth ``core_clk``
 edge after ring edge *t + 1*.
 

@@ -144,33 +144,59 @@ in ``send_item``). The lane's mutant check on commit 30b01f9 caught 28 of
 30 and 17 of 20, also as recorded at 361dc04, with the design's bench alone
 at 86.7% and 55.0%.
 
-Listed miss
------------
+Configuration writes that meet a frame start
+--------------------------------------------
 
-One stimulus outside the sign-off list fails. With the input of ``resync``
-resumed 2 ring edges after the capture of the last ``config_b`` write,
-instead of 3, lane 3 codes a block of channel 111, which the paused frame's
-copy of the enables has disabled:
+One stimulus outside the sign-off list fails. With every configured phase of
+``resync`` started 2 ring edges after the capture of its last write, instead
+of 3, lane 3 codes blocks of channel 111 that the model does not expect:
 
 .. code-block:: text
 
-   ERROR at 46609.8 ns: channel 111 packet 0 of phase b: word 1 is 0039f5d0, expected 0039f1a6
-   ERROR at 56294.0 ns: extra packet on channel 111 (header 006fc002) after 2 expected packets
+   ERROR at 46563.3 ns: channel 111 packet 0 of phase b: word 1 is 0039f5d0, expected 0039f1a6
+   ERROR at 52170.5 ns: channel 111 packet 1 of phase b: word 1 is 0039fe59, expected 0039fe2e
+   ERROR at 56236.1 ns: extra packet on channel 111 (header 006fc002) after 2 expected packets
 
-The ``cfg_`` write of lane register 7 then reaches lane 3 one core cycle
-after the lane has written the first sample of the resumed frame (p = 271),
-and the failure is the same when that write carries the register's
-unchanged value. The lanes' copies taken at the next frame's first write
-are right in both cases, and lane 3's block store makes the same read and
-skip decisions for every channel in the failing run and in the passing one
-with 3 ring edges (seen with a probe on lane 3's block store from 30 to
-60 us). The difference therefore arises after the read, in the coder, the
-context or the packer, or in the samples stored; we did not trace it
-further. The
-interface specification lets a configuration write reach a lane at any time
-and keeps each frame's own copy, so this is a miss of the design, and the
-integrator decides on an RTL change. The testbench's README gives the way to
-repeat it.
+An earlier record of this run put the cause in phase b, at the write of lane
+register 7, and called it a miss of the design. We traced it again, in
+Verilator with the bench copy at commit faa3c53 (RTL and case files as now)
+and at the present commit, dumping lane 3 from 0 to 60 us in a failing run
+(``CONFIG_SETTLE`` 2, and 0 at the present commit) and a passing one (3).
+The cause is in phase a:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - lane 3, phase a
+     - ``CONFIG_SETTLE`` 2
+     - ``CONFIG_SETTLE`` 3
+   * - first write of the frame (position 0), copy of the enables taken
+     - 4,883.0 ns
+     - 4,925.3 ns
+   * - ``cfg_`` write of ``CHAN_EN[6]`` (channel 111 off) reaches the enables
+     - 4,899.9 ns
+     - 4,899.9 ns
+   * - channel 111 in the frame's copy
+     - enabled
+     - disabled
+
+In the failing run the frame starts two core edges before the write reaches
+the lane, so it keeps the old enables and codes channel 111. The bits stay in
+the channel's packer context and come out in its first packet of phase b,
+after ``config_b`` has enabled the channel again. From 30 us on, the block
+store's writes, block starts and skips are the same in both runs; the first
+difference is that channel 111's context is valid (read from the macro) in
+the failing run and not yet valid in the passing one.
+
+The interface specification codes a frame with a write only when its first
+sample is transferred after ring edge *t* + 3 (Ring protocol). The case
+file's model applies a phase's writes before its first sample, so it is right
+only from that edge on. The stimulus with 2 ring edges is therefore outside
+what the model can predict, and the design behaves as specified: this is not
+a miss of the design, and it is no longer listed in ``signoff/pending``. The
+specification now also says that an earlier frame is coded with the old or
+the new value. The bench does not check such frames.
 
 Not checked
 -----------

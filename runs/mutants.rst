@@ -451,5 +451,17 @@ gate monitor bound into ``sg13g2_slgcp_1`` (the second attempt) reached the four
 and with the sweep would make 17 of 20 (not run), but sign-off's design check refuses a bind into a kit
 cell from the design's testbench. The credit sweep (the third) reaches the two credit
 mutants only. The rest bench still catches the gate enables, but it does not count at a
-release. Sign-off's proofs decided none of the seven. A lane release therefore still needs a decision on how gating at rest is verified
+release. A lane release therefore still needs a decision on how gating at rest is verified
 at a release, or a proof of the three survivors that change nothing.
+
+Sign-off's equivalence proofs of the seven, read from the proof logs of the clean-checkout
+release run (``mutants/proofs/proofN.log``), start from all zeros rather than from the reset
+state (``signoff help function``). They decided none of the seven equivalent::
+
+    90, 93, 112: Output 0 of miter "proof_proof_miter" was asserted in frame 1.
+    106:         Output 0 of miter "proof_proof_miter" was asserted in frame 4.
+    96, 103, 109: No output failed in 7 frames. Reached limit on the number of timeframes (8).
+
+We did not read the counterexamples. Every lane register that has a reset value other than
+zero (for example the channel enables, reset to ones) starts the proof from a state that no
+reset gives, so a first-frame difference does not by itself show a reachable one.

@@ -136,8 +136,8 @@ Not checked or weak
 -------------------
 
 * The lane's release run fails on its control mutants; no release is made.
-* The testbench's listed miss (Testbench checks from the interface figures) is
-  not among the sign-off runs and the RTL is unchanged.
+* Frames that start before ring edge *t* + 3 after a configuration write are
+  not checked (Testbench checks from the interface figures).
 * ``func-ir`` scales each level's sign-off drop to the steady full-load power
   rather than solving the grid at it, and macro power comes from the kit's
   typical SRAM tables; dynamic drop is not analysed.
