@@ -360,6 +360,7 @@ xcheck:
 # reader's wait at a disabled channel 31 dropped, the frame's copy of the enables taken at
 # every edge) and fails unless every copy fails.
 REST_DIR = $(BUILD)/rest_bench
+REST_SEEDS = 1 2 3 4
 REST_FAULTS = credits busy last_wait frame_copy
 REST_FILE_credits = rtl/lane/slot_credits.sv
 REST_EDIT_credits = s/!(rel_valid && rel_chan == 5.(c))/1/
@@ -373,9 +374,10 @@ REST_EDIT_frame_copy = s/end else if (write_valid && position == 9.d0 && write_f
 rest-bench:
 	mkdir -p $(REST_DIR)
 	printf '%s\n' -f tb/kit_models.f $(RTL_ldc_top) tb/rest_probes.sv tb/rest_tb.sv > $(REST_DIR)/files.f
-	$(call simulate,$(REST_DIR)/files.f,rest_tb,+seed=1 +period_ns=8.47) > $(REST_DIR)/rest.log 2>&1 \
-	    || { tail -20 $(REST_DIR)/rest.log; exit 1; }
-	tail -1 $(REST_DIR)/rest.log
+	$(foreach seed,$(REST_SEEDS), \
+	    $(call simulate,$(REST_DIR)/files.f,rest_tb,+seed=$(seed) +period_ns=8.47) > $(REST_DIR)/rest_$(seed).log 2>&1 \
+	        || { tail -20 $(REST_DIR)/rest_$(seed).log; exit 1; }; \
+	    echo "seed $(seed): $$(tail -1 $(REST_DIR)/rest_$(seed).log)";)
 
 rest-bench-planted:
 	rm -rf $(REST_DIR)/planted

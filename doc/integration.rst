@@ -907,4 +907,5 @@ Open items
 * The SRAM clocks lead their registers by less than the planned 0.95 ns, and
   hold buffers make up the difference.
 * The rest bench's directed release and header cases rely on timing
-  constants measured on this RTL, and it runs one seed only.
+  constants measured on this RTL. ``make rest-bench`` runs four seeds, and
+  sign-off's mutant runs use one.

@@ -182,7 +182,8 @@ Open, as found by the runs, the project's checks or reading the design:
 * The scan shift simulation is zero-delay; shift timing rests on sign-off's
   shift-mode timing. Capture is not simulated.
 * The rest bench's directed release-and-header cases depend on timing
-  constants measured on this RTL, and it runs one seed only.
+  constants measured on this RTL. ``make rest-bench`` runs seeds 1 to 4, all
+  passing at ead173f; sign-off's mutant runs use seed 1 only.
 * Dynamic IR drop is not analysed in any mode, and ``func-ir`` scales each
   level's sign-off drop to the steady full-load power instead of solving the
   grid at it (``power``).
