@@ -178,9 +178,7 @@ proc connect_scan_out {name net} {
 }
 
 # Stitches the placed scan flops into equal chains by location: the flops are taken
-# row by row in a serpentine and cut into consecutive runs. Chain k runs between the
-# scan ports numbered first_port + k. A flop whose name matches one of avoid_end never
-# ends a chain, since a chain may not end on a synchronizer's first stage.
+# row by row in a serpentine and cut into consecutive runs.
 proc scan_stitch {chains first_port in_format out_format report {avoid_end {}}} {
     set rows {}
     foreach inst [scan_flops] {
@@ -205,6 +203,46 @@ proc scan_stitch {chains first_port in_format out_format report {avoid_end {}}} 
     }
     lappend order {*}[expr {$flip ? [lreverse $band] : $band}]
 
+    set total [connect_chains $order $chains $first_port $in_format $out_format $report $avoid_end]
+    puts "scan: $total flops in $chains chains"
+}
+
+# SCAN STITCH IN STRIPS
+# Like scan_stitch, but the flops are taken in upright strips of the given width, in
+# a serpentine within each strip. On a wide die with scattered logic, rows taken whole
+# join flops that lie millimetres apart.
+proc scan_stitch_strips {chains first_port in_format out_format report avoid_end width} {
+    set keyed {}
+    foreach inst [scan_flops] {
+        lassign [$inst getLocation] x y
+        lappend keyed [list [expr {int($x / ($width * 1e3))}] $y $inst]
+    }
+    set order {}
+    set strip {}
+    set current ""
+    set flip 0
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lassign $item column y inst
+        if {$current ne "" && $column != $current} {
+            lappend order {*}[expr {$flip ? [lreverse $strip] : $strip}]
+            set strip {}
+            set flip [expr {!$flip}]
+        }
+        set current $column
+        lappend strip $inst
+    }
+    lappend order {*}[expr {$flip ? [lreverse $strip] : $strip}]
+
+    set total [connect_chains $order $chains $first_port $in_format $out_format $report $avoid_end]
+    puts "scan: $total flops in $chains chains, strips of $width um"
+}
+
+# CHAIN CUTTING
+# Cuts the ordered flops into equal consecutive chains, connects them and writes the
+# chain report. Chain k runs between the scan ports numbered first_port + k. A flop
+# whose name matches one of avoid_end never ends a chain, since a chain may not end on
+# a synchronizer's first stage. Returns the number of flops.
+proc connect_chains {order chains first_port in_format out_format report avoid_end} {
     set total [llength $order]
     set handle [open $report w]
     set first 0
@@ -236,7 +274,7 @@ proc scan_stitch {chains first_port in_format out_format report {avoid_end {}}} 
         set first [expr {$last + 1}]
     }
     close $handle
-    puts "scan: $total flops in $chains chains"
+    return $total
 }
 
 proc matches_any {name patterns} {
