@@ -53,6 +53,30 @@ proc repair_after_tree {} {
     estimate_parasitics -placement
 }
 
+# SCAN ENABLE
+# Counts the pins that a net reaches through buffers and inverters, and those cells.
+proc scan_enable_tree {net} {
+    set loads 0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            incr loads
+            continue
+        }
+        incr buffers
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal]} {
+                lassign [scan_enable_tree [$pin getNet]] more deeper
+                incr loads $more
+                incr buffers $deeper
+            }
+        }
+    }
+    return [list $loads $buffers]
+}
+
 # TRUNKS
 # A trunk is a chain of strong buffers from a far pin to a hub, one at the farthest row
 # site within the spacing. Where no row lies within reach (a channel without rows, a

@@ -100,27 +100,6 @@ report_clock_latency -digits 3 >> $report
 repair_after_tree
 
 # SCAN ENABLE
-proc scan_enable_tree {net} {
-    set loads 0
-    set buffers 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-            incr loads
-            continue
-        }
-        incr buffers
-        foreach pin [$inst getITerms] {
-            if {[$pin isOutputSignal]} {
-                lassign [scan_enable_tree [$pin getNet]] more deeper
-                incr loads $more
-                incr buffers $deeper
-            }
-        }
-    }
-    return [list $loads $buffers]
-}
 lassign [scan_enable_tree [[$block findBTerm scan_en] getNet]] loads buffers
 puts "cts: scan_en reaches $loads pins through $buffers buffers and inverters"
 
