@@ -86,17 +86,20 @@ def instance_block(text, cell):
     return match
 
 
-SCD_PIN = re.compile(r"\.SCD\((\s*(?:\\\S+\s|[^\s()]+)\s*)\)")
+def pin_pattern(pin):
+    return re.compile(rf"\.{pin}\((\s*(?:\\\S+\s|[^\s()]+)\s*)\)")
 
 
-def scd_nets(text, cells):
+def pin_nets(text, cells, pin):
+    pattern = pin_pattern(pin)
     nets = []
     for cell in cells:
         block = instance_block(text, cell)
-        pin = SCD_PIN.search(block.group(0))
-        if not pin:
-            fail(f"instance {cell} has no SCD connection")
-        nets.append((block.start() + pin.start(1), block.start() + pin.end(1), pin.group(1)))
+        connection = pattern.search(block.group(0))
+        if not connection:
+            fail(f"instance {cell} has no {pin} connection")
+        nets.append((block.start() + connection.start(1), block.start() + connection.end(1),
+                     connection.group(1)))
     return nets
 
 
@@ -107,16 +110,17 @@ def reconnect(text, changes):
 
 
 # A cut drops the cell from the chain, so the chain is one shorter. An order change swaps
-# it with the next cell and keeps the length, so only the cell checks can see it.
+# it with the next cell and keeps the length, so only the cell checks can see it. A data
+# swap exchanges the D nets of the cell and the next one, which only a capture can see.
 def break_chain(text, cells, index, mode):
-    if mode == "cut":
+    if mode in ("cut", "data"):
         if index + 1 >= len(cells):
-            fail("cut needs a cell after the one named")
-        first, second = scd_nets(text, cells[index:index + 2])
+            fail(f"{mode} needs a cell after the one named")
+        first, second = pin_nets(text, cells[index:index + 2], "SCD" if mode == "cut" else "D")
         return reconnect(text, [(first[0], first[1], second[2]), (second[0], second[1], first[2])])
     if index + 2 >= len(cells):
         fail("order needs two cells after the one named")
-    first, second, third = scd_nets(text, cells[index:index + 3])
+    first, second, third = pin_nets(text, cells[index:index + 3], "SCD")
     return reconnect(text, [(second[0], second[1], first[2]), (first[0], first[1], third[2]),
                             (third[0], third[1], second[2])])
 
@@ -211,7 +215,7 @@ def main():
     parser.add_argument("--lane-netlist", type=Path, help="netlist of the lane block inside the top")
     parser.add_argument("--scan", required=True, type=Path, help="scan chain description")
     parser.add_argument("--out", required=True, type=Path)
-    parser.add_argument("--break", dest="break_at", metavar="CHAIN:INDEX:cut|order",
+    parser.add_argument("--break", dest="break_at", metavar="CHAIN:INDEX:cut|order|data",
                         help="rewire the chain in the netlist copy before the run")
     parser.add_argument("--hold", action="append", default=[], metavar="PIN:VALUE",
                         help="hold a pin at another value than the description gives")
@@ -249,9 +253,9 @@ def main():
 
     # BROKEN CHAIN
     if arguments.break_at:
-        match = re.fullmatch(r"(\d+):(\d+):(cut|order)", arguments.break_at)
+        match = re.fullmatch(r"(\d+):(\d+):(cut|order|data)", arguments.break_at)
         if not match:
-            fail(f"--break {arguments.break_at}: expected CHAIN:INDEX:cut|order")
+            fail(f"--break {arguments.break_at}: expected CHAIN:INDEX:cut|order|data")
         number, index, mode = int(match.group(1)), int(match.group(2)), match.group(3)
         chain = next((chain for chain in description["chains"] if chain["number"] == number), None)
         if chain is None or index >= chain["length"]:
