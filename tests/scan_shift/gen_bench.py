@@ -103,6 +103,17 @@ def pin_nets(text, cells, pin):
     return nets
 
 
+# The net on the D pin of every cell instance, keyed by the instance name without escapes.
+def data_nets(text):
+    pattern = pin_pattern("D")
+    nets = {}
+    for match in re.finditer(r"^\s*sg13g2_\w+\s+(\\\S+\s|\S+)\s*\((.*?)\);", text, re.S | re.M):
+        connection = pattern.search(match.group(2))
+        if connection:
+            nets[match.group(1).strip().replace("\\", "")] = connection.group(1).strip()
+    return nets
+
+
 def reconnect(text, changes):
     for start, end, net in sorted(changes, reverse=True):
         text = text[:start] + net + text[end:]
@@ -130,7 +141,10 @@ def sv_list(values):
     return "'{" + ", ".join(str(value) for value in values) + "}"
 
 
-def write_include(path, module, description, ports, with_lanes):
+# A capture run also taps each cell's CLK pin and the net on its D pin, and drives scan_en
+# from the bench. The D taps name the nets of the unbroken netlists, so a rewired D pin
+# shows up as a wrong capture.
+def write_include(path, module, description, ports, with_lanes, nets=None):
     chains = description["chains"]
     groups = description["groups"]
     group_index = {group["name"]: number for number, group in enumerate(groups)}
@@ -156,6 +170,8 @@ def write_include(path, module, description, ports, with_lanes):
     lines.append(f"localparam int MAX_LENGTH = {max(chain['length'] for chain in chains)};")
     lines.append(f"localparam real PERIOD = {description['period']};")
     lines.append(f"localparam real RISE [GROUPS] = {sv_list(group['rise'] for group in groups)};")
+    names = sv_list(f'"{group["name"]}"' for group in groups)
+    lines.append(f"localparam string GROUP_NAME [GROUPS] = {names};")
     lines.append(f"localparam int CHAIN_NUMBER [CHAINS] = {sv_list(chain['number'] for chain in chains)};")
     lines.append(f"localparam int CHAIN_IN [CHAINS] = {sv_list(chain['in'] for chain in chains)};")
     lines.append(f"localparam int CHAIN_OUT [CHAINS] = {sv_list(chain['out'] for chain in chains)};")
@@ -173,6 +189,11 @@ def write_include(path, module, description, ports, with_lanes):
     lines.append(f"logic [{ports['scan_in'][1] - 1}:0] scan_in = '0;")
     lines.append(f"wire [{ports['scan_out'][1] - 1}:0] scan_out;")
     lines.append("wire tap [CELLS];")
+    if nets:
+        lines.append(f"localparam bit SHIFT_ENABLE = 1'b{holds['scan_en']};")
+        lines.append("logic scan_enable = SHIFT_ENABLE;")
+        lines.append("wire clock_tap [CELLS];")
+        lines.append("wire data_tap [CELLS];")
     lines.append("")
 
     connections = []
@@ -185,6 +206,8 @@ def write_include(path, module, description, ports, with_lanes):
             value = "scan_in"
         elif name in clocks:
             value = f"group_clock[{clocks[name]}]"
+        elif name == "scan_en" and nets:
+            value = "scan_enable"
         elif name in holds:
             value = f"1'b{holds[name]}"
         else:
@@ -195,15 +218,22 @@ def write_include(path, module, description, ports, with_lanes):
     lines.append(");")
     lines.append("")
 
+    top_nets, lane_nets = nets or ({}, {})
     index = 0
     for chain in chains:
         for cell in chain["cells"]:
+            scope, inner, cell_nets = "dut", cell, top_nets
             if with_lanes and "/" in cell:
                 instance, inner = cell.split("/", 1)
-                reference = f"dut.{instance}.{verilog_name(inner)}.Q"
-            else:
-                reference = f"dut.{verilog_name(cell)}.Q"
-            lines.append(f"assign tap[{index}] = {reference};")
+                scope, cell_nets = f"dut.{instance}", lane_nets
+            lines.append(f"assign tap[{index}] = {scope}.{verilog_name(inner)}.Q;")
+            if nets:
+                net = cell_nets.get(inner.replace("\\", ""))
+                if net is None:
+                    fail(f"chain cell {cell} has no D connection in the netlist")
+                data = net if re.fullmatch(r"\d*'[bh][0-9a-fA-F]+", net) else f"{scope}.{net} "
+                lines.append(f"assign clock_tap[{index}] = {scope}.{verilog_name(inner)}.CLK;")
+                lines.append(f"assign data_tap[{index}] = {data};")
             index += 1
     path.write_text("\n".join(lines) + "\n")
 
@@ -219,6 +249,7 @@ def main():
                         help="rewire the chain in the netlist copy before the run")
     parser.add_argument("--hold", action="append", default=[], metavar="PIN:VALUE",
                         help="hold a pin at another value than the description gives")
+    parser.add_argument("--capture", action="store_true", help="write the capture bench")
     arguments = parser.parse_args()
 
     # INPUT COPIES
@@ -242,6 +273,12 @@ def main():
     for name in ("scan_en", "test_mode"):
         if name in ports and description["holds"].get(name) != 1:
             fail(f"the description does not hold {name} at 1 in shift")
+    if arguments.capture and "scan_en" not in ports:
+        fail(f"{arguments.module} has no port scan_en to lower for capture")
+    nets = None
+    if arguments.capture:
+        lane_nets = data_nets(lane_netlist.read_text()) if lane_netlist else {}
+        nets = (data_nets(netlist.read_text()), lane_nets)
 
     # CHANGED HOLDS
     for hold in arguments.hold:
@@ -270,12 +307,13 @@ def main():
         print(f"gen_bench: chain {number} broken at cell {index} ({mode}) in {target}")
 
     write_include(arguments.out / "scan_design.svh", arguments.module, description, ports,
-                  lane_netlist is not None)
+                  lane_netlist is not None, nets)
     here = Path(__file__).resolve().parent
     files = ["-f tb/kit_models.f", f"+incdir+{arguments.out}", str(netlist)]
     if lane_netlist:
         files.append(str(lane_netlist))
-    files.append(str(here.relative_to(Path.cwd()) / "scan_shift_tb.sv"))
+    bench = "scan_capture_tb.sv" if arguments.capture else "scan_shift_tb.sv"
+    files.append(str(here.relative_to(Path.cwd()) / bench))
     (arguments.out / "files.f").write_text("\n".join(files) + "\n")
     lengths = [chain["length"] for chain in description["chains"]]
     print(f"gen_bench: {len(lengths)} chains of {min(lengths)} to {max(lengths)} cells, "
