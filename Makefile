@@ -436,43 +436,56 @@ clean-flow:
 
 # SCAN SHIFT
 # The shift bench flushes a random stream through every chain of a level's routed netlist
-# and checks each cell and scan output against the level's chain description. The views
-# come from SCAN_VIEW_DIR (ldc_lane/ and ldc_top/ below it). SCAN_BREAK=CHAIN:INDEX:cut
-# or CHAIN:INDEX:order rewires that chain in a copy of the netlist before the run, and
+# and checks each cell and scan output against the level's chain description. The capture
+# bench loads random patterns, pulses one group's scan clock per pattern with scan_en low
+# and checks every cell and the unloaded scan outputs. The views come from SCAN_VIEW_DIR
+# (ldc_lane/ and ldc_top/ below it). SCAN_BREAK=CHAIN:INDEX:cut, CHAIN:INDEX:order or
+# CHAIN:INDEX:data rewires that chain in a copy of the netlist before the run, and
 # SCAN_HOLD=PIN:VALUE holds a pin against the description.
 SCAN_VIEW_DIR ?= $(BUILD)
 SCAN_BREAK ?=
 SCAN_HOLD ?=
 SCAN_SHIFT_ARGS ?=
+SCAN_CAPTURE_ARGS ?=
 SCAN_SHIFT_DIR = $(BUILD)/scan_shift
+SCAN_CAPTURE_DIR = $(BUILD)/scan_capture
+SCAN_LANE_ARGS = --netlist $(SCAN_VIEW_DIR)/ldc_lane/ldc_lane.v --scan $(SCAN_VIEW_DIR)/ldc_lane/ldc_lane_scan.txt
+SCAN_TOP_ARGS = --netlist $(SCAN_VIEW_DIR)/ldc_top/ldc_top.v --lane-netlist $(SCAN_VIEW_DIR)/ldc_lane/ldc_lane.v \
+    --scan $(SCAN_VIEW_DIR)/ldc_top/ldc_top_scan.txt
 
-# $(call scan_shift_level,MODULE,GENERATOR_ARGS)
+# $(call scan_shift_level,MODULE,GENERATOR_ARGS,SHIFT|CAPTURE)
 define scan_shift_level
-	@out=$(SCAN_SHIFT_DIR)/$(1)$(if $(SCAN_BREAK)$(SCAN_HOLD),_broken); \
+	@out=$(SCAN_$(3)_DIR)/$(1)$(if $(SCAN_BREAK)$(SCAN_HOLD),_broken); \
 	$(PYTHON) tests/scan_shift/gen_bench.py --module $(1) $(2) --out $$out $(if $(SCAN_BREAK),--break $(SCAN_BREAK)) \
-	    $(addprefix --hold ,$(SCAN_HOLD)) \
-	    || { echo "SCAN SHIFT $(1): no bench FAIL"; exit 1; }; \
+	    $(addprefix --hold ,$(SCAN_HOLD)) $(if $(filter CAPTURE,$(3)),--capture) \
+	    || { echo "SCAN $(3) $(1): no bench FAIL"; exit 1; }; \
 	start=$$(date +%s%N); \
-	$(call scan_shift,$$out/files.f,$(SCAN_SHIFT_ARGS)) > $$out/sim.log 2>&1; status=$$?; \
+	$(call scan_shift,$$out/files.f,$(SCAN_$(3)_ARGS)) > $$out/sim.log 2>&1; status=$$?; \
 	milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-	summary=$$(grep '^SCAN SHIFT' $$out/sim.log | tail -1); \
+	summary=$$(grep '^SCAN $(3)' $$out/sim.log | tail -1); \
 	echo "$(1): simulation took $$milliseconds ms and exited $$status, log in $$out/sim.log"; \
 	if [ $$status -eq 0 ] && [[ $$summary == *PASS ]]; then echo "$$summary"; exit 0; fi; \
-	grep -v '^SCAN SHIFT' $$out/sim.log | tail -12; \
-	if [[ $$summary == *FAIL ]]; then echo "$$summary"; else echo "SCAN SHIFT $(1): simulator exit $$status FAIL"; fi; \
+	grep -v '^SCAN $(3)' $$out/sim.log | tail -12; \
+	if [[ $$summary == *FAIL ]]; then echo "$$summary"; else echo "SCAN $(3) $(1): simulator exit $$status FAIL"; fi; \
 	exit 1
 endef
 
-.PHONY: scan-shift scan-shift-lane scan-shift-top
+.PHONY: scan-shift scan-shift-lane scan-shift-top scan-capture scan-capture-lane scan-capture-top
 scan-shift: scan-shift-lane scan-shift-top
 
 scan-shift-lane:
-	$(call scan_shift_level,ldc_lane,--netlist $(SCAN_VIEW_DIR)/ldc_lane/ldc_lane.v \
-	    --scan $(SCAN_VIEW_DIR)/ldc_lane/ldc_lane_scan.txt)
+	$(call scan_shift_level,ldc_lane,$(SCAN_LANE_ARGS),SHIFT)
 
 scan-shift-top:
-	$(call scan_shift_level,ldc_top,--netlist $(SCAN_VIEW_DIR)/ldc_top/ldc_top.v \
-	    --lane-netlist $(SCAN_VIEW_DIR)/ldc_lane/ldc_lane.v --scan $(SCAN_VIEW_DIR)/ldc_top/ldc_top_scan.txt)
+	$(call scan_shift_level,ldc_top,$(SCAN_TOP_ARGS),SHIFT)
+
+scan-capture: scan-capture-lane scan-capture-top
+
+scan-capture-lane:
+	$(call scan_shift_level,ldc_lane,$(SCAN_LANE_ARGS),CAPTURE)
+
+scan-capture-top:
+	$(call scan_shift_level,ldc_top,$(SCAN_TOP_ARGS),CAPTURE)
 
 # SCAN VIEWS
 # Reruns the two chain description writers on copies of the final layouts, with BUILD
