@@ -52,8 +52,11 @@ module scan_shift_tb;
   int rises [CELLS];
   bit clock_fault [CELLS];
 
+  // Each watcher waits for the capture window, so that the shift edges do not wake it.
   for (genvar number = 0; number < CELLS; number++) begin : g_cell
-    always @(clock_tap[number]) begin
+    always begin
+      wait (watching);
+      @(clock_tap[number]);
       if (watching) begin
         if (clock_tap[number] === 1'b1) begin
           rises[number]++;
