@@ -409,7 +409,7 @@ signoff: lane top model-check xcheck
 	$(MAKE) --no-print-directory own-checks
 
 # The project's own checks of the final layouts, each run even when another fails.
-OWN_CHECKS := scan-shift flat-timing clock-check layout-check tm2-spacing tap-check antenna-strict power-checks bist-netlist handoff-check
+OWN_CHECKS := scan-shift scan-capture flat-timing clock-check layout-check tm2-spacing tap-check antenna-strict power-checks bist-netlist handoff-check
 own-checks:
 	@failed=; for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
