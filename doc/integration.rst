@@ -860,10 +860,12 @@ Not analysed
 These were not checked by any run, or only in part:
 
 * Dynamic IR drop, in any mode.
-* Capture is not simulated. The scan shift simulation is zero-delay, so
-  shift timing rests on sign-off's shift mode.
-* ``make func-ir`` and ``make shift-ir`` have not been recorded on the
-  taller die (IR drop above).
+* The scan shift and capture simulations are zero-delay, so shift and
+  capture timing rest on sign-off's shift and capture modes. With random
+  patterns most lane cells sit behind closed clock gates in capture (316 of
+  4,558 lane cells captured in two patterns), so a fault on a cell that never
+  captures is not seen (tests/scan_shift/README.rst). Test patterns must set
+  the gate enables.
 * Macro power is estimated from the typical corner's Liberty alone, and the
   top's share of every drop sees each lane only through its abstract. The
   power simulation switches cells without delay, so glitches are not

@@ -179,8 +179,10 @@ Open, as found by the runs, the project's checks or reading the design:
 * The SRAM clocks lead the registers by about 0.87 ns in the lane and 0.34 to
   0.41 ns at the banks, not the planned 0.95 ns; hold buffers make up the
   difference (``clock_tree``).
-* The scan shift simulation is zero-delay; shift timing rests on sign-off's
-  shift-mode timing. Capture is not simulated.
+* The scan shift and capture simulations are zero-delay; their timing rests
+  on sign-off's shift and capture modes. Random capture patterns leave most
+  lane cells behind closed clock gates (316 of 4,558 captured in two
+  patterns), so a wrong data net on such a cell is not seen.
 * The rest bench's directed release-and-header cases depend on timing
   constants measured on this RTL. ``make rest-bench`` runs seeds 1 to 4, all
   passing at ead173f; sign-off's mutant runs use seed 1 only.
