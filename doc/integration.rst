@@ -315,11 +315,12 @@ latency inside the lane.
 
 The SDC figures come from the flow's extraction. Sign-off's own figure of the
 same arrival lay 25 to 67 ps later at the slow corner on the views of commit
-71355f9 (run record, Hand-off views of both levels). On the layouts rebuilt
-with the clock hub, before the taller die and the lane's new root-gate
-loads, sign-off gave the spread of the top's port registers about the mean
-as 0.180 ns at slow (run record, Top clock structure: hub, trunks and
-clock-path slew). The release record gives it for these layouts.
+71355f9 (run record, Hand-off views of both levels). On the layouts of
+commit 039320b, sign-off's whole runs gave the port registers' spread about
+the mean as 0.162 ns at the top and 0.075 ns in the lane, and a mean
+register arrival of 2.168 ns at the top and 1.693 ns in the lane
+(sign-off's figures ``port_skew_ns`` and ``clock_latency_ns`` in the
+clean-checkout run, run record Release run).
 
 Balancing the chip's clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -626,30 +627,27 @@ chip's network may therefore drop, from its supply to the taps, up to 2% less
 the block's measured figure on each rail. Shift power has bound on every
 layout measured so far.
 
-No record has yet measured the drop on the layouts of commit 039320b. The
-block's figures at 1.25 times full load and shift power, and with them the
-chip's share, come from the release record, and the chip's grid must not be
-sized before they are taken there. The last measured figures are those of the
-top with the same 10 um ring lines, but 2.5 um outside the core on the
-smaller die (2860.80 x 2222.64 um). The taller die put the ring 5 um outside
-the core again and moved the taps.
+The figures below come from the clean-checkout run of commit 039320b (run
+record, Release run). The chip's network may drop up to 0.246% of the supply
+on VDD and 0.443% on VSS from its source to the taps in shift, the binding
+case.
 
-.. list-table:: Static drop of the block per rail before the taller die (run record, Power grid repair straps, TopMetal2 edge clearance and supply taps, IR regression and the 10 um ring)
+.. list-table:: Static drop of the block per rail (``make func-ir`` and ``make shift-ir``, layouts of commit 039320b)
    :header-rows: 1
    :widths: 36 16 16 32
 
    * - at 1.25 times
      - block, VDD
      - block, VSS
-     - source
+     - lane and top
    * - full load, lane and top added
-     - 0.900% (est.)
-     - 0.778% (est.)
-     - ``make func-ir``, layouts of commit 8e903a8
+     - 0.934% (est.)
+     - 0.801% (est.)
+     - VDD 0.024% + 0.911%, VSS 0.026% + 0.774%
    * - shift, lane and top added
-     - 1.687% (est.)
-     - 1.508% (est.)
-     - ``make shift-ir``, layouts of commit 8e903a8
+     - 1.754% (est.)
+     - 1.557% (est.)
+     - VDD 0.037% + 1.717%, VSS 0.028% + 1.528%
 
 Macro power is estimated in both cases, and the full-load figures scale each
 level's sign-off drop to the full-load power above instead of solving the
