@@ -2,6 +2,7 @@
 set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
+check=antenna-strict
 gds=${BUILD:-build}/ldc_top/6_final.gds
 top=ldc_top
 out=${BUILD:-build}/layout_checks/antenna
@@ -9,38 +10,10 @@ stand=220
 time_limit=5400
 threads=4
 plant=0
+source "$here/common.sh"
+parse_options "gds top out stand time-limit threads" "$@"
 
-while [ $# -gt 0 ]; do
-    case $1 in
-        --gds) gds=$2; shift 2 ;;
-        --top) top=$2; shift 2 ;;
-        --out) out=$2; shift 2 ;;
-        --stand) stand=$2; shift 2 ;;
-        --time-limit) time_limit=$2; shift 2 ;;
-        --threads) threads=$2; shift 2 ;;
-        --plant) plant=1; shift ;;
-        *) echo "antenna-strict: unknown option $1"; echo "antenna-strict: FAIL"; exit 2 ;;
-    esac
-done
-
-fail() {
-    echo "antenna-strict: $1"
-    echo "antenna-strict: FAIL"
-    exit 1
-}
-
-mkdir -p "$out" || fail "cannot make $out"
-[ -f "$gds" ] || fail "no GDS at $gds"
-command -v klayout > /dev/null || fail "klayout is not on PATH"
-
-echo "antenna-strict: $gds ($top), written $(date -r "$gds" '+%Y-%m-%d %H:%M')"
-
-# BAD INPUT
-if [ $plant = 1 ]; then
-    python3 "$here/plant_faults.py" --input "$gds" --output "$out/planted.gds" --top "$top" --fault antenna \
-        || fail "could not plant the antenna nets"
-    gds=$out/planted.gds
-fi
+open_gds antenna "the antenna nets"
 
 # STRICT DECK
 # Nets with a diode get ratio 0 at every layer, and the per-net diode flag is cleared,
@@ -57,16 +30,12 @@ done
 
 # RUN
 report=$out/antenna.lyrdb
-rm -f "$report"
 start=$(date +%s)
 echo "antenna-strict: deck on $gds, $threads threads, at most $time_limit s"
-timeout --kill-after=60 "$time_limit" env QT_QPA_PLATFORM=offscreen klayout -b -r "$out/strict.drc" \
-    -rd input="$(readlink -f "$gds")" -rd topcell="$top" -rd report="$(readlink -f "$out")/antenna.lyrdb" \
-    -rd threads="$threads" -rd log="$(readlink -f "$out")/deck.log" > "$out/klayout.log" 2>&1
+run_deck "$out/strict.drc" antenna.lyrdb -rd log="$(readlink -f "$out")/deck.log"
 status=$?
 echo "antenna-strict: deck ran $(( $(date +%s) - start )) s, exit $status"
-[ $status = 124 ] || [ $status = 137 ] && fail "the deck did not finish within $time_limit s"
-[ $status = 0 ] || { tail -5 "$out/klayout.log"; fail "klayout exited with $status"; }
+deck_finished $status
 
 # An empty read, such as a wrong top cell, would give no violation at all.
 for layer in gatpoly_drw metal1_drw metal2_drw; do

@@ -2,26 +2,14 @@
 set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
-levels="ldc_lane ldc_top"
+check=layout-check
+level="ldc_lane ldc_top"
 out=${BUILD:-build}/layout_checks/layout
 time_limit=900
 plant=0
-
-while [ $# -gt 0 ]; do
-    case $1 in
-        --level) levels=$2; shift 2 ;;
-        --out) out=$2; shift 2 ;;
-        --time-limit) time_limit=$2; shift 2 ;;
-        --plant) plant=1; shift ;;
-        *) echo "layout-check: unknown option $1"; echo "layout-check: FAIL"; exit 2 ;;
-    esac
-done
-
-fail() {
-    echo "layout-check: $1"
-    echo "layout-check: FAIL"
-    exit 1
-}
+source "$here/common.sh"
+parse_options "level out time-limit" "$@"
+levels=$level
 
 mkdir -p "$out" || fail "cannot make $out"
 command -v openroad > /dev/null || fail "openroad is not on PATH"

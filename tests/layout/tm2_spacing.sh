@@ -2,6 +2,7 @@
 set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
+check=tm2-spacing
 gds=${BUILD:-build}/ldc_top/6_final.gds
 top=ldc_top
 out=${BUILD:-build}/layout_checks/tm2
@@ -9,47 +10,15 @@ space=5.0
 time_limit=1800
 threads=4
 plant=0
+source "$here/common.sh"
+parse_options "gds top out space time-limit threads" "$@"
 
-while [ $# -gt 0 ]; do
-    case $1 in
-        --gds) gds=$2; shift 2 ;;
-        --top) top=$2; shift 2 ;;
-        --out) out=$2; shift 2 ;;
-        --space) space=$2; shift 2 ;;
-        --time-limit) time_limit=$2; shift 2 ;;
-        --threads) threads=$2; shift 2 ;;
-        --plant) plant=1; shift ;;
-        *) echo "tm2-spacing: unknown option $1"; echo "tm2-spacing: FAIL"; exit 2 ;;
-    esac
-done
-
-fail() {
-    echo "tm2-spacing: $1"
-    echo "tm2-spacing: FAIL"
-    exit 1
-}
-
-mkdir -p "$out" || fail "cannot make $out"
-[ -f "$gds" ] || fail "no GDS at $gds"
-command -v klayout > /dev/null || fail "klayout is not on PATH"
-echo "tm2-spacing: $gds ($top), written $(date -r "$gds" '+%Y-%m-%d %H:%M')"
-
-# BAD INPUT
-if [ $plant = 1 ]; then
-    python3 "$here/plant_faults.py" --input "$gds" --output "$out/planted.gds" --top "$top" --fault tm2-spacing \
-        || fail "could not plant the TopMetal2 lines"
-    gds=$out/planted.gds
-fi
+open_gds tm2-spacing "the TopMetal2 lines"
 
 # RUN
 report=$out/tm2_spacing.lyrdb
-rm -f "$report"
-timeout --kill-after=60 "$time_limit" env QT_QPA_PLATFORM=offscreen klayout -b -r "$here/tm2_spacing.drc" \
-    -rd input="$(readlink -f "$gds")" -rd topcell="$top" -rd report="$(readlink -f "$out")/tm2_spacing.lyrdb" \
-    -rd threads="$threads" -rd space="$space" > "$out/klayout.log" 2>&1
-status=$?
-[ $status = 124 ] || [ $status = 137 ] && fail "the deck did not finish within $time_limit s"
-[ $status = 0 ] || { tail -5 "$out/klayout.log"; fail "klayout exited with $status"; }
+run_deck "$here/tm2_spacing.drc" tm2_spacing.lyrdb -rd space="$space"
+deck_finished $?
 
 # The deck prints how many lines it found. No TopMetal2 at all, or no wide line,
 # means the rule had nothing to see, which is never a pass.
