@@ -52,41 +52,7 @@ module xcheck_tb;
   logic        bist_done;
   logic        bist_fail;
 
-  ldc_top dut (
-    .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
-    .s_axis_tdata   (s_axis_tdata),
-    .s_axis_tuser   (s_axis_tuser),
-    .s_axis_tvalid  (s_axis_tvalid),
-    .s_axis_tready  (s_axis_tready),
-    .m_axis_tdata   (m_axis_tdata),
-    .m_axis_tvalid  (m_axis_tvalid),
-    .m_axis_tready  (m_axis_tready),
-    .m_axis_tlast   (m_axis_tlast),
-    .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_write  (ring_in_write),
-    .ring_in_addr   (ring_in_addr),
-    .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
-    .ring_out_write (ring_out_write),
-    .ring_out_ack   (ring_out_ack),
-    .ring_out_addr  (ring_out_addr),
-    .ring_out_data  (ring_out_data),
-    .test_mode      (test_mode),
-    .scan_en        (scan_en),
-    .scan_clk_top   (scan_clk_top),
-    .scan_clk_lane0 (scan_clk_lane0),
-    .scan_clk_lane1 (scan_clk_lane1),
-    .scan_clk_lane2 (scan_clk_lane2),
-    .scan_clk_lane3 (scan_clk_lane3),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out),
-    .bist_en        (bist_en),
-    .bist_done      (bist_done),
-    .bist_fail      (bist_fail)
-  );
+  ldc_top dut (.*);
 
   // RUN STATE
   string  fault;
