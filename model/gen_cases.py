@@ -262,6 +262,25 @@ def streams_for(make):
     return [Stream(n, make(n)) for n in range(ldc.LANE_COUNT)]
 
 
+def take_frames(streams, count):
+    for stream in streams:
+        stream.frames(count)
+    return [s.take() for s in streams]
+
+
+# Each stream goes on from a random local channel, 1 to 31, up to local channel 0, and
+# then gives whole frames.
+def take_frames_from_random_starts(streams, rng, count):
+    starts = []
+    for stream in streams:
+        start = rng.randrange(1, 32)
+        starts.append(start)
+        stream.start_at(start)
+        stream.samples(32 - start)
+        stream.frames(count)
+    return starts, [s.take() for s in streams]
+
+
 def chan_en(channels_off, base=None):
     words = dict(base or {})
     for channel in channels_off:
@@ -279,9 +298,7 @@ def build_workload():
                 for local in range(32)]
 
     streams = streams_for(sources)
-    for stream in streams:
-        stream.frames(12)
-    phase_a = [s.take() for s in streams]
+    phase_a = take_frames(streams, 12)
     for stream in streams:
         stream.set_sources(noise_sources(rng))
         stream.frames(4)
@@ -304,17 +321,8 @@ def build_workload():
 def build_reset_core():
     rng = random.Random(1002)
     streams = streams_for(lambda n: mixed_sources(rng, n))
-    for stream in streams:
-        stream.frames(4)
-    phase_a = [s.take() for s in streams]
-    starts = []
-    for stream in streams:
-        start = rng.randrange(1, 32)
-        starts.append(start)
-        stream.start_at(start)
-        stream.samples(32 - start)
-        stream.frames(3)
-    phase_b = [s.take() for s in streams]
+    phase_a = take_frames(streams, 4)
+    starts, phase_b = take_frames_from_random_starts(streams, rng, 3)
     config = [(ldc.REG_REF_INTERVAL, 5)] + chan_en([32, 47, 96, 97, 98, 99, 100, 101, 102, 103])
     return Run(
         "reset_core",
@@ -333,12 +341,8 @@ def build_reset_core():
 def build_reset_ring():
     rng = random.Random(1003)
     streams = streams_for(lambda n: mixed_sources(rng, n))
-    for stream in streams:
-        stream.frames(3)
-    phase_a = [s.take() for s in streams]
-    for stream in streams:
-        stream.frames(3)
-    phase_b = [s.take() for s in streams]
+    phase_a = take_frames(streams, 3)
+    phase_b = take_frames(streams, 3)
     config_a = [(ldc.REG_REF_INTERVAL, 12), (ldc.REG_TB_DEPTH, 32), (ldc.REG_HW_MARK, 20)]
     config_a += chan_en([0, 1, 2, 3, 64, 65])
     config_b = [(ldc.REG_TB_RATE, 200), (ldc.REG_TB_DEPTH, 48), (ldc.REG_HW_MARK, 22)]
@@ -359,12 +363,8 @@ def build_reset_ring():
 def build_reset_both():
     rng = random.Random(1004)
     streams = streams_for(lambda n: mixed_sources(rng, n))
-    for stream in streams:
-        stream.frames(3)
-    phase_a = [s.take() for s in streams]
-    for stream in streams:
-        stream.frames(3)
-    phase_b = [s.take() for s in streams]
+    phase_a = take_frames(streams, 3)
+    phase_b = take_frames(streams, 3)
     config = [(ldc.REG_REF_INTERVAL, 3), (ldc.REG_TB_RATE, 128)]
     config += chan_en(range(80, 88))
     return Run(
@@ -380,9 +380,7 @@ def build_reset_both():
 def build_backpressure():
     rng = random.Random(1005)
     streams = streams_for(lambda n: mixed_sources(rng, n))
-    for stream in streams:
-        stream.frames(7)
-    phase_a = [s.take() for s in streams]
+    phase_a = take_frames(streams, 7)
     config = [(ldc.REG_REF_INTERVAL, 6)] + chan_en([9, 50, 51, 127])
     return Run(
         "backpressure",
@@ -399,9 +397,7 @@ def build_throttle():
         return [Noise(rng) if local % 4 else Walk(rng, 256) for local in range(32)]
 
     streams = streams_for(sources)
-    for stream in streams:
-        stream.frames(5)
-    phase_a = [s.take() for s in streams]
+    phase_a = take_frames(streams, 5)
     config = [(ldc.REG_TB_RATE, 64), (ldc.REG_TB_DEPTH, 8), (ldc.REG_HW_MARK, 6)]
     return Run(
         "throttle",
@@ -418,9 +414,7 @@ def build_throttle():
 def build_idle():
     rng = random.Random(1007)
     streams = streams_for(lambda n: [Walk(rng, rng.choice([64, 128, 256])) for _ in range(32)])
-    for stream in streams:
-        stream.frames(4)
-    phase_a = [s.take() for s in streams]
+    phase_a = take_frames(streams, 4)
     for n, stream in enumerate(streams):
         stream.set_sources(mixed_sources(rng, n))
         stream.frames(4)
@@ -544,17 +538,8 @@ def build_resync():
 def build_bist():
     rng = random.Random(1009)
     streams = streams_for(lambda n: mixed_sources(rng, n))
-    for stream in streams:
-        stream.frames(3)
-    phase_a = [s.take() for s in streams]
-    starts = []
-    for stream in streams:
-        start = rng.randrange(1, 32)
-        starts.append(start)
-        stream.start_at(start)
-        stream.samples(32 - start)
-        stream.frames(3)
-    phase_b = [s.take() for s in streams]
+    phase_a = take_frames(streams, 3)
+    starts, phase_b = take_frames_from_random_starts(streams, rng, 3)
     config = [(ldc.REG_REF_INTERVAL, 9), (ldc.REG_CHAN_EN + 3, 0xAAAA)]
     return Run(
         "bist",
@@ -582,9 +567,7 @@ def build_worst_block():
             blocks.append([rng.randrange(0x10000) for _ in range(16)])
             sources.append(Script(blocks))
         streams.append(Stream(n, sources))
-    for stream in streams:
-        stream.frames(65)
-    phase_a = [s.take() for s in streams]
+    phase_a = take_frames(streams, 65)
     return Run(
         "worst_block",
         "Longest emission on every channel: a reference block and 62 more zero blocks, then an "
@@ -628,12 +611,8 @@ def build_zero_runs():
         return chosen
 
     streams = streams_for(sources)
-    for stream in streams:
-        stream.frames(16)
-    phase_a = [s.take() for s in streams]
-    for stream in streams:
-        stream.frames(6)
-    phase_b = [s.take() for s in streams]
+    phase_a = take_frames(streams, 16)
+    phase_b = take_frames(streams, 6)
     lines = [f"lane {n}: local channels {', '.join(str(c) for c in used)}" for n, used in enumerate(placed)]
     return Run(
         "zero_runs",
