@@ -1,6 +1,4 @@
-# Sourced by the layout checks, after each has set check to the name that starts its
-# lines and given every option a default.
-
+# The sourcing script sets check, the name that starts every line, and the option defaults.
 fail() {
     echo "$check: $1"
     echo "$check: FAIL"
