@@ -12,7 +12,9 @@ These notes give what is needed to place, time, power and test the block.
 The design is not signed off yet (Open items). Figures read from the current
 layouts come from the views that ``make top`` and ``make lane`` write from
 the final layouts, here the layouts of commit 039320b, and each of them says
-so. Other figures name the run record they come from. Where no record has
+so. The clean-checkout run of commit b2f55f5 rebuilt those layouts and views
+byte for byte (run record, Release run). Other figures name the run record
+they come from. Where no record has
 measured a figure on these layouts, the notes point to the release record
 and leave the figure out. Each figure is given once, so a new build only has
 to be read into the places marked ``make top`` or ``make lane``.

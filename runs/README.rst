@@ -103,6 +103,24 @@ record says otherwise; hold is before hold repair.
      - 0
      - 0
      - 405,103
+   * - `release`_ lane (b2f55f5, layout byte-identical to 039320b)
+     - ldc_lane
+     - GDS, sign-off PASS
+     - +0.119
+     - 0
+     - +0.086 (fast, after repair)
+     - 0
+     - 0
+     - 274,337
+   * - `release`_ top (b2f55f5, layout byte-identical to 039320b)
+     - ldc_top
+     - GDS, sign-off PASS
+     - +0.818 (func), +6.820 (shift)
+     - 0
+     - +0.068 (fast, after repair)
+     - 0
+     - 0
+     - 405,103
 
 Records:
 
@@ -135,8 +153,8 @@ Records:
 * `bench_checks`_: the testbench held to the interface figures, the reset
   sweeps and the BIST fault runs, and configuration writes that meet a frame
   start.
-* `release`_: the run of ``make signoff`` from a clean checkout and the
-  ``--release`` runs of both levels.
+* `release`_: the runs of ``make signoff`` from a clean checkout (commits
+  039320b and b2f55f5) and the ``--release`` runs of both levels.
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst

@@ -1,6 +1,89 @@
 Release run
 ===========
 
+We ran the whole sign-off twice from a clean checkout, at commits 039320b and
+b2f55f5. The second run is the one the README's figures come from. Between the
+two, only documents, the testbenches' and the layout checks' code, the scan
+stitching and scan-enable procedures of the flow (moved, not changed), and a
+new own check changed. Its layouts, netlists, parasitics and hand-off views
+are byte-identical to the first run's, and every figure is the same.
+
+Run of commit b2f55f5
+---------------------
+
+In a fresh clone with an empty build folder and an empty ``HOME``, on eight
+threads::
+
+    make signoff SIGNOFF_ARGS=--record
+
+ran from 06:45 to 07:56 (71 minutes) and exited 0. ``--record`` rewrote
+``runs/signoff.csv`` with the values already committed, so the file did not
+change. Both ``--release`` runs followed in the same clone, the lane's in 11
+minutes and the top's in 15, each with ``--out build/release/LEVEL``.
+
+::
+
+    SIGNOFF PASS ldc_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ldc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    own checks: 11 passed: PASS
+
+    FAIL  mutants      1 of 2 items passed, 678 s
+            fail control: 65 % (at least 70), 13 of 20 caught (5 others proved equivalent)
+    SIGNOFF FAIL ldc_lane (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  mutants      2 of 2 items passed, 874 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ldc_lane: .../release/ldc_lane/report.json says FAIL
+    SIGNOFF FAIL ldc_top (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt, faults
+
+The own checks are those of the first run below and the new scan capture
+simulation (``make scan-capture``, tests/scan_shift/README.rst)::
+
+    SCAN CAPTURE ldc_lane: 2 patterns, 4558 cells checked, 316 captured, 4242 behind closed gates, 144 unknown captures, 4558 scan_out bits checked, 0 errors (0 at scan_out) PASS
+    SCAN CAPTURE ldc_top: 10 patterns, 125880 cells checked, 8971 captured, 16205 behind closed gates, 992 unknown captures, 125880 scan_out bits checked, 0 errors (0 at scan_out) PASS
+
+Every other own-check line is the same as in the first run, word for word.
+
+.. list-table:: The two clean-checkout runs compared
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - 039320b
+     - b2f55f5
+   * - sign-off inputs (sources, constraints, DEF, netlists) by SHA-256
+     - reference
+     - same, except the benches and both GDS files, which differ only in their write dates
+   * - sign-off figures of both whole runs
+     - reference
+     - same, except ``rtl_simulation_s`` (12.0 and 10.8 s against 11.9 and 13.9 s)
+   * - whole runs: lane mutants, top mutants
+     - 28 and 17 of 30 and 20, 28 and 18
+     - the same
+   * - release runs: lane mutants, top mutants (design's bench alone)
+     - 26 and 13, 26 and 17
+     - the same, with the same verdict for every mutant
+   * - release runs: lines and branches, lane and top
+     - 99.3% and 99.1%, 99.4% and 99.2%
+     - 99.279% and 99.117%, 99.414% and 99.162%
+   * - make signoff wall time
+     - 67 minutes
+     - 71 minutes
+   * - own checks
+     - 10 passed
+     - 11 passed (scan capture added)
+
+Sign-off's whole runs also gave the port registers' spread about the mean
+register arrival (``port_skew_ns``) as 0.162 ns at the top and 0.075 ns in
+the lane, and the mean arrival (``clock_latency_ns``) as 2.168 ns and
+1.693 ns, in both runs.
+
+The lane's release run again fails only on its control mutants, and the top's
+only on ``levels``, which reads the lane's. Release 1.0 is therefore not made.
+
+Run of commit 039320b
+---------------------
+
 We ran the whole sign-off from a clean checkout of commit 039320b, in a fresh
 clone with an empty build folder and an empty ``HOME``, on eight threads (the
 Makefile's pinned count)::
@@ -16,7 +99,7 @@ each whole run's record check reads "written, not compared". Both
 ``runs/signoff.csv`` as recorded.
 
 Verdicts
---------
+~~~~~~~~
 
 ::
 
@@ -50,7 +133,7 @@ design) and a credit sweep at the pins (13). The release is therefore not
 made, and the item stands in ``signoff/pending``.
 
 Own checks
-----------
+~~~~~~~~~~
 
 ::
 
@@ -74,7 +157,7 @@ Own checks
     HANDOFF CHECK: abstracts, scan descriptions, mode constraints and timing views read back PASS
 
 Figures against the last recorded runs
---------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Before is the pair of whole runs recorded at commits 361dc04 (lane) and abc55bd
 (top). After is this run.
@@ -141,7 +224,9 @@ Not checked or weak
 * ``func-ir`` scales each level's sign-off drop to the steady full-load power
   rather than solving the grid at it, and macro power comes from the kit's
   typical SRAM tables; dynamic drop is not analysed.
-* The scan shift simulation is zero-delay and capture is not simulated.
+* The scan shift and capture simulations are zero-delay. Random capture
+  patterns leave most lane cells behind closed clock gates, so a wrong data
+  net on a cell that never captures is not seen.
 * Flat timing lists port paths for information only; at the top's ports it
   reads hold down to -0.221 ns (func, slow) against budgets that count from the
   mean register arrival, which the chip must match (integration notes, Clocks).
