@@ -895,9 +895,9 @@ These were not checked by any run, or only in part:
 Open items
 ----------
 
-* The design is not signed off. ``make signoff`` from a clean checkout of
-  commit 039320b passed both levels' whole sign-off runs and every own check
-  (run record, Release run), but the lane's ``--release`` run fails on its
+* The design is not signed off. ``make signoff`` from clean checkouts of
+  commits 039320b and b2f55f5 passed both levels' whole sign-off runs and
+  every own check (run record, Release run), but the lane's ``--release`` run fails on its
   control mutants: the design's own testbench catches 13 of 20 (bar 14). The
   seven survivors change a clock-gate enable that no pin shows or need a reset
   without clock edges (run record, Mutant runs and survivors).
