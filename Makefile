@@ -437,8 +437,8 @@ clean-flow:
 # SCAN SHIFT
 # The shift bench flushes a random stream through every chain of a level's routed netlist
 # and checks each cell and scan output against the level's chain description. The capture
-# bench loads random patterns, pulses one group's scan clock per pattern with scan_en low
-# and checks every cell and the unloaded scan outputs. The views come from SCAN_VIEW_DIR
+# bench loads random patterns with random functional inputs, pulses one group's scan clock
+# per pattern with scan_en low and checks every cell and the unloaded scan outputs. The views come from SCAN_VIEW_DIR
 # (ldc_lane/ and ldc_top/ below it). SCAN_BREAK=CHAIN:INDEX:cut, CHAIN:INDEX:order or
 # CHAIN:INDEX:data rewires that chain in a copy of the netlist before the run, and
 # SCAN_HOLD=PIN:VALUE holds a pin against the description.

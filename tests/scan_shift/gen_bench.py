@@ -143,7 +143,9 @@ def sv_list(values):
 
 # A capture run also taps each cell's CLK pin and the net on its D pin, and drives scan_en
 # from the bench. The D taps name the nets of the unbroken netlists, so a rewired D pin
-# shows up as a wrong capture.
+# shows up as a wrong capture. It also drives every other input, clock ports aside, from
+# the vector func_in, which the bench fills at random for each pattern, as a tester
+# applies primary inputs with each pattern.
 def write_include(path, module, description, ports, with_lanes, nets=None):
     chains = description["chains"]
     groups = description["groups"]
@@ -194,6 +196,18 @@ def write_include(path, module, description, ports, with_lanes, nets=None):
         lines.append("logic scan_enable = SHIFT_ENABLE;")
         lines.append("wire clock_tap [CELLS];")
         lines.append("wire data_tap [CELLS];")
+    inputs = [(name, max(width, 1)) for name, (direction, width) in ports.items()
+              if nets and direction == "input" and name not in clocks and name not in holds
+              and name not in ("scan_in", "scan_en") and not name.endswith("clk")]
+    offsets = {}
+    bits = 0
+    for name, width in inputs:
+        offsets[name] = bits
+        bits += width
+    if nets:
+        lines.append(f"localparam int FUNC_BITS = {max(bits, 1)};")
+        lines.append("logic [FUNC_BITS-1:0] func_in = '0;")
+        lines.append(f"localparam string FUNC_PORTS = \"{' '.join(name for name, _ in inputs)}\";")
     lines.append("")
 
     connections = []
@@ -208,6 +222,9 @@ def write_include(path, module, description, ports, with_lanes, nets=None):
             value = f"group_clock[{clocks[name]}]"
         elif name == "scan_en" and nets:
             value = "scan_enable"
+        elif name in offsets:
+            width = max(width, 1)
+            value = f"func_in[{offsets[name] + width - 1}:{offsets[name]}]"
         elif name in holds:
             value = f"1'b{holds[name]}"
         else:

@@ -12,7 +12,10 @@ module scan_shift_tb;
 
   // SETTINGS
   int seed = 1;
-  int rounds = 2;
+  // At least 16 patterns: 16 rounds for the lane's one group, four for the top's five.
+  int rounds = (16 + GROUPS - 1) / GROUPS;
+  bit random_inputs = 1;
+  bit list_uncaptured = 0;
   int extra_group = -1;
   int patterns;
 
@@ -38,6 +41,8 @@ module scan_shift_tb;
   int captured = 0;
   int gated = 0;
   int unknown_captures = 0;
+  bit ever_captured [CELLS];
+  int cells_captured = 0;
   bit finished = 0;
 
   task automatic report(string message);
@@ -71,9 +76,17 @@ module scan_shift_tb;
   bit load [CHAINS][MAX_LENGTH];
   logic expected [CELLS];
 
+  // The functional inputs take new random values with each pattern, while the chains shift,
+  // and hold them through the capture, so that input registers and the clock gates that
+  // inputs open capture too. +random_inputs=0 holds them at 0.
   task automatic new_pattern();
     foreach (load[chain, bit_number]) begin
       load[chain][bit_number] = $urandom_range(1, 0);
+    end
+    if (random_inputs) begin
+      for (int bit_number = 0; bit_number < FUNC_BITS; bit_number++) begin
+        func_in[bit_number] = $urandom_range(1, 0);
+      end
     end
   endtask
 
@@ -181,6 +194,7 @@ module scan_shift_tb;
       end
       if (in_group && clocked) begin
         pattern_captured++;
+        ever_captured[number] = 1'b1;
         pattern_unknown += $isunknown(data_before[number]);
       end else if (in_group) begin
         pattern_gated++;
@@ -207,8 +221,12 @@ module scan_shift_tb;
     void'($value$plusargs("pattern_seed=%d", seed));
     void'($value$plusargs("rounds=%d", rounds));
     void'($value$plusargs("extra_group=%d", extra_group));
+    void'($value$plusargs("random_inputs=%d", random_inputs));
+    void'($value$plusargs("list_uncaptured=%d", list_uncaptured));
     void'($urandom(seed));
     patterns = rounds * GROUPS;
+    $display("%s inputs driven with each pattern: %s", random_inputs ? "random" : "zero",
+             FUNC_PORTS);
 
     fork
       begin
@@ -227,6 +245,13 @@ module scan_shift_tb;
     join_any
 
     // SUMMARY
+    foreach (ever_captured[number]) begin
+      cells_captured += ever_captured[number];
+      if (list_uncaptured && !ever_captured[number]) begin
+        $display("never captured: %s", cell_name[number]);
+      end
+    end
+    $display("%0d of %0d cells captured in at least one pattern", cells_captured, CELLS);
     if (!finished) begin
       report("the patterns did not finish before the time limit");
     end
