@@ -397,6 +397,81 @@ rest-bench-planted:
 	echo "rest bench on planted faults: $$caught of $(words $(REST_FAULTS)) caught $$verdict"; \
 	[ $$verdict = PASS ]
 
+# SURVIVOR TRACE
+# Port waveforms of the top and of every lane, hashed at intervals by port_trace.sv, for the
+# RTL and for copies of it with one of the lane's control mutants that the testbench leaves
+# alive. Every run of the testbench and the rest bench at seeds 1 to 4 is compared with the
+# unmutated RTL's. planted_credits, the rest bench's credit fault, must show a difference.
+# Each edit fails when it leaves its file unchanged. The odd block store's controller
+# gets a renamed copy of its module and wrapper, because the even store shares them.
+TRACE_DIR = $(BUILD)/survivor_trace
+TRACE_MUTANTS = bist_active store_busy fetch_word_reset select_busy store_wait odd_load_b coder_length
+TRACE_PLANTED = planted_credits
+TRACE_EDIT_bist_active = edit lane/lane_bist.sv "s/assign active = bist_hold | bist_en | bist_valid | bist_clear |/assign active = 1'b1 |/"
+TRACE_EDIT_store_busy = edit lane/block_store.sv "s/assign busy = !read_waits_input | even_wr_en | odd_wr_en | read_valid | macro_valid |/assign busy = 1'b1 |/"
+TRACE_EDIT_fetch_word_reset = edit lane/context_fetch.sv '/^      word_valid  <= 1.b0;$$/d'
+TRACE_EDIT_select_busy = edit lane/option_select.sv "s/assign busy = term_valid | sums_valid | final_valid;/assign busy = term_valid | sums_valid | 1'b0;/"
+TRACE_EDIT_store_wait = edit lane/block_store.sv "s/(channel_enabled ? !channel_written : last_wait)/(channel_enabled ? 1'b0 : last_wait)/"
+TRACE_EDIT_odd_load_b = \
+    clone common/sram_2p_ctrl.sv common/sram_2p_ctrl_odd.sv 's/^module sram_2p_ctrl \#/module sram_2p_ctrl_odd \#/'; \
+    edit common/sram_2p_ctrl_odd.sv 's/func_read | (bist_read & ~bist_port)/func_read | bist_read/'; \
+    clone common/sram_2p_256x16.sv common/sram_2p_256x16_odd.sv 's/^module sram_2p_256x16 /module sram_2p_256x16_odd /'; \
+    edit common/sram_2p_256x16_odd.sv 's/^  sram_2p_ctrl \#/  sram_2p_ctrl_odd \#/'; \
+    edit lane/ldc_lane.sv 's/sram_2p_256x16 u_store_odd/sram_2p_256x16_odd u_store_odd/'
+TRACE_EDIT_coder_length = edit lane/block_coder.sv "s/^      length_valid <= 1'b0;/      length_valid <= 1'b1;/"
+TRACE_EDIT_planted_credits = edit lane/slot_credits.sv '$(REST_EDIT_credits)'
+trace_editors = \
+    edit() { cp $$1 $$1.before; sed -i "$$2" $$1; if cmp -s $$1 $$1.before; then echo "$$1: $$2 did not apply"; exit 1; fi; \
+        rm $$1.before; }; \
+    clone() { sed "$$3" $$1 > $$2; if cmp -s $$1 $$2; then echo "$$2: $$3 did not apply"; exit 1; fi; \
+        echo $(@D)/rtl/$$2 >> ../added.f; }
+.PHONY: survivor-trace
+survivor-trace: $(addprefix $(TRACE_DIR)/,$(addsuffix /done,original $(TRACE_MUTANTS) $(TRACE_PLANTED)))
+	$(PYTHON) tests/survivor_trace/compare.py $(TRACE_DIR) $(TRACE_MUTANTS) $(TRACE_PLANTED) \
+	    $(addprefix --planted ,$(TRACE_PLANTED)) | tee $(TRACE_DIR)/compare.txt
+
+$(TRACE_DIR)/runs.txt: designs/ldc_lane.json FORCE
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json, re, sys; [print(re.sub(r"\+\w+=", "", args).replace(" ", "_"), "ldc_tb", args) for args in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $< > $@
+	$(foreach seed,$(REST_SEEDS),echo "rest_$(seed) rest_tb +seed=$(seed)" >> $@;)
+
+$(TRACE_DIR)/%/done: $(TRACE_DIR)/runs.txt FORCE
+	$(if $(filter original,$*)$(TRACE_EDIT_$*),,$(error no edit for survivor trace variant $*))
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	touch $(@D)/added.f
+	$(if $(TRACE_EDIT_$*),set -e; cp -r rtl $(@D)/rtl; cd $(@D)/rtl; $(trace_editors); $(TRACE_EDIT_$*))
+	$(if $(TRACE_EDIT_$*),diff -r rtl $(@D)/rtl > $(@D)/edit.diff; [ $$? -eq 1 ])
+	rtl_files="$(if $(TRACE_EDIT_$*),$(patsubst rtl/%,$(@D)/rtl/%,$(RTL_ldc_top)),$(RTL_ldc_top)) $$(cat $(@D)/added.f)"; \
+	printf '%s\n' -f tb/kit_models.f $$rtl_files tests/survivor_trace/port_trace.sv tb/ldc_tb.sv > $(@D)/ldc_tb.f; \
+	printf '%s\n' -f tb/kit_models.f $$rtl_files tb/rest_probes.sv tests/survivor_trace/port_trace.sv tb/rest_tb.sv > $(@D)/rest_tb.f
+	while read -r name top args; do \
+	    $(call simulate,$(@D)/$$top.f,$$top,$$args +period_ns=8.47) > $(@D)/$$name.log 2>&1; echo $$? > $(@D)/$$name.rc; \
+	    echo "$*: $$name $$(grep -m1 '^BENCH' $(@D)/$$name.log || echo 'no verdict')"; \
+	done < $<
+	touch $@
+
+# One run of the unmutated RTL and of one variant, as left by survivor-trace, with every
+# settled port change from TRACE_FROM_NS to TRACE_TO_NS printed, and the first lines that
+# differ. Lines that only toggle a clock are left out of the listing.
+TRACE_VARIANT ?= planted_credits
+TRACE_RUN ?= rest_1
+TRACE_FROM_NS ?= 50000
+TRACE_TO_NS ?= 60000
+.PHONY: survivor-window
+survivor-window: $(TRACE_DIR)/runs.txt
+	@mkdir -p $(TRACE_DIR)/window
+	set -- $$(grep "^$(TRACE_RUN) " $<); [ -n "$$2" ] || { echo "no run $(TRACE_RUN) in $<"; exit 1; }; \
+	for variant in original $(TRACE_VARIANT); do \
+	    [ -f $(TRACE_DIR)/$$variant/done ] || { echo "$$variant: run make survivor-trace first"; exit 1; }; \
+	    log=$(TRACE_DIR)/window/$$variant.$(TRACE_RUN).log; \
+	    $(call simulate,$(TRACE_DIR)/$$variant/$$2.f,$$2,$${*:3} +period_ns=8.47 +trace_from_ns=$(TRACE_FROM_NS) +trace_to_ns=$(TRACE_TO_NS)) \
+	        > $$log 2>&1; \
+	    grep '^PORT CHANGE' $$log | grep -Ev ' (clk|core_clk|ring_clk)=[01]$$' | sort -s -k3,3n -k5,5 > $${log%.log}.changes; \
+	    [ -s $${log%.log}.changes ] || { echo "$$log: no port change in the window"; exit 1; }; \
+	done; \
+	diff $(TRACE_DIR)/window/original.$(TRACE_RUN).changes $(TRACE_DIR)/window/$(TRACE_VARIANT).$(TRACE_RUN).changes | head -20
+
 # SIGN-OFF
 # Both levels to GDS and views, the project's own checks, then the whole sign-off of
 # the lane and of the top. The top's run finds the lane's in build/signoff/ldc_lane.
