@@ -8,7 +8,7 @@
 module port_hash #(
   parameter int    WIDTH  = 1,
   parameter string FIELDS = "",                 // name:width of each port, most significant first
-  parameter int    LEVELS = 2                   // trailing names of %m that belong to the probe
+  parameter int    LEVELS = 1                   // trailing names of %m that belong to the probe
 ) (
   input logic [WIDTH-1:0] ports
 );
@@ -151,125 +151,38 @@ module port_hash #(
 
 endmodule
 
-// TOP PORTS
-module top_port_trace #(
-  parameter int TOP_CHAINS  = 6,
-  parameter int LANE_CHAINS = 4
-) (
-  input logic                                core_clk,
-  input logic                                core_rst_n,
-  input logic [63:0]                         s_axis_tdata,
-  input logic [27:0]                         s_axis_tuser,
-  input logic [3:0]                          s_axis_tvalid,
-  input logic [3:0]                          s_axis_tready,
-  input logic [31:0]                         m_axis_tdata,
-  input logic                                m_axis_tvalid,
-  input logic                                m_axis_tready,
-  input logic                                m_axis_tlast,
-  input logic                                ring_clk,
-  input logic                                ring_rst_n,
-  input logic                                ring_in_valid,
-  input logic                                ring_in_write,
-  input logic [5:0]                          ring_in_addr,
-  input logic [15:0]                         ring_in_data,
-  input logic                                ring_out_valid,
-  input logic                                ring_out_write,
-  input logic                                ring_out_ack,
-  input logic [5:0]                          ring_out_addr,
-  input logic [15:0]                         ring_out_data,
-  input logic                                test_mode,
-  input logic                                scan_en,
-  input logic                                scan_clk_top,
-  input logic                                scan_clk_lane0,
-  input logic                                scan_clk_lane1,
-  input logic                                scan_clk_lane2,
-  input logic                                scan_clk_lane3,
-  input logic [4*LANE_CHAINS+TOP_CHAINS-1:0] scan_in,
-  input logic [4*LANE_CHAINS+TOP_CHAINS-1:0] scan_out,
-  input logic                                bist_en,
-  input logic                                bist_done,
-  input logic                                bist_fail
-);
-
-  localparam int SCAN = 4 * LANE_CHAINS + TOP_CHAINS;
-  localparam int WIDTH = 198 + 2 * SCAN;
-
-  port_hash #(
-    .WIDTH  (WIDTH),
-    .FIELDS ($sformatf({"core_clk:1 core_rst_n:1 s_axis_tdata:64 s_axis_tuser:28 s_axis_tvalid:4 s_axis_tready:4 ",
-                        "m_axis_tdata:32 m_axis_tvalid:1 m_axis_tready:1 m_axis_tlast:1 ",
-                        "ring_clk:1 ring_rst_n:1 ring_in_valid:1 ring_in_write:1 ring_in_addr:6 ring_in_data:16 ",
-                        "ring_out_valid:1 ring_out_write:1 ring_out_ack:1 ring_out_addr:6 ring_out_data:16 ",
-                        "test_mode:1 scan_en:1 scan_clk_top:1 scan_clk_lane0:1 scan_clk_lane1:1 scan_clk_lane2:1 ",
-                        "scan_clk_lane3:1 scan_in:%0d scan_out:%0d bist_en:1 bist_done:1 bist_fail:1"}, SCAN, SCAN))
-  ) u_hash (
-    .ports ({core_clk, core_rst_n, s_axis_tdata, s_axis_tuser, s_axis_tvalid, s_axis_tready,
-             m_axis_tdata, m_axis_tvalid, m_axis_tready, m_axis_tlast,
-             ring_clk, ring_rst_n, ring_in_valid, ring_in_write, ring_in_addr, ring_in_data,
-             ring_out_valid, ring_out_write, ring_out_ack, ring_out_addr, ring_out_data,
-             test_mode, scan_en, scan_clk_top, scan_clk_lane0, scan_clk_lane1, scan_clk_lane2,
-             scan_clk_lane3, scan_in, scan_out, bist_en, bist_done, bist_fail})
-  );
-
-endmodule
-
-// LANE PORTS
-module lane_port_trace #(
-  parameter int LANE_CHAINS = 4
-) (
-  input logic                   clk,
-  input logic                   rst_n,
-  input logic [1:0]             lane_id,
-  input logic                   s_tvalid,
-  input logic                   s_tready,
-  input logic [15:0]            s_tdata,
-  input logic [6:0]             s_tuser,
-  input logic                   wr_valid,
-  input logic                   wr_ready,
-  input logic [2:0]             wr_bank,
-  input logic [8:0]             wr_addr,
-  input logic [31:0]            wr_data,
-  input logic                   wr_last,
-  input logic                   rel_valid,
-  input logic [4:0]             rel_chan,
-  input logic                   cfg_valid,
-  input logic [3:0]             cfg_addr,
-  input logic [15:0]            cfg_data,
-  input logic [15:0]            stat_drops,
-  input logic                   bist_hold,
-  input logic                   bist_en,
-  input logic                   bist_valid,
-  input logic                   bist_write,
-  input logic                   bist_port,
-  input logic                   bist_data,
-  input logic [7:0]             bist_addr,
-  input logic                   bist_clear,
-  input logic [2:0]             bist_fail,
-  input logic                   scan_en,
-  input logic [LANE_CHAINS-1:0] scan_in,
-  input logic [LANE_CHAINS-1:0] scan_out
-);
-
-  localparam int WIDTH = 138 + 2 * LANE_CHAINS;
-
-  port_hash #(
-    .WIDTH  (WIDTH),
-    .FIELDS ($sformatf({"clk:1 rst_n:1 lane_id:2 s_tvalid:1 s_tready:1 s_tdata:16 s_tuser:7 ",
-                        "wr_valid:1 wr_ready:1 wr_bank:3 wr_addr:9 wr_data:32 wr_last:1 ",
-                        "rel_valid:1 rel_chan:5 cfg_valid:1 cfg_addr:4 cfg_data:16 stat_drops:16 ",
-                        "bist_hold:1 bist_en:1 bist_valid:1 bist_write:1 bist_port:1 bist_data:1 ",
-                        "bist_addr:8 bist_clear:1 bist_fail:3 scan_en:1 scan_in:%0d scan_out:%0d"},
-                       LANE_CHAINS, LANE_CHAINS))
-  ) u_hash (
-    .ports ({clk, rst_n, lane_id, s_tvalid, s_tready, s_tdata, s_tuser,
-             wr_valid, wr_ready, wr_bank, wr_addr, wr_data, wr_last,
-             rel_valid, rel_chan, cfg_valid, cfg_addr, cfg_data, stat_drops,
-             bist_hold, bist_en, bist_valid, bist_write, bist_port, bist_data,
-             bist_addr, bist_clear, bist_fail, scan_en, scan_in, scan_out})
-  );
-
-endmodule
-
 // BINDINGS
-bind ldc_top top_port_trace #(.TOP_CHAINS(TOP_CHAINS), .LANE_CHAINS(LANE_CHAINS)) u_port_trace (.*);
-bind ldc_lane lane_port_trace #(.LANE_CHAINS(LANE_CHAINS)) u_port_trace (.*);
+// Every port of the module, inputs and outputs, in its declaration order.
+bind ldc_top port_hash #(
+  .WIDTH  (198 + 2 * (4 * LANE_CHAINS + TOP_CHAINS)),
+  .FIELDS ($sformatf({"core_clk:1 core_rst_n:1 s_axis_tdata:64 s_axis_tuser:28 s_axis_tvalid:4 s_axis_tready:4 ",
+                      "m_axis_tdata:32 m_axis_tvalid:1 m_axis_tready:1 m_axis_tlast:1 ",
+                      "ring_clk:1 ring_rst_n:1 ring_in_valid:1 ring_in_write:1 ring_in_addr:6 ring_in_data:16 ",
+                      "ring_out_valid:1 ring_out_write:1 ring_out_ack:1 ring_out_addr:6 ring_out_data:16 ",
+                      "test_mode:1 scan_en:1 scan_clk_top:1 scan_clk_lane0:1 scan_clk_lane1:1 scan_clk_lane2:1 ",
+                      "scan_clk_lane3:1 scan_in:%0d scan_out:%0d bist_en:1 bist_done:1 bist_fail:1"},
+                     4 * LANE_CHAINS + TOP_CHAINS, 4 * LANE_CHAINS + TOP_CHAINS))
+) u_port_trace (
+  .ports ({core_clk, core_rst_n, s_axis_tdata, s_axis_tuser, s_axis_tvalid, s_axis_tready,
+           m_axis_tdata, m_axis_tvalid, m_axis_tready, m_axis_tlast,
+           ring_clk, ring_rst_n, ring_in_valid, ring_in_write, ring_in_addr, ring_in_data,
+           ring_out_valid, ring_out_write, ring_out_ack, ring_out_addr, ring_out_data,
+           test_mode, scan_en, scan_clk_top, scan_clk_lane0, scan_clk_lane1, scan_clk_lane2,
+           scan_clk_lane3, scan_in, scan_out, bist_en, bist_done, bist_fail})
+);
+
+bind ldc_lane port_hash #(
+  .WIDTH  (138 + 2 * LANE_CHAINS),
+  .FIELDS ($sformatf({"clk:1 rst_n:1 lane_id:2 s_tvalid:1 s_tready:1 s_tdata:16 s_tuser:7 ",
+                      "wr_valid:1 wr_ready:1 wr_bank:3 wr_addr:9 wr_data:32 wr_last:1 ",
+                      "rel_valid:1 rel_chan:5 cfg_valid:1 cfg_addr:4 cfg_data:16 stat_drops:16 ",
+                      "bist_hold:1 bist_en:1 bist_valid:1 bist_write:1 bist_port:1 bist_data:1 ",
+                      "bist_addr:8 bist_clear:1 bist_fail:3 scan_en:1 scan_in:%0d scan_out:%0d"},
+                     LANE_CHAINS, LANE_CHAINS))
+) u_port_trace (
+  .ports ({clk, rst_n, lane_id, s_tvalid, s_tready, s_tdata, s_tuser,
+           wr_valid, wr_ready, wr_bank, wr_addr, wr_data, wr_last,
+           rel_valid, rel_chan, cfg_valid, cfg_addr, cfg_data, stat_drops,
+           bist_hold, bist_en, bist_valid, bist_write, bist_port, bist_data,
+           bist_addr, bist_clear, bist_fail, scan_en, scan_in, scan_out})
+);
