@@ -427,7 +427,7 @@ trace_editors = \
         echo $(@D)/rtl/$$2 >> ../added.f; }
 .PHONY: survivor-trace
 survivor-trace: $(addprefix $(TRACE_DIR)/,$(addsuffix /done,original $(TRACE_MUTANTS) $(TRACE_PLANTED)))
-	$(PYTHON) tests/survivor_trace/compare.py $(TRACE_DIR) $(TRACE_MUTANTS) $(TRACE_PLANTED) \
+	set -o pipefail; $(PYTHON) tests/survivor_trace/compare.py $(TRACE_DIR) $(TRACE_MUTANTS) $(TRACE_PLANTED) \
 	    $(addprefix --planted ,$(TRACE_PLANTED)) | tee $(TRACE_DIR)/compare.txt
 
 $(TRACE_DIR)/runs.txt: designs/ldc_lane.json FORCE
