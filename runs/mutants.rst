@@ -465,3 +465,34 @@ state (``signoff help function``). They decided none of the seven equivalent::
 We did not read the counterexamples. Every lane register that has a reset value other than
 zero (for example the channel enables, reset to ones) starts the proof from a state that no
 reset gives, so a first-frame difference does not by itself show a reachable one.
+
+Port traces of the seven survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To measure rather than argue that the seven survivors reach no pin, ``make survivor-trace``
+(tests/survivor_trace/README.rst) hashes every settled change of every port of the top and
+of each lane instance, for the unmutated RTL and for a copy with each mutant written in by
+hand, through the 12 runs of the design's testbench and the rest bench at seeds 1 to 4.
+Run on commit 737815b, 144 simulations in 3 min 51 s on four threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - mutant
+     - runs with a port difference
+     - note
+   * - 90, 93, 96, 103, 106, 109, 112
+     - 0 of 16 each
+     - the rest bench catches 90, 93 and 106 through its clock-gate probes, with the
+       ports equal up to the stop
+   * - planted credit fault (rest bench's)
+     - 2 of 16
+     - lane 0 and 1 ``wr_valid`` falls at 55,234.48 ns in ``rest_1`` where the unmutated
+       lane sends word 0 of the next packet
+
+A hash of each mutated signal showed every survivor active in these runs (109 only in the
+three runs that start BIST). So the design's testbench, which sign-off holds to the ports,
+has nothing to check for them in any cycle of its own stimulus or the rest bench's. This is
+a simulation, not a proof; an equivalence proof of the ports from the reset state was not
+run.
