@@ -12,8 +12,8 @@ These notes give what is needed to place, time, power and test the block.
 The design is not signed off yet (Open items). Figures read from the current
 layouts come from the views that ``make top`` and ``make lane`` write from
 the final layouts, here the layouts of commit 039320b, and each of them says
-so. The clean-checkout run of commit b2f55f5 rebuilt those layouts and views
-byte for byte (run record, Release run). Other figures name the run record
+so. The clean-checkout runs of commits b2f55f5 and cece98c rebuilt those
+layouts and views byte for byte (run record, Release run). Other figures name the run record
 they come from. Where no record has
 measured a figure on these layouts, the notes point to the release record
 and leave the figure out. Each figure is given once, so a new build only has
@@ -862,10 +862,10 @@ These were not checked by any run, or only in part:
 * Dynamic IR drop, in any mode.
 * The scan shift and capture simulations are zero-delay, so shift and
   capture timing rest on sign-off's shift and capture modes. With random
-  patterns most lane cells sit behind closed clock gates in capture (316 of
-  4,558 lane cells captured in two patterns), so a fault on a cell that never
-  captures is not seen (tests/scan_shift/README.rst). Test patterns must set
-  the gate enables.
+  patterns and random inputs many lane cells sit behind closed clock gates in
+  capture (1,618 of the lane's 2,279 cells captured at least once in 16
+  patterns), so a fault on a cell that never captures is not seen
+  (tests/scan_shift/README.rst). Test patterns must set the gate enables.
 * Macro power is estimated from the typical corner's Liberty alone, and the
   top's share of every drop sees each lane only through its abstract. The
   power simulation switches cells without delay, so glitches are not
@@ -896,11 +896,13 @@ Open items
 ----------
 
 * The design is not signed off. ``make signoff`` from clean checkouts of
-  commits 039320b and b2f55f5 passed both levels' whole sign-off runs and
+  commits 039320b, b2f55f5 and cece98c passed both levels' whole sign-off runs and
   every own check (run record, Release run), but the lane's ``--release`` run fails on its
   control mutants: the design's own testbench catches 13 of 20 (bar 14). The
   seven survivors change a clock-gate enable that no pin shows or need a reset
-  without clock edges (run record, Mutant runs and survivors).
+  without clock edges, and a trace of every port found none of them moving a
+  port in any testbench or rest bench run (run record, Mutant runs and
+  survivors).
 * A frame whose first sample comes before ring edge *t* + 3 after a
   configuration write captured at edge *t* can be coded with the old or the
   new value, and the testbench does not check such frames. Software that

@@ -121,6 +121,24 @@ record says otherwise; hold is before hold repair.
      - 0
      - 0
      - 405,103
+   * - `release`_ lane (cece98c, layout byte-identical to 039320b)
+     - ldc_lane
+     - GDS, sign-off PASS
+     - +0.119
+     - 0
+     - +0.086 (fast, after repair)
+     - 0
+     - 0
+     - 274,337
+   * - `release`_ top (cece98c, layout byte-identical to 039320b)
+     - ldc_top
+     - GDS, sign-off PASS
+     - +0.818 (func), +6.820 (shift)
+     - 0
+     - +0.068 (fast, after repair)
+     - 0
+     - 0
+     - 405,103
 
 Records:
 
@@ -154,7 +172,7 @@ Records:
   sweeps and the BIST fault runs, and configuration writes that meet a frame
   start.
 * `release`_: the runs of ``make signoff`` from a clean checkout (commits
-  039320b and b2f55f5) and the ``--release`` runs of both levels.
+  039320b, b2f55f5 and cece98c) and the ``--release`` runs of both levels.
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -190,7 +208,9 @@ Open, as found by the runs, the project's checks or reading the design:
   20 control mutants (bar 14). The seven survivors change a clock-gate enable,
   which no pin shows, or need a reset without clock edges; a gate monitor bound
   into the kit's clock-gate cell catches four of them but is refused by
-  sign-off's design check (``mutants``).
+  sign-off's design check. ``make survivor-trace`` found no port of the top or
+  of a lane that any of the seven changes, in the 12 testbench runs and four
+  rest bench seeds (``mutants``).
 * Frames that start before ring edge *t* + 3 after a configuration write are
   not checked; the model gives only the new value there, while the design may
   code them with the old one (``bench_checks``).
@@ -198,9 +218,11 @@ Open, as found by the runs, the project's checks or reading the design:
   0.41 ns at the banks, not the planned 0.95 ns; hold buffers make up the
   difference (``clock_tree``).
 * The scan shift and capture simulations are zero-delay; their timing rests
-  on sign-off's shift and capture modes. Random capture patterns leave most
-  lane cells behind closed clock gates (316 of 4,558 captured in two
-  patterns), so a wrong data net on such a cell is not seen.
+  on sign-off's shift and capture modes. Random capture patterns, with random
+  functional inputs, leave many lane cells behind closed clock gates (1,618 of
+  the lane's 2,279 cells captured at least once in 16 patterns, 1,013 to 1,361
+  of each lane's in the top's 20), so a wrong data net on a cell that never
+  captures is not seen.
 * The rest bench's directed release-and-header cases depend on timing
   constants measured on this RTL. ``make rest-bench`` runs seeds 1 to 4, all
   passing at ead173f; sign-off's mutant runs use seed 1 only.

@@ -1,17 +1,64 @@
 Release run
 ===========
 
-We ran the whole sign-off twice from a clean checkout, at commits 039320b and
-b2f55f5. The second run is the one the README's figures come from. Between the
-two, only documents, the testbenches' and the layout checks' code, the scan
-stitching and scan-enable procedures of the flow (moved, not changed), and a
-new own check changed. Its layouts, netlists, parasitics and hand-off views
-are byte-identical to the first run's, and every figure is the same.
+We ran the whole sign-off three times from a clean checkout, at commits
+039320b, b2f55f5 and cece98c. The third run is the one the README's figures
+come from. Between the first two, only documents, the testbenches' and the
+layout checks' code, the scan stitching and scan-enable procedures of the flow
+(moved, not changed), and a new own check changed. Between the last two, only
+the scan capture simulation's patterns (tests/scan_shift) and documents
+changed. Every run rebuilt the layouts, netlists, parasitics and hand-off views
+of the first byte for byte, and every sign-off figure is the same.
+
+Run of commit cece98c
+---------------------
+
+In a fresh clone with an empty build folder and an empty ``HOME``, on eight
+threads::
+
+    make signoff SIGNOFF_ARGS=--record
+
+ran from 09:12 to 10:03 (50 minutes) and exited 0. ``--record`` rewrote
+``runs/signoff.csv`` with the values already committed, so the file did not
+change. Both ``--release`` runs followed in the same clone, each with
+``--out build/release/LEVEL``, the lane's from 10:03 to 10:11 and the top's
+from 10:11 to 10:26.
+
+::
+
+    SIGNOFF PASS ldc_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ldc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    own checks: 11 passed: PASS
+
+    FAIL  mutants      1 of 2 items passed, 527 s
+            fail control: 65 % (at least 70), 13 of 20 caught (5 others proved equivalent)
+    SIGNOFF FAIL ldc_lane (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  mutants      2 of 2 items passed, 851 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ldc_lane: .../release/ldc_lane/report.json says FAIL
+    SIGNOFF FAIL ldc_top (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt, faults
+
+Every mutant has the verdict of the run of b2f55f5 at both levels, and the
+release coverage is the same (lines and branches 99.279% and 99.117% in the
+lane, 99.414% and 99.162% at the top). The own checks' lines are those of the
+run of b2f55f5, word for word, except the two capture lines, which now come
+from 16 and 20 patterns with random functional inputs::
+
+    SCAN CAPTURE ldc_lane: 16 patterns, 36464 cells checked, 10684 captured, 25780 behind closed gates, 1088 unknown captures, 36464 scan_out bits checked, 0 errors (0 at scan_out) PASS
+    SCAN CAPTURE ldc_top: 20 patterns, 251760 cells checked, 20300 captured, 30052 behind closed gates, 2224 unknown captures, 251760 scan_out bits checked, 0 errors (0 at scan_out) PASS
+
+The sign-off figures of both whole runs equal those of b2f55f5 except
+``rtl_simulation_s`` (8.1 and 9.1 s against 11.9 and 13.9 s). Every hand-off
+view is byte-identical to that run's but the two GDS files, whose write dates
+differ, and the manifest, which names the commit. The run took 50 minutes
+against 71 on the same thread count; we did not trace the difference. The lane's release run again fails only on its control mutants and
+the top's only on ``levels``, so release 1.0 is not made.
 
 Run of commit b2f55f5
 ---------------------
 
-In a fresh clone with an empty build folder and an empty ``HOME``, on eight
+The second run, in a fresh clone with an empty build folder and an empty ``HOME``, on eight
 threads::
 
     make signoff SIGNOFF_ARGS=--record
