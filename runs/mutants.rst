@@ -484,8 +484,8 @@ Run on commit 737815b, 144 simulations in 3 min 51 s on four threads:
      - note
    * - 90, 93, 96, 103, 106, 109, 112
      - 0 of 16 each
-     - the rest bench catches 90, 93 and 106 through its clock-gate probes, with the
-       ports equal up to the stop
+     - the rest bench catches 90, 93 and 106 here through its clock-gate probes, with
+       the ports equal up to the stop; sign-off's whole run also has it catch 112
    * - planted credit fault (rest bench's)
      - 2 of 16
      - lane 0 and 1 ``wr_valid`` falls at 55,234.48 ns in ``rest_1`` where the unmutated
