@@ -15,14 +15,25 @@ layout.read(gds)
 top = layout.top_cell()
 outline_layer = layout.layer(1000, 0)
 label_layer = layout.layer(1001, 0)
+backing_layer = layout.layer(1003, 0)
 height_um = top.dbbox().height()
-text_size = height_um / 40
+text_size = height_um / 30
 
 
 # MACRO OUTLINES AND NAMES
+# Names are drawn as filled glyphs on a white box, since the viewer's own text
+# font is too thin to read once the picture is scaled down.
 def label(box, text, angle=0):
-    trans = db.DTrans(angle, False, box.center().x, box.center().y)
-    top.shapes(label_layer).insert(db.DText(text, trans, text_size, -1))
+    generator = db.TextGenerator.default_generator()
+    glyphs = generator.text(text, layout.dbu, text_size / generator.dheight())
+    glyphs = glyphs.sized(round(text_size * 0.04 / layout.dbu))
+    bounds = glyphs.bbox()
+    to_origin = db.ICplxTrans(1.0, 0, False, -bounds.center().x, -bounds.center().y)
+    centre = box.center() / layout.dbu
+    place = db.ICplxTrans(1.0, 90 * angle, False, round(centre.x), round(centre.y)) * to_origin
+    top.shapes(label_layer).insert(glyphs.transformed(place))
+    margin = int(text_size * 0.2 / layout.dbu)
+    top.shapes(backing_layer).insert(glyphs.bbox().enlarged(margin, margin).transformed(place))
 
 
 pin_layer = layout.layer(1002, 0)
@@ -74,10 +85,6 @@ for instance in top.each_inst():
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-font", "1")
-view.set_config("default-text-size", str(text_size))
-view.set_config("text-lazy-rendering", "false")
-view.set_config("apply-text-trans", "true")
 view.show_layout(layout, False)
 view.clear_layers()
 view.max_hier()
@@ -102,6 +109,7 @@ show(126, 0, 0xbbbbbb, 0xbbbbbb, 12, True)
 show(134, 0, 0xa0a0a0, 0xa0a0a0, 12, True)
 show(1002, 0, 0xd02020, 0xd02020, 0)
 show(1000, 0, 0x1f3b8f, 0x1f3b8f, 1, True, 2)
+show(1003, 0, 0xffffff, 0xffffff, 0)
 show(1001, 0, 0x000000, 0x000000, 0)
 
 view.zoom_fit()
