@@ -186,3 +186,70 @@ settings). A session on the routed lane with the two masters swapped read
 0.17 ns at the gate's output and 0.16 ns at the SRAM clock buffers at slow,
 where it read 0.27 and 0.11 ns before. The rebuilt figures are in the release
 record.
+
+Lane 1's scan clock pin
+-----------------------
+
+In every clean run since commit 039320b, ``make clock-check`` gives the scan
+clocks' worst clock-path slew as 0.327 ns at ``scan_clk_lane1_trunk_0/A`` in
+shift and capture at the slow corner, with 0.321 ns at the port itself,
+against 0.230 to 0.241 ns for the other four scan clocks and a limit of
+0.40 ns. The figure below is from the run of commit cece98c (release record),
+whose top layout is byte-identical to the earlier ones::
+
+    slew/shift/slow/scan_clk_lane1: 4308 pins (port 1 to 0.321, buffer 1180 to 0.327, ...), worst 0.327 ns at scan_clk_lane1_trunk_0/A (buffer), 0 over, at most 0.400: PASS
+    slew/shift/slow/scan_clk_lane3: 4308 pins (port 1 to 0.234, buffer 1180 to 0.240, ...), worst 0.240 ns at scan_clk_lane3_trunk_0/A (buffer), 0 over, at most 0.400: PASS
+
+The five scan clock pins sit side by side on the south edge at a pitch of
+0.96 um, and each runs about 737 um up Metal4 to its first trunk buffer, so
+the five wires are of one length. The port's edge is the ``sg13g2_buf_4``
+driver that the constraints give every input driving that wire, so the slew
+follows the wire's capacitance. We read the extracted top (``6_final.spef``
+of that run) for the five nets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 15 30
+
+   * - net
+     - total
+     - to ground
+     - coupling
+     - largest neighbour
+   * - ``scan_clk_top``
+     - 0.108 pF
+     - 0.032 pF
+     - 0.076 pF
+     - ``scan_in[21]``, 0.031 pF
+   * - ``scan_clk_lane0``
+     - 0.111 pF
+     - 0.029 pF
+     - 0.082 pF
+     - ``scan_in[6]``, 0.034 pF
+   * - ``scan_clk_lane1``
+     - 0.160 pF
+     - 0.030 pF
+     - 0.130 pF
+     - ``scan_out[5]``, 0.072 pF
+   * - ``scan_clk_lane2``
+     - 0.109 pF
+     - 0.030 pF
+     - 0.079 pF
+     - ``scan_in[12]``, 0.029 pF
+   * - ``scan_clk_lane3``
+     - 0.110 pF
+     - 0.027 pF
+     - 0.083 pF
+     - ``scan_in[19]``, 0.030 pF
+
+Lane 1's clock wire has 45% more load than the others, all of it coupling.
+The router led the ``scan_out[5]`` port net up the neighbouring Metal4 track,
+0.415 um away (x = 1443.435 um against 1443.850 um), for about 620 um of the
+clock wire's 737 um, and that one neighbour adds 0.072 pF. The other scan
+clocks have a signal neighbour for a shorter run. At the fast corner the same
+pin reads 0.122 ns against 0.092 to 0.093 ns.
+
+The edge stays within the 0.40 ns limit with 73 ps to spare, and the clock
+check and sign-off's clocks pass, so the layout is kept. Widening the spacing
+of the scan clocks' port wires, as the core clock trunks have, would remove it
+in a later layout.
