@@ -250,6 +250,6 @@ clocks have a signal neighbour for a shorter run. At the fast corner the same
 pin reads 0.122 ns against 0.092 to 0.093 ns.
 
 The edge stays within the 0.40 ns limit with 73 ps to spare, and the clock
-check and sign-off's clocks pass, so the layout is kept. Widening the spacing
-of the scan clocks' port wires, as the core clock trunks have, would remove it
-in a later layout.
+check and sign-off's clocks pass, so the layout is kept. A routing rule of
+double spacing on the five scan clocks' port wires would remove the coupling
+in a later layout, and has not been tried.
