@@ -277,6 +277,35 @@ handoff-check: handoff
 	done
 	$(PYTHON) tests/handoff/handoff_check.py report --views $(HANDOFF_VIEWS) --runs $(HANDOFF_RUNS) --build $(BUILD) \
 	    --corners "$(HANDOFF_CORNERS)" --modes "$(VIEW_MODES)" --tolerance $(HANDOFF_TOLERANCE)
+	$(MAKE) --no-print-directory gds-readback
+
+# Each level's GDS is read back in KLayout against its abstract, the layer map of the
+# merge and the layers that the kit's DRC and LVS decks read. gds-readback-planted runs it
+# on copies with the lane's top cell renamed and one pin of the top moved 10 um, label and
+# shapes together, and fails unless both copies fail for that reason.
+GDS_READBACK = $(PYTHON_EXE) tests/handoff/gds_readback.py --map $(PLATFORM_DIR)/sg13g2.map \
+    --decks $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+GDS_PLANTED = $(BUILD)/handoff_check/planted_gds
+GDS_EXPECT_ldc_lane := 'top cell is ldc_lane_planted, not ldc_lane'
+GDS_EXPECT_ldc_top := 'pin m_axis_tdata\[3\] shape .* not covered on 30/2' 'pin m_axis_tdata\[3\] label .* lies outside'
+.PHONY: gds-readback gds-readback-planted
+gds-readback:
+	$(GDS_READBACK) check --views $(HANDOFF)
+
+gds-readback-planted:
+	$(GDS_READBACK) plant --views $(HANDOFF) --out $(GDS_PLANTED)
+	@caught=0; \
+	$(foreach level,ldc_lane ldc_top, \
+	    log=$(GDS_PLANTED)/$(level).log; \
+	    $(GDS_READBACK) check --views $(GDS_PLANTED) --levels $(level) > $$log 2>&1; status=$$?; \
+	    missed=0; for pattern in $(GDS_EXPECT_$(level)); do \
+	        if line=$$(grep -m1 "^FAIL $(level): $$pattern" $$log); then echo "$(level): $$line"; else missed=1; fi; \
+	    done; \
+	    if [ $$status -ne 0 ] && [ $$missed -eq 0 ]; then caught=$$((caught + 1)); \
+	    else echo "$(level): planted fault not caught, see $$log"; fi;) \
+	if [ $$caught -eq 2 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "GDS read-back on planted copies: $$caught of 2 caught $$verdict"; \
+	[ $$verdict = PASS ]
 
 # EQUIVALENCE
 # The placed lane, scan included, against its RTL with scan_en held low.
