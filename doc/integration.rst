@@ -25,7 +25,14 @@ Views
 ``make handoff`` gathers the views of both levels into ``build/handoff``,
 one folder a level, with ``manifest.tsv`` giving each file's level, view,
 corner or mode, commit and SHA-256. ``make handoff-check`` reads them back
-(run record, Hand-off views of both levels).
+(run record, Hand-off views of both levels). It ends with ``make gds-readback``,
+which reads each GDS in KLayout and requires one top cell named as the level,
+the abstract's outline as the cell's extent and as its die area box, every pin
+of the abstract as a label and shapes on the pin's layer, and only layers
+that the kit's DRC and LVS decks read. On the layouts of commit 039320b the
+top cells, outlines and pins agree on both levels, but the check fails on the
+boundary layer 189/4 (run record Hand-off views of both levels, GDS
+read-back).
 
 .. list-table::
    :header-rows: 1
@@ -71,10 +78,14 @@ Outline and keep-outs
 
 The block is a rectangle with its origin at the lower left. Its abstract
 obstructs Metal1 to TopMetal2 over the whole outline, so the chip routes no
-signal across it and meets it only at its pins. Inside, the four lanes are
-hard blocks in two rows around a horizontal spine that holds the eight packet
-banks. The ring and test nets reach the spine through the south channel
-between the lanes, which holds no rows.
+signal across it and meets it only at its pins. In the GDS the outline is a
+box on prBoundary's boundary purpose (189/4). It sets the cell's extent,
+because the shapes end 4.02 um below the upper edge (``make gds-readback`` at
+commit 2f06912). The kit's decks read prBoundary only on 189/0, so they see
+no outline of the block. Inside, the four lanes are hard blocks in two rows
+around a horizontal spine that holds the eight packet banks. The ring and test
+nets reach the spine through the south channel between the lanes, which holds
+no rows.
 
 .. list-table:: Outline and hard blocks (``make top``, layouts of commit 039320b)
    :header-rows: 1
@@ -874,9 +885,9 @@ These were not checked by any run, or only in part:
   against flat timing leaves out the clocks, ``test_mode``, both resets,
   ``bist_en`` and the scan clocks. The view writer drops the clock-gating
   check margins and the ``-through`` and ``-to`` exceptions between
-  ``core_clk`` and ``ring_clk``. The GDS is copied with its checksum, not
-  read back. The SPEF scales capacitance by corner and keeps the nominal
-  resistance.
+  ``core_clk`` and ``ring_clk``. The GDS is read back against the abstract
+  at its outline and pins only, not against the DEF or the netlist. The SPEF
+  scales capacitance by corner and keeps the nominal resistance.
 * The manifest records the commit at which the views were gathered, so a
   view built at an older commit and left current by make carries the newer
   one.
@@ -908,6 +919,11 @@ Open items
   new value, and the testbench does not check such frames. Software that
   must have the new value applied starts the input after that edge (run
   record, Testbench checks from the interface figures).
+* The GDS of both levels carries the kit cells' boundaries and the die area
+  on 189/4, which none of the kit's DRC or LVS decks reads, so
+  ``make gds-readback`` and with it ``make handoff-check`` fail. The layer
+  holds no mask data, and the check will pass only once it is waived for
+  integration (run record Hand-off views of both levels, GDS read-back).
 * The SRAM clocks lead their registers by less than the planned 0.95 ns, and
   hold buffers make up the difference.
 * The rest bench's directed release and header cases rely on timing

@@ -221,6 +221,115 @@ slow setup arc is raised by 100 ps. It fails on both::
 
 The whole check takes about half a minute on two threads.
 
+GDS read-back
+-------------
+
+``make gds-readback`` reads each level's GDS from the hand-off folder in
+KLayout's Python module and compares it with the level's abstract:
+
+* The GDS holds exactly one top cell, named as the level.
+* The cell's extent equals the abstract's ``SIZE`` at its ``ORIGIN``, and the
+  top cell holds exactly one box on the die area pair of the layer map, the
+  same rectangle. The abstracts give no ``ORIGIN``, so it is 0 0.
+* Every pin of the abstract has a label with its name on the label pair of its
+  layer (``NAME Metal4/PIN`` in the map), inside one of its rectangles and on
+  a pin shape, and every rectangle is covered by top-cell shapes on each pair
+  that the map gives the layer's ``PIN`` purpose (drawing and pin). A label
+  on a pin layer that names no pin fails too.
+* Every layer and datatype in the GDS is one that the kit's DRC or LVS decks
+  read. We take these from every ``.drc`` and ``.lvs`` file of the kit's
+  KLayout decks, where the inputs are declared as ``get_polygons(8, 0)``,
+  ``labels(8, 25)`` or ``source.polygons("8/0")``. That gives 303 pairs. A
+  call with other arguments fails as an unparsed line, unless it is a helper
+  passing on its own parameters.
+
+The pairs come from the layer map that the GDS merge used, so none is written
+into the script. The map, the abstract, the decks and the GDS are read
+strictly, and an unreadable file, an unparsed line or a missing section is a
+finding.
+
+We ran it at commit 2f06912 on the build of the clean-checkout run of commit
+cece98c (layouts of commit 039320b, GDS SHA-256 lane ``edfca46a``, top
+``83f3f144``), on its own and as the last step of
+``make handoff-check TOOL_THREADS=2``. The rest of the hand-off check passed
+in the same run::
+
+    ldc_lane: top cell ldc_lane, database unit 0.001 um, extent (0,0;1373.28,687.96) um, abstract 1373.28 x 687.96 um at origin 0 0 (LEF default), boundary on 189/4, shapes without it (0.38,0;1369.68,687.96) um
+    ldc_lane: 148 pins, Metal4 146 (146 shapes on 50/0 and 50/2, 146 labelled on 50/25), TopMetal1 2 (135 shapes on 126/0 and 126/2, 2 labelled on 126/25)
+    FAIL ldc_lane: 189/4 holds 51,909 shapes and 0 labels, and no DRC or LVS deck of the kit reads it
+    ldc_top: top cell ldc_top, database unit 0.001 um, extent (0,0;2861.76,2230.2) um, abstract 2861.76 x 2230.2 um at origin 0 0 (LEF default), boundary on 189/4, shapes without it (0,0;2861.76,2226.18) um
+    ldc_top: 244 pins, Metal3 137 (137 shapes on 30/0 and 30/2, 137 labelled on 30/25), Metal4 105 (105 shapes on 50/0 and 50/2, 105 labelled on 50/25), TopMetal2 2 (76 shapes on 134/0 and 134/2, 2 labelled on 134/25)
+    FAIL ldc_top: 189/4 holds 544,901 shapes and 0 labels, and no DRC or LVS deck of the kit reads it
+    GDS READBACK: 2 findings FAIL
+
+.. list-table:: Pins of the abstracts found in the GDS (commit 2f06912)
+   :header-rows: 1
+   :widths: 16 18 12 26 28
+
+   * - level
+     - layer
+     - pins
+     - rectangles covered
+     - labels
+   * - lane
+     - Metal4
+     - 146
+     - 146 on 50/0 and 50/2
+     - 146 on 50/25
+   * - lane
+     - TopMetal1
+     - 2
+     - 135 on 126/0 and 126/2
+     - 2 on 126/25
+   * - top
+     - Metal3
+     - 137
+     - 137 on 30/0 and 30/2
+     - 137 on 30/25
+   * - top
+     - Metal4
+     - 105
+     - 105 on 50/0 and 50/2
+     - 105 on 50/25
+   * - top
+     - TopMetal2
+     - 2
+     - 76 on 134/0 and 134/2
+     - 2 on 134/25
+
+Top cells, outlines and pins agree with the abstracts on both levels. The
+outline is set by the die area box on 189/4 (prBoundary, boundary purpose).
+Without it the lane's shapes end 3.6 um short of its right edge and the top's
+4.02 um short of its upper edge, so a tool that took the extent of the shapes
+alone would see a smaller block.
+
+Both levels fail on 189/4 alone. Every other pair (33 in the lane, 37 in the
+top) is read by the decks. The standard cells and SRAMs of the kit carry their
+cell boundary on 189/4, and the merge writes the die area there, so the
+lane's 51,909 shapes are mostly cell boundaries. The kit's decks read
+prBoundary only as 189/0, which neither GDS holds. DRC and LVS therefore ignore
+these shapes, and the density deck, which takes its area from a prBoundary on
+189/0, finds none. The layer carries no mask data. We left the check failing on
+it, since waiving it is a decision for the integration and not for the check.
+Until it is decided, ``make handoff-check`` ends in this failure after the
+other read-backs have passed.
+
+``make gds-readback-planted`` copies the GDS into
+``build/handoff_check/planted_gds`` with the lane's top cell renamed
+``ldc_lane_planted`` and with the top's ``m_axis_tdata[3]`` moved 10 um along
+the east edge (its pin boxes on 30/0 and 30/2 and its label together, the
+abstract unchanged). It passes only when each copy fails with the expected
+message::
+
+    ldc_lane: FAIL ldc_lane: top cell is ldc_lane_planted, not ldc_lane
+    ldc_top: FAIL ldc_top: pin m_axis_tdata[3] shape (2861.04,1262;2861.76,1262.2) um on Metal3 is not covered on 30/2 in the GDS
+    ldc_top: FAIL ldc_top: pin m_axis_tdata[3] label at 2861.4,1272.1 um lies outside its Metal3 shapes in the abstract
+    GDS read-back on planted copies: 2 of 2 caught PASS
+
+The top's copy also fails on 30/0, and both copies on 189/4 as above. The
+read-back takes 5 s for both levels, the planted run 9 s, and the whole
+``make handoff-check`` 23 s on two threads.
+
 Not checked
 -----------
 
@@ -234,8 +343,9 @@ Not checked
   comparison sets neither, so it does not see them.
 * The top's timing views hold no test-mode arcs. Test-mode timing at the
   boundary rests on the shift and capture SDCs and on sign-off.
-* The GDS is copied and its checksum recorded, not read back. The SPEF is read
-  back only through the flat sessions.
+* The GDS is read back against the abstract at its outline and pins only. Its
+  shapes are not compared with the DEF, nor its devices with the netlist. The
+  SPEF is read back only through the flat sessions.
 * The SPEF scales capacitance by corner and keeps the nominal resistance, as the
   flow does.
 * The manifest records the commit at which the views were gathered. A view
