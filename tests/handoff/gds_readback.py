@@ -193,8 +193,6 @@ def read_deck_layers(tech, findings):
 def flat_counts(layout, top):
     """Shapes and labels a pair holds once every instance is expanded."""
     placements = {top.cell_index(): 1}
-    for index in top.each_child_cell():
-        placements.setdefault(index, 0)
     for index in layout.each_cell_top_down():
         if index not in placements:
             continue
@@ -206,8 +204,6 @@ def flat_counts(layout, top):
         info = layout.get_info(layer)
         shapes = labels = 0
         for index, times in placements.items():
-            if not times:
-                continue
             cell_shapes = layout.cell(index).shapes(layer)
             texts = sum(1 for _ in cell_shapes.each(db.Shapes.STexts))
             shapes += (cell_shapes.size() - texts) * times
@@ -248,7 +244,7 @@ def check_level(level, views, layer_map, deck_layers, findings):
     # outline
     # The merge writes the DEF's DIEAREA as one box on the map's die area pair (prBoundary,
     # boundary purpose), and that box sets the cell's extent: the shapes alone stop 3.6 um
-    # short of the lane's right edge and 4.0 um short of the top's upper one. A tool that
+    # short of the lane's right edge and 4.02 um short of the top's upper one. A tool that
     # places a GDS block outlines it by the cell's bounding box, so that is compared with
     # the abstract, and the boundary box must be the same rectangle.
     where = f"{level} abstract"
@@ -306,7 +302,7 @@ def check_level(level, views, layer_map, deck_layers, findings):
             region = db.Region()
             if index is not None:
                 region = db.Region(top.shapes(index))
-            covering[pair] = region
+            covering[pair] = top.shapes(index) if index is not None else None
             missing = db.Region([box for boxes in rectangles.values() for box in boxes]) - region
             for name in sorted(rectangles):
                 for box in rectangles[name]:
@@ -336,14 +332,14 @@ def check_level(level, views, layer_map, deck_layers, findings):
                 if not any(box.contains(point) for box in rectangles[name]):
                     findings.fail(f"{level}: pin {name} label at {spot} lies outside its {layer_name} shapes "
                                   f"in the abstract")
-                probe = db.Region(db.Box(point.x - 1, point.y - 1, point.x + 1, point.y + 1))
-                for pair, region in covering.items():
-                    if region.interacting(probe).is_empty():
+                for pair, shapes in covering.items():
+                    touching = shapes.each_touching(db.Box(point, point)) if shapes is not None else []
+                    if not any(not shape.is_text() and shape.polygon.inside(point) for shape in touching):
                         findings.fail(f"{level}: pin {name} label at {spot} lies on no shape of "
                                       f"{pair[0]}/{pair[1]}")
         pairs = " and ".join(f"{pair[0]}/{pair[1]}" for pair in shape_pairs)
-        summary.append(f"{layer_name} {len(rectangles)} ({sum(map(len, rectangles.values()))} shapes "
-                       f"on {pairs}, {labelled} labelled on {label_name})")
+        summary.append(f"{layer_name} {len(rectangles)} ({sum(map(len, rectangles.values()))} rectangles "
+                       f"covered on {pairs}, {labelled} labelled on {label_name})")
     print(f"{level}: {len(names)} pins, " + ", ".join(summary))
 
     # layers against the decks
