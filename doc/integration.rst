@@ -81,7 +81,7 @@ obstructs Metal1 to TopMetal2 over the whole outline, so the chip routes no
 signal across it and meets it only at its pins. In the GDS the outline is a
 box on prBoundary's boundary purpose (189/4). It sets the cell's extent,
 because the shapes end 4.02 um below the upper edge (``make gds-readback`` at
-commit 2f06912). The kit's decks read prBoundary only on 189/0, so they see
+commit 069800c). The kit's decks read prBoundary only on 189/0, so they see
 no outline of the block. Inside, the four lanes are hard blocks in two rows
 around a horizontal spine that holds the eight packet banks. The ring and test
 nets reach the spine through the south channel between the lanes, which holds

@@ -248,21 +248,21 @@ into the script. The map, the abstract, the decks and the GDS are read
 strictly, and an unreadable file, an unparsed line or a missing section is a
 finding.
 
-We ran it at commit 2f06912 on the build of the clean-checkout run of commit
+We ran it at commit 069800c on the build of the clean-checkout run of commit
 cece98c (layouts of commit 039320b, GDS SHA-256 lane ``edfca46a``, top
 ``83f3f144``), on its own and as the last step of
 ``make handoff-check TOOL_THREADS=2``. The rest of the hand-off check passed
 in the same run::
 
     ldc_lane: top cell ldc_lane, database unit 0.001 um, extent (0,0;1373.28,687.96) um, abstract 1373.28 x 687.96 um at origin 0 0 (LEF default), boundary on 189/4, shapes without it (0.38,0;1369.68,687.96) um
-    ldc_lane: 148 pins, Metal4 146 (146 shapes on 50/0 and 50/2, 146 labelled on 50/25), TopMetal1 2 (135 shapes on 126/0 and 126/2, 2 labelled on 126/25)
+    ldc_lane: 148 pins, Metal4 146 (146 rectangles covered on 50/0 and 50/2, 146 labelled on 50/25), TopMetal1 2 (135 rectangles covered on 126/0 and 126/2, 2 labelled on 126/25)
     FAIL ldc_lane: 189/4 holds 51,909 shapes and 0 labels, and no DRC or LVS deck of the kit reads it
     ldc_top: top cell ldc_top, database unit 0.001 um, extent (0,0;2861.76,2230.2) um, abstract 2861.76 x 2230.2 um at origin 0 0 (LEF default), boundary on 189/4, shapes without it (0,0;2861.76,2226.18) um
-    ldc_top: 244 pins, Metal3 137 (137 shapes on 30/0 and 30/2, 137 labelled on 30/25), Metal4 105 (105 shapes on 50/0 and 50/2, 105 labelled on 50/25), TopMetal2 2 (76 shapes on 134/0 and 134/2, 2 labelled on 134/25)
+    ldc_top: 244 pins, Metal3 137 (137 rectangles covered on 30/0 and 30/2, 137 labelled on 30/25), Metal4 105 (105 rectangles covered on 50/0 and 50/2, 105 labelled on 50/25), TopMetal2 2 (76 rectangles covered on 134/0 and 134/2, 2 labelled on 134/25)
     FAIL ldc_top: 189/4 holds 544,901 shapes and 0 labels, and no DRC or LVS deck of the kit reads it
     GDS READBACK: 2 findings FAIL
 
-.. list-table:: Pins of the abstracts found in the GDS (commit 2f06912)
+.. list-table:: Pins of the abstracts found in the GDS (commit 069800c)
    :header-rows: 1
    :widths: 16 18 12 26 28
 
@@ -303,6 +303,18 @@ Without it the lane's shapes end 3.6 um short of its right edge and the top's
 4.02 um short of its upper edge, so a tool that took the extent of the shapes
 alone would see a smaller block.
 
+The pairs of the top, each with the name that the decks give it (excerpt)::
+
+    ldc_top: layer/datatype pairs in the GDS, shapes and labels with every instance expanded
+        1/0     18,276,186            0  activ_drw
+        8/0     23,834,852            0  metal1_drw
+        8/2      2,449,210      697,528  metal1_pin
+       30/2      6,760,793            0  metal3_pin
+       63/0              0   10,660,948  text_drw
+      ...
+      134/2             76            0  topmetal2_pin
+      189/4        544,901            0  -
+
 Both levels fail on 189/4 alone. Every other pair (33 in the lane, 37 in the
 top) is read by the decks. The standard cells and SRAMs of the kit carry their
 cell boundary on 189/4, and the merge writes the die area there, so the
@@ -327,8 +339,8 @@ message::
     GDS read-back on planted copies: 2 of 2 caught PASS
 
 The top's copy also fails on 30/0, and both copies on 189/4 as above. The
-read-back takes 5 s for both levels, the planted run 9 s, and the whole
-``make handoff-check`` 23 s on two threads.
+read-back takes 4 s for both levels, the planted run 8 s, and the whole
+``make handoff-check`` 24 s on two threads.
 
 Not checked
 -----------
