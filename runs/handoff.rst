@@ -240,8 +240,8 @@ KLayout's Python module and compares it with the level's abstract:
   read. We take these from every ``.drc`` and ``.lvs`` file of the kit's
   KLayout decks, where the inputs are declared as ``get_polygons(8, 0)``,
   ``labels(8, 25)`` or ``source.polygons("8/0")``. That gives 303 pairs. A
-  call with other arguments fails as an unparsed line, unless it is a helper
-  passing on its own parameters.
+  call with other arguments fails as an unparsed line, unless it is a deck's
+  own function passing on its parameters.
 
 The pairs come from the layer map that the GDS merge used, so none is written
 into the script. The map, the abstract, the decks and the GDS are read

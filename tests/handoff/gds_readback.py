@@ -182,7 +182,7 @@ def read_deck_layers(tech, findings):
                         known.setdefault(tuple(numbers), variable.group(1) if variable else "")
                         found += 1
                     elif [word.strip() for word in arguments.split(",")] != parameters:
-                        # only a helper passing on its own parameters reads no fixed layer
+                        # a function passing on its own parameters reads no fixed layer
                         findings.fail(f"{deck}:{number}: unparsed layer input: {line.strip()}")
         if not found:
             findings.fail(f"{tech / kind}: no {kind.upper()} deck declares an input layer")
