@@ -281,12 +281,13 @@ handoff-check: handoff
 
 # Each level's GDS is read back in KLayout against its abstract, the layer map of the
 # merge and the layers that the kit's DRC and LVS decks read. gds-readback-planted runs it
-# on copies with the lane's top cell renamed and one pin of the top moved 10 um, label and
-# shapes together, and fails unless both copies fail for that reason.
+# on copies with the lane's top cell renamed and a box on a layer that no deck reads, and
+# one pin of the top moved 10 um, label and shapes together, and fails unless both copies
+# fail for those reasons.
 GDS_READBACK = $(PYTHON_EXE) tests/handoff/gds_readback.py --map $(PLATFORM_DIR)/sg13g2.map \
     --decks $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 GDS_PLANTED = $(BUILD)/handoff_check/planted_gds
-GDS_EXPECT_ldc_lane := 'top cell is ldc_lane_planted, not ldc_lane'
+GDS_EXPECT_ldc_lane := 'top cell is ldc_lane_planted, not ldc_lane' '1000/0 holds 1 shapes'
 GDS_EXPECT_ldc_top := 'pin m_axis_tdata\[3\] shape .* not covered on 30/2' 'pin m_axis_tdata\[3\] label .* lies outside'
 .PHONY: gds-readback gds-readback-planted
 gds-readback:

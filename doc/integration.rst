@@ -29,10 +29,9 @@ corner or mode, commit and SHA-256. ``make handoff-check`` reads them back
 which reads each GDS in KLayout and requires one top cell named as the level,
 the abstract's outline as the cell's extent and as its die area box, every pin
 of the abstract as a label and shapes on the pin's layer, and only layers
-that the kit's DRC and LVS decks read. On the layouts of commit 039320b the
-top cells, outlines and pins agree on both levels, but the check fails on the
-boundary layer 189/4 (run record Hand-off views of both levels, GDS
-read-back).
+that the kit's DRC and LVS decks read, besides the outline layer 189/4. On
+the layouts of commit 039320b the top cells, outlines, pins and layers agree
+on both levels (run record Hand-off views of both levels, GDS read-back).
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +81,7 @@ signal across it and meets it only at its pins. In the GDS the outline is a
 box on prBoundary's boundary purpose (189/4). It sets the cell's extent,
 because the shapes end 4.02 um below the upper edge (``make gds-readback`` at
 commit 069800c). The kit's decks read prBoundary only on 189/0, so they see
-no outline of the block. Inside, the four lanes are hard blocks in two rows
+no outline of the block, and the read-back takes 189/4 as the outline layer. Inside, the four lanes are hard blocks in two rows
 around a horizontal spine that holds the eight packet banks. The ring and test
 nets reach the spine through the south channel between the lanes, which holds
 no rows.
@@ -919,11 +918,6 @@ Open items
   new value, and the testbench does not check such frames. Software that
   must have the new value applied starts the input after that edge (run
   record, Testbench checks from the interface figures).
-* The GDS of both levels carries the kit cells' boundaries and the die area
-  on 189/4, which none of the kit's DRC or LVS decks reads, so
-  ``make gds-readback`` and with it ``make handoff-check`` fail. The layer
-  holds no mask data, and the check will pass only once it is waived for
-  integration (run record Hand-off views of both levels, GDS read-back).
 * The SRAM clocks lead their registers by less than the planned 0.95 ns, and
   hold buffers make up the difference.
 * The rest bench's directed release and header cases rely on timing

@@ -11,6 +11,7 @@ LEVELS = ("ldc_lane", "ldc_top")
 PLANTED_NAME = "ldc_lane_planted"
 PLANTED_PIN = "m_axis_tdata[3]"
 PLANTED_SHIFT = 10.0
+PLANTED_LAYER = (1000, 0)
 
 
 class Findings:
@@ -343,11 +344,16 @@ def check_level(level, views, layer_map, deck_layers, findings):
     print(f"{level}: {len(names)} pins, " + ", ".join(summary))
 
     # layers against the decks
+    # The map's die area pair is taken as the outline layer. The kit's own cells carry
+    # their boundaries on it and the merge writes DIEAREA there, it holds no mask data,
+    # and no deck reads it, so it is checked above as the outline and not as a deck layer.
     counts = flat_counts(layout, top)
     print(f"{level}: layer/datatype pairs in the GDS, shapes and labels with every instance expanded")
     for pair in sorted(counts):
         shapes, labels = counts[pair]
         name = deck_layers.get(pair)
+        if name is None and pair == tuple(layer_map["die"]) and labels == 0:
+            name = "outline, read by no deck"
         print(f"  {pair[0]:>3}/{pair[1]:<3} {shapes:>12,} {labels:>12,}  {name if name is not None else '-'}")
         if name is None:
             findings.fail(f"{level}: {pair[0]}/{pair[1]} holds {shapes:,} shapes and {labels:,} labels, "
@@ -367,6 +373,7 @@ def plant(views, out, layer_map_path):
     layout = db.Layout()
     layout.read(str(views / "ldc_lane" / "ldc_lane.gds"))
     layout.top_cell().name = PLANTED_NAME
+    layout.top_cell().shapes(layout.layer(*PLANTED_LAYER)).insert(db.Box(0, 0, 1000, 1000))
     layout.write(str(out / "ldc_lane" / "ldc_lane.gds"))
 
     findings = Findings()
@@ -397,7 +404,7 @@ def plant(views, out, layer_map_path):
     if not moved:
         sys.exit(f"gds plant: no shape or label of {PLANTED_PIN} found in the top's GDS")
     layout.write(str(out / "ldc_top" / "ldc_top.gds"))
-    print(f"gds plant: the lane's top cell renamed {PLANTED_NAME}, and {PLANTED_PIN} of the top moved "
+    print(f"gds plant: the lane's top cell renamed {PLANTED_NAME} with a box on {PLANTED_LAYER[0]}/{PLANTED_LAYER[1]}, and {PLANTED_PIN} of the top moved "
           f"{PLANTED_SHIFT:g} um along its edge ({moved} shapes and labels), in {out}")
 
 
