@@ -149,13 +149,23 @@ $(LANE_MODE_SDC): $(LANE_DIR)/ldc_lane_%.sdc: $(LANE_FINAL) $(call content,flow/
 $(LANE_CORNER_SPEF) &: $(LANE_FINAL) $(call content,flow/corner_spef.tcl flow/common.tcl)
 	LEVEL=ldc_lane BUILD_DIR=$(LANE_DIR) tclsh flow/corner_spef.tcl $(LANE_DIR)/spef/ldc_lane.spef
 
+# Shift and capture views, one session for each mode and corner, from the mode's own SDC.
+# The top's layout reads none of them. A view's stem is MODE_CORNER.
+TEST_MODES := shift capture
+LANE_TEST_VIEWS := $(foreach mode,$(TEST_MODES),$(foreach corner,$(VIEW_CORNERS),$(LANE_DIR)/ldc_lane_$(mode)_$(corner).lib))
+test_view_of = MODE=$(firstword $(subst _, ,$(1))) CORNER=$(lastword $(subst _, ,$(1)))
+
+$(LANE_TEST_VIEWS): $(LANE_DIR)/ldc_lane_%.lib: $(LANE_FINAL) \
+    $(call content,flow/test_views.tcl $(foreach mode,$(TEST_MODES),constraints/ldc_lane_$(mode).sdc) constraints/ldc_lane.sdc)
+	$(call test_view_of,$*) $(call LANE_LAYOUT,flow/test_views.tcl,$(LANE_DIR)/test_views_$*.log)
+
 .PHONY: ldc_lane.cts ldc_lane.grt ldc_lane.route ldc_lane.final ldc_lane.gds ldc_lane.views
 ldc_lane.cts: $(LANE_DIR)/5_cts.odb
 ldc_lane.grt: $(LANE_DIR)/5_1_grt.odb
 ldc_lane.route: $(LANE_DIR)/5_2_route.odb
 ldc_lane.final: $(LANE_FINAL)
 ldc_lane.gds: $(LANE_DIR)/6_final.gds
-ldc_lane.views: $(LANE_VIEWS) $(LANE_MODE_SDC) $(LANE_CORNER_SPEF)
+ldc_lane.views: $(LANE_VIEWS) $(LANE_MODE_SDC) $(LANE_CORNER_SPEF) $(LANE_TEST_VIEWS)
 
 # TOP ROUTING
 # The same stages as the lane's, from the top's placement.
@@ -227,6 +237,13 @@ $(TOP_MODE_SDC): $(TOP_DIR)/ldc_top_%.sdc: $(TOP_FINAL) $(LANE_TIMING_VIEWS) $(c
 $(TOP_CORNER_SPEF) &: $(TOP_FINAL) $(call content,flow/corner_spef.tcl flow/common.tcl)
 	LEVEL=ldc_top BUILD_DIR=$(TOP_DIR) tclsh flow/corner_spef.tcl $(TOP_DIR)/spef/ldc_top.spef
 
+# Each test view reads the lane's view of the same mode and corner.
+TOP_TEST_VIEWS := $(foreach mode,$(TEST_MODES),$(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/ldc_top_$(mode)_$(corner).lib))
+
+$(TOP_TEST_VIEWS): $(TOP_DIR)/ldc_top_%.lib: $(TOP_FINAL) $(LANE_DIR)/ldc_lane_%.lib \
+    $(call content,flow/test_views.tcl $(foreach mode,$(TEST_MODES),constraints/ldc_top_$(mode).sdc) constraints/ldc_top.sdc)
+	$(call test_view_of,$*) $(call TOP_LAYOUT,flow/test_views.tcl,$(TOP_DIR)/test_views_$*.log)
+
 .PHONY: ldc_top.cts ldc_top.grt ldc_top.route ldc_top.eco ldc_top.final ldc_top.gds ldc_top.views
 ldc_top.cts: $(TOP_DIR)/5_cts.odb
 ldc_top.grt: $(TOP_DIR)/5_1_grt.odb
@@ -234,7 +251,7 @@ ldc_top.route: $(TOP_DIR)/5_2_route.odb
 ldc_top.eco: $(TOP_DIR)/5_3_eco.odb
 ldc_top.final: $(TOP_FINAL)
 ldc_top.gds: $(TOP_DIR)/6_final.gds
-ldc_top.views: $(TOP_VIEWS)
+ldc_top.views: $(TOP_VIEWS) $(TOP_TEST_VIEWS)
 
 # HAND-OFF
 # Both levels' views in one folder, with a manifest of file, level, corner or mode,

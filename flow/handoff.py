@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 MODES = ("func", "shift", "capture", "bist")
+TEST_MODES = ("shift", "capture")
 CORNERS = ("slow", "typ", "fast")
 
 
@@ -18,6 +19,9 @@ def views(build, level):
     yield folder / f"{level}_scan.txt", f"{level}_scan.txt", "scan chains", "shift, capture"
     for corner in CORNERS:
         yield folder / f"{level}_{corner}.lib", f"{level}_{corner}.lib", "timing", corner
+    for mode in TEST_MODES:
+        for corner in CORNERS:
+            yield folder / f"{level}_{mode}_{corner}.lib", f"{level}_{mode}_{corner}.lib", "timing", f"{mode} {corner}"
     for corner in CORNERS:
         yield folder / "spef" / f"{level}_{corner}.spef", f"{level}_{corner}.spef", "parasitics", corner
     for mode in MODES:
