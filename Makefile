@@ -263,13 +263,15 @@ handoff: lane top
 
 # The gathered views are read back: each abstract in a fresh router session with the
 # technology LEF, each mode's SDC on the hand-off netlist, and each timing view against
-# flat timing of the hand-off netlists and extractions, port by port, at every corner. HANDOFF_PLANT=1 runs the
-# same on a copy with a pin dropped from the lane's abstract and one arc of its slow
-# view moved 100 ps, where it must fail.
+# flat timing of the hand-off netlists and extractions, port by port, at every corner,
+# the shift and capture views in their own mode. HANDOFF_PLANT=1 runs the same on a
+# copy with a pin dropped from the lane's abstract, one arc of the lane's slow view and
+# one of the top's slow shift view moved 100 ps, where it must fail.
 HANDOFF_PLANT ?=
 HANDOFF_RUNS = $(BUILD)/handoff_check/$(if $(HANDOFF_PLANT),planted,views)
 HANDOFF_VIEWS = $(if $(HANDOFF_PLANT),$(HANDOFF_RUNS)/views,$(HANDOFF))
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_TIMING_MODES := func $(TEST_MODES)
 HANDOFF_TOLERANCE := 0.015
 handoff-check: handoff
 	rm -rf $(HANDOFF_RUNS) && mkdir -p $(HANDOFF_RUNS)
@@ -284,16 +286,17 @@ handoff-check: handoff
 	            $(call timing_session,tests/handoff/sdc_readback.tcl,$(HANDOFF_RUNS)/$${level}_$${mode}_sdc.log) \
 	            || echo "constraints session of $$level in $$mode stopped"; \
 	    done; \
-	    for corner in $(HANDOFF_CORNERS); do for source in flat model; do \
-	        run=$(HANDOFF_RUNS)/$${level}_$${corner}_$$source; \
-	        LEVEL=$$level BUILD_DIR=$(HANDOFF_RUNS) HANDOFF_SOURCE=$$source HANDOFF_CORNER=$$corner \
+	    for mode in $(HANDOFF_TIMING_MODES); do for corner in $(HANDOFF_CORNERS); do for source in flat model; do \
+	        run=$(HANDOFF_RUNS)/$${level}_$${mode}_$${corner}_$$source; \
+	        LEVEL=$$level BUILD_DIR=$(HANDOFF_RUNS) HANDOFF_SOURCE=$$source HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
 	            HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_OUT=$$run.tsv \
 	            $(call timing_session,tests/handoff/port_timing.tcl,$$run.log) \
-	            || echo "$$source session of $$level at $$corner stopped"; \
-	    done; done; \
+	            || echo "$$source session of $$level in $$mode at $$corner stopped"; \
+	    done; done; done; \
 	done
 	$(PYTHON) tests/handoff/handoff_check.py report --views $(HANDOFF_VIEWS) --runs $(HANDOFF_RUNS) --build $(BUILD) \
-	    --corners "$(HANDOFF_CORNERS)" --modes "$(VIEW_MODES)" --tolerance $(HANDOFF_TOLERANCE)
+	    --corners "$(HANDOFF_CORNERS)" --modes "$(VIEW_MODES)" --timing-modes "$(HANDOFF_TIMING_MODES)" \
+	    --tolerance $(HANDOFF_TOLERANCE)
 
 # EQUIVALENCE
 # The placed lane, scan included, against its RTL with scan_en held low.

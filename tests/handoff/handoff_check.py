@@ -9,6 +9,7 @@ from pathlib import Path
 LEVELS = ("ldc_lane", "ldc_top")
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 PLANTED_PIN = "s_tvalid"
+PLANTED_TEST_VIEW = ("ldc_top", "ldc_top_shift_slow.lib", "scan_in[0]")
 PLANTED_SHIFT = 0.100
 
 
@@ -139,16 +140,22 @@ def read_slacks(path, findings):
     return slacks
 
 
-def check_timing(level, corner, runs, tolerance, findings, table):
-    flat = read_slacks(runs / f"{level}_{corner}_flat.tsv", findings)
-    model = read_slacks(runs / f"{level}_{corner}_model.tsv", findings)
+def check_timing(level, mode, corner, runs, timed, tolerance, findings, table):
+    """Each view against flat timing in its mode. timed is the set of ports that the
+    mode's SDC gives a delay and does not hold, each of which must be compared."""
+    label = f"{level} {corner}" if mode == "func" else f"{level} {mode} {corner}"
+    flat = read_slacks(runs / f"{level}_{mode}_{corner}_flat.tsv", findings)
+    model = read_slacks(runs / f"{level}_{mode}_{corner}_model.tsv", findings)
     if flat is None or model is None:
         return
     if not flat:
-        findings.fail(f"{level} {corner}: no port was timed")
+        findings.fail(f"{label}: no port was timed")
         return
     for key in sorted(set(flat) ^ set(model)):
-        findings.fail(f"{level} {corner}: {key[0]} {key[1]} is timed in only one of flat and model")
+        findings.fail(f"{label}: {key[0]} {key[1]} is timed in only one of flat and model")
+    compared = {name for name, _ in set(flat) | set(model)}
+    for name in sorted(timed - compared):
+        findings.fail(f"{label}: {name} has a delay in the {mode} SDC but is not compared")
     untimed = []
     for check in ("max", "min"):
         for direction in ("input", "output"):
@@ -159,25 +166,25 @@ def check_timing(level, corner, runs, tolerance, findings, table):
                 flat_slack, model_slack = flat[key][1], model[key][1]
                 if flat_slack is None or model_slack is None:
                     if flat_slack != model_slack:
-                        findings.fail(f"{level} {corner}: {key[0]} {check} is timed in one of flat and model only")
+                        findings.fail(f"{label}: {key[0]} {check} is timed in one of flat and model only")
                     elif check == "max":
                         untimed.append(key[0])
                     continue
                 difference = model_slack - flat_slack
                 differences.append((abs(difference), difference, key[0], flat_slack, model_slack))
                 if abs(difference) > tolerance:
-                    findings.fail(f"{level} {corner}: {key[0]} {'setup' if check == 'max' else 'hold'} slack "
+                    findings.fail(f"{label}: {key[0]} {'setup' if check == 'max' else 'hold'} slack "
                                   f"{model_slack:.4f} ns in the model, {flat_slack:.4f} ns flat, "
                                   f"{difference * 1000:+.1f} ps")
             if not differences:
                 continue
             worst = max(differences)
-            table.append((level, corner, "setup" if check == "max" else "hold",
+            table.append((level, mode, corner, "setup" if check == "max" else "hold",
                           "port to register" if direction == "input" else "register to port",
                           len(differences), worst[1] * 1000, worst[2],
                           sum(item[1] for item in differences) / len(differences) * 1000))
     if untimed:
-        print(f"{level} {corner}: untimed in both, as tied or unread ports: {' '.join(untimed)}")
+        print(f"{label}: untimed in both, as tied or unread ports: {' '.join(untimed)}")
 
 
 # SCAN CHAIN DESCRIPTIONS
@@ -235,17 +242,37 @@ def check_sdc(level, mode, path, record, ports, findings):
     free = sorted(set(ports) - delayed - held - {port for _, port in clocks})
     rows = read_tsv(record, findings, ("clock", "slack"))
     if rows is None:
-        return
+        return delayed - held
     slacks = dict(rows["slack"])
     print(f"{level} {mode}: {len(clocks)} clocks, {len(delayed)} ports with delays, {len(held)} held, "
           f"read back with ideal clocks: setup {slacks.get('max')} ns, hold {slacks.get('min')} ns"
           + (f", no delay on {' '.join(free)}" if free else ""))
+    return delayed - held
 
 
 # PLANTED FAULTS
+def shift_setup_arc(library, pin):
+    """Moves every value of the first setup arc of a pin later, in a copy of the view
+    in place of its link."""
+    text = library.resolve().read_text()
+    library.unlink()
+    start = text.index(f'pin("{pin}")')
+    setup = text.index("timing_type : setup_rising;", start)
+    # The arc ends at the brace that closes its timing group, not at the next group,
+    # which may belong to another pin.
+    depth, end = 1, setup
+    while depth:
+        opening, closing = text.find("{", end), text.index("}", end)
+        end = opening if -1 < opening < closing else closing
+        depth += 1 if text[end] == "{" else -1
+        end += 1
+    section = re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group()) + PLANTED_SHIFT:.5f}", text[setup:end])
+    library.write_text(text[:setup] + section + text[end:])
+
+
 def plant(views, out):
-    """A copy of the views with one pin dropped from the lane's abstract and one arc of
-    its slow timing view moved later."""
+    """A copy of the views with one pin dropped from the lane's abstract, one arc of
+    its slow timing view and one arc of the top's slow shift view moved later."""
     if out.exists():
         shutil.rmtree(out)
     for level in LEVELS:
@@ -262,16 +289,11 @@ def plant(views, out):
         sys.exit(f"handoff plant: no pin {PLANTED_PIN} in {lef}")
     lef.write_text(cut)
 
-    library = out / "ldc_lane" / "ldc_lane_slow.lib"
-    text = library.resolve().read_text()
-    library.unlink()
-    start = text.index(f'pin("{PLANTED_PIN}")')
-    setup = text.index("timing_type : setup_rising;", start)
-    end = text.index("timing()", setup) if "timing()" in text[setup:] else len(text)
-    section = re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group()) + PLANTED_SHIFT:.5f}", text[setup:end])
-    library.write_text(text[:setup] + section + text[end:])
-    print(f"handoff plant: {PLANTED_PIN} dropped from the lane's abstract, and its slow setup arc "
-          f"moved {PLANTED_SHIFT * 1000:.0f} ps later, in {out}")
+    shift_setup_arc(out / "ldc_lane" / "ldc_lane_slow.lib", PLANTED_PIN)
+    level, name, pin = PLANTED_TEST_VIEW
+    shift_setup_arc(out / level / name, pin)
+    print(f"handoff plant: {PLANTED_PIN} dropped from the lane's abstract, its slow setup arc and the "
+          f"setup arc of {pin} in {name} moved {PLANTED_SHIFT * 1000:.0f} ps later, in {out}")
 
 
 def main():
@@ -282,6 +304,7 @@ def main():
     parser.add_argument("--build", type=Path)
     parser.add_argument("--corners", default="slow typ fast")
     parser.add_argument("--modes", default="func shift capture bist")
+    parser.add_argument("--timing-modes", default="func shift capture")
     parser.add_argument("--tolerance", type=float, default=0.015)
     parser.add_argument("--out", type=Path)
     arguments = parser.parse_args()
@@ -301,20 +324,31 @@ def main():
             lane = netlist_instances(arguments.views / "ldc_lane" / "ldc_lane.v")
             instances |= {f"u_lane{index}/{name}" for index in range(4) for name in lane}
         check_scan(level, arguments.views / level / f"{level}_scan.txt", ports, instances, findings)
+        timed = {}
         for mode in arguments.modes.split():
-            check_sdc(level, mode, arguments.views / level / f"{level}_{mode}.sdc",
-                      arguments.runs / f"{level}_{mode}_sdc.tsv", ports, findings)
-        for corner in arguments.corners.split():
-            check_timing(level, corner, arguments.runs, arguments.tolerance, findings, table)
+            timed[mode] = check_sdc(level, mode, arguments.views / level / f"{level}_{mode}.sdc",
+                                    arguments.runs / f"{level}_{mode}_sdc.tsv", ports, findings)
+        for mode in arguments.timing_modes.split():
+            if mode not in timed:
+                findings.fail(f"{level} {mode}: no hand-off SDC read for the mode")
+                continue
+            for corner in arguments.corners.split():
+                check_timing(level, mode, corner, arguments.runs, timed[mode], arguments.tolerance, findings, table)
 
-    print(f"timing views against flat timing, model less flat slack, tolerance "
-          f"{arguments.tolerance * 1000:.0f} ps")
-    print(f"{'level':9} {'corner':6} {'check':5} {'arcs':17} {'count':>5} {'worst ps':>8} "
-          f"{'mean ps':>7}  worst port")
-    for level, corner, check, kind, count, worst, port, mean in table:
-        print(f"{level:9} {corner:6} {check:5} {kind:17} {count:5d} {worst:+8.1f} {mean:+7.1f}  {port}")
-    if not table:
-        findings.fail("no arc was compared")
+    for mode in arguments.timing_modes.split():
+        if mode == "func":
+            print(f"timing views against flat timing, model less flat slack, tolerance "
+                  f"{arguments.tolerance * 1000:.0f} ps")
+        else:
+            print(f"{mode} views against flat timing in {mode} mode, model less flat slack, tolerance "
+                  f"{arguments.tolerance * 1000:.0f} ps")
+        print(f"{'level':9} {'corner':6} {'check':5} {'arcs':17} {'count':>5} {'worst ps':>8} "
+              f"{'mean ps':>7}  worst port")
+        rows = [row for row in table if row[1] == mode]
+        for level, _, corner, check, kind, count, worst, port, mean in rows:
+            print(f"{level:9} {corner:6} {check:5} {kind:17} {count:5d} {worst:+8.1f} {mean:+7.1f}  {port}")
+        if not rows:
+            findings.fail(f"no arc was compared in {mode} mode")
     if findings.failures:
         print(f"HANDOFF CHECK: {len(findings.failures)} findings FAIL")
         sys.exit(1)
