@@ -18,7 +18,7 @@ proc set_driving_cell {args} {
     lappend ::drivers [lrange $args 0 end-1] [lindex $args end]
     uplevel 1 [list set_driving_cell_of_mode {*}$args]
 }
-load_stage_corners 6_final {slow fast}
+load_stage_corners 6_final {slow typ fast}
 rename set_driving_cell {}
 rename set_driving_cell_of_mode set_driving_cell
 
@@ -29,7 +29,7 @@ read_corner_spef [stage_file 6_final spef]
 set latency {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    foreach corner {slow fast} {
+    foreach corner {slow typ fast} {
         dict set latency $name $corner [mean_clock_arrival $name $corner]
     }
 }
@@ -46,8 +46,8 @@ set sdc $build_dir/${design}_$mode.sdc
 set handle [open $sdc w]
 puts $handle "# $design, $mode mode, from [file tail $flow_sdc] on the final layout"
 puts $handle "# Port delays count from the mean clock arrival at the registers. That arrival is"
-puts $handle "# given to each clock below as its latency, the slow corner's figure, with the fast"
-puts $handle "# corner's in the comment above it. Times are in ns."
+puts $handle "# given to each clock below as its latency, the slow corner's figure, with the typical"
+puts $handle "# and fast corners' in the comment above it. Times are in ns."
 set references 0
 foreach line $lines {
     if {[regexp {^# (generated-by|libraries):} $line]} continue
@@ -56,14 +56,13 @@ foreach line $lines {
         if {![dict exists $latency $name]} {
             error "mode sdc: no latency measured for $name"
         }
-        set slow [dict get $latency $name slow]
-        set fast [dict get $latency $name fast]
-        if {$slow == 0.0 && $fast == 0.0} {
+        lassign [lmap corner {slow typ fast} { dict get $latency $name $corner }] slow typ fast
+        if {$slow == 0.0 && $typ == 0.0 && $fast == 0.0} {
             puts $handle "# $name clocks no register of $design, only block pins, so its port delays"
             puts $handle "# count from the clock edge at the port, and the block's timing view holds its latency."
             continue
         }
-        puts $handle [format "# mean register arrival of %s: %.3f slow, %.3f fast" $name $slow $fast]
+        puts $handle [format "# mean register arrival of %s: %.3f slow, %.3f typ, %.3f fast" $name $slow $typ $fast]
         puts $handle [format "set_clock_latency %.3f \[get_clocks {%s}\]" $slow $name]
         continue
     }
