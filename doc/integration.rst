@@ -45,7 +45,12 @@ corner or mode, commit and SHA-256. ``make handoff-check`` reads them back
      - routed, without fill, with the lanes as instances of ``ldc_lane``
    * - timing
      - ``ldc_top_slow.lib``, ``_typ``, ``_fast``
-     - arcs on ``core_clk`` and ``ring_clk`` only, no test-mode arcs
+     - func mode, arcs on ``core_clk`` and ``ring_clk`` only
+   * - timing, test modes
+     - ``ldc_top_shift_slow.lib`` to ``_fast``, ``ldc_top_capture_slow.lib``
+       to ``_fast``
+     - shift and capture mode, arcs on the five scan clocks through the clock
+       muxes, the lanes' chains included
    * - parasitics
      - ``ldc_top_slow.spef``, ``_typ``, ``_fast``
      - capacitance 1.12, 1.0 and 0.88 times nominal
@@ -61,10 +66,17 @@ needed to time ``ldc_top`` flat, and its timing views to time it with the
 lanes as models.
 
 The timing views hold only where the constraints' 5% derates are set. On the
-views of commit 71355f9 they came within 6.8 ps of flat timing, mostly on
-the pessimistic side (run record, Hand-off views of both levels). Test modes
-must be timed on the netlist and SPEF with the shift and capture SDCs,
-because the views have no scan clock arcs.
+views of commit 71355f9 the functional views came within 6.8 ps of flat
+timing, mostly on the pessimistic side, and at commit aedfb24 the shift and
+capture views came within 9.7 ps of flat timing in their own mode (run
+record, Hand-off views of both levels, and its section Shift and capture
+views). Each test view holds the arcs of its mode only, with ``test_mode``,
+and in shift ``scan_en`` and both resets, held at 1, so it must be used with
+those pins held.
+
+The test views leave out the one-period bound and the missing hold check
+between scan groups. A port arc that crosses groups is therefore a plain
+setup and hold arc in the views, tighter than in the shift and capture SDCs.
 
 Outline and keep-outs
 ---------------------
@@ -277,36 +289,41 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 Each hand-off SDC gives every clock the mean arrival at its registers as its
-latency, the slow figure on the ``set_clock_latency`` line and the fast one in
-the comment above it. The typical corner's is not stated.
+latency, the slow figure on the ``set_clock_latency`` line and the typical and
+fast ones in the comment above it.
 
-.. list-table:: Mean register arrival from the clock pin (``make top``, ``make lane``, hand-off SDCs of the layouts of commit 039320b)
+.. list-table:: Mean register arrival from the clock pin (``make top``, ``make lane``, hand-off SDCs of the layouts of commit 039320b, typical figures written at commit aedfb24)
    :header-rows: 1
-   :widths: 28 24 16 16 16
+   :widths: 24 20 13 13 13 17
 
    * - clock
      - modes
      - slow (ns)
+     - typical (ns)
      - fast (ns)
      - registers
    * - ``core_clk``
      - func, bist
      - 2.114
+     - 1.323
      - 0.882
      - top core
    * - ``ring_clk``
      - func, bist
      - 1.698
+     - 1.061
      - 0.697
      - ring
    * - ``scan_clk_top``
      - shift, capture
      - 1.966
+     - 1.224
      - 0.805
      - top core and ring
    * - lane ``clk``
      - every mode
      - 1.669
+     - 1.038
      - 0.666
      - lane, from the lane's own pin
 
@@ -870,17 +887,19 @@ These were not checked by any run, or only in part:
   top's share of every drop sees each lane only through its abstract. The
   power simulation switches cells without delay, so glitches are not
   counted, and full load is one random stream per input.
-* The timing views hold no test-mode arcs, and the comparison of views
-  against flat timing leaves out the clocks, ``test_mode``, both resets,
-  ``bist_en`` and the scan clocks. The view writer drops the clock-gating
-  check margins and the ``-through`` and ``-to`` exceptions between
-  ``core_clk`` and ``ring_clk``. The GDS is copied with its checksum, not
-  read back. The SPEF scales capacitance by corner and keeps the nominal
+* The comparison of views against flat timing leaves out each mode's
+  clocks and held pins, the top's ``bist_en``, and in func mode both resets.
+  The view writer drops the clock-gating check margins and the ``-through``
+  and ``-to`` exceptions, between ``core_clk`` and ``ring_clk`` in the
+  functional views and between the scan groups in the test views, and the
+  comparison sets neither. In the test views the lanes' minimum period does
+  not reach the top's ``scan_clk_laneN`` pins, and no view's minimum period
+  or pulse width was compared. The GDS is copied with its checksum, not read
+  back. The SPEF scales capacitance by corner and keeps the nominal
   resistance.
 * The manifest records the commit at which the views were gathered, so a
   view built at an older commit and left current by make carries the newer
   one.
-* The typical corner's insertion delays are not stated in the SDCs.
 * ``scan_en`` is timed only against the aligned capture clocks. A tester that
   moves it between the staggered shift edges needs a cycle without pulses,
   which the scan chain description does not state.

@@ -233,10 +233,244 @@ Not checked
   or ``-to`` (the crossings between ``core_clk`` and ``ring_clk``). The
   comparison sets neither, so it does not see them.
 * The top's timing views hold no test-mode arcs. Test-mode timing at the
-  boundary rests on the shift and capture SDCs and on sign-off.
+  boundary rests on the shift and capture SDCs and on sign-off. The views
+  written since are in Shift and capture views below.
 * The GDS is copied and its checksum recorded, not read back. The SPEF is read
   back only through the flat sessions.
 * The SPEF scales capacitance by corner and keeps the nominal resistance, as the
   flow does.
 * The manifest records the commit at which the views were gathered. A view
   built at an older commit and left current by make carries the newer commit.
+
+Shift and capture views
+-----------------------
+
+The functional views hold no test-mode arcs, so chip-level shift and capture
+through the scan ports, ``scan_en``, ``test_mode`` and the scan clocks could
+not be timed from them. Each level now has a shift and a capture view at every
+corner, ``LEVEL_shift_slow.lib`` to ``LEVEL_capture_fast.lib``, each library
+named as its file. ``flow/test_views.tcl`` writes each one in a session of its
+own from the mode's SDC, with ``set_driving_cell`` a no-op as in the top's
+functional views, propagated clocks and the corner's SPEF. The top's sessions
+read the lane's view of the same mode and corner for the four lanes.
+``make lane`` and ``make top`` write them, and ``make handoff`` lists them as
+``timing`` with mode and corner (``shift slow``) in the manifest.
+
+The figures below are from ``make TOOL_THREADS=4 handoff handoff-check`` and
+``make TOOL_THREADS=4 handoff-check HANDOFF_PLANT=1`` at commit aedfb24 with a
+clean tree. The build is a copy of a clean-checkout build of the layouts of
+commit 039320b. ``make -n lane top`` listed only the twelve new sessions, and
+after the change to ``flow/mode_sdc.tcl`` only the eight SDC sessions. The
+manifest gives the GDS, abstracts, netlists, SPEF and functional views the
+SHA-256 of the earlier gathering. Only the hand-off SDCs changed, in their
+comments (below).
+
+What the view writer kept
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The writer follows the clock muxes. In the top's shift view every scan port
+is related to its group's clock, a lane chain's ``scan_in`` and ``scan_out``
+to ``scan_clk_laneN`` through the lane's view. The capture view gives
+``scan_en`` and ``core_rst_n`` setup and hold arcs against all five scan
+clocks and ``ring_rst_n`` against ``scan_clk_top``.
+Flat timing of the same ports runs through the lanes' chains, for example at
+slow in shift::
+
+    scan_in[0]   max 17.874 ns flat, 17.877 ns model  scan_in[0] -> u_lane0/u_context.u_ctrl.a_dout_q[15]$_DFFE_PN0P_/SCD
+    scan_out[0]  max 15.478 ns flat, 15.469 ns model  u_lane0/u_front.u_select.param_end_seg$_DFFE_PN0P_/Q -> scan_out[0]
+
+The held pins and ``core_clk`` and ``ring_clk`` have no arcs in the test
+views. The writer warned, as for the functional views, that it leaves out
+the ``-to`` exceptions (here the one-period bound and the missing hold check
+between groups) and the margins of ``set_clock_gating_check``. The lanes'
+minimum period (8.03 ns in the lane's slow shift view) does not reach the
+top's ``scan_clk_laneN`` pins, which carry only a minimum pulse width, while
+``scan_clk_top`` has its own (7.99 ns at slow).
+
+Comparison with flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each test view is compared with flat timing in its own mode as the
+functional views are: the same flat design, a zero outside delay on every
+port, 10 fF on every output, no drivers, the 5% derates and the 15 ps
+tolerance. The clocks are the mode's, with its periods and edges (the
+staggered shift edges, the aligned capture edges). At the top a lane chain's
+ports count from that lane's scan clock and ``scan_en`` from every group's
+clock, and every other port from ``scan_clk_top``. The check now also fails
+where a port that has a delay in the mode's hand-off SDC, and is not held, is
+left out of the comparison.
+
+.. list-table:: Compared ports and held pins
+   :header-rows: 1
+   :widths: 12 12 16 60
+
+   * - level
+     - mode
+     - arcs a corner
+     - held, and left out
+   * - lane
+     - shift
+     - 266
+     - ``scan_en`` and ``rst_n`` held at 1, ``clk``
+   * - lane
+     - capture
+     - 270
+     - ``clk``
+   * - top
+     - shift
+     - 460
+     - ``test_mode``, ``scan_en``, ``core_rst_n``, ``ring_rst_n`` held at 1,
+       the clocks, ``bist_en``
+   * - top
+     - capture
+     - 466
+     - ``test_mode`` held at 1, the clocks, ``bist_en``
+
+Every arc came within the tolerance. An excerpt of the two new tables
+(``make handoff-check``, commit aedfb24)::
+
+    shift views against flat timing in shift mode, model less flat slack, tolerance 15 ps
+    level     corner check arcs              count worst ps mean ps  worst port
+    ldc_lane  slow   setup port to register     63     -2.4    -0.2  cfg_valid
+    ldc_lane  slow   setup register to port     70     -1.6    -0.9  wr_data[23]
+    ldc_top   slow   setup port to register    143     +3.0    +0.3  scan_in[9]
+    ldc_top   slow   setup register to port     87     -9.7    -3.7  scan_out[9]
+    ldc_top   slow   hold  port to register    143     -3.3    -0.4  scan_in[10]
+    ldc_top   fast   setup register to port     87     -2.9    -0.5  scan_out[10]
+    capture views against flat timing in capture mode, model less flat slack, tolerance 15 ps
+    ldc_top   slow   setup port to register    146     +3.0    +0.3  scan_in[11]
+    ldc_top   typ    setup register to port     87     -6.9    -1.2  scan_out[9]
+    ldc_top   fast   hold  port to register    146     -1.5    -0.2  scan_in[10]
+    HANDOFF CHECK: abstracts, scan descriptions, mode constraints and timing views read back PASS
+
+.. list-table:: Worst view less flat slack by port, over the three corners (ps)
+   :header-rows: 1
+   :widths: 12 12 24 26 26
+
+   * - level
+     - mode
+     - setup, port to register
+     - setup, register to port
+     - hold
+   * - lane
+     - func
+     - -2.4 (``cfg_valid``, slow)
+     - -1.6 (``wr_data[23]``, slow)
+     - -0.6 to 0.0
+   * - lane
+     - shift
+     - -2.4 (``cfg_valid``, slow)
+     - -1.6 (``wr_data[23]``, slow)
+     - -0.6 to 0.0
+   * - lane
+     - capture
+     - -2.4 (``cfg_valid``, slow)
+     - -1.6 (``wr_data[23]``, slow)
+     - -0.6 to 0.0
+   * - top
+     - func
+     - -2.4 to +3.0
+     - -5.8 (``scan_out[9]``, slow)
+     - -3.3 to +2.1
+   * - top
+     - shift
+     - -2.4 to +3.0
+     - -9.7 (``scan_out[9]``, slow)
+     - -3.3 to +2.1
+   * - top
+     - capture
+     - -2.4 to +3.0
+     - -9.7 (``scan_out[9]``, slow)
+     - -3.3 to +2.1
+
+The top's test views read a little further off than its functional views on
+the lane chain outputs (``scan_out[9]`` is a chain of lane 2), which is a
+model of the lane's model. We did not trace the 3.9 ps between them.
+
+Faults found on the way
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first run failed on the top's capture ``scan_en`` at the typical and fast
+corners::
+
+    FAIL ldc_top capture typ: scan_en setup slack 17.7011 ns in the model, 17.7161 ns flat, -15.1 ps
+    FAIL ldc_top capture fast: scan_en setup slack 18.5525 ns in the model, 18.5947 ns flat, -42.2 ps
+
+The flat top session read the top's SRAM library but not the lanes', so the
+lanes' 12 macros were linked as empty boxes (``STA-0198``) and the paths into
+them were lost in every mode. The model's worst ``scan_en`` paths end at the
+lanes' context SRAM enables (``u_lane3/u_context.u_macro/B_BIST_MEN`` at
+18.551 ns, fast). With the lanes' SRAM libraries read, every slack of the
+functional flat sessions is the same, digit for digit, as with the earlier
+scripts, and the capture ``scan_en`` comes within 2.9 ps at every corner.
+
+The same run found that the lane's ``bist_en``, which has a plain budget in
+the lane, had been left out of every comparison with the top's, which enters
+a synchronizer under a maximum delay::
+
+    FAIL ldc_lane slow: bist_en has a delay in the func SDC but is not compared
+
+It is now compared at the lane (1.8 ps setup at slow). The functional rows of
+the table are otherwise the same as those of the scripts of commit 7e9d938
+run on the same views:
+
+.. list-table:: Functional rows that changed
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - row
+     - before
+     - after
+   * - lane, every corner, setup and hold, port to register
+     - 64 ports
+     - 65 ports, same worst and mean
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``make handoff-check HANDOFF_PLANT=1`` now also raises every value of the
+setup arc of ``scan_in[0]`` in the top's slow shift view by 100 ps, besides
+the pin taken out of the lane's abstract and the lane's slow ``s_tvalid``
+arc. The planting used to move values up to the next timing group, which can
+belong to the next pin, and now stops at the end of the arc. The run fails on
+exactly the three::
+
+    handoff plant: s_tvalid dropped from the lane's abstract, its slow setup arc and the setup arc of scan_in[0] in ldc_top_shift_slow.lib moved 100 ps later, in build/handoff_check/planted/views
+    FAIL ldc_lane: port s_tvalid of the netlist has no pin in the abstract
+    FAIL ldc_lane slow: s_tvalid setup slack 7.4932 ns in the model, 7.5956 ns flat, -102.4 ps
+    FAIL ldc_top shift slow: scan_in[0] setup slack 17.7767 ns in the model, 17.8737 ns flat, -97.1 ps
+    HANDOFF CHECK: 3 findings FAIL
+
+Typical insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/mode_sdc.tcl`` now loads the typical corner beside the slow and fast
+ones and writes its mean register arrival into the comment above each
+latency::
+
+    # mean register arrival of scan_clk_top: 1.966 slow, 1.224 typ, 0.805 fast
+    set_clock_latency 1.966 [get_clocks {scan_clk_top}]
+
+The slow and fast figures, and every line of the eight SDCs but the comments,
+are those of the SDCs gathered before the change. The figures are in the
+integration notes (Clocks, Insertion delay).
+
+Run times
+~~~~~~~~~
+
+On four threads, the twelve view sessions took about half a minute in all
+(about 2 s for a lane view and 4 s for a top view). ``make handoff handoff-check``
+took 28.2 s and the planted run 28.0 s, with 36 port timing sessions each.
+
+Not checked
+~~~~~~~~~~~
+
+* ``bist_en`` at the top, which the test modes bound with a maximum delay from
+  the pin, as in func mode. The clocks of either mode and the held pins are
+  not compared.
+* The ``-to`` exceptions between the scan groups and the clock-gating margins,
+  which the views leave out and the comparison does not set. A port arc that
+  crosses groups is therefore a plain setup and hold arc in the views,
+  tighter than the SDC's one-period bound without a hold check.
+* Minimum period and pulse width of the clock pins, in every mode.
+* ``test_mode`` changing with the clocks running, which no view can express.
