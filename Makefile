@@ -255,11 +255,12 @@ ldc_top.views: $(TOP_VIEWS) $(TOP_TEST_VIEWS)
 
 # HAND-OFF
 # Both levels' views in one folder, with a manifest of file, level, corner or mode,
-# commit and checksum.
+# release, commit and checksum.
+RELEASE := 1.0
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff handoff-check
 handoff: lane top
-	$(PYTHON) flow/handoff.py --build $(BUILD) --out $(HANDOFF)
+	$(PYTHON) flow/handoff.py --build $(BUILD) --out $(HANDOFF) --release $(RELEASE)
 
 # The gathered views are read back: each abstract in a fresh router session with the
 # technology LEF, each mode's SDC on the hand-off netlist, and each timing view against

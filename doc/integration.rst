@@ -24,7 +24,7 @@ Views
 
 ``make handoff`` gathers the views of both levels into ``build/handoff``,
 one folder a level, with ``manifest.tsv`` giving each file's level, view,
-corner or mode, commit and SHA-256. ``make handoff-check`` reads them back
+corner or mode, release, commit and SHA-256. ``make handoff-check`` reads them back
 (run record, Hand-off views of both levels). It ends with ``make gds-readback``,
 which reads each GDS in KLayout and requires one top cell named as the level,
 the abstract's outline as the cell's extent and as its die area box, every pin

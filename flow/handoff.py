@@ -49,6 +49,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--release", required=True)
     arguments = parser.parse_args()
 
     missing = [str(source) for level in ("ldc_lane", "ldc_top") for source, *_ in views(arguments.build, level)
@@ -59,17 +60,18 @@ def main():
     if arguments.out.exists():
         shutil.rmtree(arguments.out)
     revision = commit()
-    rows = [("file", "level", "view", "corner or mode", "commit", "sha256")]
+    rows = [("file", "level", "view", "corner or mode", "release", "commit", "sha256")]
     for level in ("ldc_lane", "ldc_top"):
         (arguments.out / level).mkdir(parents=True)
         for source, name, view, condition in views(arguments.build, level):
             target = arguments.out / level / name
             shutil.copyfile(source, target)
-            rows.append((f"{level}/{name}", level, view, condition, revision, digest(target)))
+            rows.append((f"{level}/{name}", level, view, condition, arguments.release, revision, digest(target)))
 
     manifest = arguments.out / "manifest.tsv"
     manifest.write_text("".join("\t".join(row) + "\n" for row in rows))
-    print(f"handoff: {len(rows) - 1} files of 2 levels in {arguments.out}, commit {revision}")
+    print(f"handoff: {len(rows) - 1} files of 2 levels in {arguments.out}, release {arguments.release}, "
+          f"commit {revision}")
 
 
 if __name__ == "__main__":
