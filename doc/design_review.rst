@@ -223,3 +223,39 @@ README.
      - capture-mode constraints (exceptions check); the scan chain
        descriptions state the rule (``capture groups_per_pattern 1``), and
        make scan-shift reads them
+
+Release 1.1 review
+------------------
+
+The specification of the release 1.1 change (the stall and drop records in
+``HW_STATUS[10:9]``, cleared by ``CTRL[1]``) was reviewed before its RTL was
+written, by a reviewer who had only the requirements, the plan and the change,
+and who worked the cases of a clear meeting a stall or a drop, a stall of one
+cycle, each reset alone and both at their minimum length, a clear with a BIST
+start and a clear that the ring does not take. The rows below are its
+findings. The change's specification and testbench are patches of the ECO
+(``eco/``), so their rows name the patched text and runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E2
+     - serious
+     - The release 1.0 text said that after a ring reset the core's status
+       values are there 14 ring cycles after ``ring_rst_n`` rises. A reset in
+       the second half of a status handshake makes the core's next word a
+       reload item, so until the reload ends node 2 keeps 0 or a snapshot from
+       before the reset, and an acknowledged read of ``BIST_STATUS`` can show
+       the old value.
+     - Corrected in release 1.0's interface specification (Register map): a
+       read captured 8 ring edges or more after the capture of the first read
+       that the ring acknowledges returns the core's values, derived in the
+       plan (Register ring and configuration crossing).
+     - reset_ring (status transfer sweep), which accepts 0 or the count from
+       before the sample on the first acknowledged read

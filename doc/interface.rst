@@ -472,8 +472,10 @@ change counts from the transfer of the dropped sample on ``s_axis``. For
 ``BIST_STATUS`` and the results it counts from the ``core_clk`` edge before
 the one that changes ``bist_done``. After a core reset the cleared values
 are shown 14 ring cycles after ``core_rst_n`` rises. After a ring reset the
-core's values are there 14 ring cycles after ``ring_rst_n`` rises, although
-the ring takes no read before its own reload has ended (Resets).
+ring takes no read before its own reload has ended (Resets), and the first
+status update after the reset may carry a snapshot taken before it. A read
+captured at ``ring_in`` 8 ring edges or more after the capture of the first
+read that the ring acknowledges after the reset returns the core's values.
 
 Ring protocol
 -------------

@@ -499,6 +499,16 @@ first and last, and the receiver sets its valid flag only at the last one
 of an unbroken stream. Each side sees the other's valid flag through a
 synchronizer.
 
+A ring reset that falls in the second half of a status handshake leaves the
+core's next word a reload item, so the ring's status registers keep 0, or a
+snapshot from before the reset, until the reload has ended. The core then
+sends a fresh snapshot as soon as the last reload item's handshake is over,
+and node 2 holds it within 6 ring and 6 core cycles (291 ns, 7.3 ring cycles)
+of the edge V that makes the ring valid. The first read that the ring
+acknowledges reaches node 2 after V, so it was captured at V - 2 or later,
+and a read captured 8 edges after it reaches node 2 at V + 9 or later, which
+leaves 1.7 ring cycles of margin.
+
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
