@@ -245,6 +245,19 @@ findings. The change's specification and testbench are patches of the ECO
      - failing case
      - fix
      - covered by
+   * - E1
+     - serious
+     - The 14-cycle rule for ``DROPS`` counted from the dropped sample's
+       transfer on ``s_axis``. With the output held and the lane's input
+       stalled, a sample can be transferred into the input slice and wait
+       there for many cycles, so a read 14 ring cycles after the transfer
+       returns the old count.
+     - Corrected in release 1.0's interface specification (Register map): the
+       change counts from the edge at which the slice passes the sample on
+       where it waits.
+     - the testbench reads ``DROPS`` only after drops whose samples do not
+       wait (reset_core and reset_ring transfer sweeps, workload); a waiting
+       drop is not tested
    * - E2
      - serious
      - The release 1.0 text said that after a ring reset the core's status

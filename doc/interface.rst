@@ -468,7 +468,9 @@ samples) and ``3n+2`` (context); bank *b* is macro ``12 + b``.
 The core sends the status registers to the ring as one snapshot, again and
 again. A read that reaches node 2 (Ring protocol) 14 ``ring_clk`` cycles or
 more after a change in the core returns the new value. For ``DROPS`` the
-change counts from the transfer of the dropped sample on ``s_axis``. For
+change counts from the transfer of the dropped sample on ``s_axis``, or,
+where the sample waits in the input slice while its lane is held, from the
+edge at which the slice passes it on, which is not seen at a pin. For
 ``BIST_STATUS`` and the results it counts from the ``core_clk`` edge before
 the one that changes ``bist_done``. After a core reset the cleared values
 are shown 14 ring cycles after ``core_rst_n`` rises. After a ring reset the
