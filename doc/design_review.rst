@@ -255,9 +255,8 @@ findings. The change's specification and testbench are patches of the ECO
      - Corrected in release 1.0's interface specification (Register map): the
        change counts from the edge at which the slice passes the sample on
        where it waits.
-     - the testbench reads ``DROPS`` only after drops whose samples do not
-       wait (reset_core and reset_ring transfer sweeps, workload); a waiting
-       drop is not tested
+     - not covered: no testbench run checks the rule for a dropped sample
+       that waits in the input slice
    * - E2
      - serious
      - The release 1.0 text said that after a ring reset the core's status
