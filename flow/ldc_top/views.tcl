@@ -193,6 +193,15 @@ foreach {port scan_in scan_out flops} $top_chains {
     lappend described $port $scan_in $scan_out [regsub {^scan_clk_} $clock {}] $clock $flops
 }
 
+# SCAN ENABLE WINDOW
+# scan_en falls in a cycle without pulses after the last shift cycle and rises in the
+# capture cycle after its pulse, each change 2.5 to 8.0 ns into its cycle.
+set enable_from 2.5
+set enable_to 8.0
+set fall_cycle 1
+set capture_cycle 2
+set shift_cycle 3
+
 # DESCRIPTION
 set handle [open $build_dir/ldc_top_scan.txt w]
 puts $handle "# Scan chains of ldc_top, traced in the routed netlist from scan input to scan output."
@@ -204,6 +213,11 @@ puts $handle "# Cells are listed from scan input to scan output under their name
 puts $handle "# lane's cells under its instance name and a slash."
 puts $handle "# Times are in ns."
 puts $handle "# Shift enable: scan_en, held at 1 while the chains shift and at 0 in capture."
+puts $handle "# Enable window: cycles of the period count from the last shift cycle of a load (cycle 0)."
+puts $handle "# scan_en falls in cycle $fall_cycle, in which no clock rises, and rises in capture cycle $capture_cycle"
+puts $handle "# after the pattern's pulse. Each change comes between the from and to times of its line,"
+puts $handle "# counted from the start of its cycle at the pins. The next load shifts from cycle $shift_cycle."
+puts $handle "# This is the tester's window. The lane's own description gives none."
 set chain_counts {}
 foreach {port scan_in scan_out group clock cells} $described {
     dict incr chain_counts $group
@@ -219,6 +233,10 @@ foreach group [lsort -real -index 2 $groups] {
     puts $handle [format "group %s clock %s rise %.3f fall %.3f" {*}$group]
 }
 puts $handle "capture groups_per_pattern 1"
+puts $handle [format "enable_fall cycle %d from %.3f to %.3f" $fall_cycle $enable_from $enable_to]
+puts $handle [format "capture cycle %d rise %.3f fall %.3f" $capture_cycle 0.0 [expr {$shift_period / 2}]]
+puts $handle [format "enable_rise cycle %d from %.3f to %.3f" $capture_cycle $enable_from $enable_to]
+puts $handle [format "shift cycle %d" $shift_cycle]
 foreach {port scan_in scan_out group clock cells} $described {
     puts $handle "chain $port in $scan_in out $scan_out group $group clock $clock length [llength $cells]"
     foreach cell $cells {

@@ -9,6 +9,7 @@ from pathlib import Path
 CHAIN_LINE = re.compile(
     r"chain (\d+) in scan_in\[(\d+)\] out scan_out\[(\d+)\] group (\S+) clock (\S+) length (\d+)")
 GROUP_LINE = re.compile(r"group (\S+) clock (\S+) rise (\S+) fall (\S+)")
+WINDOW_LINE = re.compile(r"enable_(fall|rise) cycle \d+ from \S+ to \S+|capture cycle \d+ rise \S+ fall \S+|shift cycle \d+")
 
 
 def fail(message):
@@ -37,6 +38,9 @@ def read_description(path):
             description["groups"].append({"name": name, "clock": clock, "rise": float(rise)})
         elif words[0] == "capture" and line == "capture groups_per_pattern 1":
             description["capture"] = 1
+        elif WINDOW_LINE.fullmatch(line):
+            # The scan_en window is for the tester; the benches run without delays.
+            pass
         elif words[0] == "chain" and CHAIN_LINE.fullmatch(line):
             chain_number, scan_in, scan_out, group, clock, length = CHAIN_LINE.fullmatch(line).groups()
             chain = {"number": int(chain_number), "in": int(scan_in), "out": int(scan_out),
