@@ -609,7 +609,8 @@ else
 FLAT_SPEFS := FLAT_TOP_SPEF=$(TOP_DIR)/6_final.spef FLAT_LANE_SPEF=$(LANE_DIR)/6_final.spef FLAT_SCALE_CAPACITANCE=1
 endif
 FLAT_INPUTS = FLAT_MACROS='$(LANE_SRAMS) RM_IHPSG13_2P_512x32_c2_bm_bist' \
-    FLAT_TOP_NETLIST=$(TOP_DIR)/6_final.v FLAT_LANE_NETLIST=$(LANE_DIR)/6_final.v $(FLAT_SPEFS)
+    FLAT_TOP_NETLIST=$(TOP_DIR)/6_final.v FLAT_LANE_NETLIST=$(LANE_DIR)/6_final.v $(FLAT_SPEFS) \
+    FLAT_SCAN=$(TOP_DIR)/ldc_top_scan.txt
 
 # $(call flat_sessions,RUNS,MODES,CORNERS,SETTINGS) runs one session per mode and corner.
 # A session that stops leaves no end record, which the checks then report.

@@ -114,6 +114,53 @@ def scan_enable_paths(folder):
     return found
 
 
+# TESTER WINDOW
+WINDOW_CHECKS = (("fall_hold", "fall", "hold", "last shift edges"), ("fall_setup", "fall", "setup", "capture pulse"),
+                 ("rise_hold", "rise", "hold", "capture pulse"), ("rise_setup", "rise", "setup", "first shift edges"))
+
+
+def window_paths(folder):
+    """Each scan_en endpoint's slack in each check of the tester's sequence."""
+    path = os.path.join(folder, "scan_window.tsv")
+    if not os.path.isfile(path):
+        raise SessionError(f"{path} is missing")
+    found = {relation: {} for relation, _, _, _ in WINDOW_CHECKS}
+    records = dict.fromkeys(found, 0)
+    counts = {}
+    ended = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if ended:
+                raise SessionError(f"{path}:{number}: record after the end")
+            if fields[0] == "slack" and len(fields) == 5 and fields[1] in found:
+                relation, value, pin = fields[1], float(fields[2]), fields[3]
+                records[relation] += 1
+                if pin not in found[relation] or value < found[relation][pin]["slack"]:
+                    found[relation][pin] = {"slack": value, "clock": fields[4]}
+            elif fields[0] == "paths" and len(fields) == 3 and fields[1] in found:
+                counts[fields[1]] = int(fields[2])
+            elif fields == ["end"]:
+                ended = True
+            else:
+                raise SessionError(f"{path}:{number}: unexpected record")
+    if not ended or set(counts) != set(found):
+        raise SessionError(f"{path} stops part way")
+    for relation in found:
+        if counts[relation] != records[relation]:
+            raise SessionError(f"{path}: {counts[relation]} {relation} paths counted, {records[relation]} listed")
+    return found
+
+
+def group_worst(ends):
+    """The least slack of each scan group, named by the clock's suffix."""
+    worst = {}
+    for end in ends.values():
+        group = end["clock"].split("_", 1)[-1]
+        worst[group] = min(worst.get(group, end["slack"]), end["slack"])
+    return worst
+
+
 # COMPARISON
 def compare(flat, top, lane):
     """Each path that stays within one level against the same endpoint there."""
@@ -191,6 +238,8 @@ def main():
     enable_table = []
     enable_named = []
     enable_modes = arguments.scan_enable_modes.split()
+    window_table = []
+    window_groups = []
     for mode in modes:
         for corner in corners:
             folder = run_folder(arguments.runs, mode, corner)
@@ -265,6 +314,33 @@ def main():
                 enable_named.append((mode, corner, word, worst_pin, ends[worst_pin],
                                      sorted((end["slack"], pin) for pin, end in ends.items())[:arguments.listed]))
 
+            # The tester's sequence, timed in the same session on the description's window.
+            if mode not in enable_modes:
+                continue
+            try:
+                window = window_paths(folder)
+            except (SessionError, ValueError) as error:
+                failures.append(str(error))
+                window_table.append([corner, "", "", "", "no run", "", "", "FAIL"])
+                continue
+            timed = set(enable["max"])
+            for relation, change, word, against in WINDOW_CHECKS:
+                ends = window[relation]
+                limit = arguments.setup_limit if word == "setup" else arguments.hold_limit
+                if set(ends) != timed:
+                    failures.append(f"{mode} {corner} {change} {word}: the window reaches {len(ends)} scan_en endpoints, "
+                                    f"capture mode {len(timed)}")
+                    window_table.append([corner, change, word, against, str(len(ends)), "", "", "FAIL"])
+                    continue
+                worst_pin = min(ends, key=lambda pin: ends[pin]["slack"])
+                worst = ends[worst_pin]["slack"]
+                verdict = "PASS" if worst >= limit else "FAIL"
+                if verdict == "FAIL":
+                    failures.append(f"{corner} scan_en {change} {word} against the {against}: worst slack {worst:.3f} ns "
+                                    f"below {limit:.3f} ns at {worst_pin}")
+                window_table.append([corner, change, word, against, str(len(ends)), f"{worst:.3f}", worst_pin, verdict])
+                window_groups.append((corner, change, word, group_worst(ends)))
+
     headers = ["mode", "corner", "check", "flat WNS", "flat TNS", "violating", "ports (info)", "top WNS", "lane WNS",
                "worse flat", "verdict"]
     widths = [max(len(str(row[index])) for row in table + [headers]) for index in range(len(headers))]
@@ -296,6 +372,22 @@ def main():
             say(f"  {mode} {corner} {word}: worst {worst_end['slack']:.3f} ns at {worst_pin} ({worst_end['clock']})")
             for slack, pin in least[1:]:
                 say(f"    {slack:.3f}  {pin}")
+        say()
+
+    if window_table:
+        headers = ["corner", "change", "check", "against", "endpoints", "worst", "pin", "verdict"]
+        widths = [max(len(str(row[index])) for row in window_table + [headers]) for index in range(len(headers))]
+        say("  ".join(header.ljust(width) for header, width in zip(headers, widths)))
+        say("  ".join("-" * width for width in widths))
+        for row in window_table:
+            say("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)))
+        say()
+        say("The tester's sequence from the scan chain description, timed flat in the capture sessions: the last")
+        say("shift cycle's staggered edges, a cycle without pulses in which scan_en falls, the capture pulse, the rise")
+        say("of scan_en in the capture cycle and the next load's staggered edges, every time at the pins. The worst")
+        say("slack of each group:")
+        for corner, change, word, worst in window_groups:
+            say(f"  {corner} {change} {word}: " + ", ".join(f"{group} {slack:.3f}" for group, slack in sorted(worst.items())))
         say()
 
     for mode, corner, word, worst_pin, worst_end, worse, crossings, means in named:

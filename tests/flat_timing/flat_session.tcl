@@ -210,6 +210,102 @@ foreach clock [all_clocks] {
     }
 }
 
+# TESTER WINDOW
+# Capture sessions time scan_en once more, on the tester's sequence in the scan chain
+# description: the staggered shift edges of the last load and the next, the capture
+# pulse and the window of each change, all at the pins. One period of these clocks
+# spans the whole sequence, so each change is checked against the last edge before it
+# and the first after it. Both edges of scan_en are timed at both changes.
+proc read_window {path} {
+    set window {}
+    set groups {}
+    set handle [open $path]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^period (\S+)$} $line -> period]} {
+            dict set window period $period
+        } elseif {[regexp {^group (\S+) clock (\S+) rise (\S+) fall (\S+)$} $line -> group port rise fall]} {
+            lappend groups $group $port $rise $fall
+        } elseif {[regexp {^(enable_fall|enable_rise) cycle (\d+) from (\S+) to (\S+)$} $line -> change cycle from to]} {
+            dict set window $change [list $cycle $from $to]
+        } elseif {[regexp {^capture cycle (\d+) rise (\S+) fall (\S+)$} $line -> cycle rise fall]} {
+            dict set window capture [list $cycle $rise $fall]
+        } elseif {[regexp {^shift cycle (\d+)$} $line -> cycle]} {
+            dict set window shift $cycle
+        }
+    }
+    close $handle
+    foreach key {period enable_fall capture enable_rise shift} {
+        if {![dict exists $window $key]} { error "flat: $path has no $key line" }
+    }
+    if {![llength $groups]} { error "flat: $path has no group lines" }
+    dict set window groups $groups
+    return $window
+}
+
+if {$mode eq "capture"} {
+    set description $::env(FLAT_SCAN)
+    if {![file readable $description]} { error "flat: FLAT_SCAN $description cannot be read" }
+    emit input FLAT_SCAN [file normalize $description] [file size $description] [file mtime $description]
+    set window [read_window $description]
+    set period [dict get $window period]
+    set sequence [expr {[dict get $window shift] * $period}]
+    lassign [dict get $window capture] capture_cycle capture_rise capture_fall
+    set capture_start [expr {$capture_cycle * $period}]
+
+    # Each group keeps the uncertainty that capture mode gives its clock.
+    set handle [open $out/effective.sdc]
+    set effective [read $handle]
+    close $handle
+    foreach clock [all_clocks] {
+        if {[$clock is_virtual]} continue
+        foreach pin [$clock sources] { set port_clock([name $pin]) [name $clock] }
+    }
+    delete_clock [all_clocks]
+
+    set targets {shift {} capture {}}
+    foreach {group port rise fall} [dict get $window groups] {
+        if {![info exists port_clock($port)]} { error "flat: capture mode has no clock on $port" }
+        create_clock -name shift_$group -period $sequence -waveform [list $rise $fall] [get_ports $port]
+        create_clock -name capture_$group -period $sequence -add \
+            -waveform [list [expr {$capture_start + $capture_rise}] [expr {$capture_start + $capture_fall}]] [get_ports $port]
+        foreach check {setup hold} {
+            set pattern "^set_clock_uncertainty -$check (\\S+) $port_clock($port)$"
+            if {![regexp -line $pattern $effective -> uncertainty]} {
+                error "flat: no $check uncertainty for $port_clock($port) in capture mode"
+            }
+            set_clock_uncertainty -$check $uncertainty [get_clocks "shift_$group capture_$group"]
+        }
+        dict lappend targets shift shift_$group
+        dict lappend targets capture capture_$group
+        set_propagated_clock [get_clocks "shift_$group capture_$group"]
+    }
+    foreach change {enable_fall enable_rise} {
+        lassign [dict get $window $change] cycle from to
+        set start [expr {$cycle * $period}]
+        create_clock -name $change -period $sequence -waveform [list $start [expr {$start + $period / 2}]]
+        set_input_delay -clock $change -min $from -add_delay [get_ports scan_en]
+        set_input_delay -clock $change -max $to -add_delay [get_ports scan_en]
+    }
+
+    set handle [open $out/scan_window.tsv w]
+    foreach {relation launch kind side} {
+        fall_hold enable_fall shift min
+        fall_setup enable_fall capture max
+        rise_hold enable_rise capture min
+        rise_setup enable_rise shift max
+    } {
+        set count 0
+        foreach end [sta::find_timing_paths -from [get_clocks $launch] -to [get_clocks [dict get $targets $kind]] \
+                -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
+            puts $handle [join [list slack $relation [ns [$end slack]] [name [$end pin]] [name [$end target_clk]]] \t]
+            incr count
+        }
+        puts $handle [join [list paths $relation $count] \t]
+    }
+    puts $handle end
+    close $handle
+}
+
 if {$env(FLAT_SCALE_CAPACITANCE)} { file delete $top_parasitics $lane_parasitics }
 emit end
 close $tsv

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import shlex
 import shutil
 import sys
@@ -26,6 +27,8 @@ PLANTS = {
              "about": "hold uncertainty raised to 0.30 ns in the func SDC"},
     "parasitics": {"modes": "func", "corners": "slow", "check": "timing", "missing": True,
                    "about": "the lane's parasitics named as a file that does not exist"},
+    "window": {"modes": "capture", "corners": "slow fast", "check": "timing", "later": 8.0,
+               "about": "both scan_en windows of the top's scan chain description made 8 ns later"},
 }
 
 
@@ -56,6 +59,20 @@ def prepare(plant, folder):
             with open(os.path.join(constraints, name), "a") as handle:
                 handle.write(line + "\n")
         settings.append(f"FLAT_SDC_ROOT={os.path.abspath(folder)}")
+    if "later" in plant:
+        source = os.path.join(os.environ.get("BUILD", "build"), "ldc_top", "ldc_top_scan.txt")
+        text = open(source).read()
+
+        def move(match):
+            start, end = (float(match.group(index)) + plant["later"] for index in (2, 3))
+            return f"{match.group(1)} from {start:.3f} to {end:.3f}"
+
+        moved, count = re.subn(r"^(enable_(?:fall|rise) cycle \d+) from (\S+) to (\S+)$", move, text, flags=re.M)
+        if count != 2:
+            sys.exit(f"plant: {source} has {count} enable lines, not 2")
+        copy = os.path.join(folder, "ldc_top_scan.txt")
+        open(copy, "w").write(moved)
+        settings.append(f"FLAT_SCAN={os.path.abspath(copy)}")
     if plant.get("missing"):
         settings.append(f"FLAT_LANE_SPEF={os.path.abspath(folder)}/no_such_lane.spef")
     print(f"modes={shlex.quote(plant['modes'])}")
