@@ -181,6 +181,12 @@ def check_timing(level, corner, runs, tolerance, findings, table):
 
 
 # SCAN CHAIN DESCRIPTIONS
+SCAN_WINDOW_LINES = {"enable_fall": r"^enable_fall cycle \d+ from \S+ to \S+$",
+                     "capture": r"^capture cycle \d+ rise \S+ fall \S+$",
+                     "enable_rise": r"^enable_rise cycle \d+ from \S+ to \S+$",
+                     "shift": r"^shift cycle \d+$"}
+
+
 def check_scan(level, path, ports, instances, findings):
     text = path.read_text()
     groups = dict(re.findall(r"^group (\S+) clock (\S+) rise \S+ fall \S+$", text, re.M))
@@ -191,6 +197,11 @@ def check_scan(level, path, ports, instances, findings):
         return
     if holds.get("scan_en") != "1":
         findings.fail(f"{level}: scan description does not hold scan_en at 1")
+    # The top's description is the tester's, so it must give the scan_en window too.
+    if level == "ldc_top":
+        missing = [name for name, pattern in SCAN_WINDOW_LINES.items() if not re.search(pattern, text, re.M)]
+        if missing:
+            findings.fail(f"{level}: scan description has no {', '.join(missing)} line")
     for name in list(holds) + list(groups.values()):
         if name not in ports:
             findings.fail(f"{level}: scan description names {name}, which is no port")
@@ -244,8 +255,9 @@ def check_sdc(level, mode, path, record, ports, findings):
 
 # PLANTED FAULTS
 def plant(views, out):
-    """A copy of the views with one pin dropped from the lane's abstract and one arc of
-    its slow timing view moved later."""
+    """A copy of the views with one pin dropped from the lane's abstract, one arc of its
+    slow timing view moved later and the scan_en window dropped from the top's scan
+    chain description."""
     if out.exists():
         shutil.rmtree(out)
     for level in LEVELS:
@@ -270,8 +282,18 @@ def plant(views, out):
     end = text.index("timing()", setup) if "timing()" in text[setup:] else len(text)
     section = re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group()) + PLANTED_SHIFT:.5f}", text[setup:end])
     library.write_text(text[:setup] + section + text[end:])
-    print(f"handoff plant: {PLANTED_PIN} dropped from the lane's abstract, and its slow setup arc "
-          f"moved {PLANTED_SHIFT * 1000:.0f} ps later, in {out}")
+
+    description = out / "ldc_top" / "ldc_top_scan.txt"
+    text = description.resolve().read_text()
+    description.unlink()
+    kept = [line for line in text.splitlines(keepends=True)
+            if not any(re.match(pattern, line.rstrip("\n")) for pattern in SCAN_WINDOW_LINES.values())]
+    if len(kept) == len(text.splitlines()):
+        sys.exit(f"handoff plant: no scan_en window in {description}")
+    description.write_text("".join(kept))
+    print(f"handoff plant: {PLANTED_PIN} dropped from the lane's abstract, its slow setup arc "
+          f"moved {PLANTED_SHIFT * 1000:.0f} ps later, and the scan_en window dropped from the top's "
+          f"scan chain description, in {out}")
 
 
 def main():
