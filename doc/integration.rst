@@ -54,7 +54,7 @@ corner or mode, commit and SHA-256. ``make handoff-check`` reads them back
      - one per mode, each clock with its mean register arrival as latency
    * - scan chains
      - ``ldc_top_scan.txt``
-     - traced in the routed netlist (Test)
+     - traced in the routed netlist, with the tester's ``scan_en`` window (Test)
 
 The lane has the same set under ``ldc_lane``. Its netlist and SPEF are
 needed to time ``ldc_top`` flat, and its timing views to time it with the
@@ -730,13 +730,19 @@ comments, and the other lines are, in order,
   times in the shift period,
 * ``capture groups_per_pattern 1``, the number of group clocks that one
   capture pattern may pulse,
+* ``enable_fall cycle 1 from 2.500 to 8.000``, ``capture cycle 2 rise 0.000
+  fall 10.000``, ``enable_rise cycle 2 from 2.500 to 8.000`` and ``shift cycle
+  3``, the cycles after the last shift cycle of a load in which ``scan_en``
+  falls, the capture pulse comes, ``scan_en`` rises and the next load shifts,
+  with the times of each within its cycle (Scan enable),
 * ``chain N in PORT out PORT group NAME clock PORT length L``, each chain,
   followed by its L cells, one per indented line, from scan input to scan
   output, under their DEF names (a lane's cells after the lane's instance
   name and a slash).
 
 The lane's own description, ``ldc_lane_scan.txt``, has the same format with
-one group on ``clk``.
+one group on ``clk`` and without the ``scan_en`` window. It feeds the top's
+layout and views. The top's description is the one for the tester.
 
 .. list-table:: Shift groups (``make top`` scan chain description, layouts of commit 039320b)
    :header-rows: 1
@@ -797,15 +803,134 @@ and captured in another. The capture SDC bounds such a path to one period
 and gives it no hold check, and the ATPG setup must keep to one group a
 pattern.
 
-``scan_en`` changes only while every scan clock is still: after the last
-shift pulse and before the capture pulse, and back after the capture pulse.
-The tester drives it within its capture budget against each group's clock
-(Port budgets), and the tree from the pin to every SE pin, clock-gate test
-enable and SRAM enable has the remaining 11.75 ns (plan, Port budgets). On
-the layouts of commit b97a54a its worst slack in capture mode was +2.677 ns
-for setup, flat across both levels, and +0.065 ns for hold at the top (run
-record, Timing correlation: scan enable and global-route parasitics). The
-release record gives both for these layouts.
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` reaches the SE pin of every scan flop, the test enable of every
+clock gate, the four enables of every SRAM (``A_MEN``, ``B_MEN`` and their
+BIST twins) and each SRAM controller's ``load_b`` register, which follows a
+read on port B. That is 3,539 pins at the top and 2,711 in each lane, 14,383
+in all. Every one of them samples on the rising edge of its group's clock.
+Neither netlist has a flop on a falling edge or a latch outside the clock
+gates. The only clock gate, ``sg13g2_slgcp_1``, takes its enables at the
+rising edge, since its latch is open only while the clock, and so its output,
+is low. The falling edges of the scan clocks therefore set no bound.
+
+The tester moves ``scan_en`` only in the cycles that the scan chain
+description gives. Cycles of the 20 ns period count from the last shift cycle
+of a load, and times from the start of each cycle at the pins.
+
+.. list-table:: ``scan_en`` between two loads (``make top`` scan chain description)
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - cycle
+     - clocks
+     - ``scan_en``
+   * - 0
+     - last shift cycle, each group rising at its offset (0 to 16 ns)
+     - 1
+   * - 1
+     - no clock rises (lane2 and lane3 fall at 2 and 6 ns)
+     - falls 2.5 to 8.0 ns into the cycle
+   * - 2
+     - capture: the pattern's group rises at 0 ns and falls at 10 ns
+     - rises 2.5 to 8.0 ns into the cycle
+   * - 3
+     - first shift cycle of the next load
+     - 1
+
+So ``scan_en`` falls 6.5 to 12.0 ns after lane3's last shift edge and 12.0 to
+17.5 ns before the capture pulse, and rises 2.5 to 8.0 ns after the capture
+pulse and 12.0 ns or more before the next load's first edge (the top's). The
+lanes' first edges come 4 to 16 ns later still. The cycle without pulses is
+needed because at the slow corner each change must come about 4 ns before the
+next rising edge, and lane3's last shift edge is only 4 ns before the start of
+the next cycle. With a capture pulse there, a fall would have to land within
+0.4 ns common to both corners, a little before lane3's own edge.
+
+.. list-table:: How close ``scan_en`` may come to a rising edge of each group (``make flat-timing``, ns)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - group
+     - after the edge, slow
+     - after the edge, fast
+     - before the next edge, slow
+     - before the next edge, fast
+   * - top
+     - 0.97
+     - 0.44
+     - 3.96
+     - 1.58
+   * - lane0
+     - -1.10
+     - -0.41
+     - 3.75
+     - 1.61
+   * - lane1
+     - -1.07
+     - -0.31
+     - 3.70
+     - 1.55
+   * - lane2
+     - -1.21
+     - -0.42
+     - 3.81
+     - 1.62
+   * - lane3
+     - -1.29
+     - -0.42
+     - 4.04
+     - 1.71
+
+A negative figure means that the change may come that long before the edge
+at the pin, because the tree takes longer than the group's clock. The figures
+follow from the flat check below: 2.5 ns less each group's hold slack at the
+capture pulse, and 12.0 ns less its setup slack there.
+
+``make flat-timing`` times this sequence flat in its capture sessions, with
+every edge at the pins (Flat timing and clock checks, Tester window). It
+reaches all 14,383 pins in each check. The figures here come from its run at
+commit 430a261 on the layouts of commit 039320b, as rebuilt by the clean
+checkout of commit cece98c (run record, Scan enable window).
+
+.. list-table:: Worst slack of the ``scan_en`` window (``make flat-timing``, ns)
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - check
+     - slow
+     - fast
+     - pin
+   * - fall, hold, last shift edges
+     - +7.794
+     - +6.916
+     - ``u_lane3/u_back.u_packer.sequence_count[13]$_DFFE_PN0P_/SCE``
+   * - fall, setup, capture pulse
+     - +7.963
+     - +10.291
+     - ``u_lane3/u_context.u_macro/B_MEN`` (``B_BIST_MEN`` at fast)
+   * - rise, hold, capture pulse
+     - +1.528
+     - +2.059
+     - ``u_ring.ring_out_data[10]$_DFF_P_/SCE``
+   * - rise, setup, first shift edges
+     - +8.036
+     - +10.425
+     - ``u_store.u_bank0.u_sram.u_macro/B_MEN`` (bank 7's ``B_BIST_MEN`` at fast)
+
+Capture mode times the same changes against the aligned clocks, with the
+tester's 8.0 ns budget against each group's clock (Port budgets). At the top
+that budget counts from the mean register arrival of ``scan_clk_top`` (2.008,
+1.273 and 0.856 ns at slow, typical and fast in sign-off's figures) and from
+the pins of the lane clocks, which clock no register of the top. The window
+of 2.5 to 8.0 ns lies inside it at every corner. The sign-off run of the
+clean checkout of commit cece98c gave ``scan_en`` in capture mode +5.177 ns
+of setup (``u_lane3/scan_en``) and +0.935 ns of hold (the ring's SE pins) at
+slow, and +9.244 and +0.274 ns (``u_lane1/scan_en``) at fast. The lane's run
+gave +6.193 and +0.477 ns at slow and +7.717 and +0.168 ns at fast, both on
+the context SRAM's ``B_MEN`` and an SE pin of the packer.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -881,9 +1006,13 @@ These were not checked by any run, or only in part:
   view built at an older commit and left current by make carries the newer
   one.
 * The typical corner's insertion delays are not stated in the SDCs.
-* ``scan_en`` is timed only against the aligned capture clocks. A tester that
-  moves it between the staggered shift edges needs a cycle without pulses,
-  which the scan chain description does not state.
+* ``scan_en`` is timed against the staggered shift edges only in the
+  sequence of the scan chain description, with every edge exactly at its
+  stated time, at the slow and fast corners of flat timing. The typical corner
+  is timed only in sign-off's aligned capture mode. Skew between the tester's
+  pins, a slower edge at ``scan_en`` than an ``sg13g2_buf_4`` gives and a
+  capture pulse in the cycle right after the last shift cycle are not
+  covered.
 * The netlist BIST run uses the kit's behavioural SRAM models without
   delays. Only a stuck 1 on port B's data out was planted, on two macros,
   and the start by ``CTRL[0]`` and a start during traffic are covered only by

@@ -762,6 +762,21 @@ leaves to us are set as follows:
   The layout times it on ``core_clk`` with the scan ports' nominal 1 ns
   (7.22 ns for the tree at the top, 2.72 ns in the lane), so the tree it
   builds fits capture mode by a wide margin, and gets its hold repair.
+* The tester's window for ``scan_en`` follows from the same spacing. Every
+  pin that ``scan_en`` reaches samples on a rising edge, and in shift the
+  edges are staggered, so the change must keep clear of the last shift edge
+  of every group and of the capture pulse. The tester therefore leaves one
+  cycle after the last shift cycle in which no clock rises. ``scan_en`` falls
+  2.5 to 8.0 ns into it and rises 2.5 to 8.0 ns into the capture cycle, after
+  the pulse at its start, and the next load shifts from the cycle after. Each
+  change then comes at least 2.5 ns after the last rising edge of every group
+  and at least 12 ns before the next, a spacing that capture mode times
+  against the aligned clocks as well. The 2.5 ns start keeps the window inside
+  capture mode's own at every corner, since at the top the budget counts from
+  the mean arrival at the registers (about 2.0 ns at slow). Without the empty
+  cycle a fall would have to come between lane3's last edge at 16 ns and a
+  capture pulse 4 ns later, where the tree leaves 1.3 ns at slow and 0.4 ns
+  common to both corners.
 * In shift and capture mode every functional port keeps its budget against
   ``scan_clk_top``, except the ring ports. Their 18 ns is 45% of the ring's
   40 ns period, and the tester drives them on the 20 ns scan period, so they

@@ -168,6 +168,8 @@ Records:
   and its own check, and the lane's root gate.
 * `timing_correlation`_: scan_en timed in capture mode, the global-route RC
   fitted to extraction, and the ECO that fails on a miss.
+* `scan_enable`_: the tester's window for scan_en in the top's scan chain
+  description, and its flat check on the staggered shift edges.
 * `bench_checks`_: the testbench held to the interface figures, the reset
   sweeps and the BIST fault runs, and configuration writes that meet a frame
   start.
@@ -189,6 +191,7 @@ Records:
 .. _bist_netlist: bist_netlist.rst
 .. _clock_tree: clock_tree.rst
 .. _timing_correlation: timing_correlation.rst
+.. _scan_enable: scan_enable.rst
 .. _bench_checks: bench_checks.rst
 .. _release: release.rst
 
