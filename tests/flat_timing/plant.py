@@ -29,6 +29,8 @@ PLANTS = {
                    "about": "the lane's parasitics named as a file that does not exist"},
     "window": {"modes": "capture", "corners": "slow fast", "check": "timing", "later": 8.0,
                "about": "both scan_en windows of the top's scan chain description made 8 ns later"},
+    "unwindowed": {"modes": "capture", "corners": "slow", "check": "timing", "later": None,
+                   "about": "the scan_en window dropped from the top's scan chain description"},
 }
 
 
@@ -67,9 +69,14 @@ def prepare(plant, folder):
             start, end = (float(match.group(index)) + plant["later"] for index in (2, 3))
             return f"{match.group(1)} from {start:.3f} to {end:.3f}"
 
-        moved, count = re.subn(r"^(enable_(?:fall|rise) cycle \d+) from (\S+) to (\S+)$", move, text, flags=re.M)
-        if count != 2:
-            sys.exit(f"plant: {source} has {count} enable lines, not 2")
+        if plant["later"] is None:
+            moved, count = re.subn(r"^(enable_(fall|rise)|capture cycle|shift cycle) .*\n", "", text, flags=re.M)
+            wanted = 4
+        else:
+            moved, count = re.subn(r"^(enable_(?:fall|rise) cycle \d+) from (\S+) to (\S+)$", move, text, flags=re.M)
+            wanted = 2
+        if count != wanted:
+            sys.exit(f"plant: {source} has {count} window lines, not {wanted}")
         copy = os.path.join(folder, "ldc_top_scan.txt")
         open(copy, "w").write(moved)
         settings.append(f"FLAT_SCAN={os.path.abspath(copy)}")
