@@ -118,6 +118,13 @@ check failed on the fall at slow::
     flat-timing: slow scan_en fall setup against the capture pulse: worst slack -0.037 ns below 0.000 ns at u_lane3/u_context.u_macro/B_MEN
     flat-timing: 4 checks, 1 findings: FAIL
 
+With the window's lines dropped from the copy (``PLANT=unwindowed``) the
+capture session stopped, and the check with it::
+
+    Error: flat_session.tcl, 307 flat: /work/wt/scanen/build/flat_timing/plant/unwindowed/ldc_top_scan.txt has no enable_fall line
+    flat-timing: build/flat_timing/plant/unwindowed/capture_slow/flat.tsv has no end record (the session stopped part way)
+    flat-timing: 2 checks, 1 findings: FAIL
+
 The hand-off check now requires the four window lines in the top's
 description. ``make handoff-check`` passed, and its planted copy, which now
 also drops the lines, failed on them among its other findings::
@@ -143,6 +150,9 @@ Runs
      - PASS, 16 checks and 58 measurements
    * - ``make flat-plant PLANT=window``
      - 38 s
+     - FAIL, as it must
+   * - ``make flat-plant PLANT=unwindowed``
+     - 19 s
      - FAIL, as it must
    * - ``make scan-shift-top scan-capture-top``
      - 4 min 40 s
