@@ -11,8 +11,9 @@ staggered sequence.
 Every figure below comes from the layouts of the clean-checkout build of
 commit cece98c (layouts of commit 039320b, byte-identical), with the code of
 this branch at commit 430a261, on four threads (``TOOL_THREADS=4``). The
-planted run and the scan benches ran before those commits, on the same code of
-the checks and on a description that differed only in its comments.
+scan benches and the planted runs were made on the working tree just before
+the commits that hold their code (7c63e07, 460f57e and 758dc1e), the benches
+on a description that differed only in its comments.
 
 Derivation
 ----------
@@ -121,7 +122,7 @@ check failed on the fall at slow::
 With the window's lines dropped from the copy (``PLANT=unwindowed``) the
 capture session stopped, and the check with it::
 
-    Error: flat_session.tcl, 307 flat: /work/wt/scanen/build/flat_timing/plant/unwindowed/ldc_top_scan.txt has no enable_fall line
+    Error: flat_session.tcl, 307 flat: .../build/flat_timing/plant/unwindowed/ldc_top_scan.txt has no enable_fall line
     flat-timing: build/flat_timing/plant/unwindowed/capture_slow/flat.tsv has no end record (the session stopped part way)
     flat-timing: 2 checks, 1 findings: FAIL
 
