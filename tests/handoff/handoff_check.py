@@ -188,6 +188,12 @@ def check_timing(level, mode, corner, runs, timed, tolerance, findings, table):
 
 
 # SCAN CHAIN DESCRIPTIONS
+SCAN_WINDOW_LINES = {"enable_fall": r"^enable_fall cycle \d+ from \S+ to \S+$",
+                     "capture": r"^capture cycle \d+ rise \S+ fall \S+$",
+                     "enable_rise": r"^enable_rise cycle \d+ from \S+ to \S+$",
+                     "shift": r"^shift cycle \d+$"}
+
+
 def check_scan(level, path, ports, instances, findings):
     text = path.read_text()
     groups = dict(re.findall(r"^group (\S+) clock (\S+) rise \S+ fall \S+$", text, re.M))
@@ -198,6 +204,11 @@ def check_scan(level, path, ports, instances, findings):
         return
     if holds.get("scan_en") != "1":
         findings.fail(f"{level}: scan description does not hold scan_en at 1")
+    # The top's description is the tester's, so it must give the scan_en window too.
+    if level == "ldc_top":
+        missing = [name for name, pattern in SCAN_WINDOW_LINES.items() if not re.search(pattern, text, re.M)]
+        if missing:
+            findings.fail(f"{level}: scan description has no {', '.join(missing)} line")
     for name in list(holds) + list(groups.values()):
         if name not in ports:
             findings.fail(f"{level}: scan description names {name}, which is no port")
@@ -272,7 +283,8 @@ def shift_setup_arc(library, pin):
 
 def plant(views, out):
     """A copy of the views with one pin dropped from the lane's abstract, one arc of
-    its slow timing view and one arc of the top's slow shift view moved later."""
+    its slow timing view and one arc of the top's slow shift view moved later, and the
+    scan_en window dropped from the top's scan chain description."""
     if out.exists():
         shutil.rmtree(out)
     for level in LEVELS:
@@ -292,8 +304,18 @@ def plant(views, out):
     shift_setup_arc(out / "ldc_lane" / "ldc_lane_slow.lib", PLANTED_PIN)
     level, name, pin = PLANTED_TEST_VIEW
     shift_setup_arc(out / level / name, pin)
+
+    description = out / "ldc_top" / "ldc_top_scan.txt"
+    text = description.resolve().read_text()
+    description.unlink()
+    kept = [line for line in text.splitlines(keepends=True)
+            if not any(re.match(pattern, line.rstrip("\n")) for pattern in SCAN_WINDOW_LINES.values())]
+    if len(kept) == len(text.splitlines()):
+        sys.exit(f"handoff plant: no scan_en window in {description}")
+    description.write_text("".join(kept))
     print(f"handoff plant: {PLANTED_PIN} dropped from the lane's abstract, its slow setup arc and the "
-          f"setup arc of {pin} in {name} moved {PLANTED_SHIFT * 1000:.0f} ps later, in {out}")
+          f"setup arc of {pin} in {name} moved {PLANTED_SHIFT * 1000:.0f} ps later, and the scan_en window "
+          f"dropped from the top's scan chain description, in {out}")
 
 
 def main():
