@@ -9,11 +9,13 @@ registers and the behaviour behind them are in the interface specification
 (LDC interface specification), and the design in the plan (LDC design plan).
 These notes give what is needed to place, time, power and test the block.
 
-The design is not signed off yet (Open items). Figures read from the current
-layouts come from the views that ``make top`` and ``make lane`` write from
-the final layouts, here the layouts of commit 039320b, and each of them says
-so. The clean-checkout runs of commits b2f55f5 and cece98c rebuilt those
-layouts and views byte for byte (run record, Release run). Other figures name the run record
+These notes are those of release 1.0 (commit fa6ab9c), which is made with one
+item open, so the design is not signed off at a release (Open items). Figures
+read from the current layouts come from the views that ``make top`` and
+``make lane`` write from the final layouts, here the layouts of commit
+039320b, and each of them says so. The clean-checkout runs of commits
+b2f55f5, cece98c and fa6ab9c rebuilt those layouts and views byte for byte
+(run record, Release run). Other figures name the run record
 they come from. Where no record has
 measured a figure on these layouts, the notes point to the release record
 and leave the figure out. Each figure is given once, so a new build only has
@@ -1053,9 +1055,10 @@ These were not checked by any run, or only in part:
 Open items
 ----------
 
-* The design is not signed off. ``make signoff`` from clean checkouts of
-  commits 039320b, b2f55f5 and cece98c passed both levels' whole sign-off runs and
-  every own check (run record, Release run), but the lane's ``--release`` run fails on its
+* The design is not signed off at a release. ``make signoff`` from clean
+  checkouts of commits 039320b, b2f55f5, cece98c and fa6ab9c (release 1.0)
+  passed both levels' whole sign-off runs and every own check (run record,
+  Release run), but the lane's ``--release`` run fails on its
   control mutants: the design's own testbench catches 13 of 20 (bar 14). The
   seven survivors change a clock-gate enable that no pin shows or need a reset
   without clock edges, and a trace of every port found none of them moving a

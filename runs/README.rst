@@ -121,7 +121,7 @@ record says otherwise; hold is before hold repair.
      - 0
      - 0
      - 405,103
-   * - `release`_ lane (cece98c, layout byte-identical to 039320b)
+   * - `release`_ lane (fa6ab9c, release 1.0, layout byte-identical to 039320b)
      - ldc_lane
      - GDS, sign-off PASS
      - +0.119
@@ -130,7 +130,7 @@ record says otherwise; hold is before hold repair.
      - 0
      - 0
      - 274,337
-   * - `release`_ top (cece98c, layout byte-identical to 039320b)
+   * - `release`_ top (fa6ab9c, release 1.0, layout byte-identical to 039320b)
      - ldc_top
      - GDS, sign-off PASS
      - +0.818 (func), +6.820 (shift)
@@ -174,7 +174,8 @@ Records:
   sweeps and the BIST fault runs, and configuration writes that meet a frame
   start.
 * `release`_: the runs of ``make signoff`` from a clean checkout (commits
-  039320b, b2f55f5 and cece98c) and the ``--release`` runs of both levels.
+  039320b, b2f55f5, cece98c and fa6ab9c, release 1.0) and the ``--release``
+  runs of both levels.
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst

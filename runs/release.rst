@@ -1,14 +1,147 @@
 Release run
 ===========
 
-We ran the whole sign-off three times from a clean checkout, at commits
-039320b, b2f55f5 and cece98c. The third run is the one the README's figures
-come from. Between the first two, only documents, the testbenches' and the
-layout checks' code, the scan stitching and scan-enable procedures of the flow
-(moved, not changed), and a new own check changed. Between the last two, only
-the scan capture simulation's patterns (tests/scan_shift) and documents
-changed. Every run rebuilt the layouts, netlists, parasitics and hand-off views
-of the first byte for byte, and every sign-off figure is the same.
+We ran the whole sign-off four times from a clean checkout, at commits
+039320b, b2f55f5, cece98c and fa6ab9c. The fourth is release 1.0, and the
+README's figures come from it. Between the first two, only documents, the
+testbenches' and the layout checks' code, the scan stitching and scan-enable
+procedures of the flow (moved, not changed), and a new own check changed.
+Between the second and third, only the scan capture simulation's patterns
+(tests/scan_shift) and documents changed. Between the third and the fourth,
+only the hand-off views and their checks (shift and capture timing views,
+the typical corner's insertion delays, the GDS read-back, the release in the
+manifest), the scan chain description's ``scan_en`` window with its flat
+timing, the floorplan picture's labels and documents changed. Every run
+rebuilt the layouts, netlists and parasitics of the first byte for byte, and
+every sign-off figure is the same.
+
+Release 1.0: run of commit fa6ab9c
+----------------------------------
+
+In a fresh clone with an empty build folder and an empty ``HOME``, on eight
+threads, we ran in turn::
+
+    make signoff SIGNOFF_ARGS=--record
+    make handoff handoff-check
+    signoff run -j 8 signoff/ldc_lane.toml --release --out build/release/ldc_lane
+    signoff run -j 8 signoff/ldc_top.toml --release --out build/release/ldc_top
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - step
+     - from
+     - to
+     - exit
+   * - ``make signoff SIGNOFF_ARGS=--record``
+     - 13:00:24
+     - 14:08:32 (68 min)
+     - 0
+   * - ``make handoff handoff-check``
+     - 14:08:32
+     - 14:08:53
+     - 0
+   * - lane ``--release``
+     - 14:08:53
+     - 14:18:48
+     - 1
+   * - top ``--release``
+     - 14:18:48
+     - 14:34:07
+     - 1
+
+``--record`` rewrote ``runs/signoff.csv`` with the values already committed,
+so the file did not change. The verdict lines::
+
+    SIGNOFF PASS ldc_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ldc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    own checks: 11 passed: PASS
+    HANDOFF CHECK: abstracts, scan descriptions, mode constraints and timing views read back PASS
+    GDS READBACK: top cells, outlines, pins and layers of the GDS agree with the abstracts and the kit's decks PASS
+
+    FAIL  mutants      1 of 2 items passed, 592 s
+            fail control: 65 % (at least 70), 13 of 20 caught (5 others proved equivalent)
+    SIGNOFF FAIL ldc_lane (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  mutants      2 of 2 items passed, 914 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    SIGNOFF FAIL ldc_top (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt, faults
+
+Release 1.0 is therefore made with one item open, the lane's control mutants
+at a release (``signoff/pending``), and the design is not signed off at a
+release. The top's release run fails only because its ``levels`` check reads
+the lane's release run.
+
+Both levels' ``6_final`` databases, DEF, netlists and SPEF, the synthesized
+netlists, the abstracts and the functional timing views are byte-identical to
+those of the run of cece98c, and the GDS files differ only in their write
+dates. The lane's seven surviving control mutants are the same (90, 93, 96,
+103, 106, 109, 112), and every mutant at both levels has the verdict of that
+run. Three caught lane mutants (0, 13, 113) were caught by another testbench
+run first, since the runs go in parallel. The figures against the run of
+cece98c:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - cece98c
+     - fa6ab9c (release 1.0)
+   * - sign-off figures, both levels (115 and 123)
+     - as recorded
+     - the same, but ``rtl_simulation_s``
+   * - ``rtl_simulation_s``, lane and top
+     - 8.1 and 9.1 s
+     - 12.2 and 11.9 s
+   * - lane setup and hold (sign-off)
+     - +0.119 and +0.086 ns
+     - +0.119 and +0.086 ns
+   * - top setup func, shift, capture; hold (sign-off)
+     - +0.818, +6.820, +5.177; +0.068 ns
+     - the same
+   * - flat register paths, setup and hold
+     - +0.444 and +0.092 ns
+     - the same
+   * - ``scan_en`` in capture mode, flat, setup and hold at slow
+     - +3.794 and +0.896 ns
+     - the same
+   * - ``scan_en`` window on the staggered edges, worst at slow and fast
+     - not timed
+     - +1.528 ns (rise, hold against the capture pulse, slow); fast +2.059 ns
+   * - clock-path slew, scan clocks, slow
+     - 0.327 ns (``scan_clk_lane1_trunk_0/A``)
+     - 0.327 ns, the same pin
+   * - shift stagger at least, skew in a group at most
+     - 2.985 and 0.283 ns
+     - the same
+   * - functional views against flat timing, worst
+     - -5.8 to +3.0 ps
+     - -5.8 to +3.0 ps, 65 lane input arcs compared where 64 were
+   * - shift and capture views against flat timing, worst
+     - not written
+     - -9.7 to +3.0 ps (``scan_out[9]`` at slow)
+   * - GDS read-back
+     - not run
+     - both levels PASS
+   * - release mutants, lane control and top overall
+     - 13 of 20, 26 of 30
+     - 13 of 20, 26 of 30
+   * - release coverage, lines and branches
+     - lane 99.279% and 99.117%, top 99.414% and 99.162%
+     - the same
+   * - wall time of ``make signoff``
+     - 50 min
+     - 68 min
+
+The lane's functional view comparison counts one more input arc, since the
+hand-off check now compares the lane's ``bist_en``, which it had left out with
+the top's (run record, Hand-off views of both levels). The README's clock-path
+slew of the scan clocks read 0.240 ns in the last record, the worst of lane 3's
+clock, where clock-check gives 0.327 ns for lane 1's in every run since
+039320b. The cause is recorded in the clock tree record (Lane 1's scan clock
+pin). We did not trace why the run took 68 minutes against 50.
 
 Run of commit cece98c
 ---------------------
