@@ -271,3 +271,64 @@ findings. The change's specification and testbench are patches of the ECO
        plan (Register ring and configuration crossing).
      - reset_ring (status transfer sweep), which accepts 0 or the count from
        before the sample on the first acknowledged read
+   * - E3
+     - serious
+     - The change's 14-cycle rule for drop seen counted from the dropped
+       sample's transfer, which fails where the sample waits in the input
+       slice (as E1).
+     - The patched Register map counts drop seen as ``DROPS`` (E1).
+     - not covered, as E1
+   * - E4
+     - minor
+     - The 16-cycle rule after a clear said "unless an event at or after the
+       clear's edge" without saying which event or what the read then shows.
+       A drop whose sample was transferred four edges before the clear sets
+       the record at the clear's edge and stays set.
+     - The patched Stall and drop records names the drop by the edge its
+       sample is passed on and says such a read follows the 14-cycle rule.
+     - records, part 2: a clear meeting a drop at offsets -8 to +4 core
+       edges
+   * - E5
+     - minor
+     - A read counted 8 ring cycles from the first acknowledged read's
+       arrival at node 2 can still return the old snapshot.
+     - Counted from the capture of that read at ``ring_in`` (E2).
+     - records, part 7: ring reset alone, reads on every ring edge
+   * - E6
+     - minor
+     - Where a core edge falls within the ring's launch delay after ring
+       edge *t + 1*, a write reaches the core at the fourth core edge, not the
+       third, so an event one edge before the stated clear edge is cleared.
+     - The patched text gives the third or the fourth edge, and a testbench
+       treats an event at either as meeting the clear. The same holds for the
+       fifth edge of a ``CTRL[0]`` start in release 1.0's Ring protocol,
+       which is not changed.
+     - records, parts 2 and 4 (either outcome only at the stated offsets);
+       the RTL's assertions for the edge itself
+   * - E7
+     - minor
+     - The row of a clear with a BIST start said that a stall high at the
+       clear's edge keeps stall seen set, against the record's rule.
+     - Sentence removed; the rule and the row of a clear meeting an event
+       cover the case.
+     - records, part 4
+   * - E8
+     - minor
+     - The row of a clear that the ring does not take listed only a busy
+       crossing, a reload and a reset, not a write that loses to node 1.
+     - The row refers to every case of the Ring protocol in which a write is
+       not taken.
+     - records, part 5: a clear behind a taken write and one that meets a
+       ``CHAN_EN[0]`` write
+   * - E9
+     - minor
+     - The row of both resets said 0 in every read, also for a read that
+       leaves between the two falling edges with the old snapshot.
+     - Only reads acknowledged after both resets have risen read 0.
+     - records, part 7: both resets together
+   * - E10
+     - note
+     - "Whatever the run sets is kept" read as if BIST set a record.
+     - "Whatever is set during the run is kept"; the plan's margins are
+       given as spare margin, recomputed at 2.9, 4.1 and 3.7 ring cycles.
+     - none needed
