@@ -896,3 +896,54 @@ bist-netlist-bad:
 	grep '^bist_bench\|FAIL$$\|^ERROR\|^BIST BENCH' $(BIST_DIR)/bad/bist.log
 	grep -q '^BIST BENCH FAIL' $(BIST_DIR)/bad/bist.log
 	@echo "bist-netlist-bad: the bench failed on a macro it did not expect to fail PASS"
+
+# ECO
+# A functional change brought into release 1.0's routed top. The patches in eco/ are
+# applied with patch -p1 to a copy of the sources under build/eco/src, which the change's
+# synthesis, equivalence check and sign-off read. ECO_PATCHES may name other patches for
+# a trial run. eco/README.rst describes the stages.
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_TREE := rtl tb model doc tests/cases design.json designs
+ECO_TREE_FILES := $(shell git ls-files $(ECO_TREE) 2>/dev/null)
+ECO_SRC := $(BUILD)/eco/src
+ECO_DIR := $(BUILD)/ldc_top_eco
+ECO_LAYOUT = LEVEL=ldc_top BUILD_DIR=$(ECO_DIR) ECO_BASE=$(TOP_DIR) $(call layout,$(1),$(2))
+
+$(ECO_SRC)/applied: $(call content,$(ECO_TREE_FILES) $(ECO_PATCHES))
+	$(if $(ECO_PATCHES),,$(error ECO: no patch in eco/ and none named by ECO_PATCHES))
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	git ls-files -z $(ECO_TREE) | xargs -0 cp --parents -t $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do \
+	    echo "ECO: applying $$patch"; \
+	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $$(realpath $$patch) \
+	        || { echo "ECO: $$patch does not apply"; exit 1; }; \
+	done
+	cd $(ECO_SRC) && git -C $(CURDIR) ls-files $(ECO_TREE) | while read -r file; do \
+	    cmp -s $$file $(CURDIR)/$$file || echo "$$file"; done > ../changed.txt; \
+	    [ -s ../changed.txt ] || { echo "ECO: the patches change no file"; exit 1; }
+	sed 's/^/ECO: changed /' $(@D)/../changed.txt
+	touch $@
+
+# SYNTHESIS
+# The top's own synthesis script on the patched RTL.
+$(ECO_DIR)/design.json $(ECO_DIR)/synth/rtl.f &: $(ECO_SRC)/applied $(call content,flow/ldc_top_eco/patched_design.py)
+	$(PYTHON) flow/ldc_top_eco/patched_design.py --src $(ECO_SRC) --out $(ECO_DIR)/design.json --rtl-list $(ECO_DIR)/synth/rtl.f
+
+$(ECO_DIR)/synth/ldc_top.v: $(ECO_DIR)/synth/rtl.f $(call content,$(wildcard constraints/ldc_top*.sdc) tools/synth_ldc_top.tcl)
+	$(call synthesize,ldc_top,$(@D),$(@D)/rtl.f) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+
+.PHONY: eco-synth
+eco-synth: $(ECO_DIR)/synth/ldc_top.v
+
+# CONES
+# The registers and pins whose fan-in function differs from release 1.0's synthesis, the
+# gates that the patch adds to reach them, and the sign-off bounds that follow.
+ECO_LIBS := $(SLOW_LIB) $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(LANE_DIR)/ldc_lane_slow.lib
+ECO_CONES := $(ECO_DIR)/cones.tcl $(ECO_DIR)/cones.txt $(ECO_DIR)/bounds.json
+
+$(ECO_CONES) &: $(ECO_DIR)/synth/ldc_top.v $(TOP_DIR)/synth/ldc_top.v $(call content,flow/ldc_top_eco/cones.py)
+	$(PYTHON) flow/ldc_top_eco/cones.py --base $(TOP_DIR)/synth/ldc_top.v --patched $(ECO_DIR)/synth/ldc_top.v \
+	    $(addprefix --lib ,$(ECO_LIBS)) --out $(ECO_DIR)
+
+.PHONY: eco-cones
+eco-cones: $(ECO_CONES)
