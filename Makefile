@@ -947,3 +947,39 @@ $(ECO_CONES) &: $(ECO_DIR)/synth/ldc_top.v $(TOP_DIR)/synth/ldc_top.v $(call con
 
 .PHONY: eco-cones
 eco-cones: $(ECO_CONES)
+
+# LAYOUT
+# The cones go into a copy of release 1.0's routed top, whose own files stay as they are.
+# The edit stage places the new cells and routes them globally, saving the database
+# after each step, and the route stage routes them in detail, fills and extracts.
+ECO_SCRIPTS := flow/ldc_top_eco/procs.tcl flow/ldc_top/setup.tcl $(FLOW_COMMON)
+ECO_EDIT := $(foreach stage,6_1_eco_place 6_2_eco_grt,$(ECO_DIR)/$(stage).odb)
+
+$(ECO_EDIT) &: $(TOP_FINAL) $(ECO_CONES) $(call content,flow/ldc_top_eco/edit.tcl $(ECO_SCRIPTS))
+	$(call ECO_LAYOUT,flow/ldc_top_eco/edit.tcl,$(ECO_DIR)/6_1_eco.log)
+
+.PHONY: eco-edit
+eco-edit: $(ECO_EDIT)
+
+ECO_FINAL := $(foreach suffix,odb def v sdc spef,$(ECO_DIR)/6_final.$(suffix))
+$(ECO_FINAL) &: $(ECO_DIR)/6_2_eco_grt.odb $(call content,flow/ldc_top_eco/route.tcl $(ECO_SCRIPTS))
+	$(call ECO_LAYOUT,flow/ldc_top_eco/route.tcl,$(ECO_DIR)/6_3_eco.log)
+
+.PHONY: eco-route
+eco-route: $(ECO_FINAL)
+
+# TIMING
+# Release 1.0's routed top and the ECO's, each on its own extraction, in the modes and
+# corners that the top's repair ECO closes.
+ECO_TIMING = ECO_TIMING_DB=$(1) ECO_TIMING_OUT=$(2) $(call ECO_LAYOUT,flow/ldc_top_eco/timing.tcl,$(basename $(2)).log)
+
+$(ECO_DIR)/reports/timing_base.rpt: $(TOP_FINAL) $(call content,flow/ldc_top_eco/timing.tcl)
+	mkdir -p $(@D)
+	$(call ECO_TIMING,$(TOP_DIR)/6_final.odb,$@)
+
+$(ECO_DIR)/reports/timing_eco.rpt: $(ECO_FINAL) $(call content,flow/ldc_top_eco/timing.tcl)
+	$(call ECO_TIMING,$(ECO_DIR)/6_final.odb,$@)
+
+.PHONY: eco-timing
+eco-timing: $(ECO_DIR)/reports/timing_base.rpt $(ECO_DIR)/reports/timing_eco.rpt
+	grep -h '^scene\|^limits\|^#' $^
