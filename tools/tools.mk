@@ -32,6 +32,11 @@ simulate = $(SIM) sim -f $(1) --top $(2) --seed 1 --threads $(TOOL_THREADS) $(3)
 # the scan outputs that the RTL ties low.
 reference = $(SYNTH) ref --top $(1) -f $(2) $(addprefix --lib ,$(4)) --remove-port scan_out -o $(3) --findings $(3).findings
 
+# $(call reference_boxed,TOP,FILE_LIST,OUT,LIBS,BOXES) is the same with the named modules
+# as black boxes, for a level that holds hardened blocks.
+reference_boxed = $(SYNTH) ref --top $(1) -f $(2) $(addprefix --lib ,$(4)) $(addprefix --blackbox ,$(5)) \
+    --remove-port scan_out -o $(3) --findings $(3).findings
+
 # $(call equiv_job,TOP,CLOCKS,LIBS) prints the job. The hints are synthesis's inner
 # stages, and scan_en is held low since the RTL has no scan.
 equiv_job = printf '%s\n' \
@@ -51,6 +56,10 @@ equiv_job = printf '%s\n' \
     "threads: $(TOOL_THREADS)" \
     "budget_wall_s: 1800" \
     "report_json: 'report.json'"
+
+# $(call equiv_job_clocks,TOP,CLOCKS,LIBS) is the job for a design of several clocks, which
+# eqcheck takes only without its pulse and crossing guards (control_rule off).
+equiv_job_clocks = { $(call equiv_job,$(1),$(2),$(3)) && echo "control_rule: off"; }
 
 # $(call prove,FOLDER) runs the job in its own folder, which must not be behind a link.
 prove = cd $(1) && $(EQUIV) --config job.yaml
