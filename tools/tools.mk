@@ -64,6 +64,10 @@ equiv_job_clocks = { $(call equiv_job,$(1),$(2),$(3)) && echo "control_rule: off
 # $(call prove,FOLDER) runs the job in its own folder, which must not be behind a link.
 prove = cd $(1) && $(EQUIV) --config job.yaml
 
+# $(call disprove,FOLDER) runs it too, and succeeds only where eqcheck finds a difference
+# (exit 1), not where it gives no answer or cannot run.
+disprove = ( cd $(1) && $(EQUIV) --config job.yaml; test $$? -eq 1 )
+
 empty :=
 space := $(empty) $(empty)
 comma := ,
