@@ -983,3 +983,69 @@ $(ECO_DIR)/reports/timing_eco.rpt: $(ECO_FINAL) $(call content,flow/ldc_top_eco/
 .PHONY: eco-timing
 eco-timing: $(ECO_DIR)/reports/timing_base.rpt $(ECO_DIR)/reports/timing_eco.rpt
 	grep -h '^scene\|^limits\|^#' $^
+
+# VIEWS AND GDS
+# The netlist and the traced scan chains, checked against the stitched ones, and the GDS
+# merged as the top's own.
+ECO_VIEWS := $(ECO_DIR)/ldc_top.v $(ECO_DIR)/ldc_top_scan.txt
+$(ECO_VIEWS) &: $(ECO_FINAL) $(call content,flow/ldc_top/views.tcl)
+	$(call ECO_LAYOUT,flow/ldc_top/views.tcl,$(ECO_DIR)/views.log)
+
+$(ECO_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt $(LANE_DIR)/ldc_lane.lef
+	mkdir -p $(@D)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --reference-dir $(REAL_BUILD)/ldc_top_eco --map-files $(PLATFORM_DIR)/sg13g2.map --lef-files $(TOP_LEFS)
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def $(ECO_DIR)/klayout.lyt $(LANE_DIR)/6_final.gds
+	GDS_ALLOW_EMPTY='RM_IHPSG13_2P_BITKIT_.*' $(KLAYOUT) -zz -rd design_name=ldc_top \
+	    -rd in_def=$(REAL_BUILD)/ldc_top_eco/6_final.def -rd in_files="$(TOP_CELL_GDS)" \
+	    -rd seal_file= -rd layer_map= -rd tech_file=$(REAL_BUILD)/ldc_top_eco/klayout.lyt \
+	    -rd out_file=$(REAL_BUILD)/ldc_top_eco/6_final.gds -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(ECO_DIR)/6_gds.log 2>&1 || { tail -20 $(ECO_DIR)/6_gds.log; exit 1; }
+
+.PHONY: eco
+eco: $(ECO_DIR)/6_final.gds $(ECO_VIEWS) $(ECO_DIR)/design.json
+
+# EQUIVALENCE
+# The routed netlist against the patched RTL, with the lanes and macros as boxes, every
+# clock listed and scan_en held low.
+ECO_EQUIV = $(REAL_BUILD)/ldc_top_eco/equiv
+ECO_EQUIV_LIBS = $(filter-out $(LANE_DIR)/%,$(ECO_LIBS)) $(REAL_BUILD)/ldc_lane/ldc_lane_slow.lib
+ECO_CLOCKS := core_clk ring_clk scan_clk_top scan_clk_lane0 scan_clk_lane1 scan_clk_lane2 scan_clk_lane3
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO_DIR)/equiv/passed
+$(ECO_DIR)/equiv/passed: $(ECO_FINAL) $(ECO_DIR)/synth/ldc_top.v $(call content,flow/ldc_top_eco/equiv_netlist.tcl tools/tools.mk)
+	rm -rf $(ECO_EQUIV) && mkdir -p $(ECO_EQUIV)/in
+	cp -r $(ECO_DIR)/synth/hints $(ECO_EQUIV)/in/hints
+	$(call reference_boxed,ldc_top,$(ECO_DIR)/synth/rtl.f,$(ECO_EQUIV)/in/ref.v,$(ECO_LIBS),ldc_lane) > $(ECO_EQUIV)/ref.log 2>&1 \
+	    || { tail -20 $(ECO_EQUIV)/ref.log; exit 1; }
+	EQUIV_NETLIST=$(ECO_EQUIV)/in/netlist.v $(call ECO_LAYOUT,flow/ldc_top_eco/equiv_netlist.tcl,$(ECO_EQUIV)/netlist.log)
+	$(call equiv_job_clocks,ldc_top,$(ECO_CLOCKS),$(ECO_EQUIV_LIBS)) > $(ECO_EQUIV)/job.yaml
+	$(call prove,$(ECO_EQUIV)) > $(ECO_EQUIV)/equiv.log 2>&1 || { tail -20 $(ECO_EQUIV)/equiv.log; exit 1; }
+	tail -1 $(ECO_EQUIV)/equiv.log
+	touch $@
+
+# SIGN-OFF
+# The ECO's own configuration includes the bounds and the removed cells of this patch,
+# written here. ECO_SIGNOFF_ARGS can add --only and the like.
+ECO_SIGNOFF_ARGS ?=
+$(ECO_DIR)/signoff_eco.toml: $(ECO_DIR)/bounds.json $(ECO_DIR)/6_2_eco_grt.odb $(call content,flow/ldc_top_eco/signoff_bounds.py)
+	$(PYTHON) flow/ldc_top_eco/signoff_bounds.py --bounds $(ECO_DIR)/bounds.json --removed $(ECO_DIR)/eco_removed.txt --out $@
+
+.PHONY: eco-signoff
+eco-signoff: eco $(ECO_DIR)/signoff_eco.toml
+	$(SIGNOFF) run $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS) signoff/ldc_top_eco.toml --out $(CHECKS)/ldc_top_eco
+
+# Passes only when the proof fails on a copy of the netlist with one copied gate
+# swapped for another function of the same pins.
+.PHONY: eco-equiv-planted
+eco-equiv-planted: $(ECO_DIR)/equiv/passed
+	rm -rf $(ECO_EQUIV)_planted && mkdir -p $(ECO_EQUIV)_planted/in
+	cp -r $(ECO_EQUIV)/in/hints $(ECO_EQUIV)/in/ref.v $(ECO_EQUIV)/in/ref.v.boxes $(ECO_EQUIV)_planted/in/
+	$(PYTHON) tests/eco/plant_netlist.py $(ECO_EQUIV)/in/netlist.v $(ECO_EQUIV)_planted/in/netlist.v
+	cp $(ECO_EQUIV)/job.yaml $(ECO_EQUIV)_planted/job.yaml
+	if ! $(call disprove,$(ECO_EQUIV)_planted) > $(ECO_EQUIV)_planted/equiv.log 2>&1; then \
+	    tail -1 $(ECO_EQUIV)_planted/equiv.log; echo "eco-equiv-planted: the proof found no difference FAIL"; exit 1; fi
+	tail -1 $(ECO_EQUIV)_planted/equiv.log
+	@echo "eco-equiv-planted: the proof failed on the planted gate PASS"
