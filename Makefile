@@ -901,15 +901,17 @@ bist-netlist-bad:
 # A functional change brought into release 1.0's routed top. The patches in eco/ are
 # applied with patch -p1 to a copy of the sources under build/eco/src, which the change's
 # synthesis, equivalence check and sign-off read. ECO_PATCHES may name other patches for
-# a trial run. eco/README.rst describes the stages.
+# a trial run, and ECO_NAME and ECO_SRC other folders for it, which sign-off does not
+# read. eco/README.rst describes the stages.
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_NAME ?= ldc_top_eco
 ECO_TREE := rtl tb model doc tests/cases design.json designs
 ECO_TREE_FILES := $(shell git ls-files $(ECO_TREE) 2>/dev/null)
-ECO_SRC := $(BUILD)/eco/src
-ECO_DIR := $(BUILD)/ldc_top_eco
+ECO_SRC ?= $(BUILD)/eco/src
+ECO_DIR := $(BUILD)/$(ECO_NAME)
 ECO_LAYOUT = LEVEL=ldc_top BUILD_DIR=$(ECO_DIR) ECO_BASE=$(TOP_DIR) $(call layout,$(1),$(2))
 
-$(ECO_SRC)/applied: $(call content,$(ECO_TREE_FILES) $(ECO_PATCHES))
+$(ECO_SRC).applied: $(call content,$(ECO_TREE_FILES) $(ECO_PATCHES))
 	$(if $(ECO_PATCHES),,$(error ECO: no patch in eco/ and none named by ECO_PATCHES))
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	git ls-files -z $(ECO_TREE) | xargs -0 cp --parents -t $(ECO_SRC)
@@ -918,15 +920,17 @@ $(ECO_SRC)/applied: $(call content,$(ECO_TREE_FILES) $(ECO_PATCHES))
 	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $$(realpath $$patch) \
 	        || { echo "ECO: $$patch does not apply"; exit 1; }; \
 	done
-	cd $(ECO_SRC) && git -C $(CURDIR) ls-files $(ECO_TREE) | while read -r file; do \
-	    cmp -s $$file $(CURDIR)/$$file || echo "$$file"; done > ../changed.txt; \
-	    [ -s ../changed.txt ] || { echo "ECO: the patches change no file"; exit 1; }
-	sed 's/^/ECO: changed /' $(@D)/../changed.txt
-	touch $@
+	cd $(ECO_SRC) && stray=$$(find . -type f | sed 's|^\./||' | grep -vE '^(rtl|tb|model|doc|tests/cases|designs)/|^design\.json$$'); \
+	    [ -z "$$stray" ] || { echo "ECO: the patches reach files that the ECO does not read: $$stray"; exit 1; }
+	cd $(ECO_SRC) && find . -type f | sed 's|^\./||' | sort | while read -r file; do \
+	    cmp -s $$file $(CURDIR)/$$file || echo "$$file"; done > $(abspath $@).new; \
+	    [ -s $(abspath $@).new ] || { echo "ECO: the patches change no file"; exit 1; }
+	sed 's/^/ECO: changed /' $@.new
+	mv $@.new $@
 
 # SYNTHESIS
 # The top's own synthesis script on the patched RTL.
-$(ECO_DIR)/design.json $(ECO_DIR)/synth/rtl.f &: $(ECO_SRC)/applied $(call content,flow/ldc_top_eco/patched_design.py)
+$(ECO_DIR)/design.json $(ECO_DIR)/synth/rtl.f &: $(ECO_SRC).applied $(call content,flow/ldc_top_eco/patched_design.py)
 	$(PYTHON) flow/ldc_top_eco/patched_design.py --src $(ECO_SRC) --out $(ECO_DIR)/design.json --rtl-list $(ECO_DIR)/synth/rtl.f
 
 $(ECO_DIR)/synth/ldc_top.v: $(ECO_DIR)/synth/rtl.f $(call content,$(wildcard constraints/ldc_top*.sdc) tools/synth_ldc_top.tcl)
@@ -994,13 +998,13 @@ $(ECO_VIEWS) &: $(ECO_FINAL) $(call content,flow/ldc_top/views.tcl)
 $(ECO_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt $(LANE_DIR)/ldc_lane.lef
 	mkdir -p $(@D)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	    --reference-dir $(REAL_BUILD)/ldc_top_eco --map-files $(PLATFORM_DIR)/sg13g2.map --lef-files $(TOP_LEFS)
+	    --reference-dir $(REAL_BUILD)/$(ECO_NAME) --map-files $(PLATFORM_DIR)/sg13g2.map --lef-files $(TOP_LEFS)
 
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def $(ECO_DIR)/klayout.lyt $(LANE_DIR)/6_final.gds
 	GDS_ALLOW_EMPTY='RM_IHPSG13_2P_BITKIT_.*' $(KLAYOUT) -zz -rd design_name=ldc_top \
-	    -rd in_def=$(REAL_BUILD)/ldc_top_eco/6_final.def -rd in_files="$(TOP_CELL_GDS)" \
-	    -rd seal_file= -rd layer_map= -rd tech_file=$(REAL_BUILD)/ldc_top_eco/klayout.lyt \
-	    -rd out_file=$(REAL_BUILD)/ldc_top_eco/6_final.gds -r $(FLOW_HOME)/util/def2stream.py \
+	    -rd in_def=$(REAL_BUILD)/$(ECO_NAME)/6_final.def -rd in_files="$(TOP_CELL_GDS)" \
+	    -rd seal_file= -rd layer_map= -rd tech_file=$(REAL_BUILD)/$(ECO_NAME)/klayout.lyt \
+	    -rd out_file=$(REAL_BUILD)/$(ECO_NAME)/6_final.gds -r $(FLOW_HOME)/util/def2stream.py \
 	    > $(ECO_DIR)/6_gds.log 2>&1 || { tail -20 $(ECO_DIR)/6_gds.log; exit 1; }
 
 .PHONY: eco
@@ -1009,7 +1013,7 @@ eco: $(ECO_DIR)/6_final.gds $(ECO_VIEWS) $(ECO_DIR)/design.json
 # EQUIVALENCE
 # The routed netlist against the patched RTL, with the lanes and macros as boxes, every
 # clock listed and scan_en held low.
-ECO_EQUIV = $(REAL_BUILD)/ldc_top_eco/equiv
+ECO_EQUIV = $(REAL_BUILD)/$(ECO_NAME)/equiv
 ECO_EQUIV_LIBS = $(filter-out $(LANE_DIR)/%,$(ECO_LIBS)) $(REAL_BUILD)/ldc_lane/ldc_lane_slow.lib
 ECO_CLOCKS := core_clk ring_clk scan_clk_top scan_clk_lane0 scan_clk_lane1 scan_clk_lane2 scan_clk_lane3
 

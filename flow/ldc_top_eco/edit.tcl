@@ -25,10 +25,10 @@ global_route -start_incremental
 set new_registers {}
 foreach item $eco_registers {
     lassign $item name master root
-    if {[$block findInst $name] ne "NULL"} {
+    if {[find_instance $name] ne "NULL"} {
         error "eco: register $name is in release 1.0 already"
     }
-    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] $name]
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] [escaped $name]]
     lappend new_instances $inst
     lappend new_registers [list $inst $root]
 }
@@ -46,7 +46,7 @@ foreach item $eco_points {
     if {$name eq "port"} {
         connect_pin [port_buffer_input $pin] $net
     } else {
-        set inst [$block findInst $name]
+        set inst [find_instance $name]
         if {$inst eq "NULL"} {
             error "eco: no instance $name in the layout"
         }
@@ -62,7 +62,7 @@ puts "eco: [llength $new_instances] cells created for [llength $eco_points] chan
 # REMOVED REGISTERS
 set chains [read_chains $base_dir/scan_chains.txt]
 foreach name $eco_removed {
-    set inst [$block findInst $name]
+    set inst [find_instance $name]
     if {$inst eq "NULL"} {
         error "eco: no register $name to remove"
     }

@@ -79,6 +79,21 @@ proc output_pin_net {inst pin} {
     return $net
 }
 
+# The database keeps the brackets of a register's bit escaped, as the netlist reader left
+# them, so that no later reader takes them for a bus index.
+proc escaped {name} {
+    string map [list \[ \\\[ \] \\\]] $name
+}
+
+proc find_instance {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst [escaped $name]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst $name]
+    }
+    return $inst
+}
+
 proc function_of {master} {
     regsub {_\d+$} $master {} function
     return $function
@@ -92,19 +107,22 @@ proc reference_net {reference} {
     set block [ord::get_db_block]
     switch $kind {
         port {
-            return [nearest_copy [port_net $name] 0 0]
+            return [with_room [nearest_copy [port_net $name] 0 0]]
         }
         out {
-            set inst [$block findInst $name]
+            set inst [find_instance $name]
             if {$inst eq "NULL"} {
                 error "eco: no instance $name in the layout"
             }
-            return [output_pin_net $inst $pin]
+            return [with_room [output_pin_net $inst $pin]]
         }
         gate {
             set inst [$block findInst $name]
             if {$inst ne "NULL" && [function_of [[$inst getMaster] getName]] eq $function} {
-                return [output_pin_net $inst $pin]
+                set net [output_pin_net $inst $pin]
+                if {[has_room $net] || ![dict exists $::fallbacks $name]} {
+                    return [with_room $net]
+                }
             }
             if {![dict exists $::fallbacks $name]} {
                 error "eco: gate $name of release 1.0 is not in the layout"
@@ -343,6 +361,42 @@ proc nearest_copy {net x y {exclude {}}} {
     return [lindex $best 1]
 }
 
+# A source whose every copy is at the fanout limit gets a buffer that takes one of its
+# readers besides the new one, so that its own fanout stays as it was. A gate of
+# release 1.0 is copied from its own inputs instead, where cones.py gave its inputs.
+proc has_room {net} {
+    foreach item [net_copies $net] {
+        lassign $item copy readers
+        if {![llength [$copy getBTerms]] && $readers < $::max_fanout} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc with_room {net} {
+    if {[has_room $net]} {
+        return $net
+    }
+    set taken ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && ![diode $iterm] && [[$iterm getMTerm] getName] ni {CLK SCD SCE}} {
+            set taken $iterm
+            break
+        }
+    }
+    if {$taken eq ""} {
+        return $net
+    }
+    set buffer [create_cell sg13g2_buf_2 eco_split]
+    set copy [odb::dbNet_create [ord::get_db_block] [unique_name [$buffer getName]_net]]
+    [$buffer findITerm X] connect $copy
+    touch $copy
+    connect_pin $taken $copy
+    connect_pin [$buffer findITerm A] $net
+    return $copy
+}
+
 proc rebind_sources {} {
     set moved 0
     foreach inst $::new_instances {
@@ -375,7 +429,7 @@ proc join_clock {inst root} {
     if {$kind eq "port"} {
         set net [[$block findBTerm $name] getNet]
     } else {
-        set net [[[$block findInst $name] findITerm $pin] getNet]
+        set net [[[find_instance $name] findITerm $pin] getNet]
     }
     lassign [$inst getLocation] x y
     set best {}

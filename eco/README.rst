@@ -1,0 +1,130 @@
+Functional ECO of the top
+=========================
+
+Release 1.1 changes a few registers of ``ldc_top`` after release 1.0's top has
+been routed and signed off. We bring such a change into release 1.0's routed
+database as an all-layer ECO, so that every lane, macro, pin and the outline
+stay where they are and only the changed logic is placed and routed anew. The
+base flow is not touched: ``make`` still builds and signs off release 1.0.
+
+This folder holds the patches of the change, one or more files ``*.patch``.
+Nothing else here is read by the flow.
+
+Patches
+-------
+
+``make`` copies the tracked files of ``rtl/``, ``tb/``, ``model/``, ``doc/``,
+``tests/cases/``, ``designs/`` and ``design.json`` to ``build/eco/src`` and
+applies every ``eco/*.patch`` there in name order with ``patch -p1 --fuzz=0``.
+The ECO's synthesis, equivalence check and sign-off read that copy, never the
+sources themselves. A patch must therefore:
+
+* be made against release 1.0's files from the repository root with the usual
+  ``a/`` and ``b/`` prefixes (``git diff`` gives exactly that) and apply without
+  fuzz;
+* touch only the trees above; a patch that reaches ``constraints/``, ``flow/``,
+  ``tools/`` or ``signoff/`` stops the flow, since synthesis and layout read
+  those from the repository;
+* add any new RTL file to ``design.json`` as well, because synthesis takes its
+  file list from the patched copy's ``design.json``.
+
+``ECO_PATCHES`` names other patches for a trial run, for example one kept under
+``build/``.
+
+What the flow takes
+-------------------
+
+Synthesis names each register instance after its RTL register, followed by a
+dollar sign and the kind of flop (``u_config.cfg_valid$_DFF_PP0_``). The flow
+pairs registers of release 1.0 and of the patch by the part before the dollar
+sign, so a change is taken when:
+
+* every register that stays keeps its RTL name and hierarchy, since a renamed
+  register counts as one removed and one added;
+* new and removed registers are plain flops (``sg13g2_dfrbp*``), each clocked
+  through a clock gate, clock mux or clock port that release 1.0 has already;
+* no clock gate, clock mux, lane, macro or port is added or removed, and no
+  register of release 1.0 changes its clock.
+
+A change that breaks one of these rules stops ``make eco-cones`` with the name
+of the register or pin. Four or more new registers with a common enable would
+get a clock gate from synthesis and be refused for that reason.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - target
+     - what it does
+   * - ``make eco-synth``
+     - applies the patches and synthesizes the copy with the top's own script
+       into ``build/ldc_top_eco/synth``
+   * - ``make eco-cones``
+     - compares the patched netlist with release 1.0's, register by register
+       and pin by pin, and writes the gates to copy (``cones.tcl``), a summary
+       with the cone sizes by master (``cones.txt``) and the sign-off bounds
+       (``bounds.json``)
+   * - ``make eco-edit``
+     - ``6_1_eco_place.odb``: the cones in a copy of release 1.0's
+       ``6_final.odb`` without fill, old cones swept, new flops stitched and
+       clocked, new cells legalized with every start cell locked;
+       ``6_2_eco_grt.odb``: the changed nets routed globally
+   * - ``make eco-route``
+     - ``6_final.odb``: detailed routing, antenna rounds, fill, extraction
+   * - ``make eco``
+     - the above, the traced scan views and the merged GDS
+   * - ``make eco-timing``
+     - release 1.0's and the ECO's routed top, each on its own extraction, in
+       func, shift and capture mode at the slow and fast corner
+   * - ``make eco-equiv``
+     - proves the ECO's routed netlist equal to the patched RTL, with the
+       lanes as boxes and ``scan_en`` held low; ``make eco-equiv-planted``
+       must see the proof fail on a copy with one wrong gate
+   * - ``make eco-signoff``
+     - ``signoff run signoff/ldc_top_eco.toml --out build/checks/ldc_top_eco``;
+       ``ECO_SIGNOFF_ARGS`` adds options such as ``--only``
+
+Every stage has content stamps like the base rules, so a new patch redoes the
+ECO from the copy on, and nothing of release 1.0.
+
+Cone comparison
+---------------
+
+The whole top is synthesized again, and gate names and structure change
+throughout, so cones are compared by function. Every net of both netlists is
+simulated on random words over the boundary signals (ports and the outputs of
+registers, clock gates, muxes, lanes and macros), each drawn from its name, with
+parts of the word biased towards 1 and towards 0 so that wide gates still
+toggle. A register pin or output port whose word differs has a changed cone.
+Behind each such pin, every net whose function release 1.0 computes already is
+taken from there, by the name of the gate that drives it or of the boundary,
+and only the gates behind the other nets are copied. Nets with too few ones or
+zeros in their word are always copied.
+
+Equal words are not a proof. The equivalence check of the routed ECO is, and a
+difference that the words miss makes it fail.
+
+Layout
+------
+
+* Inputs of copied gates are reached through the layout's own buffer trees,
+  the nearest copy of each source net with fewer than eight readers.
+* A new flop takes its scan twin (``flow/scan.tcl``), goes into the top chain
+  whose flop lies nearest, after that flop, and never ends a chain on a ring
+  register or a synchronizer's first stage. The chains stay within 5% of each
+  other, or the stage stops.
+* A new flop's clock pin joins the nearest leaf of the tree below its gate or
+  mux that has room under the fanout limit.
+* Cells that read nothing any more, with the diodes on their nets, are removed
+  back to the registers. Start cells are set ``LOCKED`` around every
+  ``detailed_placement`` and then get their own status back, and the edit
+  stage stops if any of them moved.
+* Every net whose pins changed loses its wires inside an incremental global
+  route, and the detailed router reroutes them with its own antenna diodes.
+
+The removed cells and the bounds of the change go into
+``build/ldc_top_eco/signoff_eco.toml``, which ``signoff/ldc_top_eco.toml``
+includes. Each bound is set from the cones before the layout runs.
