@@ -911,7 +911,11 @@ ECO_SRC ?= $(BUILD)/eco/src
 ECO_DIR := $(BUILD)/$(ECO_NAME)
 ECO_LAYOUT = LEVEL=ldc_top BUILD_DIR=$(ECO_DIR) ECO_BASE=$(TOP_DIR) $(call layout,$(1),$(2))
 
-$(ECO_SRC).applied: $(call content,$(ECO_TREE_FILES) $(ECO_PATCHES))
+# The list of patches is kept like a content stamp, so that naming others redoes the copy.
+$(ECO_SRC).patches: FORCE
+	+@mkdir -p $(@D); echo "$(ECO_PATCHES)" | cmp -s - $@ || echo "$(ECO_PATCHES)" > $@
+
+$(ECO_SRC).applied: $(ECO_SRC).patches $(call content,$(ECO_TREE_FILES) $(ECO_PATCHES))
 	$(if $(ECO_PATCHES),,$(error ECO: no patch in eco/ and none named by ECO_PATCHES))
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	git ls-files -z $(ECO_TREE) | xargs -0 cp --parents -t $(ECO_SRC)

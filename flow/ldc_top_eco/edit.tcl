@@ -78,15 +78,46 @@ puts "eco: [llength $removed_cells] cells removed"
 # FIRST PLACES
 # Each new cell starts at the centre of the placed pins that it joins, then takes the
 # nearest copy of each source net through its buffer tree.
-place_new_cells
+place_new_cells $new_instances
 foreach item $new_registers {
     set inst [lindex $item 0]
     connect_pin [$inst findITerm SCE] [nearest_copy [port_net scan_en] {*}[$inst getLocation]]
 }
 rebind_sources
-place_new_cells -again
+place_new_cells $new_instances -again
+
+# LEGALIZATION
+# Start cells are locked, so that only the new cells move. The flops are legalized
+# first, since gaps as wide as a scan flop are few near the logic, and the gates then
+# follow them to their legal places and are legalized again.
+set start_status [dict map {name state} $start { lindex $state 0 }]
+set planned {}
+foreach inst $new_instances {
+    dict set planned [$inst getName] [$inst getLocation]
+}
+with_start_locked $start_status detailed_placement
+set registers [lmap item $new_registers { lindex $item 0 }]
+set gates {}
+foreach inst $new_instances {
+    if {$inst ni $registers} {
+        lappend gates $inst
+    }
+}
+foreach inst $registers {
+    $inst setPlacementStatus LOCKED
+}
+place_new_cells $gates -again
+rebind_sources
+foreach inst $gates {
+    dict set planned [$inst getName] [$inst getLocation]
+}
+with_start_locked $start_status detailed_placement
+foreach inst $registers {
+    $inst setPlacementStatus PLACED
+}
 
 # CLOCKS
+# The flops join their trees and chains at their legal places.
 foreach item $new_registers {
     lassign $item inst root
     join_clock $inst $root
@@ -100,25 +131,6 @@ write_chains $chains $build_dir/scan_chains.txt
 sweep_unread
 foreach net $tie_nets {
     $net setDoNotTouch 1
-}
-
-# LEGALIZATION
-# Start cells are locked, so that only the new cells move.
-set planned {}
-foreach inst $new_instances {
-    dict set planned [$inst getName] [$inst getLocation]
-}
-foreach inst [$block getInsts] {
-    if {[dict exists $start [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start $name]} {
-        $inst setPlacementStatus [lindex [dict get $start $name] 0]
-    }
 }
 check_placement
 report_moves $start $planned $build_dir/reports/6_1_eco_place_moves.rpt

@@ -256,16 +256,16 @@ proc pin_centre {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc place_new_cells {{again {}}} {
+proc place_new_cells {cells {again {}}} {
     set placed {}
-    foreach inst $::new_instances {
+    foreach inst $cells {
         if {[$inst getPlacementStatus] ne "NONE" && $again eq ""} {
             dict set placed $inst 1
         }
     }
     for {set pass 0} {$pass < 20} {incr pass} {
         set moved 0
-        foreach inst $::new_instances {
+        foreach inst $cells {
             if {[dict exists $placed $inst]} continue
             set xs {}
             set ys {}
@@ -275,7 +275,7 @@ proc place_new_cells {{again {}}} {
                 foreach other [$net getITerms] {
                     set neighbour [$other getInst]
                     if {$neighbour eq $inst} continue
-                    if {[lsearch -exact $::new_instances $neighbour] >= 0 && ![dict exists $placed $neighbour]} continue
+                    if {$neighbour in $cells && ![dict exists $placed $neighbour]} continue
                     if {[$neighbour getPlacementStatus] eq "NONE"} continue
                     lassign [pin_centre $other] x y
                     lappend xs $x
@@ -292,7 +292,7 @@ proc place_new_cells {{again {}}} {
         }
         if {!$moved} break
     }
-    foreach inst $::new_instances {
+    foreach inst $cells {
         if {![dict exists $placed $inst]} {
             error "eco: no placed neighbour for [$inst getName]"
         }
