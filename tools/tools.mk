@@ -68,6 +68,10 @@ prove = cd $(1) && $(EQUIV) --config job.yaml
 # (exit 1), not where it gives no answer or cannot run.
 disprove = ( cd $(1) && $(EQUIV) --config job.yaml; test $$? -eq 1 )
 
+# $(sat_solver) FILE.cnf FILE.lrat is eqcheck's SAT solver alone on a DIMACS file, which
+# exits 10 with a solution and 20 with a proof that there is none.
+sat_solver = $(EQUIV) sat
+
 empty :=
 space := $(empty) $(empty)
 comma := ,
