@@ -949,9 +949,9 @@ eco-synth: $(ECO_DIR)/synth/ldc_top.v
 ECO_LIBS := $(SLOW_LIB) $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(LANE_DIR)/ldc_lane_slow.lib
 ECO_CONES := $(ECO_DIR)/cones.tcl $(ECO_DIR)/cones.txt $(ECO_DIR)/bounds.json
 
-$(ECO_CONES) &: $(ECO_DIR)/synth/ldc_top.v $(TOP_DIR)/synth/ldc_top.v $(call content,flow/ldc_top_eco/cones.py)
+$(ECO_CONES) &: $(ECO_DIR)/synth/ldc_top.v $(TOP_DIR)/synth/ldc_top.v $(call content,flow/ldc_top_eco/cones.py tools/tools.mk)
 	$(PYTHON) flow/ldc_top_eco/cones.py --base $(TOP_DIR)/synth/ldc_top.v --patched $(ECO_DIR)/synth/ldc_top.v \
-	    $(addprefix --lib ,$(ECO_LIBS)) --out $(ECO_DIR)
+	    $(addprefix --lib ,$(ECO_LIBS)) --solver "$(sat_solver)" --threads $(TOOL_THREADS) --out $(ECO_DIR)
 
 .PHONY: eco-cones
 eco-cones: $(ECO_CONES)

@@ -5,10 +5,13 @@ import collections
 import hashlib
 import json
 import math
+import multiprocessing
 import random
 import os
 import re
+import subprocess
 import sys
+import tempfile
 
 NET = r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bB][01]+"
 NET_TOKEN = re.compile(NET)
@@ -148,24 +151,46 @@ def register_key(name):
 # FUNCTIONS
 # Every net is simulated on random words over the boundary signals, which are the ports
 # and the outputs of registers, clock gates, muxes, lanes and macros, each drawn from its
-# name so that both netlists see the same values. Half of each word has every signal at
-# 1 with even odds, a quarter at 7 in 8 and a quarter at 1 in 8, so that wide gates and
-# decoders still toggle. Two nets with one word are taken to compute the same function.
-# That is no proof: the equivalence check of the ECO's layout is, and a difference that
-# this misses fails there. A word with fewer than TRUSTED ones or zeros says too little,
-# and such a net is copied from the patch rather than taken from release 1.0.
+# name so that both netlists see the same values. A quarter of each word has every
+# signal at 1 with even odds, the rest in four parts at 7 in 8, 1 in 8, 15 in 16 and
+# 1 in 16, so that wide gates and decoders still toggle. Each net also has its support,
+# the set of boundary signals that its cone reaches. Two nets with one word and one
+# support are taken to compute the same function. That is no proof, and a difference in
+# a rare case of a wide condition can pass it: the equivalence check of the ECO's layout
+# is the proof, and such a difference fails there. A word with fewer than TRUSTED ones
+# or zeros says too little, and such a net is copied from the patch rather than taken
+# from release 1.0.
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 TRUSTED = 64
+BOUNDARIES = {}
+
+
+def biased(source, bits, draws, dense):
+    """bits random bits, each 1 with odds of 1 in 2**draws, or each 0 with them where dense."""
+    value = source.getrandbits(bits)
+    for _ in range(draws - 1):
+        value &= source.getrandbits(bits)
+    return ~value & ((1 << bits) - 1) if dense else value
 
 
 def boundary_word(name):
     source = random.Random(hashlib.sha256(name.encode()).digest())
-    half = source.getrandbits(WIDTH // 2)
-    dense = ~(source.getrandbits(WIDTH // 4) & source.getrandbits(WIDTH // 4) & source.getrandbits(WIDTH // 4))
-    sparse = source.getrandbits(WIDTH // 4) & source.getrandbits(WIDTH // 4) & source.getrandbits(WIDTH // 4)
-    quarter = (1 << (WIDTH // 4)) - 1
-    return half | ((dense & quarter) << (WIDTH // 2)) | ((sparse & quarter) << (3 * WIDTH // 4))
+    part = WIDTH // 4
+    eighth = (WIDTH - part) // 4
+    parts = [(part, source.getrandbits(part)),
+             (eighth, biased(source, eighth, 3, True)), (eighth, biased(source, eighth, 3, False)),
+             (eighth, biased(source, eighth, 4, True)), (eighth, biased(source, eighth, 4, False))]
+    word = 0
+    shift = 0
+    for bits, value in parts:
+        word |= value << shift
+        shift += bits
+    return word
+
+
+def boundary_bit(name):
+    return 1 << BOUNDARIES.setdefault(name, len(BOUNDARIES))
 
 
 def trusted(word):
@@ -179,6 +204,174 @@ def compile_function(text):
     return names, compile(expression, text, "eval")
 
 
+def parse_function(text):
+    """A Liberty function as a tree: ('var', pin), ('not', x), ('and'|'or'|'xor', [x..])."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[!*+^()'01]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def sum_of():
+        terms = [xor_of()]
+        while peek() == "+":
+            take()
+            terms.append(xor_of())
+        return terms[0] if len(terms) == 1 else ("or", terms)
+
+    def xor_of():
+        terms = [product()]
+        while peek() == "^":
+            take()
+            terms.append(product())
+        return terms[0] if len(terms) == 1 else ("xor", terms)
+
+    def product():
+        terms = [factor()]
+        while peek() == "*" or (peek() is not None and peek() not in "+^)"):
+            if peek() == "*":
+                take()
+            terms.append(factor())
+        return terms[0] if len(terms) == 1 else ("and", terms)
+
+    def factor():
+        token = take()
+        if token == "!":
+            node = ("not", factor())
+        elif token == "(":
+            node = sum_of()
+            take()
+        elif token in ("0", "1"):
+            node = ("const", token == "1")
+        else:
+            node = ("var", token)
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    tree = sum_of()
+    if position != len(tokens):
+        raise SystemExit(f"cones: cannot read the function {text!r}")
+    return tree
+
+
+class Clauses:
+    """Tseitin clauses of the cones of nets in two netlists over shared boundary signals,
+    for the solver that cones.py is given."""
+
+    def __init__(self, functions):
+        self.functions = {master: {pin: parse_function(text) for pin, text in pins.items()}
+                          for master, pins in functions.items()}
+        self.count = 0
+        self.clauses = []
+        self.boundaries = {}
+        self.nets = {}
+        self.true = self.new()
+        self.clauses.append([self.true])
+
+    def new(self):
+        self.count += 1
+        return self.count
+
+    def gate(self, kind, inputs):
+        out = self.new()
+        if kind == "and":
+            for literal in inputs:
+                self.clauses.append([-out, literal])
+            self.clauses.append([out] + [-literal for literal in inputs])
+        elif kind == "or":
+            for literal in inputs:
+                self.clauses.append([out, -literal])
+            self.clauses.append([-out] + inputs)
+        else:
+            if len(inputs) != 2:
+                raise SystemExit("cones: only two-input exclusive or is encoded")
+            first, second = inputs
+            self.clauses += [[-out, first, second], [-out, -first, -second], [out, -first, second], [out, first, -second]]
+        return out
+
+    def encode(self, tree, pins):
+        kind = tree[0]
+        if kind == "var":
+            return pins[tree[1]]
+        if kind == "const":
+            return self.true if tree[1] else -self.true
+        if kind == "not":
+            return -self.encode(tree[1], pins)
+        return self.gate(kind, [self.encode(child, pins) for child in tree[1]])
+
+    def net(self, words, net):
+        """The literal of a net, with its cone encoded, down to the boundary signals."""
+        netlist = words.netlist
+        key = (id(netlist), net)
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (id(netlist), current) in self.nets:
+                stack.pop()
+                continue
+            driver = netlist.drivers.get(current)
+            if driver is None or driver[0] is None or is_boundary(driver[0]):
+                name = ("undriven " + current if driver is None else
+                        "port " + driver[1] if driver[0] is None else words.boundary(*driver))
+                if name not in self.boundaries:
+                    self.boundaries[name] = self.new()
+                self.nets[(id(netlist), current)] = self.boundaries[name]
+                stack.pop()
+                continue
+            instance, pin = driver
+            master, pins = netlist.instances[instance]
+            if master in TIE:
+                self.nets[(id(netlist), current)] = self.true if TIE[master] == "1" else -self.true
+                stack.pop()
+                continue
+            tree = self.functions[master][pin]
+            names = sorted(set(re.findall(r"'var', '(\w+)'", repr(tree))))
+            missing = [pins[name] for name in names if (id(netlist), pins[name]) not in self.nets]
+            if missing:
+                stack.extend(missing)
+                continue
+            literals = {name: self.nets[(id(netlist), pins[name])] for name in names}
+            self.nets[(id(netlist), current)] = self.encode(tree, literals)
+            stack.pop()
+        return self.nets[key]
+
+
+PROOF = None
+
+
+def prove_pair(pair):
+    solver, functions, first, second = PROOF
+    return same_function(solver, functions, first, pair[0], second, pair[1])
+
+
+def same_function(solver, functions, first, first_net, second, second_net):
+    """Asks the solver whether two nets can differ; True where they never do. The solver
+    exits 10 where the clauses are satisfiable and 20 where they are not."""
+    clauses = Clauses(functions)
+    left = clauses.net(first, first_net)
+    right = clauses.net(second, second_net)
+    clauses.clauses += [[left, right], [-left, -right]]
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "cone.cnf")
+        with open(path, "w") as handle:
+            handle.write(f"p cnf {clauses.count} {len(clauses.clauses)}\n")
+            for clause in clauses.clauses:
+                handle.write(" ".join(map(str, clause)) + " 0\n")
+        result = subprocess.run(solver + [path, os.path.join(folder, "cone.lrat")], capture_output=True, text=True)
+    if result.returncode == 20:
+        return True
+    if result.returncode == 10:
+        return False
+    raise SystemExit(f"cones: the solver stopped with exit {result.returncode} on {first_net} and {second_net}")
+
+
 class Words:
     def __init__(self, netlist, functions):
         self.netlist = netlist
@@ -186,9 +379,19 @@ class Words:
         for master, pins in functions.items():
             self.functions[master] = {pin: compile_function(text) for pin, text in pins.items()}
         self.words = {}
+        self.supports = {}
 
     def boundary(self, instance, pin):
         return f"{register_key(instance)}/{pin}"
+
+    def leaf(self, net, name):
+        self.words[net] = boundary_word(name)
+        self.supports[net] = boundary_bit(name)
+
+    def key(self, net):
+        """The net's word and support."""
+        self.word(net)
+        return self.words[net], self.supports[net]
 
     def word(self, net):
         stack = [net]
@@ -199,17 +402,17 @@ class Words:
                 continue
             driver = self.netlist.drivers.get(current)
             if driver is None:
-                self.words[current] = boundary_word("undriven " + current)
+                self.leaf(current, "undriven " + current)
                 stack.pop()
                 continue
             instance, pin = driver
             if instance is None:
-                self.words[current] = boundary_word("port " + pin)
+                self.leaf(current, "port " + pin)
                 stack.pop()
                 continue
             master, pins = self.netlist.instances[instance]
             if is_boundary(instance):
-                self.words[current] = boundary_word(self.boundary(instance, pin))
+                self.leaf(current, self.boundary(instance, pin))
                 stack.pop()
                 continue
             names, code = self.functions[master][pin]
@@ -219,6 +422,10 @@ class Words:
                 continue
             values = {name: self.words[pins[name]] for name in names}
             self.words[current] = eval(code, {}, values) & MASK
+            support = 0
+            for name in names:
+                support |= self.supports[pins[name]]
+            self.supports[current] = support
             stack.pop()
         return self.words[net]
 
@@ -290,7 +497,10 @@ def main():
     parser.add_argument("--patched", required=True, help="the patched RTL's synthesized netlist")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--solver", required=True, help="a SAT solver's command, given a CNF file and a proof file")
+    parser.add_argument("--threads", type=int, default=1)
     args = parser.parse_args()
+    solver = args.solver.split()
 
     directions, functions = read_library(args.lib)
     base = Netlist(args.base, directions)
@@ -325,34 +535,50 @@ def main():
 
     base_points = endpoints(base)
     patched_points = endpoints(patched)
+    # A point whose words differ has changed. One whose words agree goes to the solver,
+    # since a wide condition can change the function in cases that no word holds.
     changed = {}
+    asked = []
     for point, net in sorted(patched_points.items()):
         key, pin = point
         if key in added and pin == "CLK":
             continue
-        if point not in base_points or base_words.word(base_points[point]) != patched_words.word(net):
-            if key in base_names and pin in ("CLK", "GATE_CLK"):
-                raise SystemExit(f"cones: the clock of {key} changes, which the ECO does not take")
-            changed[point] = net
+        if point in base_points and base_words.word(base_points[point]) == patched_words.word(net):
+            base_words.key(base_points[point])
+            patched_words.key(net)
+            asked.append((point, base_points[point], net))
+            continue
+        changed[point] = net
+    global PROOF
+    PROOF = (solver, functions, base_words, patched_words)
+    with multiprocessing.get_context("fork").Pool(args.threads) as pool:
+        answers = pool.map(prove_pair, [(first, second) for point, first, second in asked], chunksize=64)
+    for (point, first, second), same in zip(asked, answers):
+        if not same:
+            changed[point] = second
+    for key, pin in changed:
+        if key in base_names and pin in ("CLK", "GATE_CLK"):
+            raise SystemExit(f"cones: the clock of {key} changes, which the ECO does not take")
 
     # REFERENCES
     # Every function that release 1.0 computes already, by the net that computes it:
-    # a port, a boundary output, a gate or a constant.
+    # a port, a boundary output or a gate. A net of the patch with the same word and
+    # support is taken from there once the solver has proved the two equal.
     known = {}
     for port, direction in base.ports.items():
         if direction == "input":
-            known.setdefault(base_words.word(port), ["port", port])
+            known.setdefault(base_words.key(port), (["port", port], port))
     for name, (master, pins) in base.instances.items():
         if is_boundary(name):
             for pin, net in pins.items():
                 if base.drivers.get(net) == (name, pin) and trusted(base_words.word(net)):
-                    known.setdefault(base_words.word(net), ["out", name, pin])
+                    known.setdefault(base_words.key(net), (["out", name, pin], net))
     for name, (master, pins) in sorted(base.instances.items()):
         if is_boundary(name) or master in TIE or BUFFER.match(master):
             continue
         for pin, net in pins.items():
             if base.drivers.get(net) == (name, pin) and trusted(base_words.word(net)):
-                known.setdefault(base_words.word(net), ["gate", name, pin, DRIVE.sub("", master)])
+                known.setdefault(base_words.key(net), (["gate", name, pin, DRIVE.sub("", master)], net))
 
     # CONES
     # A net of the patch whose function release 1.0 has is taken from there, and only
@@ -360,16 +586,20 @@ def main():
     cells = {}
     order = []
     reused = {}
+    proved = {}
 
     def resolve(net):
         word = patched_words.word(net)
         constant = patched_words.constant(net)
         if constant is not None:
             return ["const", constant]
-        if trusted(word) and word in known:
-            reference = known[word]
-            reused[tuple(reference)] = reference
-            return reference
+        if trusted(word) and patched_words.key(net) in known:
+            reference, base_net = known[patched_words.key(net)]
+            if net not in proved:
+                proved[net] = same_function(solver, functions, base_words, base_net, patched_words, net)
+            if proved[net]:
+                reused[tuple(reference)] = reference
+                return reference
         instance, pin = patched.drivers[net]
         if instance is None:
             raise SystemExit(f"cones: port {pin} of the patch is not in release 1.0")
@@ -462,7 +692,8 @@ def main():
     # Each copied gate, new register and constant may add a cell, with room for the
     # ties and diodes that the layout needs. The freed gates go with the buffers and
     # diodes that layout put on their nets. Every added cell reroutes its nets and the
-    # nets that it joins, which the pins of the changed points bound.
+    # nets that it joins, which the pins bound, and the router repairs as many wires
+    # of neighbouring nets again.
     masters = collections.Counter(cells[name][1] for name in order)
     ties = sum(1 for name in order for pin, source in cells[name][3] if source[0] == "const") + \
         sum(1 for item in points if item[2][0] == "const")
@@ -472,14 +703,15 @@ def main():
         "cells_added": math.ceil(1.25 * added_cells) + 8,
         "cells_removed": 2 * (len(freed) + len(removed)) + 8,
         "cells_moved": 0,
-        "nets_rerouted": pins + 2 * len(registers) + 16,
+        "nets_rerouted": 2 * (pins + 2 * len(registers) + 16),
     }
     with open(os.path.join(args.out, "bounds.json"), "w") as handle:
         json.dump(bounds, handle, indent=2)
         handle.write("\n")
 
     lines = [f"# Cones of {args.patched} against {args.base}",
-             f"registers added {len(added)}, removed {len(removed)}; points changed {len(changed)}",
+             f"registers added {len(added)}, removed {len(removed)}; points changed {len(changed)}; "
+             f"points proved unchanged by the solver {len(asked) - sum(1 for same in answers if not same)} of {len(asked)}",
              f"gates copied {len(order)} (synthesis buffers left out); nets taken from release 1.0 {len(reused)}; "
              f"ties {ties}; release 1.0 gates freed {len(freed)}"]
     lines.append("new registers:")

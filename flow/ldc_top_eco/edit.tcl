@@ -116,6 +116,15 @@ foreach inst $registers {
     $inst setPlacementStatus PLACED
 }
 
+# REPAIR
+# Synthesis buffers were left out of the copy, so the new nets are buffered here by
+# their places.
+estimate_parasitics -placement
+with_start_kept $start {
+    repair_design
+}
+with_start_locked $start_status detailed_placement
+
 # CLOCKS
 # The flops join their trees and chains at their legal places.
 foreach item $new_registers {
@@ -142,6 +151,7 @@ report_stage 6_1_eco_place
 
 # GLOBAL ROUTE
 # Every net whose pins changed loses its wires and is routed again.
+touch_new_cells $start
 set rerouted 0
 foreach name [lsort -unique $touched_nets] {
     set net [$block findNet $name]

@@ -28,10 +28,14 @@ proc touch {net} {
     lappend ::touched_nets [$net getName]
 }
 
-# A tie or port net that repair must leave alone is freed for the moment of the edit.
+# A tie or port net, or a cell of the test-mode repair, that repair must leave alone is
+# freed for the moment of the edit.
 proc connect_pin {iterm net} {
     set old [$iterm getNet]
     if {$old eq $net} return
+    set inst [$iterm getInst]
+    set kept_inst [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     if {$old ne "NULL"} {
         touch $old
         set kept [$old isDoNotTouch]
@@ -43,6 +47,7 @@ proc connect_pin {iterm net} {
     $net setDoNotTouch 0
     $iterm connect $net
     $net setDoNotTouch $kept
+    $inst setDoNotTouch $kept_inst
     touch $net
 }
 
@@ -197,6 +202,7 @@ proc removable {inst} {
 
 proc remove_instance {inst} {
     lappend ::removed_cells [list [$inst getName] [[$inst getMaster] getName]]
+    $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -250,7 +256,9 @@ proc sweep_unread {} {
 }
 
 # FIRST PLACES
-# Nets of many pins (clocks, resets, scan_en) say nothing of where a cell belongs.
+# Nets of many pins (clocks, resets, scan_en) say nothing of where a cell belongs, and
+# are read only for a cell that has no other placed neighbour. A cell that still has
+# none goes to the centre of the others.
 proc pin_centre {iterm} {
     set box [[$iterm getInst] getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -263,40 +271,59 @@ proc place_new_cells {cells {again {}}} {
             dict set placed $inst 1
         }
     }
-    for {set pass 0} {$pass < 20} {incr pass} {
-        set moved 0
-        foreach inst $cells {
-            if {[dict exists $placed $inst]} continue
-            set xs {}
-            set ys {}
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 12} continue
-                foreach other [$net getITerms] {
-                    set neighbour [$other getInst]
-                    if {$neighbour eq $inst} continue
-                    if {$neighbour in $cells && ![dict exists $placed $neighbour]} continue
-                    if {[$neighbour getPlacementStatus] eq "NONE"} continue
-                    lassign [pin_centre $other] x y
-                    lappend xs $x
-                    lappend ys $y
-                }
+    foreach largest {12 100000} {
+        for {set pass 0} {$pass < 100} {incr pass} {
+            set moved 0
+            foreach inst $cells {
+                if {[dict exists $placed $inst]} continue
+                set points [neighbour_points $inst $cells $placed $largest]
+                if {![llength $points]} continue
+                set_centre $inst $points
+                dict set placed $inst 1
+                incr moved
             }
-            if {![llength $xs]} continue
-            set master [$inst getMaster]
-            $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2)}] \
-                [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2)}]
-            $inst setPlacementStatus PLACED
-            dict set placed $inst 1
-            incr moved
+            if {!$moved} break
         }
-        if {!$moved} break
+    }
+    set points {}
+    foreach inst $cells {
+        if {[dict exists $placed $inst]} {
+            lappend points [pin_centre [lindex [$inst getITerms] 0]]
+        }
     }
     foreach inst $cells {
         if {![dict exists $placed $inst]} {
-            error "eco: no placed neighbour for [$inst getName]"
+            if {![llength $points]} {
+                error "eco: no placed neighbour for [$inst getName]"
+            }
+            set_centre $inst $points
         }
     }
+}
+
+proc neighbour_points {inst cells placed largest} {
+    set points {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > $largest} continue
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst} continue
+            if {$neighbour in $cells && ![dict exists $placed $neighbour]} continue
+            if {[$neighbour getPlacementStatus] eq "NONE"} continue
+            lappend points [pin_centre $other]
+        }
+    }
+    return $points
+}
+
+proc set_centre {inst points} {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set master [$inst getMaster]
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2)}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
 }
 
 # COPIES OF A SOURCE
@@ -406,7 +433,13 @@ proc rebind_sources {} {
             if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} continue
             if {[[$iterm getMTerm] getName] in {CLK SCD}} continue
             if {[string match eco_* [$net getName]] || [$net isDoNotTouch] && ![llength [$net getBTerms]]} continue
-            set copy [nearest_copy $net $x $y]
+            set own {}
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                    lappend own [[$pin getNet] getName]
+                }
+            }
+            set copy [nearest_copy $net $x $y $own]
             if {$copy ne $net} {
                 connect_pin $iterm $copy
                 incr moved
@@ -706,6 +739,35 @@ proc with_start_locked {start script} {
         set name [$inst getName]
         if {[dict exists $start $name]} {
             $inst setPlacementStatus [dict get $start $name]
+        }
+    }
+}
+
+# REPAIR
+# Start cells are kept from the repairs, which then buffer and size the new cells alone.
+proc with_start_kept {start script} {
+    set freed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $start [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend freed $inst
+        }
+    }
+    uplevel 1 $script
+    foreach inst $freed {
+        $inst setDoNotTouch 0
+    }
+}
+
+# Every net of a cell that the start lacks has new pins.
+proc touch_new_cells {start} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $start [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                touch $net
+            }
         }
     }
 }
