@@ -744,18 +744,31 @@ proc with_start_locked {start script} {
 }
 
 # REPAIR
-# Start cells are kept from the repairs, which then buffer and size the new cells alone.
+# Start cells and every net that the edit left alone are kept from the repairs, which
+# then buffer and size the new cells and the changed nets alone. Left free, the repair
+# also buffered 30 untouched nets against coupling.
 proc with_start_kept {start script} {
+    set block [ord::get_db_block]
     set freed {}
-    foreach inst [[ord::get_db_block] getInsts] {
+    foreach inst [$block getInsts] {
         if {[dict exists $start [$inst getName]] && ![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
             lappend freed $inst
         }
     }
+    set changed {}
+    foreach name $::touched_nets {
+        dict set changed $name 1
+    }
+    foreach net [$block getNets] {
+        if {![dict exists $changed [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
+            $net setDoNotTouch 1
+            lappend freed $net
+        }
+    }
     uplevel 1 $script
-    foreach inst $freed {
-        $inst setDoNotTouch 0
+    foreach object $freed {
+        $object setDoNotTouch 0
     }
 }
 
