@@ -98,26 +98,38 @@ throughout, so cones are compared by function. Every net of both netlists is
 simulated on random words over the boundary signals (ports and the outputs of
 registers, clock gates, muxes, lanes and macros), each drawn from its name, with
 parts of the word biased towards 1 and towards 0 so that wide gates still
-toggle. A register pin or output port whose word differs has a changed cone.
-Behind each such pin, every net whose function release 1.0 computes already is
-taken from there, by the name of the gate that drives it or of the boundary,
-and only the gates behind the other nets are copied. Nets with too few ones or
-zeros in their word are always copied.
+toggle. Each net also carries its support, the boundary signals that its cone
+reaches.
 
-Equal words are not a proof. The equivalence check of the routed ECO is, and a
-difference that the words miss makes it fail.
+* A register pin or output port whose word differs from release 1.0's has a
+  changed cone.
+* One whose word agrees goes to a SAT solver with both cones, and is taken as
+  unchanged only where the solver proves the two equal. Words alone missed
+  node registers whose function changed only while a moved flag bit was set.
+* Behind each changed pin, a net whose word and support release 1.0 has, and
+  which the solver proves equal to it, is taken from there by the name of its
+  gate or boundary. Only the gates behind the other nets are copied, without
+  synthesis buffers. Nets with too few ones or zeros in their word are always
+  copied.
+
+The equivalence check of the routed ECO then proves the whole layout against
+the patched RTL.
 
 Layout
 ------
 
 * Inputs of copied gates are reached through the layout's own buffer trees,
   the nearest copy of each source net with fewer than eight readers.
+* The new flops are legalized first, since gaps as wide as a scan flop are few
+  near dense logic, and their gates then follow them and are legalized again.
 * A new flop takes its scan twin (``flow/scan.tcl``), goes into the top chain
-  whose flop lies nearest, after that flop, and never ends a chain on a ring
-  register or a synchronizer's first stage. The chains stay within 5% of each
-  other, or the stage stops.
+  whose flop lies nearest to its legal place, after that flop, and never ends a
+  chain on a ring register or a synchronizer's first stage. The chains stay
+  within 5% of each other, or the stage stops.
 * A new flop's clock pin joins the nearest leaf of the tree below its gate or
   mux that has room under the fanout limit.
+* The new nets are buffered by the placement's repair, with every start cell and
+  every net that the edit left alone kept from it.
 * Cells that read nothing any more, with the diodes on their nets, are removed
   back to the registers. Start cells are set ``LOCKED`` around every
   ``detailed_placement`` and then get their own status back, and the edit
@@ -127,4 +139,21 @@ Layout
 
 The removed cells and the bounds of the change go into
 ``build/ldc_top_eco/signoff_eco.toml``, which ``signoff/ldc_top_eco.toml``
-includes. Each bound is set from the cones before the layout runs.
+includes. Each bound is set from the cones before the layout runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - figure
+     - at most
+   * - ``cells_added``
+     - 1.25 times the copied gates, new registers and ties, plus 8
+   * - ``cells_removed``
+     - twice the freed gates of release 1.0 and the removed registers, plus 8
+   * - ``cells_moved``
+     - 0
+   * - ``nets_rerouted``
+     - twice the sum of the copied gates' pins, seven for each new register, one
+       for each changed pin and 16, since the router also repairs the wires of
+       neighbouring nets
