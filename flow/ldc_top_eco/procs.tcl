@@ -745,8 +745,8 @@ proc with_start_locked {start script} {
 
 # REPAIR
 # Start cells and every net that the edit left alone are kept from the repairs, which
-# then buffer and size the new cells and the changed nets alone. Left free, the repair
-# also buffered 30 untouched nets against coupling.
+# then buffer and size the new cells and the changed nets alone. With the nets left
+# free it put 33 buffers on 30 nets for a patch that needed 6.
 proc with_start_kept {start script} {
     set block [ord::get_db_block]
     set freed {}

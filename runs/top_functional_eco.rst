@@ -1,0 +1,211 @@
+Functional ECO of the top: development runs
+===========================================
+
+These are runs of the functional ECO flow (``make eco``, ``eco/README.rst``)
+on release 1.0's routed top with a **provisional development patch**. That
+patch is not release 1.1's change, whose RTL is still to be written. It was
+kept under ``build/eco_dev/`` and never committed, and it was named with
+``ECO_PATCHES=build/eco_dev/provisional.patch``. Every run used four threads
+(``TOOL_THREADS=4``) and this worktree's build, whose release 1.0 layouts are
+those of the clean-checkout build. No file of release 1.0's build was
+written, and ``make -n`` listed no stage of the base flow before any run.
+
+The development patch
+---------------------
+
+It is of the size and kind of the planned change, though not the change
+itself: two sticky flags in ``config_core``, set by a start command and by a
+lane configuration write and cleared by a ``CTRL`` write with bit 2 set, carried
+through the status snapshot crossing, widened from 97 to 99 bits, into
+``BIST_STATUS[4:3]`` on the ring side. The reload flag stays at bit 96.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - what the cone comparison found
+     - count
+   * - new registers
+     - 4 (``u_config.start_seen``, ``u_config.config_seen``,
+       ``u_status_crossing.hold_data[97]``, ``[98]``)
+   * - changed pins
+     - 10 (the new registers' D and reset, ``u_ring.u_node2.value[3]`` and
+       ``[4]`` D)
+   * - pins proved unchanged by the solver
+     - 13,400
+   * - gates copied from the patch's synthesis
+     - 17 (6 inv, 4 o21ai, 3 nand3, 2 a22oi, nor2b, or2)
+   * - nets taken from release 1.0's gates
+     - 16
+   * - gates of release 1.0 freed
+     - 2 (and2)
+
+A second patch (the stress patch, ``build/eco_dev/variant_flag.patch``) moves
+the reload flag from bit 96 to bit 98 as well, so that every register of the
+ring's nodes that a reload writes changes. It was run in its own folders
+(``ECO_NAME=ldc_top_eco_trial ECO_SRC=build/eco_trial/src``) and never signed
+off.
+
+Rounds
+------
+
+**Round 1** (commit 8b9b8af). The whole flow ran in about 1.5 minutes:
+synthesis 8 s, cones 2 s, edit and global route 9 s, detailed route and fill
+14 s, the timing sessions of both databases 44 s and the equivalence check 8 s.
+The proof passed. Sign-off with ``--only logic,timing,layout`` (7 min 14 s)
+failed four checks. The new registers had been created under the names that
+synthesis writes, ``hold_data[97]$_DFFE_PP_``, while the database keeps the
+brackets of release 1.0's registers escaped. The DEF then named them as a bus
+bit, and sign-off's extraction lost every net on their pins:
+
+::
+
+    FAIL  parasitics   0 of 3 items passed
+          fail slow_1p08V_125C: 9 of 24780 loaded nets have no or partial parasitics (unrouted or open?): clknet_leaf_12__01107_, ...
+    FAIL  electrical   25 of 37 items passed
+          fail fanout/func/slow_1p08V_125C: 1 pins over; worst _24271_/Y 9 (at most 8)
+    ERROR power        error run: the parasitics do not fit the layout (net u_status_crossing.hold_data\[97\]$_DFFE_PP_ not found)
+
+The fanout fault had its own cause: a gate of release 1.0 taken for a copied
+gate's input already drove eight pins.
+
+**Round 2** (2d5c27b). New names are escaped like the database's, and a
+source at the fanout limit is either copied from its own inputs or split by a
+buffer. Sign-off passed all 21 checks of the three groups, with release 1.0's
+setup and hold. The worst clock slew rose from 50.1 ps to 72.9 ps, at a new
+flop: the flops had joined their clock leaves at their first places, and
+legalization then moved two of them 112 and 130 um.
+
+**Round 3** (e63eb37). The flops are legalized before their gates, and join
+their clock leaves and chains at their legal places, 22 to 50 um from the
+leaves' sinks. Clock slew fell to 66.7 ps. The goal ``nets_rerouted`` failed,
+138 against a bound of 110. The edit had touched 65 nets. Of the 110 nets
+whose wires differ from release 1.0 apart from the new ones, 70 were untouched,
+each with a few segments rerouted near the new wires by the router's repair. The
+bound of the first cut left that out. It is now twice as large (formula in
+``eco/README.rst``), a change of the flow made after this run.
+
+**Stress patch** (from e63eb37 to e190afc). This patch showed five faults that
+the small one had not. Each round of it took 0.5 to 2 minutes.
+
+* The edit stopped on ``ODB-0370``, since a cell of the test-mode repair is
+  dont_touch. Such a cell is now freed for the moment of an edit.
+* A copied gate read only high-fanout nets and other copied gates, and had no
+  first place. Such gates now fall back to those nets, then to the centre of
+  the other new cells.
+* The routed top missed setup by 7.93 ns with 232 pins over a slew or load
+  limit, because the copies leave out synthesis buffers, and one new net
+  drove the B2 pins of dozens of a22oi gates at a slew of 6.42 ns. The new nets are now buffered by their places, with
+  start cells kept from the repair. A rebound input of a splitting buffer had
+  also taken the buffer's own output, a loop that the proof refused.
+* The proof then failed on 152 points of the ring's nodes. Random words had
+  missed that their next state changed only while the old and new flag bits
+  differed during a reload. Pins whose words agree but whose supports differ
+  now go to the SAT solver (339 changed pins, where words alone found 187).
+* The proof still failed on 32 points, behind gates taken from release 1.0
+  whose word and support matched but whose function differed in rare cases.
+  Every point and every taken net is now proved by the solver.
+
+With that (e190afc) the stress patch proved equivalent: 339 changed pins, 722
+copied gates, 755 cells created and 830 removed, 1,532 nets to reroute, no
+routing violation, and setup 0.797 ns where release 1.0 has 0.802 ns (the
+flow's timing sessions, func mode, slow corner).
+
+**Round 4** (97d0e68). On the development patch the placement repair, kept
+only from the start cells, inserted 33 buffers on 30 nets. Every net that the
+edit did not touch is now kept from it as well, and it inserts 6 buffers on 6
+changed nets, which had gained pins of new cells some distance away. The cone
+comparison takes 41 s, most of it in the 13,400 proofs. Sign-off (6 min 53 s)
+passed every check of the logic, timing and layout groups and every goal of
+the ECO. The goal group as a whole is an error because the locked input-rate
+goal needs the testbench, which these groups do not run.
+
+**Round 5** is round 4's flow from an empty ECO folder (``make eco``,
+1 min 11 s). Its DEF, netlist, cones and scan description are byte-identical
+to round 4's. The GDS differs only in its header date.
+
+Figures
+-------
+
+Release 1.0 is its own top sign-off run in this build, with the flow's
+timing sessions (``make eco-timing``) on release 1.0's ``6_final.odb``. The ECO
+is round 4 (commit 97d0e68, sign-off in ``build/checks/ldc_top_eco``), whose
+layout round 5 rebuilt byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - release 1.0
+     - ECO, round 4
+   * - setup, func, slow (sign-off)
+     - +0.818 ns
+     - +0.818 ns
+   * - hold, func, fast (sign-off)
+     - +0.068 ns
+     - +0.069 ns
+   * - setup, shift, slow (sign-off)
+     - +6.820 ns
+     - +6.819 ns
+   * - clock skew, worst clock slew (sign-off)
+     - 0.273 ns, 50.1 ps
+     - 0.273 ns, 66.7 ps (``hold_data[98]/CLK``)
+   * - setup and hold, func, slow, flow's sessions
+     - +0.802, +0.276 ns
+     - +0.802, +0.276 ns
+   * - hold, shift, slow, flow's sessions
+     - +0.353 ns
+     - +0.352 ns
+   * - placed cells, cell area
+     - 23,880, 405,103 um2
+     - 23,908, 405,537 um2
+   * - cells added, removed, moved, resized (bound)
+     -
+     - 31 (37), 3 (12), 0 (0), 0
+   * - nets rerouted (bound)
+     -
+     - 143 (220), of which 71 touched by the edit
+   * - scan chains of the top
+     - 578 to 579 flops
+     - 578 to 581 flops (0.5%)
+   * - equivalence with the patched RTL
+     -
+     - proved (``make eco-equiv``, 8 s), and refuted on a planted wrong gate
+       (``make eco-equiv-planted``)
+
+The cells added are the 4 flops, the 17 copied gates, 2 gates of release 1.0
+copied again because their own outputs were full (``_24271_``) or gone from the
+layout (``_24687_``), 2 ties and 6 buffers of the repair. The cells removed are
+the two freed and2 gates and one buffer on the old scan path, which the
+restitched chain no longer reads.
+
+Placement
+---------
+
+Legalization with every start cell locked moved one new flop
+(``hold_data[98]``) 130 um from its first place (``DPL-9537``), while the
+gates moved 1 to 11 um. A scan flop is 16.8 um (35 sites) wide. Release 1.0's
+fill shows free runs of at most 48 sites within 25 um of that place and 59
+within 50 um, and the first flop of the pair took the nearest. We expect that
+the router's rule on a routed layout, which keeps new cells off sites whose
+pins the existing wires would block, narrows these further, but have not
+checked it. Timing at that flop is far from binding: its D path has 3.5 ns of
+setup slack at global route, and its clock pin has the worst clock slew of the
+design at 66.7 ps against 150 ps allowed at the typical corner. The global
+route stored no congestion markers after the incremental route.
+
+Not done or not checked
+-----------------------
+
+* The function group (bench, coverage, mutants, gate simulation) and the
+  decks of sign-off were not run in these rounds, and neither were the
+  project's own checks (scan shift and capture, flat timing, the stricter
+  antenna deck) on the ECO's layout.
+* The detailed router's ``DRT-1231`` on untouched nets, met on other
+  designs, did not occur, and the flow has no handling for it: the route
+  stage would stop with the router's error.
+* The antenna rounds of the route stage never ran, because the detailed
+  router's own diodes left no violation.
+* The stress patch was last run at e190afc, before untouched nets were kept
+  from the repair.
