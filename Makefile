@@ -1057,3 +1057,15 @@ eco-equiv-planted: $(ECO_DIR)/equiv/passed
 	    tail -1 $(ECO_EQUIV)_planted/equiv.log; echo "eco-equiv-planted: the proof found no difference FAIL"; exit 1; fi
 	tail -1 $(ECO_EQUIV)_planted/equiv.log
 	@echo "eco-equiv-planted: the proof failed on the planted gate PASS"
+
+# SCAN
+# The top's scan shift and capture benches on the ECO's netlist and traced chains, with
+# the lane's own views, in folders of the ECO.
+ECO_SCAN_VIEWS := $(ECO_DIR)/scan_views
+.PHONY: eco-scan
+eco-scan: $(ECO_VIEWS)
+	rm -rf $(ECO_SCAN_VIEWS) && mkdir -p $(ECO_SCAN_VIEWS)/ldc_top $(ECO_SCAN_VIEWS)/ldc_lane
+	cp $(ECO_VIEWS) $(ECO_SCAN_VIEWS)/ldc_top/
+	cp $(LANE_DIR)/ldc_lane.v $(LANE_DIR)/ldc_lane_scan.txt $(ECO_SCAN_VIEWS)/ldc_lane/
+	$(MAKE) --no-print-directory scan-shift-top scan-capture-top SCAN_VIEW_DIR=$(ECO_SCAN_VIEWS) \
+	    SCAN_SHIFT_DIR=$(ECO_DIR)/scan_shift SCAN_CAPTURE_DIR=$(ECO_DIR)/scan_capture

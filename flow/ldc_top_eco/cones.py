@@ -6,8 +6,8 @@ import hashlib
 import json
 import math
 import multiprocessing
-import random
 import os
+import random
 import re
 import subprocess
 import sys
