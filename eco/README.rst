@@ -83,6 +83,9 @@ Stages
      - proves the ECO's routed netlist equal to the patched RTL, with the
        lanes as boxes and ``scan_en`` held low; ``make eco-equiv-planted``
        must see the proof fail on a copy with one wrong gate
+   * - ``make eco-scan``
+     - the top's scan shift and capture benches on the ECO's netlist and
+       traced chains
    * - ``make eco-signoff``
      - ``signoff run signoff/ldc_top_eco.toml --out build/checks/ldc_top_eco``;
        ``ECO_SIGNOFF_ARGS`` adds options such as ``--only``

@@ -122,7 +122,25 @@ goal needs the testbench, which these groups do not run.
 
 **Round 5** is round 4's flow from an empty ECO folder (``make eco``,
 1 min 11 s). Its DEF, netlist, cones and scan description are byte-identical
-to round 4's. The GDS differs only in its header date.
+to round 4's. The GDS differs only in its header date. Sign-off's decks on it
+(``--only decks``, 11 min 47 s) passed DRC (590 rules, without the kit's extra
+rules, as for release 1.0) and LVS, with the lanes and SRAMs as black boxes.
+
+**Round 6** (2e09c38) is the committed flow, rebuilt after a comment and an
+import order changed. Its DEF and scan description equal round 4's again, and
+``make eco-scan`` ran the top's scan benches on its netlist (4 min with the
+rest of the flow):
+
+::
+
+    SCAN SHIFT ldc_top: 22 chains, 1226 edges, 14402 scan_out bits and 11840280 cell values checked, 0 errors (0 at scan_out, 0 unknown) PASS
+    SCAN CAPTURE ldc_top: 20 patterns, 251840 cells checked, 19779 captured, 30589 behind closed gates, 2336 unknown captures, 251840 scan_out bits checked, 0 errors (0 at scan_out) PASS
+
+The stress patch, run again at 2e09c38 from empty folders (1 min 39 s), proved
+equivalent with 758 cells created, 141 buffers of the repair among them, 830
+removed, 1,480 nets to reroute and no routing violation. Its flow timing
+equals release 1.0's but for hold in shift mode at the slow corner, +0.342 ns
+against +0.353 ns.
 
 Figures
 -------
@@ -198,14 +216,15 @@ route stored no congestion markers after the incremental route.
 Not done or not checked
 -----------------------
 
-* The function group (bench, coverage, mutants, gate simulation) and the
-  decks of sign-off were not run in these rounds, and neither were the
-  project's own checks (scan shift and capture, flat timing, the stricter
-  antenna deck) on the ECO's layout.
+* The function group of sign-off (bench, coverage, mutants, gate simulation)
+  was not run. The development patch changes no testbench, and the bench's
+  check of ``BIST_STATUS`` while BIST runs compares every bit, which the new
+  start flag sets.
+* Of the project's own checks only the scan benches ran on the ECO's layout.
+  Flat timing with the lanes, the stricter antenna deck and the power checks
+  did not.
 * The detailed router's ``DRT-1231`` on untouched nets, met on other
   designs, did not occur, and the flow has no handling for it: the route
   stage would stop with the router's error.
 * The antenna rounds of the route stage never ran, because the detailed
   router's own diodes left no violation.
-* The stress patch was last run at e190afc, before untouched nets were kept
-  from the repair.
