@@ -47,8 +47,8 @@ sign, so a change is taken when:
   register of release 1.0 changes its clock.
 
 A change that breaks one of these rules stops ``make eco-cones`` with the name
-of the register or pin. Four or more new registers with a common enable would
-get a clock gate from synthesis and be refused for that reason.
+of the register or pin. A clock gate that synthesis might infer for new
+registers counts as a new clock gate and is refused too.
 
 Stages
 ------

@@ -88,8 +88,8 @@ bound of the first cut left that out. It is now twice as large (formula in
 **Stress patch** (from e63eb37 to e190afc). This patch showed five faults that
 the small one had not. Each round of it took 0.5 to 2 minutes.
 
-* The edit stopped on ``ODB-0370``, since a cell of the test-mode repair is
-  dont_touch. Such a cell is now freed for the moment of an edit.
+* The edit stopped where it disconnected a cell of the test-mode repair,
+  which is dont_touch. Such a cell is now freed for the moment of an edit.
 * A copied gate read only high-fanout nets and other copied gates, and had no
   first place. Such gates now fall back to those nets, then to the centre of
   the other new cells.
@@ -202,7 +202,7 @@ Placement
 ---------
 
 Legalization with every start cell locked moved one new flop
-(``hold_data[98]``) 130 um from its first place (``DPL-9537``), while the
+(``hold_data[98]``) 130 um from its first place, while the
 gates moved 1 to 11 um. A scan flop is 16.8 um (35 sites) wide. Release 1.0's
 fill shows free runs of at most 48 sites within 25 um of that place and 59
 within 50 um, and the first flop of the pair took the nearest. We expect that
@@ -228,3 +228,6 @@ Not done or not checked
   stage would stop with the router's error.
 * The antenna rounds of the route stage never ran, because the detailed
   router's own diodes left no violation.
+* Neither patch removes a register or adds one in the ring clock's domain, so
+  the unstitching of a removed flop and a chain end on a ring register were
+  not exercised.
