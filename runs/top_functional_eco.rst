@@ -142,6 +142,12 @@ removed, 1,480 nets to reroute and no routing violation. Its flow timing
 equals release 1.0's but for hold in shift mode at the slow corner, +0.342 ns
 against +0.353 ns.
 
+A third patch (``build/eco_dev/variant_removal.patch``), the development patch
+with ``u_config.stall`` turned into a wire, removes a register. At 4f6c60e the
+flow took it out of its chain and swept its cone (23 cells removed, 39
+created, 19 changed pins), the traced chains matched the stitched ones, and the
+proof passed (1 min 7 s from empty folders).
+
 Figures
 -------
 
@@ -228,6 +234,5 @@ Not done or not checked
   stage would stop with the router's error.
 * The antenna rounds of the route stage never ran, because the detailed
   router's own diodes left no violation.
-* Neither patch removes a register or adds one in the ring clock's domain, so
-  the unstitching of a removed flop and a chain end on a ring register were
-  not exercised.
+* No patch adds a register in the ring clock's domain, so a chain end on a
+  ring register was not exercised.
