@@ -136,6 +136,18 @@ rest of the flow):
     SCAN SHIFT ldc_top: 22 chains, 1226 edges, 14402 scan_out bits and 11840280 cell values checked, 0 errors (0 at scan_out, 0 unknown) PASS
     SCAN CAPTURE ldc_top: 20 patterns, 251840 cells checked, 19779 captured, 30589 behind closed gates, 2336 unknown captures, 251840 scan_out bits checked, 0 errors (0 at scan_out) PASS
 
+The project's flat timing and clock checks (``make flat-timing clock-check``
+with ``FLAT_INPUTS`` and ``FLAT_REPORT`` naming the ECO's netlist, extraction,
+DEF and sign-off run, and ``HC=build/eco_dev/flat_timing``, 1 min 33 s) read
+the ECO's top linked with the lanes as release 1.0 reads: register paths
++0.444 ns setup and +0.092 ns hold over every mode and corner, the figures of
+release 1.0, and 58 clock measurements within their limits.
+
+::
+
+    flat-timing: 16 checks, 0 findings: PASS
+    clock-check: 58 measurements, 0 failed: PASS
+
 The stress patch, run again at 2e09c38 from empty folders (1 min 39 s), proved
 equivalent with 758 cells created, 141 buffers of the repair among them, 830
 removed, 1,480 nets to reroute and no routing violation. Its flow timing
@@ -226,9 +238,10 @@ Not done or not checked
   was not run. The development patch changes no testbench, and the bench's
   check of ``BIST_STATUS`` while BIST runs compares every bit, which the new
   start flag sets.
-* Of the project's own checks only the scan benches ran on the ECO's layout.
-  Flat timing with the lanes, the stricter antenna deck and the power checks
-  did not.
+* Of the project's own checks only the scan benches, flat timing and the
+  clock check ran on the ECO's layout. The stricter antenna deck, the power
+  checks and the hand-off views did not, and the ECO writes no timing views
+  or abstract.
 * The detailed router's ``DRT-1231`` on untouched nets, met on other
   designs, did not occur, and the flow has no handling for it: the route
   stage would stop with the router's error.
