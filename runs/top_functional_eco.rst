@@ -148,6 +148,14 @@ release 1.0, and 58 clock measurements within their limits.
     flat-timing: 16 checks, 0 findings: PASS
     clock-check: 58 measurements, 0 failed: PASS
 
+The stricter antenna deck (``tests/layout/antenna_strict.sh --gds
+build/ldc_top_eco/6_final.gds``, 15 min on four threads) found no violation
+in the ECO's GDS:
+
+::
+
+    antenna-strict: 0 violations, 0 at most 220, 0 failing, worst ratio 0.00: PASS
+
 The stress patch, run again at 2e09c38 from empty folders (1 min 39 s), proved
 equivalent with 758 cells created, 141 buffers of the repair among them, 830
 removed, 1,480 nets to reroute and no routing violation. Its flow timing
@@ -238,10 +246,9 @@ Not done or not checked
   was not run. The development patch changes no testbench, and the bench's
   check of ``BIST_STATUS`` while BIST runs compares every bit, which the new
   start flag sets.
-* Of the project's own checks only the scan benches, flat timing and the
-  clock check ran on the ECO's layout. The stricter antenna deck, the power
-  checks and the hand-off views did not, and the ECO writes no timing views
-  or abstract.
+* Of the project's own checks the scan benches, flat timing, the clock check
+  and the stricter antenna deck ran on the ECO's layout. The power checks and
+  the hand-off views did not, and the ECO writes no timing views or abstract.
 * The detailed router's ``DRT-1231`` on untouched nets, met on other
   designs, did not occur, and the flow has no handling for it: the route
   stage would stop with the router's error.
