@@ -948,3 +948,176 @@ bist-netlist-bad:
 	grep '^bist_bench\|FAIL$$\|^ERROR\|^BIST BENCH' $(BIST_DIR)/bad/bist.log
 	grep -q '^BIST BENCH FAIL' $(BIST_DIR)/bad/bist.log
 	@echo "bist-netlist-bad: the bench failed on a macro it did not expect to fail PASS"
+
+# ECO
+# A functional change brought into release 1.0's routed top. The patches in eco/ are
+# applied with patch -p1 to a copy of the sources under build/eco/src, which the change's
+# synthesis, equivalence check and sign-off read. ECO_PATCHES may name other patches for
+# a trial run, and ECO_NAME and ECO_SRC other folders for it, which sign-off does not
+# read. eco/README.rst describes the stages.
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_NAME ?= ldc_top_eco
+ECO_TREE := rtl tb model doc tests/cases design.json designs
+ECO_TREE_FILES := $(shell git ls-files $(ECO_TREE) 2>/dev/null)
+ECO_SRC ?= $(BUILD)/eco/src
+ECO_DIR := $(BUILD)/$(ECO_NAME)
+ECO_LAYOUT = LEVEL=ldc_top BUILD_DIR=$(ECO_DIR) ECO_BASE=$(TOP_DIR) $(call layout,$(1),$(2))
+
+# The list of patches is kept like a content stamp, so that naming others redoes the copy.
+$(ECO_SRC).patches: FORCE
+	+@mkdir -p $(@D); echo "$(ECO_PATCHES)" | cmp -s - $@ || echo "$(ECO_PATCHES)" > $@
+
+$(ECO_SRC).applied: $(ECO_SRC).patches $(call content,$(ECO_TREE_FILES) $(ECO_PATCHES))
+	$(if $(ECO_PATCHES),,$(error ECO: no patch in eco/ and none named by ECO_PATCHES))
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	git ls-files -z $(ECO_TREE) | xargs -0 cp --parents -t $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do \
+	    echo "ECO: applying $$patch"; \
+	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $$(realpath $$patch) \
+	        || { echo "ECO: $$patch does not apply"; exit 1; }; \
+	done
+	cd $(ECO_SRC) && stray=$$(find . -type f | sed 's|^\./||' | grep -vE '^(rtl|tb|model|doc|tests/cases|designs)/|^design\.json$$'); \
+	    [ -z "$$stray" ] || { echo "ECO: the patches reach files that the ECO does not read: $$stray"; exit 1; }
+	cd $(ECO_SRC) && find . -type f | sed 's|^\./||' | sort | while read -r file; do \
+	    cmp -s $$file $(CURDIR)/$$file || echo "$$file"; done > $(abspath $@).new; \
+	    [ -s $(abspath $@).new ] || { echo "ECO: the patches change no file"; exit 1; }
+	sed 's/^/ECO: changed /' $@.new
+	mv $@.new $@
+
+# SYNTHESIS
+# The top's own synthesis script on the patched RTL.
+$(ECO_DIR)/design.json $(ECO_DIR)/synth/rtl.f &: $(ECO_SRC).applied $(call content,flow/ldc_top_eco/patched_design.py)
+	$(PYTHON) flow/ldc_top_eco/patched_design.py --src $(ECO_SRC) --out $(ECO_DIR)/design.json --rtl-list $(ECO_DIR)/synth/rtl.f
+
+$(ECO_DIR)/synth/ldc_top.v: $(ECO_DIR)/synth/rtl.f $(call content,$(wildcard constraints/ldc_top*.sdc) tools/synth_ldc_top.tcl)
+	$(call synthesize,ldc_top,$(@D),$(@D)/rtl.f) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+
+.PHONY: eco-synth
+eco-synth: $(ECO_DIR)/synth/ldc_top.v
+
+# CONES
+# The registers and pins whose fan-in function differs from release 1.0's synthesis, the
+# gates that the patch adds to reach them, and the sign-off bounds that follow.
+ECO_LIBS := $(SLOW_LIB) $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib $(LANE_DIR)/ldc_lane_slow.lib
+ECO_CONES := $(ECO_DIR)/cones.tcl $(ECO_DIR)/cones.txt $(ECO_DIR)/bounds.json
+
+$(ECO_CONES) &: $(ECO_DIR)/synth/ldc_top.v $(TOP_DIR)/synth/ldc_top.v $(call content,flow/ldc_top_eco/cones.py tools/tools.mk)
+	$(PYTHON) flow/ldc_top_eco/cones.py --base $(TOP_DIR)/synth/ldc_top.v --patched $(ECO_DIR)/synth/ldc_top.v \
+	    $(addprefix --lib ,$(ECO_LIBS)) --solver "$(sat_solver)" --threads $(TOOL_THREADS) --out $(ECO_DIR)
+
+.PHONY: eco-cones
+eco-cones: $(ECO_CONES)
+
+# LAYOUT
+# The cones go into a copy of release 1.0's routed top, whose own files stay as they are.
+# The edit stage places the new cells and routes them globally, saving the database
+# after each step, and the route stage routes them in detail, fills and extracts.
+ECO_SCRIPTS := flow/ldc_top_eco/procs.tcl flow/ldc_top/setup.tcl $(FLOW_COMMON)
+ECO_EDIT := $(foreach stage,6_1_eco_place 6_2_eco_grt,$(ECO_DIR)/$(stage).odb)
+
+$(ECO_EDIT) &: $(TOP_FINAL) $(ECO_CONES) $(call content,flow/ldc_top_eco/edit.tcl $(ECO_SCRIPTS))
+	$(call ECO_LAYOUT,flow/ldc_top_eco/edit.tcl,$(ECO_DIR)/6_1_eco.log)
+
+.PHONY: eco-edit
+eco-edit: $(ECO_EDIT)
+
+ECO_FINAL := $(foreach suffix,odb def v sdc spef,$(ECO_DIR)/6_final.$(suffix))
+$(ECO_FINAL) &: $(ECO_DIR)/6_2_eco_grt.odb $(call content,flow/ldc_top_eco/route.tcl $(ECO_SCRIPTS))
+	$(call ECO_LAYOUT,flow/ldc_top_eco/route.tcl,$(ECO_DIR)/6_3_eco.log)
+
+.PHONY: eco-route
+eco-route: $(ECO_FINAL)
+
+# TIMING
+# Release 1.0's routed top and the ECO's, each on its own extraction, in the modes and
+# corners that the top's repair ECO closes.
+ECO_TIMING = ECO_TIMING_DB=$(1) ECO_TIMING_OUT=$(2) $(call ECO_LAYOUT,flow/ldc_top_eco/timing.tcl,$(basename $(2)).log)
+
+$(ECO_DIR)/reports/timing_base.rpt: $(TOP_FINAL) $(call content,flow/ldc_top_eco/timing.tcl)
+	mkdir -p $(@D)
+	$(call ECO_TIMING,$(TOP_DIR)/6_final.odb,$@)
+
+$(ECO_DIR)/reports/timing_eco.rpt: $(ECO_FINAL) $(call content,flow/ldc_top_eco/timing.tcl)
+	$(call ECO_TIMING,$(ECO_DIR)/6_final.odb,$@)
+
+.PHONY: eco-timing
+eco-timing: $(ECO_DIR)/reports/timing_base.rpt $(ECO_DIR)/reports/timing_eco.rpt
+	grep -h '^scene\|^limits\|^#' $^
+
+# VIEWS AND GDS
+# The netlist and the traced scan chains, checked against the stitched ones, and the GDS
+# merged as the top's own.
+ECO_VIEWS := $(ECO_DIR)/ldc_top.v $(ECO_DIR)/ldc_top_scan.txt
+$(ECO_VIEWS) &: $(ECO_FINAL) $(call content,flow/ldc_top/views.tcl)
+	$(call ECO_LAYOUT,flow/ldc_top/views.tcl,$(ECO_DIR)/views.log)
+
+$(ECO_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt $(LANE_DIR)/ldc_lane.lef
+	mkdir -p $(@D)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --reference-dir $(REAL_BUILD)/$(ECO_NAME) --map-files $(PLATFORM_DIR)/sg13g2.map --lef-files $(TOP_LEFS)
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def $(ECO_DIR)/klayout.lyt $(LANE_DIR)/6_final.gds
+	GDS_ALLOW_EMPTY='RM_IHPSG13_2P_BITKIT_.*' $(KLAYOUT) -zz -rd design_name=ldc_top \
+	    -rd in_def=$(REAL_BUILD)/$(ECO_NAME)/6_final.def -rd in_files="$(TOP_CELL_GDS)" \
+	    -rd seal_file= -rd layer_map= -rd tech_file=$(REAL_BUILD)/$(ECO_NAME)/klayout.lyt \
+	    -rd out_file=$(REAL_BUILD)/$(ECO_NAME)/6_final.gds -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(ECO_DIR)/6_gds.log 2>&1 || { tail -20 $(ECO_DIR)/6_gds.log; exit 1; }
+
+.PHONY: eco
+eco: $(ECO_DIR)/6_final.gds $(ECO_VIEWS) $(ECO_DIR)/design.json
+
+# EQUIVALENCE
+# The routed netlist against the patched RTL, with the lanes and macros as boxes, every
+# clock listed and scan_en held low.
+ECO_EQUIV = $(REAL_BUILD)/$(ECO_NAME)/equiv
+ECO_EQUIV_LIBS = $(filter-out $(LANE_DIR)/%,$(ECO_LIBS)) $(REAL_BUILD)/ldc_lane/ldc_lane_slow.lib
+ECO_CLOCKS := core_clk ring_clk scan_clk_top scan_clk_lane0 scan_clk_lane1 scan_clk_lane2 scan_clk_lane3
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO_DIR)/equiv/passed
+$(ECO_DIR)/equiv/passed: $(ECO_FINAL) $(ECO_DIR)/synth/ldc_top.v $(call content,flow/ldc_top_eco/equiv_netlist.tcl tools/tools.mk)
+	rm -rf $(ECO_EQUIV) && mkdir -p $(ECO_EQUIV)/in
+	cp -r $(ECO_DIR)/synth/hints $(ECO_EQUIV)/in/hints
+	$(call reference_boxed,ldc_top,$(ECO_DIR)/synth/rtl.f,$(ECO_EQUIV)/in/ref.v,$(ECO_LIBS),ldc_lane) > $(ECO_EQUIV)/ref.log 2>&1 \
+	    || { tail -20 $(ECO_EQUIV)/ref.log; exit 1; }
+	EQUIV_NETLIST=$(ECO_EQUIV)/in/netlist.v $(call ECO_LAYOUT,flow/ldc_top_eco/equiv_netlist.tcl,$(ECO_EQUIV)/netlist.log)
+	$(call equiv_job_clocks,ldc_top,$(ECO_CLOCKS),$(ECO_EQUIV_LIBS)) > $(ECO_EQUIV)/job.yaml
+	$(call prove,$(ECO_EQUIV)) > $(ECO_EQUIV)/equiv.log 2>&1 || { tail -20 $(ECO_EQUIV)/equiv.log; exit 1; }
+	tail -1 $(ECO_EQUIV)/equiv.log
+	touch $@
+
+# SIGN-OFF
+# The ECO's own configuration includes the bounds and the removed cells of this patch,
+# written here. ECO_SIGNOFF_ARGS can add --only and the like.
+ECO_SIGNOFF_ARGS ?=
+$(ECO_DIR)/signoff_eco.toml: $(ECO_DIR)/bounds.json $(ECO_DIR)/6_2_eco_grt.odb $(call content,flow/ldc_top_eco/signoff_bounds.py)
+	$(PYTHON) flow/ldc_top_eco/signoff_bounds.py --bounds $(ECO_DIR)/bounds.json --removed $(ECO_DIR)/eco_removed.txt --out $@
+
+.PHONY: eco-signoff
+eco-signoff: eco $(ECO_DIR)/signoff_eco.toml
+	$(SIGNOFF) run $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS) signoff/ldc_top_eco.toml --out $(CHECKS)/ldc_top_eco
+
+# Passes only when the proof fails on a copy of the netlist with one copied gate
+# swapped for another function of the same pins.
+.PHONY: eco-equiv-planted
+eco-equiv-planted: $(ECO_DIR)/equiv/passed
+	rm -rf $(ECO_EQUIV)_planted && mkdir -p $(ECO_EQUIV)_planted/in
+	cp -r $(ECO_EQUIV)/in/hints $(ECO_EQUIV)/in/ref.v $(ECO_EQUIV)/in/ref.v.boxes $(ECO_EQUIV)_planted/in/
+	$(PYTHON) tests/eco/plant_netlist.py $(ECO_EQUIV)/in/netlist.v $(ECO_EQUIV)_planted/in/netlist.v
+	cp $(ECO_EQUIV)/job.yaml $(ECO_EQUIV)_planted/job.yaml
+	if ! $(call disprove,$(ECO_EQUIV)_planted) > $(ECO_EQUIV)_planted/equiv.log 2>&1; then \
+	    tail -1 $(ECO_EQUIV)_planted/equiv.log; echo "eco-equiv-planted: the proof found no difference FAIL"; exit 1; fi
+	tail -1 $(ECO_EQUIV)_planted/equiv.log
+	@echo "eco-equiv-planted: the proof failed on the planted gate PASS"
+
+# SCAN
+# The top's scan shift and capture benches on the ECO's netlist and traced chains, with
+# the lane's own views, in folders of the ECO.
+ECO_SCAN_VIEWS := $(ECO_DIR)/scan_views
+.PHONY: eco-scan
+eco-scan: $(ECO_VIEWS)
+	rm -rf $(ECO_SCAN_VIEWS) && mkdir -p $(ECO_SCAN_VIEWS)/ldc_top $(ECO_SCAN_VIEWS)/ldc_lane
+	cp $(ECO_VIEWS) $(ECO_SCAN_VIEWS)/ldc_top/
+	cp $(LANE_DIR)/ldc_lane.v $(LANE_DIR)/ldc_lane_scan.txt $(ECO_SCAN_VIEWS)/ldc_lane/
+	$(MAKE) --no-print-directory scan-shift-top scan-capture-top SCAN_VIEW_DIR=$(ECO_SCAN_VIEWS) \
+	    SCAN_SHIFT_DIR=$(ECO_DIR)/scan_shift SCAN_CAPTURE_DIR=$(ECO_DIR)/scan_capture
