@@ -148,6 +148,19 @@ release 1.0, and 58 clock measurements within their limits.
     flat-timing: 16 checks, 0 findings: PASS
     clock-check: 58 measurements, 0 failed: PASS
 
+A whole sign-off run of round 6 (``make eco-signoff``, 28 min 20 s on four
+threads) passed 30 checks, the function group and the decks among them: the
+testbench and the rest and fault benches on the patched copy, coverage
+(99.35% of lines, 99.17% of branches), mutants (28 of 30, control 17 of 20),
+gate simulation of the synthesized and the final netlist, DRC and LVS, and
+every goal, the input rate of 4,000 samples per 1,000 cycles included. Only
+``record`` failed, since ``runs/signoff.csv`` has no row for ``ldc_top_eco``.
+We did not record one, because its figures would be the development patch's.
+
+::
+
+    SIGNOFF FAIL ldc_top_eco (not signed off): 30 passed; failed: record; not applicable: lock, rebuilt, faults
+
 The stricter antenna deck (``tests/layout/antenna_strict.sh --gds
 build/ldc_top_eco/6_final.gds``, 15 min on four threads) found no violation
 in the ECO's GDS:
@@ -242,10 +255,9 @@ route stored no congestion markers after the incremental route.
 Not done or not checked
 -----------------------
 
-* The function group of sign-off (bench, coverage, mutants, gate simulation)
-  was not run. The development patch changes no testbench, and the bench's
-  check of ``BIST_STATUS`` while BIST runs compares every bit, which the new
-  start flag sets.
+* The development patch changes no testbench or model, so the whole sign-off
+  run shows only that the new flags break no existing check; nothing tests
+  the flags themselves.
 * Of the project's own checks the scan benches, flat timing, the clock check
   and the stricter antenna deck ran on the ECO's layout. The power checks and
   the hand-off views did not, and the ECO writes no timing views or abstract.
