@@ -186,8 +186,9 @@ Figures
 
 Release 1.0 is its own top sign-off run in this build, with the flow's
 timing sessions (``make eco-timing``) on release 1.0's ``6_final.odb``. The ECO
-is round 4 (commit 97d0e68, sign-off in ``build/checks/ldc_top_eco``), whose
-layout round 5 rebuilt byte for byte.
+is round 4 (commit 97d0e68), whose layout rounds 5 and 6 rebuilt byte for byte;
+round 6's whole sign-off run, in ``build/checks/ldc_top_eco``, gave the same
+figures.
 
 .. list-table::
    :header-rows: 1
