@@ -10,6 +10,12 @@ set ::clock_tree_built 1
 set base_dir $::env(ECO_BASE)
 load_base $base_dir/6_final.odb
 run_hook eco_edit_start
+
+# Release 1.0's extraction, for the arrivals of the clock leaves that new registers join.
+# A copy is read, since each corner's scaled file is written beside it.
+file copy -force $base_dir/6_final.spef $build_dir/base.spef
+set_propagated_clock [all_clocks]
+read_corner_spef $build_dir/base.spef
 set block [ord::get_db_block]
 set db [ord::get_db]
 remove_fillers
@@ -31,6 +37,9 @@ foreach item $eco_registers {
     set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master]] [escaped $name]]
     lappend new_instances $inst
     lappend new_registers [list $inst $root]
+}
+foreach item $new_registers {
+    choose_leaf {*}$item
 }
 
 # CONES
@@ -131,6 +140,7 @@ foreach item $new_registers {
     lassign $item inst root
     join_clock $inst $root
 }
+with_start_locked $start_status detailed_placement
 
 # SCAN CHAINS
 foreach item $new_registers {

@@ -450,13 +450,51 @@ proc rebind_sources {} {
 }
 
 # CLOCKS
-# A new register joins the nearest leaf of its clock's tree that has room, below the
-# clock gate, mux or port that clocks it in the patch.
+# A new register joins the nearest leaf of its clock's tree that has room and whose
+# arrival lies near the tree's mean, below the clock gate, mux or port that clocks it in
+# the patch. The nearest leaf alone can be a short branch near the root: one with a
+# single sink clocked a new flop 0.81 ns before the mean, which broke the port skew bar
+# of 0.6 ns and missed hold by 0.39 ns on the scan path into its neighbour. A window of
+# 0.25 ns sent the flops to leaves 700 um away, whose wires broke the clock slew limit.
+set clock_window 0.45e-9
+set leaf_arrivals {}
+set root_means {}
+
 proc sequential {inst} {
     regexp {^sg13g2_(s?dfr|s?dfb|s?lgcp|dl)} [[$inst getMaster] getName]
 }
 
-proc join_clock {inst root} {
+# The latest arrival at the clock pin of a leaf's first register, on release 1.0's
+# extraction. The first call for each leaf and each root comes before the edits, and its
+# figures are kept, so that every later choice reads the same arrivals.
+proc leaf_arrival {leaf} {
+    set name [$leaf getName]
+    if {[dict exists $::leaf_arrivals $name]} {
+        return [dict get $::leaf_arrivals $name]
+    }
+    set arrival ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal] || ![sequential [$iterm getInst]]} continue
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set vertex [lindex [$pin vertices] 0]
+        set paths [$vertex path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            set value [$path arrival]
+            if {$arrival eq "" || $value > $arrival} {
+                set arrival $value
+                regexp {^\S+ \S+ \S+ (\S+) } [$path tag] -> ::leaf_clocks($name)
+            }
+        }
+        $paths finish
+        break
+    }
+    dict set ::leaf_arrivals $name $arrival
+    return $arrival
+}
+
+proc choose_leaf {inst root} {
     set block [ord::get_db_block]
     lassign $root kind name pin
     if {$kind eq "port"} {
@@ -465,16 +503,46 @@ proc join_clock {inst root} {
         set net [[[find_instance $name] findITerm $pin] getNet]
     }
     lassign [$inst getLocation] x y
-    set best {}
+    set leaves {}
+    set total 0.0
+    set weight 0
     foreach item [net_copies $net] {
         lassign $item leaf readers
         set sinks {}
         foreach iterm [$leaf getITerms] {
-            if {![$iterm isOutputSignal] && [sequential [$iterm getInst]]} {
+            if {![$iterm isOutputSignal] && [sequential [$iterm getInst]] && [$iterm getInst] ne $inst} {
                 lappend sinks [pin_centre $iterm]
             }
         }
         if {![llength $sinks]} continue
+        set arrival [leaf_arrival $leaf]
+        if {$arrival ne ""} {
+            set total [expr {$total + $arrival * [llength $sinks]}]
+            incr weight [llength $sinks]
+        }
+        lappend leaves [list $leaf $readers $sinks $arrival]
+    }
+    # The target is the mean register arrival of the leaves' clock at the slow corner,
+    # as the port budgets and sign-off's port skew count it.
+    if {![dict exists $::root_means $root]} {
+        set clock ""
+        foreach item $leaves {
+            set leaf_name [[lindex $item 0] getName]
+            if {[info exists ::leaf_clocks($leaf_name)]} {
+                set clock $::leaf_clocks($leaf_name)
+                break
+            }
+        }
+        if {$clock eq ""} {
+            error "eco: no leaf of $root has a timed register"
+        }
+        dict set ::root_means $root [expr {[mean_clock_arrival $clock slow] * 1e-9}]
+    }
+    set mean [dict get $::root_means $root]
+    set best {}
+    foreach item $leaves {
+        lassign $item leaf readers sinks arrival
+        if {$arrival eq "" || abs($arrival - $mean) > $::clock_window} continue
         set distance 0
         foreach point $sinks {
             set distance [expr {$distance + abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
@@ -482,16 +550,45 @@ proc join_clock {inst root} {
         set distance [expr {$distance / [llength $sinks]}]
         set full [expr {$readers >= $::max_fanout}]
         if {$best eq "" || [lindex $best 0] > $full || ([lindex $best 0] == $full && [lindex $best 1] > $distance)} {
-            set best [list $full $distance $leaf $readers]
+            set best [list $full $distance $leaf $readers $sinks $arrival $mean]
         }
     }
     if {$best eq ""} {
-        error "eco: no leaf of $root clocks a register"
+        error "eco: no leaf of $root clocks a register within [expr {$::clock_window * 1e9}] ns of the mean arrival"
     }
-    lassign $best full distance leaf readers
+    return $best
+}
+
+# A flop whose leaf lies farther than the reach gets a leaf buffer of its own beside it,
+# driven from the leaf driver's input, so that the long wire is driven one level up the
+# tree. A new flop joined straight to a leaf 342 um away, whose driver was an
+# sg13g2_buf_1, saw a 0.41 ns clock edge at the typical corner.
+set clock_reach 100000
+set clock_leaf_master sg13g2_buf_4
+
+proc join_clock {inst root} {
+    lassign [choose_leaf $inst $root] full distance leaf readers sinks arrival mean
+    set driver [$leaf getFirstOutput]
+    if {$distance > $::clock_reach && $driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+        set source [[$driver getInst] findITerm A]
+        set buffer [create_cell $::clock_leaf_master eco_clock_leaf]
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        dict set ::planned [$buffer getName] [list $x $y]
+        set net [odb::dbNet_create [ord::get_db_block] [unique_name [$buffer getName]_net]]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        touch $net
+        connect_pin [$buffer findITerm A] [$source getNet]
+        connect_pin [$inst findITerm CLK] $net
+        puts [format "eco: %s gets leaf buffer %s (%s) from the input of %s, %.1f um from its leaf" [$inst getName] \
+            [$buffer getName] [[$buffer getMaster] getName] [[$driver getInst] getName] [expr {$distance / 1e3}]]
+        return
+    }
     connect_pin [$inst findITerm CLK] $leaf
-    puts [format "eco: %s joins clock leaf %s (%d sinks before, %.1f um away)" [$inst getName] [$leaf getName] \
-        $readers [expr {$distance / 1e3}]]
+    puts [format "eco: %s joins clock leaf %s (%d sinks before, %.1f um away, arrival %.3f ns against a mean of %.3f)" \
+        [$inst getName] [$leaf getName] $readers [expr {$distance / 1e3}] [expr {$arrival * 1e9}] [expr {$mean * 1e9}]]
 }
 
 # SCAN CHAINS
