@@ -274,7 +274,8 @@ HANDOFF_VIEWS = $(if $(HANDOFF_PLANT),$(HANDOFF_RUNS)/views,$(HANDOFF))
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_TIMING_MODES := func $(TEST_MODES)
 HANDOFF_TOLERANCE := 0.015
-handoff-check: handoff
+HANDOFF_TOP_DEF ?=
+define handoff_readback
 	rm -rf $(HANDOFF_RUNS) && mkdir -p $(HANDOFF_RUNS)
 	$(if $(HANDOFF_PLANT),$(PYTHON) tests/handoff/handoff_check.py plant --views $(HANDOFF) --out $(HANDOFF_VIEWS))
 	for level in ldc_lane ldc_top; do \
@@ -297,8 +298,12 @@ handoff-check: handoff
 	done
 	$(PYTHON) tests/handoff/handoff_check.py report --views $(HANDOFF_VIEWS) --runs $(HANDOFF_RUNS) --build $(BUILD) \
 	    --corners "$(HANDOFF_CORNERS)" --modes "$(VIEW_MODES)" --timing-modes "$(HANDOFF_TIMING_MODES)" \
-	    --tolerance $(HANDOFF_TOLERANCE)
-	$(MAKE) --no-print-directory gds-readback
+	    --tolerance $(HANDOFF_TOLERANCE) $(if $(HANDOFF_TOP_DEF),--top-def $(HANDOFF_TOP_DEF))
+	$(MAKE) --no-print-directory gds-readback HANDOFF=$(HANDOFF)
+endef
+
+handoff-check: handoff
+	$(handoff_readback)
 
 # Each level's GDS is read back in KLayout against its abstract, the layer map of the
 # merge and the layers that the kit's DRC and LVS decks read. gds-readback-planted runs it
@@ -650,6 +655,8 @@ HC := $(BUILD)/flat_timing
 FLAT_MODES := func shift capture bist
 FLAT_CORNERS := slow fast
 FLAT_PARASITICS ?= layout
+FLAT_TOP_DIR ?= $(TOP_DIR)
+FLAT_TOP_KEY ?=
 TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/ldc_top
 LANE_SIGNOFF_RUN ?= $(BUILD)/signoff/ldc_lane
 FLAT_RUNS = $(HC)/$(FLAT_PARASITICS)
@@ -657,11 +664,11 @@ ifeq ($(FLAT_PARASITICS),signoff)
 FLAT_SPEFS := FLAT_TOP_SPEF='$(TOP_SIGNOFF_RUN)/parasitics/{corner}.spef' \
     FLAT_LANE_SPEF='$(LANE_SIGNOFF_RUN)/parasitics/{corner}.spef' FLAT_SCALE_CAPACITANCE=0
 else
-FLAT_SPEFS := FLAT_TOP_SPEF=$(TOP_DIR)/6_final.spef FLAT_LANE_SPEF=$(LANE_DIR)/6_final.spef FLAT_SCALE_CAPACITANCE=1
+FLAT_SPEFS := FLAT_TOP_SPEF=$(FLAT_TOP_DIR)/6_final.spef FLAT_LANE_SPEF=$(LANE_DIR)/6_final.spef FLAT_SCALE_CAPACITANCE=1
 endif
 FLAT_INPUTS = FLAT_MACROS='$(LANE_SRAMS) RM_IHPSG13_2P_512x32_c2_bm_bist' \
-    FLAT_TOP_NETLIST=$(TOP_DIR)/6_final.v FLAT_LANE_NETLIST=$(LANE_DIR)/6_final.v $(FLAT_SPEFS) \
-    FLAT_SCAN=$(TOP_DIR)/ldc_top_scan.txt
+    FLAT_TOP_NETLIST=$(FLAT_TOP_DIR)/6_final.v FLAT_LANE_NETLIST=$(LANE_DIR)/6_final.v $(FLAT_SPEFS) \
+    FLAT_SCAN=$(FLAT_TOP_DIR)/ldc_top_scan.txt
 
 # $(call flat_sessions,RUNS,MODES,CORNERS,SETTINGS) runs one session per mode and corner.
 # A session that stops leaves no end record, which the checks then report.
@@ -674,7 +681,7 @@ flat_sessions = for mode in $(2); do for corner in $(3); do \
 
 FLAT_REPORT = $(PYTHON) tests/flat_timing/flat_report.py --parasitics $(FLAT_PARASITICS) \
     --top-signoff $(TOP_SIGNOFF_RUN) --lane-signoff $(LANE_SIGNOFF_RUN) \
-    --top-def $(TOP_DIR)/6_final.def --lane-def $(LANE_DIR)/6_final.def
+    --top-def $(FLAT_TOP_DIR)/6_final.def --lane-def $(LANE_DIR)/6_final.def $(if $(FLAT_TOP_KEY),--top-key $(FLAT_TOP_KEY))
 CLOCK_CHECK = $(PYTHON) tests/flat_timing/clock_check.py
 
 .PHONY: flat-sessions flat-timing clock-check flat-plant
@@ -710,26 +717,29 @@ flat-plant:
 # read the layouts where they stand and rebuild nothing. LAYOUT_FAULT=1 runs each on a
 # copy with planted faults, which must fail.
 LAYOUT_CHECKS := $(BUILD)/layout_checks
+LAYOUT_TOP_DIR ?= $(TOP_DIR)
 LAYOUT_FAULT ?=
 TM2_SPACE ?= 5.0
 layout_output = $(if $(LAYOUT_FAULT),--plant --out $(LAYOUT_CHECKS)/$(1)_planted,--out $(LAYOUT_CHECKS)/$(1))
 
 .PHONY: layout-check tm2-spacing tap-check antenna-strict
 layout-check:
-	LANE_LEFS="$(LANE_LEFS)" TOP_LEFS="$(TOP_LEFS)" tests/layout/layout_check.sh $(call layout_output,layout)
+	LANE_LEFS="$(LANE_LEFS)" TOP_LEFS="$(TOP_LEFS)" tests/layout/layout_check.sh $(call layout_output,layout) --top-dir $(LAYOUT_TOP_DIR)
 
 tm2-spacing:
-	tests/layout/tm2_spacing.sh $(call layout_output,tm2) --space $(TM2_SPACE) --threads $(TOOL_THREADS)
+	tests/layout/tm2_spacing.sh $(call layout_output,tm2) --gds $(LAYOUT_TOP_DIR)/6_final.gds --space $(TM2_SPACE) --threads $(TOOL_THREADS)
 
 # The taps that the top's grid step computes, against the sources of sign-off's drop
 # analysis, which the top's configuration gives as literals.
+TAP_CONFIG ?= signoff/ldc_top.toml
+TAP_SOURCES ?= $(TOP_DIR)/power_sources.txt
 tap-check:
-	$(PYTHON) tests/layout/tap_check.py --config signoff/ldc_top.toml --sources $(TOP_DIR)/power_sources.txt \
+	$(PYTHON) tests/layout/tap_check.py --config $(TAP_CONFIG) --sources $(TAP_SOURCES) \
 	    $(if $(LAYOUT_FAULT),--plant)
 
 # The deck takes about 14 minutes on the top and is stopped, and failed, after 90.
 antenna-strict:
-	tests/layout/antenna_strict.sh $(call layout_output,antenna) --threads $(TOOL_THREADS) --time-limit 5400
+	tests/layout/antenna_strict.sh $(call layout_output,antenna) --gds $(LAYOUT_TOP_DIR)/6_final.gds --threads $(TOOL_THREADS) --time-limit 5400
 
 # CELL BREAKDOWN
 # Every instance of both levels at each stage, from the synthesized netlist to the final
@@ -762,7 +772,10 @@ cell-breakdown-planted:
 # Idle against full-load power, gated flops, hold-buffer area and the IR drop of shift
 # and of full load. They read the final layouts and sign-off's reports, which they never
 # rebuild, and keep what they make in build/power.
-POWER_DIR := $(BUILD)/power
+POWER_DIR ?= $(BUILD)/power
+POWER_TOP_DIR ?= $(TOP_DIR)
+POWER_CONFIG ?= signoff/ldc_top.toml
+POWER_BENCH ?= tb/ldc_tb.sv
 POWER_LANE_SIGNOFF ?= $(BUILD)/signoff/ldc_lane
 POWER_TOP_SIGNOFF ?= $(BUILD)/signoff/ldc_top
 POWER_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -770,8 +783,9 @@ POWER_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $(LANE_DIR)/ldc_lane_typ.lib
 POWER_LEFS := $(TECH_LEF) $(CELL_LEF) $(foreach sram,$(LANE_SRAMS) RM_IHPSG13_2P_512x32_c2_bm_bist,$(SRAM_DIR)/lef/$(sram).lef) \
     $(LANE_DIR)/ldc_lane.lef
-POWER_LAYOUT_FILES := $(foreach level,ldc_lane ldc_top,$(foreach suffix,def spef,$(BUILD)/$(level)/6_final.$(suffix)) \
-    $(BUILD)/$(level)/$(level).v) $(LANE_DIR)/ldc_lane.lef $(LANE_DIR)/ldc_lane_typ.lib
+POWER_LAYOUT_FILES := $(foreach suffix,def spef,$(LANE_DIR)/6_final.$(suffix)) $(LANE_DIR)/ldc_lane.v \
+    $(foreach suffix,def spef,$(POWER_TOP_DIR)/6_final.$(suffix)) $(POWER_TOP_DIR)/ldc_top.v \
+    $(LANE_DIR)/ldc_lane.lef $(LANE_DIR)/ldc_lane_typ.lib
 POWER_SESSION = env PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(OPENROAD) -threads $(TOOL_THREADS) -exit tests/power/power.tcl
 
 .PHONY: power-checks power-checks-bad power-idle gated-flops hold-buffers shift-ir func-ir power-force
@@ -786,7 +800,7 @@ $(POWER_DIR)/layout.stamp: power-force
 	if ! cmp -s $@.new $@; then \
 	    rm -rf $(POWER_LAYOUT) && mkdir -p $(POWER_LAYOUT)/ldc_lane $(POWER_LAYOUT)/ldc_top && \
 	    cp $(filter $(LANE_DIR)/%,$(POWER_LAYOUT_FILES)) $(POWER_LAYOUT)/ldc_lane/ && \
-	    cp $(filter $(TOP_DIR)/%,$(POWER_LAYOUT_FILES)) $(POWER_LAYOUT)/ldc_top/ && \
+	    cp $(filter $(POWER_TOP_DIR)/%,$(POWER_LAYOUT_FILES)) $(POWER_LAYOUT)/ldc_top/ && \
 	    ls -lL --time-style=+%s $(POWER_LAYOUT_FILES) | cmp -s - $@.new && mv $@.new $@ \
 	    || { echo "power checks: a layout file is missing or changed while it was copied"; rm -f $@; exit 1; }; \
 	fi
@@ -796,9 +810,9 @@ $(POWER_DIR)/layout.stamp: power-force
 # The testbench's workload on the final netlists of the top and the lanes, with every
 # net of both levels dumped. The idle and whole-run windows are cut from it, and its
 # full-load window, which starts while the banks still fill, is kept as transient.
-$(POWER_DIR)/activity/workload.done: $(POWER_DIR)/layout.stamp tests/power/activity_dump.sv tests/power/vcd_activity.py tb/ldc_tb.sv
+$(POWER_DIR)/activity/workload.done: $(POWER_DIR)/layout.stamp tests/power/activity_dump.sv tests/power/vcd_activity.py $(POWER_BENCH)
 	mkdir -p $(POWER_DIR)/workload $(@D)
-	printf '%s\n' -f tb/kit_models.f $(POWER_LAYOUT)/ldc_lane/ldc_lane.v $(POWER_LAYOUT)/ldc_top/ldc_top.v tb/ldc_tb.sv tests/power/activity_dump.sv \
+	printf '%s\n' -f tb/kit_models.f $(POWER_LAYOUT)/ldc_lane/ldc_lane.v $(POWER_LAYOUT)/ldc_top/ldc_top.v $(POWER_BENCH) tests/power/activity_dump.sv \
 	    > $(POWER_DIR)/workload/files.f
 	$(call netlist_simulate,$(POWER_DIR)/workload/files.f,ldc_tb activity_dump,+test=workload +period_ns=8.47 \
 	    +vcd=$(POWER_DIR)/workload/workload.vcd) > $(POWER_DIR)/workload/bench.log 2>&1 \
@@ -859,8 +873,8 @@ $(POWER_DIR)/power/ldc_lane.tsv: $(POWER_DIR)/activity/workload.done $(POWER_DIR
 	    POWER_GRID="$(foreach lane,0 1 2 3,shift_lane$(lane))" \
 	    $(POWER_SESSION) > $(POWER_DIR)/power_lane.log 2>&1 || { tail -20 $(POWER_DIR)/power_lane.log; exit 1; }
 
-$(POWER_DIR)/power/ldc_top.tsv: $(POWER_DIR)/power/ldc_lane.tsv signoff/ldc_top.toml tests/power/grid_inputs.py
-	$(PYTHON) tests/power/grid_inputs.py --config signoff/ldc_top.toml --lane-power $< \
+$(POWER_DIR)/power/ldc_top.tsv: $(POWER_DIR)/power/ldc_lane.tsv $(POWER_CONFIG) tests/power/grid_inputs.py
+	$(PYTHON) tests/power/grid_inputs.py --config $(POWER_CONFIG) --lane-power $< \
 	    --sources $(POWER_DIR)/power/sources.txt --blocks $(POWER_DIR)/power/lanes.txt
 	POWER_LEVEL=ldc_top POWER_LAYOUT=$(POWER_LAYOUT)/ldc_top POWER_OUT=$(@D) POWER_ACTIVITY=$(POWER_DIR)/activity \
 	    POWER_SRAMS=RM_IHPSG13_2P_512x32_c2_bm_bist POWER_BLOCKS=$(POWER_LAYOUT)/ldc_lane/ldc_lane.lef=$(POWER_LAYOUT)/ldc_lane/ldc_lane_typ.lib \
@@ -882,11 +896,11 @@ power-idle: $(POWER_DIR)/power/ldc_top.tsv
 	    --fullload-log $(FULLLOAD_LOG) $(call POWER_BAD,idle)
 
 gated-flops:
-	$(PYTHON) tests/power/gated_flops.py --lane $(LANE_DIR)/ldc_lane.v --top $(TOP_DIR)/ldc_top.v \
+	$(PYTHON) tests/power/gated_flops.py --lane $(LANE_DIR)/ldc_lane.v --top $(POWER_TOP_DIR)/ldc_top.v \
 	    $(addprefix --lib ,$(POWER_LIBS)) $(call POWER_BAD,gated)
 
 hold-buffers:
-	$(PYTHON) tests/power/hold_buffers.py --level lane=$(LANE_DIR)/6_final.def --level top=$(TOP_DIR)/6_final.def \
+	$(PYTHON) tests/power/hold_buffers.py --level lane=$(LANE_DIR)/6_final.def --level top=$(POWER_TOP_DIR)/6_final.def \
 	    $(addprefix --lef ,$(POWER_LEFS)) $(call POWER_BAD,hold)
 
 shift-ir: $(POWER_DIR)/power/ldc_top.tsv
@@ -925,12 +939,13 @@ power-checks-bad: $(POWER_DIR)/power/ldc_top.tsv
 # the kit's SRAM models, read where they stand. Each run of BIST_FAULTS holds bit 3 of one
 # macro's B_DOUT at 1 and must end with exactly that macro failed. bist-netlist-bad breaks
 # macro 7 but expects none to fail, so the bench must fail.
-BIST_DIR := $(BUILD)/bist_netlist
+BIST_DIR ?= $(BUILD)/bist_netlist
+BIST_TOP_NETLIST ?= $(TOP_DIR)/ldc_top.v
 BIST_FAULTS := 7 17
 
 # $(call bist_run,NAME,PLUSARGS)
 bist_run = mkdir -p $(BIST_DIR)/$(1) && \
-    printf '%s\n' -f tb/kit_models.f $(LANE_DIR)/ldc_lane.v $(TOP_DIR)/ldc_top.v tests/bist_netlist/bist_bench.sv \
+    printf '%s\n' -f tb/kit_models.f $(LANE_DIR)/ldc_lane.v $(BIST_TOP_NETLIST) tests/bist_netlist/bist_bench.sv \
         > $(BIST_DIR)/$(1)/files.f && \
     $(call netlist_simulate,$(BIST_DIR)/$(1)/files.f,bist_bench,+period_ns=8.47 $(2)) > $(BIST_DIR)/$(1)/bist.log 2>&1
 
@@ -1114,10 +1129,103 @@ eco-equiv-planted: $(ECO_DIR)/equiv/passed
 # The top's scan shift and capture benches on the ECO's netlist and traced chains, with
 # the lane's own views, in folders of the ECO.
 ECO_SCAN_VIEWS := $(ECO_DIR)/scan_views
-.PHONY: eco-scan
-eco-scan: $(ECO_VIEWS)
+.PHONY: eco-scan eco-scan-views
+eco-scan-views: $(ECO_VIEWS)
 	rm -rf $(ECO_SCAN_VIEWS) && mkdir -p $(ECO_SCAN_VIEWS)/ldc_top $(ECO_SCAN_VIEWS)/ldc_lane
 	cp $(ECO_VIEWS) $(ECO_SCAN_VIEWS)/ldc_top/
 	cp $(LANE_DIR)/ldc_lane.v $(LANE_DIR)/ldc_lane_scan.txt $(ECO_SCAN_VIEWS)/ldc_lane/
+
+eco-scan: eco-scan-views
 	$(MAKE) --no-print-directory scan-shift-top scan-capture-top SCAN_VIEW_DIR=$(ECO_SCAN_VIEWS) \
 	    SCAN_SHIFT_DIR=$(ECO_DIR)/scan_shift SCAN_CAPTURE_DIR=$(ECO_DIR)/scan_capture
+
+# HAND-OFF VIEWS
+# The top's views of release 1.1 are written from the ECO's database by the top's own
+# view scripts. The lane's views stay release 1.0's.
+ECO_TIMING_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/ldc_top_$(corner).lib)
+ECO_TEST_VIEWS := $(foreach mode,$(TEST_MODES),$(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/ldc_top_$(mode)_$(corner).lib))
+ECO_MODE_SDC := $(foreach mode,$(VIEW_MODES),$(ECO_DIR)/ldc_top_$(mode).sdc)
+ECO_CORNER_SPEF := $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/spef/ldc_top_$(corner).spef)
+ECO_HANDOFF_VIEWS := $(ECO_VIEWS) $(ECO_DIR)/6_final.gds $(ECO_DIR)/ldc_top.lef $(ECO_TIMING_VIEWS) $(ECO_TEST_VIEWS) \
+    $(ECO_MODE_SDC) $(ECO_CORNER_SPEF)
+
+$(ECO_DIR)/ldc_top.lef: $(ECO_FINAL) $(call content,flow/ldc_top/abstract.tcl)
+	$(call ECO_LAYOUT,flow/ldc_top/abstract.tcl,$(ECO_DIR)/abstract.log)
+
+$(ECO_TIMING_VIEWS) &: $(ECO_FINAL) $(LANE_TIMING_VIEWS) $(call content,flow/ldc_top/timing_views.tcl)
+	for corner in $(VIEW_CORNERS); do \
+	    CORNER=$$corner $(call ECO_LAYOUT,flow/ldc_top/timing_views.tcl,$(ECO_DIR)/timing_views_$$corner.log); \
+	done
+
+$(ECO_TEST_VIEWS): $(ECO_DIR)/ldc_top_%.lib: $(ECO_FINAL) $(LANE_DIR)/ldc_lane_%.lib \
+    $(call content,flow/test_views.tcl $(foreach mode,$(TEST_MODES),constraints/ldc_top_$(mode).sdc) constraints/ldc_top.sdc)
+	$(call test_view_of,$*) $(call ECO_LAYOUT,flow/test_views.tcl,$(ECO_DIR)/test_views_$*.log)
+
+$(ECO_MODE_SDC): $(ECO_DIR)/ldc_top_%.sdc: $(ECO_FINAL) $(LANE_TIMING_VIEWS) $(call content,flow/mode_sdc.tcl constraints/ldc_top_%.sdc \
+    constraints/ldc_top.sdc constraints/ldc_top_func.sdc constraints/ldc_top_crossings.sdc)
+	MODE=$* $(call ECO_LAYOUT,flow/mode_sdc.tcl,$(ECO_DIR)/sdc_$*.log)
+
+$(ECO_CORNER_SPEF) &: $(ECO_FINAL) $(call content,flow/corner_spef.tcl flow/common.tcl)
+	LEVEL=ldc_top BUILD_DIR=$(ECO_DIR) tclsh flow/corner_spef.tcl $(ECO_DIR)/spef/ldc_top.spef
+
+# HAND-OFF OF RELEASE 1.1
+# The same gathering and read-back as release 1.0's, into a folder of the release.
+# The manifest gives the lane's files release 1.0.
+ECO_RELEASE := 1.1
+ECO_HANDOFF := $(BUILD)/handoff_$(ECO_RELEASE)
+ECO_CHECKS := $(ECO_DIR)/checks
+
+.PHONY: handoff-eco handoff-check-eco eco.views
+eco.views: $(ECO_HANDOFF_VIEWS)
+
+handoff-eco: lane $(ECO_HANDOFF_VIEWS)
+	$(PYTHON) flow/handoff.py --build $(BUILD) --top $(ECO_DIR) --out $(ECO_HANDOFF) --release $(ECO_RELEASE) \
+	    --lane-release $(RELEASE)
+
+handoff-check-eco: HANDOFF = $(ECO_HANDOFF)
+handoff-check-eco: HANDOFF_PLANT =
+handoff-check-eco: HANDOFF_RUNS = $(ECO_CHECKS)/handoff-check
+handoff-check-eco: HANDOFF_TOP_DEF = $(ECO_DIR)/6_final.def
+handoff-check-eco: handoff-eco
+	$(handoff_readback)
+
+# OWN CHECKS ON THE ECO
+# Every own check on the ECO's top with release 1.0's lane, each in its own folder of
+# build/ldc_top_eco/checks. Each runs the release 1.0 rule with the ECO's files.
+OWN_CHECKS_ECO := $(addsuffix -eco,$(OWN_CHECKS))
+ECO_SIGNOFF_RUN := $(CHECKS)/ldc_top_eco
+ECO_SUBMAKE = $(MAKE) --no-print-directory
+
+.PHONY: own-checks-eco $(OWN_CHECKS_ECO)
+own-checks-eco:
+	@failed=; for check in $(OWN_CHECKS_ECO); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks on the ECO failed:$$failed: FAIL"; exit 1; fi; \
+	echo "own checks on the ECO: $(words $(OWN_CHECKS_ECO)) passed: PASS"
+
+scan-shift-eco: eco-scan-views
+	$(ECO_SUBMAKE) scan-shift SCAN_VIEW_DIR=$(ECO_SCAN_VIEWS) SCAN_SHIFT_DIR=$(ECO_CHECKS)/scan-shift
+
+scan-capture-eco: eco-scan-views
+	$(ECO_SUBMAKE) scan-capture SCAN_VIEW_DIR=$(ECO_SCAN_VIEWS) SCAN_CAPTURE_DIR=$(ECO_CHECKS)/scan-capture
+
+# Flat timing compares with the ECO's own sign-off run (make eco-signoff), which must
+# hold the timing, power and ir groups.
+ECO_FLAT = FLAT_TOP_DIR=$(ECO_DIR) FLAT_TOP_KEY=$(ECO_DIR)/6_final.def TOP_SIGNOFF_RUN=$(ECO_SIGNOFF_RUN)
+flat-timing-eco clock-check-eco: $(ECO_VIEWS)
+	$(ECO_SUBMAKE) $(@:-eco=) $(ECO_FLAT) HC=$(ECO_CHECKS)/$(@:-eco=)
+
+layout-check-eco tm2-spacing-eco antenna-strict-eco: $(ECO_DIR)/6_final.gds
+	$(ECO_SUBMAKE) $(@:-eco=) LAYOUT_TOP_DIR=$(ECO_DIR) LAYOUT_CHECKS=$(ECO_CHECKS)
+
+# The ECO keeps release 1.0's grid and never runs the grid step, so the step's taps are
+# release 1.0's, checked against the ECO's sign-off configuration.
+tap-check-eco:
+	$(ECO_SUBMAKE) tap-check TAP_CONFIG=signoff/ldc_top_eco.toml
+
+power-checks-eco: $(ECO_VIEWS)
+	$(ECO_SUBMAKE) power-checks POWER_DIR=$(ECO_CHECKS)/power POWER_TOP_DIR=$(ECO_DIR) \
+	    POWER_CONFIG=signoff/ldc_top_eco.toml POWER_BENCH=$(ECO_SRC)/tb/ldc_tb.sv POWER_TOP_SIGNOFF=$(ECO_SIGNOFF_RUN)
+
+bist-netlist-eco: $(ECO_VIEWS)
+	$(ECO_SUBMAKE) bist-netlist BIST_DIR=$(ECO_CHECKS)/bist-netlist BIST_TOP_NETLIST=$(ECO_DIR)/ldc_top.v

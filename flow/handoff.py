@@ -11,8 +11,7 @@ TEST_MODES = ("shift", "capture")
 CORNERS = ("slow", "typ", "fast")
 
 
-def views(build, level):
-    folder = build / level
+def views(folder, level):
     yield folder / "6_final.gds", f"{level}.gds", "GDS", "-"
     yield folder / f"{level}.lef", f"{level}.lef", "abstract", "-"
     yield folder / f"{level}.v", f"{level}.v", "netlist", "-"
@@ -50,9 +49,12 @@ def main():
     parser.add_argument("--build", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--release", required=True)
+    parser.add_argument("--top", type=Path, help="folder of the top's views, by default ldc_top in --build")
+    parser.add_argument("--lane-release", help="release of the lane's views, by default --release")
     arguments = parser.parse_args()
+    folders = {"ldc_lane": arguments.build / "ldc_lane", "ldc_top": arguments.top or arguments.build / "ldc_top"}
 
-    missing = [str(source) for level in ("ldc_lane", "ldc_top") for source, *_ in views(arguments.build, level)
+    missing = [str(source) for level in ("ldc_lane", "ldc_top") for source, *_ in views(folders[level], level)
                if not source.is_file()]
     if missing:
         sys.exit("handoff: missing views:\n  " + "\n  ".join(missing))
@@ -63,10 +65,11 @@ def main():
     rows = [("file", "level", "view", "corner or mode", "release", "commit", "sha256")]
     for level in ("ldc_lane", "ldc_top"):
         (arguments.out / level).mkdir(parents=True)
-        for source, name, view, condition in views(arguments.build, level):
+        for source, name, view, condition in views(folders[level], level):
             target = arguments.out / level / name
             shutil.copyfile(source, target)
-            rows.append((f"{level}/{name}", level, view, condition, arguments.release, revision, digest(target)))
+            release = arguments.lane_release if level == "ldc_lane" and arguments.lane_release else arguments.release
+            rows.append((f"{level}/{name}", level, view, condition, release, revision, digest(target)))
 
     manifest = arguments.out / "manifest.tsv"
     manifest.write_text("".join("\t".join(row) + "\n" for row in rows))

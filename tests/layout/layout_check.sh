@@ -5,15 +5,17 @@ here=$(cd "$(dirname "$0")" && pwd)
 check=layout-check
 level="ldc_lane ldc_top"
 out=${BUILD:-build}/layout_checks/layout
+top_dir=
 time_limit=900
 plant=0
 source "$here/common.sh"
-parse_options "level out time-limit" "$@"
+parse_options "level out top-dir time-limit" "$@"
 levels=$level
 
 mkdir -p "$out" || fail "cannot make $out"
 command -v openroad > /dev/null || fail "openroad is not on PATH"
 [ -n "${BUILD:-}" ] || fail "BUILD is not set"
+top_dir=${top_dir:-$BUILD/ldc_top}
 
 summary=()
 failed=0
@@ -23,7 +25,9 @@ for level in $levels; do
         ldc_top) lefs=${TOP_LEFS:-} ;;
         *) summary+=("$level: unknown level"); failed=1; continue ;;
     esac
-    def=$BUILD/$level/6_final.def
+    folder=$BUILD/$level
+    [ $level = ldc_top ] && folder=$top_dir
+    def=$folder/6_final.def
     log=$out/$level.log
     if [ ! -f "$def" ] || [ -z "$lefs" ]; then
         summary+=("$level: no $def or no LEF list")
@@ -39,7 +43,7 @@ for level in $levels; do
         def=$out/${level}_planted.def
     fi
 
-    LEVEL=$level STAGE=final DEF=$def LEFS=$lefs BUILD_DIR=$BUILD/$level \
+    LEVEL=$level STAGE=final DEF=$def LEFS=$lefs BUILD_DIR=$folder \
         timeout --kill-after=30 "$time_limit" env QT_QPA_PLATFORM=offscreen openroad -no_splash -exit tests/check_floorplan.tcl > "$log" 2>&1
     status=$?
     grep -E '^(PASS|FAIL|NOTE) ' "$log"
