@@ -89,6 +89,17 @@ Stages
    * - ``make eco-signoff``
      - ``signoff run signoff/ldc_top_eco.toml --out build/checks/ldc_top_eco``;
        ``ECO_SIGNOFF_ARGS`` adds options such as ``--only``
+   * - ``make own-checks-eco``
+     - the project's own checks on the ECO's top with release 1.0's lane, each
+       in ``build/ldc_top_eco/checks``; flat timing and the power checks read
+       the ECO's sign-off run, which needs at least the groups slack, power
+       and ir
+   * - ``make handoff-eco``
+     - the hand-off of release 1.1 in ``build/handoff_1.1``: the top's views
+       written from the ECO's database by the top's view scripts, the lane's
+       of release 1.0
+   * - ``make handoff-check-eco``
+     - the read-back of ``make handoff-check``, GDS included, on that folder
 
 Every stage has content stamps like the base rules, so a new patch redoes the
 ECO from the copy on, and nothing of release 1.0.
