@@ -776,6 +776,8 @@ POWER_DIR ?= $(BUILD)/power
 POWER_TOP_DIR ?= $(TOP_DIR)
 POWER_CONFIG ?= signoff/ldc_top.toml
 POWER_BENCH ?= tb/ldc_tb.sv
+# Stage logs of the layout that the top's DEF was edited from, which count its hold buffers
+POWER_TOP_LOGS ?=
 POWER_LANE_SIGNOFF ?= $(BUILD)/signoff/ldc_lane
 POWER_TOP_SIGNOFF ?= $(BUILD)/signoff/ldc_top
 POWER_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -901,7 +903,7 @@ gated-flops:
 
 hold-buffers:
 	$(PYTHON) tests/power/hold_buffers.py --level lane=$(LANE_DIR)/6_final.def --level top=$(POWER_TOP_DIR)/6_final.def \
-	    $(addprefix --lef ,$(POWER_LEFS)) $(call POWER_BAD,hold)
+	    $(addprefix --logs top=,$(POWER_TOP_LOGS)) $(addprefix --lef ,$(POWER_LEFS)) $(call POWER_BAD,hold)
 
 shift-ir: $(POWER_DIR)/power/ldc_top.tsv
 	$(PYTHON) tests/power/shift_ir.py --power $(POWER_DIR)/power --activity $(POWER_DIR)/activity $(call POWER_BAD,shift)
@@ -1225,7 +1227,8 @@ tap-check-eco:
 
 power-checks-eco: $(ECO_VIEWS)
 	$(ECO_SUBMAKE) power-checks POWER_DIR=$(ECO_CHECKS)/power POWER_TOP_DIR=$(ECO_DIR) \
-	    POWER_CONFIG=signoff/ldc_top_eco.toml POWER_BENCH=$(ECO_SRC)/tb/ldc_tb.sv POWER_TOP_SIGNOFF=$(ECO_SIGNOFF_RUN)
+	    POWER_CONFIG=signoff/ldc_top_eco.toml POWER_BENCH=$(ECO_SRC)/tb/ldc_tb.sv POWER_TOP_SIGNOFF=$(ECO_SIGNOFF_RUN) \
+	    POWER_TOP_LOGS=$(TOP_DIR)
 
 bist-netlist-eco: $(ECO_VIEWS)
 	$(ECO_SUBMAKE) bist-netlist BIST_DIR=$(ECO_CHECKS)/bist-netlist BIST_TOP_NETLIST=$(ECO_DIR)/ldc_top.v

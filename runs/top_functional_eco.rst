@@ -256,3 +256,64 @@ Not done or not checked
   router's own diodes left no violation.
 * No patch adds a register in the ring clock's domain, so a chain end on a
   ring register was not exercised.
+
+Own checks on the ECO layout
+----------------------------
+
+Release 1.1's patches in ``eco/`` give the top eight new flops
+(``u_config.drop_seen``, ``stall_seen``, ``drops_copy[3:0]``,
+``u_status_crossing.hold_data[97]`` and ``[98]``), 20 copied gates and 2 ties.
+We ran the project's own checks on the routed ECO top in this worktree's build
+(commit a758752 for the checks, ECO database of 14:51 made by ``make eco`` from
+commit 5197f9f), with release 1.0's lane, on six threads:
+
+::
+
+    make TOOL_THREADS=6 eco-signoff ECO_SIGNOFF_ARGS="--only slack,power,ir"   (6 min 4 s)
+    make TOOL_THREADS=6 own-checks-eco
+    make TOOL_THREADS=6 handoff-eco handoff-check-eco
+
+Flat timing and the power checks compare with the top's sign-off run, so the
+ECO's sign-off was run first with the groups that they read, into
+``build/checks/ldc_top_eco``. ``make -n`` listed no stage of the base flow or
+of the ECO's layout before each run. Each check writes into
+``build/ldc_top_eco/checks``, the hand-off into ``build/handoff_1.1``.
+
+Release 1.0's column is this build's own-check outputs of release 1.0 (commit
+fa6ab9c, the run of the release record), which we did not run again.
+
+Hold on the restitched scan path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO fails hold in every mode and corner at one endpoint, the scan input of
+``u_store.u_bank2.u_sram.u_ctrl.compare_port``, from the new flop
+``u_config.drops_copy[1]``. The flat sessions and the ECO's sign-off agree:
+
+::
+
+    func     slow    hold   -0.406    -0.406    1          -0.220        -0.393   0.308     12171/31774  FAIL
+    func     fast    hold   -0.210    -0.210    1          -0.101        -0.208   0.086     14430/31764  FAIL
+    fail hold/func/slow_1p08V_125C: -0.39338 ns (at least 0), u_config.drops_copy[1]$_DFF_PN0_/Q to u_store.u_bank2.u_sram.u_ctrl.compare_port$_DFF_PN0_/SCD
+
+The edit stitched ``drops_copy[1]`` into chain 1 directly ahead of
+``compare_port``, where release 1.0 had ``u_store.u_bank3.u_sram.u_ctrl.b_dout_q[2]``.
+Its clock pin joined ``clkbuf_leaf_0__01110_``, the nearest leaf below the top
+clock mux with room. In release 1.0 that leaf drives only the clock gate of
+``u_config``, so it lies close to the root: the flop is clocked at 1.277 ns
+(slow), while ``compare_port`` sits behind the clock gate of bank 2 at 2.396 ns.
+The Q to SCD path has no cell on it (0.400 ns), against 0.260 ns of hold time
+and the 1.1 ns clock difference. The same flop is the earliest of the top's
+group in the clock check:
+
+::
+
+    skew/func/slow/core_clk/top: 2796 flops, 1.015 ns late to late (early to late 1.144 ns), latest u_store.u_bank2.slot_full[1]$_DFFE_PN0P_/CLK, at most 0.600: FAIL
+    scan_clk_top: 3480 flops (0 on the falling edge), earliest 1.097 ns at u_config.drops_copy[1]$_DFF_PN0_/CLK, latest 2.227 ns at u_store.u_bank2.slot_full[1]$_DFFE_PN0P_/CLK
+    skew/shift/slow/scan_clk_top: 1.015 ns late to late (early to late 1.130 ns), at most 0.600: FAIL
+
+The ECO's route stage saw it too (``reports/6_final.rpt``: ``worst slack min
+-0.417``) and went on, since it stops on setup and routing faults but not on
+hold. The fault lies in the ECO flow's choice of leaf, which takes distance
+and fanout but not the leaf's insertion delay, and in the missing hold repair
+of the new scan paths. Both are layout scripts of the ECO, which this work does
+not change, so the checks stay failing and release 1.1 is not signed off.

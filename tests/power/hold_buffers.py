@@ -95,6 +95,8 @@ def main():
     parser.add_argument("--level", action="append", required=True, help="LABEL=FINAL.def")
     parser.add_argument("--lef", type=Path, action="append", required=True)
     parser.add_argument("--max-percent", type=float, default=10.0)
+    parser.add_argument("--logs", action="append", default=[],
+                        help="LABEL=FOLDER, more stage logs of a level, such as those of the layout that an ECO started from")
     parser.add_argument("--bad", type=Path, help="check a copy of the first level's DEF with setup buffers renamed, planted in this folder")
     args = parser.parse_args()
 
@@ -105,6 +107,10 @@ def main():
             label, _, path = item.partition("=")
             def_path = Path(path)
             logs = sorted(def_path.parent.glob("*.log"))
+            for extra in args.logs:
+                extra_label, _, folder = extra.partition("=")
+                if extra_label == label:
+                    logs += sorted(Path(folder).glob("*.log"))
             if not logs:
                 raise CheckError(f"no stage logs beside {def_path}")
             if args.bad and index == 0:
