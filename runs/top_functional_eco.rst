@@ -295,7 +295,7 @@ The ECO fails hold in every mode and corner at one endpoint, the scan input of
     func     fast    hold   -0.210    -0.210    1          -0.101        -0.208   0.086     14430/31764  FAIL
     fail hold/func/slow_1p08V_125C: -0.39338 ns (at least 0), u_config.drops_copy[1]$_DFF_PN0_/Q to u_store.u_bank2.u_sram.u_ctrl.compare_port$_DFF_PN0_/SCD
 
-The edit stitched ``drops_copy[1]`` into chain 1 directly ahead of
+The edit stitched ``drops_copy[1]`` into chain 18 directly ahead of
 ``compare_port``, where release 1.0 had ``u_store.u_bank3.u_sram.u_ctrl.b_dout_q[2]``.
 Its clock pin joined ``clkbuf_leaf_0__01110_``, the nearest leaf below the top
 clock mux with room. In release 1.0 that leaf drives only the clock gate of
@@ -317,3 +317,110 @@ hold. The fault lies in the ECO flow's choice of leaf, which takes distance
 and fanout but not the leaf's insertion delay, and in the missing hold repair
 of the new scan paths. Both are layout scripts of the ECO, which this work does
 not change, so the checks stay failing and release 1.1 is not signed off.
+
+Verdicts
+~~~~~~~~
+
+``make own-checks-eco`` took 39 min (antenna deck 1,038 s, power checks
+about 9 min, the ECO's hand-off views under a minute) and ended with:
+
+::
+
+    own checks on the ECO failed: flat-timing-eco clock-check-eco power-checks-eco: FAIL
+
+The power checks failed in that run for a fault of our own: the hold-buffer
+check counts the buffers in the DEF against the stage logs beside it, and the
+ECO's folder holds only the edit and route logs, which report no hold repair
+(``top: 451 cells named as hold buffers, but no stage log reports hold
+repair``). The buffers are release 1.0's, kept by the ECO. The check now also
+reads the logs of the layout that the ECO started from (``POWER_TOP_LOGS``),
+and ``make power-checks-eco`` then passed (6 s, the power tables were current).
+The make run had stopped at that check, so the two IR checks ran only in the
+second run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - check
+     - release 1.0
+     - ECO
+   * - scan-shift
+     - PASS, top 22 chains, 1,222 edges, 14,318 scan_out bits
+     - PASS, top 22 chains, 1,234 edges, 14,574 scan_out bits
+   * - scan-capture
+     - PASS, top 251,760 cells, 20,300 captured, 30,052 behind closed gates
+     - PASS, top 251,920 cells, 15,904 captured, 34,480 behind closed gates
+   * - flat-timing
+     - PASS, 16 checks, register paths +0.444 ns setup, +0.092 ns hold
+     - **FAIL**, 8 findings, setup +0.444 ns, hold -0.406 ns (slow) and
+       -0.210 ns (fast) at one endpoint in every mode
+   * - clock-check
+     - PASS, 58 measurements, most group skew 0.283 ns
+     - **FAIL**, 2 of 58, top group skew 1.015 ns in func and shift at slow
+       (at most 0.600)
+   * - layout-check
+     - PASS, lane 39 and top 54 passed
+     - PASS, lane 39 and top 54 passed
+   * - tm2-spacing
+     - PASS, closest pair 5.000 um, edge 2.640 um
+     - PASS, the same
+   * - tap-check
+     - PASS, 12 taps
+     - PASS, 12 taps
+   * - antenna-strict
+     - PASS, 0 violations
+     - PASS, 0 violations
+   * - power-idle
+     - PASS, idle 1.753 mW of 41.440 mW, 4.2%
+     - PASS, idle 1.807 mW of 41.495 mW, 4.4%
+   * - gated-flops
+     - PASS, 12,433 of 12,588, 98.77%
+     - PASS, 12,435 of 12,596, 98.72%
+   * - hold-buffers
+     - PASS, 4,129.6 of 405,102.9 um2, 1.02%
+     - PASS (second run), 4,129.6 of 405,892.2 um2, 1.02%
+   * - shift-ir (VDD, VSS)
+     - PASS, 1.754% and 1.557%
+     - PASS (second run), 1.756% and 1.558%
+   * - func-ir (VDD, VSS)
+     - PASS, 0.934% and 0.801%
+     - PASS (second run), 0.938% and 0.803%
+   * - bist-netlist
+     - PASS, all 20 macros, stuck macros 7 and 17 found alone
+     - PASS, the same, 10,272 core cycles
+   * - handoff-check
+     - PASS, abstracts, scan descriptions, constraints, timing views, GDS
+     - PASS, the same on ``build/handoff_1.1``
+
+The other figures follow from the eight flops. The top's chains grow from
+578 to 579 flops to 578 to 585 (chain 17 of the description took both
+``hold_data`` bits, ``drop_seen``, ``stall_seen``, ``drops_copy[0]`` and
+``[2]``, chain 18 took ``drops_copy[1]`` and ``[3]``), within 1.2% of each other.
+Six of the new flops are clocked straight from the top clock mux, so gated
+flops gain 2 of 8. The ECO adds no hold buffer, and the cell area grows by
+789 um2. The IR and power figures move by under 0.1% of their values. The top's
+capture bench loads random patterns, and with the longer chains other clock
+gates open. We take the lower count of captured flops to come from that but
+have not traced it.
+
+The hand-off ``make handoff-eco handoff-check-eco`` took 23 s with the views
+already written. Its manifest gives the top's 20 files release 1.1 and the
+lane's 20 files release 1.0, all at the commit of the run. The top's abstract
+is byte-identical to release 1.0's, as no pin or outline moved. Netlist, scan
+description, timing views, SDC, extraction and GDS differ.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The ECO's sign-off ran only the groups slack, power and ir, which the own
+  checks read. Its hold failure above is sign-off's own.
+* We did not repeat ``make own-checks`` on release 1.0 as a whole. ``make -n
+  own-checks handoff handoff-check`` listed the same commands as before (the
+  layout and power checks now name the top's GDS and folder, with the values
+  they took by default) and no layout stage.
+* The tap check on the ECO compares the grid step's taps of release 1.0 with
+  the ECO's sign-off configuration, because the ECO keeps the grid and never
+  runs the grid step. It does not read the ECO's DEF.
+* The planted-fault targets (``HANDOFF_PLANT``, ``LAYOUT_FAULT``, ``BAD``,
+  ``flat-plant``) were not run on the ECO. They still read release 1.0.
