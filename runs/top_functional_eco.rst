@@ -280,7 +280,12 @@ of the ECO's layout before each run. Each check writes into
 ``build/ldc_top_eco/checks``, the hand-off into ``build/handoff_1.1``.
 
 Release 1.0's column is this build's own-check outputs of release 1.0 (commit
-fa6ab9c, the run of the release record), which we did not run again.
+fa6ab9c, the run of the release record). At commit 44b02c8 we ran again on
+release 1.0 the checks whose commands changed, ``make -k TOOL_THREADS=6
+layout-check tm2-spacing tap-check power-checks bist-netlist handoff-check
+flat-timing clock-check`` (12 min 20 s). Every one passed with the figures in
+the table. The power benches ran again, because the worktree's checkout dates
+its sources after the build's power outputs and those rules go by file dates.
 
 Hold on the restitched scan path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -415,10 +420,14 @@ Not run or not checked
 
 * The ECO's sign-off ran only the groups slack, power and ir, which the own
   checks read. Its hold failure above is sign-off's own.
-* We did not repeat ``make own-checks`` on release 1.0 as a whole. ``make -n
-  own-checks handoff handoff-check`` listed the same commands as before (the
-  layout and power checks now name the top's GDS and folder, with the values
-  they took by default) and no layout stage.
+* We did not repeat ``make own-checks`` on release 1.0 as a whole. The scan
+  benches and the antenna deck were not run again, and their commands under
+  ``make -n`` are unchanged. ``make -n own-checks handoff handoff-check``
+  listed no layout stage, and the same commands as before except that the
+  TopMetal2 and antenna checks name the top's GDS and the layout check its
+  folder, with the values that they took by default.
+* ``make own-checks-eco`` as a whole was not run again after the fix of the
+  hold-buffer check. Only ``make power-checks-eco`` was.
 * The tap check on the ECO compares the grid step's taps of release 1.0 with
   the ECO's sign-off configuration, because the ECO keeps the grid and never
   runs the grid step. It does not read the ECO's DEF.
