@@ -280,7 +280,7 @@ of the ECO's layout before each run. Each check writes into
 ``build/ldc_top_eco/checks``, the hand-off into ``build/handoff_1.1``.
 
 Release 1.0's column is this build's own-check outputs of release 1.0 (commit
-fa6ab9c, the run of the release record). At commit 44b02c8 we ran again on
+fa6ab9c, the run of the release record). With the code of d25ad37 we ran again on
 release 1.0 the checks whose commands changed, ``make -k TOOL_THREADS=6
 layout-check tm2-spacing tap-check power-checks bist-netlist handoff-check
 flat-timing clock-check`` (12 min 20 s). Every one passed with the figures in
