@@ -529,8 +529,10 @@ survivor-window: $(TRACE_DIR)/runs.txt
 	diff $(TRACE_DIR)/window/original.$(TRACE_RUN).changes $(TRACE_DIR)/window/$(TRACE_VARIANT).$(TRACE_RUN).changes | head -20
 
 # SIGN-OFF
-# Both levels to GDS and views, the project's own checks, then the whole sign-off of
-# the lane and of the top. The top's run finds the lane's in build/signoff/ldc_lane.
+# Both levels of release 1.0 to GDS and views, the whole sign-off of the lane and of
+# the top and the project's own checks, then release 1.1's ECO on the routed top with
+# its own sign-off and own checks. The top's run finds the lane's in
+# build/signoff/ldc_lane.
 .PHONY: signoff own-checks
 # SIGNOFF_ARGS=--record writes the runs' figures into runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -538,6 +540,8 @@ signoff: lane top model-check xcheck
 	$(SIGNOFF) run $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/ldc_lane.toml
 	$(SIGNOFF) run $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/ldc_top.toml
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+	$(MAKE) --no-print-directory own-checks-eco
 
 # The project's own checks of the final layouts, each run even when another fails.
 OWN_CHECKS := scan-shift scan-capture flat-timing clock-check layout-check tm2-spacing tap-check antenna-strict power-checks bist-netlist handoff-check
