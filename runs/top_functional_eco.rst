@@ -446,3 +446,129 @@ Not run or not checked
   runs the grid step. It does not read the ECO's DEF.
 * The planted-fault targets (``HANDOFF_PLANT``, ``LAYOUT_FAULT``, ``BAD``,
   ``flat-plant``) were not run on the ECO. They still read release 1.0.
+
+Release 1.1's change
+--------------------
+
+The runs above used development patches. This section is release 1.1's own
+change, the stall and drop records (``eco/spec.patch``, ``eco/rtl.patch`` and
+``eco/tb.patch``), run with ``make eco`` and sign-off in a build whose release
+1.0 layouts are those of the clean-checkout run of commit fa6ab9c, on eight
+threads. Every round's layout stage took under two minutes.
+
+**Round 1.** The RTL first followed the plan's first layout of the status
+crossing, which moved the reload flag from bit 96 to bit 98. The cone
+comparison then found 347 changed points (every ring register that a reload
+writes), 722 gates to copy and 806 to free, and the edit stopped on its own
+check because legalization moved one start cell (``_27193_``, an
+``sg13g2_nand4_1``, by 0.48 um)::
+
+    eco: 1 start cells moved or resized
+    Error: edit.tcl, 145 eco: start cells moved; see build/ldc_top_eco/reports/6_1_eco_place_moves.rpt
+
+The flag now stays at bit 96 and the records ride above it in bits 97 and 98,
+so that no older bit of the crossing moves (plan and RTL patch changed
+together). The comparison then found 18 changed points, 20 gates to copy and
+2 to free.
+
+**Round 2.** The flow joined each new flop to the nearest clock leaf. For
+``u_config.drops_copy[1]``, near lane 1's pins, that was a short leaf near the
+root, so the flop was clocked 0.81 ns before the mean, and its scan output
+feeds a flop behind bank 2's clock gate, clocked late::
+
+    fail hold/func/slow_1p08V_125C: -0.39338 ns (at least 0), u_config.drops_copy[1]$_DFF_PN0_/Q to u_store.u_bank2.u_sram.u_ctrl.compare_port$_DFF_PN0_/SCD
+    fail port_skew/capture/slow_1p08V_125C/scan_clk_top: 0.81323 ns (at most 0.6), u_config.drops_copy[1]$_DFF_PN0_/CLK at 1.196, mean 2.01
+
+The edit now reads release 1.0's extraction and takes only leaves whose
+arrival lies near the clock's mean register arrival at the slow corner.
+
+**Round 3.** With a window of 0.25 ns around the mean of the root's own
+leaves, the flops went to leaves 520 to 750 um away. The long clock wires gave
+a 0.336 ns edge at the typical corner (limit 0.15 ns), and two shift paths
+missed hold by up to 0.043 ns at the fast corner.
+
+**Round 4.** With a window of 0.45 ns around the clock's mean as the port
+budgets count it (2.114 ns for ``core_clk``), every flop took a near leaf but
+``drops_copy[1]``, whose nearest acceptable leaf lay 342 um away and was
+driven by an ``sg13g2_buf_1``. Slack passed and the clock check failed::
+
+    fail slew/func/typ_1p20V_25C: 406.36 ps (at most 150), u_config.drops_copy[1]$_DFF_PN0_/CLK; 2 of 3480 pins over
+
+Moving such a flop beside its leaf's registers instead (two more rounds, not
+signed off) legalized it up to 212 um from its place, since the spine around
+the configuration core has no free sites.
+
+**Round 5.** A flop more than 100 um from its leaf now gets a leaf buffer of
+its own (``sg13g2_buf_4``) beside it, driven from the input of the leaf's
+driver, one level up the tree. Two flops took one::
+
+    eco: u_config.drops_copy\[0\]$_DFF_PN0_ gets leaf buffer eco_clock_leaf (sg13g2_buf_4) from the input of clkbuf_leaf_15__01110_, 231.8 um from its leaf
+    eco: u_config.drops_copy\[1\]$_DFF_PN0_ gets leaf buffer eco_clock_leaf_1 (sg13g2_buf_4) from the input of clkbuf_leaf_17__01110_, 342.4 um from its leaf
+    eco: chains of 578 to 585 flops (1.2%)
+    eco: 0 start cells moved or resized
+
+``make eco-equiv eco-equiv-planted`` proved the routed netlist equal to the
+patched RTL and saw the planted gate fail. The whole sign-off run with
+``--record`` (``make eco-signoff ECO_SIGNOFF_ARGS=--record``, 15:36 to 16:04)
+passed, and its figures are the ``ldc_top_eco`` rows of ``runs/signoff.csv``::
+
+    PASS  frozen       5 of 5 items passed, 157 s
+    PASS  equiv        6 of 6 items passed, 373 s
+    PASS  slack        90 of 90 items passed, 836 s
+    PASS  clocks       26 of 26 items passed, 1237 s
+    PASS  mutants      2 of 2 items passed, 1620 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS ldc_top_eco: 30 passed; not applicable: lock, rebuilt, faults, record
+
+``lock`` was not applicable because the worktree has no locked limits beside
+it; the configuration includes the same ``signoff/ldc_top.limits.toml``.
+
+.. list-table:: Release 1.0's top sign-off against release 1.1's ECO (round 5)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - cells added, removed, moved (bound)
+     - 
+     - 44 (46), 2 (12), 0 (0)
+   * - nets rerouted (bound)
+     - 
+     - 284 (318)
+   * - setup, func slow
+     - +0.818 ns
+     - +0.818 ns
+   * - hold, worst (fast)
+     - +0.068 ns
+     - +0.029 ns
+   * - clock skew
+     - 0.273 ns
+     - 0.399 ns
+   * - cell area
+     - 405,103 um2
+     - 405,921 um2
+   * - power at workload
+     - 41.48 mW
+     - 41.55 mW
+   * - static IR drop
+     - 0.573%
+     - 0.574%
+   * - coverage, lines and branches
+     - 99.544% and 99.302%
+     - 99.548% and 99.306%
+   * - mutants, all and control
+     - 93.3% and 90.0%
+     - 93.3% and 90.0%
+
+The worst hold path of the ECO runs from the core reset synchronizer's last
+stage to the ring-valid synchronizer of the configuration core at the fast
+corner, since the new flops joined that reset net, and it keeps +0.029 ns. The
+skew grows because the two leaf buffers' flops arrive 0.4 ns from the
+earliest register, within the port skew bar.
+
+The own checks of this round are in the next section's targets
+(``make own-checks-eco``); their run on round 5's layout is recorded in the
+README's table of release 1.1. No clean-checkout run of ``make signoff`` with
+the ECO was made yet, so release 1.1 rests on runs in a build whose release
+1.0 part was copied from the clean run of commit fa6ab9c.
