@@ -35,6 +35,16 @@ that the kit's DRC and LVS decks read, besides the outline layer 189/4. On
 the layouts of commit 039320b the top cells, outlines, pins and layers agree
 on both levels (run record Hand-off views of both levels, GDS read-back).
 
+Release 1.1 adds the stall and drop records of ``HW_STATUS[10:9]``, cleared by
+``CTRL[1]``, as an ECO on release 1.0's routed top. Its interface
+specification and plan are release 1.0's with ``eco/spec.patch`` applied
+(``make eco-synth`` writes the patched copy to ``build/eco/src``). Ports,
+pins, outline, lanes and macros are those of release 1.0. ``make handoff-eco``
+gathers release 1.1's views into ``build/handoff_1.1``: the top's from the
+ECO's database, the lane's from release 1.0, each row of the manifest naming
+its release. ``make handoff-check-eco`` reads them back as above. The top's
+abstract is byte-identical to release 1.0's.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 36 40
