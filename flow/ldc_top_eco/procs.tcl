@@ -559,12 +559,14 @@ proc choose_leaf {inst root} {
     return $best
 }
 
-# A flop whose leaf lies farther than the reach gets a leaf buffer of its own beside it,
-# driven from the leaf driver's input, so that the long wire is driven one level up the
-# tree. A new flop joined straight to a leaf 342 um away, whose driver was an
-# sg13g2_buf_1, saw a 0.41 ns clock edge at the typical corner.
+# A flop whose leaf lies farther than the reach gets a leaf buffer of its own, placed
+# beside the leaf's driver and driven from its input, so that the long wire hangs on a
+# strong driver and the branch above gains only a short stub. A new flop joined straight
+# to a leaf 342 um away, whose driver was an sg13g2_buf_1, saw a 0.41 ns clock edge at
+# the typical corner, and a buffer beside the flop put the same wire on the branch above,
+# whose pins then saw 0.36 ns at the slow corner.
 set clock_reach 100000
-set clock_leaf_master sg13g2_buf_4
+set clock_leaf_master sg13g2_buf_8
 
 proc join_clock {inst root} {
     lassign [choose_leaf $inst $root] full distance leaf readers sinks arrival mean
@@ -572,7 +574,7 @@ proc join_clock {inst root} {
     if {$distance > $::clock_reach && $driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
         set source [[$driver getInst] findITerm A]
         set buffer [create_cell $::clock_leaf_master eco_clock_leaf]
-        lassign [$inst getLocation] x y
+        lassign [[$driver getInst] getLocation] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         dict set ::planned [$buffer getName] [list $x $y]
@@ -582,7 +584,7 @@ proc join_clock {inst root} {
         touch $net
         connect_pin [$buffer findITerm A] [$source getNet]
         connect_pin [$inst findITerm CLK] $net
-        puts [format "eco: %s gets leaf buffer %s (%s) from the input of %s, %.1f um from its leaf" [$inst getName] \
+        puts [format "eco: %s gets leaf buffer %s (%s) beside %s, %.1f um from its leaf" [$inst getName] \
             [$buffer getName] [[$buffer getMaster] getName] [[$driver getInst] getName] [expr {$distance / 1e3}]]
         return
     }
