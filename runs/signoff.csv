@@ -45,16 +45,16 @@ ldc_top_eco,bench_fullload_start_ns,63910.4
 ldc_top_eco,bench_idle_end_ns,152274
 ldc_top_eco,bench_idle_start_ns,126864
 ldc_top_eco,bench_input_samples_per_1000_cycles,4000
-ldc_top_eco,cell_area_um2,405921
+ldc_top_eco,cell_area_um2,405939
 ldc_top_eco,core_area_um2,6.04644e+06
 ldc_top_eco,die_area_um2,6.3823e+06
 ldc_top_eco,excepted_endpoints,34472
 ldc_top_eco,exceptions,25
-ldc_top_eco,hold_slack_ns,0.028711
+ldc_top_eco,hold_slack_ns,0.050731
 ldc_top_eco,max_delays_ns,68.47
 ldc_top_eco,period_ns,8.47
-ldc_top_eco,power_mw,41.5479
-ldc_top_eco,setup_slack_ns,0.817806
+ldc_top_eco,power_mw,41.5601
+ldc_top_eco,setup_slack_ns,0.817807
 ldc_top_eco,synth_cells,18420
 ldc_top_eco,timed_endpoints,45659
-ldc_top_eco,wire_length_um,2.66681e+06
+ldc_top_eco,wire_length_um,2.66666e+06
