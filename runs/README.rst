@@ -121,6 +121,15 @@ record says otherwise; hold is before hold repair.
      - 0
      - 0
      - 405,103
+   * - `top_functional_eco`_ (release 1.1's change, round 6)
+     - ldc_top
+     - ECO, GDS, sign-off PASS
+     - +0.818 (func)
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - 405,939
    * - `release`_ lane (fa6ab9c, release 1.0, layout byte-identical to 039320b)
      - ldc_lane
      - GDS, sign-off PASS
@@ -173,11 +182,14 @@ Records:
 * `bench_checks`_: the testbench held to the interface figures, the reset
   sweeps and the BIST fault runs, and configuration writes that meet a frame
   start.
+* `top_functional_eco`_: the functional ECO of release 1.1 on release 1.0's
+  routed top, with its development patches and the rounds of the change.
 * `release`_: the runs of ``make signoff`` from a clean checkout (commits
   039320b, b2f55f5, cece98c and fa6ab9c, release 1.0) and the ``--release``
   runs of both levels.
 
 .. _first_synthesis: first_synthesis.rst
+.. _top_functional_eco: top_functional_eco.rst
 .. _first_placement: first_placement.rst
 .. _bench_integration: bench_integration.rst
 .. _lane_route: lane_route.rst

@@ -498,32 +498,41 @@ Moving such a flop beside its leaf's registers instead (two more rounds, not
 signed off) legalized it up to 212 um from its place, since the spine around
 the configuration core has no free sites.
 
-**Round 5.** A flop more than 100 um from its leaf now gets a leaf buffer of
-its own (``sg13g2_buf_4``) beside it, driven from the input of the leaf's
-driver, one level up the tree. Two flops took one::
+**Round 5.** A flop more than 100 um from its leaf got a leaf buffer of its
+own (``sg13g2_buf_4``) beside it, driven from the input of the leaf's driver.
+Sign-off passed, but the project's clock check failed: the 342 um wire now
+hung on the branch above, whose pins saw 0.36 ns at the slow corner::
 
-    eco: u_config.drops_copy\[0\]$_DFF_PN0_ gets leaf buffer eco_clock_leaf (sg13g2_buf_4) from the input of clkbuf_leaf_15__01110_, 231.8 um from its leaf
-    eco: u_config.drops_copy\[1\]$_DFF_PN0_ gets leaf buffer eco_clock_leaf_1 (sg13g2_buf_4) from the input of clkbuf_leaf_17__01110_, 342.4 um from its leaf
+    slew/func/slow/core_clk: 21475 pins (..., buffer 6092 to 0.359, ...), worst 0.359 ns at eco_clock_leaf_1/A (buffer), 4 over, at most 0.230: FAIL
+
+**Round 6.** The leaf buffer, now an ``sg13g2_buf_8``, is placed beside the
+leaf's driver, so that the long wire hangs on it and the branch above gains
+only a short stub::
+
+    eco: u_config.drops_copy\[0\]$_DFF_PN0_ gets leaf buffer eco_clock_leaf (sg13g2_buf_8) beside clkbuf_leaf_15__01110_, 231.8 um from its leaf
+    eco: u_config.drops_copy\[1\]$_DFF_PN0_ gets leaf buffer eco_clock_leaf_1 (sg13g2_buf_8) beside clkbuf_leaf_17__01110_, 342.4 um from its leaf
     eco: chains of 578 to 585 flops (1.2%)
     eco: 0 start cells moved or resized
 
-``make eco-equiv eco-equiv-planted`` proved the routed netlist equal to the
-patched RTL and saw the planted gate fail. The whole sign-off run with
-``--record`` (``make eco-signoff ECO_SIGNOFF_ARGS=--record``, 15:36 to 16:04)
-passed, and its figures are the ``ldc_top_eco`` rows of ``runs/signoff.csv``::
+``make eco-equiv eco-equiv-planted`` proved the routed netlist of round 5
+equal to the patched RTL and saw the planted gate fail; round 6 changed only
+the two buffers' places and size, and sign-off's equivalence passed on it. The
+whole sign-off run with ``--record`` (``make eco-signoff
+ECO_SIGNOFF_ARGS=--record``, 16:22 to 16:52) passed, and its figures are the
+``ldc_top_eco`` rows of ``runs/signoff.csv``::
 
-    PASS  frozen       5 of 5 items passed, 157 s
-    PASS  equiv        6 of 6 items passed, 373 s
-    PASS  slack        90 of 90 items passed, 836 s
-    PASS  clocks       26 of 26 items passed, 1237 s
-    PASS  mutants      2 of 2 items passed, 1620 s
+    PASS  frozen       5 of 5 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        90 of 90 items passed
+    PASS  clocks       26 of 26 items passed
+    PASS  mutants      2 of 2 items passed, 1764 s
     PASS  goals        6 of 6 items passed, 0 s
     SIGNOFF PASS ldc_top_eco: 30 passed; not applicable: lock, rebuilt, faults, record
 
 ``lock`` was not applicable because the worktree has no locked limits beside
 it; the configuration includes the same ``signoff/ldc_top.limits.toml``.
 
-.. list-table:: Release 1.0's top sign-off against release 1.1's ECO (round 5)
+.. list-table:: Release 1.0's top sign-off against release 1.1's ECO (round 6)
    :header-rows: 1
    :widths: 46 27 27
 
@@ -531,26 +540,26 @@ it; the configuration includes the same ``signoff/ldc_top.limits.toml``.
      - release 1.0
      - release 1.1
    * - cells added, removed, moved (bound)
-     - 
+     - none
      - 44 (46), 2 (12), 0 (0)
    * - nets rerouted (bound)
-     - 
-     - 284 (318)
+     - none
+     - 201 (318)
    * - setup, func slow
      - +0.818 ns
      - +0.818 ns
    * - hold, worst (fast)
      - +0.068 ns
-     - +0.029 ns
+     - +0.051 ns
    * - clock skew
      - 0.273 ns
-     - 0.399 ns
+     - 0.273 ns
    * - cell area
      - 405,103 um2
-     - 405,921 um2
+     - 405,939 um2
    * - power at workload
      - 41.48 mW
-     - 41.55 mW
+     - 41.56 mW
    * - static IR drop
      - 0.573%
      - 0.574%
@@ -561,14 +570,45 @@ it; the configuration includes the same ``signoff/ldc_top.limits.toml``.
      - 93.3% and 90.0%
      - 93.3% and 90.0%
 
-The worst hold path of the ECO runs from the core reset synchronizer's last
+The worst hold path of round 5 ran from the core reset synchronizer's last
 stage to the ring-valid synchronizer of the configuration core at the fast
-corner, since the new flops joined that reset net, and it keeps +0.029 ns. The
-skew grows because the two leaf buffers' flops arrive 0.4 ns from the
-earliest register, within the port skew bar.
+corner (+0.029 ns), since the new flops joined that reset net; in round 6 it
+is +0.051 ns.
 
-The own checks of this round are in the next section's targets
-(``make own-checks-eco``); their run on round 5's layout is recorded in the
-README's table of release 1.1. No clean-checkout run of ``make signoff`` with
+Every own check then ran on round 6's layout, target by target
+(``make TOOL_THREADS=8`` or ``6``, 16:22 to 17:05), beside the sign-off run
+where they did not read it, and passed::
+
+    SCAN SHIFT ldc_top: 22 chains, 1234 edges, 14574 scan_out bits and 11943622 cell values checked, 0 errors (0 at scan_out, 0 unknown) PASS
+    SCAN CAPTURE ldc_top: 20 patterns, 251920 cells checked, 15904 captured, 34480 behind closed gates, 2256 unknown captures, 251920 scan_out bits checked, 0 errors (0 at scan_out) PASS
+    flat-timing: 16 checks, 0 findings: PASS
+    clock-check: 58 measurements, 0 failed: PASS
+    layout-check: ldc_lane: 39 passed, 0 failed; ldc_top: 54 passed, 0 failed: PASS
+    tm2-spacing: 0 pairs under 5 um, closest pair 5.000 um at (1430.88, 16.52) in ldc_top; 0 shapes within 2.5 um of the die edge, nearest 2.640 um: PASS
+    tap-check: 12 taps from the grid step, 12 in [power] sources, 0 unmatched: PASS
+    antenna-strict: 0 violations, 0 at most 220, 0 failing, worst ratio 0.00: PASS
+    power_idle: design (4 lanes and top) standard cells idle 1.829 mW, full load 41.517 mW, 4.4% (at most 15%) PASS
+    gated_flops: design (4 lanes and top) 12435 of 12596 flops behind a clock gate, 98.72% (at least 95%) PASS
+    hold_buffers: every level under 10% PASS
+    shift_ir: VDD ... 1.756% (at most 2%) PASS; VSS ... 1.558% PASS
+    func_ir: VDD ... 0.936% (at most 2%) PASS; VSS ... 0.803% PASS
+    BIST BENCH PASS: exactly macro 7 (u_lane2 odd store) failed, and bist_fail is high
+    BIST BENCH PASS: exactly macro 17 (bank 5) failed, and bist_fail is high
+    HANDOFF CHECK: abstracts, scan descriptions, mode constraints and timing views read back PASS
+    GDS READBACK: top cells, outlines, pins and layers of the GDS agree with the abstracts and the kit's decks PASS
+
+Flat register paths keep +0.444 ns setup, and hold in shift and capture
+falls from +0.094 to +0.085 ns at the fast corner on the new flops' scan
+paths. The clock check's worst register clock pin is 0.113 ns at slow, where
+it was 0.083 ns, at the flops behind the two new leaf buffers. The top's
+abstract in ``build/handoff_1.1`` is byte-identical to release 1.0's.
+
+The default mutant draw of the ECO's configuration held no mutant in the new
+logic. The configuration now keeps every module but ``config_core`` and
+``register_ring`` as written (``[[mutants.keep]]``), so that the draw goes
+to the two modules that the change edits; the run of that draw is recorded
+below.
+
+No clean-checkout run of ``make signoff`` with
 the ECO was made yet, so release 1.1 rests on runs in a build whose release
 1.0 part was copied from the clean run of commit fa6ab9c.

@@ -38,6 +38,113 @@ files = ["build/eco/src/tb/ldc_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=records"]
 
+# MUTANTS
+# The draw goes to the two modules that the change edits, so that the new records are in
+# it. Every other module is kept as written: its RTL is release 1.0's, whose draw over all
+# modules passed on the same bench.
+[[mutants.keep]]
+module = "axis_slice"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "clock_gate"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "clock_mux"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "reset_sync"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "sram_2p_256x16"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "sram_2p_256x32"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "sram_2p_512x32"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "sram_2p_ctrl"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "sync_2ff"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "block_coder"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "block_store"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "context_fetch"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "context_writeback"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "lane_back"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "lane_bist"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "lane_config"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "lane_front"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "lane_input"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "ldc_lane"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "mapper"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "option_select"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "packer"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "residual_buffer"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "slot_credits"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "bank"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "bist_sequencer"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "clock_reset"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "config_mailbox"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "high_water"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "ldc_top"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "packet_store"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "ring_node"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "scheduler"
+reason = "unchanged since release 1.0, whose draw over it passed"
+[[mutants.keep]]
+module = "write_crossbar"
+reason = "unchanged since release 1.0, whose draw over it passed"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
