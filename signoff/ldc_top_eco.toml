@@ -40,8 +40,8 @@ plusargs = ["+test=records"]
 
 # MUTANTS
 # The draw goes to the two modules that the change edits, so that the new records are in
-# it. Every other module is kept as written: its RTL is release 1.0's, whose draw over all
-# modules passed on the same bench.
+# it. Every other module but the top, which sign-off does not let a keep name, is kept as
+# written: its RTL is release 1.0's, whose draw over all modules passed on the same bench.
 [[mutants.keep]]
 module = "axis_slice"
 reason = "unchanged since release 1.0, whose draw over it passed"
@@ -128,9 +128,6 @@ module = "config_mailbox"
 reason = "unchanged since release 1.0, whose draw over it passed"
 [[mutants.keep]]
 module = "high_water"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "ldc_top"
 reason = "unchanged since release 1.0, whose draw over it passed"
 [[mutants.keep]]
 module = "packet_store"
