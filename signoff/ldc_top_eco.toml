@@ -40,49 +40,14 @@ plusargs = ["+test=records"]
 
 # MUTANTS
 # The draw goes to the two modules that the change edits, so that the new records are in
-# it. Every other module but the top, which sign-off does not let a keep name, is kept as
-# written: its RTL is release 1.0's, whose draw over all modules passed on the same bench.
-[[mutants.keep]]
-module = "axis_slice"
-reason = "unchanged since release 1.0, whose draw over it passed"
+# it. Every other module of the top's own logic is kept as written (the top itself cannot
+# be named, and the lanes are blocks here): its RTL is release 1.0's, whose draw over all
+# modules passed on the same bench.
 [[mutants.keep]]
 module = "clock_gate"
 reason = "unchanged since release 1.0, whose draw over it passed"
 [[mutants.keep]]
-module = "clock_mux"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "reset_sync"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "sram_2p_256x16"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "sram_2p_256x32"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "sram_2p_512x32"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "sram_2p_ctrl"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
 module = "sync_2ff"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "block_coder"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "block_store"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "context_fetch"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "context_writeback"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "lane_back"
 reason = "unchanged since release 1.0, whose draw over it passed"
 [[mutants.keep]]
 module = "lane_bist"
