@@ -603,11 +603,16 @@ paths. The clock check's worst register clock pin is 0.113 ns at slow, where
 it was 0.083 ns, at the flops behind the two new leaf buffers. The top's
 abstract in ``build/handoff_1.1`` is byte-identical to release 1.0's.
 
-The default mutant draw of the ECO's configuration held no mutant in the new
-logic. The configuration now keeps every module but ``config_core`` and
-``register_ring`` as written (``[[mutants.keep]]``), so that the draw goes
-to the two modules that the change edits; the run of that draw is recorded
-below.
+The ECO's mutant draw passed its bars (28 of 30, 18 of 20, with the records
+run as an extra bench), but it held no mutant in the new logic: no row of its
+``mutants.csv`` names ``stall_seen``, ``drop_seen``, ``drops_copy`` or the
+clear. We tried to send the draw to the two modules that the change edits by
+keeping every other module as written (``[[mutants.keep]]``, ``--only
+mutants``). Sign-off refused a keep of the top itself, and then refused the
+keeps of 23 modules as having no instance at this level, among them
+``axis_slice`` and the lanes' modules, so no draw of the new logic was run.
+The configuration is back to the one of the passing whole run, and mutants of
+the new logic are open.
 
 No clean-checkout run of ``make signoff`` with
 the ECO was made yet, so release 1.1 rests on runs in a build whose release

@@ -38,75 +38,6 @@ files = ["build/eco/src/tb/ldc_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=records"]
 
-# MUTANTS
-# The draw goes to the two modules that the change edits, so that the new records are in
-# it. Every other module of the top's own logic is kept as written (the top itself cannot
-# be named, and the lanes are blocks here): its RTL is release 1.0's, whose draw over all
-# modules passed on the same bench.
-[[mutants.keep]]
-module = "clock_gate"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "sync_2ff"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "lane_bist"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "lane_config"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "lane_front"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "lane_input"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "ldc_lane"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "mapper"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "option_select"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "packer"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "residual_buffer"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "slot_credits"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "bank"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "bist_sequencer"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "clock_reset"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "config_mailbox"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "high_water"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "packet_store"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "ring_node"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "scheduler"
-reason = "unchanged since release 1.0, whose draw over it passed"
-[[mutants.keep]]
-module = "write_crossbar"
-reason = "unchanged since release 1.0, whose draw over it passed"
-
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
