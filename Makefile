@@ -541,6 +541,7 @@ signoff: lane top model-check xcheck
 	$(SIGNOFF) run $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/ldc_top.toml
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+	$(MAKE) --no-print-directory eco-mutants-review
 	$(MAKE) --no-print-directory own-checks-eco
 
 # The project's own checks of the final layouts, each run even when another fails.
@@ -1118,6 +1119,17 @@ $(ECO_DIR)/signoff_eco.toml: $(ECO_DIR)/bounds.json $(ECO_DIR)/6_2_eco_grt.odb $
 eco-signoff: eco $(ECO_DIR)/signoff_eco.toml
 	$(SIGNOFF) run $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS) signoff/ldc_top_eco.toml --out $(CHECKS)/ldc_top_eco
 
+# Sign-off's own draw of the edited logic holds no mutant of the new records, so the
+# mutants check of the ECO's configuration runs again on the draws of other seeds, each
+# into a folder of its own. Each must meet the bars; which mutants fall in the new logic
+# is read from their mutants.csv.
+ECO_REVIEW_SEEDS := 1 2
+.PHONY: eco-mutants-review
+eco-mutants-review: eco $(ECO_DIR)/signoff_eco.toml
+	$(foreach seed,$(ECO_REVIEW_SEEDS), \
+	    $(SIGNOFF) run $(SIGNOFF_CORES) signoff/ldc_top_eco.toml --only mutants --seed $(seed) \
+	        --out $(CHECKS)/ldc_top_eco_seed$(seed) &&) true
+
 # Passes only when the proof fails on a copy of the netlist with one copied gate
 # swapped for another function of the same pins.
 .PHONY: eco-equiv-planted
@@ -1229,10 +1241,49 @@ layout-check-eco tm2-spacing-eco antenna-strict-eco: $(ECO_DIR)/6_final.gds
 tap-check-eco:
 	$(ECO_SUBMAKE) tap-check TAP_CONFIG=signoff/ldc_top_eco.toml
 
+ECO_POWER = POWER_DIR=$(ECO_CHECKS)/power POWER_TOP_DIR=$(ECO_DIR) POWER_CONFIG=signoff/ldc_top_eco.toml \
+    POWER_BENCH=$(ECO_SRC)/tb/ldc_tb.sv POWER_TOP_SIGNOFF=$(ECO_SIGNOFF_RUN) POWER_TOP_LOGS=$(TOP_DIR)
 power-checks-eco: $(ECO_VIEWS)
-	$(ECO_SUBMAKE) power-checks POWER_DIR=$(ECO_CHECKS)/power POWER_TOP_DIR=$(ECO_DIR) \
-	    POWER_CONFIG=signoff/ldc_top_eco.toml POWER_BENCH=$(ECO_SRC)/tb/ldc_tb.sv POWER_TOP_SIGNOFF=$(ECO_SIGNOFF_RUN) \
-	    POWER_TOP_LOGS=$(TOP_DIR)
+	$(ECO_SUBMAKE) power-checks $(ECO_POWER)
 
 bist-netlist-eco: $(ECO_VIEWS)
 	$(ECO_SUBMAKE) bist-netlist BIST_DIR=$(ECO_CHECKS)/bist-netlist BIST_TOP_NETLIST=$(ECO_DIR)/ldc_top.v
+
+# PLANTED FAULTS ON THE ECO
+# The own checks that read the ECO's files run once more on copies of those files with
+# the faults that they are planted with on release 1.0. Each must then fail with its own
+# verdict line; a run that stops without one is a miss. power-checks-bad and
+# gds-readback-planted pass only when every copy that they plant fails.
+ECO_PLANTED_DIR = $(ECO_CHECKS)/planted
+ECO_SCAN_SHIFT = SCAN_VIEW_DIR=$(ECO_SCAN_VIEWS) SCAN_SHIFT_DIR=$(ECO_PLANTED_DIR)/scan-shift
+ECO_SCAN_CAPTURE = SCAN_VIEW_DIR=$(ECO_SCAN_VIEWS) SCAN_CAPTURE_DIR=$(ECO_PLANTED_DIR)/scan-capture
+ECO_MUST_FAIL := scan-shift scan-capture flat-timing clock-check layout-check tm2-spacing tap-check \
+    antenna-strict handoff-check
+ECO_MUST_PASS := power-checks-bad gds-readback-planted
+ECO_PLANT_scan-shift = scan-shift-top $(ECO_SCAN_SHIFT) SCAN_BREAK=17:200:cut
+ECO_PLANT_scan-capture = scan-capture-top $(ECO_SCAN_CAPTURE) SCAN_BREAK=17:200:data
+ECO_PLANT_flat-timing = flat-plant $(ECO_FLAT) HC=$(ECO_PLANTED_DIR)/flat-timing PLANT=hold
+ECO_PLANT_clock-check = flat-plant $(ECO_FLAT) HC=$(ECO_PLANTED_DIR)/clock-check PLANT=stagger
+ECO_PLANT_layout-check = layout-check-eco LAYOUT_FAULT=1
+ECO_PLANT_tm2-spacing = tm2-spacing-eco LAYOUT_FAULT=1
+ECO_PLANT_tap-check = tap-check-eco LAYOUT_FAULT=1
+ECO_PLANT_antenna-strict = antenna-strict-eco LAYOUT_FAULT=1
+ECO_PLANT_handoff-check = handoff-check-eco HANDOFF_PLANT=1 HANDOFF_RUNS=$(ECO_PLANTED_DIR)/handoff-check
+ECO_PLANT_power-checks-bad = power-checks-bad $(ECO_POWER)
+ECO_PLANT_gds-readback-planted = gds-readback-planted HANDOFF=$(ECO_HANDOFF) GDS_PLANTED=$(ECO_PLANTED_DIR)/gds
+
+.PHONY: planted-eco
+planted-eco: eco-scan-views $(ECO_DIR)/6_final.gds handoff-eco
+	@rm -rf $(ECO_PLANTED_DIR) && mkdir -p $(ECO_PLANTED_DIR); missed=; \
+	$(foreach check,$(ECO_MUST_FAIL), \
+	    log=$(ECO_PLANTED_DIR)/$(check).log; \
+	    if $(ECO_SUBMAKE) $(ECO_PLANT_$(check)) > $$log 2>&1; then \
+	        echo "$(check): passed on its planted copy, see $$log"; missed="$$missed $(check)"; \
+	    elif line=$$(grep -E 'FAIL$$' $$log | tail -1) && [ -n "$$line" ]; then echo "$(check): $$line"; \
+	    else echo "$(check): stopped without a verdict, see $$log"; missed="$$missed $(check)"; fi;) \
+	$(foreach check,$(ECO_MUST_PASS), \
+	    log=$(ECO_PLANTED_DIR)/$(check).log; \
+	    if $(ECO_SUBMAKE) $(ECO_PLANT_$(check)) > $$log 2>&1; then echo "$(check): $$(tail -1 $$log)"; \
+	    else echo "$(check): a planted copy was not caught, see $$log"; missed="$$missed $(check)"; fi;) \
+	if [ -n "$$missed" ]; then echo "planted faults on the ECO missed by:$$missed: FAIL"; exit 1; fi; \
+	echo "planted faults on the ECO: $(words $(ECO_MUST_FAIL) $(ECO_MUST_PASS)) checks caught theirs: PASS"

@@ -38,6 +38,43 @@ files = ["build/eco/src/tb/ldc_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=records"]
 
+# MUTANTS
+# The draw goes to the logic that the change edits: config_core and register_ring, and
+# the top's own logic, which a keep cannot name. Every module that the top or those two
+# instantiate is kept as written; the modules below them have no instance once their
+# parent is kept, and are not named.
+[[mutants.keep]]
+module = "clock_gate"
+reason = "unchanged since release 1.0, whose sign-off drew mutants over every module and passed"
+
+[[mutants.keep]]
+module = "sync_2ff"
+reason = "unchanged since release 1.0, whose sign-off drew mutants over every module and passed"
+
+[[mutants.keep]]
+module = "ldc_lane"
+reason = "release 1.0's lane, unchanged, whose own sign-off drew mutants over its modules and passed"
+
+[[mutants.keep]]
+module = "bist_sequencer"
+reason = "unchanged since release 1.0, whose sign-off drew mutants over every module and passed"
+
+[[mutants.keep]]
+module = "clock_reset"
+reason = "unchanged since release 1.0, whose sign-off drew mutants over every module and passed"
+
+[[mutants.keep]]
+module = "config_mailbox"
+reason = "unchanged since release 1.0, whose sign-off drew mutants over every module and passed"
+
+[[mutants.keep]]
+module = "packet_store"
+reason = "unchanged since release 1.0, whose sign-off drew mutants over every module and passed"
+
+[[mutants.keep]]
+module = "ring_node"
+reason = "unchanged since release 1.0, whose sign-off drew mutants over every module and passed"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
