@@ -9,13 +9,15 @@ registers and the behaviour behind them are in the interface specification
 (LDC interface specification), and the design in the plan (LDC design plan).
 These notes give what is needed to place, time, power and test the block.
 
-These notes are those of release 1.0 (commit fa6ab9c), which is made with one
-item open, so the design is not signed off at a release (Open items). Figures
+These notes are those of release 1.0 (commit fa6ab9c) and, for the top's
+records and views that the ECO changes, of release 1.1 (commit ea4f863).
+Both are made with one item open, so the design is not signed off at a
+release (Open items). Figures
 read from the current layouts come from the views that ``make top`` and
 ``make lane`` write from the final layouts, here the layouts of commit
 039320b, and each of them says so. The clean-checkout runs of commits
-b2f55f5, cece98c and fa6ab9c rebuilt those layouts and views byte for byte
-(run record, Release run). Other figures name the run record
+b2f55f5, cece98c, fa6ab9c and ea4f863 rebuilt those layouts and views byte
+for byte (run record, Release run). Other figures name the run record
 they come from. Where no record has
 measured a figure on these layouts, the notes point to the release record
 and leave the figure out. Each figure is given once, so a new build only has
@@ -43,7 +45,9 @@ pins, outline, lanes and macros are those of release 1.0. ``make handoff-eco``
 gathers release 1.1's views into ``build/handoff_1.1``: the top's from the
 ECO's database, the lane's from release 1.0, each row of the manifest naming
 its release. ``make handoff-check-eco`` reads them back as above. The top's
-abstract is byte-identical to release 1.0's.
+abstract is byte-identical to release 1.0's. Release 1.1 is commit ea4f863,
+whose clean-checkout run passed sign-off of the ECO and every own check on
+its layout (run record, Release run, Release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -1066,9 +1070,10 @@ Open items
 ----------
 
 * The design is not signed off at a release. ``make signoff`` from clean
-  checkouts of commits 039320b, b2f55f5, cece98c and fa6ab9c (release 1.0)
-  passed both levels' whole sign-off runs and every own check (run record,
-  Release run), but the lane's ``--release`` run fails on its
+  checkouts of commits 039320b, b2f55f5, cece98c, fa6ab9c (release 1.0) and
+  ea4f863 (release 1.1, with the ECO's sign-off and its own checks) passed
+  both levels' whole sign-off runs and every own check (run record, Release
+  run), but the lane's ``--release`` run fails on its
   control mutants: the design's own testbench catches 13 of 20 (bar 14). The
   seven survivors change a clock-gate enable that no pin shows or need a reset
   without clock edges, and a trace of every port found none of them moving a

@@ -89,6 +89,12 @@ Stages
    * - ``make eco-signoff``
      - ``signoff run signoff/ldc_top_eco.toml --out build/checks/ldc_top_eco``;
        ``ECO_SIGNOFF_ARGS`` adds options such as ``--only``
+   * - ``make eco-mutants-review``
+     - the mutants check of ``signoff/ldc_top_eco.toml`` again on the draws of
+       seeds 1 and 2 (``--only mutants --seed N``), each into
+       ``build/checks/ldc_top_eco_seedN``, since sign-off's own draw of the
+       edited logic holds no mutant of the new records; ``make signoff`` runs
+       it after the ECO's sign-off
    * - ``make own-checks-eco``
      - the project's own checks on the ECO's top with release 1.0's lane, each
        in ``build/ldc_top_eco/checks``; flat timing and the power checks read
@@ -100,6 +106,9 @@ Stages
        of release 1.0
    * - ``make handoff-check-eco``
      - the read-back of ``make handoff-check``, GDS included, on that folder
+   * - ``make planted-eco``
+     - the own checks that read the ECO's files, once more on copies of them
+       with release 1.0's planted faults, each of which must fail
 
 Every stage has content stamps like the base rules, so a new patch redoes the
 ECO from the copy on, and nothing of release 1.0.
@@ -171,3 +180,14 @@ includes. Each bound is set from the cones before the layout runs:
      - twice the sum of the copied gates' pins, seven for each new register, one
        for each changed pin and 16, since the router also repairs the wires of
        neighbouring nets
+
+Mutants
+-------
+
+``signoff/ldc_top_eco.toml`` keeps as written every module that the top,
+``config_core`` or ``register_ring`` instantiates (the lane, the packet store,
+BIST, clocking, the mailboxes, the ring nodes, the clock gate and the
+synchronizer), so that sign-off's mutants fall in the logic that a change to
+those three edits. A keep cannot name the top, and sign-off refuses a keep of a
+module whose every instance lies inside a kept one. A change to another
+module needs that module taken off the list.

@@ -148,6 +148,15 @@ record says otherwise; hold is before hold repair.
      - 0
      - 0
      - 405,103
+   * - `release`_ top ECO (ea4f863, release 1.1, layout byte-identical to round 6)
+     - ldc_top
+     - ECO, GDS, sign-off PASS
+     - +0.818 (func)
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - 405,939
 
 Records:
 
@@ -185,8 +194,8 @@ Records:
 * `top_functional_eco`_: the functional ECO of release 1.1 on release 1.0's
   routed top, with its development patches and the rounds of the change.
 * `release`_: the runs of ``make signoff`` from a clean checkout (commits
-  039320b, b2f55f5, cece98c and fa6ab9c, release 1.0) and the ``--release``
-  runs of both levels.
+  039320b, b2f55f5, cece98c, fa6ab9c for release 1.0 and ea4f863 for release
+  1.1) and the ``--release`` runs of both levels.
 
 .. _first_synthesis: first_synthesis.rst
 .. _top_functional_eco: top_functional_eco.rst

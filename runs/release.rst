@@ -1,9 +1,11 @@
 Release run
 ===========
 
-We ran the whole sign-off four times from a clean checkout, at commits
-039320b, b2f55f5, cece98c and fa6ab9c. The fourth is release 1.0, and the
-README's figures come from it. Between the first two, only documents, the
+We ran the whole sign-off five times from a clean checkout, at commits
+039320b, b2f55f5, cece98c, fa6ab9c and ea4f863. The fourth is release 1.0,
+and the README's table of targets comes from it; the fifth is release 1.1,
+whose ``make signoff`` adds the ECO, and the README's figures of release 1.1
+come from it. Between the first two, only documents, the
 testbenches' and the layout checks' code, the scan stitching and scan-enable
 procedures of the flow (moved, not changed), and a new own check changed.
 Between the second and third, only the scan capture simulation's patterns
@@ -14,6 +16,153 @@ manifest), the scan chain description's ``scan_en`` window with its flat
 timing, the floorplan picture's labels and documents changed. Every run
 rebuilt the layouts, netlists and parasitics of the first byte for byte, and
 every sign-off figure is the same.
+
+Release 1.1: run of commit ea4f863
+----------------------------------
+
+In a fresh clone with an empty build folder and an empty ``HOME``, on eight
+threads, we ran in turn::
+
+    make signoff SIGNOFF_ARGS=--record
+    make handoff handoff-check
+    make handoff-check-eco
+
+``make signoff`` ran release 1.0's sign-off of both levels and its own checks,
+then the ECO (``make eco``), ``make eco-signoff``, ``make eco-mutants-review``
+and ``make own-checks-eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - step
+     - from
+     - to
+     - exit
+   * - ``make signoff SIGNOFF_ARGS=--record``
+     - 19:37:04
+     - 22:12:16 (155 min)
+     - 0
+   * - of it, release 1.0's part, own checks included
+     - 19:37:04
+     - 20:51:06 (74 min)
+     -
+   * - of it, the ECO's stages (patched copy to routed DEF)
+     - 20:51:06
+     - 20:51:42
+     -
+   * - of it, the ECO's GDS, views and sign-off
+     - 20:51:42
+     - 21:15:35
+     -
+   * - of it, ``make eco-mutants-review`` (seeds 1 and 2)
+     - 21:15:35
+     - 21:32:45
+     -
+   * - of it, ``make own-checks-eco``
+     - 21:32:45
+     - 22:12:16
+     -
+   * - ``make handoff handoff-check``
+     - 22:12:16
+     - 22:12:43
+     - 0
+   * - ``make handoff-check-eco``
+     - 22:12:43
+     - 22:13:12
+     - 0
+
+``--record`` rewrote ``runs/signoff.csv`` with the values already committed,
+the ECO's rows included, so the file did not change. The verdict lines::
+
+    SIGNOFF PASS ldc_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ldc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    own checks: 11 passed: PASS
+    registers added 8, removed 0; points changed 18; points proved unchanged by the solver 13400 of 13400
+    bounds: cells_added 46, cells_removed 12, cells_moved 0, nets_rerouted 318
+    SIGNOFF PASS ldc_top_eco: 31 passed; not applicable: rebuilt, faults, record
+    PASS  mutants      10 of 10 items passed, 520 s        (seed 1)
+    PASS  mutants      10 of 10 items passed, 500 s        (seed 2)
+    SCAN SHIFT ldc_top: 22 chains, 1234 edges, 14574 scan_out bits and 11943622 cell values checked, 0 errors (0 at scan_out, 0 unknown) PASS
+    SCAN CAPTURE ldc_top: 20 patterns, 251920 cells checked, 15904 captured, 34480 behind closed gates, 2256 unknown captures, 251920 scan_out bits checked, 0 errors (0 at scan_out) PASS
+    flat-timing: 16 checks, 0 findings: PASS
+    clock-check: 58 measurements, 0 failed: PASS
+    layout-check: ldc_lane: 39 passed, 0 failed; ldc_top: 54 passed, 0 failed: PASS
+    tm2-spacing: 0 pairs under 5 um, closest pair 5.000 um at (1430.88, 16.52) in ldc_top; 0 shapes within 2.5 um of the die edge, nearest 2.640 um: PASS
+    tap-check: 12 taps from the grid step, 12 in [power] sources, 0 unmatched: PASS
+    antenna-strict: 0 violations, 0 at most 220, 0 failing, worst ratio 0.00: PASS
+    power_idle: design (4 lanes and top) standard cells idle 1.829 mW, full load 41.517 mW, 4.4% (at most 15%) PASS
+    gated_flops: design (4 lanes and top) 12435 of 12596 flops behind a clock gate, 98.72% (at least 95%) PASS
+    hold_buffers: top hold-buffer area 4129.6 um2 of 405939.3 um2 cell area, 1.02% (under 10%) PASS
+    shift_ir: VDD at shift power: lane (shift_lane0) 0.030%, top 1.375%; at 1.25 times 0.037% + 1.719% = 1.756% (at most 2%) PASS
+    func_ir: VDD: lane 0.192 mV at 7.990 mW gives 0.024%, top 6.890 mV at 41.600 mW gives 0.913%, sum 0.936% at 1.25 times full load (at most 2%) PASS
+    BIST BENCH PASS: all 20 macros pass, bist_fail low
+    BIST BENCH PASS: exactly macro 7 (u_lane2 odd store) failed, and bist_fail is high
+    BIST BENCH PASS: exactly macro 17 (bank 5) failed, and bist_fail is high
+    handoff: 40 files of 2 levels in build/handoff_1.1, release 1.1, commit ea4f863
+    HANDOFF CHECK: abstracts, scan descriptions, mode constraints and timing views read back PASS
+    GDS READBACK: top cells, outlines, pins and layers of the GDS agree with the abstracts and the kit's decks PASS
+    own checks on the ECO: 11 passed: PASS
+
+The two ``PASS mutants`` lines are those of ``--only mutants`` runs, each
+ending in ``SIGNOFF PARTIAL``, as a run of some checks does; every line from
+``SCAN SHIFT`` on is ``make own-checks-eco``'s. ``make handoff
+handoff-check`` and ``make handoff-check-eco`` after it each ended in the GDS
+read-back's PASS line.
+
+Release 1.0's part rebuilt both levels' ``6_final`` databases, DEF, netlists,
+SPEF and timing views byte for byte as the run of fa6ab9c did, with the same
+verdicts and the same own-check lines. The ECO's synthesized netlist, routed
+DEF, netlist and SPEF are byte-identical to round 6 of the ECO record
+(``top_functional_eco.rst``, Release 1.1's change), which ran in a worktree
+build, and so are its sign-off figures, which ``--record`` wrote unchanged.
+Its cones: 8 registers added, 18 points changed, 13,400 proved unchanged,
+20 gates copied, 20 nets taken from release 1.0, 2 ties, 2 gates freed; bounds
+46, 12, 0 and 318.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.0 (fa6ab9c)
+     - release 1.1 (ea4f863)
+   * - cells added, removed, moved, resized
+     - none
+     - 44, 2, 0, 0
+   * - nets rerouted
+     - none
+     - 201
+   * - top setup, func slow; shift; capture
+     - +0.818, +6.820, +5.177 ns
+     - +0.818, +6.820, +5.177 ns
+   * - top hold, func fast; shift and capture fast
+     - +0.068; +0.068 ns
+     - +0.068; +0.051 ns
+   * - clock skew and port skew (sign-off)
+     - 0.273 and 0.162 ns
+     - 0.273 and 0.162 ns
+   * - static IR at workload power (sign-off)
+     - 0.573%
+     - 0.574%
+   * - cell area
+     - 405,103 um2
+     - 405,939 um2
+   * - the top's own scan chains
+     - 6 of 578 to 579 flops
+     - 6 of 578 to 585 flops
+   * - mutants, all and control (with extra benches)
+     - 28 and 18, drawn over every module
+     - 27 and 19, drawn over the edited modules; seeds 1 and 2: 28 and 18, 27 and 17
+   * - mutants of the new logic
+     - none
+     - none in sign-off's draw; 2 in seed 1's and 2 in seed 2's, all caught by ``+test=records``
+   * - own checks
+     - 11 passed
+     - 11 passed on release 1.0, 11 on the ECO
+
+The hold slack of the ECO's shift and capture modes falls from +0.068 to
++0.051 ns on the new flops' scan paths (ECO record, round 6).
 
 Release 1.0: run of commit fa6ab9c
 ----------------------------------
@@ -398,7 +547,8 @@ Before is the pair of whole runs recorded at commits 361dc04 (lane) and abc55bd
 Not checked or weak
 -------------------
 
-* The lane's release run fails on its control mutants; no release is made.
+* The lane's release run fails on its control mutants; releases 1.0 and 1.1
+  are made with that item open.
 * Frames that start before ring edge *t* + 3 after a configuration write are
   not checked (Testbench checks from the interface figures).
 * ``func-ir`` scales each level's sign-off drop to the steady full-load power

@@ -445,7 +445,8 @@ Not run or not checked
   the ECO's sign-off configuration, because the ECO keeps the grid and never
   runs the grid step. It does not read the ECO's DEF.
 * The planted-fault targets (``HANDOFF_PLANT``, ``LAYOUT_FAULT``, ``BAD``,
-  ``flat-plant``) were not run on the ECO. They still read release 1.0.
+  ``flat-plant``) were not run on these rounds' ECO. ``make planted-eco``,
+  added later, runs them on release 1.1's (Planted faults on the ECO, below).
 
 Release 1.1's change
 --------------------
@@ -606,14 +607,109 @@ abstract in ``build/handoff_1.1`` is byte-identical to release 1.0's.
 The ECO's mutant draw passed its bars (28 of 30, 18 of 20, with the records
 run as an extra bench), but it held no mutant in the new logic: no row of its
 ``mutants.csv`` names ``stall_seen``, ``drop_seen``, ``drops_copy`` or the
-clear. We tried to send the draw to the two modules that the change edits by
-keeping every other module as written (``[[mutants.keep]]``, ``--only
-mutants``). Sign-off refused a keep of the top itself, and then refused the
-keeps of 23 modules as having no instance at this level, among them
-``axis_slice`` and the lanes' modules, so no draw of the new logic was run.
-The configuration is back to the one of the passing whole run, and mutants of
-the new logic are open.
+clear. The draw is sent to the edited logic in Mutants of the new logic,
+below.
 
-No clean-checkout run of ``make signoff`` with
-the ECO was made yet, so release 1.1 rests on runs in a build whose release
-1.0 part was copied from the clean run of commit fa6ab9c.
+These rounds ran in a build whose release 1.0 part was copied from the
+clean run of commit fa6ab9c. Release 1.1's clean-checkout run is in the
+release run record (Release 1.1).
+
+Mutants of the new logic
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first attempt kept every module but the two that the change edits
+(``[[mutants.keep]]``). Sign-off refused a keep of the top itself, and 25 of
+the other 33 keeps with "the design has 0 instances of this module". Those 25
+are the modules that only a kept module instantiates: ``axis_slice`` and
+``reset_sync`` below the lanes and ``clock_reset``, the SRAM wrappers,
+the lane's own modules below ``ldc_lane``, and ``bank``, ``high_water``,
+``scheduler`` and ``write_crossbar`` below ``packet_store``. Once a module is
+kept, its children are not in the design that the draw reads. Our earlier
+account of this as a refusal of the lanes' modules was a misreading.
+
+The ECO's configuration now keeps exactly the modules that the top,
+``config_core`` and ``register_ring`` instantiate: ``ldc_lane``,
+``packet_store``, ``bist_sequencer``, ``clock_reset``, ``config_mailbox``,
+``ring_node``, ``clock_gate`` and ``sync_2ff``, all unchanged since release
+1.0, whose sign-off drew over every module. The draw then holds only the
+logic that the change edits and the top's own logic. Sign-off's own draw of
+that logic still holds no mutant of the new records, so ``make
+eco-mutants-review`` runs the ECO configuration's mutants check again on the
+draws of seeds 1 and 2 (``--only mutants --seed N``), and ``make signoff``
+runs it after the ECO's sign-off. The seeds were the first two tried, and
+both are kept whatever their result.
+
+The first runs of these draws were in this worktree's build (round 6's
+layout), with ``--only mutants`` on four and three threads, before the
+configuration was committed. Release 1.1's clean-checkout run of commit
+ea4f863 (release run record, Release 1.1) gave every count and verdict
+below again, sign-off's own draw inside ``SIGNOFF PASS ldc_top_eco``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - draw
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+     - mutants in the new logic
+   * - sign-off's own
+     - 27 of 30
+     - 19 of 20
+     - none
+   * - seed 1
+     - 28 of 30
+     - 18 of 20
+     - 2, both caught by the records run
+   * - seed 2
+     - 27 of 30
+     - 17 of 20
+     - 2, both caught by the records run
+
+The four mutants of the new logic, each caught by ``+test=records``:
+
+* seed 1, 7: ``~records_clear`` stuck at 1 in ``stall_seen & ~records_clear``
+  (the clear lost on the stall record);
+* seed 1, 23: bit 0 of the XOR of the four ``stat_drops`` copies stuck at 1
+  (lane 0's drop always seen);
+* seed 2, 7: ``drops_copy[2]`` inverted (lane 2's copy);
+* seed 2, 23: ``item_data[1]`` inverted in ``records_clear`` (the clear on
+  the wrong value).
+
+The first attempt's run (33 keeps, 25 of them refused) drew the same
+mutants as the committed configuration's sign-off, with the same verdicts,
+since the refused keeps lie inside kept modules; its check failed only on
+the refused keeps.
+The survivors in these draws are all in release 1.0's logic of the two
+modules (``chan_en`` and ``dirty`` bits behind the configuration read-back,
+the ring's ``send_open`` reset, ``stall`` unreset, the ring's reload
+conditions). They are not in the ECO's change, and the release 1.0 draw over
+every module passed with its own survivors.
+
+Planted faults on the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make planted-eco`` runs the own checks that read the ECO's files once more
+on copies of them with release 1.0's planted faults. Each of nine must fail
+with its own verdict line (a run that stops without one is a miss), and
+``power-checks-bad`` and ``gds-readback-planted`` pass only when every copy
+that they plant fails. It ran in this worktree's build on round 6's layout,
+at commit ea4f863, on six threads, 19:38 to 20:03, and passed::
+
+    scan-shift: SCAN SHIFT ldc_top: 22 chains, 1234 edges, 14574 scan_out bits and 11943622 cell values checked, 163583 errors (326 at scan_out, 1034 unknown) FAIL
+    scan-capture: SCAN CAPTURE ldc_top: 20 patterns, 251920 cells checked, 15904 captured, 34480 behind closed gates, 2256 unknown captures, 251920 scan_out bits checked, 12 errors (6 at scan_out) FAIL
+    flat-timing: flat-timing: 2 checks, 1 findings: FAIL
+    clock-check: clock-check: 15 measurements, 1 failed: FAIL
+    layout-check: layout-check: ldc_lane: 33 passed, 6 failed; ldc_top: 46 passed, 8 failed: FAIL
+    tm2-spacing: tm2-spacing: 1 pairs under 5 um, closest pair 3.000 um at (42.64, -37.48) in ldc_top; 2 shapes within 2.5 um of the die edge, nearest 0.000 um: FAIL
+    tap-check: tap-check: 12 taps from the grid step, 12 in [power] sources, 2 unmatched: FAIL
+    antenna-strict: antenna-strict: 14 violations, 7 at most 220, 7 failing, worst ratio 800.32: FAIL
+    handoff-check: HANDOFF CHECK: 4 findings FAIL
+    power-checks-bad: power-checks-bad: every check failed on its planted copy PASS
+    gds-readback-planted: GDS read-back on planted copies: 2 of 2 caught PASS
+    planted faults on the ECO: 11 checks caught theirs: PASS
+
+The scan benches count 1,234 edges on the ECO's chains, where release 1.0's
+have 1,222, so they read the ECO's netlist and description. The tap check
+reads release 1.0's grid-step taps, as on the ECO it always does, and the
+BIST bench is its own planted run (a stuck bit in macro 7 or 17).
