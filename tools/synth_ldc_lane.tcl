@@ -28,7 +28,12 @@ set_design_rules -same_polarity
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff -read_dir constraints constraints/ldc_lane_func.sdc
+# A speed grade names its own functional constraints in SYNTH_SDC.
+set sdc constraints/ldc_lane_func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+    set sdc $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff -read_dir constraints $sdc
 
 # BUILD
 synthesize -stages $out_dir/stages
