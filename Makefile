@@ -1287,3 +1287,227 @@ planted-eco: eco-scan-views $(ECO_DIR)/6_final.gds handoff-eco
 	    else echo "$(check): a planted copy was not caught, see $$log"; missed="$$missed $(check)"; fi;) \
 	if [ -n "$$missed" ]; then echo "planted faults on the ECO missed by:$$missed: FAIL"; exit 1; fi; \
 	echo "planted faults on the ECO: $(words $(ECO_MUST_FAIL) $(ECO_MUST_PASS)) checks caught theirs: PASS"
+
+# SPEED GRADE
+# The 125 MHz grade builds both levels afresh with the base scripts, each in a folder of
+# its own. Its constraints stand in constraints/LEVEL_125, and its settings in
+# flow/LEVEL_125: settings.tcl for every stage and STAGE.tcl where one stage differs.
+# The top synthesizes the ECO's patched copy of the RTL and reads the grade's lane.
+GRADE := 125
+GRADE_LANE := ldc_lane_$(GRADE)
+GRADE_TOP := ldc_top_$(GRADE)
+GL_DIR := $(BUILD)/$(GRADE_LANE)
+GT_DIR := $(BUILD)/$(GRADE_TOP)
+
+# $(call grade_settings,LEVEL,STAGE) lists the settings files that a stage reads.
+grade_settings = flow/$(1)/settings.tcl $(wildcard flow/$(1)/$(2).tcl)
+# $(call grade_layout,LEVEL,MODULE,DIR,STAGE,SCRIPT,LOG) runs a base script for the grade.
+grade_layout = LEVEL=$(2) BUILD_DIR=$(3) GRADE_SETTINGS="$(call grade_settings,$(1),$(4))" $(call layout,$(5),$(6))
+
+# GRADE LANE
+GL_LAYOUT = $(call grade_layout,$(GRADE_LANE),ldc_lane,$(GL_DIR),$(1),$(2),$(GL_DIR)/$(3).log)
+GL_STAGE = $(call GL_LAYOUT,$(1),flow/ldc_lane/$(1).tcl,$(2))
+GL_INPUTS = $(call content,flow/ldc_lane/$(1).tcl $(call grade_settings,$(GRADE_LANE),$(1)) $(2))
+GL_SDC := $(wildcard constraints/$(GRADE_LANE)/*.sdc) $(wildcard constraints/ldc_lane*.sdc)
+
+$(GL_DIR)/synth/ldc_lane.v: $(call content,$(RTL_ldc_lane) $(GL_SDC) tools/synth_ldc_lane.tcl)
+	mkdir -p $(@D)
+	printf '%s\n' $(RTL_ldc_lane) > $(@D)/rtl.f
+	SYNTH_SDC=constraints/$(GRADE_LANE)/ldc_lane_func.sdc \
+	    $(call synthesize,ldc_lane,$(@D),$(@D)/rtl.f) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+
+$(GL_DIR)/2_floorplan.odb: $(GL_DIR)/synth/ldc_lane.v $(call GL_INPUTS,floorplan,flow/ldc_lane/setup.tcl $(FLOW_COMMON))
+	$(call GL_STAGE,floorplan,2_floorplan)
+
+$(GL_DIR)/3_pdn.odb: $(GL_DIR)/2_floorplan.odb $(call GL_INPUTS,pdn)
+	$(call GL_STAGE,pdn,3_pdn)
+
+$(GL_DIR)/4_place.odb: $(GL_DIR)/3_pdn.odb $(call GL_INPUTS,place,flow/ties.tcl)
+	$(call GL_STAGE,place,4_place)
+
+$(GL_DIR)/5_cts.odb: $(GL_DIR)/4_place.odb $(call GL_INPUTS,cts,flow/clock_tree.tcl)
+	$(call GL_STAGE,cts,5_cts)
+
+$(GL_DIR)/5_1_grt.odb: $(GL_DIR)/5_cts.odb $(call GL_INPUTS,grt)
+	$(call GL_STAGE,grt,5_1_grt)
+
+$(GL_DIR)/5_2_route.odb: $(GL_DIR)/5_1_grt.odb $(call GL_INPUTS,route)
+	$(call GL_STAGE,route,5_2_route)
+
+GL_FINAL := $(foreach suffix,odb def v sdc spef,$(GL_DIR)/6_final.$(suffix))
+$(GL_FINAL) &: $(GL_DIR)/5_2_route.odb $(call GL_INPUTS,final)
+	$(call GL_STAGE,final,6_final)
+
+$(GL_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	mkdir -p $(@D)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --reference-dir $(REAL_BUILD)/$(GRADE_LANE) --map-files $(PLATFORM_DIR)/sg13g2.map --lef-files $(LANE_LEFS)
+
+$(GL_DIR)/6_final.gds: $(GL_DIR)/6_final.def $(GL_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_2P_BITKIT_.*' $(KLAYOUT) -zz -rd design_name=ldc_lane \
+	    -rd in_def=$(REAL_BUILD)/$(GRADE_LANE)/6_final.def -rd in_files="$(LANE_CELL_GDS)" \
+	    -rd seal_file= -rd layer_map= -rd tech_file=$(REAL_BUILD)/$(GRADE_LANE)/klayout.lyt \
+	    -rd out_file=$(REAL_BUILD)/$(GRADE_LANE)/6_final.gds -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(GL_DIR)/6_gds.log 2>&1 || { tail -20 $(GL_DIR)/6_gds.log; exit 1; }
+
+GL_TIMING_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(GL_DIR)/ldc_lane_$(corner).lib)
+GL_ABSTRACT := $(GL_DIR)/ldc_lane.lef $(GL_DIR)/ldc_lane.v $(GL_DIR)/ldc_lane_scan.txt
+GL_VIEWS := $(GL_ABSTRACT) $(GL_TIMING_VIEWS)
+GL_MODE_SDC := $(foreach mode,$(VIEW_MODES),$(GL_DIR)/ldc_lane_$(mode).sdc)
+GL_CORNER_SPEF := $(foreach corner,$(VIEW_CORNERS),$(GL_DIR)/spef/ldc_lane_$(corner).spef)
+GL_TEST_VIEWS := $(foreach mode,$(TEST_MODES),$(foreach corner,$(VIEW_CORNERS),$(GL_DIR)/ldc_lane_$(mode)_$(corner).lib))
+
+$(GL_TIMING_VIEWS) &: $(GL_FINAL) $(call GL_INPUTS,views)
+	for corner in $(VIEW_CORNERS); do \
+	    CORNER=$$corner $(call GL_STAGE,views,views_$$corner); \
+	done
+
+$(GL_ABSTRACT) &: $(GL_FINAL) $(call GL_INPUTS,abstract)
+	$(call GL_STAGE,abstract,abstract)
+
+$(GL_MODE_SDC): $(GL_DIR)/ldc_lane_%.sdc: $(GL_FINAL) $(call content,flow/mode_sdc.tcl $(GL_SDC))
+	MODE=$* $(call GL_LAYOUT,mode_sdc,flow/mode_sdc.tcl,sdc_$*)
+
+$(GL_CORNER_SPEF) &: $(GL_FINAL) $(call content,flow/corner_spef.tcl flow/common.tcl)
+	LEVEL=ldc_lane BUILD_DIR=$(GL_DIR) tclsh flow/corner_spef.tcl $(GL_DIR)/spef/ldc_lane.spef
+
+$(GL_TEST_VIEWS): $(GL_DIR)/ldc_lane_%.lib: $(GL_FINAL) $(call content,flow/test_views.tcl $(GL_SDC))
+	$(call test_view_of,$*) $(call GL_LAYOUT,test_views,flow/test_views.tcl,test_views_$*)
+
+.PHONY: $(GRADE_LANE) $(addprefix $(GRADE_LANE).,synth floorplan pdn place cts grt route final gds views)
+$(GRADE_LANE): $(GRADE_LANE).gds $(GRADE_LANE).views
+$(GRADE_LANE).synth: $(GL_DIR)/synth/ldc_lane.v
+$(GRADE_LANE).floorplan: $(GL_DIR)/2_floorplan.odb
+$(GRADE_LANE).pdn: $(GL_DIR)/3_pdn.odb
+$(GRADE_LANE).place: $(GL_DIR)/4_place.odb
+$(GRADE_LANE).cts: $(GL_DIR)/5_cts.odb
+$(GRADE_LANE).grt: $(GL_DIR)/5_1_grt.odb
+$(GRADE_LANE).route: $(GL_DIR)/5_2_route.odb
+$(GRADE_LANE).final: $(GL_FINAL)
+$(GRADE_LANE).gds: $(GL_DIR)/6_final.gds
+$(GRADE_LANE).views: $(GL_VIEWS) $(GL_MODE_SDC) $(GL_CORNER_SPEF) $(GL_TEST_VIEWS)
+
+# GRADE TOP
+# The top's scripts find the lane under $BUILD/ldc_lane, so the grade's top runs with a
+# folder that links the grade's lane there.
+GT_BLOCKS := $(GT_DIR)/blocks
+GT_LAYOUT = BUILD=$(GT_BLOCKS) $(call grade_layout,$(GRADE_TOP),ldc_top,$(GT_DIR),$(1),$(2),$(GT_DIR)/$(3).log)
+GT_STAGE = $(call GT_LAYOUT,$(1),flow/ldc_top/$(1).tcl,$(2))
+GT_INPUTS = $(call content,flow/ldc_top/$(1).tcl $(call grade_settings,$(GRADE_TOP),$(1)) $(2))
+GT_SDC := $(wildcard constraints/$(GRADE_TOP)/*.sdc) $(wildcard constraints/ldc_top*.sdc)
+
+$(GT_BLOCKS)/ldc_lane:
+	mkdir -p $(@D) && ln -sfn ../../$(GRADE_LANE) $@
+
+$(GT_DIR)/synth/ldc_top.v: $(ECO_DIR)/synth/rtl.f $(call content,$(GT_SDC) tools/synth_ldc_top.tcl)
+	mkdir -p $(@D)
+	cp $(ECO_DIR)/synth/rtl.f $(@D)/rtl.f
+	SYNTH_SDC=constraints/$(GRADE_TOP)/ldc_top_func.sdc \
+	    $(call synthesize,ldc_top,$(@D),$(@D)/rtl.f) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+
+$(GT_DIR)/2_floorplan.odb: $(GT_DIR)/synth/ldc_top.v $(GL_VIEWS) $(call GT_INPUTS,floorplan,flow/ldc_top/setup.tcl $(FLOW_COMMON)) \
+    | $(GT_BLOCKS)/ldc_lane
+	$(call GT_STAGE,floorplan,2_floorplan)
+
+$(GT_DIR)/3_pdn.odb: $(GT_DIR)/2_floorplan.odb $(call GT_INPUTS,pdn)
+	$(call GT_STAGE,pdn,3_pdn)
+
+$(GT_DIR)/4_place.odb: $(GT_DIR)/3_pdn.odb $(call GT_INPUTS,place,flow/ties.tcl)
+	$(call GT_STAGE,place,4_place)
+
+$(GT_DIR)/5_cts.odb: $(GT_DIR)/4_place.odb $(call GT_INPUTS,cts,flow/ldc_top/cts_test.tcl flow/clock_tree.tcl)
+	$(call GT_STAGE,cts,5_cts)
+	$(call GT_LAYOUT,cts,flow/ldc_top/cts_test.tcl,5_cts_test)
+
+$(GT_DIR)/5_1_grt.odb: $(GT_DIR)/5_cts.odb $(call GT_INPUTS,grt)
+	$(call GT_STAGE,grt,5_1_grt)
+
+$(GT_DIR)/5_2_route.odb: $(GT_DIR)/5_1_grt.odb $(call GT_INPUTS,route)
+	$(call GT_STAGE,route,5_2_route)
+
+$(GT_DIR)/5_3_eco.odb: $(GT_DIR)/5_2_route.odb $(call GT_INPUTS,eco,$(GT_SDC))
+	ECO_FROM=5_2_route $(call GT_STAGE,eco,5_3_eco)
+
+GT_FINAL := $(foreach suffix,odb def v sdc spef,$(GT_DIR)/6_final.$(suffix))
+$(GT_FINAL) &: $(GT_DIR)/5_3_eco.odb $(call GT_INPUTS,final)
+	$(call GT_STAGE,final,6_final)
+
+GT_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(GL_DIR)/ldc_lane.lef
+GT_CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds \
+    $(REAL_BUILD)/$(GRADE_LANE)/6_final.gds
+
+$(GT_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt $(GL_DIR)/ldc_lane.lef
+	mkdir -p $(@D)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --reference-dir $(REAL_BUILD)/$(GRADE_TOP) --map-files $(PLATFORM_DIR)/sg13g2.map --lef-files $(GT_LEFS)
+
+$(GT_DIR)/6_final.gds: $(GT_DIR)/6_final.def $(GT_DIR)/klayout.lyt $(GL_DIR)/6_final.gds
+	GDS_ALLOW_EMPTY='RM_IHPSG13_2P_BITKIT_.*' $(KLAYOUT) -zz -rd design_name=ldc_top \
+	    -rd in_def=$(REAL_BUILD)/$(GRADE_TOP)/6_final.def -rd in_files="$(GT_CELL_GDS)" \
+	    -rd seal_file= -rd layer_map= -rd tech_file=$(REAL_BUILD)/$(GRADE_TOP)/klayout.lyt \
+	    -rd out_file=$(REAL_BUILD)/$(GRADE_TOP)/6_final.gds -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(GT_DIR)/6_gds.log 2>&1 || { tail -20 $(GT_DIR)/6_gds.log; exit 1; }
+
+GT_SCAN_VIEWS := $(GT_DIR)/ldc_top.v $(GT_DIR)/ldc_top_scan.txt
+GT_TIMING_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(GT_DIR)/ldc_top_$(corner).lib)
+GT_MODE_SDC := $(foreach mode,$(VIEW_MODES),$(GT_DIR)/ldc_top_$(mode).sdc)
+GT_CORNER_SPEF := $(foreach corner,$(VIEW_CORNERS),$(GT_DIR)/spef/ldc_top_$(corner).spef)
+GT_TEST_VIEWS := $(foreach mode,$(TEST_MODES),$(foreach corner,$(VIEW_CORNERS),$(GT_DIR)/ldc_top_$(mode)_$(corner).lib))
+GT_VIEWS := $(GT_SCAN_VIEWS) $(GT_DIR)/ldc_top.lef $(GT_TIMING_VIEWS) $(GT_MODE_SDC) $(GT_CORNER_SPEF)
+
+$(GT_SCAN_VIEWS) &: $(GT_FINAL) $(call GT_INPUTS,views)
+	$(call GT_STAGE,views,views)
+
+$(GT_DIR)/ldc_top.lef: $(GT_FINAL) $(call GT_INPUTS,abstract)
+	$(call GT_STAGE,abstract,abstract)
+
+$(GT_TIMING_VIEWS) &: $(GT_FINAL) $(GL_TIMING_VIEWS) $(call GT_INPUTS,timing_views)
+	for corner in $(VIEW_CORNERS); do \
+	    CORNER=$$corner $(call GT_STAGE,timing_views,timing_views_$$corner); \
+	done
+
+$(GT_MODE_SDC): $(GT_DIR)/ldc_top_%.sdc: $(GT_FINAL) $(GL_TIMING_VIEWS) $(call content,flow/mode_sdc.tcl $(GT_SDC))
+	MODE=$* $(call GT_LAYOUT,mode_sdc,flow/mode_sdc.tcl,sdc_$*)
+
+$(GT_CORNER_SPEF) &: $(GT_FINAL) $(call content,flow/corner_spef.tcl flow/common.tcl)
+	LEVEL=ldc_top BUILD_DIR=$(GT_DIR) tclsh flow/corner_spef.tcl $(GT_DIR)/spef/ldc_top.spef
+
+$(GT_TEST_VIEWS): $(GT_DIR)/ldc_top_%.lib: $(GT_FINAL) $(GL_DIR)/ldc_lane_%.lib $(call content,flow/test_views.tcl $(GT_SDC))
+	$(call test_view_of,$*) $(call GT_LAYOUT,test_views,flow/test_views.tcl,test_views_$*)
+
+.PHONY: $(GRADE_TOP) $(addprefix $(GRADE_TOP).,synth floorplan pdn place cts grt route eco final gds views)
+$(GRADE_TOP): $(GRADE_TOP).gds $(GRADE_TOP).views
+$(GRADE_TOP).synth: $(GT_DIR)/synth/ldc_top.v
+$(GRADE_TOP).floorplan: $(GT_DIR)/2_floorplan.odb
+$(GRADE_TOP).pdn: $(GT_DIR)/3_pdn.odb
+$(GRADE_TOP).place: $(GT_DIR)/4_place.odb
+$(GRADE_TOP).cts: $(GT_DIR)/5_cts.odb
+$(GRADE_TOP).grt: $(GT_DIR)/5_1_grt.odb
+$(GRADE_TOP).route: $(GT_DIR)/5_2_route.odb
+$(GRADE_TOP).eco: $(GT_DIR)/5_3_eco.odb
+$(GRADE_TOP).final: $(GT_FINAL)
+$(GRADE_TOP).gds: $(GT_DIR)/6_final.gds
+$(GRADE_TOP).views: $(GT_VIEWS) $(GT_TEST_VIEWS)
+
+# GRADE SIGN-OFF
+# Each level's design description at the grade's period, so that the testbench runs at
+# 8.0 ns. The top's is the ECO's patched copy.
+GL_DESIGN := $(GL_DIR)/design.json
+GT_DESIGN := $(GT_DIR)/design.json
+
+$(GL_DESIGN): designs/ldc_lane.json $(call content,flow/grade_design.py)
+	mkdir -p $(@D)
+	$(PYTHON) flow/grade_design.py --base $< --clock clk --period 8.0 \
+	    --sdc constraints/$(GRADE_LANE)/ldc_lane_func.sdc --out $@
+
+$(GT_DESIGN): $(ECO_DIR)/design.json $(call content,flow/grade_design.py)
+	mkdir -p $(@D)
+	$(PYTHON) flow/grade_design.py --base $< --clock core_clk --period 8.0 \
+	    --sdc constraints/$(GRADE_TOP)/ldc_top_func.sdc --out $@
+
+.PHONY: grade grade-signoff
+grade: $(GRADE_LANE) $(GRADE_TOP) $(GL_DESIGN) $(GT_DESIGN)
+
+grade-signoff: grade
+	$(SIGNOFF) run $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/$(GRADE_LANE).toml
+	$(SIGNOFF) run $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/$(GRADE_TOP).toml

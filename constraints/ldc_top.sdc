@@ -1,3 +1,8 @@
+# A speed grade sets core_period before it reads the mode file.
+if {![info exists core_period]} {
+    set core_period 8.47
+}
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -36,7 +41,7 @@ set_output_delay {*}$core_ports -min 0.0 [get_ports {bist_done bist_fail}]
 
 # bist_en is asynchronous and enters through the synchronizer of the BIST sequencer,
 # so its delay is bounded by one core clock period.
-set_max_delay -ignore_clock_latency 8.47 -from [get_ports bist_en]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports bist_en]
 # A synchronizer needs no hold check on its asynchronous input.
 set_false_path -hold -from [get_ports bist_en]
 

@@ -1,5 +1,9 @@
 # CLOCKS
-create_clock -name core_clk -period 8.47 [get_ports core_clk]
+# A speed grade sets core_period before it reads this file.
+if {![info exists core_period]} {
+    set core_period 8.47
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

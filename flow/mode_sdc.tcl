@@ -7,7 +7,7 @@ source flow/$::env(LEVEL)/setup.tcl
 # reference pins are dropped and the layout's mean arrival is given as each clock's
 # latency instead.
 set mode $::env(MODE)
-set flow_sdc constraints/${design}_$mode.sdc
+set flow_sdc $constraints_dir/${design}_$mode.sdc
 set ::clock_tree_built 1
 
 # The SDC writer names the slow library in every driver, so the drivers are recorded

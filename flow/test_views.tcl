@@ -5,7 +5,7 @@ source flow/$::env(LEVEL)/setup.tcl
 # corners gives every view the slow clock-to-output.
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set flow_sdc constraints/${design}_$mode.sdc
+set flow_sdc $constraints_dir/${design}_$mode.sdc
 set ::clock_tree_built 1
 
 # LANE VIEWS

@@ -72,7 +72,7 @@ if {$traced ne $placed} {
 # SHIFT MODE
 # The shift constraints replace the flow's, so that the clock and the held pins of the
 # description are those that sign-off times.
-set shift_sdc constraints/ldc_lane_shift.sdc
+set shift_sdc $constraints_dir/ldc_lane_shift.sdc
 # SHIFT_SDC can name a changed copy, to see the checks below fail.
 if {[info exists ::env(SHIFT_SDC)]} {
     set shift_sdc $::env(SHIFT_SDC)

@@ -35,6 +35,10 @@ set row_height 3.78
 set width [expr {sqrt($aspect * ($placed_area + $macro_area) / $utilization)}]
 set width [expr {ceil($width / $site_width) * $site_width}]
 set height [expr {round($width / $aspect / $row_height) * $row_height}]
+# A speed grade keeps the outline of the release that it stands in for.
+if {[info exists fixed_outline]} {
+    lassign $fixed_outline width height
+}
 puts [format "outline: %.1f x %.1f um for %.0f um2 of cells with scan, %.0f placed, %.0f of macros" \
     $width $height $cell_area $placed_area $macro_area]
 set margin_x [expr {$core_rows_margin * $site_width * round($row_height / $site_width)}]

@@ -2,7 +2,8 @@
 set macro_names {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set macro_lefs [lmap name $macro_names { file join $::env(SRAM_DIR) lef $name.lef }]
 set netlist $::env(BUILD_DIR)/synth/ldc_lane.v
-set flow_sdc constraints/ldc_lane_flow.sdc
+set constraints_dir constraints
+set flow_sdc $constraints_dir/ldc_lane_flow.sdc
 set layout_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_sdfbbp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
 
 
@@ -80,3 +81,11 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# SPEED GRADE
+# A speed grade runs these scripts in its own build folder. GRADE_SETTINGS names its
+# settings files for the stage, which change the values above.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    foreach settings $::env(GRADE_SETTINGS) {
+        source $settings
+    }
+}

@@ -7,7 +7,7 @@ source flow/ldc_top/setup.tcl
 # reach no top register, so their ports count from the clock's own edge. This session
 # times the tree under the shift constraints.
 set ::clock_tree_built 1
-set flow_sdc constraints/ldc_top_shift.sdc
+set flow_sdc $constraints_dir/ldc_top_shift.sdc
 load_stage_corners 5_cts $repair_corners
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

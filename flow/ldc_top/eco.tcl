@@ -10,7 +10,7 @@ source flow/ldc_top/setup.tcl
 # Capture mode joins func and shift here, for scan_en. The lane clocks have no registers
 # of their own at the top, so scan_en counts from their pins, and the hold arc of the
 # lane's scan_en pin binds (0.77 ns short at u_lane0 at the slow corner without it).
-lappend eco_modes capture constraints/ldc_top_capture.sdc
+lappend eco_modes capture $constraints_dir/ldc_top_capture.sdc
 
 set ::clock_tree_built 1
 foreach suffix {odb def v} {

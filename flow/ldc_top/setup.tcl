@@ -5,7 +5,8 @@ set macro_lefs [list \
     [file join $::env(SRAM_DIR) lef RM_IHPSG13_2P_512x32_c2_bm_bist.lef] \
     [file join $::env(BUILD) ldc_lane ldc_lane.lef]]
 set netlist $::env(BUILD_DIR)/synth/ldc_top.v
-set flow_sdc constraints/ldc_top_flow.sdc
+set constraints_dir constraints
+set flow_sdc $constraints_dir/ldc_top_flow.sdc
 set layout_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_sdfbbp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
 
 
@@ -98,7 +99,16 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 
 # ECO
-set eco_modes {func constraints/ldc_top_flow.sdc shift constraints/ldc_top_shift.sdc}
+set eco_modes [list func $constraints_dir/ldc_top_flow.sdc shift $constraints_dir/ldc_top_shift.sdc]
 set eco_rounds 3
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+
+# SPEED GRADE
+# A speed grade runs these scripts in its own build folder. GRADE_SETTINGS names its
+# settings files for the stage, which change the values above.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    foreach settings $::env(GRADE_SETTINGS) {
+        source $settings
+    }
+}

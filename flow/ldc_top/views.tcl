@@ -125,7 +125,7 @@ set lane_chains [read_lane_chains [file join $::env(BUILD) $lane_name ${lane_nam
 # The shift constraints replace the flow's, so that the clocks and the held pins of the
 # description are those that sign-off times. Every cell of a chain must be clocked by
 # exactly one scan clock, the same for the whole chain.
-set shift_sdc constraints/ldc_top_shift.sdc
+set shift_sdc $constraints_dir/ldc_top_shift.sdc
 # SHIFT_SDC can name a changed copy, to see the checks below fail.
 if {[info exists ::env(SHIFT_SDC)]} {
     set shift_sdc $::env(SHIFT_SDC)

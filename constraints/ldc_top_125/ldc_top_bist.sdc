@@ -1,0 +1,2 @@
+set core_period 8.0
+source constraints/ldc_top_bist.sdc
