@@ -563,9 +563,9 @@ model-check:
 
 # CI
 # The model checks, the reset X check, the quick sign-off checks of both levels, the lane through
-# placement with its equivalence check, the early sign-off of both levels and the
-# floorplan check.
-ci: model-check xcheck signoff-quick ldc_lane.place ldc_lane.equiv early check-floorplan
+# placement with its equivalence check, the early sign-off of both levels, the
+# floorplan check and the grade's configurations.
+ci: model-check xcheck signoff-quick ldc_lane.place ldc_lane.equiv early check-floorplan grade-quick
 
 clean-flow:
 	rm -rf $(BUILD)/ldc_lane $(BUILD)/ldc_top
@@ -1505,8 +1505,13 @@ $(GT_DESIGN): $(ECO_DIR)/design.json $(call content,flow/grade_design.py)
 	$(PYTHON) flow/grade_design.py --base $< --clock core_clk --period 8.0 \
 	    --sdc constraints/$(GRADE_TOP)/ldc_top_func.sdc --out $@
 
-.PHONY: grade grade-signoff
+.PHONY: grade grade-signoff grade-quick
 grade: $(GRADE_LANE) $(GRADE_TOP) $(GL_DESIGN) $(GT_DESIGN)
+
+# CI reads both grade configurations and their design descriptions.
+grade-quick: $(GL_DESIGN) $(GT_DESIGN)
+	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/$(GRADE_LANE).toml --only lock,design --out $(CHECKS)/$(GRADE_LANE).quick
+	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/$(GRADE_TOP).toml --only lock,design --out $(CHECKS)/$(GRADE_TOP).quick
 
 grade-signoff: grade
 	$(SIGNOFF) run $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/$(GRADE_LANE).toml
