@@ -196,6 +196,9 @@ Records:
 * `release`_: the runs of ``make signoff`` from a clean checkout (commits
   039320b, b2f55f5, cece98c, fa6ab9c for release 1.0 and ea4f863 for release
   1.1) and the ``--release`` runs of both levels.
+* `port_budgets`_: the default port entry moved last in the lane's, the
+  top's and the ECO's sign-off configurations, so that every named budget
+  matches first, and the timing runs before and after.
 
 .. _first_synthesis: first_synthesis.rst
 .. _top_functional_eco: top_functional_eco.rst
@@ -216,6 +219,7 @@ Records:
 .. _scan_enable: scan_enable.rst
 .. _bench_checks: bench_checks.rst
 .. _release: release.rst
+.. _port_budgets: port_budgets.rst
 
 Final netlist and open weaknesses
 ---------------------------------

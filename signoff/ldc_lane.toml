@@ -64,18 +64,20 @@ input_ns = [0.0, 1.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# In capture mode scan_en arrives after the tester's share and the top's wire.
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.0, 11.0]
+
+# Every other port, with the drivers and loads. It must stay last, because for each
+# key the first entry that matches a port binds.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 5.5]
 output_ns = [0.0, 6.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
-
-# In capture mode scan_en arrives after the tester's share and the top's wire.
-[[timing.port]]
-name = "scan_en"
-modes = ["capture"]
-input_ns = [0.0, 11.0]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -58,16 +58,6 @@ sdc = ["constraints/ldc_top_bist.sdc"]
 [decks]
 extra_rules = false
 
-# Drivers and loads of every port. The default share is the nominal 1 ns that the
-# scan ports get in func and bist mode, where the chains hold still and carry no
-# function. Each interface below raises its own share (plan, Port budgets).
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 1.0]
-output_ns = [0.0, 1.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
 [[timing.port]]
 name = "bist_done"
 output_ns = [0.0, 4.2]
@@ -126,6 +116,17 @@ input_ns = [0.0, 8.0]
 name = "*_rst_n"
 modes = ["capture"]
 input_ns = [0.0, 6.0]
+
+# Drivers and loads of every port. The default share is the nominal 1 ns that the
+# scan ports get in func and bist mode, where the chains hold still and carry no
+# function. Each interface above has its own share (plan, Port budgets). The default
+# must stay last, because for each key the first entry that matches a port binds.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
 
 # Three TopMetal2 taps a rail on each of the north and south sides of the ring
 # (plan, Power grid), as the power grid step lists them for this outline.
