@@ -18,6 +18,25 @@ ldc_lane,setup_slack_ns,0.118646
 ldc_lane,synth_cells,12332
 ldc_lane,timed_endpoints,30538
 ldc_lane,wire_length_um,1.3704e+06
+ldc_lane_125,bench_cycles,19003
+ldc_lane_125,bench_fullload_end_ns,84476
+ldc_lane_125,bench_fullload_samples_per_1000_cycles,1366
+ldc_lane_125,bench_fullload_start_ns,60532
+ldc_lane_125,bench_idle_end_ns,144032
+ldc_lane_125,bench_idle_start_ns,120032
+ldc_lane_125,bench_input_samples_per_1000_cycles,4000
+ldc_lane_125,cell_area_um2,306679
+ldc_lane_125,core_area_um2,929154
+ldc_lane_125,die_area_um2,944762
+ldc_lane_125,excepted_endpoints,0
+ldc_lane_125,exceptions,4
+ldc_lane_125,hold_slack_ns,0.09233
+ldc_lane_125,period_ns,8
+ldc_lane_125,power_mw,8.47904
+ldc_lane_125,setup_slack_ns,0.18805
+ldc_lane_125,synth_cells,12376
+ldc_lane_125,timed_endpoints,30538
+ldc_lane_125,wire_length_um,1.4067e+06
 ldc_top,bench_cycles,18977
 ldc_top,bench_fullload_end_ns,89261.1
 ldc_top,bench_fullload_samples_per_1000_cycles,1366

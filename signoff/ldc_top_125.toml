@@ -44,6 +44,8 @@ name = "ldc_lane"
 lef = "build/ldc_lane_125/ldc_lane.lef"
 gds = "build/ldc_lane_125/6_final.gds"
 lib = { slow = "build/ldc_lane_125/ldc_lane_slow.lib", typical = "build/ldc_lane_125/ldc_lane_typ.lib", fast = "build/ldc_lane_125/ldc_lane_fast.lib" }
+# The grade's lane is signed off under its own name.
+report = "build/signoff/ldc_lane_125/report.json"
 
 [[mode]]
 name = "func"
