@@ -531,8 +531,9 @@ survivor-window: $(TRACE_DIR)/runs.txt
 # SIGN-OFF
 # Both levels of release 1.0 to GDS and views, the whole sign-off of the lane and of
 # the top and the project's own checks, then release 1.1's ECO on the routed top with
-# its own sign-off and own checks. The top's run finds the lane's in
-# build/signoff/ldc_lane.
+# its own sign-off and own checks, then both levels of the 125 MHz grade with theirs.
+# The top's run finds the lane's in build/signoff/ldc_lane, and the grade top's finds
+# the grade lane's in build/signoff/ldc_lane_125.
 .PHONY: signoff own-checks
 # SIGNOFF_ARGS=--record writes the runs' figures into runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -543,6 +544,7 @@ signoff: lane top model-check xcheck
 	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
 	$(MAKE) --no-print-directory eco-mutants-review
 	$(MAKE) --no-print-directory own-checks-eco
+	$(MAKE) --no-print-directory grade-signoff
 
 # The project's own checks of the final layouts, each run even when another fails.
 OWN_CHECKS := scan-shift scan-capture flat-timing clock-check layout-check tm2-spacing tap-check antenna-strict power-checks bist-netlist handoff-check
@@ -1516,3 +1518,10 @@ grade-quick: $(GL_DESIGN) $(GT_DESIGN)
 grade-signoff: grade
 	$(SIGNOFF) run $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/$(GRADE_LANE).toml
 	$(SIGNOFF) run $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/$(GRADE_TOP).toml
+
+# The grade top's picture, committed as doc/images/ldc_top_125.png, drawn as the
+# release's.
+.PHONY: picture-top-125
+picture-top-125: $(GT_DIR)/6_final.gds
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/floorplan_picture.py $(GT_DIR)/6_final.gds doc/images/ldc_top_125.png 1000

@@ -881,6 +881,69 @@ setup uncertainty. In shift and capture mode the same budgets hold against
 the 20 ns period. ``scan_en`` is timed at the lane only in the layout, at
 5.5 ns, and in capture mode.
 
+Budgets at 125 MHz
+~~~~~~~~~~~~~~~~~~
+
+The 125 MHz grade keeps every top-level budget in nanoseconds, since they are
+wires and the neighbours' logic rather than fractions of our clock. Only the
+bounds that are one core period become 8.0 ns (``bist_en`` and ``core_rst_n``,
+and the crossings between ``ring_clk`` and ``core_clk``). The test modes keep
+their 20 ns period, so the scan and ``scan_en`` budgets do not change.
+
+The lane loses the whole 0.47 ns where its budgets stay. That is too much for
+the inputs that open the root clock gate in the cycle they arrive (the raw
+valids ``s_tvalid``, ``rel_valid`` and ``cfg_valid``, and ``bist_hold``,
+``bist_en``, ``bist_valid`` and ``bist_clear``). The gate's clock pin sits at
+the root of the tree, 1.69 ns ahead of the registers' mean arrival (0.09
+against 1.78 ns at slow), and the budget counts from the mean, so these paths
+keep only the period less budget, uncertainty, gate setup and that lead. On
+release 1.1's routed lane timed at 8.0 ns they needed 2.59 ns
+(``rel_valid`` at -0.342 ns against 5.5 ns). The top delivers them much
+earlier than 5.5 ns. In the flat timing of release 1.1 at 8.0 ns every path
+into a root gate met by at least 0.45 ns, so the top's side takes at most
+5.5 - 0.342 - 0.45 = 4.71 ns. The grade gives these seven inputs 5.0 ns, which
+leaves the lane 2.75 ns and the top about 0.3 ns.
+
+.. list-table:: Lane port budgets at 125 MHz (8.0 ns)
+   :header-rows: 1
+   :widths: 50 15 15 20
+
+   * - ports
+     - input
+     - output
+     - left to the lane
+   * - ``s_tvalid``, ``rel_valid``, ``cfg_valid``, ``bist_hold``,
+       ``bist_en``, ``bist_valid``, ``bist_clear``
+     - 5.0 ns
+     -
+     - 8.0 - 5.0 - 0.25 = 2.75 ns
+   * - the other inputs, ``scan_en`` in the layout, ``scan_in``
+     - 5.5 ns
+     -
+     - 8.0 - 5.5 - 0.25 = 2.25 ns
+   * - ``scan_en`` in capture mode (20 ns)
+     - 11.0 ns
+     -
+     - 8.75 ns
+   * - ``s_tready``, ``wr_*`` outputs, ``stat_drops``, ``bist_fail``,
+       ``scan_out``
+     -
+     - 6.0 ns
+     - 8.0 - 6.0 - 0.25 = 1.75 ns
+   * - ``rst_n``
+     - 4.0 ns
+     -
+     - 8.0 - 4.0 - 0.25 = 3.75 ns
+   * - ``lane_id``
+     - 1.0 ns
+     -
+     - 6.75 ns
+
+The flow also holds the grade's data nets to 0.5 ns of transition at slow.
+The library's own limit is 2.5 ns, and on release 1.1's lane the coder's chunk
+select from ``out_pointer`` ran through an ``sg13g2_nand4_1`` at 0.95 ns. Repair
+had no reason to touch it while the path met at 8.47 ns.
+
 Floorplan
 ---------
 

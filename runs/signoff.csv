@@ -57,6 +57,26 @@ ldc_top,setup_slack_ns,0.817807
 ldc_top,synth_cells,18385
 ldc_top,timed_endpoints,45569
 ldc_top,wire_length_um,2.65633e+06
+ldc_top_125,bench_cycles,19003
+ldc_top_125,bench_fullload_end_ns,84476
+ldc_top_125,bench_fullload_samples_per_1000_cycles,1366
+ldc_top_125,bench_fullload_start_ns,60532
+ldc_top_125,bench_idle_end_ns,144032
+ldc_top_125,bench_idle_start_ns,120032
+ldc_top_125,bench_input_samples_per_1000_cycles,4000
+ldc_top_125,cell_area_um2,413505
+ldc_top_125,core_area_um2,6.04644e+06
+ldc_top_125,die_area_um2,6.3823e+06
+ldc_top_125,excepted_endpoints,34504
+ldc_top_125,exceptions,25
+ldc_top_125,hold_slack_ns,0.054398
+ldc_top_125,max_delays_ns,68
+ldc_top_125,period_ns,8
+ldc_top_125,power_mw,44.0447
+ldc_top_125,setup_slack_ns,0.588698
+ldc_top_125,synth_cells,18404
+ldc_top_125,timed_endpoints,45659
+ldc_top_125,wire_length_um,2.63225e+06
 ldc_top_eco,bench_cycles,18977
 ldc_top_eco,bench_fullload_end_ns,89261.1
 ldc_top_eco,bench_fullload_samples_per_1000_cycles,1366
