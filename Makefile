@@ -1318,8 +1318,10 @@ $(GL_DIR)/synth/ldc_lane.v: $(call content,$(RTL_ldc_lane) $(GL_SDC) tools/synth
 	SYNTH_SDC=constraints/$(GRADE_LANE)/ldc_lane_func.sdc \
 	    $(call synthesize,ldc_lane,$(@D),$(@D)/rtl.f) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 
-$(GL_DIR)/2_floorplan.odb: $(GL_DIR)/synth/ldc_lane.v $(call GL_INPUTS,floorplan,flow/ldc_lane/setup.tcl $(FLOW_COMMON))
-	$(call GL_STAGE,floorplan,2_floorplan)
+# The grade keeps release 1.1's pins, which are release 1.0's lane's and the ECO's top's.
+$(GL_DIR)/2_floorplan.odb: $(GL_DIR)/synth/ldc_lane.v $(LANE_DIR)/ldc_lane.lef \
+    $(call GL_INPUTS,floorplan,flow/ldc_lane/setup.tcl $(FLOW_COMMON))
+	PIN_REFERENCE=$(LANE_DIR)/ldc_lane.lef $(call GL_STAGE,floorplan,2_floorplan)
 
 $(GL_DIR)/3_pdn.odb: $(GL_DIR)/2_floorplan.odb $(call GL_INPUTS,pdn)
 	$(call GL_STAGE,pdn,3_pdn)
@@ -1407,9 +1409,9 @@ $(GT_DIR)/synth/ldc_top.v: $(ECO_DIR)/synth/rtl.f $(call content,$(GT_SDC) tools
 	SYNTH_SDC=constraints/$(GRADE_TOP)/ldc_top_func.sdc \
 	    $(call synthesize,ldc_top,$(@D),$(@D)/rtl.f) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 
-$(GT_DIR)/2_floorplan.odb: $(GT_DIR)/synth/ldc_top.v $(GL_VIEWS) $(call GT_INPUTS,floorplan,flow/ldc_top/setup.tcl $(FLOW_COMMON)) \
-    | $(GT_BLOCKS)/ldc_lane
-	$(call GT_STAGE,floorplan,2_floorplan)
+$(GT_DIR)/2_floorplan.odb: $(GT_DIR)/synth/ldc_top.v $(GL_VIEWS) $(ECO_DIR)/ldc_top.lef \
+    $(call GT_INPUTS,floorplan,flow/ldc_top/setup.tcl $(FLOW_COMMON)) | $(GT_BLOCKS)/ldc_lane
+	PIN_REFERENCE=$(ECO_DIR)/ldc_top.lef $(call GT_STAGE,floorplan,2_floorplan)
 
 $(GT_DIR)/3_pdn.odb: $(GT_DIR)/2_floorplan.odb $(call GT_INPUTS,pdn)
 	$(call GT_STAGE,pdn,3_pdn)

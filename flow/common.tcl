@@ -126,6 +126,56 @@ proc read_constraints {} {
     set_dont_use $::layout_dont_use
 }
 
+# A level that must keep another layout's pins takes every signal pin's shapes from
+# that layout's abstract, in place of the pin placer.
+proc place_reference_pins {lef} {
+    set handle [open $lef]
+    set lines [split [read $handle] \n]
+    close $handle
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set pin {}
+    set shapes 0
+    foreach line $lines {
+        set words [regexp -all -inline {[^\s;]+} $line]
+        switch -- [lindex $words 0] {
+            PIN {
+                set pin [lindex $words 1]
+                set use SIGNAL
+            }
+            END {
+                if {[lindex $words 1] eq $pin} {
+                    set pin {}
+                }
+            }
+            USE {
+                set use [lindex $words 1]
+            }
+            LAYER {
+                set layer [lindex $words 1]
+            }
+            RECT {
+                if {$pin eq {} || $use in {POWER GROUND}} continue
+                set bterm [$block findBTerm $pin]
+                if {$bterm eq "NULL"} {
+                    error "reference pins: $lef has pin $pin, which the design lacks"
+                }
+                lassign [lmap value [lrange $words 1 4] { expr {round($value * 1000)} }] x1 y1 x2 y2
+                set bpin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+                $bpin setPlacementStatus PLACED
+                incr shapes
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+            error "reference pins: $lef has no pin [$bterm getName]"
+        }
+    }
+    puts "reference pins: $shapes shapes from $lef"
+}
+
 # Sign-off wants a buffer between every port and its logic. Later repairs may rebuffer
 # or remap a port's net onto logic, so the nets between the ports and their buffers are
 # kept from them. Clock ports are left to the tree.

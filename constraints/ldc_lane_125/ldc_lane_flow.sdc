@@ -7,6 +7,6 @@ set gate_budget 5.0
 source constraints/ldc_lane_flow.sdc
 
 # DATA SLEW
-# Repair holds data nets to 0.5 ns at the slow corner. The library's limit let a nand4_1
+# Repair holds data nets to 0.8 ns at the slow corner. The library's limit let a nand4_1
 # drive the coder's chunk select at 0.95 ns on a path that the grade needs.
-set_max_transition 0.5 [current_design]
+set_max_transition 0.8 [current_design]

@@ -98,12 +98,17 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # PINS
 # Every port is on the north edge, which faces the spine. Groups keep their prefix
 # together, samples at the west end and the write port in the east half.
-foreach {patterns from to} $pin_groups {
-    set names [lmap port [get_ports $patterns] { get_name $port }]
-    set_io_pin_constraint -pin_names $names -group -order \
-        -region top:[format %.2f [expr {$from * $width}]]-[format %.2f [expr {$to * $width}]]
+# A level that stands in for another takes that layout's pins.
+if {[info exists pin_reference]} {
+    place_reference_pins $pin_reference
+} else {
+    foreach {patterns from to} $pin_groups {
+        set names [lmap port [get_ports $patterns] { get_name $port }]
+        set_io_pin_constraint -pin_names $names -group -order \
+            -region top:[format %.2f [expr {$from * $width}]]-[format %.2f [expr {$to * $width}]]
+    }
+    place_pins -hor_layers Metal3 -ver_layers $pin_layer -corner_avoidance 20
 }
-place_pins -hor_layers Metal3 -ver_layers $pin_layer -corner_avoidance 20
 
 # SCAN FLOPS
 scan_swap

@@ -124,21 +124,26 @@ foreach row [$block getRows] {
 # Samples enter on the west and packets leave on the east, both within the spine.
 # core_clk and core_rst_n sit on the spine's centre line. Ring and test pins are on
 # the south edge at the mouth of the channel between the south lanes.
-set spine_centre [expr {$spine_south + $spine / 2}]
-foreach {edge patterns from to} $spine_pins {
-    set names [lmap port [get_ports $patterns] { get_name $port }]
-    set low [format %.2f [expr {$spine_centre + $from * $spine}]]
-    set high [format %.2f [expr {$spine_centre + $to * $spine}]]
-    set_io_pin_constraint -pin_names $names -group -order -region $edge:$low-$high
+# A level that stands in for another takes that layout's pins.
+if {[info exists pin_reference]} {
+    place_reference_pins $pin_reference
+} else {
+    set spine_centre [expr {$spine_south + $spine / 2}]
+    foreach {edge patterns from to} $spine_pins {
+        set names [lmap port [get_ports $patterns] { get_name $port }]
+        set low [format %.2f [expr {$spine_centre + $from * $spine}]]
+        set high [format %.2f [expr {$spine_centre + $to * $spine}]]
+        set_io_pin_constraint -pin_names $names -group -order -region $edge:$low-$high
+    }
+    set channel_centre [expr {$west + $lane_width + $lane_channel / 2}]
+    foreach {patterns from to} $south_pins {
+        set names [lmap port [get_ports $patterns] { get_name $port }]
+        set low [format %.2f [expr {$channel_centre + $from * $width}]]
+        set high [format %.2f [expr {$channel_centre + $to * $width}]]
+        set_io_pin_constraint -pin_names $names -group -order -region bottom:$low-$high
+    }
+    place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 50
 }
-set channel_centre [expr {$west + $lane_width + $lane_channel / 2}]
-foreach {patterns from to} $south_pins {
-    set names [lmap port [get_ports $patterns] { get_name $port }]
-    set low [format %.2f [expr {$channel_centre + $from * $width}]]
-    set high [format %.2f [expr {$channel_centre + $to * $width}]]
-    set_io_pin_constraint -pin_names $names -group -order -region bottom:$low-$high
-}
-place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 50
 
 # SCAN FLOPS
 scan_swap
