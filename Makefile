@@ -275,6 +275,9 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_TIMING_MODES := func $(TEST_MODES)
 HANDOFF_TOLERANCE := 0.015
 HANDOFF_TOP_DEF ?=
+HANDOFF_LANE_DEF ?=
+# The period of core_clk and of the lane's clk in the port timing sessions, 8.47 ns unless set
+HANDOFF_PERIOD ?=
 define handoff_readback
 	rm -rf $(HANDOFF_RUNS) && mkdir -p $(HANDOFF_RUNS)
 	$(if $(HANDOFF_PLANT),$(PYTHON) tests/handoff/handoff_check.py plant --views $(HANDOFF) --out $(HANDOFF_VIEWS))
@@ -291,14 +294,14 @@ define handoff_readback
 	    for mode in $(HANDOFF_TIMING_MODES); do for corner in $(HANDOFF_CORNERS); do for source in flat model; do \
 	        run=$(HANDOFF_RUNS)/$${level}_$${mode}_$${corner}_$$source; \
 	        LEVEL=$$level BUILD_DIR=$(HANDOFF_RUNS) HANDOFF_SOURCE=$$source HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
-	            HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_OUT=$$run.tsv \
+	            HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_OUT=$$run.tsv$(if $(HANDOFF_PERIOD), HANDOFF_PERIOD=$(HANDOFF_PERIOD)) \
 	            $(call timing_session,tests/handoff/port_timing.tcl,$$run.log) \
 	            || echo "$$source session of $$level in $$mode at $$corner stopped"; \
 	    done; done; done; \
 	done
 	$(PYTHON) tests/handoff/handoff_check.py report --views $(HANDOFF_VIEWS) --runs $(HANDOFF_RUNS) --build $(BUILD) \
 	    --corners "$(HANDOFF_CORNERS)" --modes "$(VIEW_MODES)" --timing-modes "$(HANDOFF_TIMING_MODES)" \
-	    --tolerance $(HANDOFF_TOLERANCE) $(if $(HANDOFF_TOP_DEF),--top-def $(HANDOFF_TOP_DEF))
+	    --tolerance $(HANDOFF_TOLERANCE) $(if $(HANDOFF_TOP_DEF),--top-def $(HANDOFF_TOP_DEF))$(if $(HANDOFF_LANE_DEF), --lane-def $(HANDOFF_LANE_DEF))
 	$(MAKE) --no-print-directory gds-readback HANDOFF=$(HANDOFF)
 endef
 
@@ -545,6 +548,7 @@ signoff: lane top model-check xcheck
 	$(MAKE) --no-print-directory eco-mutants-review
 	$(MAKE) --no-print-directory own-checks-eco
 	$(MAKE) --no-print-directory grade-signoff
+	$(MAKE) --no-print-directory own-checks-$(GRADE)
 
 # The project's own checks of the final layouts, each run even when another fails.
 OWN_CHECKS := scan-shift scan-capture flat-timing clock-check layout-check tm2-spacing tap-check antenna-strict power-checks bist-netlist handoff-check
@@ -663,7 +667,11 @@ FLAT_MODES := func shift capture bist
 FLAT_CORNERS := slow fast
 FLAT_PARASITICS ?= layout
 FLAT_TOP_DIR ?= $(TOP_DIR)
+FLAT_LANE_DIR ?= $(LANE_DIR)
 FLAT_TOP_KEY ?=
+FLAT_LANE_KEY ?=
+# A speed grade's constraints folder, whose mode files source the base ones
+FLAT_SDC_DIR ?=
 TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/ldc_top
 LANE_SIGNOFF_RUN ?= $(BUILD)/signoff/ldc_lane
 FLAT_RUNS = $(HC)/$(FLAT_PARASITICS)
@@ -671,11 +679,11 @@ ifeq ($(FLAT_PARASITICS),signoff)
 FLAT_SPEFS := FLAT_TOP_SPEF='$(TOP_SIGNOFF_RUN)/parasitics/{corner}.spef' \
     FLAT_LANE_SPEF='$(LANE_SIGNOFF_RUN)/parasitics/{corner}.spef' FLAT_SCALE_CAPACITANCE=0
 else
-FLAT_SPEFS := FLAT_TOP_SPEF=$(FLAT_TOP_DIR)/6_final.spef FLAT_LANE_SPEF=$(LANE_DIR)/6_final.spef FLAT_SCALE_CAPACITANCE=1
+FLAT_SPEFS := FLAT_TOP_SPEF=$(FLAT_TOP_DIR)/6_final.spef FLAT_LANE_SPEF=$(FLAT_LANE_DIR)/6_final.spef FLAT_SCALE_CAPACITANCE=1
 endif
 FLAT_INPUTS = FLAT_MACROS='$(LANE_SRAMS) RM_IHPSG13_2P_512x32_c2_bm_bist' \
-    FLAT_TOP_NETLIST=$(FLAT_TOP_DIR)/6_final.v FLAT_LANE_NETLIST=$(LANE_DIR)/6_final.v $(FLAT_SPEFS) \
-    FLAT_SCAN=$(FLAT_TOP_DIR)/ldc_top_scan.txt
+    FLAT_TOP_NETLIST=$(FLAT_TOP_DIR)/6_final.v FLAT_LANE_NETLIST=$(FLAT_LANE_DIR)/6_final.v $(FLAT_SPEFS) \
+    FLAT_SCAN=$(FLAT_TOP_DIR)/ldc_top_scan.txt$(if $(FLAT_SDC_DIR), FLAT_SDC_DIR=$(FLAT_SDC_DIR))
 
 # $(call flat_sessions,RUNS,MODES,CORNERS,SETTINGS) runs one session per mode and corner.
 # A session that stops leaves no end record, which the checks then report.
@@ -688,7 +696,7 @@ flat_sessions = for mode in $(2); do for corner in $(3); do \
 
 FLAT_REPORT = $(PYTHON) tests/flat_timing/flat_report.py --parasitics $(FLAT_PARASITICS) \
     --top-signoff $(TOP_SIGNOFF_RUN) --lane-signoff $(LANE_SIGNOFF_RUN) \
-    --top-def $(FLAT_TOP_DIR)/6_final.def --lane-def $(LANE_DIR)/6_final.def $(if $(FLAT_TOP_KEY),--top-key $(FLAT_TOP_KEY))
+    --top-def $(FLAT_TOP_DIR)/6_final.def --lane-def $(FLAT_LANE_DIR)/6_final.def $(if $(FLAT_TOP_KEY),--top-key $(FLAT_TOP_KEY))$(if $(FLAT_LANE_KEY), --lane-key $(FLAT_LANE_KEY))
 CLOCK_CHECK = $(PYTHON) tests/flat_timing/clock_check.py
 
 .PHONY: flat-sessions flat-timing clock-check flat-plant
@@ -725,13 +733,15 @@ flat-plant:
 # copy with planted faults, which must fail.
 LAYOUT_CHECKS := $(BUILD)/layout_checks
 LAYOUT_TOP_DIR ?= $(TOP_DIR)
+LAYOUT_LANE_DIR ?=
+LAYOUT_TOP_LEFS ?= $(TOP_LEFS)
 LAYOUT_FAULT ?=
 TM2_SPACE ?= 5.0
 layout_output = $(if $(LAYOUT_FAULT),--plant --out $(LAYOUT_CHECKS)/$(1)_planted,--out $(LAYOUT_CHECKS)/$(1))
 
 .PHONY: layout-check tm2-spacing tap-check antenna-strict
 layout-check:
-	LANE_LEFS="$(LANE_LEFS)" TOP_LEFS="$(TOP_LEFS)" tests/layout/layout_check.sh $(call layout_output,layout) --top-dir $(LAYOUT_TOP_DIR)
+	LANE_LEFS="$(LANE_LEFS)" TOP_LEFS="$(LAYOUT_TOP_LEFS)" tests/layout/layout_check.sh $(call layout_output,layout) --top-dir $(LAYOUT_TOP_DIR)$(if $(LAYOUT_LANE_DIR), --lane-dir $(LAYOUT_LANE_DIR))
 
 tm2-spacing:
 	tests/layout/tm2_spacing.sh $(call layout_output,tm2) --gds $(LAYOUT_TOP_DIR)/6_final.gds --space $(TM2_SPACE) --threads $(TOOL_THREADS)
@@ -781,6 +791,7 @@ cell-breakdown-planted:
 # rebuild, and keep what they make in build/power.
 POWER_DIR ?= $(BUILD)/power
 POWER_TOP_DIR ?= $(TOP_DIR)
+POWER_LANE_DIR ?= $(LANE_DIR)
 POWER_CONFIG ?= signoff/ldc_top.toml
 POWER_BENCH ?= tb/ldc_tb.sv
 # Stage logs of the layout that the top's DEF was edited from, which count its hold buffers
@@ -789,12 +800,12 @@ POWER_LANE_SIGNOFF ?= $(BUILD)/signoff/ldc_lane
 POWER_TOP_SIGNOFF ?= $(BUILD)/signoff/ldc_top
 POWER_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $(foreach sram,$(LANE_SRAMS) RM_IHPSG13_2P_512x32_c2_bm_bist,$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) \
-    $(LANE_DIR)/ldc_lane_typ.lib
+    $(POWER_LANE_DIR)/ldc_lane_typ.lib
 POWER_LEFS := $(TECH_LEF) $(CELL_LEF) $(foreach sram,$(LANE_SRAMS) RM_IHPSG13_2P_512x32_c2_bm_bist,$(SRAM_DIR)/lef/$(sram).lef) \
-    $(LANE_DIR)/ldc_lane.lef
-POWER_LAYOUT_FILES := $(foreach suffix,def spef,$(LANE_DIR)/6_final.$(suffix)) $(LANE_DIR)/ldc_lane.v \
+    $(POWER_LANE_DIR)/ldc_lane.lef
+POWER_LAYOUT_FILES := $(foreach suffix,def spef,$(POWER_LANE_DIR)/6_final.$(suffix)) $(POWER_LANE_DIR)/ldc_lane.v \
     $(foreach suffix,def spef,$(POWER_TOP_DIR)/6_final.$(suffix)) $(POWER_TOP_DIR)/ldc_top.v \
-    $(LANE_DIR)/ldc_lane.lef $(LANE_DIR)/ldc_lane_typ.lib
+    $(POWER_LANE_DIR)/ldc_lane.lef $(POWER_LANE_DIR)/ldc_lane_typ.lib
 POWER_SESSION = env PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(OPENROAD) -threads $(TOOL_THREADS) -exit tests/power/power.tcl
 
 .PHONY: power-checks power-checks-bad power-idle gated-flops hold-buffers shift-ir func-ir power-force
@@ -808,7 +819,7 @@ $(POWER_DIR)/layout.stamp: power-force
 	ls -lL --time-style=+%s $(POWER_LAYOUT_FILES) > $@.new 2>&1 || true
 	if ! cmp -s $@.new $@; then \
 	    rm -rf $(POWER_LAYOUT) && mkdir -p $(POWER_LAYOUT)/ldc_lane $(POWER_LAYOUT)/ldc_top && \
-	    cp $(filter $(LANE_DIR)/%,$(POWER_LAYOUT_FILES)) $(POWER_LAYOUT)/ldc_lane/ && \
+	    cp $(filter $(POWER_LANE_DIR)/%,$(POWER_LAYOUT_FILES)) $(POWER_LAYOUT)/ldc_lane/ && \
 	    cp $(filter $(POWER_TOP_DIR)/%,$(POWER_LAYOUT_FILES)) $(POWER_LAYOUT)/ldc_top/ && \
 	    ls -lL --time-style=+%s $(POWER_LAYOUT_FILES) | cmp -s - $@.new && mv $@.new $@ \
 	    || { echo "power checks: a layout file is missing or changed while it was copied"; rm -f $@; exit 1; }; \
@@ -819,11 +830,14 @@ $(POWER_DIR)/layout.stamp: power-force
 # The testbench's workload on the final netlists of the top and the lanes, with every
 # net of both levels dumped. The idle and whole-run windows are cut from it, and its
 # full-load window, which starts while the banks still fill, is kept as transient.
+# NETLIST_PERIOD is core_clk's period in every bench on the final netlists, the BIST
+# bench's too.
+NETLIST_PERIOD ?= 8.47
 $(POWER_DIR)/activity/workload.done: $(POWER_DIR)/layout.stamp tests/power/activity_dump.sv tests/power/vcd_activity.py $(POWER_BENCH)
 	mkdir -p $(POWER_DIR)/workload $(@D)
 	printf '%s\n' -f tb/kit_models.f $(POWER_LAYOUT)/ldc_lane/ldc_lane.v $(POWER_LAYOUT)/ldc_top/ldc_top.v $(POWER_BENCH) tests/power/activity_dump.sv \
 	    > $(POWER_DIR)/workload/files.f
-	$(call netlist_simulate,$(POWER_DIR)/workload/files.f,ldc_tb activity_dump,+test=workload +period_ns=8.47 \
+	$(call netlist_simulate,$(POWER_DIR)/workload/files.f,ldc_tb activity_dump,+test=workload +period_ns=$(NETLIST_PERIOD) \
 	    +vcd=$(POWER_DIR)/workload/workload.vcd) > $(POWER_DIR)/workload/bench.log 2>&1 \
 	    || { tail -20 $(POWER_DIR)/workload/bench.log; exit 1; }
 	$(PYTHON) tests/power/vcd_activity.py $(POWER_DIR)/workload/workload.vcd --bench-log $(POWER_DIR)/workload/bench.log \
@@ -840,7 +854,7 @@ FULLLOAD_WARMUP_FRAMES := 6
 FULLLOAD_WINDOW_FRAMES := 4
 FULLLOAD_BENCH = printf '%s\n' -f tb/kit_models.f $(POWER_LAYOUT)/ldc_lane/ldc_lane.v $(POWER_LAYOUT)/ldc_top/ldc_top.v \
     tests/power/fullload_bench.sv > $(1)/files.f && \
-    $(call netlist_simulate,$(1)/files.f,fullload_bench,+period_ns=8.47 $(2)) > $(1)/bench.log 2>&1
+    $(call netlist_simulate,$(1)/files.f,fullload_bench,+period_ns=$(NETLIST_PERIOD) $(2)) > $(1)/bench.log 2>&1
 
 $(POWER_DIR)/activity/fullload.done: $(POWER_DIR)/layout.stamp tests/power/fullload_bench.sv tests/power/vcd_activity.py
 	mkdir -p $(POWER_DIR)/fullload $(@D)
@@ -874,10 +888,12 @@ $(POWER_DIR)/activity/shift.done: $(POWER_DIR)/layout.stamp tests/power/shift_be
 # One session per level at the typical corner. The lane's grid is solved at its
 # busiest lane's shift power, the top's with the lanes drawing their own.
 POWER_WINDOWS := fullload transient idle whole shift
+# Period and edges of core_clk, which the lane's clk shares
+POWER_CORE_CLOCK ?= 8.47 0/4.235
 $(POWER_DIR)/power/ldc_lane.tsv: $(POWER_DIR)/activity/workload.done $(POWER_DIR)/activity/fullload.done \
     $(POWER_DIR)/activity/shift.done tests/power/power.tcl
 	POWER_LEVEL=ldc_lane POWER_LAYOUT=$(POWER_LAYOUT)/ldc_lane POWER_OUT=$(@D) POWER_ACTIVITY=$(POWER_DIR)/activity \
-	    POWER_SRAMS="$(LANE_SRAMS)" POWER_CLOCKS="clk 8.47 0/4.235" \
+	    POWER_SRAMS="$(LANE_SRAMS)" POWER_CLOCKS="clk $(POWER_CORE_CLOCK)" \
 	    POWER_RUNS="$(foreach window,$(POWER_WINDOWS),$(foreach lane,0 1 2 3,$(window)_lane$(lane)))" \
 	    POWER_GRID="$(foreach lane,0 1 2 3,shift_lane$(lane))" \
 	    $(POWER_SESSION) > $(POWER_DIR)/power_lane.log 2>&1 || { tail -20 $(POWER_DIR)/power_lane.log; exit 1; }
@@ -887,7 +903,7 @@ $(POWER_DIR)/power/ldc_top.tsv: $(POWER_DIR)/power/ldc_lane.tsv $(POWER_CONFIG) 
 	    --sources $(POWER_DIR)/power/sources.txt --blocks $(POWER_DIR)/power/lanes.txt
 	POWER_LEVEL=ldc_top POWER_LAYOUT=$(POWER_LAYOUT)/ldc_top POWER_OUT=$(@D) POWER_ACTIVITY=$(POWER_DIR)/activity \
 	    POWER_SRAMS=RM_IHPSG13_2P_512x32_c2_bm_bist POWER_BLOCKS=$(POWER_LAYOUT)/ldc_lane/ldc_lane.lef=$(POWER_LAYOUT)/ldc_lane/ldc_lane_typ.lib \
-	    POWER_CLOCKS="core_clk 8.47 0/4.235 ring_clk 40 0/20 scan_clk_top 20 0/10 scan_clk_lane0 20 4/14 \
+	    POWER_CLOCKS="core_clk $(POWER_CORE_CLOCK) ring_clk 40 0/20 scan_clk_top 20 0/10 scan_clk_lane0 20 4/14 \
 	    scan_clk_lane1 20 8/18 scan_clk_lane2 20 12/22 scan_clk_lane3 20 16/26" \
 	    POWER_RUNS="$(foreach window,$(POWER_WINDOWS),$(window)_top)" POWER_GRID=shift_top \
 	    POWER_SOURCES=$(POWER_DIR)/power/sources.txt POWER_BLOCK_POWER=$(POWER_DIR)/power/lanes.txt \
@@ -905,11 +921,11 @@ power-idle: $(POWER_DIR)/power/ldc_top.tsv
 	    --fullload-log $(FULLLOAD_LOG) $(call POWER_BAD,idle)
 
 gated-flops:
-	$(PYTHON) tests/power/gated_flops.py --lane $(LANE_DIR)/ldc_lane.v --top $(POWER_TOP_DIR)/ldc_top.v \
+	$(PYTHON) tests/power/gated_flops.py --lane $(POWER_LANE_DIR)/ldc_lane.v --top $(POWER_TOP_DIR)/ldc_top.v \
 	    $(addprefix --lib ,$(POWER_LIBS)) $(call POWER_BAD,gated)
 
 hold-buffers:
-	$(PYTHON) tests/power/hold_buffers.py --level lane=$(LANE_DIR)/6_final.def --level top=$(POWER_TOP_DIR)/6_final.def \
+	$(PYTHON) tests/power/hold_buffers.py --level lane=$(POWER_LANE_DIR)/6_final.def --level top=$(POWER_TOP_DIR)/6_final.def \
 	    $(addprefix --logs top=,$(POWER_TOP_LOGS)) $(addprefix --lef ,$(POWER_LEFS)) $(call POWER_BAD,hold)
 
 shift-ir: $(POWER_DIR)/power/ldc_top.tsv
@@ -950,13 +966,14 @@ power-checks-bad: $(POWER_DIR)/power/ldc_top.tsv
 # macro 7 but expects none to fail, so the bench must fail.
 BIST_DIR ?= $(BUILD)/bist_netlist
 BIST_TOP_NETLIST ?= $(TOP_DIR)/ldc_top.v
+BIST_LANE_NETLIST ?= $(LANE_DIR)/ldc_lane.v
 BIST_FAULTS := 7 17
 
 # $(call bist_run,NAME,PLUSARGS)
 bist_run = mkdir -p $(BIST_DIR)/$(1) && \
-    printf '%s\n' -f tb/kit_models.f $(LANE_DIR)/ldc_lane.v $(BIST_TOP_NETLIST) tests/bist_netlist/bist_bench.sv \
+    printf '%s\n' -f tb/kit_models.f $(BIST_LANE_NETLIST) $(BIST_TOP_NETLIST) tests/bist_netlist/bist_bench.sv \
         > $(BIST_DIR)/$(1)/files.f && \
-    $(call netlist_simulate,$(BIST_DIR)/$(1)/files.f,bist_bench,+period_ns=8.47 $(2)) > $(BIST_DIR)/$(1)/bist.log 2>&1
+    $(call netlist_simulate,$(BIST_DIR)/$(1)/files.f,bist_bench,+period_ns=$(NETLIST_PERIOD) $(2)) > $(BIST_DIR)/$(1)/bist.log 2>&1
 
 .PHONY: bist-netlist bist-netlist-bad
 bist-netlist:
@@ -1527,3 +1544,158 @@ grade-signoff: grade
 picture-top-125: $(GT_DIR)/6_final.gds
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/floorplan_picture.py $(GT_DIR)/6_final.gds doc/images/ldc_top_125.png 1000
+
+# OWN CHECKS ON THE GRADE
+# Every own check on the grade's lane and top, each in its own folder of
+# build/ldc_top_125/checks, by the release 1.0 rule with the grade's files. No rule here
+# names a layout as a prerequisite, so the layouts are read where they stand and are
+# never rebuilt, by the base rules or the grade's.
+OWN_CHECKS_GRADE := $(addsuffix -$(GRADE),$(OWN_CHECKS))
+GT_CHECKS := $(GT_DIR)/checks
+GRADE_PERIOD := 8.0
+GRADE_CORE_CLOCK := $(GRADE_PERIOD) 0/4.0
+# The grade's sign-off runs of make grade-signoff, which flat timing and the drop check
+# compare with
+GRADE_LANE_SIGNOFF_RUN ?= $(BUILD)/signoff/$(GRADE_LANE)
+GRADE_TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/$(GRADE_TOP)
+
+.PHONY: own-checks-$(GRADE) $(OWN_CHECKS_GRADE) grade-scan-views
+own-checks-$(GRADE):
+	@failed=; for check in $(OWN_CHECKS_GRADE); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks on the $(GRADE) MHz grade failed:$$failed: FAIL"; exit 1; fi; \
+	echo "own checks on the $(GRADE) MHz grade: $(words $(OWN_CHECKS_GRADE)) passed: PASS"
+
+# SCAN
+GRADE_SCAN_VIEWS := $(GT_DIR)/scan_views
+grade-scan-views:
+	rm -rf $(GRADE_SCAN_VIEWS) && mkdir -p $(GRADE_SCAN_VIEWS)/ldc_top $(GRADE_SCAN_VIEWS)/ldc_lane
+	cp $(GT_SCAN_VIEWS) $(GRADE_SCAN_VIEWS)/ldc_top/
+	cp $(GL_DIR)/ldc_lane.v $(GL_DIR)/ldc_lane_scan.txt $(GRADE_SCAN_VIEWS)/ldc_lane/
+
+scan-shift-$(GRADE): grade-scan-views
+	$(MAKE) --no-print-directory scan-shift SCAN_VIEW_DIR=$(GRADE_SCAN_VIEWS) SCAN_SHIFT_DIR=$(GT_CHECKS)/scan-shift
+
+scan-capture-$(GRADE): grade-scan-views
+	$(MAKE) --no-print-directory scan-capture SCAN_VIEW_DIR=$(GRADE_SCAN_VIEWS) SCAN_CAPTURE_DIR=$(GT_CHECKS)/scan-capture
+
+# FLAT TIMING
+# The sessions read the grade's mode files, which set the period and source the base ones.
+GRADE_FLAT = FLAT_TOP_DIR=$(GT_DIR) FLAT_LANE_DIR=$(GL_DIR) FLAT_TOP_KEY=$(GT_DIR)/6_final.def \
+    FLAT_LANE_KEY=$(GL_DIR)/6_final.def FLAT_SDC_DIR=constraints/$(GRADE_TOP) \
+    TOP_SIGNOFF_RUN=$(GRADE_TOP_SIGNOFF_RUN) LANE_SIGNOFF_RUN=$(GRADE_LANE_SIGNOFF_RUN)
+flat-timing-$(GRADE) clock-check-$(GRADE):
+	$(MAKE) --no-print-directory $(@:-$(GRADE)=) $(GRADE_FLAT) HC=$(GT_CHECKS)/$(@:-$(GRADE)=)
+
+# LAYOUT
+GRADE_LAYOUT = LAYOUT_TOP_DIR=$(GT_DIR) LAYOUT_LANE_DIR=$(GL_DIR) LAYOUT_TOP_LEFS="$(GT_LEFS)" LAYOUT_CHECKS=$(GT_CHECKS)
+layout-check-$(GRADE) tm2-spacing-$(GRADE) antenna-strict-$(GRADE):
+	$(MAKE) --no-print-directory $(@:-$(GRADE)=) $(GRADE_LAYOUT)
+
+# The grade's top runs its own grid step, whose taps must be those of its configuration.
+tap-check-$(GRADE):
+	$(MAKE) --no-print-directory tap-check TAP_CONFIG=signoff/$(GRADE_TOP).toml TAP_SOURCES=$(GT_DIR)/power_sources.txt
+
+# POWER AND BIST
+# Both levels' netlists at the grade's period, with the bench of the patched copy that
+# the grade's top is built from.
+GRADE_POWER = POWER_DIR=$(GT_CHECKS)/power POWER_TOP_DIR=$(GT_DIR) POWER_LANE_DIR=$(GL_DIR) \
+    POWER_CONFIG=signoff/$(GRADE_TOP).toml POWER_BENCH=$(ECO_SRC)/tb/ldc_tb.sv \
+    POWER_LANE_SIGNOFF=$(GRADE_LANE_SIGNOFF_RUN) POWER_TOP_SIGNOFF=$(GRADE_TOP_SIGNOFF_RUN) \
+    POWER_CORE_CLOCK="$(GRADE_CORE_CLOCK)" NETLIST_PERIOD=$(GRADE_PERIOD)
+power-checks-$(GRADE):
+	$(MAKE) --no-print-directory power-checks $(GRADE_POWER)
+
+GRADE_BIST = BIST_TOP_NETLIST=$(GT_DIR)/ldc_top.v BIST_LANE_NETLIST=$(GL_DIR)/ldc_lane.v NETLIST_PERIOD=$(GRADE_PERIOD)
+bist-netlist-$(GRADE):
+	$(MAKE) --no-print-directory bist-netlist BIST_DIR=$(GT_CHECKS)/bist-netlist $(GRADE_BIST)
+
+# HAND-OFF OF RELEASE 1.2
+# Both levels of the grade, gathered where they stand and read back at the grade's
+# period. Each abstract must also match release 1.1's in size and in every pin's
+# layer and shapes, so that the grade drops into the same floorplan.
+GRADE_RELEASE := 1.2
+GRADE_HANDOFF := $(BUILD)/handoff_$(GRADE_RELEASE)
+LEF_MATCH = $(PYTHON) tests/handoff/lef_match.py
+GRADE_LEF_PAIRS = --pair ldc_lane $(GRADE_HANDOFF)/ldc_lane/ldc_lane.lef $(LANE_DIR)/ldc_lane.lef \
+    --pair ldc_top $(GRADE_HANDOFF)/ldc_top/ldc_top.lef $(ECO_DIR)/ldc_top.lef
+
+.PHONY: handoff-$(GRADE) lef-match-planted-$(GRADE)
+handoff-$(GRADE):
+	$(PYTHON) flow/handoff.py --build $(BUILD) --lane $(GL_DIR) --top $(GT_DIR) --out $(GRADE_HANDOFF) \
+	    --release $(GRADE_RELEASE) --grade "$(GRADE) MHz"
+
+handoff-check-$(GRADE): HANDOFF = $(GRADE_HANDOFF)
+handoff-check-$(GRADE): HANDOFF_PLANT =
+handoff-check-$(GRADE): HANDOFF_RUNS = $(GT_CHECKS)/handoff-check
+handoff-check-$(GRADE): HANDOFF_TOP_DEF = $(GT_DIR)/6_final.def
+handoff-check-$(GRADE): HANDOFF_LANE_DEF = $(GL_DIR)/6_final.def
+handoff-check-$(GRADE): HANDOFF_PERIOD = $(GRADE_PERIOD)
+handoff-check-$(GRADE): handoff-$(GRADE)
+	$(handoff_readback)
+	$(LEF_MATCH) check $(GRADE_LEF_PAIRS)
+
+# Passes only when the comparison fails on a copy of the top's abstract with one pin
+# moved 10 um along its edge, and names that pin.
+GRADE_LEF_PLANTED = $(GT_CHECKS)/planted/lef-match
+lef-match-planted-$(GRADE):
+	rm -rf $(GRADE_LEF_PLANTED) && mkdir -p $(GRADE_LEF_PLANTED)
+	$(LEF_MATCH) plant --lef $(GRADE_HANDOFF)/ldc_top/ldc_top.lef --out $(GRADE_LEF_PLANTED)/ldc_top.lef \
+	    --pin 'm_axis_tdata[3]' --by 0 10
+	@log=$(GRADE_LEF_PLANTED)/check.log; \
+	if $(LEF_MATCH) check --pair ldc_top $(GRADE_LEF_PLANTED)/ldc_top.lef $(ECO_DIR)/ldc_top.lef > $$log 2>&1; then \
+	    cat $$log; echo "lef-match-planted: the moved pin was not found FAIL"; exit 1; fi; \
+	grep '^FAIL ldc_top: pin m_axis_tdata\[3\]' $$log || { cat $$log; echo "lef-match-planted: no finding names the moved pin FAIL"; exit 1; }
+	@echo "lef-match-planted: the comparison failed on the moved pin PASS"
+
+# PLANTED FAULTS ON THE GRADE
+# Each own check runs once more on copies of the grade's files with the fault that it
+# is planted with on the ECO, and must fail with its own verdict line. The checks of
+# GRADE_PLANT_PASS pass only when every copy that they plant fails. Flat timing and the
+# drop check need the grade's sign-off runs, and without them are counted as missed, since
+# a missing report would fail them for another reason.
+GRADE_PLANTED_DIR = $(GT_CHECKS)/planted
+GRADE_SUBMAKE = $(MAKE) --no-print-directory
+GRADE_PLANT_FAIL := scan-shift scan-capture flat-timing clock-check layout-check tm2-spacing tap-check \
+    antenna-strict handoff-check
+GRADE_PLANT_PASS := power-checks-bad bist-netlist-bad gds-readback-planted lef-match-planted
+GRADE_PLANT_SIGNOFF := flat-timing power-checks-bad
+GRADE_PLANT_scan-shift = scan-shift-top SCAN_VIEW_DIR=$(GRADE_SCAN_VIEWS) SCAN_SHIFT_DIR=$(GRADE_PLANTED_DIR)/scan-shift \
+    SCAN_BREAK=17:200:cut
+GRADE_PLANT_scan-capture = scan-capture-top SCAN_VIEW_DIR=$(GRADE_SCAN_VIEWS) SCAN_CAPTURE_DIR=$(GRADE_PLANTED_DIR)/scan-capture \
+    SCAN_BREAK=17:200:data
+GRADE_PLANT_flat-timing = flat-plant $(GRADE_FLAT) HC=$(GRADE_PLANTED_DIR)/flat-timing PLANT=hold
+GRADE_PLANT_clock-check = flat-plant $(GRADE_FLAT) HC=$(GRADE_PLANTED_DIR)/clock-check PLANT=stagger
+GRADE_PLANT_layout-check = layout-check-$(GRADE) LAYOUT_FAULT=1
+GRADE_PLANT_tm2-spacing = tm2-spacing-$(GRADE) LAYOUT_FAULT=1
+GRADE_PLANT_tap-check = tap-check-$(GRADE) LAYOUT_FAULT=1
+GRADE_PLANT_antenna-strict = antenna-strict-$(GRADE) LAYOUT_FAULT=1
+GRADE_PLANT_handoff-check = handoff-check-$(GRADE) HANDOFF_PLANT=1 HANDOFF_RUNS=$(GRADE_PLANTED_DIR)/handoff-check
+GRADE_PLANT_power-checks-bad = power-checks-bad $(GRADE_POWER)
+GRADE_PLANT_bist-netlist-bad = bist-netlist-bad BIST_DIR=$(GRADE_PLANTED_DIR)/bist-netlist $(GRADE_BIST)
+GRADE_PLANT_gds-readback-planted = gds-readback-planted HANDOFF=$(GRADE_HANDOFF) GDS_PLANTED=$(GRADE_PLANTED_DIR)/gds
+GRADE_PLANT_lef-match-planted = lef-match-planted-$(GRADE)
+grade_signoff_missing = $(if $(filter $(1),$(GRADE_PLANT_SIGNOFF)),! { $(foreach run,$(GRADE_LANE_SIGNOFF_RUN) \
+    $(GRADE_TOP_SIGNOFF_RUN),[ -f $(run)/report.json ] &&) true; },false)
+
+.PHONY: planted-$(GRADE)
+planted-$(GRADE): grade-scan-views handoff-$(GRADE)
+	@rm -rf $(GRADE_PLANTED_DIR) && mkdir -p $(GRADE_PLANTED_DIR); missed=; \
+	$(foreach check,$(GRADE_PLANT_FAIL), \
+	    log=$(GRADE_PLANTED_DIR)/$(check).log; \
+	    if $(call grade_signoff_missing,$(check)); then \
+	        echo "$(check): not run, no sign-off run of the grade in $(GRADE_LANE_SIGNOFF_RUN) and $(GRADE_TOP_SIGNOFF_RUN)"; \
+	        missed="$$missed $(check)"; \
+	    elif $(GRADE_SUBMAKE) $(GRADE_PLANT_$(check)) > $$log 2>&1; then \
+	        echo "$(check): passed on its planted copy, see $$log"; missed="$$missed $(check)"; \
+	    elif line=$$(grep -E 'FAIL$$' $$log | tail -1) && [ -n "$$line" ]; then echo "$(check): $$line"; \
+	    else echo "$(check): stopped without a verdict, see $$log"; missed="$$missed $(check)"; fi;) \
+	$(foreach check,$(GRADE_PLANT_PASS), \
+	    log=$(GRADE_PLANTED_DIR)/$(check).log; \
+	    if $(call grade_signoff_missing,$(check)); then \
+	        echo "$(check): not run, no sign-off run of the grade in $(GRADE_LANE_SIGNOFF_RUN) and $(GRADE_TOP_SIGNOFF_RUN)"; \
+	        missed="$$missed $(check)"; \
+	    elif $(GRADE_SUBMAKE) $(GRADE_PLANT_$(check)) > $$log 2>&1; then echo "$(check): $$(tail -1 $$log)"; \
+	    else echo "$(check): a planted copy was not caught, see $$log"; missed="$$missed $(check)"; fi;) \
+	if [ -n "$$missed" ]; then echo "planted faults on the $(GRADE) MHz grade missed by:$$missed: FAIL"; exit 1; fi; \
+	echo "planted faults on the $(GRADE) MHz grade: $(words $(GRADE_PLANT_FAIL) $(GRADE_PLANT_PASS)) checks caught theirs: PASS"

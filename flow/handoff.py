@@ -50,9 +50,12 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--release", required=True)
     parser.add_argument("--top", type=Path, help="folder of the top's views, by default ldc_top in --build")
+    parser.add_argument("--lane", type=Path, help="folder of the lane's views, by default ldc_lane in --build")
     parser.add_argument("--lane-release", help="release of the lane's views, by default --release")
+    parser.add_argument("--grade", help="speed grade of both levels, such as 125 MHz, given in a column of its own")
     arguments = parser.parse_args()
-    folders = {"ldc_lane": arguments.build / "ldc_lane", "ldc_top": arguments.top or arguments.build / "ldc_top"}
+    folders = {"ldc_lane": arguments.lane or arguments.build / "ldc_lane",
+               "ldc_top": arguments.top or arguments.build / "ldc_top"}
 
     missing = [str(source) for level in ("ldc_lane", "ldc_top") for source, *_ in views(folders[level], level)
                if not source.is_file()]
@@ -63,17 +66,21 @@ def main():
         shutil.rmtree(arguments.out)
     revision = commit()
     rows = [("file", "level", "view", "corner or mode", "release", "commit", "sha256")]
+    if arguments.grade:
+        rows[0] += ("grade",)
     for level in ("ldc_lane", "ldc_top"):
         (arguments.out / level).mkdir(parents=True)
         for source, name, view, condition in views(folders[level], level):
             target = arguments.out / level / name
             shutil.copyfile(source, target)
             release = arguments.lane_release if level == "ldc_lane" and arguments.lane_release else arguments.release
-            rows.append((f"{level}/{name}", level, view, condition, release, revision, digest(target)))
+            row = (f"{level}/{name}", level, view, condition, release, revision, digest(target))
+            rows.append(row + (arguments.grade,) if arguments.grade else row)
 
     manifest = arguments.out / "manifest.tsv"
     manifest.write_text("".join("\t".join(row) + "\n" for row in rows))
-    print(f"handoff: {len(rows) - 1} files of 2 levels in {arguments.out}, release {arguments.release}, "
+    grade = f", grade {arguments.grade}" if arguments.grade else ""
+    print(f"handoff: {len(rows) - 1} files of 2 levels in {arguments.out}, release {arguments.release}{grade}, "
           f"commit {revision}")
 
 

@@ -21,6 +21,8 @@ def parse_arguments():
     parser.add_argument("--lane-signoff", required=True)
     parser.add_argument("--top-key", default="build/ldc_top/6_final.def",
                         help="the top's DEF as the sign-off report lists its inputs")
+    parser.add_argument("--lane-key", default="build/ldc_lane/6_final.def",
+                        help="the lane's DEF as the sign-off report lists its inputs")
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--lane-def", required=True)
     parser.add_argument("--setup-limit", type=float, default=0.0, help="least setup slack, ns")
@@ -226,7 +228,7 @@ def main():
         return 1
 
     top_same = layout_match(top_report, arguments.top_key, arguments.top_def)
-    lane_same = layout_match(lane_report, "build/ldc_lane/6_final.def", arguments.lane_def)
+    lane_same = layout_match(lane_report, arguments.lane_key, arguments.lane_def)
     say(f"Flat timing, parasitics from the {arguments.parasitics} extraction, sessions in {arguments.runs}")
     for label, same, folder in (("top", top_same, arguments.top_signoff), ("lane", lane_same, arguments.lane_signoff)):
         state = {True: "the same layout", False: "another layout", None: "an unrecorded layout"}[same]

@@ -4,7 +4,8 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
 set sdc_root [expr {[info exists ::env(FLAT_SDC_ROOT)] ? $::env(FLAT_SDC_ROOT) : $root}]
-set sdc_file constraints/ldc_top_$mode.sdc
+set sdc_dir [expr {[info exists ::env(FLAT_SDC_DIR)] ? $::env(FLAT_SDC_DIR) : "constraints"}]
+set sdc_file $sdc_dir/ldc_top_$mode.sdc
 set macro_names $::env(FLAT_MACROS)
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 file mkdir $out

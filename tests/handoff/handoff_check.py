@@ -325,6 +325,7 @@ def main():
     parser.add_argument("--runs", type=Path)
     parser.add_argument("--build", type=Path)
     parser.add_argument("--top-def", type=Path, help="the top's final DEF, by default the one in --build")
+    parser.add_argument("--lane-def", type=Path, help="the lane's final DEF, by default the one in --build")
     parser.add_argument("--corners", default="slow typ fast")
     parser.add_argument("--modes", default="func shift capture bist")
     parser.add_argument("--timing-modes", default="func shift capture")
@@ -343,6 +344,8 @@ def main():
         layout = arguments.build / level / "6_final.def"
         if level == "ldc_top" and arguments.top_def:
             layout = arguments.top_def
+        if level == "ldc_lane" and arguments.lane_def:
+            layout = arguments.lane_def
         die = die_size(layout)
         check_abstract(level, arguments.runs / f"{level}_lef.tsv", ports, die, findings)
         instances = netlist_instances(arguments.views / level / f"{level}.v")

@@ -74,21 +74,23 @@ if {$source eq "flat"} {
 # that the slack of each arc is the period less the block's own share. The model was
 # written without input drivers, and it takes the constraints' derates where it is
 # used, as the flat design does. Each mode has its own clocks, with the periods and
-# edges of its SDC, and its own held pins.
-set mode_clocks {
+# edges of its SDC, and its own held pins. A speed grade gives its own period of the
+# functional clock as HANDOFF_PERIOD.
+set core_period [expr {[info exists ::env(HANDOFF_PERIOD)] ? $::env(HANDOFF_PERIOD) : 8.47}]
+set mode_clocks [subst -nocommands {
     ldc_lane {
-        func {clk {8.47 0.0}}
+        func {clk {$core_period 0.0}}
         shift {clk {20.0 0.0}}
         capture {clk {20.0 0.0}}
     }
     ldc_top {
-        func {core_clk {8.47 0.0} ring_clk {40.0 0.0}}
+        func {core_clk {$core_period 0.0} ring_clk {40.0 0.0}}
         shift {scan_clk_top {20.0 0.0} scan_clk_lane0 {20.0 4.0} scan_clk_lane1 {20.0 8.0}
             scan_clk_lane2 {20.0 12.0} scan_clk_lane3 {20.0 16.0}}
         capture {scan_clk_top {20.0 0.0} scan_clk_lane0 {20.0 0.0} scan_clk_lane1 {20.0 0.0}
             scan_clk_lane2 {20.0 0.0} scan_clk_lane3 {20.0 0.0}}
     }
-}
+}]
 set mode_held {
     ldc_lane {
         func {}

@@ -6,16 +6,18 @@ check=layout-check
 level="ldc_lane ldc_top"
 out=${BUILD:-build}/layout_checks/layout
 top_dir=
+lane_dir=
 time_limit=900
 plant=0
 source "$here/common.sh"
-parse_options "level out top-dir time-limit" "$@"
+parse_options "level out top-dir lane-dir time-limit" "$@"
 levels=$level
 
 mkdir -p "$out" || fail "cannot make $out"
 command -v openroad > /dev/null || fail "openroad is not on PATH"
 [ -n "${BUILD:-}" ] || fail "BUILD is not set"
 top_dir=${top_dir:-$BUILD/ldc_top}
+lane_dir=${lane_dir:-$BUILD/ldc_lane}
 
 summary=()
 failed=0
@@ -25,7 +27,7 @@ for level in $levels; do
         ldc_top) lefs=${TOP_LEFS:-} ;;
         *) summary+=("$level: unknown level"); failed=1; continue ;;
     esac
-    folder=$BUILD/$level
+    folder=$lane_dir
     [ $level = ldc_top ] && folder=$top_dir
     def=$folder/6_final.def
     log=$out/$level.log
