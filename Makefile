@@ -114,17 +114,25 @@ LANE_LEFS := $(TECH_LEF) $(CELL_LEF) $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/le
 LANE_CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 KLAYOUT := env QT_QPA_PLATFORM=offscreen klayout
 
+# $(call klayout_tech,FOLDER,LEFS) writes FOLDER's technology file, whose LEF paths count
+# from the folder.
+klayout_tech = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt --output $@ \
+    --reference-dir $(REAL_BUILD)/$(1) --map-files $(PLATFORM_DIR)/sg13g2.map --lef-files $(2)
+
+# $(call stream_gds,MODULE,FOLDER,CELL_GDS) merges the cells' and macros' layouts into
+# FOLDER's final DEF.
+stream_gds = GDS_ALLOW_EMPTY='RM_IHPSG13_2P_BITKIT_.*' $(KLAYOUT) -zz -rd design_name=$(1) \
+    -rd in_def=$(REAL_BUILD)/$(2)/6_final.def -rd in_files="$(3)" \
+    -rd seal_file= -rd layer_map= -rd tech_file=$(REAL_BUILD)/$(2)/klayout.lyt \
+    -rd out_file=$(REAL_BUILD)/$(2)/6_final.gds -r $(FLOW_HOME)/util/def2stream.py \
+    > $(BUILD)/$(2)/6_gds.log 2>&1 || { tail -20 $(BUILD)/$(2)/6_gds.log; exit 1; }
+
 $(LANE_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	mkdir -p $(@D)
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	    --reference-dir $(REAL_BUILD)/ldc_lane --map-files $(PLATFORM_DIR)/sg13g2.map --lef-files $(LANE_LEFS)
+	$(call klayout_tech,ldc_lane,$(LANE_LEFS))
 
 $(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.def $(LANE_DIR)/klayout.lyt
-	GDS_ALLOW_EMPTY='RM_IHPSG13_2P_BITKIT_.*' $(KLAYOUT) -zz -rd design_name=ldc_lane \
-	    -rd in_def=$(REAL_BUILD)/ldc_lane/6_final.def -rd in_files="$(LANE_CELL_GDS)" \
-	    -rd seal_file= -rd layer_map= -rd tech_file=$(REAL_BUILD)/ldc_lane/klayout.lyt \
-	    -rd out_file=$(REAL_BUILD)/ldc_lane/6_final.gds -r $(FLOW_HOME)/util/def2stream.py \
-	    > $(LANE_DIR)/6_gds.log 2>&1 || { tail -20 $(LANE_DIR)/6_gds.log; exit 1; }
+	$(call stream_gds,ldc_lane,ldc_lane,$(LANE_CELL_GDS))
 
 # VIEWS
 # Each corner's timing view is written in a session of its own.
@@ -200,15 +208,10 @@ TOP_CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13
 
 $(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt $(LANE_DIR)/ldc_lane.lef
 	mkdir -p $(@D)
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	    --reference-dir $(REAL_BUILD)/ldc_top --map-files $(PLATFORM_DIR)/sg13g2.map --lef-files $(TOP_LEFS)
+	$(call klayout_tech,ldc_top,$(TOP_LEFS))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_DIR)/klayout.lyt $(LANE_DIR)/6_final.gds
-	GDS_ALLOW_EMPTY='RM_IHPSG13_2P_BITKIT_.*' $(KLAYOUT) -zz -rd design_name=ldc_top \
-	    -rd in_def=$(REAL_BUILD)/ldc_top/6_final.def -rd in_files="$(TOP_CELL_GDS)" \
-	    -rd seal_file= -rd layer_map= -rd tech_file=$(REAL_BUILD)/ldc_top/klayout.lyt \
-	    -rd out_file=$(REAL_BUILD)/ldc_top/6_final.gds -r $(FLOW_HOME)/util/def2stream.py \
-	    > $(TOP_DIR)/6_gds.log 2>&1 || { tail -20 $(TOP_DIR)/6_gds.log; exit 1; }
+	$(call stream_gds,ldc_top,ldc_top,$(TOP_CELL_GDS))
 
 # TOP VIEWS
 # The netlist without fill and the traced scan chains, the abstract, a timing view per
@@ -1094,15 +1097,10 @@ $(ECO_VIEWS) &: $(ECO_FINAL) $(call content,flow/ldc_top/views.tcl)
 
 $(ECO_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt $(LANE_DIR)/ldc_lane.lef
 	mkdir -p $(@D)
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	    --reference-dir $(REAL_BUILD)/$(ECO_NAME) --map-files $(PLATFORM_DIR)/sg13g2.map --lef-files $(TOP_LEFS)
+	$(call klayout_tech,$(ECO_NAME),$(TOP_LEFS))
 
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def $(ECO_DIR)/klayout.lyt $(LANE_DIR)/6_final.gds
-	GDS_ALLOW_EMPTY='RM_IHPSG13_2P_BITKIT_.*' $(KLAYOUT) -zz -rd design_name=ldc_top \
-	    -rd in_def=$(REAL_BUILD)/$(ECO_NAME)/6_final.def -rd in_files="$(TOP_CELL_GDS)" \
-	    -rd seal_file= -rd layer_map= -rd tech_file=$(REAL_BUILD)/$(ECO_NAME)/klayout.lyt \
-	    -rd out_file=$(REAL_BUILD)/$(ECO_NAME)/6_final.gds -r $(FLOW_HOME)/util/def2stream.py \
-	    > $(ECO_DIR)/6_gds.log 2>&1 || { tail -20 $(ECO_DIR)/6_gds.log; exit 1; }
+	$(call stream_gds,ldc_top,$(ECO_NAME),$(TOP_CELL_GDS))
 
 .PHONY: eco
 eco: $(ECO_DIR)/6_final.gds $(ECO_VIEWS) $(ECO_DIR)/design.json
@@ -1361,15 +1359,10 @@ $(GL_FINAL) &: $(GL_DIR)/5_2_route.odb $(call GL_INPUTS,final)
 
 $(GL_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	mkdir -p $(@D)
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	    --reference-dir $(REAL_BUILD)/$(GRADE_LANE) --map-files $(PLATFORM_DIR)/sg13g2.map --lef-files $(LANE_LEFS)
+	$(call klayout_tech,$(GRADE_LANE),$(LANE_LEFS))
 
 $(GL_DIR)/6_final.gds: $(GL_DIR)/6_final.def $(GL_DIR)/klayout.lyt
-	GDS_ALLOW_EMPTY='RM_IHPSG13_2P_BITKIT_.*' $(KLAYOUT) -zz -rd design_name=ldc_lane \
-	    -rd in_def=$(REAL_BUILD)/$(GRADE_LANE)/6_final.def -rd in_files="$(LANE_CELL_GDS)" \
-	    -rd seal_file= -rd layer_map= -rd tech_file=$(REAL_BUILD)/$(GRADE_LANE)/klayout.lyt \
-	    -rd out_file=$(REAL_BUILD)/$(GRADE_LANE)/6_final.gds -r $(FLOW_HOME)/util/def2stream.py \
-	    > $(GL_DIR)/6_gds.log 2>&1 || { tail -20 $(GL_DIR)/6_gds.log; exit 1; }
+	$(call stream_gds,ldc_lane,$(GRADE_LANE),$(LANE_CELL_GDS))
 
 GL_TIMING_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(GL_DIR)/ldc_lane_$(corner).lib)
 GL_ABSTRACT := $(GL_DIR)/ldc_lane.lef $(GL_DIR)/ldc_lane.v $(GL_DIR)/ldc_lane_scan.txt
@@ -1459,15 +1452,10 @@ GT_CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_
 
 $(GT_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt $(GL_DIR)/ldc_lane.lef
 	mkdir -p $(@D)
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	    --reference-dir $(REAL_BUILD)/$(GRADE_TOP) --map-files $(PLATFORM_DIR)/sg13g2.map --lef-files $(GT_LEFS)
+	$(call klayout_tech,$(GRADE_TOP),$(GT_LEFS))
 
 $(GT_DIR)/6_final.gds: $(GT_DIR)/6_final.def $(GT_DIR)/klayout.lyt $(GL_DIR)/6_final.gds
-	GDS_ALLOW_EMPTY='RM_IHPSG13_2P_BITKIT_.*' $(KLAYOUT) -zz -rd design_name=ldc_top \
-	    -rd in_def=$(REAL_BUILD)/$(GRADE_TOP)/6_final.def -rd in_files="$(GT_CELL_GDS)" \
-	    -rd seal_file= -rd layer_map= -rd tech_file=$(REAL_BUILD)/$(GRADE_TOP)/klayout.lyt \
-	    -rd out_file=$(REAL_BUILD)/$(GRADE_TOP)/6_final.gds -r $(FLOW_HOME)/util/def2stream.py \
-	    > $(GT_DIR)/6_gds.log 2>&1 || { tail -20 $(GT_DIR)/6_gds.log; exit 1; }
+	$(call stream_gds,ldc_top,$(GRADE_TOP),$(GT_CELL_GDS))
 
 GT_SCAN_VIEWS := $(GT_DIR)/ldc_top.v $(GT_DIR)/ldc_top_scan.txt
 GT_TIMING_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(GT_DIR)/ldc_top_$(corner).lib)
