@@ -49,6 +49,12 @@ abstract is byte-identical to release 1.0's. Release 1.1 is commit ea4f863,
 whose clean-checkout run passed sign-off of the ECO and every own check on
 its layout (run record, Release run, Release 1.1).
 
+Release 1.2 is a 125 MHz grade of release 1.1 with the same function, outline,
+macro places and pins, built afresh at both levels (The 125 MHz grade below).
+``make handoff-125`` gathers its views into ``build/handoff_1.2``, each row of
+the manifest naming release 1.2 and the grade, and ``make handoff-check-125``
+reads them back at 8.0 ns and compares each abstract with release 1.1's.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 36 40
@@ -1021,6 +1027,39 @@ run on.
      - lane n's context (256x32)
    * - 12 + b (b = 0 to 7)
      - packet bank b (512x32)
+
+The 125 MHz grade
+-----------------
+
+Release 1.2 runs ``core_clk`` at 125 MHz (8.0 ns at the slow corner). The
+ring clock, the scan clocks and every test-mode figure above are unchanged.
+The block drops into release 1.1's place: its abstract has the same size and
+the same shapes on the same layers for every pin, and only the pins' antenna
+figures differ, since they follow the new netlist (``make handoff-check-125``).
+Both levels were built afresh, so every view of ``build/handoff_1.2`` is the
+grade's own and must replace release 1.1's as a set.
+
+* **Port budgets.** The top's budgets keep their values in ns (Port budgets),
+  so the chip's side of every interface is as for release 1.1. The bounds of
+  one core period, on ``bist_en``, ``core_rst_n`` and between ``ring_clk`` and
+  ``core_clk``, become 8.0 ns. The grade's Liberty views hold its own arcs at
+  8.0 ns and are read back against flat timing of the grade's layouts within
+  15 ps.
+* **Insertion delay.** The mean register arrival of ``core_clk`` is 2.352,
+  1.473 and 0.988 ns at slow, typical and fast (release 1.1: 2.114, 1.324 and
+  0.882 ns), and of ``ring_clk`` 1.646, 1.037 and 0.686 ns (hand-off SDCs of
+  the grade, round 2 of ``runs/grade_125.rst``). The chip's ``core_clk``
+  tree must be balanced to the new figure.
+* **Power and drop.** At workload the block takes 44.09 mW at the typical
+  corner (release 1.1: 41.56 mW) and drops 0.576% statically (sign-off of
+  the grade). Idle standard-cell power is 4.7% of full load (2.06 of
+  43.78 mW), and the drop at 1.25 times full-load power is 0.936% on VDD and
+  0.876% on VSS, at 1.25 times shift power 1.777% and 1.602%, each against the
+  2% limit with both levels added (``make own-checks-125``, power checks).
+
+The figures come from the grade's worktree build (commit 879caa1's flow),
+which passed the sign-off of both levels and every own check. Release 1.2 is
+not made until a clean-checkout run repeats them.
 
 Not analysed
 ------------

@@ -939,7 +939,7 @@ leaves the lane 2.75 ns and the top about 0.3 ns.
      -
      - 6.75 ns
 
-The flow also holds the grade's data nets to 0.5 ns of transition at slow.
+The flow also holds the grade's data nets to 0.8 ns of transition at slow.
 The library's own limit is 2.5 ns, and on release 1.1's lane the coder's chunk
 select from ``out_pointer`` ran through an ``sg13g2_nand4_1`` at 0.95 ns. Repair
 had no reason to touch it while the path met at 8.47 ns.

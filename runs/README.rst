@@ -158,6 +158,43 @@ record says otherwise; hold is before hold repair.
      - 0
      - 405,939
 
+   * - `grade_125`_ round 1 (2c05128, worktree)
+     - ldc_lane_125
+     - GDS, sign-off PASS
+     - +0.188
+     - 0
+     - +0.092 (fast)
+     - 123 entries (1.1: 440)
+     - 0
+     - 306,679
+   * - `grade_125`_ round 1 (2c05128, worktree)
+     - ldc_top_125
+     - GDS, sign-off PASS
+     - +0.589
+     - 0
+     - +0.054 (fast)
+     - 619 entries (1.1: 612)
+     - 0
+     - 413,505
+   * - `grade_125`_ round 2 (879caa1, worktree)
+     - ldc_lane_125
+     - GDS, sign-off PASS
+     - +0.131
+     - 0
+     - +0.089 (fast)
+     - 84 entries (1.1: 440)
+     - 0
+     - 293,281
+   * - `grade_125`_ round 2 (879caa1, worktree)
+     - ldc_top_125
+     - GDS, sign-off PASS
+     - +0.417
+     - 0
+     - +0.079 (fast)
+     - 556 entries (1.1: 612)
+     - 0
+     - 416,572
+
 Records:
 
 * `first_synthesis`_: cell counts per level and the choice of N.
@@ -196,6 +233,9 @@ Records:
 * `release`_: the runs of ``make signoff`` from a clean checkout (commits
   039320b, b2f55f5, cece98c, fa6ab9c for release 1.0 and ea4f863 for release
   1.1) and the ``--release`` runs of both levels.
+* `grade_125`_: the 125 MHz grade, release 1.1 timed at 8.0 ns, the lane's
+  budgets and transition limit, release 1.1's pins, and the rounds of both
+  levels.
 * `port_budgets`_: the default port entry moved last in the lane's, the
   top's and the ECO's sign-off configurations, so that every named budget
   matches first, and the timing runs before and after.
@@ -220,6 +260,7 @@ Records:
 .. _bench_checks: bench_checks.rst
 .. _release: release.rst
 .. _port_budgets: port_budgets.rst
+.. _grade_125: grade_125.rst
 
 Final netlist and open weaknesses
 ---------------------------------
@@ -232,6 +273,11 @@ final netlists of the lane (three macros a copy) and of the top (eight banks
 and the four lanes' twelve macros).
 
 Open, as found by the runs, the project's checks or reading the design:
+
+* The 125 MHz grade (release 1.2) is signed off only in a worktree build; no
+  clean-checkout ``make signoff`` has run with it, and no ``--release`` run of
+  its levels was made. Its lane's control mutants at a release are as open as
+  release 1.0's (``grade_125``).
 
 * At a ``--release`` run the design's own testbench catches 13 of the lane's
   20 control mutants (bar 14). The seven survivors change a clock-gate enable,

@@ -77,7 +77,7 @@ Changes
 * **Lane budgets.** The seven root-gate inputs get 5.0 ns in place of 5.5 ns
   (plan, Budgets at 125 MHz), which leaves the lane 2.75 ns and the top about
   0.3 ns over what it took in release 1.1.
-* **Data transition.** The grade's flow constraints hold data nets to 0.5 ns
+* **Data transition.** The grade's flow constraints hold data nets to 0.5 ns (0.8 ns from round 2)
   at slow (``constraints/ldc_lane_125/ldc_lane_flow.sdc``).
 * **No RTL change.** Neither class needs a pipeline or latency change.
 
@@ -122,14 +122,91 @@ grade lane's passing run::
     PASS  levels       1 of 1 items passed, 0 s
     SIGNOFF PASS ldc_top_125: 30 passed; not applicable: frozen, rebuilt, faults, record
 
+Round 2
+-------
+
+The own checks on round 1's layouts (``make own-checks-125``) failed on two
+findings, and both go back to what the flow took from the new netlists:
+
+* **Pins.** The hand-off check's comparison with release 1.1's abstracts found
+  the sizes equal but the pins moved: 65 of the lane's 148 (every ``wr_*`` and
+  ``bist_*`` pin, 7.68 and 8.64 um east) and 205 of the top's 244 (the
+  ``s_axis`` pins 12.6 um down the west edge, the ring and test pins 2.9 to
+  6.7 um along the south edge). The pin placer spreads each group inside its
+  stretch of the edge by the netlist's connections, so a new netlist moves
+  them. The grade now takes every signal pin's shapes from release 1.1's
+  abstract (``place_reference_pins`` in ``flow/common.tcl``, named by the
+  grade's floorplan settings), in place of the pin placer.
+* **Lane utilization.** 55.7% of the core against the plan's 53% +- 2. The
+  0.5 ns data transition limit added 1,700 buffers. At 0.8 ns, which still
+  holds the chunk select's 0.95 ns, the lane has 16,700 cells and 54.3%.
+
+::
+
+    FAIL utilization: 55.7% of the core (306679 um2 of cells...), plan 53% +-2
+    LEF MATCH: 0 of 2 abstracts match their reference in SIZE and pins FAIL
+
+Release 1.0's and 1.1's layouts were rebuilt with the new floorplan scripts
+and stayed byte-identical (DEF, netlist and SPEF of both levels and of the
+ECO). Round 2 (commit 879caa1's flow, eight threads) gave the lane +0.124 ns
+setup and +0.087 ns hold in the flow's final report, +0.148 ns and +0.084 ns
+in func mode at 8.0 ns, and the top +0.394 and +0.084 ns, with no routing
+violation. Both abstracts now match release 1.1's::
+
+    lane: ... 148 pins with 281 shapes, against build/ldc_lane/ldc_lane.lef: 0 differences PASS
+    top: ... 244 pins with 318 shapes, against build/ldc_top_eco/ldc_top.lef: 0 differences PASS
+
+Both levels were signed off again on round 2's layouts, the lane first, since
+the top's ``drc``, ``lvs`` and ``levels`` read the lane's report (a top run
+started beside the lane's found the lane's folder emptied and failed ``drc``;
+it was stopped)::
+
+    SIGNOFF PASS ldc_lane_125: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ldc_top_125: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Own checks
+----------
+
+``make own-checks-125`` ran every own check on round 2's layouts against the
+grade's own sign-off runs (four threads, 2,701 s)::
+
+    flat-timing: 16 checks, 0 findings: PASS
+    clock-check: 58 measurements, 0 failed: PASS
+    layout-check: ldc_lane: 39 passed, 0 failed; ldc_top: 54 passed, 0 failed: PASS
+    tm2-spacing: 0 pairs under 5 um, closest pair 5.000 um ...: PASS
+    tap-check: 12 taps from the grid step, 12 in [power] sources, 0 unmatched: PASS
+    antenna-strict: 0 violations, 0 at most 220, 0 failing, worst ratio 0.00: PASS
+    power_idle: design (4 lanes and top) standard cells idle 2.056 mW, full load 43.781 mW, 4.7% (at most 15%) PASS
+    gated_flops: design (4 lanes and top) 12435 of 12596 flops behind a clock gate, 98.72% (at least 95%) PASS
+    hold_buffers: lane ... 0.16% (under 10%) PASS; top ... 1.16% (under 10%) PASS
+    shift_ir: VDD ... 1.777% (at most 2%) PASS; VSS ... 1.602% PASS
+    func_ir: VDD ... 0.936% at 1.25 times full load (at most 2%) PASS; VSS ... 0.876% PASS
+    LEF MATCH: 2 of 2 abstracts match their reference in SIZE and pins PASS
+    own checks on the 125 MHz grade: 11 passed: PASS
+
+Flat timing of the two grade levels reads +0.394 ns setup at slow (a bank's
+SRAM read) and +0.084 ns hold at fast on register paths. The scan shift
+bench flushed all 22 chains of the top and 4 of the lane with no error, the
+capture bench found none, and the BIST ran on all 20 macros of the routed
+netlists. The SRAM clocks lead their registers by 0.870 to 0.885 ns in the
+lanes and 0.270 to 0.357 ns at the banks at slow, below the plan's 0.95 ns as
+in release 1.1, with hold met.
+
+A first run of ``make planted-125`` beside this one shared its power folder
+and lost the workload dump to it (``vcd_activity: the dump ends at 18208.0
+ns``), so power-checks-bad counted as missed. The two must run one after the
+other.
+
 Before and after
 ----------------
 
 Release 1.1's figures are from its clean-checkout run (commit ea4f863); the
-lane of release 1.1 is release 1.0's. The grade's are from round 1. Slacks
-are sign-off's worst over every mode and corner (setup at slow in func mode,
-hold at fast). Global-route overflow counts the congestion report's entries
-after repair; both levels route with no violation.
+lane of release 1.1 is release 1.0's. The grade's are from round 2's sign-off
+runs (``build/signoff/ldc_lane_125`` and ``build/signoff/ldc_top_125``, commit
+879caa1's flow). Slacks are sign-off's worst over every mode and corner (setup
+at slow in func mode, hold at fast). Overflow counts the entries of the
+global-route congestion report after repair; both levels route with no
+violation.
 
 .. list-table::
    :header-rows: 1
@@ -147,9 +224,9 @@ after repair; both levels route with no violation.
      - 8.0 ns
    * - WNS (setup)
      - +0.119 ns
-     - +0.188 ns
+     - +0.131 ns
      - +0.818 ns
-     - +0.589 ns
+     - +0.417 ns
    * - TNS
      - 0
      - 0
@@ -157,14 +234,14 @@ after repair; both levels route with no violation.
      - 0
    * - hold
      - +0.086 ns
-     - +0.092 ns
+     - +0.089 ns
      - +0.051 ns
-     - +0.054 ns
+     - +0.079 ns
    * - global-route overflow entries
      - 440
-     - 123
+     - 84
      - 612
-     - 619
+     - 556
    * - DRC (router, sign-off deck)
      - 0, pass
      - 0, pass
@@ -172,35 +249,44 @@ after repair; both levels route with no violation.
      - 0, pass
    * - cells
      - 15,027
-     - 18,408
+     - 16,700
      - 23,922
-     - 24,986
+     - 25,324
    * - buffers
      - 2,282
-     - 3,990
+     - 3,133
      - 4,782
-     - 5,715
+     - 5,747
    * - cell area
      - 274,337 um2
-     - 306,679 um2
+     - 293,281 um2
      - 405,939 um2
-     - 413,505 um2
+     - 416,572 um2
+   * - utilization of the core, macros included
+     - 52.3%
+     - 54.3%
+     - 89.1%
+     - 89.3%
    * - power at workload (typical)
      - 7.99 mW
-     - 8.48 mW
+     - 8.44 mW
      - 41.56 mW
-     - 44.04 mW
+     - 44.09 mW
    * - static IR drop at workload
      - 0.018%
-     - 0.025%
+     - 0.017%
      - 0.574%
-     - 0.567%
+     - 0.576%
    * - mutants, all and control
      - 28 of 30, 18 of 20
-     - 28 of 30, 17 of 20
+     - 28 of 30, 16 of 20
      - 27 of 30, 19 of 20
      - 28 of 30, 18 of 20
 
-The lane grows by 1,700 buffers, almost all from the 0.5 ns data transition
-limit. Its timing and drop keep a wide margin to their limits, so the limit
-stays as it is.
+Round 1's lane had 18,408 cells and 306,679 um2 at +0.188 ns; its top
++0.589 ns and 413,505 um2. The top's setup margin falls by 0.17 ns in round 2
+only through the new lane views and pins, and stays four times the lane's.
+
+The grade top's picture, ``doc/images/ldc_top_125.png`` (``make
+picture-top-125``, round 2), differs from release 1.1's in the placement of
+the lanes' logic, so it is committed beside it.

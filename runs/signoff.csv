@@ -25,18 +25,18 @@ ldc_lane_125,bench_fullload_start_ns,60532
 ldc_lane_125,bench_idle_end_ns,144032
 ldc_lane_125,bench_idle_start_ns,120032
 ldc_lane_125,bench_input_samples_per_1000_cycles,4000
-ldc_lane_125,cell_area_um2,306679
+ldc_lane_125,cell_area_um2,293281
 ldc_lane_125,core_area_um2,929154
 ldc_lane_125,die_area_um2,944762
 ldc_lane_125,excepted_endpoints,0
 ldc_lane_125,exceptions,4
-ldc_lane_125,hold_slack_ns,0.09233
+ldc_lane_125,hold_slack_ns,0.088675
 ldc_lane_125,period_ns,8
-ldc_lane_125,power_mw,8.47904
-ldc_lane_125,setup_slack_ns,0.18805
+ldc_lane_125,power_mw,8.44433
+ldc_lane_125,setup_slack_ns,0.130502
 ldc_lane_125,synth_cells,12376
 ldc_lane_125,timed_endpoints,30538
-ldc_lane_125,wire_length_um,1.4067e+06
+ldc_lane_125,wire_length_um,1.36483e+06
 ldc_top,bench_cycles,18977
 ldc_top,bench_fullload_end_ns,89261.1
 ldc_top,bench_fullload_samples_per_1000_cycles,1366
@@ -64,19 +64,19 @@ ldc_top_125,bench_fullload_start_ns,60532
 ldc_top_125,bench_idle_end_ns,144032
 ldc_top_125,bench_idle_start_ns,120032
 ldc_top_125,bench_input_samples_per_1000_cycles,4000
-ldc_top_125,cell_area_um2,413505
+ldc_top_125,cell_area_um2,416572
 ldc_top_125,core_area_um2,6.04644e+06
 ldc_top_125,die_area_um2,6.3823e+06
-ldc_top_125,excepted_endpoints,34504
+ldc_top_125,excepted_endpoints,34484
 ldc_top_125,exceptions,25
-ldc_top_125,hold_slack_ns,0.054398
+ldc_top_125,hold_slack_ns,0.079185
 ldc_top_125,max_delays_ns,68
 ldc_top_125,period_ns,8
-ldc_top_125,power_mw,44.0447
-ldc_top_125,setup_slack_ns,0.588698
+ldc_top_125,power_mw,44.0873
+ldc_top_125,setup_slack_ns,0.417183
 ldc_top_125,synth_cells,18404
-ldc_top_125,timed_endpoints,45659
-ldc_top_125,wire_length_um,2.63225e+06
+ldc_top_125,timed_endpoints,45661
+ldc_top_125,wire_length_um,2.73246e+06
 ldc_top_eco,bench_cycles,18977
 ldc_top_eco,bench_fullload_end_ns,89261.1
 ldc_top_eco,bench_fullload_samples_per_1000_cycles,1366
