@@ -195,7 +195,18 @@ in release 1.1, with hold met.
 A first run of ``make planted-125`` beside this one shared its power folder
 and lost the workload dump to it (``vcd_activity: the dump ends at 18208.0
 ns``), so power-checks-bad counted as missed. The two must run one after the
-other.
+other. Run alone after the own checks (eight threads, 2,032 s), every check
+failed on its planted copy::
+
+    scan-shift: ... 161693 errors (326 at scan_out, 1024 unknown) FAIL
+    flat-timing: 2 checks, 1 findings: FAIL
+    clock-check: 15 measurements, 1 failed: FAIL
+    tm2-spacing: 1 pairs under 5 um, closest pair 3.000 um ...: FAIL
+    antenna-strict: 14 violations, 7 at most 220, 7 failing, worst ratio 800.32: FAIL
+    handoff-check: HANDOFF CHECK: 4 findings FAIL
+    power-checks-bad: every check failed on its planted copy PASS
+    lef-match-planted: the comparison failed on the moved pin PASS
+    planted faults on the 125 MHz grade: 13 checks caught theirs: PASS
 
 Before and after
 ----------------
