@@ -9,9 +9,10 @@ registers and the behaviour behind them are in the interface specification
 (LDC interface specification), and the design in the plan (LDC design plan).
 These notes give what is needed to place, time, power and test the block.
 
-These notes are those of release 1.0 (commit fa6ab9c) and, for the top's
-records and views that the ECO changes, of release 1.1 (commit ea4f863).
-Both are made with one item open, so the design is not signed off at a
+These notes are those of release 1.0 (commit fa6ab9c), for the top's
+records and views that the ECO changes, of release 1.1 (commit ea4f863),
+and for the 125 MHz grade, of release 1.2 (commit 3b094b7; The 125 MHz grade).
+Each is made with one item open, so the design is not signed off at a
 release (Open items). Figures
 read from the current layouts come from the views that ``make top`` and
 ``make lane`` write from the final layouts, here the layouts of commit
@@ -54,6 +55,8 @@ macro places and pins, built afresh at both levels (The 125 MHz grade below).
 ``make handoff-125`` gathers its views into ``build/handoff_1.2``, each row of
 the manifest naming release 1.2 and the grade, and ``make handoff-check-125``
 reads them back at 8.0 ns and compares each abstract with release 1.1's.
+Release 1.2 is commit 3b094b7, made by one clean-checkout ``make signoff``
+(run record, Release run, Release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -1058,8 +1061,10 @@ grade's own and must replace release 1.1's as a set.
   2% limit with both levels added (``make own-checks-125``, power checks).
 
 The figures come from the grade's worktree build (commit 879caa1's flow),
-which passed the sign-off of both levels and every own check. Release 1.2 is
-not made until a clean-checkout run repeats them.
+which passed the sign-off of both levels and every own check. Release 1.2's
+clean-checkout run of commit 3b094b7 rebuilt the grade's layouts and views
+byte for byte, passed the same checks and gave the same figures
+(run record, Release run, Release 1.2).
 
 Not analysed
 ------------
@@ -1109,11 +1114,12 @@ Open items
 ----------
 
 * The design is not signed off at a release. ``make signoff`` from clean
-  checkouts of commits 039320b, b2f55f5, cece98c, fa6ab9c (release 1.0) and
-  ea4f863 (release 1.1, with the ECO's sign-off and its own checks) passed
-  both levels' whole sign-off runs and every own check (run record, Release
-  run), but the lane's ``--release`` run fails on its
-  control mutants: the design's own testbench catches 13 of 20 (bar 14). The
+  checkouts of commits 039320b, b2f55f5, cece98c, fa6ab9c (release 1.0),
+  ea4f863 (release 1.1, with the ECO's sign-off and its own checks) and
+  3b094b7 (release 1.2, with the grade's sign-off and its own checks as well)
+  passed both levels' whole sign-off runs and every own check (run record,
+  Release run), but the lane's ``--release`` run, and the grade lane's, fail
+  on their control mutants: the design's own testbench catches 13 of 20 (bar 14). The
   seven survivors change a clock-gate enable that no pin shows or need a reset
   without clock edges, and a trace of every port found none of them moving a
   port in any testbench or rest bench run (run record, Mutant runs and

@@ -194,6 +194,24 @@ record says otherwise; hold is before hold repair.
      - 556 entries (1.1: 612)
      - 0
      - 416,572
+   * - `release`_ grade lane (3b094b7, release 1.2, layout byte-identical to round 2's build)
+     - ldc_lane_125
+     - GDS, sign-off PASS
+     - +0.131
+     - 0
+     - +0.089 (fast)
+     - 84 entries (1.1: 440)
+     - 0
+     - 293,281
+   * - `release`_ grade top (3b094b7, release 1.2, layout byte-identical to round 2's build)
+     - ldc_top_125
+     - GDS, sign-off PASS
+     - +0.417
+     - 0
+     - +0.079 (fast)
+     - 556 entries (1.1: 612)
+     - 0
+     - 416,572
 
 Records:
 
@@ -231,8 +249,9 @@ Records:
 * `top_functional_eco`_: the functional ECO of release 1.1 on release 1.0's
   routed top, with its development patches and the rounds of the change.
 * `release`_: the runs of ``make signoff`` from a clean checkout (commits
-  039320b, b2f55f5, cece98c, fa6ab9c for release 1.0 and ea4f863 for release
-  1.1) and the ``--release`` runs of both levels.
+  039320b, b2f55f5, cece98c, fa6ab9c for release 1.0, ea4f863 for release
+  1.1 and 3b094b7 for release 1.2) and the ``--release`` runs of both levels
+  and of both grade levels.
 * `grade_125`_: the 125 MHz grade, release 1.1 timed at 8.0 ns, the lane's
   budgets and transition limit, release 1.1's pins, and the rounds of both
   levels.
@@ -274,10 +293,10 @@ and the four lanes' twelve macros).
 
 Open, as found by the runs, the project's checks or reading the design:
 
-* The 125 MHz grade (release 1.2) is signed off only in a worktree build; no
-  clean-checkout ``make signoff`` has run with it, and no ``--release`` run of
-  its levels was made. Its lane's control mutants at a release are as open as
-  release 1.0's (``grade_125``).
+* The 125 MHz grade's lane (release 1.2) is release 1.0's RTL with release
+  1.0's testbench, and its ``--release`` run misses the same control-mutant
+  bar with the same seven survivors as release 1.0's lane (``release``,
+  Release 1.2).
 
 * At a ``--release`` run the design's own testbench catches 13 of the lane's
   20 control mutants (bar 14). The seven survivors change a clock-gate enable,

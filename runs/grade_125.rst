@@ -301,3 +301,17 @@ only through the new lane views and pins, and stays four times the lane's.
 The grade top's picture, ``doc/images/ldc_top_125.png`` (``make
 picture-top-125``, round 2), differs from release 1.1's in the placement of
 the lanes' logic, so it is committed beside it.
+
+Release run
+-----------
+
+Release 1.2 is made from commit 3b094b7 by one clean-checkout ``make signoff
+SIGNOFF_ARGS=--record`` (``release.rst``, Release 1.2). It built the grade's
+synthesized netlists, layouts and views byte-identical to the build that gave
+round 2's sign-off figures (the ``klayout.lyt`` files differ in the depth of
+their relative LEF paths, the GDS in their write dates), passed ``SIGNOFF
+PASS ldc_lane_125`` and ``SIGNOFF PASS ldc_top_125`` again with the figures
+of round 2 (``--record`` left ``signoff.csv`` unchanged), and every own check
+on the grade's layouts. The grade levels' ``--release`` runs, on the same
+layouts in the development build, failed the lane's control-mutant bar with
+release 1.0's seven survivors and passed the top.

@@ -1,11 +1,13 @@
 Release run
 ===========
 
-We ran the whole sign-off five times from a clean checkout, at commits
-039320b, b2f55f5, cece98c, fa6ab9c and ea4f863. The fourth is release 1.0,
-and the README's table of targets comes from it; the fifth is release 1.1,
-whose ``make signoff`` adds the ECO, and the README's figures of release 1.1
-come from it. Between the first two, only documents, the
+We ran the whole sign-off six times from a clean checkout, at commits
+039320b, b2f55f5, cece98c, fa6ab9c, ea4f863 and 3b094b7. The fourth is
+release 1.0, and the README's table of targets comes from it; the fifth is
+release 1.1, whose ``make signoff`` adds the ECO, and the README's figures of
+release 1.1 come from it; the sixth is release 1.2, whose ``make signoff``
+adds the 125 MHz grade, and the README's figures of release 1.2 come from it.
+Between the first two, only documents, the
 testbenches' and the layout checks' code, the scan stitching and scan-enable
 procedures of the flow (moved, not changed), and a new own check changed.
 Between the second and third, only the scan capture simulation's patterns
@@ -16,6 +18,167 @@ manifest), the scan chain description's ``scan_en`` window with its flat
 timing, the floorplan picture's labels and documents changed. Every run
 rebuilt the layouts, netlists and parasitics of the first byte for byte, and
 every sign-off figure is the same.
+
+Release 1.2: run of commit 3b094b7
+----------------------------------
+
+In a fresh clone with an empty build folder and an empty ``HOME``, on eight
+threads, we ran in turn::
+
+    make signoff SIGNOFF_ARGS=--record
+    make handoff handoff-check
+    make handoff-check-eco
+    make handoff-125 handoff-check-125
+
+``make signoff`` ran release 1.0's sign-off of both levels and its own checks,
+then release 1.1's ECO with its sign-off, ``make eco-mutants-review`` and
+``make own-checks-eco``, then both levels of the 125 MHz grade to GDS and
+views, ``make grade-signoff`` (the grade lane, then the grade top) and
+``make own-checks-125``. The times of its parts are the write times of each
+part's last file in the build folder; the ECO's abstract and timing views are
+written inside ``make own-checks-eco``, by its hand-off check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - step
+     - from
+     - to
+     - exit
+   * - ``make signoff SIGNOFF_ARGS=--record``
+     - 04:49:31
+     - 09:26:46 (277 min)
+     - 0
+   * - of it, release 1.0's part, own checks included
+     - 04:49:31
+     - 06:07:44 (78 min)
+     -
+   * - of it, the ECO's patched copy, stages and GDS
+     - 06:07:44
+     - 06:08:43
+     -
+   * - of it, ``make eco-signoff``
+     - 06:08:43
+     - 06:42:53 (34 min)
+     -
+   * - of it, ``make eco-mutants-review`` (seeds 1 and 2)
+     - 06:42:53
+     - 07:06:32 (24 min)
+     -
+   * - of it, ``make own-checks-eco``
+     - 07:06:32
+     - 07:51:45 (45 min)
+     -
+   * - of it, the grade's synthesis, layouts and views
+     - 07:51:45
+     - 07:58:25 (7 min)
+     -
+   * - of it, ``make grade-signoff``, lane
+     - 07:58:25
+     - 08:13:02 (15 min)
+     -
+   * - of it, ``make grade-signoff``, top
+     - 08:13:02
+     - 08:44:21 (31 min)
+     -
+   * - of it, ``make own-checks-125``
+     - 08:44:21
+     - 09:26:46 (42 min)
+     -
+   * - ``make handoff handoff-check``
+     - 09:26:46
+     - 09:27:14
+     - 0
+   * - ``make handoff-check-eco``
+     - 09:27:14
+     - 09:27:42
+     - 0
+   * - ``make handoff-125 handoff-check-125``
+     - 09:27:42
+     - 09:28:09
+     - 0
+
+Beside it, in the development checkout's build of the same commit, whose
+grade layouts are byte-identical to this run's, ``signoff run -j 6 --release`` ran
+on each grade level with ``--out build/release/LEVEL``, the lane's from
+04:50 to 05:04 and the top's from 05:04 to 05:29, and a clean clone of the
+same commit ran ``.ci/run`` with ``HOME`` unset from 05:36 to 05:56 (1,195 s)
+and passed. The machine therefore ran up to 14 threads in the run's first
+70 minutes, and the run alone after them.
+
+``--record`` rewrote ``runs/signoff.csv`` with the values already committed,
+the grade's rows included, so the file did not change: every sign-off figure
+of the five runs is the one already committed. The verdict lines::
+
+    SIGNOFF PASS ldc_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ldc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    own checks: 11 passed: PASS
+    registers added 8, removed 0; points changed 18; points proved unchanged by the solver 13400 of 13400
+    bounds: cells_added 46, cells_removed 12, cells_moved 0, nets_rerouted 318
+    SIGNOFF PASS ldc_top_eco: 31 passed; not applicable: rebuilt, faults, record
+    PASS  mutants      10 of 10 items passed, 680 s        (seed 1)
+    PASS  mutants      10 of 10 items passed, 727 s        (seed 2)
+    own checks on the ECO: 11 passed: PASS
+    SIGNOFF PASS ldc_lane_125: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ldc_top_125: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SCAN SHIFT ldc_lane: 4 chains, 1204 edges, 2541 scan_out bits and 2095825 cell values checked, 0 errors (0 at scan_out, 0 unknown) PASS
+    SCAN SHIFT ldc_top: 22 chains, 1224 edges, 14354 scan_out bits and 11817680 cell values checked, 0 errors (0 at scan_out, 0 unknown) PASS
+    SCAN CAPTURE ldc_lane: 16 patterns, 36464 cells checked, 8578 captured, 27886 behind closed gates, 1168 unknown captures, 36464 scan_out bits checked, 0 errors (0 at scan_out) PASS
+    SCAN CAPTURE ldc_top: 20 patterns, 251920 cells checked, 18334 captured, 32050 behind closed gates, 1920 unknown captures, 251920 scan_out bits checked, 0 errors (0 at scan_out) PASS
+    flat-timing: 16 checks, 0 findings: PASS
+    clock-check: 58 measurements, 0 failed: PASS
+    layout-check: ldc_lane: 39 passed, 0 failed; ldc_top: 54 passed, 0 failed: PASS
+    tm2-spacing: 0 pairs under 5 um, closest pair 5.000 um at (1430.88, 16.52) in ldc_top; 0 shapes within 2.5 um of the die edge, nearest 2.640 um: PASS
+    tap-check: 12 taps from the grid step, 12 in [power] sources, 0 unmatched: PASS
+    antenna-strict: 0 violations, 0 at most 220, 0 failing, worst ratio 0.00: PASS
+    power_idle: design (4 lanes and top) standard cells idle 2.056 mW, full load 43.781 mW, 4.7% (at most 15%) PASS
+    gated_flops: design (4 lanes and top) 12435 of 12596 flops behind a clock gate, 98.72% (at least 95%) PASS
+    hold_buffers: lane hold-buffer area 457.2 um2 of 293281.4 um2 cell area, 0.16% (under 10%) PASS
+    hold_buffers: top hold-buffer area 4824.5 um2 of 416571.7 um2 cell area, 1.16% (under 10%) PASS
+    shift_ir: VDD at shift power: lane (shift_lane0) 0.032%, top 1.389%; at 1.25 times 0.041% + 1.737% = 1.777% (at most 2%) PASS
+    shift_ir: VSS at shift power: lane (shift_lane0) 0.024%, top 1.258%; at 1.25 times 0.029% + 1.572% = 1.602% (at most 2%) PASS
+    func_ir: VDD: lane 0.203 mV at 8.440 mW gives 0.025%, top 6.910 mV at 44.100 mW gives 0.911%, sum 0.936% at 1.25 times full load (at most 2%) PASS
+    func_ir: VSS: lane 0.183 mV at 8.440 mW gives 0.023%, top 6.470 mV at 44.100 mW gives 0.853%, sum 0.876% at 1.25 times full load (at most 2%) PASS
+    BIST BENCH PASS: all 20 macros pass, bist_fail low
+    BIST BENCH PASS: exactly macro 7 (u_lane2 odd store) failed, and bist_fail is high
+    BIST BENCH PASS: exactly macro 17 (bank 5) failed, and bist_fail is high
+    handoff: 40 files of 2 levels in build/handoff_1.2, release 1.2, grade 125 MHz, commit 3b094b7
+    HANDOFF CHECK: abstracts, scan descriptions, mode constraints and timing views read back PASS
+    GDS READBACK: top cells, outlines, pins and layers of the GDS agree with the abstracts and the kit's decks PASS
+    LEF MATCH: 2 of 2 abstracts match their reference in SIZE and pins PASS
+    own checks on the 125 MHz grade: 11 passed: PASS
+
+Every line from ``SCAN SHIFT`` on is ``make own-checks-125``'s. Each of the
+three hand-off runs after it ended in the GDS read-back's PASS line, and ``make handoff-check-125`` in the ``LEF MATCH`` line above. The own
+checks' lines on the grade are those of ``grade_125.rst`` (Own checks), with
+the figures of round 2.
+
+Every release 1.0 and release 1.1 file of the run (both levels' and the ECO's
+databases, DEF, netlists, SPEF, abstracts, timing views of every mode and
+corner, mode SDCs, scan descriptions and synthesized netlists: 101 files of
+the lane, 117 of the top, 104 of the ECO) is byte-identical to the clean run
+of ea4f863 (that run's build folder, compared file by file with ``cmp``); the GDS
+files differ in their write dates only, and each hand-off folder's manifest in
+the commit it names. The grade's 102 lane files and 122
+top files are byte-identical to the development checkout's build, whose
+sign-off runs gave round 2's figures of ``grade_125.rst``, except the two ``klayout.lyt``
+files, whose relative LEF paths count the build folder's depth.
+
+The grade's ``--release`` runs::
+
+    FAIL  mutants      1 of 2 items passed, 855 s
+            fail control: 65 % (at least 70), 13 of 20 caught (5 others proved equivalent)
+    SIGNOFF FAIL ldc_lane_125 (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+    SIGNOFF PASS ldc_top_125: 31 passed; not applicable: frozen, rebuilt, faults
+
+The grade lane is release 1.0's RTL with release 1.0's testbench, and its
+seven surviving control mutants are release 1.0's (90, 93, 96, 103, 106, 109,
+112), so the lane's release item in ``signoff/pending`` carries over to the
+grade as it stands. The grade top's release run passes, since its ``levels``
+check reads the grade lane's whole run (``build/signoff/ldc_lane_125``), not
+its release run.
 
 Release 1.1: run of commit ea4f863
 ----------------------------------
