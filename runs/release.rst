@@ -99,6 +99,12 @@ written inside ``make own-checks-eco``, by its hand-off check.
      - 09:28:09
      - 0
 
+After the hand-offs, ``make planted-125`` ran alone in the same clone on six
+threads (``TOOL_THREADS=6``), from 09:35:46 to 10:01:29, and exited 0 with
+``planted faults on the 125 MHz grade: 13 checks caught theirs: PASS``: every
+own check failed on its planted copy of the grade's files, as in the
+development build (``grade_125.rst``, Own checks).
+
 Beside it, in the development checkout's build of the same commit, whose
 grade layouts are byte-identical to this run's, ``signoff run -j 6 --release`` ran
 on each grade level with ``--out build/release/LEVEL``, the lane's from
