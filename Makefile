@@ -405,15 +405,48 @@ sim:
 
 # RESET X CHECK
 # Four-state simulation from an unknown start: no control output of the top is unknown
-# once the resets have acted.
+# once the resets have acted. It runs on release 1.0's RTL and on the patched copy, which a
+# sub-make brings up to date. xcheck-faults requires each fault run
+# to fail with exactly the findings listed for it. A run without a verdict fails both.
+XCHECK_DIR = $(BUILD)/xcheck
+XCHECK_SOURCES := release_1.0 patched
+XCHECK_FAULTS := ring_reset short_ring_reset
+XCHECK_FINDINGS_ring_reset := core reset ready,power-on ready,ring_out_ack,ring_out_data,ring_out_valid,s_axis_tready held
+XCHECK_FINDINGS_short_ring_reset := ring_out_valid
+# plusargs for a run by hand
 XCHECK_ARGS ?=
-.PHONY: xcheck
-xcheck:
-	mkdir -p $(BUILD)/xcheck
-	printf '%s\n' -f tb/kit_models.f $(RTL_ldc_top) tests/reset_xcheck/xcheck_tb.sv > $(BUILD)/xcheck/files.f
-	$(call reset_xcheck,$(BUILD)/xcheck/files.f,$(XCHECK_ARGS)) > $(BUILD)/xcheck/xcheck.log 2>&1 \
-	    || { tail -20 $(BUILD)/xcheck/xcheck.log; exit 1; }
-	tail -1 $(BUILD)/xcheck/xcheck.log
+.PHONY: xcheck xcheck-faults xcheck-files
+xcheck-files:
+	+$(MAKE) --no-print-directory $(ECO_DIR)/synth/rtl.f
+	mkdir -p $(XCHECK_DIR)
+	printf '%s\n' -f tb/kit_models.f $(RTL_ldc_top) tests/reset_xcheck/xcheck_tb.sv > $(XCHECK_DIR)/release_1.0.f
+	printf '%s\n' -f tb/kit_models.f $$(cat $(ECO_DIR)/synth/rtl.f) tests/reset_xcheck/xcheck_tb.sv > $(XCHECK_DIR)/patched.f
+
+xcheck: xcheck-files
+	@failed=; for source in $(XCHECK_SOURCES); do \
+	    log=$(XCHECK_DIR)/$$source.log; \
+	    $(call reset_xcheck,$(XCHECK_DIR)/$$source.f,$(XCHECK_ARGS)) > $$log 2>&1; status=$$?; \
+	    verdict=$$(tail -1 $$log); echo "$$source: $$verdict"; \
+	    [ $$status -eq 0 ] && [ "$$verdict" = "XCHECK PASS" ] || { tail -20 $$log; failed="$$failed $$source"; }; \
+	done; \
+	[ -z "$$failed" ] || { echo "reset X check failed on$$failed: FAIL"; exit 1; }
+
+xcheck-faults: xcheck-files
+	@failed=; \
+	$(foreach fault,$(XCHECK_FAULTS),want='$(XCHECK_FINDINGS_$(fault))'; for source in $(XCHECK_SOURCES); do \
+	    log=$(XCHECK_DIR)/$$source.$(fault).log; \
+	    $(call reset_xcheck,$(XCHECK_DIR)/$$source.f,+fault=$(fault)) > $$log 2>&1; status=$$?; \
+	    found=$$(sed -n 's/^XCHECK \(.*\): [0-9]* findings$$/\1/p' $$log | LC_ALL=C sort | paste -sd, -); \
+	    verdict=$$(tail -1 $$log); echo "$$source +fault=$(fault): $$verdict"; \
+	    if [ $$status -eq 0 ] || [[ $$verdict != "XCHECK FAIL "* ]] || [ "$$found" != "$$want" ]; then \
+	        echo "  wanted a failure on $$want, got findings on $${found:-nothing} and exit $$status, see $$log"; \
+	        failed="$$failed $$source/$(fault)"; fi; \
+	done;) \
+	[ -z "$$failed" ] || { echo "reset X check faults not caught as listed:$$failed: FAIL"; exit 1; }; \
+	echo "reset X check faults: $$(( $(words $(XCHECK_FAULTS)) * $(words $(XCHECK_SOURCES)) )) runs failed as listed: PASS"
+
+# The fault runs take seconds, so CI runs them too.
+ci: xcheck-faults
 
 # REST BENCH
 # The white-box bench of the clock gates and credits at rest, in the team's simulator.

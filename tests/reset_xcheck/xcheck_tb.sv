@@ -8,10 +8,10 @@ module xcheck_tb;
   localparam real RESET_START_NS = 0.5;
   localparam real CORE_RESET_NS = 161.0;      // 19 core_clk cycles, just over 160 ns
   localparam real RING_RESET_NS = 160.0;
+  localparam real POWER_RING_RESET_NS = 200.0;  // five ring_clk edges for the unreset command stages
   localparam real RING_DRIVE_NS = 3.0;
 
   // LIMITS
-  localparam int ARM_EDGES = 3;
   localparam int READY_LIMIT = 80;            // ring_clk cycles from core reset release
   localparam int RUN_CYCLES = 1500;           // core_clk cycles after each release
   localparam int READ_SPACING = 5;
@@ -56,6 +56,7 @@ module xcheck_tb;
 
   // RUN STATE
   string  fault;
+  bit     released;                       // both power-on resets released
   bit     armed;
   bit     ready_must_hold;
   string  phase = "power-on";
@@ -65,6 +66,9 @@ module xcheck_tb;
   longint core_checks;
   longint ring_checks;
   longint ring_responses;
+  longint ring_edges;
+  longint core_release_edge;
+  int     ring_reset_edges;
 
   // CLOCKS
   initial forever #(CORE_PERIOD_NS / 2.0 * 1ns) core_clk = ~core_clk;
@@ -128,6 +132,7 @@ module xcheck_tb;
     end
   endfunction
 
+  // Judging starts at the first ring_clk edge after the release, and that edge is checked too.
   always @(posedge core_clk) begin
     if (armed) begin
       check_outputs("core_clk");
@@ -136,7 +141,12 @@ module xcheck_tb;
   end
 
   always @(posedge ring_clk) begin
-    if (armed) begin
+    ring_edges++;
+    if (ring_rst_n === 1'b0) begin
+      ring_reset_edges++;
+    end
+    if (released) begin
+      armed = 1'b1;
       check_outputs("ring_clk");
       ring_checks++;
       if (ring_out_valid === 1'b1) begin
@@ -179,33 +189,35 @@ module xcheck_tb;
   end
 
   // RESETS
-  task automatic pulse_resets(input bit core, input bit ring);
+  task automatic pulse_resets(input bit core, input bit ring, input real ring_length_ns = RING_RESET_NS);
     fork
       if (core) begin
         core_rst_n = 1'b0;
         #(CORE_RESET_NS * 1ns);
         core_rst_n = 1'b1;
+        core_release_edge = ring_edges;
       end
       // +fault=ring_reset never asserts ring_rst_n, for the run that must fail.
       if (ring && fault != "ring_reset") begin
         ring_rst_n = 1'b0;
-        #(RING_RESET_NS * 1ns);
+        #(ring_length_ns * 1ns);
         ring_rst_n = 1'b1;
       end
     join
   endtask
 
+  // The count runs from the release of core_rst_n, also where ring_rst_n rises later.
   task automatic wait_ready();
     int cycles;
-    cycles = 0;
+    cycles = int'(ring_edges - core_release_edge);
     while (s_axis_tready !== 4'hf && cycles < READY_LIMIT) begin
       @(posedge ring_clk);
-      cycles++;
+      cycles = int'(ring_edges - core_release_edge);
     end
     if (s_axis_tready === 4'hf) begin
-      $display("XCHECK %s: s_axis_tready high %0d ring_clk edges after release", phase, cycles);
+      $display("XCHECK %s: s_axis_tready high %0d ring_clk edges after core_rst_n rose", phase, cycles);
     end else begin
-      report({phase, " ready"}, $sformatf("s_axis_tready is %b %0d ring_clk edges after release", s_axis_tready, cycles));
+      report({phase, " ready"}, $sformatf("s_axis_tready is %b %0d ring_clk edges after core_rst_n rose", s_axis_tready, cycles));
     end
   endtask
 
@@ -216,19 +228,13 @@ module xcheck_tb;
     end
 
     // Power-on reset from an all-X start
+    // +fault=short_ring_reset keeps the 160 ns of a later ring reset, which spans only four
+    // ring_clk edges and leaves the last command stage unknown at the first edge after it.
     #(RESET_START_NS * 1ns);
-    pulse_resets(1'b1, 1'b1);
-
-    // The reset synchronizers need two edges after release, and the ring's command
-    // stages have no reset. The idle ring_in_valid has flushed them by the time the
-    // third ring_clk edge after release arrives.
-    fork
-      begin
-        repeat (ARM_EDGES) @(posedge ring_clk);
-        armed = 1'b1;
-      end
-      wait_ready();
-    join
+    pulse_resets(1'b1, 1'b1, fault == "short_ring_reset" ? RING_RESET_NS : POWER_RING_RESET_NS);
+    released = 1'b1;
+    $display("XCHECK power-on: ring_rst_n low across %0d ring_clk edges", ring_reset_edges);
+    wait_ready();
     repeat (RUN_CYCLES) @(posedge core_clk);
 
     // Core reset alone, data path at rest
