@@ -1063,10 +1063,13 @@ $(ECO_SRC).applied: $(ECO_SRC).patches $(call content,$(ECO_TREE_FILES) $(ECO_PA
 
 # SYNTHESIS
 # The top's own synthesis script on the patched RTL.
-$(ECO_DIR)/design.json $(ECO_DIR)/synth/rtl.f &: $(ECO_SRC).applied $(call content,flow/ldc_top_eco/patched_design.py)
-	$(PYTHON) flow/ldc_top_eco/patched_design.py --src $(ECO_SRC) --out $(ECO_DIR)/design.json --rtl-list $(ECO_DIR)/synth/rtl.f
+# The script rewrites none of its files whose text stays, so synthesis follows the RTL's
+# content (rtl.sum) and not the copy's date.
+$(ECO_DIR)/design.json $(ECO_DIR)/synth/rtl.f $(ECO_DIR)/synth/rtl.sum &: $(ECO_SRC).applied $(call content,flow/ldc_top_eco/patched_design.py)
+	$(PYTHON) flow/ldc_top_eco/patched_design.py --src $(ECO_SRC) --out $(ECO_DIR)/design.json --rtl-list $(ECO_DIR)/synth/rtl.f \
+	    --rtl-sum $(ECO_DIR)/synth/rtl.sum
 
-$(ECO_DIR)/synth/ldc_top.v: $(ECO_DIR)/synth/rtl.f $(call content,$(wildcard constraints/ldc_top*.sdc) tools/synth_ldc_top.tcl)
+$(ECO_DIR)/synth/ldc_top.v: $(ECO_DIR)/synth/rtl.f $(ECO_DIR)/synth/rtl.sum $(call content,$(wildcard constraints/ldc_top*.sdc) tools/synth_ldc_top.tcl)
 	$(call synthesize,ldc_top,$(@D),$(@D)/rtl.f) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 
 .PHONY: eco-synth
@@ -1446,7 +1449,7 @@ GT_SDC := $(wildcard constraints/$(GRADE_TOP)/*.sdc) $(wildcard constraints/ldc_
 $(GT_BLOCKS)/ldc_lane:
 	mkdir -p $(@D) && ln -sfn ../../$(GRADE_LANE) $@
 
-$(GT_DIR)/synth/ldc_top.v: $(ECO_DIR)/synth/rtl.f $(call content,$(GT_SDC) tools/synth_ldc_top.tcl)
+$(GT_DIR)/synth/ldc_top.v: $(ECO_DIR)/synth/rtl.f $(ECO_DIR)/synth/rtl.sum $(call content,$(GT_SDC) tools/synth_ldc_top.tcl)
 	mkdir -p $(@D)
 	cp $(ECO_DIR)/synth/rtl.f $(@D)/rtl.f
 	SYNTH_SDC=constraints/$(GRADE_TOP)/ldc_top_func.sdc \
