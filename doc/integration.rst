@@ -746,9 +746,14 @@ the side that was reset reloads its configuration from the other if the other
 is valid. If neither side is valid, the ring takes its reset values and the
 core loads from it. ``s_axis_tready`` stays low until the core's load is
 complete and the lanes have their configuration, at most 80 ``ring_clk``
-cycles after ``core_rst_n`` rises. Commands offered to the ring while it is
-in reset or not yet valid pass through with ack 0. At power-up, apply both
-pins with both clocks running for at least the minimum length.
+cycles after ``core_rst_n`` rises, or at most 152 where ``core_rst_n`` falls
+while the core still reloads after an earlier core reset, since the ring
+first finishes the stream that the reset cut. Commands offered to the ring
+while it is in reset or not yet valid pass through with ack 0. At power-up,
+apply both pins with both clocks running for at least the minimum length,
+and hold ``ring_rst_n`` low across at least five rising edges of
+``ring_clk``, because the ring's command stages have no reset. ``ring_out``
+is meaningful from the first edge after the release.
 
 Under ``test_mode`` the synchronizers are bypassed: ``core_rst_n`` reaches the
 core registers and the lanes directly, ``ring_rst_n`` reaches the ring, and
@@ -1005,7 +1010,7 @@ other way (plan, Memory BIST). It runs in functional operation, with
    ``BIST_RESULT_LO`` (0x11, macros 0 to 15) and ``BIST_RESULT_HI``
    (0x12, macros 16 to 19) over the ring to find the failing macro.
 
-A run takes 10,272 ``core_clk`` cycles from the first edge that sees
+A run takes 10,271 ``core_clk`` cycles from the first edge that sees
 ``bist_en`` high to the edge that raises ``bist_done``, 87.0 us at 8.47 ns
 (run record, Memory BIST on the final netlist, netlists of commit abc55bd).
 That figure holds when the output is idle at the start. A start during

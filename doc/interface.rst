@@ -48,7 +48,11 @@ frame position ``p = 32 s + ch``.
 
 ``s_axis_tready[i]`` is low while the core reset is applied, until the core
 configuration is valid after it (Resets), while the high-water stall is set,
-while BIST runs, and while the lane's block store is full. It falls
+while BIST runs, and while the lane's block store is full. With the output
+free, a full block store holds its input for at most 512 cycles. A write of
+the next frame waits only for reads of the frame before (plan, Read and
+write order, rule 2), and the coder reads its 32 blocks at one every 16
+cycles. It falls
 asynchronously with ``core_rst_n``, so no sample is taken in any cycle in
 which the core reset is low.
 
@@ -58,7 +62,11 @@ to ``HW_MARK``, the bank's high flag is set at edge *t + 1*, the stall at
 edge *t + 2*, and every ``s_axis_tready`` is low after edge *t + 3*. Each
 input therefore takes at most three more samples, at edges *t + 1* to
 *t + 3*. The stall clears in the same way, three edges after the release
-that leaves no bank at its mark. The bank write is not seen at a
+that leaves no bank at its mark. The flags follow each bank's count against
+``HW_MARK`` at every edge, so a new ``HW_MARK`` alone can set or clear them
+and the stall. For a write that reaches the core at edge *e*, the flags
+change at edge *e + 1*, the stall at *e + 2*, and ``s_axis_tready`` after
+edge *e + 3*. The bank write is not seen at a
 pin, so assertions in the RTL check this timing.
 
 Packets (east edge), clock ``core_clk``
@@ -158,7 +166,7 @@ Register ring (south edge), clock ``ring_clk``
      - the command's address
    * - ``ring_out_data[15:0]``
      - out
-     - read data, or the write data as sent
+     - read data, or else the data as sent
 
 Test and BIST (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -244,8 +252,9 @@ E0 + 10,271, with ``bist_fail`` and the result bits valid at the same edge:
      - 2
      - done in the core, then at the pin
 
-A packet that is being sent when the run starts is finished first, which
-adds the time it takes to leave. A start by ``CTRL`` lowers ``bist_done``
+A packet that is being sent when the run starts is finished first.
+``bist_done`` then rises at the later of E0 + 10,271 and the 10,269th edge
+after the transfer of the packet's last word. A start by ``CTRL`` lowers ``bist_done``
 at the fifth ``core_clk`` edge after the ring edge that takes the write
 (Ring protocol). ``bist_fail`` is high exactly while ``bist_done`` is high
 after a run in which a macro failed, and the result registers name the
@@ -425,11 +434,13 @@ node's range, or of ``CTRL``, returns ack 1 and data 0. Writing 0 to
        is one word per cycle. 0 adds none: the bucket keeps what it holds,
        that many more words leave, and the output then stops, also in
        mid-packet, until ``TB_RATE`` is raised. A BIST start waits for such
-       a packet.
+       a packet, also when the output stopped between two packets, since
+       the next packet has then been chosen.
    * - 0x03
      - ``TB_DEPTH``
      - RW
-     - ``[7:0]`` [64] bucket size in words; 0 counts as 1
+     - ``[7:0]`` [64] bucket size in words; 0 counts as 1. A bucket that
+       holds more than a new size is cut to it at the next edge
    * - 0x04
      - ``HW_MARK``
      - RW
@@ -492,7 +503,9 @@ A node takes a command in its range when its registers are valid (Resets)
 and, for a write, when its crossing to the core is free. The crossing is
 busy while either side reloads and after each taken write until its
 handshake has ended. A write captured 7 or more edges after the capture of
-the last write taken is itself taken, as long as neither side reloads. If
+the last write taken is itself taken, as long as neither side reloads.
+After a core reset, a write captured 7 or more ring edges after
+``s_axis_tready`` rises is taken. If
 writes to two nodes would be taken at one edge, the command further along
 the ring wins and the other goes on with ack 0. It then sets the ack bit; a
 read replaces the data with the register's value. A write that
@@ -525,12 +538,16 @@ Resets
      - the data path, the core's configuration copies and the BIST
        sequencer; keeps the ring's registers
    * - ``ring_rst_n``
-     - 160 ns (4 ``ring_clk`` cycles)
+     - 160 ns (4 ``ring_clk`` cycles), and at power-up at least five
+       rising edges of ``ring_clk``
      - the ring's registers and its side of the crossing; the core runs on
        with its copies
 
 Both need their clock running while applied. The length lets the other
-side of the configuration crossing see its handshake fall. Each reset may
+side of the configuration crossing see its handshake fall. The ring's
+command stages have no reset, so at power-up ``ring_rst_n`` must span five
+``ring_clk`` edges to clear them. ``ring_out`` is then meaningful from the
+first edge after the release. Each reset may
 be asserted in any cycle, also during a transfer across the crossing or the
 other side's reload, with the outcomes below.
 
@@ -541,9 +558,18 @@ set only after a complete load:
   the ring if the ring is valid. ``s_axis_tready`` stays low until the
   load is complete and the lanes have been sent their configuration, at
   most 80 ``ring_clk`` cycles after ``core_rst_n`` rises (twelve registers
-  at about six crossing cycles each, and the lanes' writes).
+  at about six crossing cycles each, and the lanes' writes). Where
+  ``core_rst_n`` falls while the core still reloads after an earlier core
+  reset, the bound is 152 cycles, because the ring first finishes the
+  stream that the reset cut (another twelve registers at about six
+  crossing cycles each).
 * After a ring reset, the ring reloads every configuration register from
-  the core if the core is valid, and takes no command until then.
+  the core if the core is valid, and takes no command until then, at most
+  80 ``ring_clk`` cycles after ``ring_rst_n`` rises (the core's twelve
+  registers at about six crossing cycles each, and the synchronizers).
+  Where the ring reset overlaps a core reset, the ring takes its reset
+  values, and a write is taken only once the core has loaded them, at most
+  80 cycles after the later of the two pins rises.
 * If neither side is valid (both reset, or one reset during the other's
   load), the ring takes its reset values and becomes valid, and the core
   then loads from it.
@@ -553,7 +579,9 @@ first register. A reset of one side during the other side's reload leaves
 both sides with either the configuration from before or the reset values in
 every register, never a mix. It is the configuration from before if the
 reloading side had become valid before the reset. Commands offered to the
-ring while it is in reset or not valid pass through with ack 0. The ring's status registers read 0 until the
+ring while it is in reset or not valid pass through with ack 0. A command
+in the ring when ``ring_rst_n`` falls still leaves ``ring_out`` after edge
+*t + 4*, with ack 0. The ring's status registers read 0 until the
 first status update after a ring reset.
 
 Where requests meet
@@ -596,6 +624,9 @@ Where requests meet
        data path is reset at the end
    * - two BIST starts
      - a start while BIST runs is ignored
+   * - a BIST start and a core reset
+     - a start whose ack has left the ring has started a run, or the core
+       has been reset too, which ends the run or loses the start
    * - packets of two channels on ``m_axis``
      - the order is free (Packets); the packets of one channel keep their
        order
