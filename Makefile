@@ -403,6 +403,40 @@ sim:
 	    || { tail -20 $(BUILD)/sim/$(TEST).log; exit 1; }
 	tail -1 $(BUILD)/sim/$(TEST).log
 
+# BUCKET RUNS
+# small_bucket, throttle and workload of the patched sources must pass, and small_bucket on
+# release 1.0's RTL must fail on the output rate. The patched copy is brought up to date by
+# a sub-make, because its rules and folder names are set further down and a prerequisite
+# here would expand before them.
+BUCKET_DIR = $(BUILD)/bucket_runs
+BUCKET_RUNS := patched:small_bucket patched:throttle patched:workload release_1.0:small_bucket
+BUCKET_LAG := m_axis fell more than 7 words behind TB_RATE 200 while packets waited
+BUCKET_TIMEOUT ?= 1800
+.PHONY: bucket-runs
+bucket-runs:
+	+$(MAKE) --no-print-directory $(ECO_SRC).applied $(ECO_DIR)/design.json $(ECO_DIR)/synth/rtl.f
+	mkdir -p $(BUCKET_DIR)
+	printf '%s\n' -f tb/kit_models.f $$(cat $(ECO_DIR)/synth/rtl.f) $(ECO_SRC)/tb/ldc_tb.sv > $(BUCKET_DIR)/patched.f
+	printf '%s\n' -f tb/kit_models.f $(RTL_ldc_top) tb/ldc_tb.sv > $(BUCKET_DIR)/release_1.0.f
+	@expected=0; for run in $(BUCKET_RUNS); do \
+	    source=$${run%%:*}; test=$${run#*:}; log=$(BUCKET_DIR)/$$source.$$test.log; \
+	    want="BENCH PASS"; cases=$(ECO_SRC)/tests/cases; \
+	    [ $$source = patched ] || { want="BENCH FAIL on the output rate"; cases=tests/cases; }; \
+	    start=$${EPOCHREALTIME/./}; \
+	    timeout $(BUCKET_TIMEOUT) $(call simulate,$(BUCKET_DIR)/$$source.f,ldc_tb,+test=$$test +period_ns=8.47 +cases=$$cases) \
+	        > $$log 2>&1; status=$$?; tenths=$$(( ($${EPOCHREALTIME/./} - start) / 100000 )); \
+	    if [ $$status -eq 124 ]; then got="time-out after $(BUCKET_TIMEOUT) s"; \
+	    elif [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q '^BENCH FAIL' $$log; then got="BENCH PASS"; \
+	    elif grep -q '^BENCH FAIL$$' $$log && grep -qF '$(BUCKET_LAG)' $$log; then got="BENCH FAIL on the output rate"; \
+	    elif grep -q '^BENCH FAIL$$' $$log; then got="BENCH FAIL on another check"; \
+	    else got="no bench verdict, exit $$status"; fi; \
+	    if [ "$$got" = "$$want" ]; then expected=$$((expected + 1)); verdict="as expected"; \
+	    else verdict="UNEXPECTED, wanted $$want, see $$log"; fi; \
+	    echo "$$source $$test: $$got $$verdict ($$((tenths / 10)).$$((tenths % 10)) s)"; \
+	done; \
+	if [ $$expected -eq $(words $(BUCKET_RUNS)) ]; then echo "bucket runs: $$expected as expected: PASS"; \
+	else echo "bucket runs: $$expected of $(words $(BUCKET_RUNS)) as expected: FAIL"; exit 1; fi
+
 # RESET X CHECK
 # Four-state simulation from an unknown start: no control output of the top is unknown
 # once the resets have acted. It runs on release 1.0's RTL and on the patched copy, which a
@@ -606,8 +640,8 @@ model-check:
 # CI
 # The model checks, the reset X check, the quick sign-off checks of both levels, the lane through
 # placement with its equivalence check, the early sign-off of both levels, the
-# floorplan check and the grade's configurations.
-ci: model-check xcheck signoff-quick ldc_lane.place ldc_lane.equiv early check-floorplan grade-quick
+# floorplan check, the grade's configurations and the bucket runs.
+ci: model-check xcheck signoff-quick ldc_lane.place ldc_lane.equiv early check-floorplan grade-quick bucket-runs
 
 clean-flow:
 	rm -rf $(BUILD)/ldc_lane $(BUILD)/ldc_top

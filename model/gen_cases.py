@@ -250,6 +250,7 @@ RUN_EVENTS = {
     "reset_both": ["start", "both_reset"],
     "backpressure": ["start"],
     "throttle": ["start"],
+    "small_bucket": ["start"],
     "idle": ["start", "stream"],
     "resync": ["start", "stream"],
     "bist": ["start", "bist"],
@@ -390,25 +391,44 @@ def build_backpressure():
         ["REF_INTERVAL is 6, so zero-block runs reach segment ends (FS(m - 1) and ROS) within the run."])
 
 
-def build_throttle():
+def throttle_frames():
     rng = random.Random(1006)
 
     def sources(n):
         return [Noise(rng) if local % 4 else Walk(rng, 256) for local in range(32)]
 
-    streams = streams_for(sources)
-    phase_a = take_frames(streams, 5)
+    return take_frames(streams_for(sources), 5)
+
+
+def build_throttle():
     config = [(ldc.REG_TB_RATE, 64), (ldc.REG_TB_DEPTH, 8), (ldc.REG_HW_MARK, 6)]
     return Run(
         "throttle",
         "Output throttled by long m_axis_tready low spans and a slow token bucket.",
-        [Phase("a", "start", config, phase_a, "5 frames, mostly uniform noise")],
+        [Phase("a", "start", config, throttle_frames(), "5 frames, mostly uniform noise")],
         "Three of every four local channels carry uniform noise (one packet a block); the others a "
         "random walk with step 256. Each frame completes about 86 packets over the four lanes, "
         "against about 8 that a quarter of a word a cycle can send in the same 512 cycles, so both "
         "slots of most channels fill. A lane stops at its first channel without a credit, so a bank "
         "holds about ten full slots at most, and HW_MARK is set to 6 to reach the high-water stall.",
         ["TB_RATE 64 gives a quarter of a word a cycle."])
+
+
+def build_small_bucket():
+    config = [(ldc.REG_TB_RATE, 200), (ldc.REG_TB_DEPTH, 1), (ldc.REG_HW_MARK, 6)]
+    return Run(
+        "small_bucket",
+        "Throttle's run with a one-word token bucket and a rate that does not divide 256.",
+        [Phase("a", "start", config, throttle_frames(), "5 frames, mostly uniform noise")],
+        "The samples of throttle: three of every four local channels carry uniform noise, the others "
+        "a random walk with step 256. Each frame completes about 86 packets over the four lanes, "
+        "against 25 that TB_RATE 200 can send in the same 512 cycles, so the banks reach HW_MARK "
+        "and complete packets wait whenever m_axis_tready is high.",
+        ["TB_RATE 200 gives 200/256 of a word a cycle, so the bucket keeps a fraction of a word "
+         "after most reads. TB_DEPTH 1 lets it hold no more than one word, so the rate is kept only "
+         "if a word is read at the edge where the bucket's gain completes it. A bucket that waits "
+         "one more edge sends one word every two cycles.",
+         "The packets are those of throttle, since TB_RATE and TB_DEPTH only pace the output."])
 
 
 def build_idle():
@@ -642,7 +662,8 @@ MIXED_TEXT = (
     "assignment of these profiles to local channels is rotated by 8 from one lane to the next.")
 
 BUILDERS = [build_workload, build_reset_core, build_reset_ring, build_reset_both, build_backpressure,
-            build_throttle, build_idle, build_resync, build_bist, build_worst_block, build_zero_runs]
+            build_throttle, build_small_bucket, build_idle, build_resync, build_bist, build_worst_block,
+            build_zero_runs]
 
 
 def readback(writes):
@@ -889,10 +910,10 @@ def run_specific_checks(run, results):
         longest = [r for r in results[0].blocks if r.emit_len == ldc.LARGEST_EMISSION]
         if len(longest) != ldc.CHANNEL_COUNT:
             raise AssertionError("worst_block: not every channel emits 345 bits")
-    if run.name == "throttle":
+    if run.name in ("throttle", "small_bucket"):
         full = [c for c in range(ldc.CHANNEL_COUNT) if len(results[0].packets[c]) >= 2]
         if len(full) < 64:
-            raise AssertionError("throttle: fewer than 64 channels complete two packets")
+            raise AssertionError(f"{run.name}: fewer than 64 channels complete two packets")
 
 
 # MAIN

@@ -22,13 +22,13 @@ files = ["build/eco/src/tb/ldc_tb.sv", "build/eco/src/tb/macro_faults.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=bist +macro_faults", "+test=bist +event=early +macro_faults"]
 
-# The stall and drop records of release 1.1 have a run of their own, since the design's
-# bench already holds the twelve runs that sign-off takes.
+# The stall and drop records and the one-word token bucket have runs of their own, since
+# the design's bench already holds the twelve runs that sign-off takes.
 [[extra_bench]]
 top = "ldc_tb"
 files = ["build/eco/src/tb/ldc_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=records"]
+plusargs = ["+test=records", "+test=small_bucket"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -30,19 +30,19 @@ files = ["build/eco/src/tb/ldc_tb.sv", "build/eco/src/tb/macro_faults.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=bist +macro_faults", "+test=bist +event=early +macro_faults"]
 
-# The stall and drop records of release 1.1 have a run of their own, since the design's
-# bench already holds the twelve runs that sign-off takes.
+# The stall and drop records and the one-word token bucket have runs of their own, since
+# the design's bench already holds the twelve runs that sign-off takes.
 [[extra_bench]]
 top = "ldc_tb"
 files = ["build/eco/src/tb/ldc_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=records"]
+plusargs = ["+test=records", "+test=small_bucket"]
 
 # MUTANTS
-# The draw goes to the logic that the change edits: config_core and register_ring, and
-# the top's own logic, which a keep cannot name. Every module that the top or those two
-# instantiate is kept as written; the modules below them have no instance once their
-# parent is kept, and are not named.
+# The draw goes to the logic that the change edits: config_core, register_ring and
+# scheduler, and the own logic of the top and of packet_store, which hold them and which
+# a keep cannot name. Every other module that these instantiate is kept as written; the
+# modules below them have no instance once their parent is kept, and are not named.
 [[mutants.keep]]
 module = "clock_gate"
 reason = "unchanged since release 1.0, whose sign-off drew mutants over every module and passed"
@@ -68,7 +68,19 @@ module = "config_mailbox"
 reason = "unchanged since release 1.0, whose sign-off drew mutants over every module and passed"
 
 [[mutants.keep]]
-module = "packet_store"
+module = "axis_slice"
+reason = "unchanged since release 1.0, whose sign-off drew mutants over every module and passed"
+
+[[mutants.keep]]
+module = "bank"
+reason = "unchanged since release 1.0, whose sign-off drew mutants over every module and passed"
+
+[[mutants.keep]]
+module = "high_water"
+reason = "unchanged since release 1.0, whose sign-off drew mutants over every module and passed"
+
+[[mutants.keep]]
+module = "write_crossbar"
 reason = "unchanged since release 1.0, whose sign-off drew mutants over every module and passed"
 
 [[mutants.keep]]
