@@ -148,8 +148,12 @@ foreach item $new_registers {
 }
 write_chains $chains $build_dir/scan_chains.txt
 sweep_unread
-foreach net $tie_nets {
-    $net setDoNotTouch 1
+# A tie whose last reader went with an old cone has been swept too.
+foreach name $tie_nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} {
+        $net setDoNotTouch 1
+    }
 }
 check_placement
 report_moves $start $planned $build_dir/reports/6_1_eco_place_moves.rpt

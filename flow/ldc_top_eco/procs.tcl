@@ -169,7 +169,7 @@ proc tie_net {value} {
     set inst [create_cell $master eco_tie]
     set net [odb::dbNet_create [ord::get_db_block] [unique_name [$inst getName]_net]]
     [$inst findITerm $pin] connect $net
-    lappend ::tie_nets $net
+    lappend ::tie_nets [$net getName]
     touch $net
     return $net
 }
@@ -201,7 +201,13 @@ proc removable {inst} {
 }
 
 proc remove_instance {inst} {
-    lappend ::removed_cells [list [$inst getName] [[$inst getMaster] getName]]
+    # A copied gate that the sweep finds unread leaves the new cells, not release 1.0.
+    set index [lsearch -exact $::new_instances $inst]
+    if {$index >= 0} {
+        set ::new_instances [lreplace $::new_instances $index $index]
+    } else {
+        lappend ::removed_cells [list [$inst getName] [[$inst getMaster] getName]]
+    }
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -729,10 +735,13 @@ proc report_moves {start planned path} {
             incr moved
         }
     }
+    # New cells by name, since repair and the sweep may have taken some of them out.
     set largest 0
-    foreach inst $::new_instances {
+    foreach name [dict keys $planned] {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} continue
         lassign [$inst getLocation] x y
-        lassign [dict get $planned [$inst getName]] px py
+        lassign [dict get $planned $name] px py
         set distance [expr {(abs($x - $px) + abs($y - $py)) / 1e3}]
         set largest [expr {max($largest, $distance)}]
         puts $handle [format "new %s %s at %.2f %.2f, planned %.2f %.2f, moved %.1f um" [$inst getName] \
