@@ -573,20 +573,28 @@ proc choose_leaf {inst root} {
 # whose pins then saw 0.36 ns at the slow corner.
 set clock_reach 100000
 set clock_leaf_master sg13g2_buf_8
+set clock_leaf_inverter sg13g2_inv_8
 
 proc join_clock {inst root} {
     lassign [choose_leaf $inst $root] full distance leaf readers sinks arrival mean
     set driver [$leaf getFirstOutput]
     if {$distance > $::clock_reach && $driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
         set source [[$driver getInst] findITerm A]
-        set buffer [create_cell $::clock_leaf_master eco_clock_leaf]
+        # The tree's stages may invert, so the new leaf keeps the sense of the one it copies.
+        set master $::clock_leaf_master
+        set output X
+        if {[string match sg13g2_inv* [[[$driver getInst] getMaster] getName]]} {
+            set master $::clock_leaf_inverter
+            set output Y
+        }
+        set buffer [create_cell $master eco_clock_leaf]
         lassign [[$driver getInst] getLocation] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         dict set ::planned [$buffer getName] [list $x $y]
         set net [odb::dbNet_create [ord::get_db_block] [unique_name [$buffer getName]_net]]
         $net setSigType CLOCK
-        [$buffer findITerm X] connect $net
+        [$buffer findITerm $output] connect $net
         touch $net
         connect_pin [$buffer findITerm A] [$source getNet]
         connect_pin [$inst findITerm CLK] $net
