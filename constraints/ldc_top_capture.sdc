@@ -28,8 +28,15 @@ array set scan_clock {top scan_clk_top lane0 scan_clk_lane0 lane1 scan_clk_lane1
 source constraints/ldc_top.sdc
 
 # RESETS
-set_input_delay {*}$core_ports -max 6.0 [get_ports {core_rst_n ring_rst_n}]
-set_input_delay {*}$core_ports -min 0.0 [get_ports {core_rst_n ring_rst_n}]
+# The reset pins reach every group's registers past the bypassed synchronizers, and the
+# tester may move them inside a pattern, so each group's clock times them as it does scan_en.
+set add {}
+foreach group {top lane0 lane1 lane2 lane3} {
+    set reset_ports [at_mean_arrival $scan_clock($group)]
+    set_input_delay {*}$reset_ports -max 6.0 {*}$add [get_ports {core_rst_n ring_rst_n}]
+    set_input_delay {*}$reset_ports -min 0.0 -add_delay [get_ports {core_rst_n ring_rst_n}]
+    set add -add_delay
+}
 
 # CAPTURE GROUPS
 # Each capture pattern pulses the clock of one group only, and the other groups hold

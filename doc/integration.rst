@@ -505,7 +505,7 @@ are set in ``signoff/ldc_top.toml`` and the constraints (plan, Port budgets).
      - held 1
      - 6.0
      - none
-     - ``scan_clk_top``
+     - each group's own
    * - ``ring_rst_n``
      - in
      - at most 40
@@ -513,7 +513,7 @@ are set in ``signoff/ldc_top.toml`` and the constraints (plan, Port budgets).
      - held 1
      - 6.0
      - none
-     - ``scan_clk_top``
+     - each group's own
    * - ``bist_en``
      - in
      - at most 8.47

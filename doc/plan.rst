@@ -758,8 +758,13 @@ leaves to us are set as follows:
 * ``bist_en``, ``core_rst_n`` and ``ring_rst_n`` are asynchronous. Each is
   bounded by one period of the clock of its synchronizer (8.47 ns, 8.47 ns
   and 40 ns) with no hold check. In shift mode the tester holds both resets
-  inactive, and in capture mode, where the synchronizers are bypassed, they
-  are timed as inputs at 6.0 ns against ``scan_clk_top``.
+  inactive. In capture mode, where the synchronizers are bypassed, they are
+  timed as inputs at 6.0 ns against the scan clock of every group, like
+  ``scan_en``, because the tester may move them inside a pattern and
+  ``core_rst_n`` reaches the lane registers directly. At the top the lane
+  clocks have no registers of their own, so the budget counts from the lane
+  pins, and the removal arc of the lane's ``rst_n`` pin needs the hold cells
+  that the top's repair gives the reset wires.
 * ``scan_en`` changes only while every scan clock is still, after the last
   shift pulse and before the capture pulse, and back after it. The tester
   drives it on the 20 ns scan period, like the scan inputs, with the same 40%
