@@ -259,7 +259,7 @@ ldc_top.views: $(TOP_VIEWS) $(TOP_TEST_VIEWS)
 # HAND-OFF
 # Both levels' views in one folder, with a manifest of file, level, corner or mode,
 # release, commit and checksum.
-RELEASE := 1.0
+RELEASE := 1.3
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff handoff-check
 handoff: lane top
@@ -602,15 +602,16 @@ survivor-window: $(TRACE_DIR)/runs.txt
 	diff $(TRACE_DIR)/window/original.$(TRACE_RUN).changes $(TRACE_DIR)/window/$(TRACE_VARIANT).$(TRACE_RUN).changes | head -20
 
 # SIGN-OFF
-# Both levels of release 1.0 to GDS and views, the whole sign-off of the lane and of
-# the top and the project's own checks, then release 1.1's ECO on the routed top with
-# its own sign-off and own checks, then both levels of the 125 MHz grade with theirs.
+# Both levels of the base (release 1.0's RTL) to GDS and views, the whole sign-off of
+# the lane and of the top and the project's own checks, then the ECO of eco/*.patch on
+# the routed top with its own sign-off and own checks, then both levels of the 125 MHz
+# grade with theirs.
 # The top's run finds the lane's in build/signoff/ldc_lane, and the grade top's finds
 # the grade lane's in build/signoff/ldc_lane_125.
 .PHONY: signoff own-checks
 # SIGNOFF_ARGS=--record writes the runs' figures into runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: lane top model-check xcheck
+signoff: lane top model-check xcheck xcheck-faults bucket-runs
 	$(SIGNOFF) run $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/ldc_lane.toml
 	$(SIGNOFF) run $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/ldc_top.toml
 	$(MAKE) --no-print-directory own-checks
@@ -1245,8 +1246,8 @@ eco-scan: eco-scan-views
 	    SCAN_SHIFT_DIR=$(ECO_DIR)/scan_shift SCAN_CAPTURE_DIR=$(ECO_DIR)/scan_capture
 
 # HAND-OFF VIEWS
-# The top's views of release 1.1 are written from the ECO's database by the top's own
-# view scripts. The lane's views stay release 1.0's.
+# The ECO's top views are written from its database by the top's own view scripts. The
+# lane's views are the base's.
 ECO_TIMING_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/ldc_top_$(corner).lib)
 ECO_TEST_VIEWS := $(foreach mode,$(TEST_MODES),$(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/ldc_top_$(mode)_$(corner).lib))
 ECO_MODE_SDC := $(foreach mode,$(VIEW_MODES),$(ECO_DIR)/ldc_top_$(mode).sdc)
@@ -1273,10 +1274,9 @@ $(ECO_MODE_SDC): $(ECO_DIR)/ldc_top_%.sdc: $(ECO_FINAL) $(LANE_TIMING_VIEWS) $(c
 $(ECO_CORNER_SPEF) &: $(ECO_FINAL) $(call content,flow/corner_spef.tcl flow/common.tcl)
 	LEVEL=ldc_top BUILD_DIR=$(ECO_DIR) tclsh flow/corner_spef.tcl $(ECO_DIR)/spef/ldc_top.spef
 
-# HAND-OFF OF RELEASE 1.1
-# The same gathering and read-back as release 1.0's, into a folder of the release.
-# The manifest gives the lane's files release 1.0.
-ECO_RELEASE := 1.1
+# HAND-OFF OF THE ECO
+# The same gathering and read-back as the base's, into a folder of the release.
+ECO_RELEASE := 1.3
 ECO_HANDOFF := $(BUILD)/handoff_$(ECO_RELEASE)
 ECO_CHECKS := $(ECO_DIR)/checks
 
@@ -1668,12 +1668,12 @@ GRADE_BIST = BIST_TOP_NETLIST=$(GT_DIR)/ldc_top.v BIST_LANE_NETLIST=$(GL_DIR)/ld
 bist-netlist-$(GRADE):
 	$(MAKE) --no-print-directory bist-netlist BIST_DIR=$(GT_CHECKS)/bist-netlist $(GRADE_BIST)
 
-# HAND-OFF OF RELEASE 1.2
+# HAND-OFF OF THE GRADE
 # Both levels of the grade, gathered where they stand and read back at the grade's
-# period. Each abstract must also match release 1.1's in size and in every pin's
+# period. Each abstract must also match the 118 MHz one's in size and in every pin's
 # layer and shapes, so that the grade drops into the same floorplan.
-GRADE_RELEASE := 1.2
-GRADE_HANDOFF := $(BUILD)/handoff_$(GRADE_RELEASE)
+GRADE_RELEASE := 1.3
+GRADE_HANDOFF := $(BUILD)/handoff_$(GRADE_RELEASE)_$(GRADE)
 LEF_MATCH = $(PYTHON) tests/handoff/lef_match.py
 GRADE_LEF_PAIRS = --pair ldc_lane $(GRADE_HANDOFF)/ldc_lane/ldc_lane.lef $(LANE_DIR)/ldc_lane.lef \
     --pair ldc_top $(GRADE_HANDOFF)/ldc_top/ldc_top.lef $(ECO_DIR)/ldc_top.lef
