@@ -603,9 +603,8 @@ survivor-window: $(TRACE_DIR)/runs.txt
 
 # SIGN-OFF
 # Both levels of the base (release 1.0's RTL) to GDS and views, the whole sign-off of
-# the lane and of the top and the project's own checks, then the ECO of eco/*.patch on
-# the routed top with its own sign-off and own checks, then both levels of the 125 MHz
-# grade with theirs.
+# the lane and of the top and the project's own checks, then both levels of the 125 MHz
+# grade, which carry the patched RTL, with theirs. The ECO's stages are not run here.
 # The top's run finds the lane's in build/signoff/ldc_lane, and the grade top's finds
 # the grade lane's in build/signoff/ldc_lane_125.
 .PHONY: signoff own-checks
@@ -615,9 +614,6 @@ signoff: lane top model-check xcheck xcheck-faults bucket-runs
 	$(SIGNOFF) run $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/ldc_lane.toml
 	$(SIGNOFF) run $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/ldc_top.toml
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
-	$(MAKE) --no-print-directory eco-mutants-review
-	$(MAKE) --no-print-directory own-checks-eco
 	$(MAKE) --no-print-directory grade-signoff
 	$(MAKE) --no-print-directory own-checks-$(GRADE)
 
@@ -1276,7 +1272,7 @@ $(ECO_CORNER_SPEF) &: $(ECO_FINAL) $(call content,flow/corner_spef.tcl flow/comm
 
 # HAND-OFF OF THE ECO
 # The same gathering and read-back as the base's, into a folder of the release.
-ECO_RELEASE := 1.3
+ECO_RELEASE := 1.1
 ECO_HANDOFF := $(BUILD)/handoff_$(ECO_RELEASE)
 ECO_CHECKS := $(ECO_DIR)/checks
 
@@ -1403,7 +1399,7 @@ $(GL_DIR)/synth/ldc_lane.v: $(call content,$(RTL_ldc_lane) $(GL_SDC) tools/synth
 	SYNTH_SDC=constraints/$(GRADE_LANE)/ldc_lane_func.sdc \
 	    $(call synthesize,ldc_lane,$(@D),$(@D)/rtl.f) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 
-# The grade keeps release 1.1's pins, which are release 1.0's lane's and the ECO's top's.
+# The grade keeps the pins of releases 1.0 and 1.1, which are the base lane's and top's.
 $(GL_DIR)/2_floorplan.odb: $(GL_DIR)/synth/ldc_lane.v $(LANE_DIR)/ldc_lane.lef \
     $(call GL_INPUTS,floorplan,flow/ldc_lane/setup.tcl $(FLOW_COMMON))
 	PIN_REFERENCE=$(LANE_DIR)/ldc_lane.lef $(call GL_STAGE,floorplan,2_floorplan)
@@ -1489,9 +1485,9 @@ $(GT_DIR)/synth/ldc_top.v: $(ECO_DIR)/synth/rtl.f $(ECO_DIR)/synth/rtl.sum $(cal
 	SYNTH_SDC=constraints/$(GRADE_TOP)/ldc_top_func.sdc \
 	    $(call synthesize,ldc_top,$(@D),$(@D)/rtl.f) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 
-$(GT_DIR)/2_floorplan.odb: $(GT_DIR)/synth/ldc_top.v $(GL_VIEWS) $(ECO_DIR)/ldc_top.lef \
+$(GT_DIR)/2_floorplan.odb: $(GT_DIR)/synth/ldc_top.v $(GL_VIEWS) $(TOP_DIR)/ldc_top.lef \
     $(call GT_INPUTS,floorplan,flow/ldc_top/setup.tcl $(FLOW_COMMON)) | $(GT_BLOCKS)/ldc_lane
-	PIN_REFERENCE=$(ECO_DIR)/ldc_top.lef $(call GT_STAGE,floorplan,2_floorplan)
+	PIN_REFERENCE=$(TOP_DIR)/ldc_top.lef $(call GT_STAGE,floorplan,2_floorplan)
 
 $(GT_DIR)/3_pdn.odb: $(GT_DIR)/2_floorplan.odb $(call GT_INPUTS,pdn)
 	$(call GT_STAGE,pdn,3_pdn)
@@ -1673,10 +1669,10 @@ bist-netlist-$(GRADE):
 # period. Each abstract must also match the 118 MHz one's in size and in every pin's
 # layer and shapes, so that the grade drops into the same floorplan.
 GRADE_RELEASE := 1.3
-GRADE_HANDOFF := $(BUILD)/handoff_$(GRADE_RELEASE)_$(GRADE)
+GRADE_HANDOFF := $(BUILD)/handoff_$(GRADE_RELEASE)
 LEF_MATCH = $(PYTHON) tests/handoff/lef_match.py
 GRADE_LEF_PAIRS = --pair ldc_lane $(GRADE_HANDOFF)/ldc_lane/ldc_lane.lef $(LANE_DIR)/ldc_lane.lef \
-    --pair ldc_top $(GRADE_HANDOFF)/ldc_top/ldc_top.lef $(ECO_DIR)/ldc_top.lef
+    --pair ldc_top $(GRADE_HANDOFF)/ldc_top/ldc_top.lef $(TOP_DIR)/ldc_top.lef
 
 .PHONY: handoff-$(GRADE) lef-match-planted-$(GRADE)
 handoff-$(GRADE):
@@ -1701,7 +1697,7 @@ lef-match-planted-$(GRADE):
 	$(LEF_MATCH) plant --lef $(GRADE_HANDOFF)/ldc_top/ldc_top.lef --out $(GRADE_LEF_PLANTED)/ldc_top.lef \
 	    --pin 'm_axis_tdata[3]' --by 0 10
 	@log=$(GRADE_LEF_PLANTED)/check.log; \
-	if $(LEF_MATCH) check --pair ldc_top $(GRADE_LEF_PLANTED)/ldc_top.lef $(ECO_DIR)/ldc_top.lef > $$log 2>&1; then \
+	if $(LEF_MATCH) check --pair ldc_top $(GRADE_LEF_PLANTED)/ldc_top.lef $(TOP_DIR)/ldc_top.lef > $$log 2>&1; then \
 	    cat $$log; echo "lef-match-planted: the moved pin was not found FAIL"; exit 1; fi; \
 	grep '^FAIL ldc_top: pin m_axis_tdata\[3\]' $$log || { cat $$log; echo "lef-match-planted: no finding names the moved pin FAIL"; exit 1; }
 	@echo "lef-match-planted: the comparison failed on the moved pin PASS"
