@@ -1485,7 +1485,7 @@ $(GT_DIR)/synth/ldc_top.v: $(ECO_DIR)/synth/rtl.f $(ECO_DIR)/synth/rtl.sum $(cal
 	SYNTH_SDC=constraints/$(GRADE_TOP)/ldc_top_func.sdc \
 	    $(call synthesize,ldc_top,$(@D),$(@D)/rtl.f) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 
-$(GT_DIR)/2_floorplan.odb: $(GT_DIR)/synth/ldc_top.v $(GL_VIEWS) $(TOP_DIR)/ldc_top.lef \
+$(GT_DIR)/2_floorplan.odb: $(GT_DIR)/synth/ldc_top.v $(GL_VIEWS) $(call content,$(TOP_DIR)/ldc_top.lef) \
     $(call GT_INPUTS,floorplan,flow/ldc_top/setup.tcl $(FLOW_COMMON)) | $(GT_BLOCKS)/ldc_lane
 	PIN_REFERENCE=$(TOP_DIR)/ldc_top.lef $(call GT_STAGE,floorplan,2_floorplan)
 

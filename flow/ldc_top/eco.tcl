@@ -125,16 +125,52 @@ proc upsize_clock_drivers {} {
     }
 }
 
+# LONG WIRES TO THE BANKS
+# A speed grade may set eco_bank_wire_limit. Each bank input whose driver stands
+# further away than that, in um, then gets a buffer amid the long loads of its net,
+# in the first round.
+proc buffer_long_bank_inputs {limit} {
+    set groups {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *u_macro [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            lassign [$iterm getAvgXY] found x y
+            lassign [$driver getAvgXY] found driver_x driver_y
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit * 1000} continue
+            dict lappend groups [$net getName] [list $iterm $x $y]
+        }
+    }
+    dict for {name loads} $groups {
+        set xs [lmap load $loads { lindex $load 1 }]
+        set ys [lmap load $loads { lindex $load 2 }]
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2000.0}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2000.0}]
+        set pins [lmap load $loads { set iterm [lindex $load 0]; format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] -location [list $x $y] -buffer_name eco_bank_input
+        puts [format "eco: %d bank inputs of %s buffered at %.1f %.1f" [llength $pins] $name $x $y]
+    }
+}
+
 # REPAIR ROUNDS
 # Each round is judged on a fresh extraction, and the last one only measures.
+set bank_wires_pending [info exists eco_bank_wire_limit]
 for {set round 1} {1} {incr round} {
     measure "round $round"
-    if {($setup >= $eco_setup_margin && $hold >= $eco_hold_margin && !$limits) || $round > $eco_rounds} break
+    if {($setup >= $eco_setup_margin && $hold >= $eco_hold_margin && !$limits && !$bank_wires_pending) \
+        || $round > $eco_rounds} break
 
     # The port buffers drive the long wires to the south pins, which no earlier stage
     # saw extracted.
     set before [cell_states]
     global_route -start_incremental
+    if {$bank_wires_pending} {
+        buffer_long_bank_inputs $eco_bank_wire_limit
+        set bank_wires_pending 0
+    }
     with_port_nets_free repair_design
     upsize_clock_drivers
     repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
