@@ -44,19 +44,19 @@ ldc_top,bench_fullload_start_ns,63910.4
 ldc_top,bench_idle_end_ns,152274
 ldc_top,bench_idle_start_ns,126864
 ldc_top,bench_input_samples_per_1000_cycles,4000
-ldc_top,cell_area_um2,405103
+ldc_top,cell_area_um2,405186
 ldc_top,core_area_um2,6.04644e+06
 ldc_top,die_area_um2,6.3823e+06
-ldc_top,excepted_endpoints,34344
+ldc_top,excepted_endpoints,60480
 ldc_top,exceptions,25
-ldc_top,hold_slack_ns,0.067959
+ldc_top,hold_slack_ns,0.067971
 ldc_top,max_delays_ns,68.47
 ldc_top,period_ns,8.47
-ldc_top,power_mw,41.4842
-ldc_top,setup_slack_ns,0.817807
+ldc_top,power_mw,41.4831
+ldc_top,setup_slack_ns,0.817776
 ldc_top,synth_cells,18385
 ldc_top,timed_endpoints,45569
-ldc_top,wire_length_um,2.65633e+06
+ldc_top,wire_length_um,2.65569e+06
 ldc_top_125,bench_cycles,19003
 ldc_top_125,bench_fullload_end_ns,84476
 ldc_top_125,bench_fullload_samples_per_1000_cycles,1366
@@ -64,19 +64,19 @@ ldc_top_125,bench_fullload_start_ns,60532
 ldc_top_125,bench_idle_end_ns,144032
 ldc_top_125,bench_idle_start_ns,120032
 ldc_top_125,bench_input_samples_per_1000_cycles,4000
-ldc_top_125,cell_area_um2,416572
+ldc_top_125,cell_area_um2,416909
 ldc_top_125,core_area_um2,6.04644e+06
 ldc_top_125,die_area_um2,6.3823e+06
-ldc_top_125,excepted_endpoints,34484
+ldc_top_125,excepted_endpoints,60640
 ldc_top_125,exceptions,25
-ldc_top_125,hold_slack_ns,0.079185
+ldc_top_125,hold_slack_ns,0.050401
 ldc_top_125,max_delays_ns,68
 ldc_top_125,period_ns,8
-ldc_top_125,power_mw,44.0873
-ldc_top_125,setup_slack_ns,0.417183
-ldc_top_125,synth_cells,18404
-ldc_top_125,timed_endpoints,45661
-ldc_top_125,wire_length_um,2.73246e+06
+ldc_top_125,power_mw,44.5686
+ldc_top_125,setup_slack_ns,0.530816
+ldc_top_125,synth_cells,18442
+ldc_top_125,timed_endpoints,45659
+ldc_top_125,wire_length_um,2.67383e+06
 ldc_top_eco,bench_cycles,18977
 ldc_top_eco,bench_fullload_end_ns,89261.1
 ldc_top_eco,bench_fullload_samples_per_1000_cycles,1366
