@@ -13,7 +13,11 @@ These notes are those of release 1.0 (commit fa6ab9c), for the top's
 records and views that the ECO changes, of release 1.1 (commit ea4f863),
 and for the 125 MHz grade, of release 1.2 (commit 3b094b7; The 125 MHz grade).
 Each is made with one item open, so the design is not signed off at a
-release (Open items). Figures
+release (Open items). All three have two faults that this commit mends, a
+token bucket of one word that loses its remainder and the release of
+``core_rst_n`` untimed at the lane registers in capture mode. The grade,
+laid out afresh with both mends, is the block to integrate at 118 MHz as
+well as at 125 MHz (The 125 MHz grade). Figures
 read from the current layouts come from the views that ``make top`` and
 ``make lane`` write from the final layouts, here the layouts of commit
 039320b, and each of them says so. The clean-checkout runs of commits
@@ -42,8 +46,8 @@ Release 1.1 adds the stall and drop records of ``HW_STATUS[10:9]``, cleared by
 ``CTRL[1]``, as an ECO on release 1.0's routed top. Its interface
 specification and plan are release 1.0's with ``eco/spec.patch`` applied
 (``make eco-synth`` writes the patched copy to ``build/eco/src``). Ports,
-pins, outline, lanes and macros are those of release 1.0. ``make handoff-eco``
-gathers release 1.1's views into ``build/handoff_1.1``: the top's from the
+pins, outline, lanes and macros are those of release 1.0. At commit ea4f863
+``make handoff-eco`` gathers release 1.1's views into ``build/handoff_1.1``: the top's from the
 ECO's database, the lane's from release 1.0, each row of the manifest naming
 its release. ``make handoff-check-eco`` reads them back as above. The top's
 abstract is byte-identical to release 1.0's. Release 1.1 is commit ea4f863,
@@ -52,11 +56,12 @@ its layout (run record, Release run, Release 1.1).
 
 Release 1.2 is a 125 MHz grade of release 1.1 with the same function, outline,
 macro places and pins, built afresh at both levels (The 125 MHz grade below).
-``make handoff-125`` gathers its views into ``build/handoff_1.2``, each row of
-the manifest naming release 1.2 and the grade, and ``make handoff-check-125``
-reads them back at 8.0 ns and compares each abstract with release 1.1's.
 Release 1.2 is commit 3b094b7, made by one clean-checkout ``make signoff``
-(run record, Release run, Release 1.2).
+(run record, Release run, Release 1.2). At this commit the grade carries the
+token bucket's mend and the capture-mode reset timing. ``make handoff-125``
+gathers its views into ``build/handoff_1.3``, each row of the manifest naming
+release 1.3 and the grade, and ``make handoff-check-125`` reads them back at
+8.0 ns and compares each abstract with the base top's and lane's.
 
 .. list-table::
    :header-rows: 1
@@ -1039,13 +1044,18 @@ run on.
 The 125 MHz grade
 -----------------
 
-Release 1.2 runs ``core_clk`` at 125 MHz (8.0 ns at the slow corner). The
-ring clock, the scan clocks and every test-mode figure above are unchanged.
-The block drops into release 1.1's place: its abstract has the same size and
-the same shapes on the same layers for every pin, and only the pins' antenna
-figures differ, since they follow the new netlist (``make handoff-check-125``).
-Both levels were built afresh, so every view of ``build/handoff_1.2`` is the
-grade's own and must replace release 1.1's as a set.
+The grade runs ``core_clk`` at 125 MHz (8.0 ns at the slow corner). The ring
+clock, the scan clocks and every test-mode figure above are unchanged. The
+block drops into release 1.1's place: its abstract has the same size and the
+same shapes on the same layers for every pin as the base's, and only the
+pins' antenna figures differ, since they follow the new netlist (``make
+handoff-check-125``). Both levels were built afresh, so every view of
+``build/handoff_1.3`` is the grade's own and must replace release 1.1's as a
+set. At this commit the grade carries the token bucket's mend and the
+capture-mode reset timing, and it is also the block to integrate at 118 MHz:
+flat timing of its layouts at 8.47 ns passes every mode at both corners
+(setup +1.009 ns, hold +0.101 ns, run record, Token bucket, capture-mode
+resets and the reset X check).
 
 * **Port budgets.** The top's budgets keep their values in ns (Port budgets),
   so the chip's side of every interface is as for release 1.1. The bounds of
@@ -1053,23 +1063,22 @@ grade's own and must replace release 1.1's as a set.
   ``core_clk``, become 8.0 ns. The grade's Liberty views hold its own arcs at
   8.0 ns and are read back against flat timing of the grade's layouts within
   15 ps.
-* **Insertion delay.** The mean register arrival of ``core_clk`` is 2.352,
-  1.473 and 0.988 ns at slow, typical and fast (release 1.1: 2.114, 1.324 and
-  0.882 ns), and of ``ring_clk`` 1.646, 1.037 and 0.686 ns (hand-off SDCs of
-  the grade, round 2 of ``runs/grade_125.rst``). The chip's ``core_clk``
-  tree must be balanced to the new figure.
-* **Power and drop.** At workload the block takes 44.09 mW at the typical
-  corner (release 1.1: 41.56 mW) and drops 0.576% statically (sign-off of
-  the grade). Idle standard-cell power is 4.7% of full load (2.06 of
-  43.78 mW), and the drop at 1.25 times full-load power is 0.936% on VDD and
-  0.876% on VSS, at 1.25 times shift power 1.777% and 1.602%, each against the
+* **Insertion delay.** The mean register arrival of ``core_clk`` is 2.423,
+  1.501 and 0.983 ns at slow, typical and fast (release 1.1: 2.114, 1.324 and
+  0.882 ns), and of ``ring_clk`` 1.786, 1.111 and 0.725 ns (hand-off SDCs of
+  the grade). The chip's ``core_clk`` tree must be balanced to the new figure.
+* **Power and drop.** At workload the block takes 44.57 mW at the typical
+  corner (release 1.1: 41.56 mW) and drops 0.588% statically (sign-off of
+  the grade). Idle standard-cell power is 5.0% of full load (2.238 of
+  44.488 mW), and the drop at 1.25 times full-load power is 0.957% on VDD and
+  0.887% on VSS, at 1.25 times shift power 1.772% and 1.601%, each against the
   2% limit with both levels added (``make own-checks-125``, power checks).
 
-The figures come from the grade's worktree build (commit 879caa1's flow),
-which passed the sign-off of both levels and every own check. Release 1.2's
-clean-checkout run of commit 3b094b7 rebuilt the grade's layouts and views
-byte for byte, passed the same checks and gave the same figures
-(run record, Release run, Release 1.2).
+The figures come from the development build of commit d522221, which passed
+the sign-off of both levels and every own check. No clean-checkout run has
+been made of it. Release 1.2 (commit 3b094b7) gave 44.09 mW, 0.576% and
+insertion delays of 2.352, 1.473 and 0.988 ns (run record, Release run,
+Release 1.2).
 
 Not analysed
 ------------
@@ -1123,8 +1132,11 @@ Open items
   ea4f863 (release 1.1, with the ECO's sign-off and its own checks) and
   3b094b7 (release 1.2, with the grade's sign-off and its own checks as well)
   passed both levels' whole sign-off runs and every own check (run record,
-  Release run), but the lane's ``--release`` run, and the grade lane's, fail
-  on their control mutants: the design's own testbench catches 13 of 20 (bar 14). The
+  Release run). Release 1.3, the grade with the token bucket's mend and the
+  capture-mode reset timing, passed them in a development build only (run
+  record, Token bucket, capture-mode resets and the reset X check). The
+  lane's ``--release`` run, and the grade lane's, fail on their control
+  mutants: the design's own testbench catches 13 of 20 (bar 14). The
   seven survivors change a clock-gate enable that no pin shows or need a reset
   without clock edges, and a trace of every port found none of them moving a
   port in any testbench or rest bench run (run record, Mutant runs and

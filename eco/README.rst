@@ -5,10 +5,21 @@ Release 1.1 changes a few registers of ``ldc_top`` after release 1.0's top has
 been routed and signed off. We bring such a change into release 1.0's routed
 database as an all-layer ECO, so that every lane, macro, pin and the outline
 stay where they are and only the changed logic is placed and routed anew. The
-base flow is not touched: ``make`` still builds and signs off release 1.0.
+base flow is not touched: ``make`` builds and signs off the base from release
+1.0's RTL.
 
 This folder holds the patches of the change, one or more files ``*.patch``.
-Nothing else here is read by the flow.
+Nothing else here is read by the flow. ``rtl.patch``, ``spec.patch`` and
+``tb.patch`` are release 1.1's stall and drop records, and ``bucket.patch``
+holds the token bucket with the coming edge's gain, so that a one-word
+bucket keeps its remainder. The 125 MHz grade synthesizes the patched copy
+that they make.
+
+The ECO's stages below are outside ``make signoff`` and CI. They ran for
+release 1.1 at commit ea4f863. With ``bucket.patch`` the cone crosses the
+spine, and the ECO missed setup at the scheduler's clock gate by 2.17 ns, so
+the grade, laid out afresh, carries the mend instead
+(``runs/bucket_capture.rst``).
 
 Patches
 -------
@@ -93,8 +104,7 @@ Stages
      - the mutants check of ``signoff/ldc_top_eco.toml`` again on the draws of
        seeds 1 and 2 (``--only mutants --seed N``), each into
        ``build/checks/ldc_top_eco_seedN``, since sign-off's own draw of the
-       edited logic holds no mutant of the new records; ``make signoff`` runs
-       it after the ECO's sign-off
+       edited logic holds no mutant of the new records
    * - ``make own-checks-eco``
      - the project's own checks on the ECO's top with release 1.0's lane, each
        in ``build/ldc_top_eco/checks``; flat timing and the power checks read
@@ -185,9 +195,10 @@ Mutants
 -------
 
 ``signoff/ldc_top_eco.toml`` keeps as written every module that the top,
-``config_core`` or ``register_ring`` instantiates (the lane, the packet store,
-BIST, clocking, the mailboxes, the ring nodes, the clock gate and the
-synchronizer), so that sign-off's mutants fall in the logic that a change to
-those three edits. A keep cannot name the top, and sign-off refuses a keep of a
+``packet_store``, ``config_core``, ``register_ring`` or ``scheduler``
+instantiates, except those four (the lane, the banks, the crossbar, the
+high-water logic, the stream slices, BIST, clocking, the mailboxes, the ring
+nodes, the clock gate and the synchronizer), so that sign-off's mutants fall
+in the logic that the patches edit and in the packet store's own. A keep cannot name the top, and sign-off refuses a keep of a
 module whose every instance lies inside a kept one. A change to another
 module needs that module taken off the list.

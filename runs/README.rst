@@ -213,6 +213,25 @@ record says otherwise; hold is before hold repair.
      - 0
      - 416,572
 
+   * - `bucket_capture`_ base top (d522221, capture-mode hold cells)
+     - ldc_top
+     - GDS, sign-off PASS
+     - +0.818 (func)
+     - 0
+     - +0.068 (fast)
+     - 612 entries
+     - 0
+     - 405,186
+   * - `bucket_capture`_ grade top (d522221, token bucket's mend)
+     - ldc_top_125
+     - GDS, sign-off PASS
+     - +0.531
+     - 0
+     - +0.050 (fast)
+     - 760 entries (1.2: 556)
+     - 0
+     - 416,909
+
 Records:
 
 * `first_synthesis`_: cell counts per level and the choice of N.
@@ -258,6 +277,9 @@ Records:
 * `port_budgets`_: the default port entry moved last in the lane's, the
   top's and the ECO's sign-off configurations, so that every named budget
   matches first, and the timing runs before and after.
+* `bucket_capture`_: the token bucket of one word, its mend and the ECO that
+  could not take it, the reset pins timed in capture mode against every
+  group's clock, and the reset X check judged from the first ring edge.
 
 .. _first_synthesis: first_synthesis.rst
 .. _top_functional_eco: top_functional_eco.rst
@@ -280,6 +302,7 @@ Records:
 .. _release: release.rst
 .. _port_budgets: port_budgets.rst
 .. _grade_125: grade_125.rst
+.. _bucket_capture: bucket_capture.rst
 
 Final netlist and open weaknesses
 ---------------------------------
