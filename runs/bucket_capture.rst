@@ -245,9 +245,16 @@ The port column is for information only. Its -0.007 ns at fast counts from a
 mean clock arrival that takes in the lanes' flops as well, and the grade top's
 own sign-off judges the ports.
 
-Not run: a clean-checkout ``make signoff`` of these commits, the ``--release``
-runs, ``make planted-125`` on the new layout, and the ECO's own checks and
-mutant review, since the ECO left the build. The ECO's sign-off of the first
+``make planted-125`` on the new layout ended with "planted faults on the 125
+MHz grade: 13 checks caught theirs: PASS", and CI (``.ci/run`` from a
+fresh clone of commit e2ba82a, ``HOME`` unset) passed in 898 s.
+
+The grade top's ``--release`` run (``signoff run --release`` into a folder of
+its own) ended with ``SIGNOFF PASS ldc_top_125: 31 passed``.
+
+Not run: a clean-checkout ``make signoff`` of these commits, the lanes'
+``--release`` runs, and the ECO's own checks and mutant review, since the ECO
+left the build. The ECO's sign-off of the first
 registered form also missed its mutant bar (24 of 30, bar 26). Its draw now
 takes in the scheduler, and three of the six survivors sit in the scheduler's
 round-robin choice; whether they change more than the order of packets, which
