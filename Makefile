@@ -31,8 +31,12 @@ RTL_ldc_top := $(call rtl_files,design.json)
 RTL_ldc_lane := $(call rtl_files,designs/ldc_lane.json)
 FLOW_COMMON := flow/common.tcl flow/scan.tcl
 
+# make builds the block delivered for integration: both levels of the 125 MHz grade, which
+# serves 118 MHz too. The base levels (lane and top) are release 1.0's RTL at 118 MHz; they
+# are built as the floorplan and pin reference whose abstracts the grade reads, and are
+# not a block to integrate.
 .PHONY: all lane top ci clean-flow
-all: lane top
+all: grade
 lane: ldc_lane.gds ldc_lane.views
 top: ldc_top.gds ldc_top.views
 
@@ -258,8 +262,9 @@ ldc_top.views: $(TOP_VIEWS) $(TOP_TEST_VIEWS)
 
 # HAND-OFF
 # Both levels' views in one folder, with a manifest of file, level, corner or mode,
-# release, commit and checksum.
-RELEASE := 1.3
+# release, commit and checksum. The base's views are the reference and name no release;
+# the delivered block's are gathered by make handoff-$(GRADE) (HAND-OFF OF THE GRADE).
+RELEASE := reference
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff handoff-check
 handoff: lane top
@@ -602,20 +607,22 @@ survivor-window: $(TRACE_DIR)/runs.txt
 	diff $(TRACE_DIR)/window/original.$(TRACE_RUN).changes $(TRACE_DIR)/window/$(TRACE_VARIANT).$(TRACE_RUN).changes | head -20
 
 # SIGN-OFF
-# Both levels of the base (release 1.0's RTL) to GDS and views, the whole sign-off of
-# the lane and of the top and the project's own checks, then both levels of the 125 MHz
-# grade, which carry the patched RTL, with theirs. The ECO's stages are not run here.
-# The top's run finds the lane's in build/signoff/ldc_lane, and the grade top's finds
-# the grade lane's in build/signoff/ldc_lane_125.
-.PHONY: signoff own-checks
+# The delivered block: both levels of the 125 MHz grade to GDS and views (with the base
+# levels as far as the abstracts that the grade reads), the whole sign-off of the grade's
+# lane and top and the project's own checks on them. The grade top's run finds the grade
+# lane's in build/signoff/ldc_lane_125. The ECO's stages are not run here.
+# make signoff-base signs off the base reference in the same way; make signoff does not.
+.PHONY: signoff signoff-base own-checks
 # SIGNOFF_ARGS=--record writes the runs' figures into runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: lane top model-check xcheck xcheck-faults bucket-runs
+signoff: grade model-check xcheck xcheck-faults bucket-runs
+	$(MAKE) --no-print-directory grade-signoff
+	$(MAKE) --no-print-directory own-checks-$(GRADE)
+
+signoff-base: lane top
 	$(SIGNOFF) run $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/ldc_lane.toml
 	$(SIGNOFF) run $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/ldc_top.toml
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory grade-signoff
-	$(MAKE) --no-print-directory own-checks-$(GRADE)
 
 # The project's own checks of the final layouts, each run even when another fails.
 OWN_CHECKS := scan-shift scan-capture flat-timing clock-check layout-check tm2-spacing tap-check antenna-strict power-checks bist-netlist handoff-check
@@ -1281,7 +1288,7 @@ eco.views: $(ECO_HANDOFF_VIEWS)
 
 handoff-eco: lane $(ECO_HANDOFF_VIEWS)
 	$(PYTHON) flow/handoff.py --build $(BUILD) --top $(ECO_DIR) --out $(ECO_HANDOFF) --release $(ECO_RELEASE) \
-	    --lane-release $(RELEASE)
+	    --lane-release 1.0
 
 handoff-check-eco: HANDOFF = $(ECO_HANDOFF)
 handoff-check-eco: HANDOFF_PLANT =
@@ -1604,7 +1611,8 @@ picture-top-125: $(GT_DIR)/6_final.gds
 # build/ldc_top_125/checks, by the release 1.0 rule with the grade's files. No rule here
 # names a layout as a prerequisite, so the layouts are read where they stand and are
 # never rebuilt, by the base rules or the grade's.
-OWN_CHECKS_GRADE := $(addsuffix -$(GRADE),$(OWN_CHECKS))
+# flat-timing-118 times the grade's layouts flat at 118 MHz, the base's period.
+OWN_CHECKS_GRADE := $(addsuffix -$(GRADE),$(OWN_CHECKS)) flat-timing-118
 GT_CHECKS := $(GT_DIR)/checks
 GRADE_PERIOD := 8.0
 GRADE_CORE_CLOCK := $(GRADE_PERIOD) 0/4.0
@@ -1640,6 +1648,12 @@ GRADE_FLAT = FLAT_TOP_DIR=$(GT_DIR) FLAT_LANE_DIR=$(GL_DIR) FLAT_TOP_KEY=$(GT_DI
     TOP_SIGNOFF_RUN=$(GRADE_TOP_SIGNOFF_RUN) LANE_SIGNOFF_RUN=$(GRADE_LANE_SIGNOFF_RUN)
 flat-timing-$(GRADE) clock-check-$(GRADE):
 	$(MAKE) --no-print-directory $(@:-$(GRADE)=) $(GRADE_FLAT) HC=$(GT_CHECKS)/$(@:-$(GRADE)=)
+
+# The grade's layouts with the base's mode files, which set 8.47 ns: how the grade serves
+# 118 MHz. The sign-off runs that it compares extraction with are the grade's own.
+.PHONY: flat-timing-118
+flat-timing-118:
+	$(MAKE) --no-print-directory flat-timing $(filter-out FLAT_SDC_DIR=%,$(GRADE_FLAT)) HC=$(GT_CHECKS)/flat-timing-118
 
 # LAYOUT
 GRADE_LAYOUT = LAYOUT_TOP_DIR=$(GT_DIR) LAYOUT_LANE_DIR=$(GL_DIR) LAYOUT_TOP_LEFS="$(GT_LEFS)" LAYOUT_CHECKS=$(GT_CHECKS)
