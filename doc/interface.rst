@@ -48,11 +48,14 @@ frame position ``p = 32 s + ch``.
 
 ``s_axis_tready[i]`` is low while the core reset is applied, until the core
 configuration is valid after it (Resets), while the high-water stall is set,
-while BIST runs, and while the lane's block store is full. With the output
-free, a full block store holds its input for at most 512 cycles. A write of
+while BIST runs, and while the lane's block store is full. With
+``m_axis_tready`` high and ``m_axis`` sending a word in at most half of the
+cycles, a full block store holds its input for at most 512 cycles: a write of
 the next frame waits only for reads of the frame before (plan, Read and
 write order, rule 2), and the coder reads its 32 blocks at one every 16
-cycles. It falls
+cycles. While ``m_axis`` sends a word in every cycle, the coder also waits
+for a free packet slot of its channel, so the input is held until a slot of
+that channel has been sent. ``s_axis_tready`` falls
 asynchronously with ``core_rst_n``, so no sample is taken in any cycle in
 which the core reset is low.
 
@@ -567,6 +570,10 @@ set only after a complete load:
   the core if the core is valid, and takes no command until then, at most
   80 ``ring_clk`` cycles after ``ring_rst_n`` rises (the core's twelve
   registers at about six crossing cycles each, and the synchronizers).
+  Where ``ring_rst_n`` falls while the ring still reloads after an earlier
+  ring reset, the bound is 152 cycles, because the core first finishes the
+  stream that the reset cut (another twelve registers at about six
+  crossing cycles each).
   Where the ring reset overlaps a core reset, the ring takes its reset
   values, and a write is taken only once the core has loaded them, at most
   80 cycles after the later of the two pins rises.

@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index c33cdf3..b3d5d7c 100644
+index a99492d..20266a8 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -255,7 +255,7 @@ E0 + 10,271, with ``bist_fail`` and the result bits valid at the same edge:
+@@ -258,7 +258,7 @@ E0 + 10,271, with ``bist_fail`` and the result bits valid at the same edge:
  
  A packet that is being sent when the run starts is finished first.
  ``bist_done`` then rises at the later of E0 + 10,271 and the 10,269th edge
@@ -11,7 +11,7 @@ index c33cdf3..b3d5d7c 100644
  at the fifth ``core_clk`` edge after the ring edge that takes the write
  (Ring protocol). ``bist_fail`` is high exactly while ``bist_done`` is high
  after a run in which a macro failed, and the result registers name the
-@@ -409,8 +409,9 @@ Registers are 16 bits wide and reached over the ring. Bits above a
+@@ -412,8 +412,9 @@ Registers are 16 bits wide and reached over the ring. Bits above a
  field read as 0. A write to a
  read-only or unused address, and any access to an address that no node
  owns, returns ``ring_out_ack = 0``. A read of an unused address inside a
@@ -23,7 +23,7 @@ index c33cdf3..b3d5d7c 100644
  
  .. list-table::
     :header-rows: 1
-@@ -423,7 +424,9 @@ node's range, or of ``CTRL``, returns ack 1 and data 0. Writing 0 to
+@@ -426,7 +427,9 @@ node's range, or of ``CTRL``, returns ack 1 and data 0. Writing 0 to
     * - 0x00
       - ``CTRL``
       - W
@@ -34,7 +34,7 @@ index c33cdf3..b3d5d7c 100644
     * - 0x01
       - ``REF_INTERVAL``
       - RW
-@@ -472,24 +475,109 @@ node's range, or of ``CTRL``, returns ack 1 and data 0. Writing 0 to
+@@ -475,24 +478,109 @@ node's range, or of ``CTRL``, returns ack 1 and data 0. Writing 0 to
     * - 0x18
       - ``HW_STATUS``
       - R
@@ -156,7 +156,7 @@ index c33cdf3..b3d5d7c 100644
  
  Ring protocol
  -------------
-@@ -520,7 +608,7 @@ of edge *t*, and a ``cfg_`` write of it reaches the lanes' copies three core
+@@ -523,7 +611,7 @@ of edge *t*, and a ``cfg_`` write of it reaches the lanes' copies three core
  edges later. Every frame whose first sample is transferred on ``s_axis``
  after ring edge *t + 3* is coded with it. A frame that starts earlier is coded
  with the old or the new value, as its first write comes before or after the
@@ -165,7 +165,7 @@ index c33cdf3..b3d5d7c 100644
  ``bist_done`` two edges after it reaches the core, at the fifth ``core_clk``
  edge after ring edge *t + 1*.
  
-@@ -536,13 +624,13 @@ Resets
+@@ -539,13 +627,13 @@ Resets
       - what it clears
     * - ``core_rst_n``
       - 160 ns (4 ``ring_clk`` cycles, 19 ``core_clk`` cycles)
@@ -182,7 +182,7 @@ index c33cdf3..b3d5d7c 100644
  
  Both need their clock running while applied. The length lets the other
  side of the configuration crossing see its handshake fall. The ring's
-@@ -628,6 +716,24 @@ Where requests meet
+@@ -635,6 +723,24 @@ Where requests meet
     * - a BIST start and a core reset
       - a start whose ack has left the ring has started a run, or the core
         has been reset too, which ends the run or loses the start
@@ -208,7 +208,7 @@ index c33cdf3..b3d5d7c 100644
       - the order is free (Packets); the packets of one channel keep their
         order
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 7ce1412..4a8c60a 100644
+index 7d00175..45c7abb 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -509,6 +509,88 @@ acknowledges reaches node 2 after V, so it was captured at V - 2 or later,
