@@ -2,66 +2,37 @@ Integration notes
 =================
 
 The LDC reaches chip integration as one hard block, ``ldc_top``, with four
-copies of the lane partition ``ldc_lane`` and 20 two-port SRAMs inside it. It
-runs on ``core_clk`` at 118 MHz (8.47 ns), on ``ring_clk`` at 25 MHz for the
-register ring, and on five scan clocks at 50 MHz (20 ns) in test. Ports,
-registers and the behaviour behind them are in the interface specification
-(LDC interface specification), and the design in the plan (LDC design plan).
-These notes give what is needed to place, time, power and test the block.
+copies of the lane partition ``ldc_lane`` and 20 two-port SRAMs inside it.
+The block is release 1.3, the 125 MHz grade. It runs on ``core_clk`` at up
+to 125 MHz (8.0 ns at the slow corner) and so serves 118 MHz (8.47 ns) as
+well, on ``ring_clk`` at 25 MHz for the register ring, and on five scan
+clocks at 50 MHz (20 ns) in test. Ports, registers and the behaviour behind
+them are in the interface specification (LDC interface specification), and
+the design in the plan (LDC design plan), each with the patches of ``eco/``
+applied: they add the stall and drop records of ``HW_STATUS[10:9]`` and the
+token bucket's output rate (``make eco-synth`` writes the patched copy to
+``build/eco/src``). These notes give what is needed to place, time, power
+and test the block.
 
-These notes are those of release 1.0 (commit fa6ab9c), for the top's
-records and views that the ECO changes, of release 1.1 (commit ea4f863),
-and for the 125 MHz grade, of release 1.2 (commit 3b094b7; The 125 MHz grade).
-Each is made with one item open, so the design is not signed off at a
-release (Open items). All three have two faults that this commit mends, a
-token bucket of one word that loses its remainder and the release of
-``core_rst_n`` untimed at the lane registers in capture mode. The grade,
-laid out afresh with both mends, is the block to integrate at 118 MHz as
-well as at 125 MHz (The 125 MHz grade). Figures
-read from the current layouts come from the views that ``make top`` and
-``make lane`` write from the final layouts, here the layouts of commit
-039320b, and each of them says so. The clean-checkout runs of commits
-b2f55f5, cece98c, fa6ab9c and ea4f863 rebuilt those layouts and views byte
-for byte (run record, Release run). Other figures name the run record
-they come from. Where no record has
-measured a figure on these layouts, the notes point to the release record
-and leave the figure out. Each figure is given once, so a new build only has
-to be read into the places marked ``make top`` or ``make lane``.
+Figures read from the layouts come from the run of release 1.3, a clean
+checkout of commit e9847cd (run record, Release run, Release 1.3), unless
+they name another record.
 
 Views
 -----
 
-``make handoff`` gathers the views of both levels into ``build/handoff``,
-one folder a level, with ``manifest.tsv`` giving each file's level, view,
-corner or mode, release, commit and SHA-256. ``make handoff-check`` reads them back
-(run record, Hand-off views of both levels). It ends with ``make gds-readback``,
-which reads each GDS in KLayout and requires one top cell named as the level,
-the abstract's outline as the cell's extent and as its die area box, every pin
-of the abstract as a label and shapes on the pin's layer, and only layers
-that the kit's DRC and LVS decks read, besides the outline layer 189/4. On
-the layouts of commit 039320b the top cells, outlines, pins and layers agree
-on both levels (run record Hand-off views of both levels, GDS read-back).
-
-Release 1.1 adds the stall and drop records of ``HW_STATUS[10:9]``, cleared by
-``CTRL[1]``, as an ECO on release 1.0's routed top. Its interface
-specification and plan are release 1.0's with ``eco/spec.patch`` applied
-(``make eco-synth`` writes the patched copy to ``build/eco/src``). Ports,
-pins, outline, lanes and macros are those of release 1.0. At commit ea4f863
-``make handoff-eco`` gathers release 1.1's views into ``build/handoff_1.1``: the top's from the
-ECO's database, the lane's from release 1.0, each row of the manifest naming
-its release. ``make handoff-check-eco`` reads them back as above. The top's
-abstract is byte-identical to release 1.0's. Release 1.1 is commit ea4f863,
-whose clean-checkout run passed sign-off of the ECO and every own check on
-its layout (run record, Release run, Release 1.1).
-
-Release 1.2 is a 125 MHz grade of release 1.1 with the same function, outline,
-macro places and pins, built afresh at both levels (The 125 MHz grade below).
-Release 1.2 is commit 3b094b7, made by one clean-checkout ``make signoff``
-(run record, Release run, Release 1.2). At this commit the grade carries the
-token bucket's mend and the capture-mode reset timing. ``make handoff-125``
-gathers its views into ``build/handoff_1.3``, each row of the manifest naming
-release 1.3 and the grade, and ``make handoff-check-125`` reads them back at
-8.0 ns and compares each abstract with the base top's and lane's.
+``make handoff-125`` gathers the block's views into ``build/handoff_1.3``,
+one folder a level (``ldc_top`` and ``ldc_lane``), with ``manifest.tsv``
+giving each file's level, view, corner or mode, release, commit, SHA-256 and
+grade. ``make handoff-check-125`` reads them back at 8.0 ns (run record,
+Hand-off views of both levels). It compares each abstract with the floorplan
+reference's (``build/ldc_top`` and ``build/ldc_lane``) in size and in every
+pin's layer and shapes, and ends with ``make gds-readback``, which reads each
+GDS in KLayout and requires one top cell named as the level, the abstract's
+outline as the cell's extent and as its die area box, every pin of the
+abstract as a label and shapes on the pin's layer, and only layers that the
+kit's DRC and LVS decks read, besides the outline layer 189/4. In the run of
+release 1.3 both abstracts matched the reference and both GDS files passed.
 
 .. list-table::
    :header-rows: 1
@@ -101,12 +72,10 @@ The lane has the same set under ``ldc_lane``. Its netlist and SPEF are
 needed to time ``ldc_top`` flat, and its timing views to time it with the
 lanes as models.
 
-The timing views hold only where the constraints' 5% derates are set. On the
-views of commit 71355f9 the functional views came within 6.8 ps of flat
-timing, mostly on the pessimistic side, and at commit aedfb24 the shift and
-capture views came within 9.7 ps of flat timing in their own mode (run
-record, Hand-off views of both levels, and its section Shift and capture
-views). Each test view holds the arcs of its mode only, with ``test_mode``,
+The timing views hold only where the constraints' 5% derates are set. In
+the run of release 1.3 the functional views came within -8.1 to +1.1 ps of flat
+timing at 8.0 ns, and the shift and capture views within -9.8 to +1.1 ps in
+their own mode, at every corner (``make handoff-check-125``). Each test view holds the arcs of its mode only, with ``test_mode``,
 and in shift ``scan_en`` and both resets, held at 1, so it must be used with
 those pins held.
 
@@ -121,14 +90,13 @@ The block is a rectangle with its origin at the lower left. Its abstract
 obstructs Metal1 to TopMetal2 over the whole outline, so the chip routes no
 signal across it and meets it only at its pins. In the GDS the outline is a
 box on prBoundary's boundary purpose (189/4). It sets the cell's extent,
-because the shapes end 4.02 um below the upper edge (``make gds-readback`` at
-commit 069800c). The kit's decks read prBoundary only on 189/0, so they see
+because the shapes end 4.02 um below the upper edge (``make gds-readback``). The kit's decks read prBoundary only on 189/0, so they see
 no outline of the block, and the read-back takes 189/4 as the outline layer. Inside, the four lanes are hard blocks in two rows
 around a horizontal spine that holds the eight packet banks. The ring and test
 nets reach the spine through the south channel between the lanes, which holds
 no rows.
 
-.. list-table:: Outline and hard blocks (``make top``, layouts of commit 039320b)
+.. list-table:: Outline and hard blocks (final layout of the top)
    :header-rows: 1
    :widths: 34 66
 
@@ -167,7 +135,7 @@ all. It is rounded up to whole sites on the west and east sides and to whole
 rows on the north and south sides (plan, Floorplan), which gives the core
 above.
 
-.. list-table:: TopMetal2 to the block's edge (``make top`` abstract, layouts of commit 039320b)
+.. list-table:: TopMetal2 to the block's edge (the top's abstract)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -188,14 +156,14 @@ the north side and those on the south side, 5.00 um apart.
 Pins
 ----
 
-In the abstract that ``make top`` writes (layouts of commit 039320b), signal
+In the top's abstract, signal
 pins are 0.20 um wide and reach 0.72 um into the block: on Metal3 along the
 west and east edges, at a pitch of 0.84 um, and on Metal4 along the south
 edge, at 0.96 um. Within a bus the most significant bit has the lowest
 coordinate. The north edge holds no signal pin. Positions are pin centres
 along the edge, y on the west and east edges and x on the south edge.
 
-.. list-table:: Pins of ``ldc_top`` (``make top`` abstract, layouts of commit 039320b)
+.. list-table:: Pins of ``ldc_top`` (the top's abstract)
    :header-rows: 1
    :widths: 30 8 10 10 42
 
@@ -322,7 +290,8 @@ trunk of its own (plan, Clocks, resets and test).
 
 ``core_clk`` and ``ring_clk`` are asynchronous. Every path between them
 enters a two-flop synchronizer or a word held behind a synchronized request,
-and the SDCs bound it to 8.47 ns without a hold check. The scan groups meet
+and the SDCs bound it to one ``core_clk`` period (8.0 ns) without a hold
+check. The scan groups meet
 only in the ways described under Test.
 
 Insertion delay
@@ -332,7 +301,7 @@ Each hand-off SDC gives every clock the mean arrival at its registers as its
 latency, the slow figure on the ``set_clock_latency`` line and the typical and
 fast ones in the comment above it.
 
-.. list-table:: Mean register arrival from the clock pin (``make top``, ``make lane``, hand-off SDCs of the layouts of commit 039320b, typical figures written at commit aedfb24)
+.. list-table:: Mean register arrival from the clock pin (hand-off SDCs of both levels)
    :header-rows: 1
    :widths: 24 20 13 13 13 17
 
@@ -344,27 +313,27 @@ fast ones in the comment above it.
      - registers
    * - ``core_clk``
      - func, bist
-     - 2.114
-     - 1.323
-     - 0.882
+     - 2.423
+     - 1.501
+     - 0.983
      - top core
    * - ``ring_clk``
      - func, bist
-     - 1.698
-     - 1.061
-     - 0.697
+     - 1.786
+     - 1.111
+     - 0.725
      - ring
    * - ``scan_clk_top``
      - shift, capture
-     - 1.966
-     - 1.224
-     - 0.805
+     - 2.280
+     - 1.405
+     - 0.911
      - top core and ring
    * - lane ``clk``
      - every mode
-     - 1.669
-     - 1.038
-     - 0.666
+     - 1.638
+     - 1.022
+     - 0.661
      - lane, from the lane's own pin
 
 The lanes' scan clocks clock no register of the top level, so the top's SDCs
@@ -372,14 +341,11 @@ give them no latency, and the port delays of the lane chains count from the
 clock edge at the ``scan_clk_laneN`` pin. The lane's timing view holds the
 latency inside the lane.
 
-The SDC figures come from the flow's extraction. Sign-off's own figure of the
-same arrival lay 25 to 67 ps later at the slow corner on the views of commit
-71355f9 (run record, Hand-off views of both levels). On the layouts of
-commit 039320b, sign-off's whole runs gave the port registers' spread about
-the mean as 0.162 ns at the top and 0.075 ns in the lane, and a mean
-register arrival of 2.168 ns at the top and 1.693 ns in the lane
-(sign-off's figures ``port_skew_ns`` and ``clock_latency_ns`` in the
-clean-checkout run, run record Release run).
+The SDC figures come from the flow's extraction. Sign-off's whole runs of the
+block gave a mean register arrival of 2.489 ns at the top and 1.669 ns in
+the lane at slow, 66 and 31 ps later than the SDCs, and the port registers'
+spread about the mean as 0.205 ns at the top and 0.073 ns in the lane
+(sign-off's figures ``clock_latency_ns`` and ``port_skew_ns``).
 
 Balancing the chip's clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -415,7 +381,7 @@ Port budgets
 ------------
 
 The budgets are the outside share of the period, counted as above. Periods
-are 8.47 ns for ``core_clk``, 40 ns for ``ring_clk`` and 20 ns for the scan
+are 8.0 ns for ``core_clk``, 40 ns for ``ring_clk`` and 20 ns for the scan
 clocks. The functional budgets are the locked limits of sign-off, the rest
 are set in ``signoff/ldc_top.toml`` and the constraints (plan, Port budgets).
 
@@ -505,8 +471,8 @@ are set in ``signoff/ldc_top.toml`` and the constraints (plan, Port budgets).
      - each group's own
    * - ``core_rst_n``
      - in
-     - at most 8.47
-     - at most 8.47
+     - at most 8.0
+     - at most 8.0
      - held 1
      - 6.0
      - none
@@ -521,10 +487,10 @@ are set in ``signoff/ldc_top.toml`` and the constraints (plan, Port budgets).
      - each group's own
    * - ``bist_en``
      - in
-     - at most 8.47
-     - at most 8.47
-     - at most 8.47
-     - at most 8.47
+     - at most 8.0
+     - at most 8.0
+     - at most 8.0
+     - at most 8.0
      - none
      - none
    * - ``test_mode``
@@ -545,7 +511,14 @@ The scan ports' 8.0 ns and the ring ports' 9.0 ns in test are 40% and 45% of
 the tester's 20 ns period. The functional ports keep their absolute budgets
 against ``scan_clk_top`` in shift and capture mode.
 
-The top's hand-off capture SDC (layouts of commit 039320b) leaves ``scan_en``
+At 118 MHz (``core_clk`` at 8.47 ns) every budget keeps its value in ns, and
+the bounds of one core period become 8.47 ns. The hand-off SDCs and views are
+written at 8.0 ns. Both levels timed flat at 8.47 ns with the constraints of
+the 118 MHz reference pass every mode at both corners (``make
+flat-timing-118``: setup +1.009 ns and hold +0.101 ns on register paths,
+16 checks and no finding).
+
+The top's hand-off capture SDC leaves ``scan_en``
 free and gives it the capture budget above as its maximum input delay, with
 0 ns as the minimum, against each of the five scan clocks. Only
 ``test_mode`` is held there by case analysis. The lane's capture SDC does the
@@ -572,8 +545,15 @@ keeps only a short share of the period and the top the rest.
      - shift
      - capture
      - dir
-   * - ``s_tvalid``, ``s_tdata``, ``s_tuser``, ``wr_ready``, ``rel_*``,
-       ``cfg_*``, ``bist_*`` inputs, ``scan_in``
+   * - ``s_tvalid``, ``rel_valid``, ``cfg_valid``, ``bist_hold``,
+       ``bist_en``, ``bist_valid``, ``bist_clear`` (they open the root clock
+       gate)
+     - 5.0
+     - 5.0
+     - 5.0
+     - in
+   * - ``s_tdata``, ``s_tuser``, ``wr_ready``, ``rel_chan``, ``cfg_addr``,
+       ``cfg_data``, the other ``bist_*`` inputs, ``scan_in``
      - 5.5
      - 5.5
      - 5.5
@@ -600,7 +580,7 @@ keeps only a short share of the period and the top the rest.
      - 1.0
      - in
 
-``clk`` has an 8.47 ns period in func and bist mode and 20 ns in shift and
+``clk`` has an 8.0 ns period in func and bist mode and 20 ns in shift and
 capture mode.
 
 Power
@@ -617,7 +597,7 @@ Supply enters at twelve taps on the north and south ring lines, three per
 rail on each side, at the middle of each third of the core width. These are
 the feed points of every drop analysis of the block.
 
-.. list-table:: Supply taps, TopMetal2 (``make top``, power grid step, layouts of commit 039320b)
+.. list-table:: Supply taps, TopMetal2 (the top's power grid step)
    :header-rows: 1
    :widths: 16 16 34 34
 
@@ -642,15 +622,15 @@ the feed points of every drop analysis of the block.
      - 498.72, 1430.88, 2363.04
      - 2206.18
 
-The same points stand in ``signoff/ldc_top.toml``, and ``make tap-check``
+The same points stand in ``signoff/ldc_top_125.toml``, and ``make tap-check-125``
 compares the two lists. VDD taps lie on the outer ring line and VSS taps on
 the inner one. A VSS tap therefore cannot be reached on TopMetal2 straight
-across the north or south edge without crossing VDD. In the ``make top``
+across the north or south edge without crossing VDD. In the top's
 abstract the inner line ends 17.64 um from the west and east edges, where it
 can be met on TopMetal2. How the chip's network reaches the taps is the
 chip's design, and no feed other than these twelve points was analysed.
 
-.. list-table:: Power of the whole block (run record, Power and IR at steady full load, layouts of commit abc55bd, typical corner)
+.. list-table:: Power of the whole block (``make power-checks-125``, typical corner)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -659,17 +639,17 @@ chip's design, and no feed other than these twelve points was analysed.
      - macros (mW, est.)
      - total (mW, est.)
    * - idle, every channel enabled, no samples
-     - 1.331
-     - 0.004
+     - 2.238
+     - 0.003
      -
    * - steady full load, incompressible input, output saturated
-     - 40.119
-     - 11.376
-     - 51.495
+     - 44.488
+     - 12.045
+     - 56.533
    * - scan shift with random fill
-     - 100.994
-     - 4.734
-     - 105.728
+     - 104.242
+     - 4.640
+     - 108.883
 
 The macros' power is estimated from the access energies of the kit's SRAM
 Liberty at the typical corner.
@@ -686,12 +666,10 @@ chip's network may therefore drop, from its supply to the taps, up to 2% less
 the block's measured figure on each rail. Shift power has bound on every
 layout measured so far.
 
-The figures below come from the clean-checkout run of commit 039320b (run
-record, Release run). The chip's network may drop up to 0.246% of the supply
-on VDD and 0.443% on VSS from its source to the taps in shift, the binding
-case.
+The chip's network may drop up to 0.228% of the supply on VDD and 0.399% on
+VSS from its source to the taps in shift, the binding case.
 
-.. list-table:: Static drop of the block per rail (``make func-ir`` and ``make shift-ir``, layouts of commit 039320b)
+.. list-table:: Static drop of the block per rail (``make power-checks-125``)
    :header-rows: 1
    :widths: 36 16 16 32
 
@@ -700,13 +678,13 @@ case.
      - block, VSS
      - lane and top
    * - full load, lane and top added
-     - 0.934% (est.)
-     - 0.801% (est.)
-     - VDD 0.024% + 0.911%, VSS 0.026% + 0.774%
+     - 0.957% (est.)
+     - 0.887% (est.)
+     - VDD 0.025% + 0.932%, VSS 0.023% + 0.865%
    * - shift, lane and top added
-     - 1.754% (est.)
-     - 1.557% (est.)
-     - VDD 0.037% + 1.717%, VSS 0.028% + 1.528%
+     - 1.772% (est.)
+     - 1.601% (est.)
+     - VDD 0.041% + 1.732%, VSS 0.029% + 1.572%
 
 Macro power is estimated in both cases, and the full-load figures scale each
 level's sign-off drop to the full-load power above instead of solving the
@@ -806,7 +784,7 @@ The lane's own description, ``ldc_lane_scan.txt``, has the same format with
 one group on ``clk`` and without the ``scan_en`` window. It feeds the top's
 layout and views. The top's description is the one for the tester.
 
-.. list-table:: Shift groups (``make top`` scan chain description, layouts of commit 039320b)
+.. list-table:: Shift groups (the top's scan chain description)
    :header-rows: 1
    :widths: 14 18 20 16 10 22
 
@@ -819,7 +797,7 @@ layout and views. The top's description is the one for the tester.
    * - top
      - ``scan_clk_top``
      - 16 to 21
-     - 578 or 579
+     - 580
      - 0.0
      - 10.0
    * - lane0
@@ -847,15 +825,14 @@ layout and views. The top's description is the one for the tester.
      - 16.0
      - 26.0
 
-The chains hold 12,588 cells in all. During shift the description holds
+The chains hold 12,596 cells in all. During shift the description holds
 ``test_mode``, ``scan_en``, ``core_rst_n`` and ``ring_rst_n`` at 1. The
 stagger between the groups, measured as the earliest register edge of a
 group less the latest of the group before, must be at least 1.5 ns at every
 corner, and the skew in a group at most 0.6 ns (plan, Clocks, resets and
-test). On the layouts rebuilt with the clock hub, ``make clock-check``
-measured the least stagger at slow as 2.997 ns and the largest skew in a
-group as 0.325 ns (run record, Top clock structure: hub, trunks and
-clock-path slew). The release record gives both for these layouts.
+test). ``make clock-check-125`` measured the least stagger as 3.247 ns (lane3
+to top, slow) and the largest skew in a group as 0.315 ns (top, slow, late
+to late).
 
 In capture mode the scan clocks are aligned (rise at 0 ns), ``scan_en`` is
 low, and each pattern pulses the clock of one group only, so that the other
@@ -871,8 +848,7 @@ Scan enable
 ``scan_en`` reaches the SE pin of every scan flop, the test enable of every
 clock gate, the four enables of every SRAM (``A_MEN``, ``B_MEN`` and their
 BIST twins) and each SRAM controller's ``load_b`` register, which follows a
-read on port B. That is 3,539 pins at the top and 2,711 in each lane, 14,383
-in all. Every one of them samples on the rising edge of its group's clock.
+read on port B. That is 14,391 pins, flat through the lanes. Every one of them samples on the rising edge of its group's clock.
 Neither netlist has a flop on a falling edge or a latch outside the clock
 gates. The only clock gate, ``sg13g2_slgcp_1``, takes its enables at the
 rising edge, since its latch is open only while the clock, and so its output,
@@ -882,7 +858,7 @@ The tester moves ``scan_en`` only in the cycles that the scan chain
 description gives. Cycles of the 20 ns period count from the last shift cycle
 of a load, and times from the start of each cycle at the pins.
 
-.. list-table:: ``scan_en`` between two loads (``make top`` scan chain description)
+.. list-table:: ``scan_en`` between two loads (the top's scan chain description)
    :header-rows: 1
    :widths: 12 58 30
 
@@ -911,7 +887,7 @@ next rising edge, and lane3's last shift edge is only 4 ns before the start of
 the next cycle. With a capture pulse there, a fall would have to land within
 0.4 ns common to both corners, a little before lane3's own edge.
 
-.. list-table:: How close ``scan_en`` may come to a rising edge of each group (``make flat-timing``, ns)
+.. list-table:: How close ``scan_en`` may come to a rising edge of each group (``make flat-timing-125``, ns)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -921,43 +897,41 @@ the next cycle. With a capture pulse there, a fall would have to land within
      - before the next edge, slow
      - before the next edge, fast
    * - top
-     - 0.97
-     - 0.44
-     - 3.96
-     - 1.58
+     - 1.36
+     - 0.57
+     - 3.53
+     - 1.56
    * - lane0
-     - -1.10
-     - -0.41
-     - 3.75
-     - 1.61
+     - -1.71
+     - -0.66
+     - 3.96
+     - 1.76
    * - lane1
-     - -1.07
-     - -0.31
-     - 3.70
-     - 1.55
+     - -1.02
+     - -0.30
+     - 3.26
+     - 1.38
    * - lane2
-     - -1.21
-     - -0.42
-     - 3.81
-     - 1.62
+     - -1.49
+     - -0.56
+     - 3.73
+     - 1.66
    * - lane3
-     - -1.29
-     - -0.42
-     - 4.04
-     - 1.71
+     - -1.10
+     - -0.31
+     - 3.29
+     - 1.37
 
 A negative figure means that the change may come that long before the edge
 at the pin, because the tree takes longer than the group's clock. The figures
 follow from the flat check below: 2.5 ns less each group's hold slack at the
 capture pulse, and 12.0 ns less its setup slack there.
 
-``make flat-timing`` times this sequence flat in its capture sessions, with
-every edge at the pins (Flat timing and clock checks, Tester window). It
-reaches all 14,383 pins in each check. The figures here come from its run at
-commit 430a261 on the layouts of commit 039320b, as rebuilt by the clean
-checkout of commit cece98c (run record, Scan enable window).
+``make flat-timing-125`` times this sequence flat in its capture sessions,
+with every edge at the pins (run record, Scan enable window). It reaches
+every one of those pins in each check.
 
-.. list-table:: Worst slack of the ``scan_en`` window (``make flat-timing``, ns)
+.. list-table:: Worst slack of the ``scan_en`` window (``make flat-timing-125``, ns)
    :header-rows: 1
    :widths: 26 14 14 46
 
@@ -966,33 +940,35 @@ checkout of commit cece98c (run record, Scan enable window).
      - fast
      - pin
    * - fall, hold, last shift edges
-     - +7.794
-     - +6.916
-     - ``u_lane3/u_back.u_packer.sequence_count[13]$_DFFE_PN0P_/SCE``
+     - +7.600
+     - +6.807
+     - ``u_lane3/u_front.u_buffer.resid[0][138]$_DFFE_PN0P_/SCE``
    * - fall, setup, capture pulse
-     - +7.963
-     - +10.291
-     - ``u_lane3/u_context.u_macro/B_MEN`` (``B_BIST_MEN`` at fast)
+     - +8.037
+     - +10.243
+     - ``u_lane0/u_context.u_macro/B_MEN``
    * - rise, hold, capture pulse
-     - +1.528
-     - +2.059
-     - ``u_ring.ring_out_data[10]$_DFF_P_/SCE``
+     - +1.137
+     - +1.933
+     - ``u_store.u_bank2.write_data[30]$_DFFE_PN0P_/SCE``
+       (``u_clock_reset.u_ring_rst.stage1$_DFF_PN0_/SCE`` at fast)
    * - rise, setup, first shift edges
-     - +8.036
-     - +10.425
-     - ``u_store.u_bank0.u_sram.u_macro/B_MEN`` (bank 7's ``B_BIST_MEN`` at fast)
+     - +8.471
+     - +10.442
+     - ``u_store.u_scheduler.candidate[20]$_DFF_PN0_/SCE``
 
 Capture mode times the same changes against the aligned clocks, with the
 tester's 8.0 ns budget against each group's clock (Port budgets). At the top
-that budget counts from the mean register arrival of ``scan_clk_top`` (2.008,
-1.273 and 0.856 ns at slow, typical and fast in sign-off's figures) and from
-the pins of the lane clocks, which clock no register of the top. The window
-of 2.5 to 8.0 ns lies inside it at every corner. The sign-off run of the
-clean checkout of commit cece98c gave ``scan_en`` in capture mode +5.177 ns
-of setup (``u_lane3/scan_en``) and +0.935 ns of hold (the ring's SE pins) at
-slow, and +9.244 and +0.274 ns (``u_lane1/scan_en``) at fast. The lane's run
-gave +6.193 and +0.477 ns at slow and +7.717 and +0.168 ns at fast, both on
-the context SRAM's ``B_MEN`` and an SE pin of the packer.
+that budget counts from the mean register arrival of ``scan_clk_top`` (2.280,
+1.405 and 0.911 ns at slow, typical and fast, hand-off SDCs) and from the
+pins of the lane clocks, which clock no register of the top. The window of
+2.5 to 8.0 ns lies inside it at every corner. The block's sign-off run passed
+capture mode at every corner, with +4.075 ns of setup at slow and +0.050 ns
+of hold at fast over all its paths. Among the paths that its reports list,
+``scan_en`` has +4.832 ns of setup (``u_lane0/scan_en``) and +0.981 ns of
+hold (``u_lane1/scan_en``) at slow, and +9.014 and +0.297 ns at fast. The
+lane's run lists +6.600 ns of setup at slow and +7.834 ns at fast on
+``scan_en``, both at the context SRAM.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -1016,8 +992,8 @@ other way (plan, Memory BIST). It runs in functional operation, with
    (0x12, macros 16 to 19) over the ring to find the failing macro.
 
 A run takes 10,271 ``core_clk`` cycles from the first edge that sees
-``bist_en`` high to the edge that raises ``bist_done``, 87.0 us at 8.47 ns
-(run record, Memory BIST on the final netlist, netlists of commit abc55bd).
+``bist_en`` high to the edge that raises ``bist_done``, 82.2 us at 8.0 ns
+and 87.0 us at 8.47 ns (``make bist-netlist-125``).
 That figure holds when the output is idle at the start. A start during
 traffic adds the time for the packet on ``m_axis`` to leave, which depends on
 ``m_axis_tready`` and the token bucket.
@@ -1041,45 +1017,6 @@ run on.
    * - 12 + b (b = 0 to 7)
      - packet bank b (512x32)
 
-The 125 MHz grade
------------------
-
-The grade runs ``core_clk`` at 125 MHz (8.0 ns at the slow corner). The ring
-clock, the scan clocks and every test-mode figure above are unchanged. The
-block drops into release 1.1's place: its abstract has the same size and the
-same shapes on the same layers for every pin as the base's, and only the
-pins' antenna figures differ, since they follow the new netlist (``make
-handoff-check-125``). Both levels were built afresh, so every view of
-``build/handoff_1.3`` is the grade's own and must replace release 1.1's as a
-set. At this commit the grade carries the token bucket's mend and the
-capture-mode reset timing, and it is also the block to integrate at 118 MHz:
-flat timing of its layouts at 8.47 ns passes every mode at both corners
-(setup +1.009 ns, hold +0.101 ns, run record, Token bucket, capture-mode
-resets and the reset X check).
-
-* **Port budgets.** The top's budgets keep their values in ns (Port budgets),
-  so the chip's side of every interface is as for release 1.1. The bounds of
-  one core period, on ``bist_en``, ``core_rst_n`` and between ``ring_clk`` and
-  ``core_clk``, become 8.0 ns. The grade's Liberty views hold its own arcs at
-  8.0 ns and are read back against flat timing of the grade's layouts within
-  15 ps.
-* **Insertion delay.** The mean register arrival of ``core_clk`` is 2.423,
-  1.501 and 0.983 ns at slow, typical and fast (release 1.1: 2.114, 1.324 and
-  0.882 ns), and of ``ring_clk`` 1.786, 1.111 and 0.725 ns (hand-off SDCs of
-  the grade). The chip's ``core_clk`` tree must be balanced to the new figure.
-* **Power and drop.** At workload the block takes 44.57 mW at the typical
-  corner (release 1.1: 41.56 mW) and drops 0.588% statically (sign-off of
-  the grade). Idle standard-cell power is 5.0% of full load (2.238 of
-  44.488 mW), and the drop at 1.25 times full-load power is 0.957% on VDD and
-  0.887% on VSS, at 1.25 times shift power 1.772% and 1.601%, each against the
-  2% limit with both levels added (``make own-checks-125``, power checks).
-
-The figures come from the development build of commit d522221, which passed
-the sign-off of both levels and every own check. No clean-checkout run has
-been made of it. Release 1.2 (commit 3b094b7) gave 44.09 mW, 0.576% and
-insertion delays of 2.352, 1.473 and 0.988 ns (run record, Release run,
-Release 1.2).
-
 Not analysed
 ------------
 
@@ -1089,7 +1026,7 @@ These were not checked by any run, or only in part:
 * The scan shift and capture simulations are zero-delay, so shift and
   capture timing rest on sign-off's shift and capture modes. With random
   patterns and random inputs many lane cells sit behind closed clock gates in
-  capture (1,618 of the lane's 2,279 cells captured at least once in 16
+  capture (1,365 of the lane's 2,279 cells captured at least once in 16
   patterns), so a fault on a cell that never captures is not seen
   (tests/scan_shift/README.rst). Test patterns must set the gate enables.
 * Macro power is estimated from the typical corner's Liberty alone, and the
@@ -1127,20 +1064,16 @@ These were not checked by any run, or only in part:
 Open items
 ----------
 
-* The design is not signed off at a release. ``make signoff`` from clean
-  checkouts of commits 039320b, b2f55f5, cece98c, fa6ab9c (release 1.0),
-  ea4f863 (release 1.1, with the ECO's sign-off and its own checks) and
-  3b094b7 (release 1.2, with the grade's sign-off and its own checks as well)
-  passed both levels' whole sign-off runs and every own check (run record,
-  Release run). Release 1.3, the grade with the token bucket's mend and the
-  capture-mode reset timing, passed them in a development build only (run
-  record, Token bucket, capture-mode resets and the reset X check). The
-  lane's ``--release`` run, and the grade lane's, fail on their control
-  mutants: the design's own testbench catches 13 of 20 (bar 14). The
-  seven survivors change a clock-gate enable that no pin shows or need a reset
-  without clock edges, and a trace of every port found none of them moving a
-  port in any testbench or rest bench run (run record, Mutant runs and
-  survivors).
+* The design is not signed off at a release. The run of release 1.3 passed
+  both levels' whole sign-off and every own check, but the lane's
+  ``--release`` run fails on its control mutants: the design's own testbench
+  catches 13 of 20 (bar 14). The seven survivors change a clock-gate enable
+  that no pin shows or need a reset without clock edges, and a trace of every
+  port found none of them moving a port in any testbench or rest bench run
+  (run record, Mutant runs and survivors).
+* At 118 MHz the block rests on flat timing of both levels at 8.47 ns, not on
+  a sign-off run at that period, since sign-off's configuration of the block
+  times it at 8.0 ns.
 * A frame whose first sample comes before ring edge *t* + 3 after a
   configuration write captured at edge *t* can be coded with the old or the
   new value, and the testbench does not check such frames. Software that

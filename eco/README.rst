@@ -5,15 +5,15 @@ Release 1.1 changes a few registers of ``ldc_top`` after release 1.0's top has
 been routed and signed off. We bring such a change into release 1.0's routed
 database as an all-layer ECO, so that every lane, macro, pin and the outline
 stay where they are and only the changed logic is placed and routed anew. The
-base flow is not touched: ``make`` builds and signs off the base from release
+118 MHz reference is not touched: ``make lane top`` builds it from release
 1.0's RTL.
 
 This folder holds the patches of the change, one or more files ``*.patch``.
 Nothing else here is read by the flow. ``rtl.patch``, ``spec.patch`` and
 ``tb.patch`` are release 1.1's stall and drop records, and ``bucket.patch``
 holds the token bucket with the coming edge's gain, so that a one-word
-bucket keeps its remainder. The 125 MHz grade synthesizes the patched copy
-that they make.
+bucket keeps its remainder. The block that is delivered, the 125 MHz grade,
+synthesizes the patched copy that they make.
 
 The ECO's stages below are outside ``make signoff`` and CI. They ran for
 release 1.1 at commit ea4f863. With ``bucket.patch`` the cone crosses the

@@ -269,8 +269,8 @@ Records:
   routed top, with its development patches and the rounds of the change.
 * `release`_: the runs of ``make signoff`` from a clean checkout (commits
   039320b, b2f55f5, cece98c, fa6ab9c for release 1.0, ea4f863 for release
-  1.1 and 3b094b7 for release 1.2) and the ``--release`` runs of both levels
-  and of both grade levels.
+  1.1, 3b094b7 for release 1.2 and e9847cd for release 1.3) and the
+  ``--release`` runs of both levels and of both grade levels.
 * `grade_125`_: the 125 MHz grade, release 1.1 timed at 8.0 ns, the lane's
   budgets and transition limit, release 1.1's pins, and the rounds of both
   levels.
@@ -316,10 +316,12 @@ and the four lanes' twelve macros).
 
 Open, as found by the runs, the project's checks or reading the design:
 
-* The 125 MHz grade's lane (release 1.2) is release 1.0's RTL with release
+* The block's lane (the 125 MHz grade's) is release 1.0's RTL with release
   1.0's testbench, and its ``--release`` run misses the same control-mutant
   bar with the same seven survivors as release 1.0's lane (``release``,
-  Release 1.2).
+  Release 1.3).
+* At 118 MHz the block rests on flat timing of both levels at 8.47 ns
+  (``make flat-timing-118``), not on a sign-off run at that period.
 
 * At a ``--release`` run the design's own testbench catches 13 of the lane's
   20 control mutants (bar 14). The seven survivors change a clock-gate enable,
@@ -331,14 +333,14 @@ Open, as found by the runs, the project's checks or reading the design:
 * Frames that start before ring edge *t* + 3 after a configuration write are
   not checked; the model gives only the new value there, while the design may
   code them with the old one (``bench_checks``).
-* The SRAM clocks lead the registers by about 0.87 ns in the lane and 0.34 to
-  0.41 ns at the banks, not the planned 0.95 ns; hold buffers make up the
-  difference (``clock_tree``).
+* The SRAM clocks lead the registers by about 0.87 ns in the lane and 0.27 to
+  0.36 ns at the banks of the block, not the planned 0.95 ns; hold buffers
+  make up the difference (``clock_tree``, ``grade_125``).
 * The scan shift and capture simulations are zero-delay; their timing rests
   on sign-off's shift and capture modes. Random capture patterns, with random
-  functional inputs, leave many lane cells behind closed clock gates (1,618 of
-  the lane's 2,279 cells captured at least once in 16 patterns, 1,013 to 1,361
-  of each lane's in the top's 20), so a wrong data net on a cell that never
+  functional inputs, leave many lane cells behind closed clock gates (1,365 of
+  the block lane's 2,279 cells captured at least once in 16 patterns, in the
+  run of release 1.3), so a wrong data net on a cell that never
   captures is not seen.
 * The rest bench's directed release-and-header cases depend on timing
   constants measured on this RTL. ``make rest-bench`` runs seeds 1 to 4, all

@@ -1,23 +1,152 @@
 Release run
 ===========
 
-We ran the whole sign-off six times from a clean checkout, at commits
-039320b, b2f55f5, cece98c, fa6ab9c, ea4f863 and 3b094b7. The fourth is
-release 1.0, and the README's table of targets comes from it; the fifth is
-release 1.1, whose ``make signoff`` adds the ECO, and the README's figures of
-release 1.1 come from it; the sixth is release 1.2, whose ``make signoff``
-adds the 125 MHz grade, and the README's figures of release 1.2 come from it.
-Between the first two, only documents, the
-testbenches' and the layout checks' code, the scan stitching and scan-enable
-procedures of the flow (moved, not changed), and a new own check changed.
-Between the second and third, only the scan capture simulation's patterns
-(tests/scan_shift) and documents changed. Between the third and the fourth,
-only the hand-off views and their checks (shift and capture timing views,
-the typical corner's insertion delays, the GDS read-back, the release in the
-manifest), the scan chain description's ``scan_en`` window with its flat
-timing, the floorplan picture's labels and documents changed. Every run
-rebuilt the layouts, netlists and parasitics of the first byte for byte, and
-every sign-off figure is the same.
+We ran the whole sign-off from a clean checkout seven times, at commits
+039320b, b2f55f5, cece98c, fa6ab9c, ea4f863, 3b094b7 and e9847cd. The fourth
+is release 1.0, the fifth release 1.1 (with the ECO), the sixth release 1.2
+(with the 125 MHz grade) and the seventh release 1.3, where ``make signoff``
+builds and signs off only the block that is delivered, the grade with the
+token bucket's mend. The README's table of targets comes from the seventh.
+Between the first four, only documents, checks, the hand-off views and the
+scan descriptions changed, and every run rebuilt the layouts of the first
+byte for byte with the same sign-off figures.
+
+Release 1.3: run of commit e9847cd
+----------------------------------
+
+In a fresh clone, placed where sign-off finds the locked limits, with an
+empty build folder and an empty ``HOME``, on eight threads, we ran::
+
+    make signoff SIGNOFF_ARGS=--record
+    make planted-125
+
+and, beside the own checks, ``signoff run -j 4 --release`` on each grade
+level with ``--out build/release/LEVEL``. ``make signoff`` built both base
+levels to their abstracts and both grade levels to GDS and views, ran the
+model's checks, the reset X check with its faults and the bucket runs, then
+``make grade-signoff`` and ``make own-checks-125``. A first clone, of
+commit 5f89956, was placed where sign-off found no locked limits, so its lane
+run reported the lock check as not applicable. It was stopped, and its build
+was not used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - step
+     - from
+     - to
+     - exit
+   * - ``make signoff SIGNOFF_ARGS=--record``
+     - 22:56:25
+     - 00:14:28 (78 min)
+     - 0
+   * - of it, synthesis, layouts and views of both base and both grade levels
+     - 22:56:25
+     - 23:04:12 (8 min)
+     -
+   * - of it, ``make grade-signoff``, lane
+     - 23:04
+     - 23:14:51 (10 min)
+     -
+   * - of it, ``make grade-signoff``, top
+     - 23:14:51
+     - 23:38:04 (23 min)
+     -
+   * - of it, ``make own-checks-125``
+     - 23:38:04
+     - 00:14:28 (36 min)
+     -
+   * - ``signoff run --release``, lane (four threads)
+     - 23:15:00
+     - 23:34:49
+     - 1 (mutants)
+   * - ``signoff run --release``, top (four threads)
+     - 23:38:12
+     - 00:14:20
+     - 0
+   * - ``make planted-125``
+     - 00:14:31
+     - 00:37:26
+     - 0
+
+``--record`` rewrote ``runs/signoff.csv`` with the values already committed,
+so every sign-off figure of both grade levels equals the development build's
+(``bucket_capture.rst``). The grade top's picture, drawn again from this
+run's GDS (``make picture-top-125``), is byte-identical to the committed
+one. The verdict lines::
+
+    selftest: 121 passed, 0 failed
+    reset X check faults: 4 runs failed as listed: PASS
+    patched small_bucket: BENCH PASS as expected (1.0 s)
+    release_1.0 small_bucket: BENCH FAIL on the output rate as expected (0.5 s)
+    bucket runs: 4 as expected: PASS
+    SIGNOFF PASS ldc_lane_125: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ldc_top_125: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SCAN SHIFT ldc_lane: 4 chains, 1204 edges, 2541 scan_out bits and 2095825 cell values checked, 0 errors (0 at scan_out, 0 unknown) PASS
+    SCAN SHIFT ldc_top: 22 chains, 1224 edges, 14354 scan_out bits and 11817680 cell values checked, 0 errors (0 at scan_out, 0 unknown) PASS
+    SCAN CAPTURE ldc_lane: 16 patterns, 36464 cells checked, 8578 captured, 27886 behind closed gates, 1168 unknown captures, 36464 scan_out bits checked, 0 errors (0 at scan_out) PASS
+    SCAN CAPTURE ldc_top: 20 patterns, 251920 cells checked, 18722 captured, 31662 behind closed gates, 2080 unknown captures, 251920 scan_out bits checked, 0 errors (0 at scan_out) PASS
+    flat-timing: 16 checks, 0 findings: PASS
+    clock-check: 58 measurements, 0 failed: PASS
+    layout-check: ldc_lane: 39 passed, 0 failed; ldc_top: 54 passed, 0 failed: PASS
+    tm2-spacing: 0 pairs under 5 um, closest pair 5.000 um at (1430.88, 16.52) in ldc_top; 0 shapes within 2.5 um of the die edge, nearest 2.640 um: PASS
+    tap-check: 12 taps from the grid step, 12 in [power] sources, 0 unmatched: PASS
+    antenna-strict: 0 violations, 0 at most 220, 0 failing, worst ratio 0.00: PASS
+    power_idle: design (4 lanes and top) standard cells idle 2.238 mW, full load 44.488 mW, 5.0% (at most 15%) PASS
+    gated_flops: design (4 lanes and top) 12435 of 12596 flops behind a clock gate, 98.72% (at least 95%) PASS
+    hold_buffers: lane hold-buffer area 457.2 um2 of 293281.4 um2 cell area, 0.16% (under 10%) PASS
+    hold_buffers: top hold-buffer area 4140.5 um2 of 416909.2 um2 cell area, 0.99% (under 10%) PASS
+    shift_ir: VDD at shift power: lane (shift_lane0) 0.032%, top 1.386%; at 1.25 times 0.041% + 1.732% = 1.772% (at most 2%) PASS
+    shift_ir: VSS at shift power: lane (shift_lane0) 0.024%, top 1.258%; at 1.25 times 0.029% + 1.572% = 1.601% (at most 2%) PASS
+    func_ir: VDD: lane 0.203 mV at 8.440 mW gives 0.025%, top 7.060 mV at 44.600 mW gives 0.932%, sum 0.957% at 1.25 times full load (at most 2%) PASS
+    func_ir: VSS: lane 0.183 mV at 8.440 mW gives 0.023%, top 6.550 mV at 44.600 mW gives 0.865%, sum 0.887% at 1.25 times full load (at most 2%) PASS
+    BIST BENCH PASS: all 20 macros pass, bist_fail low
+    BIST BENCH PASS: exactly macro 7 (u_lane2 odd store) failed, and bist_fail is high
+    BIST BENCH PASS: exactly macro 17 (bank 5) failed, and bist_fail is high
+    handoff: 40 files of 2 levels in build/handoff_1.3, release 1.3, grade 125 MHz, commit e9847cd
+    HANDOFF CHECK: abstracts, scan descriptions, mode constraints and timing views read back PASS
+    GDS READBACK: top cells, outlines, pins and layers of the GDS agree with the abstracts and the kit's decks PASS
+    LEF MATCH: 2 of 2 abstracts match their reference in SIZE and pins PASS
+    flat-timing: 16 checks, 0 findings: PASS
+    own checks on the 125 MHz grade: 12 passed: PASS
+
+The first ``flat-timing`` line is at 8.0 ns, the second ``flat-timing-118``,
+both levels timed flat at 8.47 ns with the 118 MHz reference's constraints::
+
+    func     slow    setup  1.009     0.000     0          1.412         0.531    0.131     990/31698    PASS
+    func     fast    hold   0.101     0.000     0          -0.007        0.071    0.089     13006/31683  PASS
+
+The port column is for information only (the top's own sign-off judges the
+ports). The ``--release`` runs::
+
+    FAIL  mutants      1 of 2 items passed, 1186 s
+            fail control: 65 % (at least 70), 13 of 20 caught (5 others proved equivalent)
+    SIGNOFF FAIL ldc_lane_125 (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+    SIGNOFF PASS ldc_top_125: 31 passed; not applicable: frozen, rebuilt, faults
+
+The lane's seven surviving control mutants are those of every release since
+1.0 (``mutants.rst``), the item open in ``tb/pending``. The top's release run
+catches 26 of 30 mutants and 17 of 20 control mutants.
+
+``make planted-125`` ran after the sign-off, alone, and every own check
+failed on its planted copy of the block's files::
+
+    scan-shift: SCAN SHIFT ldc_top: 22 chains, 1224 edges, 14354 scan_out bits and 11817680 cell values checked, 161693 errors (326 at scan_out, 1024 unknown) FAIL
+    scan-capture: SCAN CAPTURE ldc_top: 20 patterns, 251920 cells checked, 18722 captured, 31662 behind closed gates, 2080 unknown captures, 251920 scan_out bits checked, 8 errors (4 at scan_out) FAIL
+    flat-timing: flat-timing: 2 checks, 1 findings: FAIL
+    clock-check: clock-check: 15 measurements, 1 failed: FAIL
+    layout-check: layout-check: ldc_lane: 33 passed, 6 failed; ldc_top: 46 passed, 8 failed: FAIL
+    tm2-spacing: tm2-spacing: 1 pairs under 5 um, closest pair 3.000 um at (42.64, -37.48) in ldc_top; 2 shapes within 2.5 um of the die edge, nearest 0.000 um: FAIL
+    tap-check: tap-check: 12 taps from the grid step, 12 in [power] sources, 2 unmatched: FAIL
+    antenna-strict: antenna-strict: 14 violations, 7 at most 220, 7 failing, worst ratio 800.32: FAIL
+    handoff-check: HANDOFF CHECK: 4 findings FAIL
+    power-checks-bad: power-checks-bad: every check failed on its planted copy PASS
+    bist-netlist-bad: bist-netlist-bad: the bench failed on a macro it did not expect to fail PASS
+    gds-readback-planted: GDS read-back on planted copies: 2 of 2 caught PASS
+    lef-match-planted: lef-match-planted: the comparison failed on the moved pin PASS
+    planted faults on the 125 MHz grade: 13 checks caught theirs: PASS
 
 Release 1.2: run of commit 3b094b7
 ----------------------------------
