@@ -383,7 +383,7 @@ Port budgets
 The budgets are the outside share of the period, counted as above. Periods
 are 8.0 ns for ``core_clk``, 40 ns for ``ring_clk`` and 20 ns for the scan
 clocks. The functional budgets are the locked limits of sign-off, the rest
-are set in ``signoff/ldc_top.toml`` and the constraints (plan, Port budgets).
+are set in ``signoff/ldc_top_125.toml`` and the constraints (plan, Port budgets).
 
 .. list-table:: ``ldc_top`` port budgets (ns)
    :header-rows: 1
