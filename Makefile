@@ -609,8 +609,9 @@ survivor-window: $(TRACE_DIR)/runs.txt
 # SIGN-OFF
 # The delivered block: both levels of the 125 MHz grade to GDS and views (with the base
 # levels as far as the abstracts that the grade reads), the whole sign-off of the grade's
-# lane and top and the project's own checks on them. The grade top's run finds the grade
-# lane's in build/signoff/ldc_lane_125. The ECO's stages are not run here.
+# lane and top and the project's own checks on them, then both levels' sign-off at 118 MHz.
+# The grade top's run finds the grade lane's in build/signoff/ldc_lane_125. The ECO's
+# stages are not run here.
 # make signoff-base signs off the base reference in the same way; make signoff does not.
 .PHONY: signoff signoff-base own-checks
 # SIGNOFF_ARGS=--record writes the runs' figures into runs/signoff.csv.
@@ -618,6 +619,7 @@ SIGNOFF_ARGS ?=
 signoff: grade model-check xcheck xcheck-faults bucket-runs
 	$(MAKE) --no-print-directory grade-signoff
 	$(MAKE) --no-print-directory own-checks-$(GRADE)
+	$(MAKE) --no-print-directory signoff-118
 
 signoff-base: lane top
 	$(SIGNOFF) run $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/ldc_lane.toml
@@ -1598,6 +1600,14 @@ grade-quick: $(GL_DESIGN) $(GT_DESIGN)
 grade-signoff: grade
 	$(SIGNOFF) run $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/$(GRADE_LANE).toml
 	$(SIGNOFF) run $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/$(GRADE_TOP).toml
+
+# The block at 118 MHz: both grade levels signed off at 8.47 ns with the limits and
+# constraints of the 118 MHz reference. The top's run finds the lane's in
+# build/signoff/ldc_lane_118.
+.PHONY: signoff-118
+signoff-118: grade $(ECO_DIR)/design.json
+	$(SIGNOFF) run $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/ldc_lane_118.toml
+	$(SIGNOFF) run $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/ldc_top_118.toml
 
 # The grade top's picture, committed as doc/images/ldc_top_125.png, drawn as the
 # release's.
