@@ -513,10 +513,12 @@ against ``scan_clk_top`` in shift and capture mode.
 
 At 118 MHz (``core_clk`` at 8.47 ns) every budget keeps its value in ns, and
 the bounds of one core period become 8.47 ns. The hand-off SDCs and views are
-written at 8.0 ns. Both levels timed flat at 8.47 ns with the constraints of
-the 118 MHz reference pass every mode at both corners (``make
-flat-timing-118``: setup +1.009 ns and hold +0.101 ns on register paths,
-16 checks and no finding).
+written at 8.0 ns. Both levels are signed off at 8.47 ns as well, with the
+limits and constraints of the 118 MHz reference (``make signoff-118``: setup
++0.101 ns in the lane and +1.001 ns at the top at slow, hold +0.089 and
++0.050 ns at fast), and timed flat at 8.47 ns they pass every mode at both
+corners (``make flat-timing-118``: setup +1.009 ns and hold +0.101 ns on
+register paths).
 
 The top's hand-off capture SDC leaves ``scan_en``
 free and gives it the capture budget above as its maximum input delay, with
@@ -1071,9 +1073,6 @@ Open items
   that no pin shows or need a reset without clock edges, and a trace of every
   port found none of them moving a port in any testbench or rest bench run
   (run record, Mutant runs and survivors).
-* At 118 MHz the block rests on flat timing of both levels at 8.47 ns, not on
-  a sign-off run at that period, since sign-off's configuration of the block
-  times it at 8.0 ns.
 * A frame whose first sample comes before ring edge *t* + 3 after a
   configuration write captured at edge *t* can be coded with the old or the
   new value, and the testbench does not check such frames. Software that

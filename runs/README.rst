@@ -320,8 +320,6 @@ Open, as found by the runs, the project's checks or reading the design:
   1.0's testbench, and its ``--release`` run misses the same control-mutant
   bar with the same seven survivors as release 1.0's lane (``release``,
   Release 1.3).
-* At 118 MHz the block rests on flat timing of both levels at 8.47 ns
-  (``make flat-timing-118``), not on a sign-off run at that period.
 
 * At a ``--release`` run the design's own testbench catches 13 of the lane's
   20 control mutants (bar 14). The seven survivors change a clock-gate enable,

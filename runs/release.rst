@@ -148,6 +148,54 @@ failed on its planted copy of the block's files::
     lef-match-planted: lef-match-planted: the comparison failed on the moved pin PASS
     planted faults on the 125 MHz grade: 13 checks caught theirs: PASS
 
+Sign-off at 118 MHz
+~~~~~~~~~~~~~~~~~~~
+
+Commit 8f7bdb6 adds ``signoff/ldc_lane_118.toml`` and ``ldc_top_118.toml``,
+which judge the block's layouts with the 118 MHz limits (8.47 ns) and
+constraints and the patched copy's testbench at 8.47 ns, and ``make
+signoff-118``, which ``make signoff`` now ends with. The release run's clone
+was updated to that commit, and ``make signoff-118 SIGNOFF_ARGS=--record`` ran
+there on eight threads from 00:56:57 to 01:33:51 and exited 0. Nothing was
+rebuilt but the patched copy's sources, whose documents had changed::
+
+    SIGNOFF PASS ldc_lane_118: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ldc_top_118: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - target
+     - at 8.0 ns (``ldc_*_125``)
+     - at 8.47 ns (``ldc_*_118``)
+   * - setup, hold, lane
+     - >= 0
+     - +0.131, +0.089 ns
+     - +0.101, +0.089 ns
+   * - setup, hold, top
+     - >= 0
+     - +0.531, +0.050 ns
+     - +1.001, +0.050 ns
+   * - power at workload, lane and top (typical)
+     -
+     - 8.44 and 44.57 mW
+     - 7.99 and 42.18 mW
+   * - static drop at workload, top (VDD)
+     - 1.2%
+     - 0.588%
+     - 0.557%
+   * - mutants, lane and top (all, control)
+     - 26 of 30, 14 of 20
+     - 28 and 17, 28 and 18
+     - 28 and 17, 28 and 18
+
+The lane's setup slack is lower at 8.47 ns because the 118 MHz constraints
+give the inputs that open the root clock gate 5.5 ns of the period, which
+leaves the lane 2.97 ns, against 3.0 ns at 8.0 ns. ``--record`` added the
+rows of both configurations to ``runs/signoff.csv``.
+
 Release 1.2: run of commit 3b094b7
 ----------------------------------
 

@@ -18,6 +18,25 @@ ldc_lane,setup_slack_ns,0.118646
 ldc_lane,synth_cells,12332
 ldc_lane,timed_endpoints,30538
 ldc_lane,wire_length_um,1.3704e+06
+ldc_lane_118,bench_cycles,18977
+ldc_lane_118,bench_fullload_end_ns,89261.1
+ldc_lane_118,bench_fullload_samples_per_1000_cycles,1366
+ldc_lane_118,bench_fullload_start_ns,63910.4
+ldc_lane_118,bench_idle_end_ns,152274
+ldc_lane_118,bench_idle_start_ns,126864
+ldc_lane_118,bench_input_samples_per_1000_cycles,4000
+ldc_lane_118,cell_area_um2,293281
+ldc_lane_118,core_area_um2,929154
+ldc_lane_118,die_area_um2,944762
+ldc_lane_118,excepted_endpoints,0
+ldc_lane_118,exceptions,4
+ldc_lane_118,hold_slack_ns,0.088675
+ldc_lane_118,period_ns,8.47
+ldc_lane_118,power_mw,7.98883
+ldc_lane_118,setup_slack_ns,0.100503
+ldc_lane_118,synth_cells,12376
+ldc_lane_118,timed_endpoints,30538
+ldc_lane_118,wire_length_um,1.36483e+06
 ldc_lane_125,bench_cycles,19003
 ldc_lane_125,bench_fullload_end_ns,84476
 ldc_lane_125,bench_fullload_samples_per_1000_cycles,1366
@@ -57,6 +76,26 @@ ldc_top,setup_slack_ns,0.817776
 ldc_top,synth_cells,18385
 ldc_top,timed_endpoints,45569
 ldc_top,wire_length_um,2.65569e+06
+ldc_top_118,bench_cycles,18977
+ldc_top_118,bench_fullload_end_ns,89261.1
+ldc_top_118,bench_fullload_samples_per_1000_cycles,1366
+ldc_top_118,bench_fullload_start_ns,63910.4
+ldc_top_118,bench_idle_end_ns,152274
+ldc_top_118,bench_idle_start_ns,126864
+ldc_top_118,bench_input_samples_per_1000_cycles,4000
+ldc_top_118,cell_area_um2,416909
+ldc_top_118,core_area_um2,6.04644e+06
+ldc_top_118,die_area_um2,6.3823e+06
+ldc_top_118,excepted_endpoints,60640
+ldc_top_118,exceptions,25
+ldc_top_118,hold_slack_ns,0.050401
+ldc_top_118,max_delays_ns,68.47
+ldc_top_118,period_ns,8.47
+ldc_top_118,power_mw,42.1798
+ldc_top_118,setup_slack_ns,1.00082
+ldc_top_118,synth_cells,18442
+ldc_top_118,timed_endpoints,45659
+ldc_top_118,wire_length_um,2.67383e+06
 ldc_top_125,bench_cycles,19003
 ldc_top_125,bench_fullload_end_ns,84476
 ldc_top_125,bench_fullload_samples_per_1000_cycles,1366
