@@ -1592,10 +1592,12 @@ $(GT_DESIGN): $(ECO_DIR)/design.json $(call content,flow/grade_design.py)
 .PHONY: grade grade-signoff grade-quick
 grade: $(GRADE_LANE) $(GRADE_TOP) $(GL_DESIGN) $(GT_DESIGN)
 
-# CI reads both grade configurations and their design descriptions.
+# CI reads the block's configurations at 125 and 118 MHz and their design descriptions.
 grade-quick: $(GL_DESIGN) $(GT_DESIGN)
 	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/$(GRADE_LANE).toml --only lock,design --out $(CHECKS)/$(GRADE_LANE).quick
 	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/$(GRADE_TOP).toml --only lock,design --out $(CHECKS)/$(GRADE_TOP).quick
+	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/ldc_lane_118.toml --only lock,design --out $(CHECKS)/ldc_lane_118.quick
+	$(SIGNOFF) run $(SIGNOFF_CORES) signoff/ldc_top_118.toml --only lock,design --out $(CHECKS)/ldc_top_118.quick
 
 grade-signoff: grade
 	$(SIGNOFF) run $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/$(GRADE_LANE).toml
