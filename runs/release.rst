@@ -196,6 +196,10 @@ give the inputs that open the root clock gate 5.5 ns of the period, which
 leaves the lane 2.97 ns, against 3.0 ns at 8.0 ns. ``--record`` added the
 rows of both configurations to ``runs/signoff.csv``.
 
+A fresh clone of commit ea13db4 ran ``.ci/run`` with ``HOME`` unset in 818 s
+and passed. It sits outside the folder where sign-off finds the locked
+limits, so its quick runs report the lock check as not applicable.
+
 Release 1.2: run of commit 3b094b7
 ----------------------------------
 
