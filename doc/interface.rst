@@ -49,15 +49,16 @@ frame position ``p = 32 s + ch``.
 ``s_axis_tready[i]`` is low while the core reset is applied, until the core
 configuration is valid after it (Resets), while the high-water stall is set,
 while BIST runs, and while the lane's block store is full. With
-``m_axis_tready`` high and ``m_axis`` sending a word in at most half of the
-cycles, a full block store holds its input for at most 512 cycles: a write of
-the next frame waits only for reads of the frame before (plan, Read and
-write order, rule 2), and the coder reads its 32 blocks at one every 16
-cycles. While ``m_axis`` sends a word in every cycle, the coder also waits
-for a free packet slot of its channel, so the input is held until a slot of
-that channel has been sent. ``s_axis_tready`` falls
-asynchronously with ``core_rst_n``, so no sample is taken in any cycle in
-which the core reset is low.
+``m_axis_tready`` high, ``TB_RATE`` at 256 or more and ``m_axis`` sending a
+word in at most half of the cycles, a full block store holds its input for
+at most 512 cycles: a write of the next frame waits only for reads of the
+frame before (plan, Read and write order, rule 2), and the coder reads its
+32 blocks at one every 16 cycles. Where the output falls behind the coded
+packets, because ``TB_RATE`` or ``m_axis_tready`` holds it back or because
+it sends a word in every cycle, the coder also waits for a free packet slot
+of its channel, so the input is held until a slot of that channel has been
+sent. ``s_axis_tready`` falls asynchronously with ``core_rst_n``, so no
+sample is taken in any cycle in which the core reset is low.
 
 The high-water stall is timed from the write of a packet's last word into a
 bank. If that write at core edge *t* brings some bank's count of full slots

@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 56a8bf1..a99492d 100644
+index 1ea464a..f2d9931 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -108,9 +108,10 @@ Output rate
+@@ -109,9 +109,10 @@ Output rate
  
  The token bucket (``TB_RATE``, ``TB_DEPTH``) paces the scheduler's reads of
  packet words. It gains ``TB_RATE``/256 of a word at every ``core_clk`` edge

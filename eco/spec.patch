@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index a99492d..20266a8 100644
+index f2d9931..a9fff62 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -258,7 +258,7 @@ E0 + 10,271, with ``bist_fail`` and the result bits valid at the same edge:
+@@ -259,7 +259,7 @@ E0 + 10,271, with ``bist_fail`` and the result bits valid at the same edge:
  
  A packet that is being sent when the run starts is finished first.
  ``bist_done`` then rises at the later of E0 + 10,271 and the 10,269th edge
@@ -11,7 +11,7 @@ index a99492d..20266a8 100644
  at the fifth ``core_clk`` edge after the ring edge that takes the write
  (Ring protocol). ``bist_fail`` is high exactly while ``bist_done`` is high
  after a run in which a macro failed, and the result registers name the
-@@ -412,8 +412,9 @@ Registers are 16 bits wide and reached over the ring. Bits above a
+@@ -413,8 +413,9 @@ Registers are 16 bits wide and reached over the ring. Bits above a
  field read as 0. A write to a
  read-only or unused address, and any access to an address that no node
  owns, returns ``ring_out_ack = 0``. A read of an unused address inside a
@@ -23,7 +23,7 @@ index a99492d..20266a8 100644
  
  .. list-table::
     :header-rows: 1
-@@ -426,7 +427,9 @@ node's range, or of ``CTRL``, returns ack 1 and data 0. Writing 0 to
+@@ -427,7 +428,9 @@ node's range, or of ``CTRL``, returns ack 1 and data 0. Writing 0 to
     * - 0x00
       - ``CTRL``
       - W
@@ -34,7 +34,7 @@ index a99492d..20266a8 100644
     * - 0x01
       - ``REF_INTERVAL``
       - RW
-@@ -475,24 +478,109 @@ node's range, or of ``CTRL``, returns ack 1 and data 0. Writing 0 to
+@@ -476,24 +479,109 @@ node's range, or of ``CTRL``, returns ack 1 and data 0. Writing 0 to
     * - 0x18
       - ``HW_STATUS``
       - R
@@ -156,7 +156,7 @@ index a99492d..20266a8 100644
  
  Ring protocol
  -------------
-@@ -523,7 +611,7 @@ of edge *t*, and a ``cfg_`` write of it reaches the lanes' copies three core
+@@ -524,7 +612,7 @@ of edge *t*, and a ``cfg_`` write of it reaches the lanes' copies three core
  edges later. Every frame whose first sample is transferred on ``s_axis``
  after ring edge *t + 3* is coded with it. A frame that starts earlier is coded
  with the old or the new value, as its first write comes before or after the
@@ -165,7 +165,7 @@ index a99492d..20266a8 100644
  ``bist_done`` two edges after it reaches the core, at the fifth ``core_clk``
  edge after ring edge *t + 1*.
  
-@@ -539,13 +627,13 @@ Resets
+@@ -540,13 +628,13 @@ Resets
       - what it clears
     * - ``core_rst_n``
       - 160 ns (4 ``ring_clk`` cycles, 19 ``core_clk`` cycles)
@@ -182,7 +182,7 @@ index a99492d..20266a8 100644
  
  Both need their clock running while applied. The length lets the other
  side of the configuration crossing see its handshake fall. The ring's
-@@ -635,6 +723,24 @@ Where requests meet
+@@ -636,6 +724,24 @@ Where requests meet
     * - a BIST start and a core reset
       - a start whose ack has left the ring has started a run, or the core
         has been reset too, which ends the run or loses the start
