@@ -85,6 +85,35 @@ reset_xcheck = $(SIM) sim -f $(1) --top xcheck_tb --seed 1 --threads $(TOOL_THRE
 # states. The cells' specify blocks are off, so every cell switches without delay.
 scan_shift = $(SIM) sim -f $(1) --top scan_shift_tb --seed 1 --threads $(TOOL_THREADS) -nospecify $(2)
 
+# $(call scan_shift_timed,FILE_LIST,CORNER,SDF,REPORT) runs it with the specify blocks on
+# and the SDF annotated on the design, at its minimum values for the fast corner and its
+# maximum ones otherwise. Negative limits act, a violation makes its cell unknown through
+# the notifier, and every violation is a row of REPORT. Values are rounded to the
+# picosecond, because unrounded ones below it are dropped, which left the 0.1 ps wires to
+# the output ports unannotated. Those wires act only with -sdf_port_wires.
+scan_shift_timed = $(SIM) sim -f $(1) --top scan_shift_tb --seed 1 --threads $(TOOL_THREADS) \
+    -sdf $(if $(filter fast,$(2)),min,max):scan_shift_tb.dut=$(3) -sdf_port_wires --sdf-round-to-precision \
+    -neg_tchk -tchk_xgen -tchk_report $(4)
+
+# $(call sdf_annotated,LOG) prints how many cell instances the run annotated, which are
+# the SDF's cell records less the design's own, holding the wires. It prints the SDF
+# summary instead and fails unless that shows every record, path, wire, check and macro
+# applied, and no coverage clause, which the simulator adds when an instance of the
+# scope has no delays or only some.
+sdf_annotated = line=$$(grep '^\[sdf\]' $(1)); \
+    counts=$$(sed -nE 's/.* cells ([0-9]+)\/([0-9]+) matched \(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(([0-9]+) applied\); INTERCONNECT\/PORT ([0-9]+) \(([0-9]+) applied, 0 unresolved\); TIMINGCHECK ([0-9]+) \(([0-9]+) applied\);.* skipped constructs 0; parse errors 0;.*/\1 \2 \3 \4 \5 \6 \7 \8/p' <<< "$$line"); \
+    macros=$$(sed -nE 's/.*macro shells: ([0-9]+)\/([0-9]+) matched.*/\1 \2/p' <<< "$$line"); \
+    read cells records paths paths_applied wires wires_applied checks checks_applied <<< "$${counts:-x}"; \
+    read macros_applied macro_records <<< "$${macros:-0 0}"; \
+    if [ $$(grep -c '^\[sdf\]' $(1)) -eq 1 ] && [ -n "$$counts" ] && [ $$cells = $$records ] && [ $$paths = $$paths_applied ] \
+        && [ $$wires = $$wires_applied ] && [ $$checks = $$checks_applied ] && [ $$macros_applied = $$macro_records ] \
+        && [[ $$line != *coverage:* ]] && ! grep -q 'entries were not applied' $(1); then echo $$((cells - 1)); \
+    else echo "$${line:-no SDF summary}" | sed 's/ bus order:.*//'; false; fi
+
+# $(call timing_violations,LOG) prints the count of timing-check violations from the
+# simulator's summary of the checks, and fails without that summary.
+timing_violations = sed -nE 's/^\[tchk\] timing checks .*: ([0-9]+) violation\(s\) on [0-9]+ instance\(s\)$$/\1/p' $(1) | grep .
+
 # FLAT TIMING
 # $(call timing_session,SCRIPT,LOG) runs one session of the router's timer on the linked
 # levels, stopped after FLAT_TIMEOUT seconds.
