@@ -705,6 +705,61 @@ scan-capture-lane:
 scan-capture-top:
 	$(call scan_shift_level,ldc_top,$(SCAN_TOP_ARGS),CAPTURE)
 
+# TIMED SHIFT
+# The shift bench on the same netlists with the cells' specify blocks on and the delays
+# and limits of SCAN_TIMED_SDF, written from the layout at SCAN_TIMED_CORNER (slow or
+# fast). The top's file holds its lanes' cells as well. A run fails on a timing-check
+# violation, an unknown value or a wrong bit, when the SDF leaves a cell instance, path,
+# wire or check unannotated, and when it ends without the bench's verdict or runs past
+# SCAN_TIMED_TIMEOUT seconds. The run reads a copy of the SDF without the chain cells' D
+# checks, which scan_en masks. SCAN_TIMED_SLOW_CELL=CHAIN:INDEX:NS gives one chain cell a
+# clock-to-output of NS ns in that copy. SCAN_BREAK and SCAN_HOLD act as above.
+SCAN_TIMED_CORNER ?= slow
+SCAN_TIMED_SDF ?=
+SCAN_TIMED_SLOW_CELL ?=
+SCAN_TIMED_TIMEOUT ?= 1800
+SCAN_TIMED_DIR = $(BUILD)/scan_shift_timed
+
+# $(call scan_timed_level,MODULE,GENERATOR_ARGS) prints the run's figures and ends with
+# "MODULE CORNER: passed" or with the reasons why it failed.
+define scan_timed_level
+	@out=$(SCAN_TIMED_DIR)/$(1)_$(SCAN_TIMED_CORNER)$(if $(SCAN_TIMED_SLOW_CELL)$(SCAN_BREAK)$(SCAN_HOLD),_broken); \
+	$(PYTHON) tests/scan_shift/gen_bench.py --module $(1) $(2) --out $$out --timed "$(SCAN_TIMED_SDF)" \
+	    $(if $(SCAN_TIMED_SLOW_CELL),--slow-cell $(SCAN_TIMED_SLOW_CELL)) $(if $(SCAN_BREAK),--break $(SCAN_BREAK)) \
+	    $(addprefix --hold ,$(SCAN_HOLD)) || { echo "$(1) $(SCAN_TIMED_CORNER): no bench, failed"; exit 1; }; \
+	sdf=$$out/shift.sdf; \
+	rm -f $$out/violations.tsv; start=$$(date +%s%N); \
+	timeout $(SCAN_TIMED_TIMEOUT) $(call scan_shift_timed,$$out/files.f,$(SCAN_TIMED_CORNER),$$sdf,$$out/violations.tsv) \
+	    > $$out/sim.log 2>&1; status=$$?; \
+	seconds=$$(( ($$(date +%s%N) - start) / 1000000000 )); \
+	expected=$$(cat $$out/timed_cells); reasons=; \
+	[ $$status -ne 124 ] || reasons="$$reasons, stopped after $(SCAN_TIMED_TIMEOUT) s"; \
+	[ $$status -eq 0 ] || reasons="$$reasons, simulator exit $$status"; \
+	if ! cells=$$($(call sdf_annotated,$$out/sim.log)); then \
+	    echo "$$cells" | cut -c1-700; cells=; reasons="$$reasons, SDF not fully annotated"; \
+	elif [ "$$cells" != "$$expected" ]; then reasons="$$reasons, $$cells of $$expected cell instances annotated"; fi; \
+	violations=$$($(call timing_violations,$$out/sim.log)); \
+	rows=$$([ -f $$out/violations.tsv ] && echo $$(( $$(wc -l < $$out/violations.tsv) - 1 ))); \
+	if [ -z "$$violations" ] || [ "$$violations" != "$$rows" ]; then reasons="$$reasons, no count of timing-check violations"; \
+	elif [ $$violations -ne 0 ]; then reasons="$$reasons, $$violations timing-check violations"; fi; \
+	summary=$$(grep '^SCAN SHIFT' $$out/sim.log | tail -1); \
+	if [ -z "$$summary" ]; then reasons="$$reasons, no verdict from the bench"; \
+	elif [[ $$summary != *PASS ]]; then reasons="$$reasons, bench $$(grep -oE '[0-9]+ errors \([^)]*\)' <<< "$$summary")"; fi; \
+	echo "$(1) $(SCAN_TIMED_CORNER): $$seconds s, $${cells:-?} of $$expected cell instances annotated, $${violations:-?} timing-check violations, log in $$out/sim.log"; \
+	[ -z "$$summary" ] || echo "  $${summary% *}"; \
+	if [ -z "$$reasons" ]; then echo "$(1) $(SCAN_TIMED_CORNER): passed"; exit 0; fi; \
+	[ "$${rows:-0}" -eq 0 ] || head -6 $$out/violations.tsv | sed 's/^/  /'; \
+	grep -m6 ' edges is ' $$out/sim.log | sed 's/^ */  /'; \
+	echo "$(1) $(SCAN_TIMED_CORNER): failed: $${reasons#, }"; exit 1
+endef
+
+.PHONY: scan-shift-timed-lane scan-shift-timed-top
+scan-shift-timed-lane:
+	$(call scan_timed_level,ldc_lane,$(SCAN_LANE_ARGS))
+
+scan-shift-timed-top:
+	$(call scan_timed_level,ldc_top,$(SCAN_TOP_ARGS))
+
 # SCAN VIEWS
 # Reruns the two chain description writers on copies of the final layouts, with BUILD
 # pointed at the copies so that the top reads the copied lane's description.
@@ -1622,9 +1677,10 @@ picture-top-125: $(GT_DIR)/6_final.gds
 # Every own check on the grade's lane and top, each in its own folder of
 # build/ldc_top_125/checks, by the release 1.0 rule with the grade's files. No rule here
 # names a layout as a prerequisite, so the layouts are read where they stand and are
-# never rebuilt, by the base rules or the grade's.
+# never rebuilt, by the base rules or the grade's. The timed shift run is the exception:
+# its SDFs name the layout files, so that an SDF is never older than its netlist.
 # flat-timing-118 times the grade's layouts flat at 118 MHz, the base's period.
-OWN_CHECKS_GRADE := $(addsuffix -$(GRADE),$(OWN_CHECKS)) flat-timing-118
+OWN_CHECKS_GRADE := $(addsuffix -$(GRADE),$(OWN_CHECKS)) flat-timing-118 scan-shift-timed-$(GRADE)
 GT_CHECKS := $(GT_DIR)/checks
 GRADE_PERIOD := 8.0
 GRADE_CORE_CLOCK := $(GRADE_PERIOD) 0/4.0
@@ -1652,6 +1708,41 @@ scan-shift-$(GRADE): grade-scan-views
 
 scan-capture-$(GRADE): grade-scan-views
 	$(MAKE) --no-print-directory scan-capture SCAN_VIEW_DIR=$(GRADE_SCAN_VIEWS) SCAN_CAPTURE_DIR=$(GT_CHECKS)/scan-capture
+
+# Shift-mode SDF of each level at the slow and the fast corner, one session each. The
+# top's is written with its lanes linked in, so that it holds their cells too. Unlike
+# the checks above, and like the timing views, these rules name the layout files that
+# they read, so that an SDF is never older than its netlist.
+TIMED_CORNERS := slow fast
+GL_SHIFT_SDF := $(foreach corner,$(TIMED_CORNERS),$(GL_DIR)/ldc_lane_shift_$(corner).sdf)
+GT_SHIFT_SDF := $(foreach corner,$(TIMED_CORNERS),$(GT_DIR)/ldc_top_shift_$(corner).sdf)
+
+$(GL_SHIFT_SDF): $(GL_DIR)/ldc_lane_shift_%.sdf: $(GL_FINAL) \
+    $(call content,flow/write_sdf.tcl flow/common.tcl $(call grade_settings,$(GRADE_LANE),write_sdf) $(GL_SDC))
+	CORNER=$* $(call GL_LAYOUT,write_sdf,flow/write_sdf.tcl,write_sdf_$*)
+
+$(GT_SHIFT_SDF): $(GT_DIR)/ldc_top_shift_%.sdf: $(GT_FINAL) $(GT_SCAN_VIEWS) $(GL_ABSTRACT) $(GL_DIR)/spef/ldc_lane_%.spef \
+    $(call content,flow/write_sdf.tcl flow/common.tcl $(call grade_settings,$(GRADE_TOP),write_sdf) $(GT_SDC)) \
+    | $(GT_BLOCKS)/ldc_lane
+	LANE_MACROS="$(LANE_SRAMS)" CORNER=$* $(call GT_LAYOUT,write_sdf,flow/write_sdf.tcl,write_sdf_$*)
+
+# Both levels at each corner: the lane with its own SDF, and the top, the block
+# delivered, with the lanes' cells in its own. Each corner ends with one verdict line.
+GRADE_TIMED = SCAN_VIEW_DIR=$(GRADE_SCAN_VIEWS) SCAN_TIMED_DIR=$(GT_CHECKS)/scan-shift-timed
+GRADE_TIMED_SDF_lane = $(GL_SHIFT_SDF)
+GRADE_TIMED_SDF_top = $(GT_SHIFT_SDF)
+
+.PHONY: scan-shift-timed-$(GRADE)
+scan-shift-timed-$(GRADE): grade-scan-views $(GL_SHIFT_SDF) $(GT_SHIFT_SDF)
+	@failed=; $(foreach corner,$(TIMED_CORNERS), \
+	    levels=; verdict=PASS; \
+	    $(foreach level,lane top, \
+	        if $(MAKE) --no-print-directory scan-shift-timed-$(level) $(GRADE_TIMED) SCAN_TIMED_CORNER=$(corner) \
+	            SCAN_TIMED_SDF=$(filter %_$(corner).sdf,$(GRADE_TIMED_SDF_$(level))); \
+	        then levels="$$levels, ldc_$(level) passed"; else levels="$$levels, ldc_$(level) failed"; verdict=FAIL; fi;) \
+	    echo "SCAN SHIFT TIMED $(GRADE) MHz $(corner):$${levels#,} $$verdict"; \
+	    [ $$verdict = PASS ] || failed="$$failed $(corner)";) \
+	[ -z "$$failed" ]
 
 # FLAT TIMING
 # The sessions read the grade's mode files, which set the period and source the base ones.
@@ -1737,13 +1828,14 @@ lef-match-planted-$(GRADE):
 GRADE_PLANTED_DIR = $(GT_CHECKS)/planted
 GRADE_SUBMAKE = $(MAKE) --no-print-directory
 GRADE_PLANT_FAIL := scan-shift scan-capture flat-timing clock-check layout-check tm2-spacing tap-check \
-    antenna-strict handoff-check
+    antenna-strict handoff-check scan-shift-timed
 GRADE_PLANT_PASS := power-checks-bad bist-netlist-bad gds-readback-planted lef-match-planted
 GRADE_PLANT_SIGNOFF := flat-timing power-checks-bad
 GRADE_PLANT_scan-shift = scan-shift-top SCAN_VIEW_DIR=$(GRADE_SCAN_VIEWS) SCAN_SHIFT_DIR=$(GRADE_PLANTED_DIR)/scan-shift \
     SCAN_BREAK=17:200:cut
 GRADE_PLANT_scan-capture = scan-capture-top SCAN_VIEW_DIR=$(GRADE_SCAN_VIEWS) SCAN_CAPTURE_DIR=$(GRADE_PLANTED_DIR)/scan-capture \
     SCAN_BREAK=17:200:data
+GRADE_PLANT_scan-shift-timed = scan-shift-timed-$(GRADE) SCAN_TIMED_SLOW_CELL=0:100:19.65
 GRADE_PLANT_flat-timing = flat-plant $(GRADE_FLAT) HC=$(GRADE_PLANTED_DIR)/flat-timing PLANT=hold
 GRADE_PLANT_clock-check = flat-plant $(GRADE_FLAT) HC=$(GRADE_PLANTED_DIR)/clock-check PLANT=stagger
 GRADE_PLANT_layout-check = layout-check-$(GRADE) LAYOUT_FAULT=1

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import shutil
 import sys
@@ -259,6 +260,97 @@ def write_include(path, module, description, ports, with_lanes, nets=None):
     path.write_text("\n".join(lines) + "\n")
 
 
+# TIMED RUNS
+# A cell whose model has an empty specify block (fill, tie and antenna cells) takes no
+# delays. Every other cell instance of the level, the lanes' included, must be annotated.
+def untimed_cells(model_list):
+    names = set()
+    models = 0
+    for line in model_list.read_text().splitlines():
+        path = Path(os.path.expandvars(line.strip()))
+        if path.suffix != ".v":
+            continue
+        if not path.is_file():
+            fail(f"{model_list}: no cell models at {path}")
+        models += 1
+        for match in re.finditer(r"^module\s+(\w+)\b(.*?)^endmodule", path.read_text(), re.S | re.M):
+            if re.search(r"\bspecify\s+endspecify\b", match.group(2)):
+                names.add(match.group(1))
+    if models == 0:
+        fail(f"{model_list}: no cell models")
+    return names
+
+
+def timed_instances(netlists, module, untimed):
+    bodies = {}
+    for netlist in netlists:
+        for match in re.finditer(r"^module\s+(\w+)\b(.*?)^endmodule", netlist.read_text(), re.S | re.M):
+            bodies[match.group(1)] = match.group(2)
+
+    def count(name):
+        total = 0
+        for master in re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(", bodies[name], re.M):
+            if master in bodies:
+                total += count(master)
+            elif master not in untimed:
+                total += 1
+        return total
+
+    return count(module)
+
+
+def sdf_name(cell):
+    return "/".join(re.sub(r"([^A-Za-z0-9_])", r"\\\1", part.replace("\\", "")) for part in cell.split("/", 1))
+
+
+# During shift scan_en selects SCD at every chain cell, so D is not sampled. The kit's
+# models check D against the clock whatever SCE is, and a violation there makes the cell
+# unknown, so the D checks of the chain cells are left out of the run's copy of the SDF.
+# The shift constraints treat the paths from other groups into D the same way.
+def mask_data_checks(text, description):
+    chain_cells = {sdf_name(cell) for chain in description["chains"] for cell in chain["cells"]}
+    blocks = text.split("\n (CELL")
+    masked = set()
+    for number, block in enumerate(blocks):
+        match = re.search(r"\(INSTANCE (\S+)\)", block)
+        if not match or match.group(1) not in chain_cells:
+            continue
+        block, rows = re.subn(r"\n\s*\((?:SETUP|HOLD) \((?:posedge|negedge) D\) \(posedge CLK\) \([^)]*\)\)", "", block)
+        if rows != 4:
+            fail(f"chain cell {match.group(1)}: {rows} D checks in the SDF, expected 4")
+        masked.add(match.group(1))
+        blocks[number] = block
+    missing = chain_cells - masked
+    if missing:
+        fail(f"{len(missing)} chain cells not in the SDF, the first {sorted(missing)[0]}")
+    print(f"gen_bench: D checks of {len(masked)} chain cells left out")
+    return "\n (CELL".join(blocks)
+
+
+# The planted copy gives every CLK to Q row of one chain cell the new delay. A lane cell
+# at the top is named under its lane instance, as the top's SDF holds it.
+def slow_cell(text, description, plant):
+    match = re.fullmatch(r"(\d+):(\d+):(\d+(?:\.\d+)?)", plant)
+    if not match:
+        fail(f"--slow-cell {plant}: expected CHAIN:INDEX:NS")
+    number, index, delay = int(match.group(1)), int(match.group(2)), match.group(3)
+    chain = next((chain for chain in description["chains"] if chain["number"] == number), None)
+    if chain is None or index >= chain["length"]:
+        fail(f"--slow-cell {plant}: no such chain or cell")
+    name = sdf_name(chain["cells"][index])
+    start = text.find(f"(INSTANCE {name})")
+    if start < 0:
+        fail(f"--slow-cell {plant}: no cell {name} in the SDF")
+    end = text.find("\n (CELL", start)
+    end = len(text) if end < 0 else end
+    block, rows = re.subn(r"\(IOPATH CLK Q \([^)]*\) \([^)]*\)\)",
+                          f"(IOPATH CLK Q ({delay}::{delay}) ({delay}::{delay}))", text[start:end])
+    if rows == 0:
+        fail(f"--slow-cell {plant}: cell {name} has no CLK to Q path in the SDF")
+    print(f"gen_bench: chain {number} cell {index} ({name}) takes {delay} ns from CLK to Q")
+    return text[:start] + block + text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--module", required=True)
@@ -271,7 +363,13 @@ def main():
     parser.add_argument("--hold", action="append", default=[], metavar="PIN:VALUE",
                         help="hold a pin at another value than the description gives")
     parser.add_argument("--capture", action="store_true", help="write the capture bench")
+    parser.add_argument("--timed", type=Path, metavar="SDF",
+                        help="count the cell instances that the SDF must annotate")
+    parser.add_argument("--slow-cell", metavar="CHAIN:INDEX:NS",
+                        help="with --timed, make one chain cell slow in the run's copy of the SDF")
     arguments = parser.parse_args()
+    if arguments.slow_cell and not arguments.timed:
+        parser.error("--slow-cell needs --timed")
 
     # INPUT COPIES
     arguments.out.mkdir(parents=True, exist_ok=True)
@@ -326,6 +424,19 @@ def main():
             cells = [cell.split("/", 1)[1] for cell in cells]
         target.write_text(break_chain(target.read_text(), cells, index, mode))
         print(f"gen_bench: chain {number} broken at cell {index} ({mode}) in {target}")
+
+    # TIMED RUN
+    if arguments.timed:
+        if not arguments.timed.is_file():
+            fail(f"no SDF {arguments.timed}")
+        netlists = [netlist] + ([lane_netlist] if lane_netlist else [])
+        cells = timed_instances(netlists, arguments.module, untimed_cells(Path("tb/kit_models.f")))
+        (arguments.out / "timed_cells").write_text(f"{cells}\n")
+        print(f"gen_bench: {cells} cell instances to annotate from {arguments.timed}")
+        text = mask_data_checks(arguments.timed.read_text(), description)
+        if arguments.slow_cell:
+            text = slow_cell(text, description, arguments.slow_cell)
+        (arguments.out / "shift.sdf").write_text(text)
 
     write_include(arguments.out / "scan_design.svh", arguments.module, description, ports,
                   lane_netlist is not None, nets)
