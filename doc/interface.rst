@@ -575,12 +575,11 @@ set only after a complete load:
   ring reset, the bound is 152 cycles, because the core first finishes the
   stream that the reset cut (another twelve registers at about six
   crossing cycles each).
-  Where the ring reset overlaps a core reset, the ring takes its reset
-  values, and a write is taken only once the core has loaded them, at most
-  80 cycles after the later of the two pins rises.
 * If neither side is valid (both reset, or one reset during the other's
   load), the ring takes its reset values and becomes valid, and the core
-  then loads from it.
+  then loads from it. A write is taken only once the core has loaded them.
+  The ring takes a write, and ``s_axis_tready`` is high, at most 80
+  ``ring_clk`` cycles after the later of the two pins rises.
 
 A load interrupted by the other side's reset is started again from its
 first register. A reset of one side during the other side's reload leaves

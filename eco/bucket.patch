@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 1ea464a..f2d9931 100644
+index d9f0398..da6b13b 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -109,9 +109,10 @@ Output rate

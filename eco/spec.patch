@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index f2d9931..a9fff62 100644
+index da6b13b..6ea1ddd 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -259,7 +259,7 @@ E0 + 10,271, with ``bist_fail`` and the result bits valid at the same edge:
@@ -182,7 +182,7 @@ index f2d9931..a9fff62 100644
  
  Both need their clock running while applied. The length lets the other
  side of the configuration crossing see its handshake fall. The ring's
-@@ -636,6 +724,24 @@ Where requests meet
+@@ -635,6 +723,24 @@ Where requests meet
     * - a BIST start and a core reset
       - a start whose ack has left the ring has started a run, or the core
         has been reset too, which ends the run or loses the start
