@@ -487,6 +487,90 @@ xcheck-faults: xcheck-files
 # The fault runs take seconds, so CI runs them too.
 ci: xcheck-faults
 
+# CYCLE BOUNDS
+# The input hold of a full block store and the configuration reloads after each reset,
+# measured at the top's pins on the patched copy. bounds runs every passing run and prints
+# its largest figures. bounds-faults runs the hold check at TB_RATE 100 with the rate
+# condition switched off and over 1,000 cycles (too short for a hold), and the reload sweep
+# on copies of the patched RTL with one slower configuration crossing each. It requires
+# every run to fail on exactly the kinds listed for it. A time-out or a run without a
+# verdict fails either target, and an edit that leaves its file unchanged stops bounds-faults.
+BOUNDS_DIR = $(BUILD)/bounds
+BOUNDS_TIMEOUT ?= 600
+BOUNDS_RUNS := hold_256 hold_511 reload
+BOUNDS_ARGS_hold_256 := +check=hold +tb_rate=256
+BOUNDS_ARGS_hold_511 := +check=hold +tb_rate=511
+BOUNDS_ARGS_reload := +check=reload +phases=16
+BOUNDS_FAULTS := hold_rate short_hold slow_sender late_request
+BOUNDS_FAULT_ARGS_hold_rate := +check=hold +tb_rate=100 +rate_condition=off
+BOUNDS_FAULT_ARGS_short_hold := +check=hold +cycles=1000
+BOUNDS_FAULT_ARGS_slow_sender := +check=reload +phases=2
+BOUNDS_FAULT_ARGS_late_request := +check=reload +phases=2
+BOUNDS_FINDINGS_hold_rate := input hold
+BOUNDS_FINDINGS_short_hold := coverage
+BOUNDS_FINDINGS_slow_sender := core reset,core reset in the reload,core reset in the ring reload,\
+    core reset in the ring reload (inputs),overlapping resets,overlapping resets (inputs),ring reset,\
+    ring reset in the core reload,ring reset in the core reload (inputs),ring reset in the reload
+BOUNDS_FINDINGS_late_request := ring reset,ring reset in the core reload,ring reset in the reload
+# The sender of each crossing waits two more of its own cycles after every handshake.
+BOUNDS_FILE_slow_sender := rtl/top/config_mailbox.sv
+BOUNDS_EDIT_slow_sender := -e 's/settle <= {settle\[0\], 1'"'"'b1};/settle <= {settle[0], !request \&\& !acknowledge_sync};/'
+# The request passes a third flop of the receiver's clock before its synchronizer.
+BOUNDS_FILE_late_request := rtl/top/config_mailbox.sv
+BOUNDS_EDIT_late_request := -e 's/^  logic             request;$$/&\n  logic             request_late;/' \
+    -e 's/\.d     (request),/.d     (request_late),/' \
+    -e 's/^  \/\/ RECEIVER$$/&\n\n  always_ff @(posedge recv_clk) request_late <= request;/'
+.PHONY: bounds bounds-faults bounds-files
+bounds-files:
+	+$(MAKE) --no-print-directory $(ECO_DIR)/synth/rtl.f
+	mkdir -p $(BOUNDS_DIR)
+	printf '%s\n' -f tb/kit_models.f $$(cat $(ECO_DIR)/synth/rtl.f) tests/bounds/bounds_tb.sv > $(BOUNDS_DIR)/patched.f
+
+# $(call bounds_run,FILE_LIST,PLUSARGS,LOG) runs the bench with a time-out and sets status and
+# tenths (the run time).
+bounds_run = start=$${EPOCHREALTIME/./}; \
+    timeout $(BOUNDS_TIMEOUT) $(call simulate,$(1),bounds_tb,$(2)) > $(3) 2>&1; status=$$?; \
+    tenths=$$(( ($${EPOCHREALTIME/./} - start) / 100000 ))
+
+bounds: bounds-files
+	@failed=; \
+	$(foreach run,$(BOUNDS_RUNS),log=$(BOUNDS_DIR)/$(run).log; \
+	    $(call bounds_run,$(BOUNDS_DIR)/patched.f,$(BOUNDS_ARGS_$(run)),$$log); \
+	    figures=$$(sed -n 's/^BOUNDS SUMMARY //p' $$log); \
+	    if [ $$status -eq 124 ]; then verdict="time-out after $(BOUNDS_TIMEOUT) s"; \
+	    elif [ $$status -eq 0 ] && grep -q '^BOUNDS PASS$$' $$log && ! grep -q '^BOUNDS FAIL' $$log; then verdict=PASS; \
+	    elif grep -q '^BOUNDS FAIL' $$log; then verdict=FAIL; \
+	    else verdict="no verdict, exit $$status"; fi; \
+	    echo "$(run): $${figures:-no figures}: $$verdict ($$((tenths / 10)).$$((tenths % 10)) s)"; \
+	    [ "$$verdict" = PASS ] || { grep '^BOUNDS FINDINGS' $$log | sed 's/^/  /'; failed="$$failed $(run)"; };) \
+	if [ -n "$$failed" ]; then echo "cycle bounds failed on$$failed, logs in $(BOUNDS_DIR): FAIL"; exit 1; fi; \
+	echo "cycle bounds: $(words $(BOUNDS_RUNS)) runs within their bounds: PASS"
+
+bounds-faults: bounds-files
+	rm -rf $(BOUNDS_DIR)/planted
+	@failed=; \
+	$(foreach fault,$(BOUNDS_FAULTS),files=$(BOUNDS_DIR)/patched.f; log=$(BOUNDS_DIR)/fault_$(fault).log; \
+	    $(if $(BOUNDS_EDIT_$(fault)),copy=$(BOUNDS_DIR)/planted/$(fault); file=$(BOUNDS_FILE_$(fault)); \
+	        mkdir -p $$copy; cp -r $(ECO_SRC)/rtl $$copy/rtl; sed -i $(BOUNDS_EDIT_$(fault)) $$copy/$$file; \
+	        if cmp -s $$copy/$$file $(ECO_SRC)/$$file; then echo "$(fault): the edit did not apply to $$file: FAIL"; exit 1; fi; \
+	        files=$$copy/files.f; log=$$copy/bounds.log; \
+	        { printf '%s\n' -f tb/kit_models.f; sed 's|^$(ECO_SRC)/rtl/|'$$copy'/rtl/|' $(ECO_DIR)/synth/rtl.f; \
+	          echo tests/bounds/bounds_tb.sv; } > $$files;) \
+	    $(call bounds_run,$$files,$(BOUNDS_FAULT_ARGS_$(fault)),$$log); \
+	    want=$$(echo '$(BOUNDS_FINDINGS_$(fault))' | sed 's/, */,/g' | tr , '\n' | LC_ALL=C sort | paste -sd, -); \
+	    found=$$(sed -n 's/^BOUNDS FINDINGS \([^:]*\): .*/\1/p' $$log | LC_ALL=C sort | paste -sd, -); \
+	    if [ $$status -eq 124 ]; then got="time-out after $(BOUNDS_TIMEOUT) s"; \
+	    elif [ $$status -eq 0 ] || ! grep -q '^BOUNDS FAIL' $$log; then got="no failure, exit $$status"; \
+	    elif [ "$$found" != "$$want" ]; then got="failed on $${found:-nothing}, wanted $$want"; \
+	    else got="failed as listed"; fi; \
+	    echo "$(fault): $$got ($$((tenths / 10)).$$((tenths % 10)) s)"; \
+	    grep '^BOUNDS FINDINGS' $$log | sed 's/^BOUNDS FINDINGS /  /'; \
+	    [ "$$got" = "failed as listed" ] || failed="$$failed $(fault)";) \
+	if [ -n "$$failed" ]; then echo "cycle bound faults not caught as listed:$$failed: FAIL"; exit 1; fi; \
+	echo "cycle bound faults: $(words $(BOUNDS_FAULTS)) runs failed as listed: PASS"
+
+ci: bounds-faults
+
 # REST BENCH
 # The white-box bench of the clock gates and credits at rest, in the team's simulator.
 # rest-bench-planted runs it on copies of the RTL with one known fault each (a credit lost
@@ -616,7 +700,7 @@ survivor-window: $(TRACE_DIR)/runs.txt
 .PHONY: signoff signoff-base own-checks
 # SIGNOFF_ARGS=--record writes the runs' figures into runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: grade model-check xcheck xcheck-faults bucket-runs
+signoff: grade model-check xcheck xcheck-faults bucket-runs bounds bounds-faults
 	$(MAKE) --no-print-directory grade-signoff
 	$(MAKE) --no-print-directory own-checks-$(GRADE)
 	$(MAKE) --no-print-directory signoff-118
@@ -647,7 +731,7 @@ model-check:
 # The model checks, the reset X check, the quick sign-off checks of both levels, the lane through
 # placement with its equivalence check, the early sign-off of both levels, the
 # floorplan check, the grade's configurations and the bucket runs.
-ci: model-check xcheck signoff-quick ldc_lane.place ldc_lane.equiv early check-floorplan grade-quick bucket-runs
+ci: model-check xcheck signoff-quick ldc_lane.place ldc_lane.equiv early check-floorplan grade-quick bucket-runs bounds
 
 clean-flow:
 	rm -rf $(BUILD)/ldc_lane $(BUILD)/ldc_top
