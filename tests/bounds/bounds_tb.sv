@@ -487,6 +487,21 @@ module bounds_tb;
   endtask
 
   // RELOAD CHECK
+  // The first reset of a pair, placed so that the second falls `offset` ring_clk edges after
+  // its release in the chosen part of the core_clk cycle.
+  task automatic first_reset(input bit ring_side, input int offset, input int phase,
+                             output realtime first_rise, output realtime second_fall);
+    realtime length;
+    length = reset_length(ring_side);
+    wait_steady();
+    align_phase(phase, length + offset * RING_PERIOD_NS * 1ns);
+    set_reset(ring_side, 1'b0);
+    #(length);
+    set_reset(ring_side, 1'b1);
+    first_rise = $realtime;
+    second_fall = first_rise - length + (4 + offset) * RING_PERIOD_NS * 1ns;
+  endtask
+
   // One reset, then a second one on the same side that falls `offset` ring_clk edges after
   // the first release. The first release is judged as a lone reset where its reload ended
   // before the second reset, and the second release as a lone reset or a reset in the reload.
@@ -498,13 +513,7 @@ module bounds_tb;
     real     cycles;
     string   where;
     length = reset_length(ring_side);
-    wait_steady();
-    align_phase(phase, length + offset * RING_PERIOD_NS * 1ns);
-    set_reset(ring_side, 1'b0);
-    #(length);
-    set_reset(ring_side, 1'b1);
-    first_rise = $realtime;
-    second_fall = first_rise - length + (4 + offset) * RING_PERIOD_NS * 1ns;
+    first_reset(ring_side, offset, phase, first_rise, second_fall);
     where = $sformatf("%s released at %s (phase %0d)", pin_name(ring_side), at_ns(first_rise), phase);
 
     if (ring_side) begin
@@ -569,21 +578,13 @@ module bounds_tb;
   // A reset of one side, then one of the other side that falls `offset` ring_clk edges after
   // the first release. The second release is the later one.
   task automatic other_side(input bit ring_first, input int offset, input int phase, output bit first_done);
-    realtime length;
     realtime first_rise;
     realtime second_fall;
     realtime second_rise;
     real     cycles;
     string   name;
     string   where;
-    length = reset_length(ring_first);
-    wait_steady();
-    align_phase(phase, length + offset * RING_PERIOD_NS * 1ns);
-    set_reset(ring_first, 1'b0);
-    #(length);
-    set_reset(ring_first, 1'b1);
-    first_rise = $realtime;
-    second_fall = first_rise - length + (4 + offset) * RING_PERIOD_NS * 1ns;
+    first_reset(ring_first, offset, phase, first_rise, second_fall);
     if (ring_first) begin
       probe_ring(1'b0, first_rise, second_fall, cycles);
       first_done = cycles >= 0;
