@@ -1025,8 +1025,13 @@ Not analysed
 These were not checked by any run, or only in part:
 
 * Dynamic IR drop, in any mode.
-* The scan shift and capture simulations are zero-delay, so shift and
-  capture timing rest on sign-off's shift and capture modes. With random
+* The scan capture simulation is zero-delay, so capture timing rests on
+  sign-off's capture mode. The shift simulation also runs with the routed
+  delays at the slow and the fast corner, from the layouts' own extraction
+  without clock uncertainty or derating, and with the chain cells' D checks
+  left out, since scan_en masks D during shift. The tester's input and strobe
+  edges sit mid-period there, so the shift budgets at the pins are timed
+  only by sign-off. With random
   patterns and random inputs many lane cells sit behind closed clock gates in
   capture (1,365 of the lane's 2,279 cells captured at least once in 16
   patterns), so a fault on a cell that never captures is not seen

@@ -334,8 +334,11 @@ Open, as found by the runs, the project's checks or reading the design:
 * The SRAM clocks lead the registers by about 0.87 ns in the lane and 0.27 to
   0.36 ns at the banks of the block, not the planned 0.95 ns; hold buffers
   make up the difference (``clock_tree``, ``grade_125``).
-* The scan shift and capture simulations are zero-delay; their timing rests
-  on sign-off's shift and capture modes. Random capture patterns, with random
+* The scan capture simulation is zero-delay; capture timing rests on
+  sign-off's capture mode. The shift simulation also runs with the routed
+  delays (``make scan-shift-timed-125``), but with the chain cells' D checks
+  left out and the tester's edges mid-period (``tests/scan_shift/README.rst``,
+  Timed runs). Random capture patterns, with random
   functional inputs, leave many lane cells behind closed clock gates (1,365 of
   the block lane's 2,279 cells captured at least once in 16 patterns, in the
   run of release 1.3), so a wrong data net on a cell that never
