@@ -280,8 +280,15 @@ Records:
 * `bucket_capture`_: the token bucket of one word, its mend and the ECO that
   could not take it, the reset pins timed in capture mode against every
   group's clock, and the reset X check judged from the first ring edge.
+* `cycle_bounds`_: the interface's input hold and reload bounds measured at
+  the pins, the hold sentence's missing rate condition, and the bound for a
+  reset during the other side's reload.
+* `timed_shift`_: the shift simulation with the routed delays, and the D
+  checks of the chain cells left out.
 
 .. _first_synthesis: first_synthesis.rst
+.. _cycle_bounds: cycle_bounds.rst
+.. _timed_shift: timed_shift.rst
 .. _top_functional_eco: top_functional_eco.rst
 .. _first_placement: first_placement.rst
 .. _bench_integration: bench_integration.rst
