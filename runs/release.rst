@@ -1,15 +1,85 @@
 Release run
 ===========
 
-We ran the whole sign-off from a clean checkout seven times, at commits
-039320b, b2f55f5, cece98c, fa6ab9c, ea4f863, 3b094b7 and e9847cd. The fourth
-is release 1.0, the fifth release 1.1 (with the ECO), the sixth release 1.2
-(with the 125 MHz grade) and the seventh release 1.3, where ``make signoff``
-builds and signs off only the block that is delivered, the grade with the
-token bucket's mend. The README's table of targets comes from the seventh.
+We ran the whole sign-off from a clean checkout nine times, at commits
+039320b, b2f55f5, cece98c, fa6ab9c, ea4f863, 3b094b7, e9847cd, 02084fd and
+649fed3. The fourth is release 1.0, the fifth release 1.1 (with the ECO), the
+sixth release 1.2 (with the 125 MHz grade) and the seventh release 1.3, where
+``make signoff`` builds and signs off only the block that is delivered, the
+grade with the token bucket's mend. The last two are release 1.3's block
+with later documents and checks, and the README's table of targets comes
+from the ninth.
 Between the first four, only documents, checks, the hand-off views and the
 scan descriptions changed, and every run rebuilt the layouts of the first
 byte for byte with the same sign-off figures.
+
+Sign-off of commit 649fed3
+--------------------------
+
+After release 1.3 only documents and checks changed: two sentences of the interface
+specification (``cycle_bounds``), the cycle-bounds bench and the timed scan shift, both
+now part of ``make signoff`` (``timed_shift``). In a fresh clone, placed where sign-off
+finds the locked limits, with an empty build folder and an empty ``HOME``, on eight
+threads, we ran::
+
+    make signoff SIGNOFF_ARGS=--record
+    make planted-125
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - step
+     - from
+     - to
+     - exit
+   * - ``make signoff SIGNOFF_ARGS=--record``
+     - 04:42:54
+     - 06:36:50 (114 min)
+     - 0
+   * - of it, layouts of all four levels, model, reset X check, bucket runs, cycle bounds
+     - 04:42:54
+     - 04:51:04 (8 min)
+     -
+   * - of it, ``make grade-signoff``, lane and top
+     - 04:51:04
+     - 05:25:27 (34 min)
+     -
+   * - of it, ``make own-checks-125`` (13 checks)
+     - 05:25:27
+     - 05:58:53 (33 min)
+     -
+   * - of it, ``make signoff-118``
+     - 05:58:53
+     - 06:36:50 (38 min)
+     -
+   * - ``make planted-125``
+     - 06:36:50
+     - 07:01:25 (25 min)
+     - 0
+
+The layouts' DEF files are byte-identical to release 1.3's, ``--record`` left
+``runs/signoff.csv`` unchanged, and every verdict line of the own checks equals release 1.3's
+but for times and dates. The lines that differ from release 1.3's run or are new::
+
+    cycle bounds: 3 runs within their bounds: PASS
+    cycle bound faults: 4 runs failed as listed: PASS
+    SCAN SHIFT TIMED 125 MHz slow: ldc_lane passed, ldc_top passed PASS
+    SCAN SHIFT TIMED 125 MHz fast: ldc_lane passed, ldc_top passed PASS
+    own checks on the 125 MHz grade: 13 passed: PASS
+    SIGNOFF PASS ldc_lane_118: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ldc_top_118: 30 passed; not applicable: frozen, rebuilt, faults, record
+    scan-shift-timed: SCAN SHIFT TIMED 125 MHz fast: ldc_lane failed, ldc_top failed FAIL
+    planted faults on the 125 MHz grade: 14 checks caught theirs: PASS
+
+A clean checkout of commit 02084fd, the interface correction alone, had run ``make signoff
+SIGNOFF_ARGS=--record`` before, in 114 min with exit 0, with the same layouts and figures and
+twelve own checks. Neither run repeated the ``--release`` runs, so the mutant figures at a
+release are release 1.3's.
+
+A fresh clone of commit 869faff ran ``.ci/run`` with ``HOME`` unset in 1,065 s, and one of
+252e760 in 1,471 s with ``TOOL_THREADS=4`` beside the sign-off run, both passing with the
+cycle bounds and their faults.
 
 Release 1.3: run of commit e9847cd
 ----------------------------------
