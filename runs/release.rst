@@ -78,8 +78,8 @@ twelve own checks. Neither run repeated the ``--release`` runs, so the mutant fi
 release are release 1.3's.
 
 A fresh clone of commit 869faff ran ``.ci/run`` with ``HOME`` unset in 1,065 s, and one of
-252e760 in 1,471 s with ``TOOL_THREADS=4`` beside the sign-off run, both passing with the
-cycle bounds and their faults.
+252e760 in 1,471 s with ``TOOL_THREADS=4`` beside the sign-off run, and one of 013ad84 in
+1,166 s, each passing with the cycle bounds and their faults.
 
 Release 1.3: run of commit e9847cd
 ----------------------------------
