@@ -197,11 +197,11 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(call content,flow/ldc_top/rou
 
 # The ECO repairs the routed top in func, shift and capture mode at once, on extracted
 # wires.
-$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb $(call content,flow/ldc_top/eco.tcl $(wildcard constraints/ldc_top*.sdc))
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb $(call content,flow/ldc_top/eco.tcl flow/via_resistance.tcl $(wildcard constraints/ldc_top*.sdc))
 	ECO_FROM=5_2_route $(call TOP_LAYOUT,flow/ldc_top/eco.tcl,$(TOP_DIR)/5_3_eco.log)
 
 TOP_FINAL := $(foreach suffix,odb def v sdc spef,$(TOP_DIR)/6_final.$(suffix))
-$(TOP_FINAL) &: $(TOP_DIR)/5_3_eco.odb $(call content,flow/ldc_top/final.tcl)
+$(TOP_FINAL) &: $(TOP_DIR)/5_3_eco.odb $(call content,flow/ldc_top/final.tcl flow/via_resistance.tcl)
 	$(call TOP_LAYOUT,flow/ldc_top/final.tcl,$(TOP_DIR)/6_final.log)
 
 # TOP GDS
@@ -1653,11 +1653,11 @@ $(GT_DIR)/5_1_grt.odb: $(GT_DIR)/5_cts.odb $(call GT_INPUTS,grt)
 $(GT_DIR)/5_2_route.odb: $(GT_DIR)/5_1_grt.odb $(call GT_INPUTS,route)
 	$(call GT_STAGE,route,5_2_route)
 
-$(GT_DIR)/5_3_eco.odb: $(GT_DIR)/5_2_route.odb $(call GT_INPUTS,eco,$(GT_SDC))
+$(GT_DIR)/5_3_eco.odb: $(GT_DIR)/5_2_route.odb $(call GT_INPUTS,eco,$(GT_SDC) flow/via_resistance.tcl)
 	ECO_FROM=5_2_route $(call GT_STAGE,eco,5_3_eco)
 
 GT_FINAL := $(foreach suffix,odb def v sdc spef,$(GT_DIR)/6_final.$(suffix))
-$(GT_FINAL) &: $(GT_DIR)/5_3_eco.odb $(call GT_INPUTS,final)
+$(GT_FINAL) &: $(GT_DIR)/5_3_eco.odb $(call GT_INPUTS,final,flow/via_resistance.tcl)
 	$(call GT_STAGE,final,6_final)
 
 GT_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(GL_DIR)/ldc_lane.lef

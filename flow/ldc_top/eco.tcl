@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/ldc_top/setup.tcl
+source flow/via_resistance.tcl
 
 # The routed top is repaired on its extracted wires, in every mode that the layout
 # must close at once, since a repair of one mode alone undoes another's: the shift
@@ -36,7 +37,12 @@ set_routing_layers -signal $signal_layers
 run_hook eco_start
 
 # Each corner's parasitics are read under its own name, which the scenes refer to.
+# A speed grade may set extraction_vias to kit, and each round's extraction then takes
+# the kit's via resistance (flow/via_resistance.tcl).
 proc extract_routed {name} {
+    if {[info exists ::extraction_vias] && $::extraction_vias eq "kit"} {
+        kit_via_resistance
+    }
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $::build_dir/$name.spef
     set handle [open $::build_dir/$name.spef]
@@ -99,11 +105,15 @@ proc measure {label} {
 
 # CLOCK SLEW
 # repair_design leaves clock nets alone, so a tree cell whose net slews over the
-# clock-path limit gets the next drive of its own kind.
+# clock-path limit gets the next drive of its own kind. Where it already has the
+# strongest, the loads over the limit are moved behind a new buffer, the strongest
+# too, halfway from the driver towards them, so that each edge crosses half the wire.
+set clock_split_cell sg13g2_buf_16
 proc upsize_clock_drivers {} {
     set block [ord::get_db_block]
     with_output_to_variable text {report_check_types -max_slew -violators}
     set drivers {}
+    set late {}
     foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $text] {
         set iterm [$block findITerm $pin]
         if {$iterm eq "NULL"} continue
@@ -114,14 +124,42 @@ proc upsize_clock_drivers {} {
                 dict set drivers [[$load getInst] getName] [$load getInst]
             }
         }
+        if {[$iterm isInputSignal]} {
+            dict set late [$net getName] $pin $iterm
+        }
     }
     set sizes {1 2 4 8 16}
     dict for {name inst} $drivers {
         if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size]} continue
         set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
-        if {$next eq ""} continue
-        $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_$next]
-        puts "eco: clock cell $name sized from ${kind}_$size to ${kind}_$next"
+        if {$next ne ""} {
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_$next]
+            puts "eco: clock cell $name sized from ${kind}_$size to ${kind}_$next"
+            continue
+        }
+        set output [lindex [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+        set net [$output getNet]
+        if {![dict exists $late [$net getName]]} continue
+        set loads [dict get $late [$net getName]]
+        lassign [$output getAvgXY] found driver_x driver_y
+        set xs {}
+        set ys {}
+        dict for {pin iterm} $loads {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x [expr {($driver_x + ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0) / 2000.0}]
+        set y [expr {($driver_y + ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0) / 2000.0}]
+        set buffer [$net getName]_split
+        insert_buffer -buffer_cell $::clock_split_cell -load_pins [get_pins [dict keys $loads]] \
+            -location [list $x $y] -buffer_name $buffer -net_name ${buffer}_net
+        # The names given are stems, to which insert_buffer may add a number.
+        set split [[lindex [dict values $loads] 0] getNet]
+        $split setSigType CLOCK
+        set driver [lindex [lmap iterm [$split getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getInst }] 0]
+        puts [format "eco: clock net %s over its slew limit at %s: %s put ahead of them at %.1f %.1f, driving %s" \
+            [$net getName] [join [dict keys $loads] {, }] [$driver getName] $x $y [$split getName]]
     }
 }
 

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/ldc_top/setup.tcl
+source flow/via_resistance.tcl
 set ::clock_tree_built 1
 load_stage_corners 5_3_eco $repair_corners
 run_hook final_start
@@ -16,6 +17,11 @@ save_stage 6_final
 write_sdc [stage_file 6_final sdc]
 
 # PARASITICS
+# With the kit's via resistance where a speed grade sets extraction_vias to kit, as in
+# its ECO's rounds.
+if {[info exists extraction_vias] && $extraction_vias eq "kit"} {
+    kit_via_resistance
+}
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [stage_file 6_final spef]
 read_corner_spef [stage_file 6_final spef]
