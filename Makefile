@@ -711,7 +711,7 @@ signoff-base: lane top
 	$(MAKE) --no-print-directory own-checks
 
 # The project's own checks of the final layouts, each run even when another fails.
-OWN_CHECKS := scan-shift scan-capture flat-timing clock-check layout-check tm2-spacing tap-check antenna-strict power-checks bist-netlist handoff-check
+OWN_CHECKS := scan-shift scan-capture flat-timing clock-check clock-check-signoff layout-check tm2-spacing tap-check antenna-strict power-checks bist-netlist handoff-check
 own-checks:
 	@failed=; for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -912,9 +912,11 @@ flat_sessions = for mode in $(2); do for corner in $(3); do \
 FLAT_REPORT = $(PYTHON) tests/flat_timing/flat_report.py --parasitics $(FLAT_PARASITICS) \
     --top-signoff $(TOP_SIGNOFF_RUN) --lane-signoff $(LANE_SIGNOFF_RUN) \
     --top-def $(FLAT_TOP_DIR)/6_final.def --lane-def $(FLAT_LANE_DIR)/6_final.def $(if $(FLAT_TOP_KEY),--top-key $(FLAT_TOP_KEY))$(if $(FLAT_LANE_KEY), --lane-key $(FLAT_LANE_KEY))
-CLOCK_CHECK = $(PYTHON) tests/flat_timing/clock_check.py
+CLOCK_CHECK = $(PYTHON) tests/flat_timing/clock_check.py --parasitics $(FLAT_PARASITICS) \
+    --top-signoff $(TOP_SIGNOFF_RUN) --lane-signoff $(LANE_SIGNOFF_RUN) \
+    --top-def $(FLAT_TOP_DIR)/6_final.def --lane-def $(FLAT_LANE_DIR)/6_final.def$(if $(FLAT_TOP_KEY), --top-key $(FLAT_TOP_KEY))$(if $(FLAT_LANE_KEY), --lane-key $(FLAT_LANE_KEY))
 
-.PHONY: flat-sessions flat-timing clock-check flat-plant
+.PHONY: flat-sessions flat-timing clock-check clock-check-signoff flat-plant
 flat-sessions:
 	mkdir -p $(FLAT_RUNS)
 	$(call flat_sessions,$(FLAT_RUNS),$(FLAT_MODES),$(FLAT_CORNERS),)
@@ -923,7 +925,14 @@ flat-timing: flat-sessions
 	$(FLAT_REPORT) --runs $(FLAT_RUNS) $(FLAT_TIMING_ARGS)
 
 clock-check: flat-sessions
-	$(CLOCK_CHECK) --runs $(FLAT_RUNS) $(CLOCK_CHECK_ARGS)
+	$(CLOCK_CHECK) --runs $(FLAT_RUNS) --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" $(CLOCK_CHECK_ARGS)
+
+# The clock check again on the level sign-off runs' extractions, which take the kit's via
+# resistance, at the typical corner too. It fails where those runs were made on other
+# layouts.
+CLOCK_SIGNOFF_CORNERS := slow typ fast
+clock-check-signoff:
+	$(MAKE) --no-print-directory clock-check FLAT_PARASITICS=signoff FLAT_CORNERS="$(CLOCK_SIGNOFF_CORNERS)"
 
 # make flat-plant PLANT=NAME plants one bad input in copies under build/flat_timing/plant and runs
 # the check that must catch it, so the target fails when the check works. The names are
@@ -1461,7 +1470,7 @@ scan-capture-eco: eco-scan-views
 # Flat timing compares with the ECO's own sign-off run (make eco-signoff), which must
 # hold the timing, power and ir groups.
 ECO_FLAT = FLAT_TOP_DIR=$(ECO_DIR) FLAT_TOP_KEY=$(ECO_DIR)/6_final.def TOP_SIGNOFF_RUN=$(ECO_SIGNOFF_RUN)
-flat-timing-eco clock-check-eco: $(ECO_VIEWS)
+flat-timing-eco clock-check-eco clock-check-signoff-eco: $(ECO_VIEWS)
 	$(ECO_SUBMAKE) $(@:-eco=) $(ECO_FLAT) HC=$(ECO_CHECKS)/$(@:-eco=)
 
 layout-check-eco tm2-spacing-eco antenna-strict-eco: $(ECO_DIR)/6_final.gds
@@ -1833,7 +1842,7 @@ scan-shift-timed-$(GRADE): grade-scan-views $(GL_SHIFT_SDF) $(GT_SHIFT_SDF)
 GRADE_FLAT = FLAT_TOP_DIR=$(GT_DIR) FLAT_LANE_DIR=$(GL_DIR) FLAT_TOP_KEY=$(GT_DIR)/6_final.def \
     FLAT_LANE_KEY=$(GL_DIR)/6_final.def FLAT_SDC_DIR=constraints/$(GRADE_TOP) \
     TOP_SIGNOFF_RUN=$(GRADE_TOP_SIGNOFF_RUN) LANE_SIGNOFF_RUN=$(GRADE_LANE_SIGNOFF_RUN)
-flat-timing-$(GRADE) clock-check-$(GRADE):
+flat-timing-$(GRADE) clock-check-$(GRADE) clock-check-signoff-$(GRADE):
 	$(MAKE) --no-print-directory $(@:-$(GRADE)=) $(GRADE_FLAT) HC=$(GT_CHECKS)/$(@:-$(GRADE)=)
 
 # The grade's layouts with the base's mode files, which set 8.47 ns: how the grade serves
@@ -1911,10 +1920,10 @@ lef-match-planted-$(GRADE):
 # a missing report would fail them for another reason.
 GRADE_PLANTED_DIR = $(GT_CHECKS)/planted
 GRADE_SUBMAKE = $(MAKE) --no-print-directory
-GRADE_PLANT_FAIL := scan-shift scan-capture flat-timing clock-check layout-check tm2-spacing tap-check \
-    antenna-strict handoff-check scan-shift-timed
+GRADE_PLANT_FAIL := scan-shift scan-capture flat-timing clock-check clock-check-signoff layout-check tm2-spacing \
+    tap-check antenna-strict handoff-check scan-shift-timed
 GRADE_PLANT_PASS := power-checks-bad bist-netlist-bad gds-readback-planted lef-match-planted
-GRADE_PLANT_SIGNOFF := flat-timing power-checks-bad
+GRADE_PLANT_SIGNOFF := flat-timing clock-check-signoff power-checks-bad
 GRADE_PLANT_scan-shift = scan-shift-top SCAN_VIEW_DIR=$(GRADE_SCAN_VIEWS) SCAN_SHIFT_DIR=$(GRADE_PLANTED_DIR)/scan-shift \
     SCAN_BREAK=17:200:cut
 GRADE_PLANT_scan-capture = scan-capture-top SCAN_VIEW_DIR=$(GRADE_SCAN_VIEWS) SCAN_CAPTURE_DIR=$(GRADE_PLANTED_DIR)/scan-capture \
@@ -1922,6 +1931,8 @@ GRADE_PLANT_scan-capture = scan-capture-top SCAN_VIEW_DIR=$(GRADE_SCAN_VIEWS) SC
 GRADE_PLANT_scan-shift-timed = scan-shift-timed-$(GRADE) SCAN_TIMED_SLOW_CELL=0:100:19.65
 GRADE_PLANT_flat-timing = flat-plant $(GRADE_FLAT) HC=$(GRADE_PLANTED_DIR)/flat-timing PLANT=hold
 GRADE_PLANT_clock-check = flat-plant $(GRADE_FLAT) HC=$(GRADE_PLANTED_DIR)/clock-check PLANT=stagger
+GRADE_PLANT_clock-check-signoff = flat-plant $(GRADE_FLAT) HC=$(GRADE_PLANTED_DIR)/clock-check-signoff PLANT=slew \
+    FLAT_PARASITICS=signoff
 GRADE_PLANT_layout-check = layout-check-$(GRADE) LAYOUT_FAULT=1
 GRADE_PLANT_tm2-spacing = tm2-spacing-$(GRADE) LAYOUT_FAULT=1
 GRADE_PLANT_tap-check = tap-check-$(GRADE) LAYOUT_FAULT=1

@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-from flat_tsv import SessionError, lane_of, read_session, run_folder
+from flat_tsv import SessionError, lane_of, layout_match, level_report, read_session, run_folder
 
 SHIFT_ORDER = (("top", "scan_clk_top"), ("u_lane0", "scan_clk_lane0"), ("u_lane1", "scan_clk_lane1"),
                ("u_lane2", "scan_clk_lane2"), ("u_lane3", "scan_clk_lane3"))
@@ -17,7 +17,35 @@ def parse_arguments():
     parser.add_argument("--corners", default="slow fast")
     parser.add_argument("--stagger-limit", type=float, default=1.5, help="least stagger between shift groups, ns")
     parser.add_argument("--skew-limit", type=float, default=0.6, help="most skew within a group, ns")
+    parser.add_argument("--parasitics", default="layout", choices=("layout", "signoff"),
+                        help="whose extraction the sessions read; with signoff, the level sign-off runs "
+                        "must have been made on the layouts given")
+    parser.add_argument("--top-signoff", help="the top's sign-off run, with --parasitics signoff")
+    parser.add_argument("--lane-signoff", help="the lane's sign-off run, with --parasitics signoff")
+    parser.add_argument("--top-key", default="build/ldc_top/6_final.def",
+                        help="the top's DEF as the sign-off report lists its inputs")
+    parser.add_argument("--lane-key", default="build/ldc_lane/6_final.def",
+                        help="the lane's DEF as the sign-off report lists its inputs")
+    parser.add_argument("--top-def", help="the top's DEF that the sessions read")
+    parser.add_argument("--lane-def", help="the lane's DEF that the sessions read")
     return parser.parse_args()
+
+
+# LAYOUTS
+# Sign-off's extractions stand for the layouts only if its runs were made on them.
+def layout_checks(arguments, checks):
+    for label, run, key, path in (("top", arguments.top_signoff, arguments.top_key, arguments.top_def),
+                                  ("lane", arguments.lane_signoff, arguments.lane_key, arguments.lane_def)):
+        if not run or not path:
+            checks.fail(f"layout/{label}", "the sign-off run or the DEF is not named")
+            continue
+        try:
+            same = layout_match(level_report(run), key, path)
+        except (SessionError, OSError) as error:
+            checks.fail(f"layout/{label}", str(error))
+            continue
+        state = {True: "the same layout as", False: "another layout than", None: "a layout unrecorded for"}[same]
+        checks.judge(f"layout/{label}", same is True, f"sign-off run {run} was made on {state} {path}")
 
 
 class Checks:
@@ -181,6 +209,9 @@ def slew_checks(session, label, checks):
 def main():
     arguments = parse_arguments()
     checks = Checks()
+    print(f"clock-check: parasitics from the {arguments.parasitics} extraction, sessions in {arguments.runs}")
+    if arguments.parasitics == "signoff":
+        layout_checks(arguments, checks)
     for mode in arguments.modes.split():
         for corner in arguments.corners.split():
             label = f"{mode}/{corner}"

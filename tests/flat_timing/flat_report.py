@@ -1,11 +1,9 @@
 #!/usr/bin/env python3
 import argparse
-import hashlib
-import json
 import os
 import sys
 
-from flat_tsv import SessionError, lane_of, read_session, run_folder
+from flat_tsv import SessionError, lane_of, layout_match, level_report, read_session, run_folder
 
 WORSE_NS = 0.001  # below this a flat and a level slack count as equal
 SIDES = (("max", "setup"), ("min", "hold"))
@@ -33,23 +31,7 @@ def parse_arguments():
     return parser.parse_args()
 
 
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
-
-
 # LEVEL RUNS
-def level_report(folder):
-    path = os.path.join(folder, "report.json")
-    if not os.path.isfile(path):
-        raise SessionError(f"{path} is missing")
-    with open(path) as handle:
-        return json.load(handle)
-
-
 def level_slacks(folder, mode, corner_name):
     path = os.path.join(folder, "timing", mode, corner_name, "sta.tsv")
     if not os.path.isfile(path):
@@ -75,13 +57,6 @@ def figure(report, name):
     if value is None:
         raise SessionError(f"{report.get('name', '?')} report has no figure {name}")
     return float(value)
-
-
-def layout_match(report, key, path):
-    recorded = report.get("inputs", {}).get(key)
-    if recorded is None:
-        return None
-    return recorded == sha256(path)
 
 
 # SCAN ENABLE

@@ -1,3 +1,5 @@
+import hashlib
+import json
 import os
 
 # RECORD LAYOUT
@@ -116,3 +118,29 @@ def take(session, kind, fields):
 
 def run_folder(runs, mode, corner):
     return os.path.join(runs, f"{mode}_{corner}")
+
+
+# LEVEL SIGN-OFF RUNS
+# A run's report.json lists the SHA-256 of each input, so a run can be matched with
+# the layout that a session read.
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def level_report(folder):
+    path = os.path.join(folder, "report.json")
+    if not os.path.isfile(path):
+        raise SessionError(f"{path} is missing")
+    with open(path) as handle:
+        return json.load(handle)
+
+
+def layout_match(report, key, path):
+    recorded = report.get("inputs", {}).get(key)
+    if recorded is None:
+        return None
+    return recorded == sha256(path)
