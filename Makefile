@@ -1878,7 +1878,7 @@ bist-netlist-$(GRADE):
 # Both levels of the grade, gathered where they stand and read back at the grade's
 # period. Each abstract must also match the 118 MHz one's in size and in every pin's
 # layer and shapes, so that the grade drops into the same floorplan.
-GRADE_RELEASE := 1.3
+GRADE_RELEASE := 1.4
 GRADE_HANDOFF := $(BUILD)/handoff_$(GRADE_RELEASE)
 LEF_MATCH = $(PYTHON) tests/handoff/lef_match.py
 GRADE_LEF_PAIRS = --pair ldc_lane $(GRADE_HANDOFF)/ldc_lane/ldc_lane.lef $(LANE_DIR)/ldc_lane.lef \
