@@ -3,7 +3,7 @@ Integration notes
 
 The LDC reaches chip integration as one hard block, ``ldc_top``, with four
 copies of the lane partition ``ldc_lane`` and 20 two-port SRAMs inside it.
-The block is release 1.3, the 125 MHz grade. It runs on ``core_clk`` at up
+The block is release 1.4, the 125 MHz grade. It runs on ``core_clk`` at up
 to 125 MHz (8.0 ns at the slow corner) and so serves 118 MHz (8.47 ns) as
 well, on ``ring_clk`` at 25 MHz for the register ring, and on five scan
 clocks at 50 MHz (20 ns) in test. Ports, registers and the behaviour behind
@@ -14,14 +14,14 @@ token bucket's output rate (``make eco-synth`` writes the patched copy to
 ``build/eco/src``). These notes give what is needed to place, time, power
 and test the block.
 
-Figures read from the layouts come from the run of release 1.3, a clean
-checkout of commit e9847cd (run record, Release run, Release 1.3), unless
+Figures read from the layouts come from the run of release 1.4, a clean
+checkout of commit 04bcae9 (run record, Release run, Release 1.4), unless
 they name another record.
 
 Views
 -----
 
-``make handoff-125`` gathers the block's views into ``build/handoff_1.3``,
+``make handoff-125`` gathers the block's views into ``build/handoff_1.4``,
 one folder a level (``ldc_top`` and ``ldc_lane``), with ``manifest.tsv``
 giving each file's level, view, corner or mode, release, commit, SHA-256 and
 grade. ``make handoff-check-125`` reads them back at 8.0 ns (run record,
@@ -32,7 +32,7 @@ GDS in KLayout and requires one top cell named as the level, the abstract's
 outline as the cell's extent and as its die area box, every pin of the
 abstract as a label and shapes on the pin's layer, and only layers that the
 kit's DRC and LVS decks read, besides the outline layer 189/4. In the run of
-release 1.3 both abstracts matched the reference and both GDS files passed.
+release 1.4 both abstracts matched the reference and both GDS files passed.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +60,8 @@ release 1.3 both abstracts matched the reference and both GDS files passed.
        muxes, the lanes' chains included
    * - parasitics
      - ``ldc_top_slow.spef``, ``_typ``, ``_fast``
-     - capacitance 1.12, 1.0 and 0.88 times nominal
+     - capacitance 1.12, 1.0 and 0.88 times nominal; the kit's via
+       resistance at the top, the platform's (a tenth of it) in the lane
    * - constraints
      - ``ldc_top_func.sdc``, ``_shift``, ``_capture``, ``_bist``
      - one per mode, each clock with its mean register arrival as latency
@@ -73,8 +74,8 @@ needed to time ``ldc_top`` flat, and its timing views to time it with the
 lanes as models.
 
 The timing views hold only where the constraints' 5% derates are set. In
-the run of release 1.3 the functional views came within -8.1 to +1.1 ps of flat
-timing at 8.0 ns, and the shift and capture views within -9.8 to +1.1 ps in
+the run of release 1.4 the functional views came within -7.9 to +0.6 ps of flat
+timing at 8.0 ns, and the shift and capture views within -9.5 to +0.6 ps in
 their own mode, at every corner (``make handoff-check-125``). Each test view holds the arcs of its mode only, with ``test_mode``,
 and in shift ``scan_en`` and both resets, held at 1, so it must be used with
 those pins held.
@@ -313,21 +314,21 @@ fast ones in the comment above it.
      - registers
    * - ``core_clk``
      - func, bist
-     - 2.423
-     - 1.501
-     - 0.983
+     - 2.471
+     - 1.565
+     - 1.055
      - top core
    * - ``ring_clk``
      - func, bist
-     - 1.786
-     - 1.111
-     - 0.725
+     - 1.832
+     - 1.160
+     - 0.777
      - ring
    * - ``scan_clk_top``
      - shift, capture
-     - 2.280
-     - 1.405
-     - 0.911
+     - 2.312
+     - 1.450
+     - 0.963
      - top core and ring
    * - lane ``clk``
      - every mode
@@ -342,10 +343,10 @@ clock edge at the ``scan_clk_laneN`` pin. The lane's timing view holds the
 latency inside the lane.
 
 The SDC figures come from the flow's extraction. Sign-off's whole runs of the
-block gave a mean register arrival of 2.489 ns at the top and 1.669 ns in
-the lane at slow, 66 and 31 ps later than the SDCs, and the port registers'
-spread about the mean as 0.205 ns at the top and 0.073 ns in the lane
-(sign-off's figures ``clock_latency_ns`` and ``port_skew_ns``).
+block gave a mean register arrival of 2.458 ns at the top and 1.669 ns in
+the lane at slow, 13 ps earlier and 31 ps later than the SDCs, and the port
+registers' spread about the mean as 0.147 ns at the top and 0.073 ns in the
+lane (sign-off's figures ``clock_latency_ns`` and ``port_skew_ns``).
 
 Balancing the chip's clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -515,9 +516,9 @@ At 118 MHz (``core_clk`` at 8.47 ns) every budget keeps its value in ns, and
 the bounds of one core period become 8.47 ns. The hand-off SDCs and views are
 written at 8.0 ns. Both levels are signed off at 8.47 ns as well, with the
 limits and constraints of the 118 MHz reference (``make signoff-118``: setup
-+0.101 ns in the lane and +1.001 ns at the top at slow, hold +0.089 and
-+0.050 ns at fast), and timed flat at 8.47 ns they pass every mode at both
-corners (``make flat-timing-118``: setup +1.009 ns and hold +0.101 ns on
++0.101 ns in the lane and +1.012 ns at the top at slow, hold +0.089 and
++0.095 ns at fast), and timed flat at 8.47 ns they pass every mode at both
+corners (``make flat-timing-118``: setup +1.008 ns and hold +0.099 ns on
 register paths).
 
 The top's hand-off capture SDC leaves ``scan_en``
@@ -641,17 +642,17 @@ chip's design, and no feed other than these twelve points was analysed.
      - macros (mW, est.)
      - total (mW, est.)
    * - idle, every channel enabled, no samples
-     - 2.238
+     - 2.251
      - 0.003
      -
    * - steady full load, incompressible input, output saturated
-     - 44.488
+     - 44.510
      - 12.045
-     - 56.533
+     - 56.555
    * - scan shift with random fill
-     - 104.242
+     - 104.285
      - 4.640
-     - 108.883
+     - 108.926
 
 The macros' power is estimated from the access energies of the kit's SRAM
 Liberty at the typical corner.
@@ -668,7 +669,7 @@ chip's network may therefore drop, from its supply to the taps, up to 2% less
 the block's measured figure on each rail. Shift power has bound on every
 layout measured so far.
 
-The chip's network may drop up to 0.228% of the supply on VDD and 0.399% on
+The chip's network may drop up to 0.227% of the supply on VDD and 0.398% on
 VSS from its source to the taps in shift, the binding case.
 
 .. list-table:: Static drop of the block per rail (``make power-checks-125``)
@@ -680,13 +681,13 @@ VSS from its source to the taps in shift, the binding case.
      - block, VSS
      - lane and top
    * - full load, lane and top added
-     - 0.957% (est.)
-     - 0.887% (est.)
-     - VDD 0.025% + 0.932%, VSS 0.023% + 0.865%
+     - 0.980% (est.)
+     - 0.888% (est.)
+     - VDD 0.025% + 0.955%, VSS 0.023% + 0.865%
    * - shift, lane and top added
-     - 1.772% (est.)
-     - 1.601% (est.)
-     - VDD 0.041% + 1.732%, VSS 0.029% + 1.572%
+     - 1.773% (est.)
+     - 1.602% (est.)
+     - VDD 0.041% + 1.733%, VSS 0.029% + 1.573%
 
 Macro power is estimated in both cases, and the full-load figures scale each
 level's sign-off drop to the full-load power above instead of solving the
@@ -832,8 +833,8 @@ The chains hold 12,596 cells in all. During shift the description holds
 stagger between the groups, measured as the earliest register edge of a
 group less the latest of the group before, must be at least 1.5 ns at every
 corner, and the skew in a group at most 0.6 ns (plan, Clocks, resets and
-test). ``make clock-check-125`` measured the least stagger as 3.247 ns (lane3
-to top, slow) and the largest skew in a group as 0.315 ns (top, slow, late
+test). ``make clock-check-125`` measured the least stagger as 3.261 ns (lane3
+to top, slow) and the largest skew in a group as 0.277 ns (top, slow, late
 to late).
 
 In capture mode the scan clocks are aligned (rise at 0 ns), ``scan_en`` is
@@ -899,30 +900,30 @@ the next cycle. With a capture pulse there, a fall would have to land within
      - before the next edge, slow
      - before the next edge, fast
    * - top
-     - 1.36
-     - 0.57
-     - 3.53
-     - 1.56
+     - 1.32
+     - 0.61
+     - 3.56
+     - 1.55
    * - lane0
-     - -1.71
-     - -0.66
-     - 3.96
-     - 1.76
-   * - lane1
-     - -1.02
-     - -0.30
-     - 3.26
-     - 1.38
-   * - lane2
-     - -1.49
+     - -1.42
      - -0.56
-     - 3.73
+     - 3.65
      - 1.66
-   * - lane3
-     - -1.10
+   * - lane1
+     - -1.01
      - -0.31
      - 3.29
-     - 1.37
+     - 1.40
+   * - lane2
+     - -1.44
+     - -0.57
+     - 3.69
+     - 1.66
+   * - lane3
+     - -1.11
+     - -0.33
+     - 3.34
+     - 1.41
 
 A negative figure means that the change may come that long before the edge
 at the pin, because the tree takes longer than the group's clock. The figures
@@ -942,33 +943,34 @@ every one of those pins in each check.
      - fast
      - pin
    * - fall, hold, last shift edges
-     - +7.600
-     - +6.807
+     - +7.612
+     - +6.830
      - ``u_lane3/u_front.u_buffer.resid[0][138]$_DFFE_PN0P_/SCE``
    * - fall, setup, capture pulse
-     - +8.037
-     - +10.243
-     - ``u_lane0/u_context.u_macro/B_MEN``
+     - +8.315
+     - +10.336
+     - ``u_lane2/u_context.u_macro/B_MEN``
    * - rise, hold, capture pulse
-     - +1.137
-     - +1.933
-     - ``u_store.u_bank2.write_data[30]$_DFFE_PN0P_/SCE``
-       (``u_clock_reset.u_ring_rst.stage1$_DFF_PN0_/SCE`` at fast)
+     - +1.184
+     - +1.895
+     - ``u_status_crossing.hold_data[91]$_DFFE_PP_/SCE``
+       (``u_ring.stage0_addr[3]$_DFF_P_/SCE`` at fast)
    * - rise, setup, first shift edges
-     - +8.471
-     - +10.442
+     - +8.436
+     - +10.446
      - ``u_store.u_scheduler.candidate[20]$_DFF_PN0_/SCE``
 
 Capture mode times the same changes against the aligned clocks, with the
 tester's 8.0 ns budget against each group's clock (Port budgets). At the top
-that budget counts from the mean register arrival of ``scan_clk_top`` (2.280,
-1.405 and 0.911 ns at slow, typical and fast, hand-off SDCs) and from the
+that budget counts from the mean register arrival of ``scan_clk_top`` (2.312,
+1.450 and 0.963 ns at slow, typical and fast, hand-off SDCs) and from the
 pins of the lane clocks, which clock no register of the top. The window of
 2.5 to 8.0 ns lies inside it at every corner. The block's sign-off run passed
-capture mode at every corner, with +4.075 ns of setup at slow and +0.050 ns
+capture mode at every corner, with +4.104 ns of setup at slow and +0.095 ns
 of hold at fast over all its paths. Among the paths that its reports list,
-``scan_en`` has +4.832 ns of setup (``u_lane0/scan_en``) and +0.981 ns of
-hold (``u_lane1/scan_en``) at slow, and +9.014 and +0.297 ns at fast. The
+``scan_en`` has +5.143 ns of setup (``u_lane2/scan_en``) and +0.982 ns of
+hold (``u_lane1/scan_en``) at the lane pins at slow, and +9.145 and +0.291 ns
+at fast. The
 lane's run lists +6.600 ns of setup at slow and +7.834 ns at fast on
 ``scan_en``, both at the context SRAM.
 
@@ -1049,7 +1051,10 @@ These were not checked by any run, or only in part:
   not reach the top's ``scan_clk_laneN`` pins, and no view's minimum period
   or pulse width was compared. The GDS is read back against the abstract at
   its outline and pins only, not against the DEF or the netlist. The SPEF
-  scales capacitance by corner and keeps the nominal resistance.
+  scales capacitance by corner and keeps the nominal resistance. The lane's
+  SPEF and timing views come from an extraction with the platform's via
+  resistance, a tenth of the kit's that sign-off and the top's extraction
+  take, and were not compared with views written from the kit's values.
 * The manifest records the commit at which the views were gathered, so a
   view built at an older commit and left current by make carries the newer
   one.
@@ -1071,7 +1076,7 @@ These were not checked by any run, or only in part:
 Open items
 ----------
 
-* The design is not signed off at a release. The run of release 1.3 passed
+* The design is not signed off at a release. The run of release 1.4 passed
   both levels' whole sign-off and every own check, but the lane's
   ``--release`` run fails on its control mutants: the design's own testbench
   catches 13 of 20 (bar 14). The seven survivors change a clock-gate enable

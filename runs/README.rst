@@ -231,6 +231,15 @@ record says otherwise; hold is before hold repair.
      - 760 entries (1.2: 556)
      - 0
      - 416,909
+   * - `clock_slew`_ grade top (a6970c1, ECO with the kit's via resistance)
+     - ldc_top_125
+     - GDS, sign-off PASS
+     - +0.542
+     - 0
+     - +0.095 (fast)
+     - 760 entries (release 1.3's global route, not run again)
+     - 0
+     - 418,631
 
 Records:
 
@@ -310,6 +319,7 @@ Records:
 .. _port_budgets: port_budgets.rst
 .. _grade_125: grade_125.rst
 .. _bucket_capture: bucket_capture.rst
+.. _clock_slew: clock_slew.rst
 
 Final netlist and open weaknesses
 ---------------------------------
@@ -353,6 +363,14 @@ Open, as found by the runs, the project's checks or reading the design:
 * The rest bench's directed release-and-header cases depend on timing
   constants measured on this RTL. ``make rest-bench`` runs seeds 1 to 4, all
   passing at ead173f; sign-off's mutant runs use seed 1 only.
+* The lane's final extraction, and so its SPEF and timing views, takes the
+  platform's via resistance, a tenth of the kit's; only the grade top's ECO
+  and final extraction take the kit's. The lane's clock pins pass the clock
+  check on sign-off's extraction, but its views were not compared with views
+  written from the kit's values (``clock_slew``).
+* The grade top's worst ``core_clk`` clock-path slew is 0.222 ns at the slow
+  corner, 8 ps under the 0.23 ns limit; the ECO judges against the limit
+  itself, with no margin (``clock_slew``).
 * Dynamic IR drop is not analysed in any mode, and ``func-ir`` scales each
   level's sign-off drop to the steady full-load power instead of solving the
   grid at it (``power``).

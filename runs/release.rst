@@ -1,17 +1,100 @@
 Release run
 ===========
 
-We ran the whole sign-off from a clean checkout nine times, at commits
-039320b, b2f55f5, cece98c, fa6ab9c, ea4f863, 3b094b7, e9847cd, 02084fd and
-649fed3. The fourth is release 1.0, the fifth release 1.1 (with the ECO), the
-sixth release 1.2 (with the 125 MHz grade) and the seventh release 1.3, where
-``make signoff`` builds and signs off only the block that is delivered, the
-grade with the token bucket's mend. The last two are release 1.3's block
-with later documents and checks, and the README's table of targets comes
-from the ninth.
+The whole sign-off ran from a clean checkout ten times, at commits
+039320b, b2f55f5, cece98c, fa6ab9c, ea4f863, 3b094b7, e9847cd, 02084fd,
+649fed3 and 04bcae9. The fourth is release 1.0, the fifth release 1.1 (with
+the ECO), the sixth release 1.2 (with the 125 MHz grade), the seventh release
+1.3, where ``make signoff`` builds and signs off only the block that is
+delivered, the grade with the token bucket's mend, and the tenth release 1.4,
+whose top was taken through the ECO and final stages again
+(``clock_slew``). The eighth and ninth are release 1.3's block with later
+documents and checks. The README's table of targets comes from the tenth.
 Between the first four, only documents, checks, the hand-off views and the
 scan descriptions changed, and every run rebuilt the layouts of the first
 byte for byte with the same sign-off figures.
+
+Release 1.4: run of commit 04bcae9
+----------------------------------
+
+Release 1.3's RTL and lane layout, and its top's routed database, with the
+top's ECO and final stages run again with the kit's via resistance and the
+clock-net split (commit a6970c1, ``clock_slew``), the clock check on
+sign-off's extraction as a fourteenth own check and a fifteenth planted check
+(commit 4c1d3e9), and the hand-off named release 1.4. In a fresh clone,
+placed where sign-off finds the locked limits, with an empty build folder and
+an empty ``HOME``, on eight threads::
+
+    make signoff SIGNOFF_ARGS=--record
+    make planted-125
+
+The times within ``make signoff`` are read from the modification times of
+each step's last files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - step
+     - from
+     - to
+     - exit
+   * - ``make signoff SIGNOFF_ARGS=--record``
+     - 16:43
+     - 19:01 (138 min)
+     - 0
+   * - of it, layouts of all four levels, model, reset X check, bucket runs, cycle bounds
+     - 16:43
+     - 16:56
+     -
+   * - of it, ``make grade-signoff``, lane and top
+     - 16:56
+     - 17:39
+     -
+   * - of it, ``make own-checks-125`` (14 checks)
+     - 17:39
+     - 18:20
+     -
+   * - of it, ``make signoff-118``
+     - 18:20
+     - 19:01
+     -
+   * - ``make planted-125``
+     - 19:01
+     - 19:23 (22 min)
+     - 0
+
+The layouts' DEF files equal those of the development build of commit
+a6970c1 byte for byte. Against a build of commit 3caa627 (release 1.3's
+layouts), the grade lane's and both base levels' final DEF files and the grade
+top's routed DEF before the ECO are byte-identical, and the grade top's final
+DEF is not. The verdict lines::
+
+    SIGNOFF PASS ldc_lane_125: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ldc_top_125: 30 passed; not applicable: frozen, rebuilt, faults, record
+    clock-check: 58 measurements, 0 failed: PASS
+    clock-check: 89 measurements, 0 failed: PASS
+    own checks on the 125 MHz grade: 14 passed: PASS
+    SIGNOFF PASS ldc_lane_118: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ldc_top_118: 30 passed; not applicable: frozen, rebuilt, faults, record
+    clock-check-signoff: clock-check: 9 measurements, 1 failed: FAIL
+    planted faults on the 125 MHz grade: 15 checks caught theirs: PASS
+
+The second ``clock-check`` line is ``clock-check-signoff-125``, on sign-off's
+extractions at slow, typical and fast. ``--record`` changed the top's rows of
+``runs/signoff.csv`` only.
+
+The top's ``--release`` run was made in the development checkout's build of
+commit a6970c1, whose DEF files are byte-identical to this run's (the GDS
+files differ only in their time stamps), with ``signoff run -j 6 --release
+signoff/ldc_top_125.toml --out build/signoff/ldc_top_125.release``: ``SIGNOFF
+PASS ldc_top_125: 31 passed`` in 1,559 s, mutants 26 of 30 and control 17 of
+20, as at release 1.3. The lane's ``--release`` run was not repeated: its
+RTL, testbench and layout are release 1.3's, whose run missed the control
+bar (13 of 20, bar 14).
+
+A fresh clone of commit 04bcae9 ran ``.ci/run`` with ``HOME`` unset and
+``TOOL_THREADS=4``, beside this run, in 1,982 s and passed.
 
 Sign-off of commit 649fed3
 --------------------------

@@ -83,19 +83,19 @@ ldc_top_118,bench_fullload_start_ns,63910.4
 ldc_top_118,bench_idle_end_ns,152274
 ldc_top_118,bench_idle_start_ns,126864
 ldc_top_118,bench_input_samples_per_1000_cycles,4000
-ldc_top_118,cell_area_um2,416909
+ldc_top_118,cell_area_um2,418631
 ldc_top_118,core_area_um2,6.04644e+06
 ldc_top_118,die_area_um2,6.3823e+06
 ldc_top_118,excepted_endpoints,60640
 ldc_top_118,exceptions,25
-ldc_top_118,hold_slack_ns,0.050401
+ldc_top_118,hold_slack_ns,0.094578
 ldc_top_118,max_delays_ns,68.47
 ldc_top_118,period_ns,8.47
-ldc_top_118,power_mw,42.1798
-ldc_top_118,setup_slack_ns,1.00082
+ldc_top_118,power_mw,42.2078
+ldc_top_118,setup_slack_ns,1.01225
 ldc_top_118,synth_cells,18442
 ldc_top_118,timed_endpoints,45659
-ldc_top_118,wire_length_um,2.67383e+06
+ldc_top_118,wire_length_um,2.67344e+06
 ldc_top_125,bench_cycles,19003
 ldc_top_125,bench_fullload_end_ns,84476
 ldc_top_125,bench_fullload_samples_per_1000_cycles,1366
@@ -103,19 +103,19 @@ ldc_top_125,bench_fullload_start_ns,60532
 ldc_top_125,bench_idle_end_ns,144032
 ldc_top_125,bench_idle_start_ns,120032
 ldc_top_125,bench_input_samples_per_1000_cycles,4000
-ldc_top_125,cell_area_um2,416909
+ldc_top_125,cell_area_um2,418631
 ldc_top_125,core_area_um2,6.04644e+06
 ldc_top_125,die_area_um2,6.3823e+06
 ldc_top_125,excepted_endpoints,60640
 ldc_top_125,exceptions,25
-ldc_top_125,hold_slack_ns,0.050401
+ldc_top_125,hold_slack_ns,0.094578
 ldc_top_125,max_delays_ns,68
 ldc_top_125,period_ns,8
-ldc_top_125,power_mw,44.5686
-ldc_top_125,setup_slack_ns,0.530816
+ldc_top_125,power_mw,44.5982
+ldc_top_125,setup_slack_ns,0.542251
 ldc_top_125,synth_cells,18442
 ldc_top_125,timed_endpoints,45659
-ldc_top_125,wire_length_um,2.67383e+06
+ldc_top_125,wire_length_um,2.67344e+06
 ldc_top_eco,bench_cycles,18977
 ldc_top_eco,bench_fullload_end_ns,89261.1
 ldc_top_eco,bench_fullload_samples_per_1000_cycles,1366
