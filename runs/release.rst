@@ -94,7 +94,8 @@ RTL, testbench and layout are release 1.3's, whose run missed the control
 bar (13 of 20, bar 14).
 
 A fresh clone of commit 04bcae9 ran ``.ci/run`` with ``HOME`` unset and
-``TOOL_THREADS=4``, beside this run, in 1,982 s and passed.
+``TOOL_THREADS=4``, beside this run, in 1,982 s and passed, and one of commit
+e9aa449, which records this run, in 1,129 s on eight threads, and passed.
 
 Sign-off of commit 649fed3
 --------------------------
