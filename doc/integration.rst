@@ -727,18 +727,21 @@ The lanes' ``rst_n`` is the data-path reset. It is asserted by
 ``core_rst_n`` and for four cycles at the end of every BIST run, and never
 leaves reset before the core reset.
 
-No order is required between the two pins. Each may be applied alone, and
-the side that was reset reloads its configuration from the other if the other
-is valid. If neither side is valid, the ring takes its reset values and the
-core loads from it. ``s_axis_tready`` stays low until the core's load is
-complete and the lanes have their configuration, at most 80 ``ring_clk``
-cycles after ``core_rst_n`` rises, or at most 152 where ``core_rst_n`` falls
-while the core still reloads after an earlier core reset, since the ring
-first finishes the stream that the reset cut. Commands offered to the ring
-while it is in reset or not yet valid pass through with ack 0. At power-up,
-apply both pins with both clocks running for at least the minimum length,
-and hold ``ring_rst_n`` low across at least five rising edges of
-``ring_clk``, because the ring's command stages have no reset. ``ring_out``
+No order is required between the two pins. Each may be applied alone, and the
+side that was reset reloads its configuration from the other if the other is
+valid. ``s_axis_tready`` stays low until the core's load is complete and the
+lanes have their configuration. After a core reset while the ring is valid,
+that is at most 80 ``ring_clk`` cycles after ``core_rst_n`` rises, or at most
+152 where ``core_rst_n`` falls while the core still reloads after an earlier
+core reset, since the ring first finishes the stream that the reset cut. If
+neither side is valid (both reset, or one reset during the other's load), the
+ring takes its reset values and the core loads from it, and the ring takes a
+write and ``s_axis_tready`` is high at most 80 ``ring_clk`` cycles after the
+later of the two pins rises (interface specification, Resets). Commands
+offered to the ring while it is in reset or not yet valid pass through with
+ack 0. At power-up, apply both pins with both clocks running for at least the
+minimum length, and hold ``ring_rst_n`` low across at least five rising edges
+of ``ring_clk``, because the ring's command stages have no reset. ``ring_out``
 is meaningful from the first edge after the release.
 
 Under ``test_mode`` the synchronizers are bypassed: ``core_rst_n`` reaches the
