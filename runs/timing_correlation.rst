@@ -1,5 +1,5 @@
 Timing correlation: scan enable and global-route parasitics
-==========================================================
+===========================================================
 
 Two gaps in the timing of the passing layouts (commit abc55bd) are closed
 here. ``scan_en`` was held by case analysis in every sign-off mode, so none of
