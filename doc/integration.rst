@@ -9,10 +9,10 @@ well, on ``ring_clk`` at 25 MHz for the register ring, and on five scan
 clocks at 50 MHz (20 ns) in test. Ports, registers and the behaviour behind
 them are in the interface specification (LDC interface specification), and
 the design in the plan (LDC design plan), each with the patches of ``eco/``
-applied: they add the stall and drop records of ``HW_STATUS[10:9]`` and the
-token bucket's output rate (``make eco-synth`` writes the patched copy to
-``build/eco/src``). These notes give what is needed to place, time, power
-and test the block.
+applied: they add the stall and drop records of ``HW_STATUS[10:9]`` and a
+token bucket that keeps its remainder after a read (``make eco-synth``
+writes the patched copy to ``build/eco/src``). These notes give what is
+needed to place, time, power and test the block.
 
 Figures read from the layouts come from the run of release 1.4, a clean
 checkout of commit 04bcae9 (run record, Release run, Release 1.4), unless
@@ -711,21 +711,23 @@ other side of the configuration crossing see its handshake fall.
      - synchronizer (``u_clock_reset``)
      - clears
    * - ``core_rst_n``
-     - 160 ns (4 ``ring_clk``, 19 ``core_clk`` cycles)
+     - 160 ns (4 ``ring_clk`` cycles, 20 ``core_clk`` cycles at 8.0 ns)
      - ``u_core_rst`` on ``core_clk``
-     - data path, the core's configuration copies, BIST sequencer
+     - data path, the core's configuration copies, the stall and drop
+       records, BIST sequencer (the ring's registers are kept)
    * - ``ring_rst_n``
      - 160 ns (4 ``ring_clk`` cycles)
      - ``u_ring_rst`` on ``ring_clk``
      - the ring's registers and its side of the crossing
-   * - lanes' ``rst_n``
+   * - data-path reset (lanes' ``rst_n``)
      - no pin of its own
      - ``u_dp_rst`` on ``core_clk``
      - the lanes, banks, scheduler and input stage
 
-The lanes' ``rst_n`` is the data-path reset. It is asserted by
-``core_rst_n`` and for four cycles at the end of every BIST run, and never
-leaves reset before the core reset.
+The lanes' ``rst_n`` is the data-path reset. It is low from ``core_rst_n``
+falling to the second ``core_clk`` edge after ``core_rst_n`` rises, and for
+six cycles at the end of every BIST run (four of data-path reset and two of
+the synchronizer), and never leaves reset before the core reset.
 
 No order is required between the two pins. Each may be applied alone, and the
 side that was reset reloads its configuration from the other if the other is
@@ -737,12 +739,14 @@ core reset, since the ring first finishes the stream that the reset cut. If
 neither side is valid (both reset, or one reset during the other's load), the
 ring takes its reset values and the core loads from it, and the ring takes a
 write and ``s_axis_tready`` is high at most 80 ``ring_clk`` cycles after the
-later of the two pins rises (interface specification, Resets). Commands
-offered to the ring while it is in reset or not yet valid pass through with
-ack 0. At power-up, apply both pins with both clocks running for at least the
-minimum length, and hold ``ring_rst_n`` low across at least five rising edges
-of ``ring_clk``, because the ring's command stages have no reset. ``ring_out``
-is meaningful from the first edge after the release.
+later of the two pins rises (interface specification, Resets). The ring's own
+reload after a ring reset, during which it takes no command, and the first
+write it takes after a core reset are bounded there too (Resets, Ring
+protocol). Commands offered to the ring while it is in reset or not yet valid
+pass through with ack 0. At power-up, apply both pins with both clocks running
+for at least the minimum length, and hold ``ring_rst_n`` low across at least
+five rising edges of ``ring_clk``, because the ring's command stages have no
+reset. ``ring_out`` is meaningful from the first edge after the release.
 
 Under ``test_mode`` the synchronizers are bypassed: ``core_rst_n`` reaches the
 core registers and the lanes directly, ``ring_rst_n`` reaches the ring, and
@@ -987,7 +991,8 @@ other way (plan, Memory BIST). It runs in functional operation, with
 
 1. Release both resets. Keep ``bist_en`` low until the core reset has ended,
    because a pin that is already high then does not start a run.
-2. Raise ``bist_en``. It is asynchronous and taken through a two-flop
+2. Raise ``bist_en`` for at least two ``core_clk`` cycles, after it has been
+   low for at least two. It is asynchronous and taken through a two-flop
    synchronizer, and its rising edge starts the run. A write of 1 to
    ``CTRL[0]`` over the ring does the same.
 3. The block stalls every input, lets the packet on ``m_axis`` finish, then
@@ -998,12 +1003,13 @@ other way (plan, Memory BIST). It runs in functional operation, with
    ``BIST_RESULT_LO`` (0x11, macros 0 to 15) and ``BIST_RESULT_HI``
    (0x12, macros 16 to 19) over the ring to find the failing macro.
 
-A run takes 10,271 ``core_clk`` cycles from the first edge that sees
+If the packet store holds no complete packet and ``m_axis`` is idle at the
+start, a run takes 10,271 ``core_clk`` cycles from the first edge that sees
 ``bist_en`` high to the edge that raises ``bist_done``, 82.2 us at 8.0 ns
-and 87.0 us at 8.47 ns (``make bist-netlist-125``).
-That figure holds when the output is idle at the start. A start during
-traffic adds the time for the packet on ``m_axis`` to leave, which depends on
-``m_axis_tready`` and the token bucket.
+and 87.0 us at 8.47 ns (``make bist-netlist-125``). A packet that is being
+sent is finished first, and ``bist_done`` then rises at the later of those
+10,271 edges and the 10,269th edge after the transfer of the packet's last
+word (interface specification, Memory BIST).
 
 BIST destroys every stored sample and packet. At the end the data path is
 reset, the configuration is kept and sent to the lanes again, and the inputs
