@@ -1,16 +1,33 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index da6b13b..6ea1ddd 100644
+index da6b13b..931d688 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -259,7 +259,7 @@ E0 + 10,271, with ``bist_fail`` and the result bits valid at the same edge:
+@@ -208,7 +208,7 @@ Test and BIST (south edge)
+      - 1 once a BIST run has ended, until the next start or core reset
+    * - ``bist_fail``
+      - out
+-     - 1 if any macro failed in the last run
++     - 1 while ``bist_done`` is high after a run in which a macro failed
+ 
+ Memory BIST
+ ~~~~~~~~~~~
+@@ -259,11 +259,11 @@ E0 + 10,271, with ``bist_fail`` and the result bits valid at the same edge:
  
  A packet that is being sent when the run starts is finished first.
  ``bist_done`` then rises at the later of E0 + 10,271 and the 10,269th edge
 -after the transfer of the packet's last word. A start by ``CTRL`` lowers ``bist_done``
-+after the transfer of the packet's last word. A start by ``CTRL[0]`` lowers ``bist_done``
- at the fifth ``core_clk`` edge after the ring edge that takes the write
- (Ring protocol). ``bist_fail`` is high exactly while ``bist_done`` is high
- after a run in which a macro failed, and the result registers name the
+-at the fifth ``core_clk`` edge after the ring edge that takes the write
+-(Ring protocol). ``bist_fail`` is high exactly while ``bist_done`` is high
+-after a run in which a macro failed, and the result registers name the
+-failing macros.
++after the transfer of the packet's last word. A start by ``CTRL[0]`` lowers
++``bist_done`` two ``core_clk`` edges after the write reaches the core (Ring
++protocol). ``bist_fail`` is high exactly while ``bist_done`` is high after
++a run in which a macro failed, and the result registers name the failing
++macros.
+ 
+ Clocks and resets (west edge, spine centre line)
+ ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 @@ -413,8 +413,9 @@ Registers are 16 bits wide and reached over the ring. Bits above a
  field read as 0. A write to a
  read-only or unused address, and any access to an address that no node
@@ -156,16 +173,56 @@ index da6b13b..6ea1ddd 100644
  
  Ring protocol
  -------------
-@@ -524,7 +612,7 @@ of edge *t*, and a ``cfg_`` write of it reaches the lanes' copies three core
- edges later. Every frame whose first sample is transferred on ``s_axis``
- after ring edge *t + 3* is coded with it. A frame that starts earlier is coded
- with the old or the new value, as its first write comes before or after the
--change reaches the lane. A write of 1 to ``CTRL`` lowers
-+change reaches the lane. A write of 1 to ``CTRL[0]`` lowers
- ``bist_done`` two edges after it reaches the core, at the fifth ``core_clk``
- edge after ring edge *t + 1*.
+@@ -505,28 +593,29 @@ node 1 at *t + 2* and by node 2 at *t + 3*, and is driven on ``ring_out``
+ after edge *t + 4*. Commands may enter at every edge.
  
-@@ -540,13 +628,13 @@ Resets
+ A node takes a command in its range when its registers are valid (Resets)
+-and, for a write, when its crossing to the core is free. The crossing is
+-busy while either side reloads and after each taken write until its
+-handshake has ended. A write captured 7 or more edges after the capture of
+-the last write taken is itself taken, as long as neither side reloads.
++and, for a write, when its crossing to the core is free. It then sets the
++ack bit, and for a read replaces the data with the register's value. The
++crossing is busy while either side reloads and after each taken write until
++its handshake has ended. A write captured 7 or more edges after the capture
++of the last write taken is itself taken, as long as neither side reloads.
+ After a core reset, a write captured 7 or more ring edges after
+-``s_axis_tready`` rises is taken. If
+-writes to two nodes would be taken at one edge, the command further along
+-the ring wins and the other goes on with ack 0. It then sets the ack bit; a
+-read replaces the data with the register's value. A write that
+-is not taken changes nothing and is sent on with ack 0, so the controller
+-sends it again. A read that follows a taken write returns the new value at
+-once.
++``s_axis_tready`` rises is taken. If writes to two nodes would be taken at
++one edge, the command further along the ring wins and the other goes on
++with ack 0. A write that is not taken changes nothing and is sent on with
++ack 0, so the controller sends it again. A read that follows a taken write
++returns the new value at once.
+ 
+ A write captured at ring edge *t* reaches the core's copy at the third
+-``core_clk`` edge after ring edge *t + 1*, which is within 7.8 core cycles
+-of edge *t*, and a ``cfg_`` write of it reaches the lanes' copies three core
+-edges later. Every frame whose first sample is transferred on ``s_axis``
+-after ring edge *t + 3* is coded with it. A frame that starts earlier is coded
+-with the old or the new value, as its first write comes before or after the
+-change reaches the lane. A write of 1 to ``CTRL`` lowers
+-``bist_done`` two edges after it reaches the core, at the fifth ``core_clk``
+-edge after ring edge *t + 1*.
++``core_clk`` edge after ring edge *t + 1*, or at the fourth where a core
++edge falls within the ring's launch delay after edge *t + 1*. That is at
++most 7.8 core cycles and the launch delay after edge *t*, and a ``cfg_``
++write of it reaches the lanes' copies three core edges later. Every frame
++whose first sample is transferred on ``s_axis`` after ring edge *t + 3* is
++coded with it. A frame that starts earlier is coded with the old or the new
++value, as its first write comes before or after the change reaches the
++lane. A write of 1 to ``CTRL[0]`` lowers ``bist_done`` two edges after it
++reaches the core, at the fifth ``core_clk`` edge after ring edge *t + 1*,
++or the sixth where the write reaches the core at the fourth.
+ 
+ Resets
+ ------
+@@ -540,13 +629,13 @@ Resets
       - what it clears
     * - ``core_rst_n``
       - 160 ns (4 ``ring_clk`` cycles, 19 ``core_clk`` cycles)
@@ -182,7 +239,7 @@ index da6b13b..6ea1ddd 100644
  
  Both need their clock running while applied. The length lets the other
  side of the configuration crossing see its handshake fall. The ring's
-@@ -635,6 +723,24 @@ Where requests meet
+@@ -635,6 +724,24 @@ Where requests meet
     * - a BIST start and a core reset
       - a start whose ack has left the ring has started a run, or the core
         has been reset too, which ends the run or loses the start
