@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index da6b13b..931d688 100644
+index da6b13b..e8af720 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -208,7 +208,7 @@ Test and BIST (south edge)
@@ -222,7 +222,7 @@ index da6b13b..931d688 100644
  
  Resets
  ------
-@@ -540,13 +629,13 @@ Resets
+@@ -540,16 +629,17 @@ Resets
       - what it clears
     * - ``core_rst_n``
       - 160 ns (4 ``ring_clk`` cycles, 19 ``core_clk`` cycles)
@@ -237,9 +237,15 @@ index da6b13b..931d688 100644
 -       with its copies
 +       with its copies and records
  
- Both need their clock running while applied. The length lets the other
- side of the configuration crossing see its handshake fall. The ring's
-@@ -635,6 +724,24 @@ Where requests meet
+-Both need their clock running while applied. The length lets the other
+-side of the configuration crossing see its handshake fall. The ring's
++Both ``core_clk`` and ``ring_clk`` must run while either reset is applied,
++because the length lets the other side of the configuration crossing see
++its handshake fall. The ring's
+ command stages have no reset, so at power-up ``ring_rst_n`` must span five
+ ``ring_clk`` edges to clear them. ``ring_out`` is then meaningful from the
+ first edge after the release. Each reset may
+@@ -635,6 +725,24 @@ Where requests meet
     * - a BIST start and a core reset
       - a start whose ack has left the ring has started a run, or the core
         has been reset too, which ends the run or loses the start
